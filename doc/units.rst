@@ -1,0 +1,218 @@
+Unit interfaces
+===============
+
+Chert-EPR is one flat level, ``chert_epr``, built from the units below. This
+note fixes the module names, instance names and the signals between units, so
+that each unit can be written and tested on its own. Behaviour seen at the
+block's ports is specified in the interface document, and sizes, budgets and
+floorplan in the specification.
+
+Every module name starts with ``epr_``. One module stands in each file,
+``rtl/MODULE.sv``. All core-domain units run on ``core_clk_tree`` and all
+link-domain logic on ``link_clk_tree``, both from ``u_clkrst``.
+
+Units
+-----
+
+================================  ======================  ==========================================
+instance                          module                  notes
+================================  ======================  ==========================================
+``u_clkrst``                      ``epr_clkrst``          test clock muxes, reset synchronizers
+``u_ph_adapter``, ``u_hu_adapter``  ``epr_adapter``       one module, both sides
+``u_ph_map``, ``u_hu_map``        ``epr_map``             64x64 table in ``u_table``
+``u_flow``                        ``epr_flow``            per-pipe flow state
+``u_p2h``, ``u_h2p``              ``epr_engine``          one module, both directions
+``u_bufmgr``                      ``epr_bufmgr``          queues ``u_queue_p2h``, ``u_queue_h2p``, links ``u_links``
+``u_xbar``                        ``epr_xbar``            bank crossbar
+``u_bank0`` to ``u_bank3``        ``epr_bank``            ``u_data_lo``, ``u_check``, ``u_data_hi``
+``u_owner``                       ``epr_owner``           port ownership
+``u_cfg``                         ``epr_cfg``             configuration unit
+``u_mbist``                       ``epr_mbist``           March C- sequencer, groups, test lock
+``u_tap``                         ``epr_tap``             1149.1 TAP
+================================  ======================  ==========================================
+
+Every macro sits in an ``epr_sram`` wrapper, and the macro itself is the
+wrapper's ``u_macro``. So the seventeen macros are
+``u_bankN/u_data_lo/u_macro``, ``u_bankN/u_check/u_macro``,
+``u_bankN/u_data_hi/u_macro``, ``u_ph_map/u_table/u_macro``,
+``u_hu_map/u_table/u_macro``, ``u_bufmgr/u_queue_p2h/u_macro``,
+``u_bufmgr/u_queue_h2p/u_macro`` and ``u_bufmgr/u_links/u_macro``.
+
+Small wrappers:
+
+=====================  =============================================  ===========================
+module                 ports                                          cell
+=====================  =============================================  ===========================
+``epr_clock_gate``     ``clk``, ``enable``, ``test_enable``, ``gclk``  ``sg13g2_slgcp_1``
+``epr_clock_mux``      ``clk0``, ``clk1``, ``select``, ``clk``        ``sg13g2_mux2_2``
+``epr_sync``           ``clk``, ``rst_n``, ``d``, ``q``, ``WIDTH``    two flops per bit
+=====================  =============================================  ===========================
+
+Clocks and resets
+-----------------
+
+``epr_clkrst`` takes the raw clocks and resets and ``test_mode`` (from the
+TAP, static while scan runs).
+
+=====================  ===  ========  ===================================================
+signal                 dir  domain    meaning
+=====================  ===  ========  ===================================================
+``core_clk_tree``      out            ``tck`` when ``test_mode``, else ``core_clk``
+``link_clk_tree``      out            ``tck`` when ``test_mode``, else ``link_clk``
+``core_rst_sync_n``    out  core      ``core_rst_n``, released through a synchronizer
+``link_rst_sync_n``    out  link      ``link_rst_n``, released through a synchronizer
+``cross_core_rst_n``   out  core      ``core_rst_n & link_rst_n``, released in the core domain
+``cross_link_rst_n``   out  link      ``core_rst_n & link_rst_n``, released in the link domain
+=====================  ===  ========  ===================================================
+
+Each reset is asserted asynchronously. In test mode every one of the four
+equals ``core_rst_n`` directly, with no synchronizer in the path.
+
+Adapter, core side
+------------------
+
+``epr_adapter`` holds the port registers, line packing and unpacking, the RX
+and TX line FIFOs, the per-endpoint ready counts and the ERDY queue. Its
+link-side logic and both sides of every crossing are reset by
+``cross_link_rst_n`` and ``cross_core_rst_n``. Its core side is listed here.
+A line is 128 bits, word 0 in bits 31:0. Bytes within a word are little
+endian.
+
+=================  ===  =====  ====================================================================
+signal             dir  width  meaning
+=================  ===  =====  ====================================================================
+``rx_line_valid``  out  1      RX line handshake
+``rx_line_ready``  in   1
+``rx_line_data``   out  128
+``rx_line_ep``     out  4      endpoint
+``rx_line_first``  out  1      first line of a packet
+``rx_line_last``   out  1      last line of a packet
+``rx_line_bytes``  out  5      valid bytes in this line, 0 to 16, 0 only for a zero-length packet
+``rx_line_abort``  out  1      with last: drop the packet
+``tx_line_valid``  in   1      TX line handshake
+``tx_line_ready``  out  1
+``tx_line_data``   in   128
+``tx_line_ep``     in   4
+``tx_line_first``  in   1
+``tx_line_last``   in   1
+``tx_line_bytes``  in   5
+``tx_line_abort``  in   1      with last: end the packet with ``tx_abort``
+``in_req_valid``   out  1      an accepted IN request, one cycle; the core takes every one
+``in_req_ep``      out  4
+``nrdy_valid``     out  1      the controller sent NRDY, one cycle; the core takes every one
+``nrdy_ep``        out  4
+``nrdy_in``        out  1
+``event_valid``    in   1      count and ERDY events into the link domain, in order
+``event_ready``    out  1
+``event_op``       in   2      0 add one to a count, 1 clear a count, 2 send ERDY
+``event_ep``       in   4
+``event_in``       in   1      0 OUT endpoint (credit), 1 IN endpoint (queued packet)
+``core_open``      in   1      core initialised and not test-locked; readies stay 0 until it is 1
+``link_up``        out  1      both sides of the crossings are out of reset
+=================  ===  =====  ====================================================================
+
+The adapter takes one from an OUT endpoint's count in the link cycle in which
+it accepts a packet's first word, and one from an IN endpoint's count in the
+cycle in which it accepts an IN request. ``X_out_ready[n]`` and
+``X_in_ready[n]`` are those counts above zero, gated by ``core_open`` and the
+crossing resets. ``rx_abort`` counts only on the last word. An ERDY event is
+issued on ``X_erdy_*`` after every event ahead of it has been applied.
+
+A reset of either domain resets both sides of every crossing. The core side
+then sees ``link_up`` low. An RX packet that was cut is never delivered in
+part: the engine drops a packet whose last line it has not seen when
+``link_up`` falls. A TX packet cut by a reset ends at the port with ``last``
+and ``tx_abort``, which the adapter's link side produces itself.
+
+Memories and MBIST
+------------------
+
+``epr_sram`` has parameters ``DEPTH`` and ``WIDTH`` and picks the macro
+``RM_IHPSG13_1P_<DEPTH>x<WIDTH>_c2_bm_bist``. It ties ``A_DLY`` and both bit
+masks high, drives ``A_CLK`` and ``A_BIST_CLK`` from ``clk``, and registers
+``A_DOUT`` in flops placed at the pins. It holds the MBIST comparator of its
+macro.
+
+=================  ===  ============  ===========================================================
+signal             dir  width         meaning
+=================  ===  ============  ===========================================================
+``clk``            in   1
+``hold``           in   1             test lock, forces the functional ``A_MEN`` to 0
+``men``            in   1             functional access, sampled at a rising edge ``k``
+``wen``            in   1
+``ren``            in   1
+``addr``           in   log2 DEPTH
+``din``            in   WIDTH
+``dout``           out  WIDTH         read data, valid after edge ``k + 1``, held until the next read
+``bist_en``        in   1             selects the BIST port
+``bist_men``       in   1
+``bist_wen``       in   1
+``bist_ren``       in   1
+``bist_addr``      in   9             addresses at or above ``DEPTH`` are ignored, compares too
+``bist_din``       in   1             background bit, driven to every data input
+``bist_cmp``       in   1             compare ``dout`` now with the background
+``bist_exp``       in   1             expected background bit
+``bist_clear``     in   1             clear the fail flag
+``bist_fail``      out  1             sticky mismatch
+=================  ===  ============  ===========================================================
+
+``u_mbist`` drives one BIST bus per group (A for banks 0 and 2, B for banks 1
+and 3, C for the maps and the buffer manager's three macros). Each bus is
+``bist_X_en``, ``_men``, ``_wen``, ``_ren``, ``_addr[8:0]``, ``_din``,
+``_cmp`` and ``_exp`` for ``X`` in ``a``, ``b``, ``c``, plus ``bist_clear``
+for all. The units that own macros pass their group's bus through and return
+one fail flag a macro. ``test_lock`` from ``u_mbist`` (core domain, sticky
+until ``core_rst_n``) goes to every wrapper's ``hold`` and to ``core_open``.
+
+The fail flags are numbered as in the MBIST status register:
+
+=====  ===================  =====  ======================
+bit    macro                bit    macro
+=====  ===================  =====  ======================
+0      bank 0, data_lo      9      bank 3, data_lo
+1      bank 0, check        10     bank 3, check
+2      bank 0, data_hi      11     bank 3, data_hi
+3      bank 1, data_lo      12     phone map
+4      bank 1, check        13     head-unit map
+5      bank 1, data_hi      14     descriptor queue p2h
+6      bank 2, data_lo      15     descriptor queue h2p
+7      bank 2, check        16     page links
+8      bank 2, data_hi
+=====  ===================  =====  ======================
+
+TAP and test signals
+--------------------
+
+=========================  ===  ======  =====================================================
+``epr_tap`` port           dir  width   meaning
+=========================  ===  ======  =====================================================
+``tck``, ``trst_n``        in   1       test clock, asynchronous TAP reset
+``tms``, ``tdi``           in   1
+``tdo``                    out  1       changes on the falling edge of ``tck``
+``test_mode``              out  1       scan mode, to ``u_clkrst``
+``mbist_start_toggle``     out  1       toggles once for each start, ``tck`` domain
+``mbist_groups``           out  3       groups A, B, C enabled (bits 0, 1, 2), static during a run
+``mbist_busy``             in   1       core domain, synchronized inside the TAP
+``mbist_done``             in   1       core domain, synchronized inside the TAP
+``mbist_fail``             in   17      core domain, static once done
+=========================  ===  ======  =====================================================
+
+=========================  ===  ======  =====================================================
+``epr_mbist`` port         dir  width   meaning
+=========================  ===  ======  =====================================================
+``clk``, ``rst_n``         in   1       ``core_clk_tree``, ``core_rst_sync_n``
+``trst_n``                 in   1       raw TAP reset, synchronized inside; stops a run
+``start_toggle``           in   1       from the TAP, synchronized inside
+``groups``                 in   3       from the TAP
+``busy``, ``done``         out  1
+``fail``                   out  17      the wrappers' flags
+``test_lock``              out  1       sticky until ``core_rst_n``
+``bist_a_*`` and so on     out          the three group buses and ``bist_clear``
+``bist_fail``              in   17      from the wrappers
+=========================  ===  ======  =====================================================
+
+``epr_tap`` owns ``tck``, ``tms``, ``tdi``, ``tdo`` and ``trst_n``. It gives
+``test_mode`` to ``u_clkrst`` and exchanges the MBIST start, busy, done and
+fail flags with ``u_mbist`` through synchronizers. ``scan_en`` goes to every
+clock gate's ``test_enable``. In the RTL ``scan_out`` is driven low and
+``scan_in`` is unread, since the chains are stitched after placement.
