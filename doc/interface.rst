@@ -1,7 +1,153 @@
 Interface
 =========
 
-.. This file holds the fixed facts of the interface. Sections are completed around them.
+Chert-EPR sits between two USB 3 SuperSpeed device controllers, one facing a
+phone (``ph_``, west edge) and one facing the car's head unit (``hu_``, east
+edge). Each controller passes the block the OUT packets that its host sends and
+asks it for IN packets. A packet that one host sends to an OUT endpoint is
+buffered and offered to the other host on the IN endpoint that the endpoint map
+pairs with it. The block also hands each of four downstream ports to one host
+(``po_``, north edge). The head unit configures the block through packets on
+its endpoint 15.
+
+This note gives everything that is seen at the ports and registers. Link
+cycles are cycles of ``link_clk`` and core cycles those of ``core_clk``. Both
+clocks run at 125 MHz and are asynchronous to each other.
+
+Ports
+-----
+
+Every controller port is synchronous to ``link_clk`` and is registered next to
+its pin. In the table ``X`` stands for ``ph`` and for ``hu``, so each row is two
+sets of pins.
+
+======================  ===  =====  ==========  =================================================================
+port                    dir  width  clock       meaning
+======================  ===  =====  ==========  =================================================================
+``X_rx_valid``          in   1      link_clk    an RX word is offered
+``X_rx_ready``          out  1      link_clk    the block takes the RX word
+``X_rx_data``           in   32     link_clk    OUT data, packet byte ``4w`` in bits 7:0 of word ``w``
+``X_rx_ep``             in   4      link_clk    OUT endpoint of the packet
+``X_rx_last``           in   1      link_clk    last word of the packet
+``X_rx_bytes``          in   3      link_clk    valid bytes in the last word, 1 to 4, or 0 for a zero-length packet
+``X_rx_abort``          in   1      link_clk    with ``X_rx_last``, discard the packet
+``X_tx_valid``          out  1      link_clk    a TX word is offered
+``X_tx_ready``          in   1      link_clk    the controller takes the TX word
+``X_tx_data``           out  32     link_clk    IN data, byte order as for RX
+``X_tx_ep``             out  4      link_clk    IN endpoint of the packet
+``X_tx_last``           out  1      link_clk    last word of the packet
+``X_tx_bytes``          out  3      link_clk    as ``X_rx_bytes``
+``X_tx_abort``          out  1      link_clk    with ``X_tx_last``, the packet is bad (uncorrectable error or cut)
+``X_out_ready``         out  16     link_clk    bit ``n``, OUT endpoint ``n`` can take a packet of its maximum size
+``X_in_ready``          out  16     link_clk    bit ``n``, IN endpoint ``n`` has a complete packet
+``X_in_req_valid``      in   1      link_clk    the host asks an IN endpoint for a packet
+``X_in_req_ready``      out  1      link_clk    the block takes the request
+``X_in_req_ep``         in   4      link_clk    IN endpoint of the request
+``X_nrdy_valid``        in   1      link_clk    the controller has sent NRDY, one cycle for each
+``X_nrdy_ep``           in   4      link_clk    endpoint of the NRDY
+``X_nrdy_in``           in   1      link_clk    1 for an IN endpoint, 0 for an OUT endpoint
+``X_erdy_valid``        out  1      link_clk    the controller is to send ERDY
+``X_erdy_ready``        in   1      link_clk    the controller takes the ERDY
+``X_erdy_ep``           out  4      link_clk    endpoint of the ERDY
+``X_erdy_in``           out  1      link_clk    1 for an IN endpoint, 0 for an OUT endpoint
+======================  ===  =====  ==========  =================================================================
+
+The port-ownership pins are synchronous to ``core_clk``. Bit ``i`` of each
+belongs to downstream port ``i``.
+
+==================  ===  =====  ==========  ===========================================================
+port                dir  width  clock       meaning
+==================  ===  =====  ==========  ===========================================================
+``po_claim_ph``     in   4      core_clk    the phone asks for the port, held as a level
+``po_claim_hu``     in   4      core_clk    the head unit asks for the port, held as a level
+``po_owner_hu``     out  4      core_clk    owner of the port, 1 the head unit, 0 the phone
+``po_settled``      out  4      core_clk    no hand-over is running on the port
+``po_disc_req``     out  4      core_clk    the current owner is to disconnect the port
+``po_disc_ack``     in   4      core_clk    the disconnect is complete
+==================  ===  =====  ==========  ===========================================================
+
+Clocks, resets and test pins:
+
+==================  ===  =====  ==========  ===========================================================
+port                dir  width  clock       meaning
+==================  ===  =====  ==========  ===========================================================
+``core_clk``        in   1                  core clock, 125 MHz
+``core_rst_n``      in   1      async       core reset, active low
+``link_clk``        in   1                  link clock, 125 MHz from the SuperSpeed PLL
+``link_rst_n``      in   1      async       link reset, active low, for both adapters
+``tck``             in   1                  test clock, 25 MHz
+``trst_n``          in   1      async       TAP reset, active low
+``tms``             in   1      tck         sampled on the rising edge
+``tdi``             in   1      tck         sampled on the rising edge
+``tdo``             out  1      tck         changes on the falling edge
+``scan_en``         in   1      tck         1 shifts the chains, 0 captures; test enable of every clock gate
+``scan_in``         in   16     tck         chain inputs, bit ``c`` for chain ``c``
+``scan_out``        out  16     tck         chain outputs
+==================  ===  =====  ==========  ===========================================================
+
+``tdo`` has no high-impedance state. It is 0 outside Shift-IR and Shift-DR.
+``scan_en``, ``scan_in`` and ``scan_out`` have a meaning only in scan mode
+(``TEST_MODE`` set). In functional use ``scan_en`` must be held at 0.
+
+Streams
+-------
+
+The RX stream (controller to block), the TX stream (block to controller), the
+IN request and the ERDY port all follow one handshake:
+
+- A transfer happens at a rising edge of ``link_clk`` at which ``valid`` and
+  ``ready`` are both 1.
+- The sender does not wait for ``ready`` before it raises ``valid``. Once
+  ``valid`` is 1 it stays 1, and every field stays unchanged, until the
+  transfer happens. Only a reset or the MBIST test lock can withdraw an
+  offer.
+- The receiver may raise or drop ``ready`` in any cycle.
+
+A packet is one or more words, and its last word has ``last`` set. Every word
+of a packet carries the same endpoint (the block takes the first word's).
+``bytes`` and ``abort`` count only on the last word, and every other word
+carries four bytes. A packet of ``w`` words is ``4 (w - 1) + bytes`` bytes
+long. A zero-length packet is one word with ``last`` set and ``bytes`` 0, whose
+data is ignored. ``bytes`` 0 on the last word of a longer packet is not
+allowed.
+
+A controller starts at most one packet every four link cycles on a stream, so
+two first words on one stream are at least four cycles apart. USB 3 framing
+adds at least 20 bytes to every packet on the link, so a controller cannot
+deliver packets closer than that. A packet of fewer than four words is
+therefore followed by idle cycles on its stream.
+
+RX packets
+~~~~~~~~~~
+
+The controller forwards an OUT packet only on an endpoint whose
+``X_out_ready`` bit it has seen at 1. The block takes one credit from the
+endpoint in the cycle in which it accepts the packet's first word. While the
+side is open (out of reset, initialised and not test-locked) and the
+controller keeps the minimum packet spacing, ``X_rx_ready`` stays at 1, so an
+RX stream runs at one word per link cycle. The controller must still obey
+``X_rx_ready``.
+
+A packet becomes visible on the other side once its last word has been
+accepted and written. The paired IN endpoint's count then grows by one.
+
+TX packets
+~~~~~~~~~~
+
+The host asks for an IN packet through the controller, which raises
+``X_in_req_valid`` with the endpoint. The controller asks only on an endpoint
+whose ``X_in_ready`` bit it has seen at 1. The block takes one from that
+endpoint's count in the cycle in which it accepts the request. Requests are
+answered in the order in which they were accepted, one packet each, on the TX
+stream of the same side, with ``X_tx_ep`` equal to the requested endpoint.
+
+Once the first word of a packet is offered, ``X_tx_valid`` stays at 1 up to
+and including the last word. There is no gap inside a packet. Between
+packets ``X_tx_valid`` may be 0 for any number of cycles.
+
+A request on an endpoint whose count is 0 breaks the rule above. The block
+still accepts it and answers with one word carrying ``last``, ``bytes`` 0 and
+``tx_abort``, so that the controller is not left waiting.
 
 Endpoints and pipes
 -------------------
@@ -10,7 +156,9 @@ Each controller has sixteen OUT and sixteen IN endpoints (0 to 15). The
 endpoint map of a side turns an endpoint into a pipe. A pipe joins one OUT
 endpoint on one side with one IN endpoint on the other side, and its data
 flows from the OUT side to the IN side. Endpoint 15 of the head unit, OUT and
-IN, carries configuration and is never mapped.
+IN, carries configuration and is never mapped. The head unit's map entries for
+endpoint 15 can be written and read but are never used. The number of pipes is
+the parameter ``PIPES`` (default 24, accepted 8 to 32).
 
 Map entries
 -----------
@@ -19,27 +167,31 @@ Each side's map holds two complete maps (0 and 1) in 64 entries of 64 bits.
 The entry index is ``{map, direction, endpoint}``: bit 5 is the map, bit 4 the
 direction (0 OUT, 1 IN) and bits 3 to 0 the endpoint.
 
-=======  ==========  ===================================================================
-bits     field       meaning
-=======  ==========  ===================================================================
-4:0      pipe        0 to ``PIPES`` - 1
-5        valid       the endpoint is mapped
-7:6      type        0 control, 1 isochronous, 2 bulk, 3 interrupt
-18:8     max_packet  largest packet in bytes, 1 to 1024
-22:19    burst       the pipe holds up to ``burst + 1`` packets
-26:23    interval    isochronous service interval, ``1024 << interval`` core cycles (0 to 6)
-63:27    reserved    written as 0, read as written
-=======  ==========  ===================================================================
+=======  ==============  ===================================================================
+bits     field           meaning
+=======  ==============  ===================================================================
+4:0      ``pipe``        0 to ``PIPES`` - 1
+5        ``valid``       the endpoint is mapped
+7:6      ``type``        0 control, 1 isochronous, 2 bulk, 3 interrupt
+18:8     ``max_packet``  largest packet in bytes, 1 to 1024
+22:19    ``burst``       the pipe holds up to ``burst + 1`` packets
+26:23    ``interval``    isochronous service interval, ``1024 << interval`` core cycles (0 to 6)
+63:27    reserved        written as 0, read as written
+=======  ==============  ===================================================================
 
-After a core reset no endpoint is mapped, and the table's contents are kept
-(they are undefined after power-up). A write of ``MAP_SELECT`` loads the
-selected map from the table into the active copy, between packets. The first
-load after a core reset marks an ERDY pending on every endpoint that it maps.
-Writes of map entries go to the table only, and a write into the active map
-is refused, so a lookup never sees a half-written entry. The head unit writes
-the inactive map and then switches with one write of ``MAP_SELECT``.
-Packets already queued in a pipe stay in it and are offered on the pipe's IN
-endpoint under the new map.
+After a core reset no endpoint is mapped. The table's contents are kept over
+a core reset and are undefined after power-up. A write of ``MAP_SELECT`` loads
+the selected map from the table into the active copy, between packets.
+Writes of map entries go to the table only, and a write into the active map is
+refused, so a lookup never sees a half-written entry. The head unit writes the
+inactive map and then switches with one write of ``MAP_SELECT``.
+
+While a load runs, every ``X_out_ready`` and ``X_in_ready`` bit of both sides
+is 0. A packet whose first word or request was accepted before that is
+finished under the old map. Packets already queued in a pipe stay in it and
+are offered on the pipe's IN endpoint under the new map. After the load each
+endpoint's count is that of the pipe it now maps, and an unmapped endpoint's
+count is 0.
 
 A pipe must be mapped as OUT on exactly one side and as IN on the other side,
 with equal fields. The block does not check this. The sum over pipes of
@@ -50,16 +202,21 @@ Credits and readiness
 
 An OUT endpoint's credits start at 0. Once the core has finished its
 initialisation, each mapped OUT endpoint gets ``burst + 1`` credits. A credit
-comes back when a packet of the pipe has been sent completely on the IN side,
-or when a received packet is dropped. An IN endpoint's count is the number of
-complete packets queued for it. ``X_out_ready[n]`` and ``X_in_ready[n]`` are
-these counts above zero. The adapter takes one from the count in the link
-cycle in which it accepts a packet's first word or an IN request.
+comes back when a packet of the pipe has been sent completely on the IN side
+(with or without ``tx_abort``), or when a received packet is dropped. An IN
+endpoint's count is the number of complete packets queued for it.
+``X_out_ready[n]`` and ``X_in_ready[n]`` are these counts above zero. The
+adapter takes one from the count in the link cycle in which it accepts a
+packet's first word or an IN request, so a ready bit never lags an acceptance.
+The ready bits change at the edge that accepts, so they are current from the
+next cycle on. A credit given back reaches ``X_out_ready`` through the clock
+crossing a few cycles later.
 
 A received packet is dropped, and its credit returned, when it ends with
-``rx_abort``, when it is longer than the endpoint's ``max_packet``, when it
-arrives on an endpoint with no credit or no mapping, or when a link reset cuts
-it. Each drop counts in ``DROPPED``.
+``rx_abort``, when it is longer than the endpoint's ``max_packet``, or when a
+link reset cuts it. A packet that arrives on an endpoint with no credit or no
+mapping is dropped too, and takes and returns no credit. Each drop counts in
+``DROPPED``. A dropped packet is never offered on the other side.
 
 Isochronous pipes
 -----------------
@@ -67,7 +224,8 @@ Isochronous pipes
 For an isochronous pipe, the core counts service intervals of
 ``1024 << interval`` core cycles. An interval in which no packet of the pipe
 finishes on the IN side adds one to the pipe's missed-interval count
-(8 bits, saturating), which ``PIPE_STATUS`` reports.
+(8 bits, saturating), which ``PIPE_STATUS`` reports. A packet that ends with
+``tx_abort`` does not count as finished.
 
 NRDY and ERDY
 -------------
@@ -75,9 +233,66 @@ NRDY and ERDY
 When a controller reports NRDY on an endpoint, an ERDY is marked pending for
 it. Once the endpoint's count is above zero the adapter issues ERDY on
 ``X_erdy_*`` and the mark is cleared. If the count is already above zero, the
-ERDY follows at once. After a core reset, the first map load marks an ERDY pending on every
-endpoint it maps. A map switch first issues ERDY on every endpoint that has one
-pending under the old map.
+ERDY follows at once. A second NRDY on an endpoint that already has a mark
+adds nothing, so it is answered by one ERDY.
+
+After a core reset, the first map load marks an ERDY pending on every
+endpoint it maps. A link reset marks one pending on every mapped endpoint of
+both sides, because the controllers may have lost an NRDY in it. A map switch
+first issues ERDY on every endpoint that has one pending under the old map. A
+host that saw NRDY waits for ERDY, and an extra ERDY only makes it retry.
+
+The head unit's endpoint 15 has no pipe. The configuration unit keeps its
+counts and its pending ERDYs under the same rules.
+
+Data integrity
+--------------
+
+Every stored line of 128 bits carries two (72,64) Hsiao SEC-DED codes, one for
+each half. On the way out a single-bit error in a half is corrected, so the
+controller sees the data as it was received, and it counts in
+``ECC_CORRECTED``. A double-bit error in a half is passed on uncorrected, the
+packet is sent to its end and its last word carries ``tx_abort``, and it
+counts in ``ECC_UNCORRECTED``. Errors of three bits or more in a half may go
+unnoticed or be miscorrected.
+
+``ECC_INJECT`` flips bits of the stored copy of the next line written by
+either buffer engine. Bit 0 of a line is bit 0 of the line's first word, so
+both injected patterns lie in the low half. Values 0 and 3 inject nothing.
+
+Latency
+-------
+
+Both figures are taken on an idle block, with no other traffic, and counted in
+link cycles. The limits are the specification's.
+
+==========================================  ===================================================================  =====  =======
+figure                                      from, to                                                             limit  planned
+==========================================  ===================================================================  =====  =======
+``rx_to_ready_cycles``                      edge that accepts a packet's last RX word, to the first edge at      16     12
+                                            which the paired ``in_ready`` bit on the other side is 1
+``in_to_data_cycles``                       edge that accepts an IN request, to the first edge at which          16     13
+                                            ``tx_valid`` is 1 for that packet's first word
+==========================================  ===================================================================  =====  =======
+
+The first figure assumes the IN endpoint's count was 0 before. The second
+assumes ``tx_ready`` is 1 and the TX stream was idle.
+
+Port ownership
+--------------
+
+After a core reset the head unit owns all four downstream ports and each is
+settled. A port changes owner only when the other host claims it while its
+owner does not. The hand-over then runs:
+
+#. ``po_settled[i]`` falls and ``po_disc_req[i]`` rises.
+#. Once ``po_disc_ack[i]`` is 1, ``po_owner_hu[i]`` flips and
+   ``po_disc_req[i]`` falls.
+#. Once ``po_disc_ack[i]`` is 0 again, ``po_settled[i]`` rises.
+
+A hand-over that has started always finishes. Claims are looked at only while
+the port is settled, so a claim that changes during a hand-over takes effect
+afterwards. When both hosts claim a port in one cycle, its owner keeps it.
 
 Configuration commands
 ----------------------
@@ -105,10 +320,23 @@ opcode  command               address
 
 The answer holds three words for each command: the command's header with its
 status in bits 23:16, then the low and high data words (the value read, or the
-value written). Status 0 is done, 1 an unknown opcode or address, 2 a write to
-the active map, which is refused and changes nothing. A packet whose length is
-not a multiple of 12 bytes, or is over 48, is answered with one command's
-three words, header 0x00030000 and zero data.
+value written).
+
+======  =========================================================================
+status  meaning
+======  =========================================================================
+0       done
+1       unknown opcode or address, or a write to a read-only register; nothing changes
+2       write to the active map, refused; nothing changes
+3       malformed packet
+======  =========================================================================
+
+A packet whose length is not a multiple of 12 bytes, or is over 48, or is a
+zero-length packet, is answered with one command's three words, header
+0x00030000 and zero data. An address with bits set outside those listed above
+is unknown. The commands of one packet are carried out in order, each complete
+before the next starts. A ``MAP_SELECT`` write is complete when the load has
+finished, so a later map write in the same packet sees the new active map.
 
 OUT endpoint 15 has one credit while the configuration unit is idle. It has
 none from the acceptance of a command packet until its answer has been sent.
@@ -122,30 +350,117 @@ address    name                 access  contents
 =========  ===================  ======  ========================================================
 0x0000     ``ID``               read    0x45505201
 0x0001     ``PIPES``            read    the value of ``PIPES``
-0x0002     ``MAP_SELECT``       r/w     bit 0 the active map, bit 1 a map is loaded (read only); a write loads the map given by bit 0
-0x0003     ``ECC_INJECT``       r/w     1 flips data bit 0, 2 flips data bits 0 and 1 of the next line written; clears itself
-0x0004     ``ECC_CORRECTED``    r/w     single-bit errors corrected (16 bits, saturating); a write clears
-0x0005     ``ECC_UNCORRECTED``  r/w     double-bit errors found (16 bits, saturating); a write clears
+0x0002     ``MAP_SELECT``       r/w     bit 0 the active map, bit 1 a map is loaded (read only);
+                                        a write loads the map given by bit 0
+0x0003     ``ECC_INJECT``       r/w     1 flips data bit 0, 2 flips data bits 0 and 1 of the next
+                                        line written; clears itself
+0x0004     ``ECC_CORRECTED``    r/w     single-bit errors corrected (16 bits, saturating); a write
+                                        clears
+0x0005     ``ECC_UNCORRECTED``  r/w     double-bit errors found (16 bits, saturating); a write
+                                        clears
 0x0006     ``FREE_PAGES``       read    free pages, 0 to 256
-0x0007     ``DROPPED``          r/w     received packets dropped (16 bits, saturating); a write clears
-0x0100+p   ``PIPE_STATUS``      read    pipe ``p``: bits 4:0 credits, 12:8 queued packets, 23:16 missed intervals, 24 ERDY pending OUT, 25 ERDY pending IN
+0x0007     ``DROPPED``          r/w     received packets dropped (16 bits, saturating); a write
+                                        clears
+0x0100+p   ``PIPE_STATUS``      read    pipe ``p``: bits 4:0 credits, 12:8 queued packets,
+                                        23:16 missed intervals, 24 ERDY pending OUT,
+                                        25 ERDY pending IN
 =========  ===================  ======  ========================================================
 
-Port ownership
---------------
+Unused bits read 0. ``PIPE_STATUS`` of a pipe at or above ``PIPES`` is an
+unknown address. After a core reset ``MAP_SELECT`` reads 0 and every counter
+reads 0. ``FREE_PAGES`` reads 256 once the initialisation has finished.
 
-After a core reset the head unit owns all four downstream ports and each is
-settled. A port changes owner only when the other host claims it while its
-owner does not. The hand-over then runs: ``po_settled[i]`` falls and
-``po_disc_req[i]`` rises; once ``po_disc_ack[i]`` is 1, ``po_owner_hu[i]``
-flips and ``po_disc_req[i]`` falls; once ``po_disc_ack[i]`` is 0 again,
-``po_settled[i]`` rises. A hand-over that has started always finishes. When
-both hosts claim a port in one cycle, its owner keeps it.
+Port timing
+-----------
+
+The budgets are the specification's. Each is the part of the clock period
+that the outside uses, counted from the mean clock arrival at the block's
+port registers. The inside has the rest, less the clock uncertainty.
+
+========================================  ================  ========  ===========  ======
+ports                                     modes             clock     in and out   load
+========================================  ================  ========  ===========  ======
+``ph_*``, ``hu_*``                        func, mbist       link_clk  3.2 ns       10 fF
+``po_*``                                  func, mbist       core_clk  4.0 ns       30 fF
+``tms``, ``tdi``, ``tdo``, ``scan_*``     every mode        tck       16 ns        30 fF
+every other port                          shift, capture    tck       16 ns        30 fF
+========================================  ================  ========  ===========  ======
+
+The driver is ``sg13g2_buf_4`` on every input. The least input and output
+delay is 0 ns, so the hold side of every port is checked as well. ``tdo``
+leaves on the falling edge of ``tck`` and is taken on the next rising edge.
+
+Resets
+------
+
+The three resets are active low and asserted asynchronously. Each is released
+through its own domain's synchronizer, ``trst_n`` in the TAP. No port accepts
+a transfer while the logic behind it is in reset: while ``core_rst_n`` or
+``link_rst_n`` is low, and until the core has finished its initialisation,
+``X_rx_ready``, ``X_in_req_ready``, ``X_out_ready`` and ``X_in_ready`` of both
+sides are 0, ``X_erdy_valid`` is 0, and ``X_tx_valid`` is 0 except for the
+ending word described below. A transfer offered in the first cycle after a
+release is not taken, and changes nothing.
+
+A reset of either domain clears both sides of every crossing in both
+adapters.
+
+Core reset alone
+  Every buffered packet is dropped. The free-page bitmap is rebuilt and the
+  flow state, counters and ``MAP_SELECT`` are cleared before any ready bit
+  rises. No endpoint is mapped until the head unit loads a map, so only the
+  head unit's endpoint 15 becomes ready (OUT 15 with one credit). The map
+  table keeps its contents. Port ownership returns to the head unit on every
+  port, settled. The test lock is cleared. The TAP is not affected.
+
+Link reset alone
+  The core keeps its buffered packets, map and flow state. An RX packet that
+  the reset cuts is dropped and its credit returned. After the release the
+  adapters get every count back from the core (credits of each mapped OUT
+  endpoint, queued packets of each mapped IN endpoint) and the ready bits
+  rise. An ERDY is marked pending on every mapped endpoint. Port ownership and
+  the TAP are not affected.
+
+TAP reset alone
+  The TAP goes to Test-Logic-Reset, with ``IDCODE`` selected and
+  ``TEST_MODE`` and ``MBIST_CTRL`` cleared. A running MBIST stops, and the
+  test lock stays set until a core reset. Functional traffic is not affected
+  otherwise.
+
+A TX packet that a reset of either domain cuts ends with one word that carries
+``X_tx_last``, ``X_tx_abort`` and ``X_tx_bytes`` 0. It may be offered while
+the reset is still asserted or after its release, and it comes before any
+other TX word. The cut packet is lost and its credit returned, so the host's
+retry gets the pipe's next packet. The port stage that ends the packet is
+reset only when both domains are in reset.
+
+A controller must not continue an RX packet that a reset has cut. The next
+word it offers is taken as the first word of a new packet. After a core reset
+such a tail is dropped as a packet to an unmapped endpoint, except on the head
+unit's endpoint 15, where it is taken as a command packet.
+
+MBIST and scan mode
+-------------------
+
+MBIST is started through the TAP. The start sets a test lock in the core
+domain, which only ``core_rst_n`` clears. While the lock is set every port is
+held as in reset: all ready bits are 0 and nothing is accepted. Packets in
+progress are cut as by a core reset, and a TX packet in progress ends with
+``X_tx_last`` and ``X_tx_abort``. MBIST overwrites the memories, so
+functional traffic restarts only after a core reset.
+
+Writing 1 to ``TEST_MODE`` puts the block in scan mode. Both clock trees then
+run from ``tck`` and ``core_rst_n`` resets both domains directly, without the
+synchronizers. The clock muxes are not glitch-free, so the state of the core
+and link domains is undefined after any change of ``TEST_MODE``, and a core
+reset must follow before functional use.
 
 Test access port
 ----------------
 
-The instruction register has four bits. Its reset value selects ``IDCODE``.
+The TAP follows IEEE 1149.1. The instruction register has four bits, and
+Capture-IR loads 0001. Its reset value selects ``IDCODE``. Every register is
+shifted least significant bit first.
 
 ======  ================  ==========================================================
 code    instruction       data register
@@ -157,5 +472,54 @@ code    instruction       data register
 0xF     ``BYPASS``        1 bit
 ======  ================  ==========================================================
 
-Every other code selects ``BYPASS``. MBIST runs the enabled groups in the
-order A, B, C. The fail flags are numbered as in the unit interfaces note.
+Every other code selects ``BYPASS``. Capture-DR loads ``IDCODE``, the current
+``MBIST_CTRL`` with bit 0 as 0, the current status, the current ``TEST_MODE``,
+or 0 for ``BYPASS``. Update-DR of ``MBIST_CTRL`` with bit 0 set starts a run
+with the groups given in the same write. A start while a run is busy is
+ignored.
+
+MBIST runs the enabled groups in the order A (banks 0 and 2), B (banks 1 and
+3) and C (both maps, both descriptor queues and the page links). A start
+clears the fail flags and ``done``. ``busy`` is 1 while the run goes on, and
+``done`` rises at its end and stays until the next start or a core reset. The
+fail flags are sticky and are valid once ``done`` is 1. Flag ``m`` is status
+bit ``2 + m``, with the macros numbered as in the unit interfaces note. A run
+of all three groups takes under 15,000 core cycles.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one address or resource in one cycle, the
+outcome is fixed as below, or stated to be free.
+
+========================================================  ==========================================================================
+case                                                      outcome
+========================================================  ==========================================================================
+two or more updates of one pipe in one cycle in           all are applied and none is lost: the pipe's counts change by the sum of
+``u_flow``                                                the increments and decrements
+acceptance and a count returned on one endpoint in one    both apply, so the count is unchanged
+link cycle
+configuration write of a map entry and a lookup of the    the write goes to the table only and a write into the active map is
+same entry                                                refused, so the lookup sees the active copy unchanged
+``MAP_SELECT`` write and packets in flight                the load waits until no packet is between its first and last word on
+                                                          either side; see Map entries
+a page freed and a page allocated in one cycle            the freed page can be allocated from the next cycle, not in the same one
+both engines scanning the free bitmap in one cycle        the phone engine takes the lowest free page and the head-unit engine the
+                                                          highest; when only one page is left the phone engine takes it and the
+                                                          other waits a cycle
+ports waiting for a lent bank slot                        lowest port number wins: 0 phone RX, 1 head RX, 2 phone TX, 3 head TX
+two single-port memory accesses (descriptor queue,        the order is free; each request is served and none is lost
+page links) in one cycle
+both hosts claiming one port in one cycle                 the owner keeps it
+ERDY issued and NRDY on one endpoint in one cycle         the ERDY goes out, and the NRDY marks a new pending ERDY, issued once
+                                                          the count is above zero
+two NRDYs on one endpoint before its ERDY                 one pending mark, one ERDY
+``ECC_INJECT`` and both engines writing a line in one     both lines are flipped and the register clears
+cycle
+a counter cleared by a write in the cycle of an event     the order is free: the register then reads 0 or 1
+a register read while its value changes                   the order is free: the answer holds the value of one cycle
+two IN requests on one side                               answered in the order accepted
+========================================================  ==========================================================================
+
+Within a pipe, packets are offered on the IN side in the order in which their
+last words were accepted on the OUT side.

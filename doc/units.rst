@@ -14,22 +14,22 @@ link-domain logic on ``link_clk_tree``, both from ``u_clkrst``.
 Units
 -----
 
-================================  ======================  ==========================================
-instance                          module                  notes
-================================  ======================  ==========================================
-``u_clkrst``                      ``epr_clkrst``          test clock muxes, reset synchronizers
-``u_ph_adapter``, ``u_hu_adapter``  ``epr_adapter``       one module, both sides
-``u_ph_map``, ``u_hu_map``        ``epr_map``             64x64 table in ``u_table``
-``u_flow``                        ``epr_flow``            per-pipe flow state
-``u_p2h``, ``u_h2p``              ``epr_engine``          one module, both directions
-``u_bufmgr``                      ``epr_bufmgr``          queues ``u_queue_p2h``, ``u_queue_h2p``, links ``u_links``
-``u_xbar``                        ``epr_xbar``            bank crossbar
-``u_bank0`` to ``u_bank3``        ``epr_bank``            ``u_data_lo``, ``u_check``, ``u_data_hi``
-``u_owner``                       ``epr_owner``           port ownership
-``u_cfg``                         ``epr_cfg``             configuration unit
-``u_mbist``                       ``epr_mbist``           March C- sequencer, groups, test lock
-``u_tap``                         ``epr_tap``             1149.1 TAP
-================================  ======================  ==========================================
+====================================  ======================  ============================================
+instance                              module                  notes
+====================================  ======================  ============================================
+``u_clkrst``                          ``epr_clkrst``          test clock muxes, reset synchronizers
+``u_ph_adapter``, ``u_hu_adapter``    ``epr_adapter``         one module, both sides
+``u_ph_map``, ``u_hu_map``            ``epr_map``             64x64 table in ``u_table``
+``u_flow``                            ``epr_flow``            per-pipe flow state
+``u_p2h``, ``u_h2p``                  ``epr_engine``          one module, both directions
+``u_bufmgr``                          ``epr_bufmgr``          queues ``u_queue_p2h``, ``u_queue_h2p``, links ``u_links``
+``u_xbar``                            ``epr_xbar``            bank crossbar
+``u_bank0`` to ``u_bank3``            ``epr_bank``            ``u_data_lo``, ``u_check``, ``u_data_hi``
+``u_owner``                           ``epr_owner``           port ownership
+``u_cfg``                             ``epr_cfg``             configuration unit
+``u_mbist``                           ``epr_mbist``           March C- sequencer, groups, test lock
+``u_tap``                             ``epr_tap``             1149.1 TAP
+====================================  ======================  ============================================
 
 Every macro sits in an ``epr_sram`` wrapper, and the macro itself is the
 wrapper's ``u_macro``. So the seventeen macros are
@@ -40,13 +40,13 @@ wrapper's ``u_macro``. So the seventeen macros are
 
 Small wrappers:
 
-=====================  =============================================  ===========================
-module                 ports                                          cell
-=====================  =============================================  ===========================
-``epr_clock_gate``     ``clk``, ``enable``, ``test_enable``, ``gclk``  ``sg13g2_slgcp_1``
-``epr_clock_mux``      ``clk0``, ``clk1``, ``select``, ``clk``        ``sg13g2_mux2_2``
-``epr_sync``           ``clk``, ``rst_n``, ``d``, ``q``, ``WIDTH``    two flops per bit
-=====================  =============================================  ===========================
+=====================  ================================================  ===========================
+module                 ports                                             cell
+=====================  ================================================  ===========================
+``epr_clock_gate``     ``clk``, ``enable``, ``test_enable``, ``gclk``    ``sg13g2_slgcp_1``
+``epr_clock_mux``      ``clk0``, ``clk1``, ``select``, ``clk``           ``sg13g2_mux2_2``
+``epr_sync``           ``clk``, ``rst_n``, ``d``, ``q``, ``WIDTH``       two flops per bit
+=====================  ================================================  ===========================
 
 Clocks and resets
 -----------------

@@ -1,0 +1,169 @@
+Design review
+=============
+
+Before any design work the plan was reviewed against the customer's
+requirements by reviewers who had no part in it. They worked concrete cases
+through it (area and pins against the floorplan, budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards) and reported
+only faults they could show with a failing case. Every finding below was
+checked against the plan and the kit's views, and the plan was fixed before
+the specification was written. No target was relaxed.
+
+Bench runs are named by their plusargs. Flow runs are named by the stage and
+the check that reads them. Every row is still planned, and its status changes
+when the run that covers it has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 30 24 6
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - R1
+     - serious
+     - Ready flags were computed in the core and reached the pins about 10
+       link cycles after an acceptance. A 16-byte packet followed at once by a
+       1,024-byte packet on one pipe was accepted on a stale flag and
+       over-committed the pipe's pages. A second IN request within 10 cycles
+       found nothing to send.
+     - Readiness is consumed where it is granted. Per-endpoint counts in the
+       link domain are taken in the cycle of acceptance and replenished by
+       ``u_flow`` through the crossing.
+     - ``+test=credit_limit`` (back-to-back packets at exactly the credit
+       limit), ``+test=in_drain`` (IN requests draining a pipe back to back),
+       Murphi cycle model (``make model``)
+     - planned
+   * - R2
+     - serious
+     - A 2-bit ``bytes`` field (0 meaning 4) could not carry a zero-length
+       packet, so a transfer ending in one never completed on the other host.
+     - ``rx_bytes`` and ``tx_bytes`` are 3 bits (0 to 4). A lone last beat
+       with 0 bytes is a zero-length packet, with a length-0 descriptor and no
+       page.
+     - ``+test=zlp`` (a zero-length packet after a maximum-size transfer, both
+       directions)
+     - planned
+   * - R3
+     - serious
+     - The W column starts above the keep-out at y 400, but the bottom band
+       ended at y 340. About 400 phone-side nets to bank 3 and ``u_bufmgr``
+       had a 40 um gap with 166 tracks.
+     - Bands re-split to about 500, 450 and 240 um (bottom to top), so the
+       bottom band borders the W column over at least 100 um.
+     - floorplan check (border length, after the floorplan stage);
+       global-route congestion map of the first placement
+     - planned
+   * - R4
+     - serious
+     - A reset of one domain left the other half of each crossing running. A
+       core reset at word 100 of 256 let the link side accept 16 more words
+       into logic in reset, and the engine then queued the tail as a new
+       packet.
+     - A reset of either domain clears both sides of every adapter crossing,
+       asserted asynchronously and released through each domain's own
+       synchronizer. Link-side readies stay 0 while either side is in reset
+       or initializing. A cut TX packet ends with ``last`` and ``tx_abort``.
+     - ``+test=reset_core``, ``+test=reset_link``, ``+test=reset_tap`` (each
+       reset alone in mid-traffic, with an access in the first cycle after
+       release)
+     - planned
+   * - R5
+     - serious
+     - Pending ERDYs were lost or misdirected. After an NRDY, a core reset
+       left the endpoint waiting forever. An NRDY on IN 15, which has no
+       pipe, was never answered. After a map switch a pipe's pending ERDY went
+       out on an endpoint that never saw NRDY.
+     - The first map load after a core reset marks an ERDY pending on every
+       endpoint it maps. ``u_cfg`` keeps endpoint 15's readiness and pending
+       ERDYs. A map switch first issues ERDY on every endpoint pending under
+       the old map.
+     - ``+test=erdy_reset`` (NRDY, core reset, data), ``+test=erdy_ep15``
+       (NRDY on IN 15 before the answer is queued), ``+test=erdy_switch``
+       (NRDY, map switch)
+     - planned
+   * - R6
+     - serious
+     - Every packet started in bank 0, so a stream of 16-byte packets used
+       only bank 0, all four ports needed it in their one owned slot, and
+       shorter packets stalled.
+     - A packet starts in the bank that its port owns at the first write
+       (``s``). Line ``l`` lies in bank ``(s + l) mod 4``, and ``s`` is kept
+       in the descriptor.
+     - ``+test=short_packets`` (16-byte packets on all four streams at full
+       rate, no back-pressure)
+     - planned
+   * - R7
+     - serious
+     - A linked free list in the single-port 256x16 gave one page every other
+       cycle, below what two RX streams of short packets need, and the
+       descriptor queues needed a write and a read every cycle.
+     - Free pages are a 256-bit flop bitmap with a find-first-set scan for
+       each engine, and the 256x16 holds only links. The interface states
+       that a controller starts at most one packet every four link cycles on
+       a stream, which bounds each queue at one write and one read every four
+       cycles.
+     - ``+test=min_spacing`` (packets at that spacing on all four streams)
+     - planned
+   * - R8
+     - moderate
+     - Words crossed the clock boundary one per core cycle, so a link clock
+       600 ppm faster than the core clock filled the RX FIFO after about
+       27,000 words and then back-pressured the stream.
+     - Lines cross the boundary. The link side packs and unpacks words, and
+       the core moves up to one line a cycle for each port.
+     - ``+test=workload +link_ppm=600`` (the sustained workload with
+       ``link_clk`` 600 ppm fast)
+     - planned
+   * - R9
+     - moderate
+     - The E column (0.57 mm2) held about 23,000 cells, 77 to 83% full before
+       scan and repair.
+     - ``u_cfg`` moves to the east end of the bottom band. No region starts
+       above 70%.
+     - placement density map of the first placed run; floorplan check
+       (utilization by region)
+     - planned
+   * - R10
+     - serious
+     - One delay cell on every macro input, BIST inputs included (1,958),
+       came to 1.7 to 2.1% of cell area and left nothing of the 2% hold-buffer
+       limit for scan and crossings. Address hold also grows to 1.38 ns at a
+       0.6 ns clock slew.
+     - Each macro's ``A_BIST_DIN`` is one background net (March C- writes
+       solid words), which saves about 770 delay cells. Macro inputs are
+       budgeted at 1.3%, and the clock slew at macro pins is held to 0.15 ns.
+     - hold-buffer share script after routing; clock slew at the macro pins
+       from sign-off timing
+     - planned
+   * - R11
+     - moderate
+     - MBIST entry was not ordered against traffic. RX engines could still
+       write lines in the cycle before ``A_BIST_EN`` rose, and a TAP reset in
+       mid-MBIST released the ports while ``u_flow`` still counted packets
+       whose descriptors March had overwritten.
+     - A sticky core-domain test lock, set at MBIST start and cleared only by
+       ``core_rst_n``, holds every functional ``A_MEN`` and port ready at 0.
+       ``A_BIST_EN`` first changes two cycles later. After a core reset the
+       free bitmap is rebuilt before any ``out_ready`` rises.
+     - ``+test=mbist_traffic`` (MBIST started under traffic),
+       ``+test=mbist_tap_reset`` (TAP reset in mid-MBIST, then a core reset
+       and traffic)
+     - planned
+   * - R12
+     - moderate
+     - Straps over the W column are fed from the north alone, because the
+       keep-out stops the south bar. The first estimate gives about 20 mV at
+       1.25 times the load, against 24 mV.
+     - Wider north bar and half the strap pitch over the W column.
+     - sign-off drop analysis under both loads; the drop map
+     - planned
+
+One proposal was not taken: two-port 256x32 macros for the descriptor queues
+(R7). USB 3 framing keeps a controller to one packet start every four link
+cycles on a stream, so each queue sees at most one write and one read in four
+cycles, which a single-port macro serves at half its rate. The macro set
+stays as specified.

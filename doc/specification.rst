@@ -1,0 +1,685 @@
+Chert-EPR specification
+=======================
+
+Chert-EPR is the dual-host endpoint reflector of an automotive USB 3 hub. A
+phone and the car's head unit can each act as host. Two SuperSpeed device
+controllers face them, and this block joins their endpoints: data that one
+host sends to an OUT endpoint is buffered here and offered to the other host
+on the IN endpoint that the endpoint map pairs with it. The block also hands
+each of four downstream ports to one host, and it carries its own production
+test (a TAP, sixteen scan chains and memory BIST).
+
+It is one hard macro of the hub chip on IHP SG13G2, built with the kit's
+single-port SRAM macros and timed at 125 MHz on both the core and the link
+clock. It holds about 100,000 cells and 17 SRAM macros in a 2,625 x 2,019 um
+outline. We keep it as one flat level, ``chert_epr``. At this size one
+sign-off run covers it, and the two link adapters are too small to repay a
+partition's boundary budgets.
+
+What the controllers and the head unit see at the ports and registers is
+given in the Interface note. Module names and the signals between units are
+given in the Unit interfaces note.
+
+Targets
+-------
+
+The targets are the customer's and are repeated here as they were given. We
+relax none of them.
+
+- Setup at slow, 1.08 V, 125 C with OCV; hold at slow and fast; all modes
+- Uncertainty: setup 240 ps, hold 50 ps
+- Input and output delay: controller streams 3.2 ns on the link clock
+  (abutting neighbors); port ownership 4.0 ns on core; TAP and scan pins 16 ns
+  on TCK
+- Skew within a domain 0.6 ns
+- Starting utilization 62%
+- Hold buffers under 2% of cell area
+- Chain lengths within 1% of each other; scan wiring under 5% of routed signal
+  wirelength
+- Static IR drop 2% per rail at 1.25 times the larger of the four-stream
+  workload and the most parallel MBIST group
+
+Exit criteria:
+
+- Every mode meets timing at both corners, and IR holds under both loads.
+- Scan shift passes through all sixteen chains and MBIST passes on every
+  macro, in simulation of the final netlist.
+- The top-level owner receives the GDS, netlist, per-mode constraints,
+  abstract and timing views, and the chain and BIST description for the test
+  program. The job is done when they accept the hand-off.
+
+The requirements add four figures that the testbench measures. They are the
+specification's limits too.
+
+======================  =============  ==========================================================
+figure                  limit          meaning
+======================  =============  ==========================================================
+``stream_mbps``         at least 2000  all four streams together, one word per link cycle each
+``rx_to_ready_cycles``  at most 16     last RX word to ``in_ready`` on the other side, idle block
+``in_to_data_cycles``   at most 16     IN request to the first TX word, idle block
+``mbist_cycles``        under 15,000   core cycles for a full MBIST run, all groups
+======================  =============  ==========================================================
+
+Size is set by the number of pipes, ``PIPES``: 24 planned and 8 to 32
+accepted. The first trial synthesis fixes ``PIPES`` within that range so that
+the netlist comes nearest 100,000 cells.
+
+Units
+-----
+
+Instance names are fixed. Each unit is one module or a few, one module per
+file. SRAMs, clock gates, clock muxes and synchronizers sit behind wrappers.
+
+==================================  ==============  ==========  ==============================  ============
+instance                            unit            clock       placed in                       cells (est.)
+==================================  ==============  ==========  ==============================  ============
+``u_ph_adapter``, ``u_hu_adapter``  link adapter    link, core  W and E column                  2 x 9,000
+``u_ph_map``, ``u_hu_map``          endpoint map    core        top band, W and E ends          2 x 2,000
+``u_flow``                          per-pipe flow   core        middle band, centre             18,000
+``u_p2h``, ``u_h2p``                buffer engines  core        write side in the sending       2 x 7,000
+                                                                column, read side in the
+                                                                receiving column
+``u_bufmgr``                        buffer manager  core        bottom band, centre             10,000
+``u_xbar``                          bank crossbar   core        at the bank rows' pin edges     12,000
+``u_bank0`` to ``u_bank3``          data banks      core        bank rows                       (macros)
+``u_owner``                         port ownership  core        top band, centre                1,000
+``u_cfg``                           configuration   core        bottom band, east end           8,000
+``u_mbist``                         MBIST           core        middle band, collars at macros  8,000
+``u_tap``                           1149.1 TAP      tck         bottom band, west end           1,500
+``u_clkrst``                        clocks, resets  all         near each clock pin             300
+==================================  ==============  ==========  ==============================  ============
+
+The estimates add up to about 95,000 cells before scan, clock tree and
+repair, which bring the netlist to about 100,000. ``u_flow``, the maps' flop
+copies and the engines' head-descriptor caches scale with ``PIPES``.
+
+Data path
+---------
+
+We move data in lines. A host's OUT packet enters its adapter at one word
+(32 bits) per link cycle. The adapter packs four words into a 128-bit line in
+the link domain, and its RX line FIFO carries whole lines into the core. The
+core can move one line per cycle for each port, four times what a stream
+needs, so a link clock that runs faster than the core clock by any crystal
+tolerance is absorbed without back-pressure.
+
+The sending engine adds two (72,64) Hsiao SEC-DED codes, one for each 64-bit
+half, making 144 bits, and writes the line into a page. A page is 128 bytes,
+eight lines. Line ``l`` of a packet that starts in bank ``s`` lies in bank
+``(s + l) mod 4`` at row ``{p, l/4}`` of page ``p``. Each bank thus holds two
+lines of every page, and 256 pages fill the 512 rows. The engine picks ``s``
+as the bank that its port owns in the cycle of the first write and keeps it
+in the descriptor, so short packets spread over all banks.
+
+On ``last`` the engine writes the descriptor (first page, start bank, byte
+length, flags) to its direction's queue and tells ``u_flow``, which grants
+the paired IN endpoint one more packet. The named fields take 8 + 2 + 11 = 21
+of the queue's 32 bits. An IN request for that endpoint starts the receiving
+engine. It keeps each of its pipes' head descriptors in flops, reads the lines
+in order, corrects single-bit errors, flags a double-bit error by ``tx_abort``
+on the packet's last word, and frees each page once its last line is read. Its
+adapter unpacks lines into words in the link domain.
+
+A zero-length packet is one beat with ``last`` and ``bytes`` 0. Its
+descriptor has length 0 and no page.
+
+Pages and queues
+~~~~~~~~~~~~~~~~
+
+Free pages are a 256-bit flop bitmap. Each sending engine takes pages by a
+find-first-set scan from its own end (the phone engine ``u_p2h`` from page 0
+up, the head-unit engine ``u_h2p`` from page 255 down), so both can allocate
+in one cycle. The page links, one entry per page, are the only content of the
+256x16 macro.
+
+A controller starts at most one packet every four link cycles on a stream,
+because USB 3 framing adds at least 20 bytes to every packet. Each direction's
+descriptor queue therefore sees at most one write (a packet ending on the
+sending stream) and one read (a packet starting on the receiving stream)
+every four cycles, which a single-port 256x32 serves at half its rate. The
+page links see one write per page that an RX stream crosses and one read per
+page that a TX stream crosses, at most four accesses in 32 cycles.
+
+The map entries bound the pages in use: the sum over pipes of
+``(burst + 1) * ceil(max_packet / 128)`` is at most 256. Every packet but a
+zero-length one takes at least one page, so the packets queued in both
+directions together stay within 256 too, and each 256-entry queue is deep
+enough.
+
+Bank schedule
+~~~~~~~~~~~~~
+
+The crossbar serves four ports (0 phone RX, 1 head RX, 2 phone TX, 3 head TX)
+and four banks on a rotating schedule. In cycle ``t``, port ``k`` owns bank
+``(k + t) mod 4``, so no two ports meet on a bank. A port that wrote or read
+line ``l`` in bank ``(s + l) mod 4`` in cycle ``t`` owns bank
+``(s + l + 1) mod 4`` in cycle ``t + 1``, which holds line ``l + 1``. A run of
+lines therefore moves at one per cycle with no wait.
+
+A slot whose owner has nothing to do is lent to another port that waits for
+that bank. When several wait, the lowest port number wins. An idle block thus
+has no slot wait, and the latency figures below need none. Under full load
+with nothing to lend, a line waits at most three cycles for its bank. A
+stream brings one line every four cycles, so it never falls behind.
+
+Flow control
+------------
+
+Flow control follows USB 3. ``out_ready[n]`` tells the controller that OUT
+endpoint ``n`` has room for one more packet of its maximum size, so the
+controller can answer ACK or NRDY. ``in_ready[n]`` tells it that IN endpoint
+``n`` has a packet.
+
+Readiness is consumed where it is granted. Each adapter keeps a count per
+endpoint in the link domain (credits for OUT endpoints, queued packets for IN
+endpoints), takes one away in the cycle that it accepts a packet's first word
+or an IN request, and gets them back from ``u_flow`` through the crossing. The
+ready flags are these counts above zero, so a flag never lags an acceptance.
+
+Inside the core, ``u_flow`` keeps per-pipe credits and queue counts in flops
+and reads, checks and writes them in one core cycle, because back-to-back
+packets of one pipe arrive on consecutive cycles. Its four readers (both
+adapters and both engines) send registered requests, and ``u_flow`` merges
+all same-cycle updates of one pipe by summing them, so none is lost. This
+register file fans out to four readers every cycle, so we place it at the
+centre of the middle band, where all four reach it in one stage.
+
+When the controller has sent NRDY it reports it on ``nrdy_*``. ``u_flow``
+marks an ERDY pending for that pipe, and the adapter issues ``erdy_*`` once
+the endpoint becomes ready. Endpoint 15 on the head side has no pipe, so
+``u_cfg`` keeps its readiness and pending ERDYs itself. A map switch first
+issues ERDY on every endpoint that has one pending under the old map. After a
+core reset the first map load marks an ERDY pending on every endpoint it maps,
+because a host that saw NRDY waits for ERDY and an extra ERDY only makes it
+retry.
+
+Credit and ERDY handling is a link-protocol ordering job, so it is
+model-checked in Murphi before its RTL is written. One model covers the
+messages (NRDY, ERDY, credit grants and returns, map switches and resets),
+and one follows ``u_flow`` cycle by cycle with both clock crossings, its
+tables and only the stalls and bypasses stated here. They check that no
+credit is lost or duplicated, that every NRDY is answered by an ERDY, that
+packets of a pipe stay in order, and that nothing deadlocks. ``make model``
+runs them outside CI. Each counterexample becomes a testbench run.
+
+Configuration and port ownership
+--------------------------------
+
+Configuration commands arrive on the head unit's OUT endpoint 15 and are
+answered on its IN endpoint 15, which is never mapped to a pipe. Each map
+macro holds two complete maps in its 64 entries, indexed by ``{map,
+direction, endpoint}``, and each adapter keeps a flop copy of the active
+endpoint-to-pipe binding. The head unit writes the inactive map and switches
+maps with one register write, which takes effect between packets. A
+configuration register can also inject a single or double bit error into the
+next line written, so the testbench can check the ECC. Commands, registers and
+their rules are given in the Interface note.
+
+``u_owner`` hands each of four downstream ports to one host, with a
+four-phase disconnect handshake on the ``po_`` pins.
+
+Clocks
+------
+
+============  =======  ======================================  ==============================
+clock         period   source                                  drives
+============  =======  ======================================  ==============================
+``core_clk``  8.0 ns   north edge, centre                      every core unit and the macros
+``link_clk``  8.0 ns   south edge, east of the keep-out, from  both adapters' link sides
+                       the SuperSpeed PLL; asynchronous
+``tck``       40.0 ns  south edge, beside ``link_clk``;        the TAP; both trees in scan
+                       asynchronous
+============  =======  ======================================  ==============================
+
+Each of ``core_clk`` and ``link_clk`` passes a test clock mux in ``u_clkrst``
+(``sg13g2_mux2_2``), which selects ``tck`` in scan mode. ``tck`` feeds the
+TAP directly and both muxes. The mux select comes from the TAP's
+``TEST_MODE`` register and is static while scan runs.
+
+The crossings are:
+
+- the adapters' RX and TX line FIFOs, their IN request and NRDY channels into
+  the core, and the count and ERDY event channel out of it,
+- the MBIST start (a toggle), busy, done and fail flags between ``u_tap`` and
+  ``u_mbist`` (fail flags are static once ``done`` is seen),
+- the reset synchronizers.
+
+Every crossing is bounded by a maximum delay of one period (8.0 ns), taken
+without clock latency, with its hold check removed. It has no other
+exception.
+
+Modes
+-----
+
+===========  =============================================  =====================================
+mode         clocks running                                 what is timed
+===========  =============================================  =====================================
+``func``     ``core_clk``, ``link_clk``, ``tck``            all traffic, TAP idle or active
+``mbist``    as ``func``                                    MBIST through the macros' BIST ports,
+                                                            started and read through the TAP
+``shift``    ``tck`` only, driving the core and link trees  scan shift, ``scan_en`` = 1
+             through the test clock muxes
+``capture``  as ``shift``                                   capture, ``scan_en`` = 0
+===========  =============================================  =====================================
+
+Scan mode is entered through the TAP's ``TEST_MODE`` register. It selects
+``tck`` at both test clock muxes and bypasses the core and link reset
+synchronizers, so that ``core_rst_n`` resets both domains directly. The TAP
+parks in Run-Test/Idle while ``tck`` shifts the chains, and its flops stay off
+the chains. In ``shift`` and ``capture`` every functional port is driven by
+the tester and is timed at 16 ns on ``tck``.
+
+MBIST is destructive. While it is enabled every stream port is held not ready,
+and functional traffic restarts only after a core reset.
+
+Resets and mode changes
+-----------------------
+
+- ``core_rst_n``, ``link_rst_n`` and ``trst_n`` are active low, asserted
+  asynchronously and released through a synchronizer in their own domain.
+- A reset of either domain clears both sides of every crossing in the
+  adapters. It is asserted asynchronously into both domains and released
+  through each domain's own synchronizer. The link-side ready and
+  request-ready outputs stay 0 while either side is in reset or initializing,
+  so no port accepts a transfer while the logic behind it is in reset.
+- A core reset drops the buffered packets, rebuilds the free-page bitmap and
+  resets the flow state before any ``out_ready`` rises.
+- A TX packet cut by a reset of either domain ends with ``last`` and
+  ``tx_abort``. An RX packet cut by a link reset is discarded.
+- MBIST start sets a sticky test lock in the core domain, which only
+  ``core_rst_n`` clears. It holds every functional ``A_MEN`` and every port
+  ready at 0. ``A_BIST_EN`` first changes two cycles after the lock is set,
+  and each later change keeps the macro idle a cycle before and after, as the
+  kit's SRAM datasheet asks (section Operation Tables). A TAP reset during
+  MBIST stops the sequencer but leaves the lock set.
+- The test clock muxes are plain muxes, so a change of ``TEST_MODE`` can cut a
+  clock pulse short. A core reset follows every return to functional mode.
+
+What each reset alone does at the ports is listed in the Interface note,
+section Resets.
+
+Memories and MBIST
+------------------
+
+===============================  =====  ==========================  ===============================  ==============================
+macro                            count  instances                   use                              MBIST group
+===============================  =====  ==========================  ===============================  ==============================
+RM_IHPSG13_1P_512x64_c2_bm_bist  8      two in each ``u_bankN``     data bits 0 to 63 and 64 to 127  A (banks 0, 2), B (banks 1, 3)
+RM_IHPSG13_1P_512x16_c2_bm_bist  4      one in each ``u_bankN``     both halves' check bits          as its bank
+RM_IHPSG13_1P_64x64_c2_bm_bist   2      ``u_ph_map``, ``u_hu_map``  endpoint maps                    C
+RM_IHPSG13_1P_256x32_c2_bm_bist  2      ``u_bufmgr``                descriptor queues                C
+RM_IHPSG13_1P_256x16_c2_bm_bist  1      ``u_bufmgr``                page links                       C
+===============================  =====  ==========================  ===============================  ==============================
+
+Every wrapper ties ``A_DLY`` and both bit masks high and connects ``A_CLK``
+and ``A_BIST_CLK`` to the same clock. March C- writes solid words, so each
+macro's ``A_BIST_DIN`` is one background net.
+
+Areas, from the kit's SRAM datasheets:
+
+======  ===============  =========  ==========
+macro   h x w (um)       count      area (um2)
+======  ===============  =========  ==========
+512x64  191.34 x 784.48  8          1,200,819
+512x16  191.34 x 236.80  4          181,237
+64x64   64.36 x 784.48   2          100,978
+256x32  118.78 x 416.64  2          98,977
+256x16  118.78 x 236.80  1          28,127
+total                    17         1,610,139
+======  ===============  =========  ==========
+
+Read timing
+~~~~~~~~~~~
+
+The kit's Liberty views give the clock-to-output delay of ``A_DOUT`` at the
+slow corner (1.08 V, 125 C) as 4.9 ns (256x16, light load) to 6.6 ns (512x64,
+64 fF). The datasheet gives 6.48 ns for the 512x64 (section Timing
+Characteristics). We budget 5.0 to 6.7 ns after the clock. The read path
+then has
+
+    8.0 - 0.24 - 1.05 x 6.7 = 0.73 ns
+
+for the wire to the capturing flop and its setup, before the macro clock's
+lead (below) is counted. Every ``A_DOUT`` bit therefore goes straight into a
+flop placed at the pin, and logic starts in the next cycle.
+
+Hold at the macro inputs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The data inputs need up to 1.11 ns of hold at the slow corner and 0.43 ns at
+the fast one. The Liberty tables give 1.09 ns at a clock slew of 0.15 ns and
+1.11 ns at about 0.2 ns, and the address needs 0.98 ns at 0.15 ns but 1.38 ns
+at 0.6 ns. We therefore hold the clock slew at the macro pins to 0.15 ns and
+clock the macros about 0.3 ns before their input registers. One delay cell at
+each remaining input covers the rest:
+
+============================================================  ==============  ===============
+                                                              slow            fast
+============================================================  ==============  ===============
+hold needed, plus 0.05 ns uncertainty                         1.16 ns         0.48 ns
+covered by the macro clock lead                               0.30 ns         0.30 ns
+covered by the register's clock to output (least, less 5%)    0.28 ns         0.12 ns
+left to cover                                                 0.58 ns         0.06 ns
+one ``sg13g2_dlygate4sd3_1``, light to typical load           0.54 to 1.0 ns  0.24 to 0.45 ns
+============================================================  ==============  ===============
+
+The register is ``sg13g2_dfrbp_1``, whose clock to output is at least 0.29 ns
+slow and 0.13 ns fast in the kit's Liberty views. The slow corner is the close
+one. Where one cell at a light load falls short, repair adds a second cell or
+a larger one.
+
+The area of these cells follows from the pin count. With every functional and
+BIST input given a cell, the 17 macros have 1,958 hold-checked inputs
+(``A_BIST_EN`` aside). One background net a macro replaces 784 ``A_BIST_DIN``
+bits by 17 nets, which leaves 1,958 - 784 + 17 = 1,191 cells:
+
+    1,191 x 16.33 um2 = 19,450 um2 = 1.02% of 1.9 mm2
+
+We budget 1.3%, which leaves room for second cells on the slow inputs. The
+specification's limit of 2% of cell area (38,000 um2) then leaves 0.7%
+(about 13,300 um2, some 800 delay cells) for scan, port and crossing hold.
+
+MBIST cycles
+~~~~~~~~~~~~
+
+March C- takes 10 operations a word: write 0; read 0, write 1 upward; read 1,
+write 0 upward; read 0, write 1 downward; read 1, write 0 downward; read 0.
+Each group's macros run in parallel and the groups run in turn:
+
+=====  ======================================  =====  ================
+group  macros                                  depth  cycles
+=====  ======================================  =====  ================
+A      banks 0 and 2 (4 x 512x64, 2 x 512x16)  512    512 x 10 = 5,120
+B      banks 1 and 3                           512    5,120
+C      maps, descriptor queues, page links     256    256 x 10 = 2,560
+total                                                 12,800
+=====  ======================================  =====  ================
+
+The 64-word maps ignore addresses of 64 and above, so they finish inside
+group C's 256 words. To the 12,800 come two cycles after the lock, an idle
+cycle before and after each of the six changes of ``A_BIST_EN``, and at most
+two cycles at the start of each of the eighteen March elements, 50 cycles in
+all. A
+full run is thus about 12,850 cycles (103 us), 14% under the specification's
+limit of 15,000.
+
+Groups A and B each take one row from each spine, which spreads their current
+between the north and south halves of the grid.
+
+Test
+----
+
+- The TAP follows IEEE 1149.1, with a 4-bit IR and the ``IDCODE``,
+  ``BYPASS``, ``MBIST_CTRL``, ``MBIST_STATUS`` and ``TEST_MODE`` registers
+  (codes and lengths in the Interface note, section Test access port).
+- Sixteen scan chains run through every core and link flop, ordered by
+  placement, with a lockup latch (``sg13g2_dllrq_1``) wherever a chain
+  changes domain. TAP flops stay off the chains.
+- Chain lengths are equal within 1%. With ``N`` scan flops each chain holds
+  about ``N / 16``, so at 1,500 flops a chain the longest and shortest differ
+  by at most 15.
+- Scan in and out pins are on the south edge. Scan wiring stays under 5% of
+  routed signal wirelength, which placement-ordered stitching gives us.
+- Clock gates are ``sg13g2_slgcp_1``, with their test enable on ``scan_en``.
+  ``scan_en`` gets a buffer tree of its own.
+- Shift runs at 25 MHz from ``tck`` through the test clock muxes, once
+  ``TEST_MODE`` is set.
+
+Floorplan
+---------
+
+The die is 2,625 x 2,019 um (5.30 mm2, 2,625 / 2,019 = 1.30), wider east to
+west, with the core inset about 30 um. The SuperSpeed PLL keep-out covers
+400 x 400 um from the die's southwest corner. It carries placement and
+routing blockages on every layer and no grid.
+
+::
+
+   north: po_*, core_clk, core_rst_n (centre)
+   +------+----------------------------------------------+-----+
+   |      | top band (240): bank 0 registers, maps at    |     |
+   |  W   |   the W and E ends, owner at the centre      |  E  |
+   |      | [bank 0: 512x64 | 512x16 | 512x64] pins up   |     |
+   | ph   | [bank 1: 512x64 | 512x16 | 512x64] pins down | hu  |
+   | col  | middle band (450): banks 1, 2 registers,     | col |
+   |      |   u_flow, crossbar schedule, MBIST           |     |
+   |      | [bank 2 ..............................] up    |     |
+   |      | [bank 3 ..............................] down  |     |
+   +---+  | bottom band (500): bank 3 registers, TAP     |     |
+   |PLL|  |   at the W end, u_bufmgr (256x32, 256x16,    |     |
+   |KO |  |   256x32 at the south edge), u_cfg at E end  |     |
+   +---+--+----------------------------------------------+-----+
+   south: link_clk, tck, TAP and scan pins, east of the keep-out
+
+Rows and spines
+~~~~~~~~~~~~~~~
+
+Each bank is one row of three macros (512x64, 512x16, 512x64), 784.48 +
+236.80 + 784.48 = 1,805.76 um long, so its 144 bits sit together. The rows
+pair back to back in two spines (banks 0 and 1, banks 2 and 3), and each row's
+pins face a logic band. The macros' pins lie on one long edge, at the bottom in
+R0, so rows with pins down are in R0 and rows with pins up in MX. Macros stay
+in R0 and MX. The twelve bank macros block Metal1 to Metal4, and no bus has to
+cross them, since only Metal5 passes above.
+
+Heights, bottom to top, fill the core:
+
+    500 + 2 x 191.34 + 450 + 2 x 191.34 + 240 = 1,955 um, of 2,019 - 2 x 30 = 1,959 um
+
+Columns and bands
+~~~~~~~~~~~~~~~~~
+
+- The W column (about 410 um wide, above the keep-out) holds the phone adapter
+  and the phone halves of both engines. The E column (about 290 um) holds the
+  head-unit adapter and its engine halves. Across the core,
+  410 + 1,806 + 290 = 2,506 um of 2,565 um, which leaves about 30 um beside
+  each end of the rows.
+- ``u_cfg`` sits at the east end of the bottom band, beside the E column, and
+  the TAP at its west end by the south pins.
+- The keep-out ends 400 um above the die's south edge and the bottom band at
+  30 + 500 = 530 um, so the bottom band borders the W column over 130 um. The
+  phone side's bank 3 and buffer-manager traffic enters there. The E column
+  borders every band. A 144-bit line therefore goes from its column into the
+  band of its bank without crossing a macro row.
+- The maps (64.36 x 784.48 um each) sit at the north edge at the W and E ends
+  of the top band, which leaves about 300 um between them for ``u_owner`` and
+  the ``core_clk`` entry.
+- The buffer manager's macros (416.64 + 236.80 + 416.64 = 1,070 um wide,
+  118.78 um high) sit at the south edge in the centre of the bottom band.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+======================================  ==========
+                                        mm2
+======================================  ==========
+core, 2,565 x 1,959 um                  5.02
+macros                                  -1.61
+keep-out inside the core, 370 x 370 um  -0.14
+macro halos and channels                about -0.2
+logic regions                           about 3.1
+cells (estimate)                        1.9
+======================================  ==========
+
+The specification's starting utilization of 62% asks for 1.9 / 0.62 =
+3.06 mm2 of logic area, which the floorplan offers. No region should start
+above 70%. With about 19 um2 a cell (1.9 mm2 over 100,000 cells) the columns
+start at:
+
+========  ==========================  ======  ========  ===========
+region    contents                    cells   area      utilization
+========  ==========================  ======  ========  ===========
+W column  adapter, two engine halves  16,000  0.65 mm2  47%
+E column  adapter, two engine halves  16,000  0.57 mm2  54%
+========  ==========================  ======  ========  ===========
+
+``u_cfg`` in the E column would bring it to 24,000 cells and 80%, which is why
+it sits in the bottom band.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+=====  ==========================================================  =====  ======
+edge   pins                                                        count  layer
+=====  ==========================================================  =====  ======
+west   ``ph_*``, alongside the W column above the keep-out         137    Metal3
+east   ``hu_*``                                                    137    Metal3
+north  ``po_*`` (24), ``core_clk``, ``core_rst_n``, at the centre  26     Metal4
+south  ``link_clk``, ``link_rst_n``, TAP (5), ``scan_*`` (33),     40     Metal4
+       east of the keep-out
+=====  ==========================================================  =====  ======
+
+Each controller side has 43 RX, 43 TX, 32 ready, 6 IN request, 6 NRDY and 7
+ERDY pins, 137 in all. Signals route on Metal1 to Metal5. The grid uses Metal5
+and TopMetal1, and TopMetal2 belongs to the chip.
+
+Clock trees
+-----------
+
+``core_clk`` enters at the north edge's centre, passes its test clock mux and
+feeds one balanced tree over the die, with the macros on an earlier branch.
+``link_clk`` enters at the south edge beside the keep-out, as the PLL does.
+The keep-out pushes the phone adapter north of its pin, and the head adapter
+is about 2.2 mm away, so the link tree has a long trunk along the bottom band.
+``tck`` enters beside it and feeds the TAP directly and both test clock muxes.
+The kit's fanout limit of 8 applies to the trees too.
+
+Skew within a domain, macros included, must stay within the specification's
+0.6 ns. The macros' branch is 0.3 ns early, so the flops' own spread and the
+macros' spread together must stay within 0.6 - 0.3 = 0.3 ns. We aim at 0.2 ns
+for the flops and 0.1 ns for the macros.
+
+Timing budget
+-------------
+
+Every register-to-register path at the slow corner has
+
+    8.0 - 0.24 = 7.76 ns
+
+less 5% of the path for derating, so 7.76 / 1.05 = 7.39 ns of delay, including
+the capturing flop's setup (about 0.1 to 0.2 ns). Hold is checked at both
+corners against 0.05 ns plus the 5% early derate. A 1.8 mm bank bus is one
+register-to-register stage. The register file in ``u_flow`` reads, checks and
+writes a pipe's credits in one cycle, and its four readers send registered
+requests so that only the merge lies in that cycle.
+
+Port budgets count from the mean clock arrival at the port registers, and the
+outside takes the specification's share:
+
+=============================  ======  =======  =============================  =======
+ports                          period  outside  inside, less 0.24 ns           derated
+=============================  ======  =======  =============================  =======
+``ph_*``, ``hu_*`` (link_clk)  8.0     3.2      8.0 - 3.2 - 0.24 = 4.56 ns     4.34 ns
+``po_*`` (core_clk)            8.0     4.0      8.0 - 4.0 - 0.24 = 3.76 ns     3.58 ns
+``tms``, ``tdi``, ``scan_in``  40.0    16       40 - 16 - 0.24 = 23.76 ns      22.6 ns
+``tdo`` (falling edge)         40.0    16       40 - 20 - 16 - 0.24 = 3.76 ns  3.58 ns
+``scan_out``                   40.0    16       23.76 ns                       22.6 ns
+=============================  ======  =======  =============================  =======
+
+Every port is registered next to its pin, so these budgets carry only a pin
+buffer and a short wire. The least input and output delay is 0 ns, so port
+inputs also need hold: the port registers sit within 0.3 ns of the mean
+arrival, and an input path of under about 0.35 ns gets a delay cell. No budget
+leans on a measured arrival. After placement, with scan flops, clock gates,
+OCV and uncertainty in, the slow-corner WNS should be no worse than -0.4 ns.
+
+Latency
+-------
+
+Both paths are counted in link cycles on an idle block: RX runs from the last
+RX word to ``in_ready`` on the other side, and IN from an IN request to the
+first TX word. The core steps count
+one link cycle each, since both clocks run at 125 MHz, and each crossing
+counts three cycles for a two-flop synchronizer and the phase between the
+clocks.
+
+=================================================================  ====  ====
+step                                                               RX    IN
+=================================================================  ====  ====
+port register (for IN: count taken, request forwarded)             1     1
+line packing and FIFO write                                        1
+clock crossing                                                     3     3
+ECC encode and bank address, or head descriptor and bank address   1     1
+bank write, or bank address to the bank's input register           1     1
+descriptor and flow-state update, or bank read and capture         1     1
+return to the column                                                     1
+ECC decode and line FIFO write                                           1
+clock crossing back                                                3     3
+count update, or unpacking, and output register                    1     1
+total (limit 16)                                                   12    13
+=================================================================  ====  ====
+
+The SRAM endpoint map is on neither path, because each adapter keeps a flop
+copy of its endpoint-to-pipe binding. The two paths leave 4 and 3 cycles of
+margin. The testbench measures them as ``rx_to_ready_cycles`` and
+``in_to_data_cycles``.
+
+Throughput
+----------
+
+Each stream moves one 32-bit word per link cycle:
+
+    4 streams x 4 bytes x 125 MHz = 2,000 MB/s
+
+The stream needs one line every four link cycles, and its port can move one
+line a core cycle, a margin of four. The four streams together use one line
+of bank bandwidth per cycle, a quarter of the four banks' slots.
+
+A link clock 600 ppm fast (125.075 MHz) asks 31.27 million lines a second of
+a port that moves 125 million, so the margin stays four. Words crossing one
+per core cycle would have had a surplus of 0.0006 words a cycle, which fills a
+16-word FIFO after 16 / 0.0006 = 26,700 words. Crossing lines removes that.
+The testbench runs the workload with ``link_clk`` 600 ppm faster than
+``core_clk`` and measures ``stream_mbps`` over all four streams.
+
+Power grid
+----------
+
+- Metal1 rails in the rows.
+- TopMetal1 straps running north to south, about 10 um wide at a 100 um pitch
+  for each rail (VDD and VSS).
+- Metal5 straps across every macro to reach its Metal4 supply pins. Each
+  macro's array supply joins VDD.
+- Along the north and south edges, a TopMetal1 bar for each rail joins all of
+  that rail's straps to its taps. The outer rail's straps pass under the inner
+  bar on Metal5.
+- TopMetal2 is the chip's. It feeds each rail at six taps, three on the north
+  edge and three on the south, which are the block's supply pins.
+- No grid enters the keep-out.
+
+Static drop is limited to 2% of the supply at 1.25 times the larger of the
+four-stream workload and MBIST group A or B. The drop is linear in current,
+so we hold it to 2% / 1.25 = 1.6% at each load's own power, and check both
+loads. At 1.2 V that is 24 mV at 1.25 times, or 19.2 mV at 1.0. The chip's own
+drop down to the taps is the chip's share and adds to ours.
+
+The first estimate of the workload is 130 mW, or 130 / 1.2 = 108 mA, and
+135 mA a rail at 1.25 times, about 23 mA a tap. MBIST group A runs six
+macros every cycle, 4 x 91.4 + 2 x 25.7 = 417 uW/MHz from the datasheets'
+typical figures, so about 52 mW at 125 MHz for the macros, plus the clock tree.
+Both are estimates from typical figures, and sign-off analyses both loads.
+
+A TopMetal1 strap (0.021 ohm per square) 10 um wide across the 1,959 um core
+is 196 squares, or 4.1 ohm. About 26 straps share a rail's 135 mA, 5.2 mA
+each, drawn evenly along the strap:
+
+=======================================================  =============================
+strap                                                    drop in the strap
+=======================================================  =============================
+fed from both ends, 1,959 um                             5.2 mA x 4.1 ohm / 8 = 2.7 mV
+fed from the north only, 1,589 um above the keep-out     4.2 mA x 3.3 ohm / 2 = 6.9 mV
+=======================================================  =============================
+
+With Metal5, the vias and the Metal1 rails added, we estimate about 10 mV on
+straps fed from both ends and about 20 mV over the W column, against 24 mV. The W column is the weak spot, so its straps get a wider north bar and
+half the pitch, which halves each strap's current.
+
+Sign-off
+--------
+
+One configuration, ``signoff/chert_epr.toml``, includes the locked limits and
+checks timing, the grid, drop, DRC and LVS. The project's own scripts measure
+utilization, skew, hold-buffer area, chain balance, scan wirelength and the
+drop under the second load, and simulate the chains and MBIST on the final
+netlist. Figures that rest on the SRAMs' abstract views or their typical
+power figures are estimates.
