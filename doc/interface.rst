@@ -146,8 +146,7 @@ and including the last word. There is no gap inside a packet. Between
 packets ``X_tx_valid`` may be 0 for any number of cycles.
 
 A request on an endpoint whose count is 0 breaks the rule above. The block
-still accepts it and answers with one word carrying ``last``, ``bytes`` 0 and
-``tx_abort``, so that the controller is not left waiting.
+accepts it and ignores it, so no packet is sent for it.
 
 Endpoints and pipes
 -------------------
@@ -208,8 +207,10 @@ endpoint's count is the number of complete packets queued for it.
 ``X_out_ready[n]`` and ``X_in_ready[n]`` are these counts above zero. The
 adapter takes one from the count in the link cycle in which it accepts a
 packet's first word or an IN request, so a ready bit never lags an acceptance.
-The ready bits change at the edge that accepts, so they are current from the
-next cycle on. A credit given back reaches ``X_out_ready`` through the clock
+The count is taken at the edge after the accepting one, when the word or the
+request stands in the port register, and the ready bit changes at that edge.
+In the cycle between, ``X_in_req_ready`` is 0, and the minimum packet spacing
+keeps the controller from starting another packet on the stream. A credit given back reaches ``X_out_ready`` through the clock
 crossing a few cycles later.
 
 A received packet is dropped, and its credit returned, when it ends with

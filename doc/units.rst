@@ -63,15 +63,21 @@ signal                 dir  domain    meaning
 ``link_rst_sync_n``    out  link      ``link_rst_n``, released through a synchronizer
 ``cross_core_rst_n``   out  core      ``core_rst_n & link_rst_n``, released in the core domain
 ``cross_link_rst_n``   out  link      ``core_rst_n & link_rst_n``, released in the link domain
+``port_link_rst_n``    out  link      ``core_rst_n | link_rst_n``, released in the link domain
 =====================  ===  ========  ===================================================
 
-Each reset is asserted asynchronously. In test mode every one of the four
-equals ``core_rst_n`` directly, with no synchronizer in the path.
+Each reset is asserted asynchronously. In test mode every one of them
+equals ``core_rst_n`` directly, with no synchronizer in the path. Only the
+adapters' port registers use ``port_link_rst_n``, so that they can still end
+a TX packet that a reset of one domain cuts.
 
 Adapter, core side
 ------------------
 
-``epr_adapter`` holds the port registers, line packing and unpacking, the RX
+``epr_adapter`` names its link-side ports as the block's ports without the
+side prefix, except the IN request and NRDY ports, which become
+``link_in_req_*`` and ``link_nrdy_*`` beside the core-side names below.
+It holds the port registers, line packing and unpacking, the RX
 and TX line FIFOs, the per-endpoint ready counts and the ERDY queue. Its
 link-side logic and both sides of every crossing are reset by
 ``cross_link_rst_n`` and ``cross_core_rst_n``. Its core side is listed here.

@@ -1,0 +1,91 @@
+// Test clock muxes and reset synchronizers for the core and link domains.
+module epr_clkrst (
+  input  logic core_clk,
+  input  logic link_clk,
+  input  logic tck,
+  input  logic core_rst_n,
+  input  logic link_rst_n,
+  input  logic test_mode,
+  output logic core_clk_tree,
+  output logic link_clk_tree,
+  output logic core_rst_sync_n,
+  output logic link_rst_sync_n,
+  output logic cross_core_rst_n,
+  output logic cross_link_rst_n,
+  output logic port_link_rst_n  // link port stage, reset only while both inputs are low
+);
+
+  // TEST CLOCK MUXES
+  epr_clock_mux u_core_clock_mux (
+    .clk0   (core_clk),
+    .clk1   (tck),
+    .select (test_mode),
+    .clk    (core_clk_tree)
+  );
+
+  epr_clock_mux u_link_clock_mux (
+    .clk0   (link_clk),
+    .clk1   (tck),
+    .select (test_mode),
+    .clk    (link_clk_tree)
+  );
+
+  // RESET SOURCES
+  logic cross_rst_n;
+  logic port_rst_n;
+
+  assign cross_rst_n = core_rst_n & link_rst_n;
+  assign port_rst_n  = core_rst_n | link_rst_n;
+
+  // SYNCHRONIZERS
+  logic core_released;
+  logic link_released;
+  logic cross_core_released;
+  logic cross_link_released;
+  logic port_link_released;
+
+  epr_sync u_core_rst_sync (
+    .clk   (core_clk_tree),
+    .rst_n (core_rst_n),
+    .d     (1'b1),
+    .q     (core_released)
+  );
+
+  epr_sync u_link_rst_sync (
+    .clk   (link_clk_tree),
+    .rst_n (link_rst_n),
+    .d     (1'b1),
+    .q     (link_released)
+  );
+
+  epr_sync u_cross_core_rst_sync (
+    .clk   (core_clk_tree),
+    .rst_n (cross_rst_n),
+    .d     (1'b1),
+    .q     (cross_core_released)
+  );
+
+  epr_sync u_cross_link_rst_sync (
+    .clk   (link_clk_tree),
+    .rst_n (cross_rst_n),
+    .d     (1'b1),
+    .q     (cross_link_released)
+  );
+
+  epr_sync u_port_link_rst_sync (
+    .clk   (link_clk_tree),
+    .rst_n (port_rst_n),
+    .d     (1'b1),
+    .q     (port_link_released)
+  );
+
+  // TEST MODE BYPASS
+  // In scan mode the tester drives every reset from core_rst_n, so the
+  // synchronizer flops can sit on the chains without gating the resets.
+  assign core_rst_sync_n  = test_mode ? core_rst_n : core_released;
+  assign link_rst_sync_n  = test_mode ? core_rst_n : link_released;
+  assign cross_core_rst_n = test_mode ? core_rst_n : cross_core_released;
+  assign cross_link_rst_n = test_mode ? core_rst_n : cross_link_released;
+  assign port_link_rst_n  = test_mode ? core_rst_n : port_link_released;
+
+endmodule

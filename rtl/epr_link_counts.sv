@@ -1,0 +1,150 @@
+// Per-endpoint ready counts of the link adapter, their flags and the ERDY queue.
+module epr_link_counts (
+  input  logic        clk,
+  input  logic        rst_n,          // crossing reset, link domain
+  input  logic        open,           // both sides up and the core open
+  input  logic        event_valid,
+  input  logic [1:0]  event_op,       // 0 add one, 1 clear, 2 send ERDY
+  input  logic [3:0]  event_ep,
+  input  logic        event_in,
+  input  logic        take_out_valid,
+  input  logic [3:0]  take_out_ep,
+  input  logic        take_in_valid,
+  input  logic [3:0]  take_in_ep,
+  output logic [15:0] out_credit,     // OUT counts above zero
+  output logic [15:0] in_credit,      // IN counts above zero
+  output logic [15:0] out_ready,
+  output logic [15:0] in_ready,
+  output logic        erdy_valid,
+  input  logic        erdy_ready,
+  output logic [3:0]  erdy_ep,
+  output logic        erdy_in
+);
+
+  localparam logic [1:0] OP_ADD   = 2'd0;
+  localparam logic [1:0] OP_CLEAR = 2'd1;
+  localparam logic [1:0] OP_ERDY  = 2'd2;
+
+  // COUNTS
+  // Index {in, ep}: 0 to 15 OUT credits, 16 to 31 queued IN packets.
+  logic [4:0]  count      [32];
+  logic [4:0]  count_next [32];
+  logic [31:0] nonzero_next;
+
+  always_comb begin
+    for (int n = 0; n < 32; n++) begin
+      logic hit;
+      logic add;
+      logic clear;
+      logic take;
+      hit   = event_valid && ({event_in, event_ep} == 5'(n));
+      add   = hit && (event_op == OP_ADD);
+      clear = hit && (event_op == OP_CLEAR);
+      if (n < 16) begin
+        take = take_out_valid && (take_out_ep == 4'(n));
+      end else begin
+        take = take_in_valid && (take_in_ep == 4'(n - 16));
+      end
+
+      // A take is only made on a count above zero, and an add at the top
+      // saturates, so neither can wrap.
+      if (clear) begin
+        count_next[n] = 5'd0;
+      end else if (add && !take) begin
+        count_next[n] = (count[n] == 5'd31) ? count[n] : count[n] + 5'd1;
+      end else if (take && !add && count[n] != 5'd0) begin
+        count_next[n] = count[n] - 5'd1;
+      end else begin
+        count_next[n] = count[n];
+      end
+      nonzero_next[n] = (count_next[n] != 5'd0);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int n = 0; n < 32; n++) begin
+        count[n] <= 5'd0;
+      end
+    end else begin
+      for (int n = 0; n < 32; n++) begin
+        count[n] <= count_next[n];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      out_credit[n] = (count[n] != 5'd0);
+      in_credit[n]  = (count[n+16] != 5'd0);
+    end
+  end
+
+  // FLAGS
+  // Taken from the next counts, so a flag changes at the same edge as its count.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_ready <= '0;
+      in_ready  <= '0;
+    end else begin
+      out_ready <= open ? nonzero_next[15:0] : '0;
+      in_ready  <= open ? nonzero_next[31:16] : '0;
+    end
+  end
+
+  // ERDY QUEUE
+  // One pending bit per endpoint. An ERDY event sets its bit in the cycle it
+  // is applied, so every earlier event has reached the counts before the
+  // ERDY shows. Bits are issued round robin, from the one after the last issued.
+  logic [31:0] pending;
+  logic [31:0] pending_set;
+  logic [31:0] pending_clear;
+  logic [31:0] upper;
+  logic [4:0]  last_issued;
+  logic [4:0]  pick;
+  logic        pick_valid;
+  logic        erdy_free;
+
+  assign pending_set = (event_valid && event_op == OP_ERDY) ? (32'd1 << {event_in, event_ep}) : '0;
+  assign erdy_free   = ~erdy_valid | erdy_ready;
+  assign upper       = pending & ~((32'd2 << last_issued) - 32'd1);
+
+  always_comb begin
+    pick       = 5'd0;
+    pick_valid = 1'b0;
+    for (int n = 31; n >= 0; n--) begin
+      if (pending[n]) begin
+        pick       = 5'(n);
+        pick_valid = 1'b1;
+      end
+    end
+    for (int n = 31; n >= 0; n--) begin
+      if (upper[n]) begin
+        pick = 5'(n);
+      end
+    end
+  end
+
+  assign pending_clear = (erdy_free && pick_valid) ? (32'd1 << pick) : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending     <= '0;
+      last_issued <= 5'd31;
+      erdy_valid  <= 1'b0;
+      erdy_ep     <= '0;
+      erdy_in     <= 1'b0;
+    end else begin
+      pending <= (pending & ~pending_clear) | pending_set;
+      if (erdy_free) begin
+        erdy_valid <= pick_valid;
+        if (pick_valid) begin
+          erdy_ep     <= pick[3:0];
+          erdy_in     <= pick[4];
+          last_issued <= pick;
+        end
+      end
+    end
+  end
+
+endmodule

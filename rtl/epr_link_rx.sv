@@ -1,0 +1,158 @@
+// Receive side of the link adapter: port registers and packing of words into lines.
+module epr_link_rx #(
+  parameter int LINE_DEPTH = 8
+) (
+  input  logic         clk,
+  input  logic         rst_n,             // crossing reset, link domain
+  input  logic         port_rst_n,        // port stage, survives a reset of one domain
+  input  logic         open,              // both sides up and the core open
+  input  logic         rx_valid,
+  output logic         rx_ready,
+  input  logic [31:0]  rx_data,
+  input  logic [3:0]   rx_ep,
+  input  logic         rx_last,
+  input  logic [2:0]   rx_bytes,
+  input  logic         rx_abort,
+  input  logic [15:0]  out_credit,        // OUT counts above zero
+  output logic         take_valid,
+  output logic [3:0]   take_ep,
+  input  logic [$clog2(LINE_DEPTH):0] line_used,  // line FIFO entries in use
+  output logic         line_write,
+  output logic [139:0] line_entry         // {abort, bytes, last, first, ep, data}
+);
+
+  // Marks a packet dropped for want of a credit. No real line carries more than 16 bytes.
+  localparam logic [4:0] NO_CREDIT_BYTES = 5'd31;
+
+  // PORT REGISTERS
+  logic        word_valid;
+  logic [31:0] word_data;
+  logic [3:0]  word_ep;
+  logic        word_last;
+  logic [2:0]  word_bytes;
+  logic        word_abort;
+  logic        controller_in_packet;  // the controller has sent a first word and no last word
+
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      word_valid           <= 1'b0;
+      controller_in_packet <= 1'b0;
+    end else begin
+      word_valid <= rx_valid & rx_ready;
+      if (word_valid) begin
+        controller_in_packet <= ~word_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_data  <= rx_data;
+    word_ep    <= rx_ep;
+    word_last  <= rx_last;
+    word_bytes <= rx_bytes;
+    word_abort <= rx_abort;
+  end
+
+  // The ready register only looks at the FIFO, never at a pin, so it can
+  // leave the block straight from the flop. Three entries are kept free for
+  // the words already on their way.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_ready <= 1'b0;
+    end else begin
+      rx_ready <= open & (line_used <= ($clog2(LINE_DEPTH) + 1)'(LINE_DEPTH - 3));
+    end
+  end
+
+  // PACKET STATE
+  logic        packing;       // words of an accepted packet are being packed
+  logic        dropping;      // the packet took no credit
+  logic        first_line;    // the next line written is the packet's first
+  logic [1:0]  word_index;
+  logic [3:0]  packet_ep;
+  logic [31:0] held [3];
+
+  logic       start;
+  logic       follow;
+  logic       credit;
+  logic       accept;
+  logic [1:0] index;
+  logic       line_done;
+  logic       marker;
+
+  // A word after a reset that is not a first word is the tail of a cut packet
+  // and is thrown away up to its last word.
+  assign start  = word_valid & ~controller_in_packet;
+  assign follow = word_valid & controller_in_packet & packing;
+  assign credit = out_credit[word_ep];
+  assign accept = (start & credit) | (follow & ~dropping);
+  assign index  = start ? 2'd0 : word_index;
+
+  assign line_done = accept & (word_last | (index == 2'd3));
+  assign marker    = word_valid & word_last & ((start & ~credit) | (follow & dropping));
+
+  assign take_valid = start & credit;
+  assign take_ep    = word_ep;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packing    <= 1'b0;
+      dropping   <= 1'b0;
+      first_line <= 1'b0;
+      word_index <= 2'd0;
+      packet_ep  <= 4'd0;
+    end else begin
+      if (start) begin
+        packing   <= ~word_last;
+        dropping  <= ~credit;
+        packet_ep <= word_ep;
+      end else if (follow & word_last) begin
+        packing <= 1'b0;
+      end
+
+      if (accept) begin
+        first_line <= start ? ~line_done : first_line & ~line_done;
+        word_index <= line_done ? 2'd0 : index + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept & ~line_done) begin
+      held[index] <= word_data;
+    end
+  end
+
+  // LINE ASSEMBLY
+  logic [127:0] line_data;
+  logic [4:0]   line_bytes;
+  logic [2:0]   last_bytes;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      if (k < int'(index)) begin
+        line_data[32*k +: 32] = held[k];
+      end else if (k == int'(index)) begin
+        line_data[32*k +: 32] = word_data;
+      end else begin
+        line_data[32*k +: 32] = '0;
+      end
+    end
+    line_data[127:96] = (index == 2'd3) ? word_data : '0;
+  end
+
+  assign last_bytes = (word_bytes > 3'd4) ? 3'd4 : word_bytes;
+  assign line_bytes = word_last ? {index, 2'b00} + {2'b00, last_bytes} : 5'd16;
+
+  assign line_write = line_done | marker;
+
+  always_comb begin
+    if (marker) begin
+      line_entry = {1'b1, NO_CREDIT_BYTES, 1'b1, 1'b1, start ? word_ep : packet_ep, 128'd0};
+    end else begin
+      line_entry = {word_last & word_abort, line_bytes, word_last, start | first_line,
+                    start ? word_ep : packet_ep, line_data};
+    end
+  end
+
+endmodule
