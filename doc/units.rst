@@ -31,12 +31,13 @@ instance                              module                  notes
 ``u_tap``                             ``epr_tap``             1149.1 TAP
 ====================================  ======================  ============================================
 
-Every macro sits in an ``epr_sram`` wrapper, and the macro itself is the
-wrapper's ``u_macro``. So the seventeen macros are
-``u_bankN/u_data_lo/u_macro``, ``u_bankN/u_check/u_macro``,
-``u_bankN/u_data_hi/u_macro``, ``u_ph_map/u_table/u_macro``,
-``u_hu_map/u_table/u_macro``, ``u_bufmgr/u_queue_p2h/u_macro``,
-``u_bufmgr/u_queue_h2p/u_macro`` and ``u_bufmgr/u_links/u_macro``.
+Every macro sits in an ``epr_sram`` wrapper, which picks the macro in a
+generate block ``g_macro``, and the macro itself is ``g_macro/u_macro``. So
+the seventeen macros are ``u_bankN/u_data_lo/g_macro/u_macro``,
+``u_bankN/u_check/g_macro/u_macro``, ``u_bankN/u_data_hi/g_macro/u_macro``,
+``u_ph_map/u_table/g_macro/u_macro``, ``u_hu_map/u_table/g_macro/u_macro``,
+``u_bufmgr/u_queue_p2h/g_macro/u_macro``, ``u_bufmgr/u_queue_h2p/g_macro/u_macro``
+and ``u_bufmgr/u_links/g_macro/u_macro``.
 
 Small wrappers:
 
