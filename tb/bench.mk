@@ -1,0 +1,37 @@
+# TESTBENCH IN VERILATOR
+# The runs are the bench plusargs of design.json, each with +period_ns appended
+# as sign-off does. Kit models are read where the PDK keeps them.
+BENCH_DIR := build/bench
+BENCH_TOP := chert_epr_tb
+BENCH_FILES := tb/epr_model_pkg.sv tb/chert_epr_tb.sv
+BENCH_THREADS ?= 4
+CORE_PERIOD_NS ?= 8.0
+
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT_MODELS := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach size,512x64 512x16 64x64 256x32 256x16,$(SRAM_MODELS)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
+
+BENCH_RUNS = $(shell python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | tr ' ' '%')
+
+.PHONY: bench bench-build
+
+bench-build: $(BENCH_DIR)/obj/$(BENCH_TOP)
+
+$(BENCH_DIR)/obj/$(BENCH_TOP): $(RTL) $(BENCH_FILES) design.json
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(BENCH_THREADS) --top-module $(BENCH_TOP) --timescale 1ns/1ps \
+		-Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD -Wno-SYMRSVDWORD \
+		-DFUNCTIONAL -DUNIT_DELAY= --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1" \
+		--Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) $(KIT_MODELS) $(RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+		|| { grep %Error $(BENCH_DIR)/build.log | head; exit 1; }
+
+bench: bench-build
+	@failed=0; for run in $(BENCH_RUNS); do \
+		args=$$(echo $$run | tr '%' ' '); name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
+		$(BENCH_DIR)/obj/$(BENCH_TOP) $$args +period_ns=$(CORE_PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$name.log | tail -1); \
+		echo "$$name: $${verdict:-no verdict} $$(grep '^FIGURE' $(BENCH_DIR)/$$name.log | tr '\n' ' ')"; \
+		case "$$verdict" in "BENCH PASS") ;; *) failed=1 ;; esac; \
+	done; exit $$failed

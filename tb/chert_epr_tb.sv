@@ -1,0 +1,2326 @@
+`timescale 1ns/1ps
+
+module chert_epr_tb;
+  import epr_model_pkg::*;
+
+  // CLOCKS AND RESETS
+  logic core_clk;
+  logic link_clk;
+  logic tck;
+  logic core_rst_n;
+  logic link_rst_n;
+  logic trst_n;
+  real core_period;
+  real link_period;
+  real tck_period;
+  real link_ppm;
+  real link_shift;                // extra delay taken into the next link half period
+  bit  clocks_ready = 0;
+  bit  started = 0;
+
+  // CONTROLLER PORTS, INDEXED BY SIDE
+  logic        rx_valid [2];
+  logic        rx_ready [2];
+  logic [31:0] rx_data [2];
+  logic [3:0]  rx_ep [2];
+  logic        rx_last [2];
+  logic [2:0]  rx_bytes [2];
+  logic        rx_abort [2];
+  logic        tx_valid [2];
+  logic        tx_ready [2];
+  logic [31:0] tx_data [2];
+  logic [3:0]  tx_ep [2];
+  logic        tx_last [2];
+  logic [2:0]  tx_bytes [2];
+  logic        tx_abort [2];
+  logic [15:0] out_ready [2];
+  logic [15:0] in_ready [2];
+  logic        in_req_valid [2];
+  logic        in_req_ready [2];
+  logic [3:0]  in_req_ep [2];
+  logic        nrdy_valid [2];
+  logic [3:0]  nrdy_ep [2];
+  logic        nrdy_in [2];
+  logic        erdy_valid [2];
+  logic        erdy_ready [2];
+  logic [3:0]  erdy_ep [2];
+  logic        erdy_in [2];
+
+  // OWNERSHIP, TAP AND SCAN PORTS
+  logic [3:0]  po_claim_ph;
+  logic [3:0]  po_claim_hu;
+  logic [3:0]  po_owner_hu;
+  logic [3:0]  po_settled;
+  logic [3:0]  po_disc_req;
+  logic [3:0]  po_disc_ack;
+  logic        tms;
+  logic        tdi;
+  logic        tdo;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  chert_epr dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .link_clk        (link_clk),
+    .link_rst_n      (link_rst_n),
+    .tck             (tck),
+    .tms             (tms),
+    .tdi             (tdi),
+    .trst_n          (trst_n),
+    .tdo             (tdo),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .ph_rx_valid     (rx_valid[PH]),
+    .ph_rx_ready     (rx_ready[PH]),
+    .ph_rx_data      (rx_data[PH]),
+    .ph_rx_ep        (rx_ep[PH]),
+    .ph_rx_last      (rx_last[PH]),
+    .ph_rx_bytes     (rx_bytes[PH]),
+    .ph_rx_abort     (rx_abort[PH]),
+    .ph_tx_valid     (tx_valid[PH]),
+    .ph_tx_ready     (tx_ready[PH]),
+    .ph_tx_data      (tx_data[PH]),
+    .ph_tx_ep        (tx_ep[PH]),
+    .ph_tx_last      (tx_last[PH]),
+    .ph_tx_bytes     (tx_bytes[PH]),
+    .ph_tx_abort     (tx_abort[PH]),
+    .ph_out_ready    (out_ready[PH]),
+    .ph_in_ready     (in_ready[PH]),
+    .ph_in_req_valid (in_req_valid[PH]),
+    .ph_in_req_ready (in_req_ready[PH]),
+    .ph_in_req_ep    (in_req_ep[PH]),
+    .ph_nrdy_valid   (nrdy_valid[PH]),
+    .ph_nrdy_ep      (nrdy_ep[PH]),
+    .ph_nrdy_in      (nrdy_in[PH]),
+    .ph_erdy_valid   (erdy_valid[PH]),
+    .ph_erdy_ready   (erdy_ready[PH]),
+    .ph_erdy_ep      (erdy_ep[PH]),
+    .ph_erdy_in      (erdy_in[PH]),
+    .hu_rx_valid     (rx_valid[HU]),
+    .hu_rx_ready     (rx_ready[HU]),
+    .hu_rx_data      (rx_data[HU]),
+    .hu_rx_ep        (rx_ep[HU]),
+    .hu_rx_last      (rx_last[HU]),
+    .hu_rx_bytes     (rx_bytes[HU]),
+    .hu_rx_abort     (rx_abort[HU]),
+    .hu_tx_valid     (tx_valid[HU]),
+    .hu_tx_ready     (tx_ready[HU]),
+    .hu_tx_data      (tx_data[HU]),
+    .hu_tx_ep        (tx_ep[HU]),
+    .hu_tx_last      (tx_last[HU]),
+    .hu_tx_bytes     (tx_bytes[HU]),
+    .hu_tx_abort     (tx_abort[HU]),
+    .hu_out_ready    (out_ready[HU]),
+    .hu_in_ready     (in_ready[HU]),
+    .hu_in_req_valid (in_req_valid[HU]),
+    .hu_in_req_ready (in_req_ready[HU]),
+    .hu_in_req_ep    (in_req_ep[HU]),
+    .hu_nrdy_valid   (nrdy_valid[HU]),
+    .hu_nrdy_ep      (nrdy_ep[HU]),
+    .hu_nrdy_in      (nrdy_in[HU]),
+    .hu_erdy_valid   (erdy_valid[HU]),
+    .hu_erdy_ready   (erdy_ready[HU]),
+    .hu_erdy_ep      (erdy_ep[HU]),
+    .hu_erdy_in      (erdy_in[HU]),
+    .po_claim_ph     (po_claim_ph),
+    .po_claim_hu     (po_claim_hu),
+    .po_owner_hu     (po_owner_hu),
+    .po_settled      (po_settled),
+    .po_disc_req     (po_disc_req),
+    .po_disc_ack     (po_disc_ack)
+  );
+
+  // RUN STATE
+  epr_model model;
+  string test_name;
+  int unsigned seed;
+  bit checks_on;                  // reset has acted on every domain
+  bit tap_checks_on;
+  bit finished;
+  longint link_cycle;             // index of the coming rising edge of link_clk
+  longint core_cycle;
+  int live_hold;                  // cycles in which readiness may lag the model
+  int live_limit;
+  bit lock_expected;              // test lock set, every port must stay closed
+  bit lock_cut;                   // TX packets may end early after the lock
+  bit measure_backpressure;
+  bit trace_on;                   // print every packet, request, ERDY and ready change
+  logic [15:0] out_ready_previous [2];
+  logic [15:0] in_ready_previous [2];
+  longint backpressure_cycles [2];
+  longint credit_wait_cycles [2];
+
+  // HOST DRIVER STATE
+  rx_job_c     rx_jobs [2][$];
+  rx_job_c     rx_job [2];
+  int          rx_word [2];
+  bit          rx_moved [2];
+  longint      rx_start_cycle [2];
+  int          request_jobs [2][$];   // endpoint, plus 16 to offer it whatever in_ready says
+  bit          request_moved [2];
+  bit          request_auto [2];
+  logic [15:0] request_mask [2];
+  int          request_next [2];
+  int          nrdy_jobs [2][$];      // endpoint, plus 16 for an IN endpoint
+  int          tx_stall [2];          // percent of cycles with tx_ready low
+  int          erdy_stall [2];
+
+  // MONITOR STATE
+  bit          mon_rx_active [2];
+  rx_context_c mon_rx_context [2];
+  byte unsigned mon_rx_data [2][$];
+  bit          mon_tx_active [2];
+  int          mon_tx_ep [2];
+  int          mon_tx_words [2];
+  byte unsigned mon_tx_data [2][$];
+  int          tx_cut [2];              // 1 packet cut by a reset, 2 first word offered when a reset came
+  bit          reset_reported;
+  bit          tx_wait_previous [2];
+  logic [41:0] tx_fields_previous [2];
+  bit          erdy_wait_previous [2];
+  logic [4:0]  erdy_fields_previous [2];
+  logic [3:0]  request_fields_previous [2];
+  bit          first_cycle_check;
+  int          out_wait [2][16];
+  int          in_wait [2][16];
+  int          erdy_wait [2][2][16];
+
+  // COUNTS AND TIMES
+  longint      stream_bytes [4];      // phone RX, head RX, phone TX, head TX
+  longint      window_bytes;
+  bit          window_open;
+  longint      window_start;
+  longint      window_end;
+  int          rx_done [2];
+  int          tx_started [2];
+  int          tx_done [2];
+  int          requests_taken [2];
+  int          erdy_seen [2];
+  longint      rx_last_cycle [2];
+  longint      request_cycle [2];
+  longint      tx_first_cycle [2];
+  bit          watch_armed;
+  int          watch_side;
+  int          watch_ep;
+  int          watch_base;
+  longint      watch_cycle;
+  int          ending_words [2];
+
+  // FIGURES
+  int          worst_rx_to_ready;
+  int          worst_in_to_data;
+
+  // CLOCK GENERATION
+  initial begin
+    real next_edge;
+    core_clk = 0;
+    next_edge = 0.0;
+    wait (clocks_ready);
+    forever begin
+      next_edge = next_edge + core_period / 2.0;
+      #(next_edge - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    real next_edge;
+    link_clk = 0;
+    wait (clocks_ready);
+    next_edge = 1.7;
+    forever begin
+      next_edge = next_edge + link_period / 2.0 + link_shift;
+      link_shift = 0.0;
+      #(next_edge - $realtime);
+      link_clk = ~link_clk;
+    end
+  end
+
+  initial begin
+    tck = 0;
+    wait (clocks_ready);
+    #(3.1);
+    forever begin
+      #(tck_period / 2.0);
+      tck = ~tck;
+    end
+  end
+
+  // HELPERS
+  function automatic bit in_reset();
+    return !core_rst_n || !link_rst_n;
+  endfunction
+
+  function automatic void count_window(int stream, int bytes);
+    stream_bytes[stream] += bytes;
+    if (window_open)
+      window_bytes += bytes;
+  endfunction
+
+  // LINK DOMAIN: every output is read at the falling edge, where it is
+  // stable, and every input is set there for the next rising edge.
+  always @(negedge link_clk) begin
+    if (!finished) begin
+      link_cycle++;
+      model.now = link_cycle;
+      link_step();
+    end
+  end
+
+  function automatic void link_step();
+    bit rx_transfer [2];
+    bit tx_transfer [2];
+    bit request_transfer [2];
+    bit erdy_transfer [2];
+
+    // PORT RULES IN RESET
+    if (checks_on && in_reset() && !reset_reported) begin
+      for (int s = 0; s < 2; s++)
+        assert (!(rx_ready[s] || in_req_ready[s] || out_ready[s] != 0 || in_ready[s] != 0 || erdy_valid[s] || tx_valid[s]))
+        else begin
+          report($sformatf("%s port not closed while a reset is asserted (rx_ready %0b in_req_ready %0b out_ready %04h in_ready %04h erdy_valid %0b tx_valid %0b)",
+                           side_name(s), rx_ready[s], in_req_ready[s], out_ready[s], in_ready[s], erdy_valid[s], tx_valid[s]));
+          reset_reported = 1;
+        end
+    end
+    if (checks_on && first_cycle_check) begin
+      first_cycle_check = 0;
+      for (int s = 0; s < 2; s++)
+        assert (!(rx_ready[s] || in_req_ready[s]))
+        else report($sformatf("%s port takes a transfer in the first cycle after a reset release", side_name(s)));
+    end
+    if (checks_on && lock_expected && !in_reset())
+      for (int s = 0; s < 2; s++)
+        assert (!(rx_ready[s] || in_req_ready[s] || out_ready[s] != 0 || in_ready[s] != 0 || tx_valid[s]))
+        else report($sformatf("%s port not closed under the MBIST test lock", side_name(s)));
+
+    if (distinct_errors >= error_limit && !finished) begin
+      finished = 1;
+      $display("BENCH FAIL: stopped after %0d errors, first: %s", error_count, first_error);
+      $finish;
+    end
+
+    if (trace_on)
+      for (int s = 0; s < 2; s++)
+        if (out_ready[s] != out_ready_previous[s] || in_ready[s] != in_ready_previous[s]) begin
+          $display("%0.1f %s out_ready %04h in_ready %04h", $realtime, side_name(s), out_ready[s], in_ready[s]);
+          out_ready_previous[s] = out_ready[s];
+          in_ready_previous[s] = in_ready[s];
+        end
+
+    // READINESS AGAINST THE MODEL
+    if (live_hold > 0)
+      live_hold--;
+    if (checks_on && !in_reset() && !model.locked && !lock_expected)
+      check_readiness();
+
+    // DRIVERS
+    for (int s = 0; s < 2; s++) begin
+      drive_rx(s);
+      drive_request(s);
+      nrdy_valid[s] = 0;
+      if (nrdy_jobs[s].size() > 0) begin
+        int job = nrdy_jobs[s].pop_front();
+        nrdy_valid[s] = 1;
+        nrdy_ep[s] = job[3:0];
+        nrdy_in[s] = job[4];
+      end
+      tx_ready[s] = tx_stall[s] == 0 || $urandom_range(99) >= tx_stall[s];
+      erdy_ready[s] = erdy_stall[s] == 0 || $urandom_range(99) >= erdy_stall[s];
+    end
+
+    // TRANSFERS AT THE COMING EDGE
+    for (int s = 0; s < 2; s++) begin
+      erdy_transfer[s] = erdy_valid[s] && erdy_ready[s];
+      rx_transfer[s] = rx_valid[s] && rx_ready[s];
+      request_transfer[s] = in_req_valid[s] && in_req_ready[s];
+      tx_transfer[s] = tx_valid[s] && tx_ready[s];
+    end
+
+    for (int s = 0; s < 2; s++) begin
+      if (checks_on)
+        stream_rules(s);
+      if (erdy_transfer[s]) begin
+        erdy_seen[s]++;
+        if (trace_on)
+          $display("%0.1f %s ERDY %s %0d", $realtime, side_name(s), erdy_in[s] ? "IN" : "OUT", erdy_ep[s]);
+        if (checks_on && !model.locked)
+          model.erdy(s, erdy_ep[s], int'(erdy_in[s]));
+      end
+      if (nrdy_valid[s] && trace_on)
+        $display("%0.1f %s NRDY %s %0d", $realtime, side_name(s), nrdy_in[s] ? "IN" : "OUT", nrdy_ep[s]);
+      if (nrdy_valid[s])
+        model.nrdy(s, nrdy_ep[s], int'(nrdy_in[s]));
+      if (rx_valid[s] && !rx_ready[s] && measure_backpressure && !in_reset())
+        backpressure_cycles[s]++;
+      if (rx_transfer[s])
+        monitor_rx(s);
+      if (request_transfer[s]) begin
+        if (trace_on)
+          $display("%0.1f %s request IN %0d, in_ready %0b", $realtime, side_name(s), in_req_ep[s], in_ready[s][in_req_ep[s]]);
+        model.in_request(s, in_req_ep[s], in_ready[s][in_req_ep[s]]);
+        requests_taken[s]++;
+        request_cycle[s] = link_cycle;
+        request_moved[s] = 1;
+      end
+      if (tx_transfer[s])
+        monitor_tx(s);
+    end
+
+    // LATENCY WATCH
+    if (watch_armed && rx_done[1 - watch_side] > watch_base && in_ready[watch_side][watch_ep]) begin
+      watch_cycle = link_cycle;
+      watch_armed = 0;
+    end
+  endfunction
+
+  function automatic void check_readiness();
+    for (int s = 0; s < 2; s++)
+      for (int e = 0; e < 16; e++) begin
+        int out_limit = model.out_bound(s, e);
+        int in_limit = model.in_bound(s, e);
+        bit quiet_map = model.switching;
+        map_entry_t entry;
+
+        // out_ready may run ahead of the model only by packets already asked for
+        if (out_limit >= 0 && model.lookup(s, OUT, e, entry))
+          out_limit += model.requested(entry.pipe);
+        if (out_ready[s][e] && out_limit == 0 && !quiet_map)
+          report($sformatf("%s out_ready[%0d] set with no credit", side_name(s), e));
+        if (in_ready[s][e] && in_limit <= 0 && !quiet_map)
+          report($sformatf("%s in_ready[%0d] set with no packet queued", side_name(s), e));
+
+        // liveness
+        if (!out_ready[s][e] && model.out_bound(s, e) > 0 && live_hold == 0 && !quiet_map)
+          out_wait[s][e]++;
+        else
+          out_wait[s][e] = 0;
+        if (!in_ready[s][e] && in_limit > 0 && model.certain(s, IN, e) && live_hold == 0 && !quiet_map)
+          in_wait[s][e]++;
+        else
+          in_wait[s][e] = 0;
+        if (out_wait[s][e] == live_limit)
+          report($sformatf("%s out_ready[%0d] still 0 %0d cycles after a credit was due", side_name(s), e, live_limit));
+        if (in_wait[s][e] == live_limit)
+          report($sformatf("%s in_ready[%0d] still 0 %0d cycles after a packet was queued", side_name(s), e, live_limit));
+
+        for (int d = 0; d < 2; d++) begin
+          int count = d == OUT ? model.out_bound(s, e) : in_limit;
+          if (model.due[s][d][e] || (model.pending[s][d][e] && count > 0 && model.certain(s, d, e)))
+            if (live_hold == 0)
+              erdy_wait[s][d][e]++;
+            else
+              erdy_wait[s][d][e] = 0;
+          else
+            erdy_wait[s][d][e] = 0;
+          if (erdy_wait[s][d][e] == 2 * live_limit)
+            report($sformatf("%s ERDY on %s %0d missing", side_name(s), d == IN ? "IN" : "OUT", e));
+        end
+      end
+  endfunction
+
+  function automatic void stream_rules(int s);
+    logic [41:0] tx_fields;
+    tx_fields = {tx_data[s], tx_ep[s], tx_last[s], tx_bytes[s], tx_abort[s]};
+    if (!in_reset()) begin
+      assert (!(tx_wait_previous[s] && (!tx_valid[s] || tx_fields != tx_fields_previous[s])))
+      else report($sformatf("%s TX word changed or withdrawn before it was taken", side_name(s)));
+      assert (!(erdy_wait_previous[s] && (!erdy_valid[s] || {erdy_ep[s], erdy_in[s]} != erdy_fields_previous[s])))
+      else report($sformatf("%s ERDY changed or withdrawn before it was taken", side_name(s)));
+      assert (!(mon_tx_active[s] && !tx_valid[s] && !lock_cut && tx_cut[s] == 0))
+      else report($sformatf("%s gap inside a TX packet", side_name(s)));
+    end
+    tx_wait_previous[s] = tx_valid[s] && !tx_ready[s] && !in_reset();
+    tx_fields_previous[s] = tx_fields;
+    erdy_wait_previous[s] = erdy_valid[s] && !erdy_ready[s] && !in_reset();
+    erdy_fields_previous[s] = {erdy_ep[s], erdy_in[s]};
+  endfunction
+
+  // RX DRIVER
+  function automatic void present_rx(int s);
+    rx_job_c job = rx_job[s];
+    int words = job.data.size() == 0 ? 1 : (job.data.size() + 3) / 4;
+    bit last = rx_word[s] == words - 1;
+    rx_valid[s] = 1;
+    rx_ep[s] = job.ep[3:0];
+    rx_last[s] = last;
+    rx_data[s] = word_of(job.data, rx_word[s]);
+    rx_bytes[s] = last ? 3'(job.data.size() - 4 * (words - 1)) : 3'd4;
+    rx_abort[s] = last && job.abort;
+  endfunction
+
+  function automatic void drive_rx(int s);
+    if (rx_moved[s]) begin
+      rx_moved[s] = 0;
+      if (rx_last[s])
+        rx_job[s] = null;
+      else
+        rx_word[s]++;
+    end
+    if (rx_job[s] == null && rx_jobs[s].size() > 0 && !in_reset()) begin
+      rx_job_c job = rx_jobs[s][0];
+      if (job.delay > 0)
+        job.delay--;
+      else if (link_cycle >= rx_start_cycle[s] + 4) begin
+        if (job.force_start || out_ready[s][job.ep]) begin
+          rx_job[s] = rx_jobs[s].pop_front();
+          rx_word[s] = 0;
+        end else begin
+          credit_wait_cycles[s]++;
+          if (job.nrdy && !job.nrdy_sent) begin
+            nrdy_jobs[s].push_back(job.ep);
+            job.nrdy_sent = 1;
+          end
+        end
+      end
+    end
+    if (rx_job[s] != null)
+      present_rx(s);
+    else begin
+      rx_valid[s] = 0;
+      rx_last[s] = 0;
+      rx_abort[s] = 0;
+      rx_bytes[s] = 0;
+      rx_data[s] = 0;
+      rx_ep[s] = 0;
+    end
+  endfunction
+
+  function automatic void monitor_rx(int s);
+    int bytes;
+    if (!mon_rx_active[s]) begin
+      mon_rx_context[s] = model.rx_start(s, rx_ep[s], out_ready[s][rx_ep[s]]);
+      if (trace_on)
+        $display("%0.1f %s RX start OUT %0d, out_ready %0b", $realtime, side_name(s), rx_ep[s], out_ready[s][rx_ep[s]]);
+      mon_rx_data[s].delete();
+      mon_rx_active[s] = 1;
+      rx_start_cycle[s] = link_cycle;
+    end
+    bytes = rx_last[s] ? int'(rx_bytes[s]) : 4;
+    for (int b = 0; b < bytes; b++)
+      mon_rx_data[s].push_back(rx_data[s][8*b +: 8]);
+    count_window(s, bytes);
+    rx_moved[s] = 1;
+    if (rx_last[s]) begin
+      byte unsigned packet[$];
+      packet = mon_rx_data[s];
+      if (trace_on)
+        $display("%0.1f %s RX end OUT %0d, %0d bytes, abort %0b", $realtime, side_name(s), mon_rx_context[s].ep, packet.size(), rx_abort[s]);
+      model.rx_end(mon_rx_context[s], packet, rx_abort[s]);
+      mon_rx_active[s] = 0;
+      rx_done[s]++;
+      rx_last_cycle[s] = link_cycle;
+    end
+  endfunction
+
+  // IN REQUEST DRIVER
+  function automatic void drive_request(int s);
+    if (request_moved[s]) begin
+      request_moved[s] = 0;
+      in_req_valid[s] = 0;
+    end
+    if (!in_req_valid[s] && !in_reset()) begin
+      if (request_jobs[s].size() > 0) begin
+        int job = request_jobs[s][0];
+        if (job[4] || in_ready[s][job[3:0]]) begin
+          void'(request_jobs[s].pop_front());
+          in_req_valid[s] = 1;
+          in_req_ep[s] = job[3:0];
+        end
+      end
+      if (!in_req_valid[s] && request_auto[s])
+        for (int k = 0; k < 16; k++) begin
+          int e = (request_next[s] + k) % 16;
+          if (in_ready[s][e] && request_mask[s][e]) begin
+            in_req_valid[s] = 1;
+            in_req_ep[s] = e[3:0];
+            request_next[s] = (e + 1) % 16;
+            break;
+          end
+        end
+    end
+  endfunction
+
+  // TX MONITOR
+  function automatic void monitor_tx(int s);
+    int bytes;
+    if (tx_cut[s] == 1) begin
+      if (!tx_last[s]) begin
+        if (!in_reset())
+          report($sformatf("%s: TX data word after a reset cut the packet", side_name(s)));
+        return;
+      end
+      if (!tx_abort[s] || tx_bytes[s] != 0)
+        report($sformatf("%s: TX packet cut by a reset did not end with one word of last, tx_abort and bytes 0", side_name(s)));
+      if (trace_on)
+        $display("%0.1f %s TX ending word of a cut packet", $realtime, side_name(s));
+      ending_words[s]++;
+      mon_tx_active[s] = 0;
+      tx_cut[s] = 0;
+      return;
+    end
+    if (tx_cut[s] == 2) begin
+      tx_cut[s] = 0;
+      if (tx_last[s] && tx_abort[s] && tx_bytes[s] == 0) begin
+        ending_words[s]++;
+        return;
+      end
+    end
+    if (!mon_tx_active[s]) begin
+      if (!model.locked)
+        void'(model.tx_start(s, tx_ep[s]));
+      mon_tx_active[s] = 1;
+      mon_tx_ep[s] = tx_ep[s];
+      mon_tx_words[s] = 0;
+      mon_tx_data[s].delete();
+      tx_first_cycle[s] = link_cycle;
+      tx_started[s]++;
+    end else if (tx_ep[s] != mon_tx_ep[s])
+      report($sformatf("%s TX endpoint changed inside a packet", side_name(s)));
+    mon_tx_words[s]++;
+    if (!tx_last[s]) begin
+      if (tx_abort[s])
+        report($sformatf("%s tx_abort without tx_last", side_name(s)));
+      bytes = 4;
+    end else begin
+      bytes = int'(tx_bytes[s]);
+      if (bytes > 4)
+        report($sformatf("%s tx_bytes %0d", side_name(s), bytes));
+      if (bytes == 0 && mon_tx_words[s] > 1 && !(lock_cut && tx_abort[s]))
+        report($sformatf("%s tx_bytes 0 on the last word of a %0d-word packet", side_name(s), mon_tx_words[s]));
+      if (bytes > 4)
+        bytes = 4;
+    end
+    for (int b = 0; b < bytes; b++)
+      mon_tx_data[s].push_back(tx_data[s][8*b +: 8]);
+    count_window(2 + s, bytes);
+    if (tx_last[s]) begin
+      byte unsigned packet[$];
+      packet = mon_tx_data[s];
+      if (trace_on)
+        $display("%0.1f %s TX IN %0d, %0d bytes, abort %0b", $realtime, side_name(s), mon_tx_ep[s], packet.size(), tx_abort[s]);
+      mon_tx_active[s] = 0;
+      tx_done[s]++;
+      if (!model.locked)
+        model.tx_end(s, mon_tx_ep[s], packet, tx_abort[s], mon_tx_words[s]);
+    end
+  endfunction
+
+  // CORE DOMAIN: PORT OWNERSHIP
+  logic [3:0] claim_ph_want;
+  logic [3:0] claim_hu_want;
+  int         owner_phase [4];      // 0 settled, 1 disconnect asked, 2 owner flipped
+  int         claim_age [4];        // edges since the last claim that should start a hand-over
+  int         claim_held [4];
+  int         ack_age [4];
+  int         ack_timer [4];
+  logic [3:0] owner_expected;
+  int         handovers;
+  bit         owner_done;
+
+  always @(negedge core_clk) begin
+    if (!finished) begin
+      core_cycle++;
+      core_step();
+    end
+  end
+
+  function automatic void core_step();
+    // po_claim and po_disc_ack as seen at the edge that has just passed
+    for (int i = 0; i < 4; i++) begin
+      bit owner_hu = owner_expected[i];
+      bit qualifying = owner_hu ? (po_claim_ph[i] && !po_claim_hu[i]) : (po_claim_hu[i] && !po_claim_ph[i]);
+      if (!core_rst_n) begin
+        owner_phase[i] = 0;
+        claim_age[i] = 99;
+        claim_held[i] = 0;
+        owner_expected[i] = 1;
+        if (checks_on && (po_owner_hu[i] !== 1'b1 || po_settled[i] !== 1'b1 || po_disc_req[i] !== 1'b0))
+          report($sformatf("port %0d: not owned by the head unit and settled during a core reset", i));
+        continue;
+      end
+      if (!checks_on)
+        continue;
+      case (owner_phase[i])
+        0: begin
+          if (po_owner_hu[i] != owner_hu)
+            report($sformatf("port %0d: owner changed without a hand-over", i));
+          if (!po_settled[i] && po_disc_req[i]) begin
+            if (claim_age[i] > 4)
+              report($sformatf("port %0d: hand-over started without a claim", i));
+            owner_phase[i] = 1;
+            ack_age[i] = 99;
+          end else if (!po_settled[i] || po_disc_req[i])
+            report($sformatf("port %0d: settled %0b and disc_req %0b out of order", i, po_settled[i], po_disc_req[i]));
+          else if (claim_held[i] > 8)
+            report($sformatf("port %0d: a claim held for 8 cycles started no hand-over", i));
+        end
+        1: begin
+          if (po_settled[i])
+            report($sformatf("port %0d: settled rose before the hand-over finished", i));
+          if (po_owner_hu[i] != owner_hu || !po_disc_req[i]) begin
+            if (po_owner_hu[i] == owner_hu || po_disc_req[i])
+              report($sformatf("port %0d: owner flip and disc_req fall not together", i));
+            if (ack_age[i] > 4)
+              report($sformatf("port %0d: owner flipped without po_disc_ack", i));
+            owner_expected[i] = po_owner_hu[i];
+            owner_phase[i] = 2;
+            ack_age[i] = 99;
+            handovers++;
+          end else if (ack_age[i] < 99 && ack_age[i] > 8)
+            report($sformatf("port %0d: po_disc_ack ignored", i));
+        end
+        default: begin
+          if (po_owner_hu[i] != owner_hu || po_disc_req[i])
+            report($sformatf("port %0d: owner or disc_req changed while waiting for the ack to fall", i));
+          if (po_settled[i]) begin
+            if (ack_age[i] > 4)
+              report($sformatf("port %0d: settled rose while po_disc_ack was still 1", i));
+            owner_phase[i] = 0;
+            claim_age[i] = 99;
+            claim_held[i] = 0;
+          end else if (ack_age[i] < 99 && ack_age[i] > 8)
+            report($sformatf("port %0d: settled did not rise after the ack fell", i));
+        end
+      endcase
+    end
+
+    // claim and ack histories for the next edge
+    for (int i = 0; i < 4; i++) begin
+      bit owner_hu = owner_expected[i];
+      bit qualifying = owner_hu ? (claim_ph_want[i] && !claim_hu_want[i]) : (claim_hu_want[i] && !claim_ph_want[i]);
+      if (owner_phase[i] == 0 && qualifying) begin
+        claim_age[i] = 0;
+        claim_held[i]++;
+      end else begin
+        if (claim_age[i] < 99)
+          claim_age[i]++;
+        claim_held[i] = 0;
+      end
+    end
+
+    // disconnect handshake of the hosts
+    for (int i = 0; i < 4; i++) begin
+      logic ack_next = po_disc_ack[i];
+      if (!core_rst_n)
+        ack_next = 0;
+      else if (po_disc_req[i] != po_disc_ack[i]) begin
+        if (ack_timer[i] == 0)
+          ack_timer[i] = 1 + $urandom_range(4);
+        else if (--ack_timer[i] == 0)
+          ack_next = po_disc_req[i];
+      end
+      if (owner_phase[i] == 1 && ack_next && ack_age[i] == 99)
+        ack_age[i] = 0;
+      else if (owner_phase[i] == 2 && !ack_next && ack_age[i] == 99)
+        ack_age[i] = 0;
+      else if (ack_age[i] < 99)
+        ack_age[i]++;
+      po_disc_ack[i] = ack_next;
+    end
+    po_claim_ph = claim_ph_want;
+    po_claim_hu = claim_hu_want;
+  endfunction
+
+  // TAP
+  int          tap_state;             // IEEE 1149.1 state number, 0 Test-Logic-Reset
+  real         last_tck_fall;
+  real         last_trst_change;
+  real         capture_time;
+  real         update_time;
+
+  localparam int TLR = 0, RTI = 1, SEL_DR = 2, CAP_DR = 3, SHIFT_DR = 4, EXIT1_DR = 5, PAUSE_DR = 6,
+                 EXIT2_DR = 7, UPD_DR = 8, SEL_IR = 9, CAP_IR = 10, SHIFT_IR = 11, EXIT1_IR = 12,
+                 PAUSE_IR = 13, EXIT2_IR = 14, UPD_IR = 15;
+
+  function automatic int tap_next(int state, bit tms_value);
+    case (state)
+      TLR: return tms_value ? TLR : RTI;
+      RTI: return tms_value ? SEL_DR : RTI;
+      SEL_DR: return tms_value ? SEL_IR : CAP_DR;
+      CAP_DR: return tms_value ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: return tms_value ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: return tms_value ? UPD_DR : PAUSE_DR;
+      PAUSE_DR: return tms_value ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: return tms_value ? UPD_DR : SHIFT_DR;
+      UPD_DR: return tms_value ? SEL_DR : RTI;
+      SEL_IR: return tms_value ? TLR : CAP_IR;
+      CAP_IR: return tms_value ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: return tms_value ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: return tms_value ? UPD_IR : PAUSE_IR;
+      PAUSE_IR: return tms_value ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: return tms_value ? UPD_IR : SHIFT_IR;
+      default: return tms_value ? SEL_DR : RTI;
+    endcase
+  endfunction
+
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n)
+      tap_state <= TLR;
+    else begin
+      if (tap_checks_on && tap_state != SHIFT_DR && tap_state != SHIFT_IR && tdo !== 1'b0)
+        report($sformatf("tdo is %b outside Shift-DR and Shift-IR", tdo));
+      if (tap_state == CAP_DR)
+        capture_time = $realtime;
+      tap_state <= tap_next(tap_state, tms);
+    end
+  end
+
+  always @(negedge tck) begin
+    last_tck_fall = $realtime;
+    if (tap_state == UPD_DR)
+      update_time = $realtime;
+  end
+
+  always @(trst_n)
+    last_trst_change = $realtime;
+
+  always @(tdo)
+    if (tap_checks_on && trst_n && $realtime != last_tck_fall && $realtime != last_trst_change)
+      report("tdo changed away from a falling edge of tck");
+
+  task automatic tap_cycle(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  // Every scan goes through one process, which starts and ends in
+  // Run-Test/Idle. Kinds: IR scan, DR scan, cycles in Run-Test/Idle, a DR
+  // scan left open in Shift-DR, and the MBIST poll.
+  localparam int SCAN_IR = 0, SCAN_DR = 1, SCAN_IDLE = 2, SCAN_OPEN = 3, SCAN_POLL = 4;
+  int          tap_kind [$];
+  int          tap_length [$];
+  logic [63:0] tap_data [$];
+  logic [63:0] tap_result;
+  int          tap_requested;
+  int          tap_completed;
+  real         poll_started;
+  int          poll_cycles;
+
+  initial begin
+    tap_requested = 0;
+    tap_completed = 0;
+    forever begin
+      @(posedge tck);
+      if (tap_kind.size() > 0) begin
+        int kind;
+        int length;
+        logic [63:0] data;
+        bit value;
+        kind = tap_kind.pop_front();
+        length = tap_length.pop_front();
+        data = tap_data.pop_front();
+        tap_result = '0;
+        if (tap_state == TLR)
+          tap_cycle(0, 0, value);
+        case (kind)
+          SCAN_IR, SCAN_DR, SCAN_OPEN, SCAN_POLL: begin
+            tap_cycle(1, 0, value);
+            if (kind == SCAN_IR)
+              tap_cycle(1, 0, value);
+            tap_cycle(0, 0, value);
+            tap_cycle(0, 0, value);
+            for (int i = 0; i < length; i++) begin
+              tap_cycle(i == length - 1 && kind != SCAN_OPEN, data[i], value);
+              tap_result[i] = value;
+            end
+            if (kind == SCAN_POLL) begin
+              poll_cycles = int'((capture_time - poll_started) / core_period + 0.5);
+              tap_cycle(1, 0, value);
+              while (!tap_result[1] && poll_cycles < data) begin
+                tap_cycle(1, 0, value);
+                tap_cycle(0, 0, value);
+                tap_cycle(0, 0, value);
+                tap_cycle(0, 0, value);
+                tap_result[0] = value;
+                tap_cycle(1, 0, value);
+                tap_result[1] = value;
+                poll_cycles = int'((capture_time - poll_started) / core_period + 0.5);
+                tap_cycle(1, 0, value);
+              end
+              tap_cycle(0, 0, value);
+            end else if (kind != SCAN_OPEN) begin
+              tap_cycle(1, 0, value);
+              tap_cycle(0, 0, value);
+            end
+          end
+          default:
+            for (int i = 0; i < length; i++)
+              tap_cycle(0, 0, value);
+        endcase
+        tap_completed++;
+      end
+    end
+  end
+
+  task automatic tap_scan(int kind, int length, logic [63:0] data, output logic [63:0] result);
+    int ticket;
+    tap_kind.push_back(kind);
+    tap_length.push_back(length);
+    tap_data.push_back(data);
+    ticket = ++tap_requested;
+    while (tap_completed < ticket)
+      @(posedge tck);
+    result = tap_result;
+  endtask
+
+  task automatic tap_instruction(logic [3:0] code);
+    logic [63:0] captured;
+    tap_scan(SCAN_IR, 4, code, captured);
+    if (captured[3:0] !== 4'b0001)
+      report($sformatf("Capture-IR loaded %b, expected 0001", captured[3:0]));
+  endtask
+
+  task automatic tap_check_idcode(string when);
+    logic [63:0] value;
+    tap_scan(SCAN_DR, 32, 64'h0, value);
+    if (value[31:0] !== 32'h1E5A0C01)
+      report($sformatf("IDCODE %08h %s, expected 1E5A0C01", value[31:0], when));
+  endtask
+
+  // RUN CONTROL
+  function automatic void reset_bookkeeping(bit core);
+    bit cut [2];
+    for (int s = 0; s < 2; s++) begin
+      cut[s] = mon_tx_active[s];
+      if (mon_tx_active[s])
+        tx_cut[s] = 1;
+      else if (tx_valid[s])
+        tx_cut[s] = 2;
+      tx_wait_previous[s] = 0;
+      erdy_wait_previous[s] = 0;
+      if (mon_rx_active[s] && !core)
+        model.rx_cut(mon_rx_context[s]);
+      mon_rx_active[s] = 0;
+      rx_job[s] = null;
+      rx_moved[s] = 0;
+      rx_jobs[s].delete();
+      request_jobs[s].delete();
+      request_moved[s] = 0;
+      in_req_valid[s] = 0;
+      nrdy_jobs[s].delete();
+    end
+    reset_reported = 0;
+    if (core)
+      model.core_reset();
+    else
+      model.link_reset(cut);
+    live_hold = 1000000;
+  endfunction
+
+  task automatic wait_link(int cycles);
+    repeat (cycles) @(posedge link_clk);
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic finish_run();
+    finished = 1;
+    $display("packets: RX %0d and %0d, TX %0d and %0d, %0d checked against the model; requests %0d and %0d; ERDY %0d and %0d",
+             rx_done[PH], rx_done[HU], tx_done[PH], tx_done[HU], model.delivered,
+             requests_taken[PH], requests_taken[HU], erdy_seen[PH], erdy_seen[HU]);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else begin
+      foreach (seen_errors[text])
+        if (seen_errors[text] > 1)
+          $display("repeated %0d times: %s", seen_errors[text], text);
+      $display("BENCH FAIL: %0d errors, first: %s", error_count, first_error);
+    end
+    $finish;
+  endtask
+
+  function automatic void note(string text);
+    $display("%0.1f ns: %s", $realtime, text);
+  endfunction
+
+  task automatic fail_now(string text);
+    report(text);
+    finish_run();
+  endtask
+
+  initial begin
+    real watchdog_us;
+    wait (clocks_ready);
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us))
+      watchdog_us = 400.0;
+    #(watchdog_us * 1000.0);
+    if (!finished)
+      fail_now($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
+  end
+
+  // TRAFFIC
+  function automatic rx_job_c make_job(int ep, int length);
+    rx_job_c job = new();
+    job.ep = ep;
+    for (int i = 0; i < length; i++)
+      job.data.push_back(8'($urandom));
+    job.abort = 0;
+    job.force_start = 0;
+    job.nrdy = 0;
+    job.nrdy_sent = 0;
+    job.delay = 0;
+    return job;
+  endfunction
+
+  function automatic void send(int side, int ep, int length);
+    rx_jobs[side].push_back(make_job(ep, length));
+  endfunction
+
+  task automatic wait_until_sent(int side, int limit);
+    int waited = 0;
+    while ((rx_jobs[side].size() > 0 || rx_job[side] != null || mon_rx_active[side]) && waited < limit) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    if (waited >= limit)
+      report($sformatf("%s RX jobs not sent after %0d cycles", side_name(side), limit));
+  endtask
+
+  function automatic bit pipes_empty();
+    for (int p = 0; p < PIPE_SLOTS; p++)
+      if (model.pipe_queue[p].size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit link_idle();
+    for (int s = 0; s < 2; s++)
+      if (rx_jobs[s].size() > 0 || rx_job[s] != null || mon_rx_active[s] || mon_tx_active[s] ||
+          request_jobs[s].size() > 0 || in_req_valid[s] || model.requests[s].size() > 0 || tx_valid[s])
+        return 0;
+    return !model.cfg_busy;
+  endfunction
+
+  task automatic wait_idle(int limit);
+    int waited = 0;
+    int calm = 0;
+    while (calm < 40 && waited < limit) begin
+      @(posedge link_clk);
+      waited++;
+      calm = link_idle() ? calm + 1 : 0;
+    end
+    if (waited >= limit)
+      report($sformatf("block not idle after %0d cycles", limit));
+  endtask
+
+  task automatic drain(int limit);
+    int waited = 0;
+    bit auto_saved [2];
+    for (int s = 0; s < 2; s++) begin
+      auto_saved[s] = request_auto[s];
+      request_auto[s] = 1;
+    end
+    while (!(pipes_empty() && link_idle()) && waited < limit) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    if (waited >= limit)
+      report($sformatf("pipes not drained after %0d cycles", limit));
+    wait_idle(limit);
+    for (int s = 0; s < 2; s++)
+      request_auto[s] = auto_saved[s];
+  endtask
+
+  // CONFIGURATION
+  logic [31:0] answer_words [$];
+
+  // All configuration traffic goes through one process, so the packet
+  // handling is built once and not into every caller.
+  rx_job_c     cfg_jobs [$];
+  bit          cfg_strict [$];
+  int          cfg_requested;
+  int          cfg_completed;
+
+  initial begin
+    cfg_requested = 0;
+    cfg_completed = 0;
+    forever begin
+      @(posedge link_clk);
+      if (cfg_jobs.size() > 0) begin
+        rx_job_c job;
+        bit strict;
+        job = cfg_jobs.pop_front();
+        strict = cfg_strict.pop_front();
+        configure_raw(job, strict);
+        cfg_completed++;
+      end
+    end
+  end
+
+  task automatic configure_job(rx_job_c job, bit strict);
+    int ticket;
+    cfg_jobs.push_back(job);
+    cfg_strict.push_back(strict);
+    ticket = ++cfg_requested;
+    while (cfg_completed < ticket)
+      @(posedge link_clk);
+    answer_words = model.last_answer;
+  endtask
+
+  task automatic configure(command_t commands [$], bit strict = 0);
+    configure_job(command_job(commands), strict);
+  endtask
+
+  task automatic configure_raw(rx_job_c job, bit strict);
+    int seen = model.answers_seen;
+    int waited = 0;
+    job.ep = CFG_EP;
+    job.abort = 0;
+    job.force_start = 0;
+    job.nrdy = 0;
+    job.nrdy_sent = 0;
+    job.delay = 0;
+    model.strict = strict;
+    rx_jobs[HU].push_front(job);
+    request_jobs[HU].push_back(CFG_EP);
+    while (model.answers_seen == seen && waited < 4000) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    if (waited >= 4000)
+      fail_now("configuration command got no answer");
+    answer_words = model.last_answer;
+  endtask
+
+  function automatic command_t command(logic [7:0] opcode, logic [15:0] address, logic [31:0] low = 0, logic [31:0] high = 0);
+    command_t c;
+    c.opcode = opcode;
+    c.address = address;
+    c.low = low;
+    c.high = high;
+    return c;
+  endfunction
+
+  task automatic write_register(logic [15:0] address, logic [31:0] value);
+    command_t list [$];
+    list.push_back(command(OP_WRITE_REG, address, value));
+    configure(list);
+  endtask
+
+  task automatic read_register(logic [15:0] address, output logic [31:0] value, input bit strict = 1);
+    command_t list [$];
+    list.push_back(command(OP_READ_REG, address));
+    configure(list, strict);
+    value = answer_words[1];
+  endtask
+
+  map_entry_t plan [2][32];
+
+  function automatic void clear_plan();
+    for (int s = 0; s < 2; s++)
+      for (int i = 0; i < 32; i++)
+        plan[s][i] = '0;
+  endfunction
+
+  // Pipes 0 to 3 run from phone OUT 1 to 4 to head IN 1 to 4, and pipes 4
+  // to 7 the other way. Their 8 x 4 x 8 pages fill all 256.
+  function automatic void standard_plan(int max_packet = 1024, int burst = 3);
+    clear_plan();
+    for (int i = 0; i < 4; i++) begin
+      plan[PH][OUT * 16 + 1 + i] = make_entry(i, KIND_BULK, max_packet, burst, 0);
+      plan[HU][IN * 16 + 1 + i] = make_entry(i, KIND_BULK, max_packet, burst, 0);
+      plan[HU][OUT * 16 + 1 + i] = make_entry(4 + i, KIND_BULK, max_packet, burst, 0);
+      plan[PH][IN * 16 + 1 + i] = make_entry(4 + i, KIND_BULK, max_packet, burst, 0);
+    end
+  endfunction
+
+  task automatic write_map(int map);
+    command_t list [$];
+    for (int s = 0; s < 2; s++)
+      for (int i = 0; i < 32; i++) begin
+        logic [63:0] value = plan[s][i];
+        list.push_back(command(OP_WRITE_MAP, {7'd0, s[0], 2'd0, map[0], i[4:0]}, value[31:0], value[63:32]));
+        if (list.size() == 4) begin
+          configure(list);
+          foreach (answer_words[w])
+            if (w % 3 == 0 && answer_words[w][23:16] != 0)
+              report($sformatf("map write refused: %08h", answer_words[w]));
+          list.delete();
+        end
+      end
+  endtask
+
+  task automatic load_map(int map);
+    write_register(REG_MAP_SELECT, map);
+    live_hold = 300;
+  endtask
+
+  task automatic wait_out_ready(int limit);
+    int waited = 0;
+    bit missing = 1;
+    while (missing && waited < limit) begin
+      @(posedge link_clk);
+      waited++;
+      missing = 0;
+      for (int s = 0; s < 2; s++)
+        for (int e = 0; e < 16; e++) begin
+          map_entry_t entry;
+          if (model.lookup(s, OUT, e, entry) && !out_ready[s][e])
+            missing = 1;
+        end
+    end
+    if (missing)
+      report("mapped OUT endpoints not ready after the map load");
+  endtask
+
+  task automatic wait_open(int limit);
+    int waited = 0;
+    while (!out_ready[HU][CFG_EP] && waited < limit) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    if (!out_ready[HU][CFG_EP])
+      fail_now($sformatf("head-unit OUT 15 not ready %0d cycles after reset", limit));
+  endtask
+
+  task automatic start_block(bit check_registers = 1);
+    logic [31:0] value;
+    wait_open(4000);
+    live_hold = 0;
+    read_register(REG_ID, value);
+    if (model.pipes_param == 0) begin
+      read_register(REG_PIPES, value);
+      if (value < 8 || value > 32)
+        report($sformatf("PIPES reads %0d", value));
+      model.pipes_param = value;
+    end
+    if (check_registers) begin
+      read_register(REG_MAP_SELECT, value);
+      if (value != 0)
+        report($sformatf("MAP_SELECT reads %08h after a core reset", value));
+    end
+    write_map(1);
+    load_map(1);
+    wait_out_ready(400);
+  endtask
+
+  task automatic power_on();
+    model = new();
+    checks_on = 0;
+    tap_checks_on = 0;
+    finished = 0;
+    link_cycle = 0;
+    core_cycle = 0;
+    live_hold = 1000000;
+    live_limit = 100;
+    lock_expected = 0;
+    lock_cut = 0;
+    measure_backpressure = 0;
+    window_open = 0;
+    window_bytes = 0;
+    watch_armed = 0;
+    first_cycle_check = 0;
+    link_shift = 0.0;
+    reset_reported = 0;
+    handovers = 0;
+    worst_rx_to_ready = 0;
+    worst_in_to_data = 0;
+    clear_plan();
+    for (int s = 0; s < 2; s++) begin
+      rx_job[s] = null;
+      rx_word[s] = 0;
+      rx_moved[s] = 0;
+      rx_start_cycle[s] = -8;
+      request_moved[s] = 0;
+      request_auto[s] = 0;
+      request_mask[s] = s == HU ? 16'h7FFF : 16'hFFFF;
+      request_next[s] = 0;
+      tx_stall[s] = 0;
+      erdy_stall[s] = 0;
+      mon_rx_active[s] = 0;
+      mon_tx_active[s] = 0;
+      mon_rx_context[s] = null;
+      tx_cut[s] = 0;
+      tx_wait_previous[s] = 0;
+      erdy_wait_previous[s] = 0;
+      backpressure_cycles[s] = 0;
+      credit_wait_cycles[s] = 0;
+      rx_done[s] = 0;
+      tx_started[s] = 0;
+      tx_done[s] = 0;
+      requests_taken[s] = 0;
+      erdy_seen[s] = 0;
+      ending_words[s] = 0;
+      rx_valid[s] = 0;
+      rx_data[s] = 0;
+      rx_ep[s] = 0;
+      rx_last[s] = 0;
+      rx_bytes[s] = 0;
+      rx_abort[s] = 0;
+      tx_ready[s] = 1;
+      in_req_valid[s] = 0;
+      in_req_ep[s] = 0;
+      nrdy_valid[s] = 0;
+      nrdy_ep[s] = 0;
+      nrdy_in[s] = 0;
+      erdy_ready[s] = 1;
+      for (int e = 0; e < 16; e++) begin
+        out_wait[s][e] = 0;
+        in_wait[s][e] = 0;
+        erdy_wait[s][0][e] = 0;
+        erdy_wait[s][1][e] = 0;
+      end
+    end
+    for (int k = 0; k < 4; k++)
+      stream_bytes[k] = 0;
+    for (int i = 0; i < 4; i++) begin
+      owner_phase[i] = 0;
+      claim_age[i] = 99;
+      claim_held[i] = 0;
+      ack_age[i] = 99;
+      ack_timer[i] = 0;
+    end
+    owner_expected = 4'hF;
+    claim_ph_want = 0;
+    claim_hu_want = 0;
+    po_claim_ph = 0;
+    po_claim_hu = 0;
+    po_disc_ack = 0;
+    tms = 1;
+    tdi = 0;
+    scan_en = 0;
+    scan_in = 0;
+    core_rst_n = 0;
+    link_rst_n = 0;
+    trst_n = 0;
+    tap_state = TLR;
+    last_tck_fall = 0.0;
+    last_trst_change = 0.0;
+
+    // all three resets act together, then leave one by one
+    wait_link(12);
+    checks_on = 1;
+    wait_link(4);
+    @(posedge tck);
+    #1 trst_n = 1;
+    tap_checks_on = 1;
+    @(posedge link_clk);
+    #1 core_rst_n = 1;
+    wait_link(3);
+    @(posedge link_clk);
+    #1 link_rst_n = 1;
+    first_cycle_check = 1;
+  endtask
+
+  // Resets are moved just after a rising edge of link_clk, so the falling
+  // edge that follows already sees the ports in their reset state.
+  task automatic pulse_reset(bit core, int cycles, bit access);
+    @(posedge link_clk);
+    #1;
+    if (core)
+      core_rst_n = 0;
+    else
+      link_rst_n = 0;
+    reset_bookkeeping(core);
+    wait_link(cycles);
+    if (access) begin
+      rx_job_c job = make_job(1, 20);
+      job.force_start = 1;
+      rx_jobs[PH].push_back(job);
+      request_jobs[HU].push_back(16 + 1);
+    end
+    @(posedge link_clk);
+    #1;
+    if (core)
+      core_rst_n = 1;
+    else begin
+      link_rst_n = 1;
+      live_hold = 600;
+    end
+    first_cycle_check = 1;
+  endtask
+
+  task automatic check_free_pages(string where);
+    logic [31:0] value;
+    wait_idle(6000);
+    read_register(REG_FREE_PAGES, value);
+    if (value != model.free_pages())
+      note($sformatf("FREE_PAGES %0d %s, expected %0d", value, where, model.free_pages()));
+  endtask
+
+  // SELF-CHECKS AT THE END
+  task automatic final_checks();
+    logic [31:0] value;
+    drain(20000);
+    read_register(REG_FREE_PAGES, value);
+    read_register(REG_DROPPED, value);
+    for (int p = 0; p < 8; p++)
+      read_register(REG_PIPE_STATUS + p, value);
+  endtask
+
+  // TESTS
+  function automatic void random_traffic(int side, int count, int shortest, int longest);
+    for (int k = 0; k < count; k++)
+      send(side, 1 + $urandom_range(3), $urandom_range(longest, shortest));
+  endfunction
+
+  // Waits until data packets are under way on both RX streams and on one TX
+  // stream, after a few have gone through.
+  task automatic wait_mid_traffic(int limit);
+    int waited = 0;
+    int base = model.delivered;
+    while (!(model.delivered >= base + 4 &&
+             mon_rx_active[PH] && rx_word[PH] > 8 && mon_rx_active[HU] && rx_word[HU] > 8 && rx_ep[HU] != CFG_EP &&
+             (mon_tx_active[PH] || (mon_tx_active[HU] && mon_tx_ep[HU] != CFG_EP))) && waited < limit) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    if (waited >= limit)
+      report("traffic never had packets in progress on both RX streams and one TX stream");
+  endtask
+
+  task automatic read_status_loose(int pipe, output logic [31:0] value);
+    read_register(REG_PIPE_STATUS + pipe, value, 0);
+  endtask
+
+  // After a link reset the model learns what survived from a drained block.
+  task automatic resync_after_link_reset();
+    logic [31:0] value;
+    drain(20000);
+    for (int p = 0; p < 8; p++) begin
+      int out_side;
+      int out_ep;
+      map_entry_t entry;
+      read_status_loose(p, value);
+      if (value[12:8] != 0)
+        report($sformatf("pipe %0d: %0d packets left queued after a drain", p, value[12:8]));
+      while (model.pipe_queue[p].size() > 0) begin
+        if (!model.pipe_queue[p][0].optional)
+          report($sformatf("pipe %0d: a packet queued before the link reset was never offered", p));
+        void'(model.pipe_queue[p].pop_front());
+        model.held[p]--;
+      end
+      if (model.pipe_endpoint(p, OUT, out_side, out_ep, entry) && value[4:0] != 5'(int'(entry.burst) + 1))
+        report($sformatf("pipe %0d: %0d credits after a link reset and a drain, expected %0d", p, value[4:0], int'(entry.burst) + 1));
+      model.held[p] = 0;
+      model.uncertain[p] = 0;
+    end
+    read_register(REG_DROPPED, value, 0);
+    if (value < model.dropped || value > model.dropped + model.dropped_slack)
+      report($sformatf("DROPPED reads %0d after a link reset, expected %0d to %0d", value, model.dropped, model.dropped + model.dropped_slack));
+    model.dropped = value;
+    model.dropped_slack = 0;
+    model.erdy_loose = 0;
+  endtask
+
+  task automatic wait_handover(int port, int count, int limit);
+    int waited = 0;
+    while (!(handovers >= count && owner_phase[port] == 0 && po_settled[port]) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= limit)
+      report($sformatf("port %0d: hand-over did not finish", port));
+  endtask
+
+  // PORT OWNERSHIP
+  task automatic owner_sequence();
+    int count = handovers;
+    wait_core(20);
+
+    // the phone claims port 0 alone
+    claim_ph_want[0] = 1;
+    wait_handover(0, count + 1, 400);
+    claim_ph_want[0] = 0;
+    if (po_owner_hu[0] !== 1'b0)
+      report("port 0 not handed to the phone");
+
+    // both claim port 1 in one cycle and the head unit keeps it
+    claim_ph_want[1] = 1;
+    claim_hu_want[1] = 1;
+    wait_core(40);
+    if (po_owner_hu[1] !== 1'b1 || po_settled[1] !== 1'b1 || handovers != count + 1)
+      report("port 1 changed hands on a simultaneous claim");
+
+    // the owner lets go and the phone still claims
+    claim_hu_want[1] = 0;
+    wait_handover(1, count + 2, 400);
+    claim_ph_want[1] = 0;
+
+    // the owner claims too, so nothing moves until it lets go
+    claim_ph_want[0] = 1;
+    claim_hu_want[0] = 1;
+    wait_core(30);
+    if (po_owner_hu[0] !== 1'b0 || handovers != count + 2)
+      report("port 0 changed hands while its owner claimed it");
+    claim_ph_want[0] = 0;
+    wait_handover(0, count + 3, 400);
+    claim_hu_want[0] = 0;
+
+    // two ports at once, and a claim that turns around during the hand-over
+    claim_ph_want[3:2] = 2'b11;
+    while (owner_phase[2] != 1)
+      @(posedge core_clk);
+    claim_ph_want[2] = 0;
+    claim_hu_want[2] = 1;
+    wait_handover(3, count + 5, 600);
+    wait_handover(2, count + 6, 600);
+    claim_ph_want = 0;
+    claim_hu_want = 0;
+    wait_core(20);
+    if (po_owner_hu !== 4'b0101)
+      report($sformatf("ports end with owners %b, expected 0101", po_owner_hu));
+    $display("port ownership: %0d hand-overs", handovers - count);
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int packets;
+    real microseconds;
+    int mbps;
+    if (!$value$plusargs("packets=%d", packets))
+      packets = 108;
+    standard_plan();
+    start_block();
+    wait_idle(2000);
+    request_auto[PH] = 1;
+    request_auto[HU] = 1;
+    for (int k = 0; k < packets; k++)
+      for (int s = 0; s < 2; s++)
+        send(s, 1 + k % 4, 1024);
+    measure_backpressure = 1;
+    while (!(tx_started[PH] >= 3 && tx_started[HU] >= 3))
+      @(posedge link_clk);
+    @(negedge link_clk);
+    window_bytes = 0;
+    window_start = link_cycle;
+    window_open = 1;
+    for (int s = 0; s < 2; s++) begin
+      credit_wait_cycles[s] = 0;
+      backpressure_cycles[s] = 0;
+    end
+    while (rx_done[PH] < packets && rx_done[HU] < packets)
+      @(posedge link_clk);
+    @(negedge link_clk);
+    window_open = 0;
+    window_end = link_cycle;
+    measure_backpressure = 0;
+    microseconds = real'(window_end - window_start) * link_period / 1000.0;
+    mbps = int'(real'(window_bytes) / microseconds);
+    $display("workload: %0d bytes in %0d link cycles (%0.2f us); per stream RX %0d %0d TX %0d %0d bytes in all",
+             window_bytes, window_end - window_start, microseconds, stream_bytes[0], stream_bytes[1], stream_bytes[2], stream_bytes[3]);
+    for (int s = 0; s < 2; s++)
+      if (backpressure_cycles[s] != 0 || credit_wait_cycles[s] != 0)
+        report($sformatf("%s RX stream held up in the workload: %0d cycles without rx_ready, %0d cycles waiting for credit",
+                         side_name(s), backpressure_cycles[s], credit_wait_cycles[s]));
+    $display("FIGURE stream_mbps %0d", mbps);
+    final_checks();
+  endtask
+
+  // IDLE LATENCY, CREDIT LIMIT, ZERO-LENGTH PACKETS
+  task automatic measure_latency(int side, int ep, int length);
+    int waited;
+    int base;
+    int rx_to_ready;
+    int in_to_data;
+    wait_idle(4000);
+    watch_side = 1 - side;
+    watch_ep = ep;
+    watch_base = rx_done[side];
+    watch_armed = 1;
+    send(side, ep, length);
+    waited = 0;
+    while (watch_armed && waited < 2000) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    if (watch_armed) begin
+      watch_armed = 0;
+      report($sformatf("%s in_ready[%0d] never rose for a %0d-byte packet", side_name(1 - side), ep, length));
+      return;
+    end
+    rx_to_ready = int'(watch_cycle - rx_last_cycle[side]);
+    wait_link(5);
+    base = tx_started[1 - side];
+    request_jobs[1 - side].push_back(ep);
+    waited = 0;
+    while (tx_started[1 - side] == base && waited < 2000) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    in_to_data = int'(tx_first_cycle[1 - side] - request_cycle[1 - side]);
+    if (rx_to_ready > worst_rx_to_ready)
+      worst_rx_to_ready = rx_to_ready;
+    if (in_to_data > worst_in_to_data)
+      worst_in_to_data = in_to_data;
+    $display("latency %s ep %0d, %0d bytes: rx_to_ready %0d, in_to_data %0d", side_name(side), ep, length, rx_to_ready, in_to_data);
+  endtask
+
+  task automatic test_latency();
+    int lengths [$] = '{0, 1, 3, 4, 5, 8, 12, 15, 16, 17, 20, 32, 33, 64, 100, 127, 128, 129, 256, 1024};
+    int base;
+    standard_plan();
+    start_block();
+    wait_idle(2000);
+
+    // sweep lengths, endpoints and the phase between the clocks
+    foreach (lengths[i])
+      for (int s = 0; s < 2; s++) begin
+        link_shift = 0.9;
+        measure_latency(s, 1 + (i + s) % 4, lengths[i]);
+      end
+    $display("FIGURE rx_to_ready_cycles %0d", worst_rx_to_ready);
+    $display("FIGURE in_to_data_cycles %0d", worst_in_to_data);
+
+    // four packets at the credit limit of pipe 0, then a fifth that must wait
+    wait_idle(4000);
+    base = rx_done[PH];
+    send(PH, 1, 16);
+    send(PH, 1, 1024);
+    send(PH, 1, 16);
+    send(PH, 1, 1024);
+    send(PH, 1, 64);
+    while (rx_done[PH] < base + 4)
+      @(posedge link_clk);
+    wait_link(200);
+    if (rx_done[PH] != base + 4 || mon_rx_active[PH] || out_ready[PH][1])
+      report("a fifth packet went out past the credit limit of pipe 0");
+
+    // IN requests drain the pipe back to back
+    base = requests_taken[HU];
+    for (int k = 0; k < 4; k++)
+      request_jobs[HU].push_back(1);
+    while (requests_taken[HU] < base + 4)
+      @(posedge link_clk);
+    request_jobs[HU].push_back(1);
+    wait_idle(6000);
+    if (!pipes_empty())
+      report("pipe 0 not drained");
+
+    // zero-length packets after maximum-size ones, both directions
+    request_auto[PH] = 1;
+    request_auto[HU] = 1;
+    for (int s = 0; s < 2; s++) begin
+      send(s, 2, 1024);
+      send(s, 2, 0);
+      send(s, 3, 1024);
+      send(s, 3, 0);
+      send(s, 3, 0);
+    end
+    final_checks();
+  endtask
+
+  // SHORT PACKETS AT THE MINIMUM SPACING
+  task automatic test_short();
+    int packets;
+    longint tx_window [2];
+    if (!$value$plusargs("packets=%d", packets))
+      packets = 400;
+    standard_plan();
+    start_block();
+    wait_idle(2000);
+    request_auto[PH] = 1;
+    request_auto[HU] = 1;
+    for (int k = 0; k < packets; k++)
+      for (int s = 0; s < 2; s++)
+        send(s, 1 + k % 4, 16);
+    measure_backpressure = 1;
+    while (!(tx_started[PH] >= 24 && tx_started[HU] >= 24))
+      @(posedge link_clk);
+    @(negedge link_clk);
+    window_start = link_cycle;
+    for (int s = 0; s < 2; s++) begin
+      credit_wait_cycles[s] = 0;
+      backpressure_cycles[s] = 0;
+      tx_window[s] = stream_bytes[2 + s];
+    end
+    while (rx_done[PH] < packets - 8 && rx_done[HU] < packets - 8)
+      @(posedge link_clk);
+    @(negedge link_clk);
+    measure_backpressure = 0;
+    for (int s = 0; s < 2; s++) begin
+      real fill = real'(stream_bytes[2 + s] - tx_window[s]) / (4.0 * real'(link_cycle - window_start));
+      $display("short packets: %s TX stream busy %0.1f%% of %0d cycles", side_name(s), 100.0 * fill, link_cycle - window_start);
+      if (backpressure_cycles[s] != 0 || credit_wait_cycles[s] != 0)
+        report($sformatf("%s RX stream of 16-byte packets held up: %0d cycles without rx_ready, %0d cycles waiting for credit",
+                         side_name(s), backpressure_cycles[s], credit_wait_cycles[s]));
+    end
+    final_checks();
+  endtask
+
+  // EACH RESET ALONE IN MID-TRAFFIC
+  task automatic test_resets();
+    logic [63:0] value;
+    logic [31:0] word;
+    standard_plan();
+    start_block();
+    request_auto[PH] = 1;
+    request_auto[HU] = 1;
+    tx_stall[PH] = 10;
+    tx_stall[HU] = 10;
+    erdy_stall[PH] = 20;
+    erdy_stall[HU] = 20;
+
+    // port 0 goes to the phone, and a core reset gives it back
+    claim_ph_want[0] = 1;
+    wait_handover(0, 1, 400);
+    claim_ph_want[0] = 0;
+
+    // core reset
+    random_traffic(PH, 30, 40, 1024);
+    random_traffic(HU, 30, 40, 1024);
+    wait_mid_traffic(20000);
+    $display("core reset at %0.1f ns", $realtime);
+    pulse_reset(1, 20, 1);
+    wait_open(4000);
+    if (ending_words[PH] + ending_words[HU] == 0)
+      report("no TX packet was cut by the core reset; the test missed its case");
+    start_block();
+    if (model.dropped != 1)
+      report($sformatf("the packet offered at the core reset release was not dropped (model count %0d)", model.dropped));
+    if (po_owner_hu !== 4'hF || po_settled !== 4'hF)
+      report($sformatf("ports %b, settled %b after a core reset", po_owner_hu, po_settled));
+
+    // port 1 goes to the phone and stays there through the link and TAP resets
+    claim_ph_want[1] = 1;
+    wait_handover(1, handovers + 1, 400);
+    claim_ph_want[1] = 0;
+    random_traffic(PH, 30, 1, 1024);
+    random_traffic(HU, 30, 1, 1024);
+    wait_mid_traffic(20000);
+
+    // link reset
+    $display("link reset at %0.1f ns", $realtime);
+    pulse_reset(0, 20, 1);
+    random_traffic(PH, 10, 1, 600);
+    random_traffic(HU, 10, 1, 600);
+    resync_after_link_reset();
+
+    // TAP reset while IDCODE is shifted, with traffic checked throughout
+    random_traffic(PH, 30, 1, 1024);
+    random_traffic(HU, 30, 1, 1024);
+    wait_mid_traffic(20000);
+    tap_instruction(4'h1);
+    tap_scan(SCAN_OPEN, 10, 64'h0, value);
+    $display("TAP reset at %0.1f ns", $realtime);
+    @(posedge tck);
+    #1 trst_n = 0;
+    tap_checks_on = 0;
+    repeat (3) @(posedge tck);
+    #1 trst_n = 1;
+    tap_checks_on = 1;
+    tap_scan(SCAN_IDLE, 1, 64'h0, value);
+    tap_check_idcode("in the first scan after a TAP reset");
+    final_checks();
+    if (po_owner_hu !== 4'hD)
+      report($sformatf("ports %b after the link and TAP resets, expected 1101", po_owner_hu));
+  endtask
+
+  // NRDY AND ERDY
+  task automatic wait_erdy(int side, int dir, int ep, int limit, string what);
+    int waited = 0;
+    while ((model.pending[side][dir][ep] || model.due[side][dir][ep]) && waited < limit) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    if (waited >= limit)
+      report($sformatf("no ERDY on %s %s %0d %s", side_name(side), dir == IN ? "IN" : "OUT", ep, what));
+  endtask
+
+  task automatic test_erdy();
+    rx_job_c job;
+    command_t list [$];
+    int base;
+    standard_plan();
+    start_block();
+    erdy_stall[PH] = 30;
+    erdy_stall[HU] = 30;
+    for (int e = 1; e <= 4; e++) begin
+      wait_erdy(PH, OUT, e, 400, "after the first map load");
+      wait_erdy(HU, OUT, e, 400, "after the first map load");
+    end
+
+    // NRDY, core reset, then data
+    wait_idle(2000);
+    nrdy_jobs[HU].push_back(16 + 1);
+    wait_link(40);
+    pulse_reset(1, 10, 0);
+    start_block();
+    for (int e = 1; e <= 4; e++)
+      if (!model.pending[HU][IN][e] || !model.pending[PH][IN][e])
+        report("model: first load did not mark the IN endpoints");
+    send(PH, 1, 200);
+    wait_erdy(HU, IN, 1, 400, "for data after NRDY and a core reset");
+    drain(4000);
+
+    // NRDY on IN 15 and OUT 15 before the answer is queued
+    wait_idle(2000);
+    job = make_job(CFG_EP, 0);
+    list.push_back(command(OP_READ_REG, REG_ID));
+    list.push_back(command(OP_READ_REG, REG_PIPES));
+    for (int w = 0; w < 6; w++) begin
+      logic [31:0] word = w % 3 == 0 ? {list[w / 3].opcode, 8'h00, list[w / 3].address} : 32'h0;
+      for (int b = 0; b < 4; b++)
+        job.data.push_back(word[8*b +: 8]);
+    end
+    base = rx_done[HU];
+    rx_jobs[HU].push_back(job);
+    while (rx_done[HU] == base)
+      @(negedge link_clk);
+    nrdy_jobs[HU].push_back(16 + CFG_EP);
+    nrdy_jobs[HU].push_back(CFG_EP);
+    wait_erdy(HU, IN, CFG_EP, 400, "after the answer was queued");
+    base = model.answers_seen;
+    request_jobs[HU].push_back(CFG_EP);
+    while (model.answers_seen == base)
+      @(posedge link_clk);
+    wait_erdy(HU, OUT, CFG_EP, 400, "after the answer was sent");
+
+    // NRDY, then a map switch that moves both endpoints
+    wait_idle(2000);
+    for (int k = 0; k < 4; k++)
+      send(PH, 2, 64);
+    wait_until_sent(PH, 4000);
+    wait_link(100);
+    if (out_ready[PH][2])
+      report("phone OUT 2 still ready with its pipe full");
+    nrdy_jobs[PH].push_back(2);
+    nrdy_jobs[HU].push_back(16 + 3);
+    wait_link(100);
+    if (!model.pending[PH][OUT][2] || !model.pending[HU][IN][3])
+      report("ERDY went out on an endpoint that was not ready");
+    standard_plan();
+    plan[PH][OUT * 16 + 2] = '0;
+    plan[HU][IN * 16 + 2] = '0;
+    plan[PH][OUT * 16 + 6] = make_entry(1, KIND_BULK, 1024, 3, 0);
+    plan[HU][IN * 16 + 6] = make_entry(1, KIND_BULK, 1024, 3, 0);
+    plan[PH][OUT * 16 + 3] = '0;
+    plan[HU][IN * 16 + 3] = '0;
+    plan[PH][OUT * 16 + 7] = make_entry(2, KIND_BULK, 1024, 3, 0);
+    plan[HU][IN * 16 + 7] = make_entry(2, KIND_BULK, 1024, 3, 0);
+    write_map(0);
+    load_map(0);
+    wait_erdy(PH, OUT, 2, 400, "pending under the old map");
+    wait_erdy(HU, IN, 3, 400, "pending under the old map");
+    for (int k = 0; k < 4; k++)
+      request_jobs[HU].push_back(6);
+    wait_idle(6000);
+    send(PH, 7, 100);
+    drain(4000);
+    wait_link(200);
+    final_checks();
+  endtask
+
+  // CONFIGURATION COMMANDS AND REGISTERS
+  task automatic configure_bytes(int length);
+    configure_job(make_job(CFG_EP, length), 1);
+  endtask
+
+  task automatic test_config();
+    command_t list [$];
+    logic [31:0] value;
+    standard_plan();
+    start_block();
+    owner_done = 0;
+    fork
+      begin
+        owner_sequence();
+        owner_done = 1;
+      end
+    join_none
+    wait_idle(2000);
+
+    // every register
+    list = '{command(OP_READ_REG, REG_ID), command(OP_READ_REG, REG_PIPES),
+             command(OP_READ_REG, REG_MAP_SELECT), command(OP_READ_REG, REG_ECC_INJECT)};
+    configure(list, 1);
+    list = '{command(OP_READ_REG, REG_ECC_CORRECTED), command(OP_READ_REG, REG_ECC_UNCORRECTED),
+             command(OP_READ_REG, REG_FREE_PAGES), command(OP_READ_REG, REG_DROPPED)};
+    configure(list, 1);
+    for (int p = 0; p < model.pipes_param; p += 4) begin
+      list.delete();
+      for (int k = p; k < p + 4 && k < model.pipes_param; k++)
+        list.push_back(command(OP_READ_REG, REG_PIPE_STATUS + k));
+      configure(list, 1);
+    end
+    list = '{command(OP_READ_REG, REG_PIPE_STATUS + model.pipes_param), command(OP_READ_REG, 16'h0008),
+             command(OP_READ_REG, 16'h0200), command(OP_READ_REG, 16'hFFFF)};
+    configure(list, 1);
+    list = '{command(8'h00, REG_ID), command(8'h05, REG_ID), command(8'hFF, 16'h0001), command(OP_READ_REG, REG_ID)};
+    configure(list, 1);
+    list = '{command(OP_WRITE_REG, REG_ID, 32'h1234), command(OP_WRITE_REG, REG_PIPES, 3),
+             command(OP_WRITE_REG, REG_FREE_PAGES, 9), command(OP_WRITE_REG, REG_PIPE_STATUS, 32'hFFFF)};
+    configure(list, 1);
+    list = '{command(OP_READ_REG, REG_ID), command(OP_READ_REG, REG_PIPES),
+             command(OP_READ_REG, REG_FREE_PAGES), command(OP_READ_REG, REG_PIPE_STATUS)};
+    configure(list, 1);
+    list = '{command(OP_WRITE_REG, REG_ECC_INJECT, 1), command(OP_READ_REG, REG_ECC_INJECT),
+             command(OP_WRITE_REG, REG_ECC_INJECT, 0), command(OP_READ_REG, REG_ECC_INJECT)};
+    configure(list, 1);
+    list = '{command(OP_WRITE_REG, REG_DROPPED, 0), command(OP_WRITE_REG, REG_ECC_CORRECTED, 0),
+             command(OP_WRITE_REG, REG_ECC_UNCORRECTED, 0), command(OP_READ_REG, REG_DROPPED)};
+    configure(list, 1);
+
+    // map entries: read back, refused write into the active map, unknown addresses
+    for (int s = 0; s < 2; s++)
+      for (int i = 32; i < 64; i += 4) begin
+        list.delete();
+        for (int k = i; k < i + 4; k++)
+          list.push_back(command(OP_READ_MAP, {7'd0, s[0], 2'd0, 6'(k)}));
+        configure(list, 1);
+      end
+    list = '{command(OP_WRITE_MAP, 16'h0021, 32'h0000_FFFF, 32'h1), command(OP_READ_MAP, 16'h0021),
+             command(OP_WRITE_MAP, 16'h0080, 32'h5), command(OP_READ_MAP, 16'h0240)};
+    configure(list, 1);
+    list = '{command(OP_WRITE_MAP, 16'h0100, 32'h0123_4567, 32'h89AB_CDEF), command(OP_READ_MAP, 16'h0100),
+             command(OP_WRITE_MAP, 16'h011F, 32'hFFFF_FFFF, 32'hFFFF_FFFF), command(OP_READ_MAP, 16'h011F)};
+    configure(list, 1);
+
+    // malformed packets
+    configure_bytes(0);
+    configure_bytes(8);
+    configure_bytes(13);
+    configure_bytes(52);
+    configure_bytes(60);
+
+    // map switch between packets: pipe 0 moves to phone OUT 5 and head IN 6,
+    // while the head unit's own pipes keep running
+    standard_plan();
+    plan[PH][OUT * 16 + 1] = '0;
+    plan[HU][IN * 16 + 1] = '0;
+    plan[PH][OUT * 16 + 5] = make_entry(0, KIND_BULK, 1024, 3, 0);
+    plan[HU][IN * 16 + 6] = make_entry(0, KIND_BULK, 1024, 3, 0);
+    write_map(0);
+    send(PH, 1, 300);
+    send(PH, 1, 40);
+    wait_until_sent(PH, 4000);
+    request_auto[PH] = 1;
+    random_traffic(HU, 24, 1, 1024);
+    wait_link(300);
+    note("map switch to map 0 under head-unit traffic");
+    load_map(0);
+    read_register(REG_MAP_SELECT, value);
+    wait_link(100);
+    if (in_ready[HU][1])
+      report("head IN 1 still ready after its pipe moved");
+    request_jobs[HU].push_back(6);
+    request_jobs[HU].push_back(6);
+    send(PH, 5, 77);
+    request_jobs[HU].push_back(6);
+    wait_until_sent(HU, 40000);
+    drain(20000);
+    list = '{command(OP_WRITE_MAP, 16'h0000, 32'h0), command(OP_WRITE_MAP, 16'h0020, 32'h0),
+             command(OP_READ_MAP, 16'h0020), command(OP_READ_REG, REG_MAP_SELECT)};
+    configure(list, 1);
+    final_checks();
+    while (!owner_done)
+      @(posedge core_clk);
+  endtask
+
+  // ECC AND DROPS
+  task automatic test_ecc_drops();
+    command_t list [$];
+    rx_job_c job;
+    logic [31:0] value;
+    standard_plan();
+    plan[PH][OUT * 16 + 3] = make_entry(2, KIND_BULK, 64, 3, 0);
+    plan[HU][IN * 16 + 3] = make_entry(2, KIND_BULK, 64, 3, 0);
+    start_block();
+    request_auto[PH] = 1;
+    request_auto[HU] = 1;
+    wait_idle(2000);
+
+    check_free_pages("after the start");
+
+    // single-bit error, corrected
+    list = '{command(OP_WRITE_REG, REG_ECC_INJECT, 1), command(OP_READ_REG, REG_ECC_INJECT)};
+    configure(list, 1);
+    send(PH, 1, 64);
+    wait_idle(4000);
+    list = '{command(OP_READ_REG, REG_ECC_INJECT), command(OP_READ_REG, REG_ECC_CORRECTED), command(OP_READ_REG, REG_ECC_UNCORRECTED)};
+    configure(list, 1);
+
+    check_free_pages("after a corrected packet");
+
+    // double-bit error, passed on with tx_abort
+    write_register(REG_ECC_INJECT, 2);
+    send(HU, 2, 300);
+    wait_idle(4000);
+    configure(list, 1);
+    check_free_pages("after an uncorrectable packet");
+
+    // a zero-length packet writes no line, so the next packet takes the error
+    write_register(REG_ECC_INJECT, 1);
+    send(PH, 4, 0);
+    send(PH, 4, 20);
+    wait_idle(4000);
+
+    // single errors in packets of every start bank
+    for (int k = 0; k < 6; k++) begin
+      write_register(REG_ECC_INJECT, 1);
+      send(k % 2, 1 + k % 4, 16 + 16 * k);
+      wait_idle(4000);
+    end
+    write_register(REG_ECC_INJECT, 2);
+    send(PH, 2, 1024);
+    wait_idle(6000);
+    configure(list, 1);
+    list = '{command(OP_WRITE_REG, REG_ECC_CORRECTED, 0), command(OP_WRITE_REG, REG_ECC_UNCORRECTED, 0),
+             command(OP_READ_REG, REG_ECC_CORRECTED), command(OP_READ_REG, REG_ECC_UNCORRECTED)};
+    configure(list, 1);
+
+    // drops: abort, over-long, no credit, unmapped
+    write_register(REG_DROPPED, 0);
+    job = make_job(1, 100);
+    job.abort = 1;
+    rx_jobs[PH].push_back(job);
+    job = make_job(2, 3);
+    job.abort = 1;
+    rx_jobs[HU].push_back(job);
+    job = make_job(2, 0);
+    job.abort = 1;
+    rx_jobs[PH].push_back(job);
+    check_free_pages("after aborted packets");
+    send(PH, 3, 65);
+    check_free_pages("after a packet one byte over max_packet");
+    send(PH, 3, 64);
+    send(PH, 3, 1024);
+    check_free_pages("after a packet of 1024 bytes on a 64-byte endpoint");
+    request_mask[HU][4] = 0;
+    for (int k = 0; k < 4; k++)
+      send(PH, 4, 32);
+    wait_until_sent(PH, 4000);
+    wait_link(60);
+    job = make_job(4, 40);
+    job.force_start = 1;
+    rx_jobs[PH].push_back(job);
+    job = make_job(9, 40);
+    job.force_start = 1;
+    rx_jobs[PH].push_back(job);
+    job = make_job(12, 8);
+    job.force_start = 1;
+    rx_jobs[HU].push_back(job);
+    wait_until_sent(PH, 4000);
+    wait_until_sent(HU, 4000);
+    wait_link(60);
+    if (out_ready[PH][4])
+      report("phone OUT 4 ready with its pipe full");
+    request_mask[HU][4] = 1;
+    wait_idle(6000);
+    // a request on an empty endpoint gets one word with tx_abort
+    request_jobs[HU].push_back(16 + 2);
+    wait_idle(4000);
+
+    if (model.dropped != 8)
+      report($sformatf("bench: %0d drops counted by the model, 8 sent", model.dropped));
+    read_register(REG_DROPPED, value);
+    list = '{command(OP_WRITE_REG, REG_DROPPED, 0), command(OP_READ_REG, REG_DROPPED)};
+    configure(list, 1);
+    final_checks();
+  endtask
+
+  // ISOCHRONOUS MISSED INTERVALS
+  task automatic test_iso();
+    logic [31:0] first [2];
+    logic [31:0] second [2];
+    logic [31:0] third [2];
+    logic [31:0] value;
+    longint started;
+    standard_plan();
+    plan[PH][OUT * 16 + 1] = make_entry(0, KIND_ISO, 1024, 3, 0);
+    plan[HU][IN * 16 + 1] = make_entry(0, KIND_ISO, 1024, 3, 0);
+    plan[PH][OUT * 16 + 2] = make_entry(1, KIND_ISO, 1024, 3, 1);
+    plan[HU][IN * 16 + 2] = make_entry(1, KIND_ISO, 1024, 3, 1);
+    start_block();
+    request_auto[PH] = 1;
+    request_auto[HU] = 1;
+    wait_idle(2000);
+
+    // idle: every interval is missed
+    for (int p = 0; p < 2; p++)
+      read_register(REG_PIPE_STATUS + p, first[p]);
+    wait_core(8192);
+    for (int p = 0; p < 2; p++)
+      read_register(REG_PIPE_STATUS + p, second[p]);
+    if (second[0][23:16] - first[0][23:16] < 7 || second[0][23:16] - first[0][23:16] > 9)
+      report($sformatf("pipe 0 missed %0d intervals of 1024 cycles in 8192 idle cycles", second[0][23:16] - first[0][23:16]));
+    if (second[1][23:16] - first[1][23:16] < 3 || second[1][23:16] - first[1][23:16] > 5)
+      report($sformatf("pipe 1 missed %0d intervals of 2048 cycles in 8192 idle cycles", second[1][23:16] - first[1][23:16]));
+
+    // pipe 0 served about twice an interval; pipe 1 gets only packets
+    // ending with tx_abort, which do not count
+    started = core_cycle;
+    while (core_cycle < started + 8192) begin
+      write_register(REG_ECC_INJECT, 2);
+      send(PH, 2, 16);
+      wait_idle(2000);
+      send(PH, 1, 64);
+      wait_idle(2000);
+      wait_core(200);
+    end
+    for (int p = 0; p < 2; p++)
+      read_register(REG_PIPE_STATUS + p, third[p]);
+    $display("iso: pipe 0 missed %0d then %0d, pipe 1 missed %0d then %0d",
+             second[0][23:16] - first[0][23:16], third[0][23:16] - second[0][23:16],
+             second[1][23:16] - first[1][23:16], third[1][23:16] - second[1][23:16]);
+    if (third[0][23:16] - second[0][23:16] > 1)
+      report($sformatf("pipe 0 missed %0d intervals while served", third[0][23:16] - second[0][23:16]));
+    if (third[1][23:16] - second[1][23:16] < 3 || third[1][23:16] - second[1][23:16] > 6)
+      report($sformatf("pipe 1 missed %0d intervals with only aborted packets", third[1][23:16] - second[1][23:16]));
+    final_checks();
+  endtask
+
+  // MBIST
+  task automatic mbist_start(output real started);
+    logic [63:0] value;
+    tap_instruction(4'h4);
+    tap_scan(SCAN_DR, 4, 64'hF, value);
+    started = update_time;
+    model.locked = 1;
+    lock_cut = 1;
+  endtask
+
+  task automatic mbist_poll(int limit_cycles, real started, output logic [18:0] status, output int cycles);
+    logic [63:0] value;
+    tap_instruction(4'h5);
+    poll_started = started;
+    tap_scan(SCAN_POLL, 2, limit_cycles, value);
+    cycles = poll_cycles;
+    tap_scan(SCAN_DR, 19, 64'h0, value);
+    status = value[18:0];
+  endtask
+
+  task automatic mbist_close();
+    lock_expected = 0;
+    lock_cut = 0;
+    pulse_reset(1, 10, 0);
+    for (int s = 0; s < 2; s++)
+      for (int i = 0; i < 64; i++)
+        model.table_known[s][i] = 0;
+  endtask
+
+  task automatic test_mbist();
+    logic [63:0] value;
+    logic [18:0] status;
+    real started;
+    int cycles;
+    standard_plan();
+
+    // TAP registers
+    tap_scan(SCAN_IDLE, 1, 64'h0, value);
+    tap_check_idcode("after power-on");
+    tap_instruction(4'hF);
+    tap_scan(SCAN_DR, 8, 64'hA5, value);
+    if (value[7:0] !== 8'h4A)
+      report($sformatf("BYPASS shifted %02h for A5, expected 4A", value[7:0]));
+    tap_instruction(4'h2);
+    tap_scan(SCAN_DR, 8, 64'h3C, value);
+    if (value[7:0] !== 8'h78)
+      report($sformatf("unused instruction 2 shifted %02h, expected BYPASS", value[7:0]));
+    tap_instruction(4'h6);
+    tap_scan(SCAN_DR, 1, 64'h0, value);
+    if (value[0] !== 1'b0)
+      report("TEST_MODE not 0 after reset");
+    tap_instruction(4'h4);
+    tap_scan(SCAN_DR, 4, 64'h0, value);
+    if (value[3:0] !== 4'h0)
+      report($sformatf("MBIST_CTRL captured %h after reset", value[3:0]));
+    tap_instruction(4'h5);
+    tap_scan(SCAN_DR, 19, 64'h0, value);
+    if (value[1:0] !== 2'b00)
+      report($sformatf("MBIST_STATUS busy and done %b after reset", value[1:0]));
+    tap_instruction(4'h1);
+    tap_check_idcode("after instruction IDCODE");
+
+    // full run of all three groups
+    mbist_start(started);
+    wait_link(40);
+    lock_expected = 1;
+    mbist_poll(20000, started, status, cycles);
+    if (status[1:0] !== 2'b10)
+      report($sformatf("MBIST busy and done %b at the end", status[1:0]));
+    if (status[18:2] !== 17'h0)
+      report($sformatf("MBIST fail flags %05h", status[18:2]));
+    $display("FIGURE mbist_cycles %0d", cycles);
+    tap_instruction(4'h4);
+    tap_scan(SCAN_DR, 4, 64'h0, value);
+    if (value[3:0] !== 4'hE)
+      report($sformatf("MBIST_CTRL captured %h after the run, expected E", value[3:0]));
+
+    // a second start, cut by a TAP reset; the lock holds until a core reset
+    mbist_start(started);
+    wait_core(3000);
+    @(posedge tck);
+    #1 trst_n = 0;
+    tap_checks_on = 0;
+    repeat (2) @(posedge tck);
+    #1 trst_n = 1;
+    tap_checks_on = 1;
+    tap_scan(SCAN_IDLE, 1, 64'h0, value);
+    tap_instruction(4'h5);
+    tap_scan(SCAN_DR, 19, 64'h0, value);
+    if (value[0] !== 1'b0)
+      report("MBIST still busy after a TAP reset");
+    tap_instruction(4'h4);
+    tap_scan(SCAN_DR, 4, 64'h0, value);
+    if (value[3:0] !== 4'h0)
+      report($sformatf("MBIST_CTRL captured %h after a TAP reset, expected 0", value[3:0]));
+    wait_link(500);
+    mbist_close();
+    start_block();
+    request_auto[PH] = 1;
+    request_auto[HU] = 1;
+    random_traffic(PH, 12, 1, 1024);
+    random_traffic(HU, 12, 1, 1024);
+    final_checks();
+  endtask
+
+  // MBIST UNDER TRAFFIC
+  task automatic test_lock();
+    logic [18:0] status;
+    logic [31:0] value;
+    real started;
+    int cycles;
+    standard_plan();
+    start_block();
+    request_auto[PH] = 1;
+    request_auto[HU] = 1;
+    random_traffic(PH, 40, 100, 1024);
+    random_traffic(HU, 40, 100, 1024);
+    wait_mid_traffic(20000);
+    mbist_start(started);
+    wait_link(100);
+    if (mon_tx_active[PH] || mon_tx_active[HU])
+      report("TX packet still open 100 cycles after the test lock");
+    lock_expected = 1;
+
+    // a second start while the run is busy is ignored
+    wait_core(3000);
+    begin
+      real ignored;
+      mbist_start(ignored);
+    end
+    mbist_poll(20000, started, status, cycles);
+    if (status[1:0] !== 2'b10 || status[18:2] !== 17'h0)
+      report($sformatf("MBIST under traffic ended with status %05h", status));
+    if (cycles > 13500)
+      report($sformatf("MBIST took %0d cycles with a second start in the run; the start was not ignored", cycles));
+    $display("MBIST under traffic: %0d cycles", cycles);
+    wait_link(200);
+    mbist_close();
+    start_block();
+    request_auto[PH] = 1;
+    request_auto[HU] = 1;
+    read_register(REG_FREE_PAGES, value);
+    random_traffic(PH, 16, 1, 1024);
+    random_traffic(HU, 16, 1, 1024);
+    final_checks();
+  endtask
+
+  initial begin
+    string value;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "latency";
+    trace_on = $test$plusargs("trace");
+    if (!$value$plusargs("errors=%d", error_limit))
+      error_limit = 40;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 8.0;
+    if (!$value$plusargs("link_ppm=%f", link_ppm))
+      link_ppm = 0.0;
+    link_period = core_period / (1.0 + link_ppm * 1.0e-6);
+    tck_period = 40.0;
+    link_shift = 0.0;
+    clocks_ready = 1;
+    $display("test %s, core_clk %0.4f ns, link_clk %0.6f ns, seed %0d", test_name, core_period, link_period, seed);
+    power_on();
+    started = 1;
+    if (!(test_name inside {"workload", "latency", "short", "resets", "erdy", "config", "ecc", "iso", "mbist", "lock"}))
+      fail_now($sformatf("unknown test %s", test_name));
+  end
+
+  // Each test has its own process, which keeps each one's code apart.
+
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "latency") begin
+      test_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "short") begin
+      test_short();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "erdy") begin
+      test_erdy();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "config") begin
+      test_config();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "ecc") begin
+      test_ecc_drops();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "iso") begin
+      test_iso();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "mbist") begin
+      test_mbist();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "lock") begin
+      test_lock();
+      finish_run();
+    end
+  end
+
+endmodule

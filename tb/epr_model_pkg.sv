@@ -1,0 +1,761 @@
+`timescale 1ns/1ps
+
+package epr_model_pkg;
+
+  // SIDES AND DIRECTIONS
+  localparam int PH = 0;
+  localparam int HU = 1;
+  localparam int OUT = 0;
+  localparam int IN = 1;
+  localparam int PIPE_SLOTS = 32;
+  localparam int CFG_EP = 15;
+
+  // ENTRY TYPES
+  localparam int KIND_ISO = 1;
+  localparam int KIND_BULK = 2;
+
+  // REGISTERS
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_PIPES = 16'h0001;
+  localparam logic [15:0] REG_MAP_SELECT = 16'h0002;
+  localparam logic [15:0] REG_ECC_INJECT = 16'h0003;
+  localparam logic [15:0] REG_ECC_CORRECTED = 16'h0004;
+  localparam logic [15:0] REG_ECC_UNCORRECTED = 16'h0005;
+  localparam logic [15:0] REG_FREE_PAGES = 16'h0006;
+  localparam logic [15:0] REG_DROPPED = 16'h0007;
+  localparam logic [15:0] REG_PIPE_STATUS = 16'h0100;
+
+  localparam logic [7:0] OP_WRITE_REG = 8'h01;
+  localparam logic [7:0] OP_READ_REG = 8'h02;
+  localparam logic [7:0] OP_WRITE_MAP = 8'h03;
+  localparam logic [7:0] OP_READ_MAP = 8'h04;
+
+  localparam logic [31:0] ID_VALUE = 32'h45505201;
+  localparam logic [31:0] MALFORMED = 32'h00030000;
+
+  typedef struct packed {
+    logic [36:0] reserved;
+    logic [3:0]  interval;
+    logic [3:0]  burst;
+    logic [10:0] max_packet;
+    logic [1:0]  kind;
+    logic        valid;
+    logic [4:0]  pipe;
+  } map_entry_t;
+
+  typedef struct {
+    logic [7:0]  opcode;
+    logic [15:0] address;
+    logic [31:0] low;
+    logic [31:0] high;
+  } command_t;
+
+  // ERROR LOG
+  int unsigned error_count = 0;
+  int unsigned error_limit = 40;
+  string first_error = "";
+
+  int unsigned distinct_errors = 0;
+  int unsigned seen_errors [string];
+
+  // A message already printed is counted again but not repeated.
+  function automatic void report(string text);
+    if (error_count == 0)
+      first_error = text;
+    error_count++;
+    if (seen_errors.exists(text)) begin
+      seen_errors[text]++;
+      return;
+    end
+    seen_errors[text] = 1;
+    distinct_errors++;
+    if (distinct_errors <= error_limit)
+      $display("ERROR at %0.1f ns: %s", $realtime, text);
+  endfunction
+
+  function automatic string side_name(int side);
+    return side == PH ? "ph" : "hu";
+  endfunction
+
+  function automatic map_entry_t make_entry(int pipe, int kind, int max_packet, int burst, int interval);
+    map_entry_t entry;
+    entry = '0;
+    entry.pipe = pipe[4:0];
+    entry.valid = 1'b1;
+    entry.kind = kind[1:0];
+    entry.max_packet = max_packet[10:0];
+    entry.burst = burst[3:0];
+    entry.interval = interval[3:0];
+    return entry;
+  endfunction
+
+  function automatic logic [31:0] word_of(ref byte unsigned data[$], input int index);
+    logic [31:0] value;
+    value = '0;
+    for (int b = 0; b < 4; b++)
+      if (4 * index + b < data.size())
+        value[8*b +: 8] = data[4 * index + b];
+    return value;
+  endfunction
+
+  class packet_c;
+    byte unsigned data[$];
+    bit optional;                // may have been lost in a link reset
+    int inject;                  // ECC_INJECT pattern applied to its first line
+    longint end_cycle;
+  endclass
+
+  class request_c;
+    int ep;
+    bit has_packet;              // in_ready was 1 when the request was taken
+    int pipe;                    // -1 for the configuration answer
+  endclass
+
+  class rx_context_c;
+    int side;
+    int ep;
+    bit is_config;
+    bit mapped;
+    bit credit;
+    int pipe;
+    int max_packet;
+  endclass
+
+  class rx_job_c;
+    int ep;
+    byte unsigned data[$];
+    bit abort;
+    bit force_start;             // offer without looking at out_ready
+    bit nrdy;                    // report NRDY while out_ready is 0
+    bit nrdy_sent;
+    int delay;                   // idle cycles before the first word
+  endclass
+
+  function automatic rx_job_c command_job(command_t commands [$]);
+    rx_job_c job = new();
+    job.ep = CFG_EP;
+    foreach (commands[c]) begin
+      logic [31:0] words [3];
+      words[0] = {commands[c].opcode, 8'h00, commands[c].address};
+      words[1] = commands[c].low;
+      words[2] = commands[c].high;
+      for (int w = 0; w < 3; w++)
+        for (int b = 0; b < 4; b++)
+          job.data.push_back(words[w][8*b +: 8]);
+    end
+    return job;
+  endfunction
+
+  class epr_model;
+    map_entry_t table_entry[2][64];
+    bit table_known[2][64];
+    map_entry_t active_entry[2][32];
+    map_entry_t previous_entry[2][32];
+    int active_map;
+    bit map_loaded;
+    bit first_load;
+    bit switching;               // a load was ordered and its answer is not back yet
+
+    packet_c pipe_queue[PIPE_SLOTS][$];
+    int held[PIPE_SLOTS];
+    bit uncertain[PIPE_SLOTS];
+    request_c requests[2][$];
+    bit pending[2][2][16];
+    bit due[2][2][16];
+    bit erdy_loose;
+
+    int dropped;
+    int dropped_slack;
+    int ecc_corrected;
+    int ecc_uncorrected;
+    int inject;
+    int pipes_param;
+    bit locked;
+    bit strict;                  // dynamic registers are checked exactly
+
+    bit cfg_busy;
+    int cfg_answer_waiting;
+    logic [31:0] expected_answer[$];
+    logic [31:0] expected_mask[$];
+    logic [31:0] last_answer[$];
+    int answers_seen;
+    int delivered;
+    longint now;
+
+    function new();
+      for (int s = 0; s < 2; s++)
+        for (int i = 0; i < 64; i++) begin
+          table_entry[s][i] = '0;
+          table_known[s][i] = 0;
+        end
+      pipes_param = 0;
+      strict = 0;
+      answers_seen = 0;
+      delivered = 0;
+      now = 0;
+      core_reset();
+    endfunction
+
+    // RESETS
+    function void core_reset();
+      for (int p = 0; p < PIPE_SLOTS; p++) begin
+        pipe_queue[p].delete();
+        held[p] = 0;
+        uncertain[p] = 0;
+      end
+      for (int s = 0; s < 2; s++) begin
+        requests[s].delete();
+        for (int i = 0; i < 32; i++) begin
+          active_entry[s][i] = '0;
+          previous_entry[s][i] = '0;
+        end
+        for (int d = 0; d < 2; d++)
+          for (int e = 0; e < 16; e++) begin
+            pending[s][d][e] = 0;
+            due[s][d][e] = 0;
+          end
+      end
+      erdy_loose = 0;
+      dropped = 0;
+      dropped_slack = 0;
+      ecc_corrected = 0;
+      ecc_uncorrected = 0;
+      inject = 0;
+      active_map = 0;
+      map_loaded = 0;
+      first_load = 1;
+      switching = 0;
+      locked = 0;
+      cfg_busy = 0;
+      cfg_answer_waiting = 0;
+      expected_answer.delete();
+      expected_mask.delete();
+    endfunction
+
+    // A link reset keeps the core's packets. The packet being sent is lost,
+    // and packets already asked for or just received may or may not survive.
+    function void link_reset(bit tx_cut[2]);
+      int asked[PIPE_SLOTS];
+      for (int p = 0; p < PIPE_SLOTS; p++)
+        asked[p] = 0;
+      for (int s = 0; s < 2; s++) begin
+        for (int r = 0; r < requests[s].size(); r++)
+          if (requests[s][r].has_packet && requests[s][r].pipe >= 0) begin
+            int p = requests[s][r].pipe;
+            if (r == 0 && tx_cut[s] && pipe_queue[p].size() > 0) begin
+              void'(pipe_queue[p].pop_front());
+              held[p]--;
+              uncertain[p] = 1;
+            end else
+              asked[p]++;
+          end
+        requests[s].delete();
+      end
+      for (int p = 0; p < PIPE_SLOTS; p++)
+        for (int k = 0; k < pipe_queue[p].size(); k++)
+          if (k < asked[p] || pipe_queue[p][k].end_cycle > now - 24) begin
+            pipe_queue[p][k].optional = 1;
+            uncertain[p] = 1;
+            if (pipe_queue[p][k].end_cycle > now - 24)
+              dropped_slack++;
+          end
+      for (int s = 0; s < 2; s++)
+        for (int d = 0; d < 2; d++)
+          for (int e = 0; e < 16; e++) begin
+            map_entry_t entry;
+            if (lookup(s, d, e, entry))
+              pending[s][d][e] = 1;
+          end
+      erdy_loose = 1;
+    endfunction
+
+    function void rx_cut(rx_context_c rx);
+      if (rx == null)
+        return;
+      if (rx.credit && !rx.is_config)
+        held[rx.pipe]--;
+      if (!rx.is_config)
+        dropped_slack++;
+    endfunction
+
+    // MAP LOOKUP
+    function bit lookup(int side, int dir, int ep, output map_entry_t entry);
+      entry = active_entry[side][dir * 16 + ep];
+      if (!map_loaded)
+        return 0;
+      if (side == HU && ep == CFG_EP)
+        return 0;
+      return entry.valid;
+    endfunction
+
+    function bit changed_by_switch(int side, int dir, int ep);
+      return switching && active_entry[side][dir * 16 + ep] != previous_entry[side][dir * 16 + ep];
+    endfunction
+
+    function bit pipe_endpoint(int pipe, int dir, output int side, output int ep, output map_entry_t entry);
+      for (int s = 0; s < 2; s++)
+        for (int e = 0; e < 16; e++)
+          if (lookup(s, dir, e, entry) && entry.pipe == pipe) begin
+            side = s;
+            ep = e;
+            return 1;
+          end
+      side = 0;
+      ep = 0;
+      entry = '0;
+      return 0;
+    endfunction
+
+    function int requested(int pipe);
+      int count = 0;
+      for (int s = 0; s < 2; s++)
+        for (int r = 0; r < requests[s].size(); r++)
+          if (requests[s][r].has_packet && requests[s][r].pipe == pipe)
+            count++;
+      return count;
+    endfunction
+
+    // READINESS BOUNDS (-1 unknown)
+    function int out_bound(int side, int ep);
+      map_entry_t entry;
+      if (side == HU && ep == CFG_EP)
+        return cfg_busy ? 0 : 1;
+      if (!lookup(side, OUT, ep, entry))
+        return 0;
+      if (uncertain[entry.pipe])
+        return -1;
+      return int'(entry.burst) + 1 - held[entry.pipe];
+    endfunction
+
+    function int in_bound(int side, int ep);
+      map_entry_t entry;
+      int asked_cfg = 0;
+      if (side == HU && ep == CFG_EP) begin
+        for (int r = 0; r < requests[HU].size(); r++)
+          if (requests[HU][r].has_packet && requests[HU][r].pipe < 0)
+            asked_cfg++;
+        return cfg_answer_waiting - asked_cfg;
+      end
+      if (!lookup(side, IN, ep, entry))
+        return 0;
+      return pipe_queue[entry.pipe].size() - requested(entry.pipe);
+    endfunction
+
+    function bit certain(int side, int dir, int ep);
+      map_entry_t entry;
+      if (side == HU && ep == CFG_EP)
+        return 1;
+      if (!lookup(side, dir, ep, entry))
+        return 1;
+      return !uncertain[entry.pipe];
+    endfunction
+
+    // RX SIDE
+    function rx_context_c rx_start(int side, int ep, bit ready);
+      rx_context_c rx = new();
+      map_entry_t entry;
+      rx.side = side;
+      rx.ep = ep;
+      if (side == HU && ep == CFG_EP) begin
+        rx.is_config = 1;
+        rx.credit = ready;
+        if (ready)
+          cfg_busy = 1;
+        return rx;
+      end
+      if (changed_by_switch(side, OUT, ep))
+        report($sformatf("bench: packet on %s OUT %0d while its mapping changes", side_name(side), ep));
+      rx.mapped = lookup(side, OUT, ep, entry);
+      rx.credit = ready && rx.mapped;
+      rx.pipe = entry.pipe;
+      rx.max_packet = entry.max_packet;
+      if (rx.credit)
+        held[rx.pipe]++;
+      return rx;
+    endfunction
+
+    function void rx_end(rx_context_c rx, ref byte unsigned data[$], input bit abort);
+      packet_c packet;
+      if (rx.is_config) begin
+        if (!rx.credit || abort) begin
+          dropped++;
+          return;
+        end
+        run_commands(data);
+        cfg_answer_waiting = 1;
+        return;
+      end
+      if (!rx.credit || abort || data.size() > rx.max_packet) begin
+        dropped++;
+        if (rx.credit)
+          held[rx.pipe]--;
+        return;
+      end
+      packet = new();
+      packet.data = data;
+      packet.end_cycle = now;
+      packet.inject = 0;
+      if (data.size() > 0) begin
+        packet.inject = inject;
+        inject = 0;
+      end
+      pipe_queue[rx.pipe].push_back(packet);
+    endfunction
+
+    // TX SIDE
+    function void in_request(int side, int ep, bit ready);
+      request_c request = new();
+      map_entry_t entry;
+      request.ep = ep;
+      request.has_packet = ready;
+      request.pipe = -1;
+      if (ready && !(side == HU && ep == CFG_EP)) begin
+        if (changed_by_switch(side, IN, ep))
+          report($sformatf("bench: request on %s IN %0d while its mapping changes", side_name(side), ep));
+        if (lookup(side, IN, ep, entry))
+          request.pipe = entry.pipe;
+        else begin
+          report($sformatf("%s IN %0d: request taken with in_ready set on an unmapped endpoint", side_name(side), ep));
+          request.has_packet = 0;
+        end
+      end
+      requests[side].push_back(request);
+    endfunction
+
+    function request_c tx_start(int side, int ep);
+      if (requests[side].size() == 0) begin
+        report($sformatf("%s TX: packet on endpoint %0d without a request", side_name(side), ep));
+        return null;
+      end
+      if (requests[side][0].ep != ep)
+        report($sformatf("%s TX: packet on endpoint %0d, oldest request is for %0d", side_name(side), ep, requests[side][0].ep));
+      return requests[side][0];
+    endfunction
+
+    function bit same_packet(packet_c packet, ref byte unsigned data[$], input bit abort);
+      if (data.size() != packet.data.size())
+        return 0;
+      if (packet.inject == 2) begin
+        if (!abort)
+          return 0;
+        for (int i = 0; i < data.size(); i++)
+          if (data[i] != (i == 0 ? packet.data[i] ^ 8'h03 : packet.data[i]))
+            return 0;
+        return 1;
+      end
+      if (abort)
+        return 0;
+      foreach (data[i])
+        if (data[i] != packet.data[i])
+          return 0;
+      return 1;
+    endfunction
+
+    function string describe(ref byte unsigned data[$], packet_c packet);
+      string text;
+      text = $sformatf("got %0d bytes, expected %0d", data.size(), packet.data.size());
+      foreach (data[i])
+        if (i < packet.data.size() && data[i] != packet.data[i]) begin
+          text = {text, $sformatf(", first difference at byte %0d (%02h, expected %02h)", i, data[i], packet.data[i])};
+          break;
+        end
+      return text;
+    endfunction
+
+    function void tx_end(int side, int ep, ref byte unsigned data[$], input bit abort, input int words);
+      request_c request;
+      packet_c packet;
+      int pipe;
+      if (requests[side].size() == 0)
+        return;
+      request = requests[side].pop_front();
+      if (!request.has_packet) begin
+        if (!(words == 1 && data.size() == 0 && abort))
+          report($sformatf("%s TX %0d: a request on an empty endpoint must get one word with bytes 0 and tx_abort", side_name(side), ep));
+        return;
+      end
+      if (request.pipe < 0) begin
+        config_answer(data, abort);
+        return;
+      end
+      pipe = request.pipe;
+      while (pipe_queue[pipe].size() > 1 && pipe_queue[pipe][0].optional && !same_packet(pipe_queue[pipe][0], data, abort)) begin
+        void'(pipe_queue[pipe].pop_front());
+        held[pipe]--;
+      end
+      if (pipe_queue[pipe].size() == 0) begin
+        report($sformatf("%s TX %0d: packet of %0d bytes on pipe %0d, none expected", side_name(side), ep, data.size(), pipe));
+        return;
+      end
+      packet = pipe_queue[pipe].pop_front();
+      held[pipe]--;
+      if (!same_packet(packet, data, abort)) begin
+        if (packet.optional)
+          report($sformatf("%s TX %0d: packet on pipe %0d matches none that may be left after a link reset", side_name(side), ep, pipe));
+        else if (abort != (packet.inject == 2))
+          report($sformatf("%s TX %0d: tx_abort %0d, expected %0d (pipe %0d, %0d bytes)", side_name(side), ep, abort, packet.inject == 2, pipe, data.size()));
+        else
+          report($sformatf("%s TX %0d: pipe %0d data wrong, %s", side_name(side), ep, pipe, describe(data, packet)));
+      end
+      if (packet.inject == 1)
+        ecc_corrected++;
+      if (packet.inject == 2)
+        ecc_uncorrected++;
+      delivered++;
+    endfunction
+
+    // ERDY
+    function void nrdy(int side, int ep, int dir);
+      map_entry_t entry;
+      if (side == HU && ep == CFG_EP) begin
+        pending[side][dir][ep] = 1;
+        return;
+      end
+      if (lookup(side, dir, ep, entry))
+        pending[side][dir][ep] = 1;
+    endfunction
+
+    function void erdy(int side, int ep, int dir);
+      if (due[side][dir][ep]) begin
+        due[side][dir][ep] = 0;
+        pending[side][dir][ep] = 0;
+        return;
+      end
+      if (pending[side][dir][ep]) begin
+        pending[side][dir][ep] = 0;
+        return;
+      end
+      if (!erdy_loose)
+        report($sformatf("%s ERDY on %s %0d with none pending", side_name(side), dir == IN ? "IN" : "OUT", ep));
+    endfunction
+
+    // CONFIGURATION
+    function void load(int select);
+      if (map_loaded && !first_load)
+        for (int s = 0; s < 2; s++)
+          for (int d = 0; d < 2; d++)
+            for (int e = 0; e < 16; e++)
+              if (pending[s][d][e] && !(s == HU && e == CFG_EP)) begin
+                due[s][d][e] = 1;
+                pending[s][d][e] = 0;
+              end
+      for (int s = 0; s < 2; s++)
+        for (int i = 0; i < 32; i++) begin
+          previous_entry[s][i] = active_entry[s][i];
+          if (!table_known[s][select * 32 + i])
+            report($sformatf("bench: map %0d entry %0d of %s loaded before it was written", select, i, side_name(s)));
+          active_entry[s][i] = table_entry[s][select * 32 + i];
+        end
+      active_map = select;
+      map_loaded = 1;
+      switching = 1;
+      if (first_load) begin
+        first_load = 0;
+        for (int s = 0; s < 2; s++)
+          for (int d = 0; d < 2; d++)
+            for (int e = 0; e < 16; e++) begin
+              map_entry_t entry;
+              if (lookup(s, d, e, entry))
+                pending[s][d][e] = 1;
+            end
+      end
+    endfunction
+
+    function int free_pages();
+      int pages = 256;
+      for (int p = 0; p < PIPE_SLOTS; p++)
+        for (int k = 0; k < pipe_queue[p].size(); k++)
+          pages -= (pipe_queue[p][k].data.size() + 127) / 128;
+      return pages;
+    endfunction
+
+    function void pipe_status(int pipe, output logic [31:0] value, output logic [31:0] mask);
+      map_entry_t out_entry;
+      map_entry_t in_entry;
+      int out_side;
+      int out_ep;
+      int in_side;
+      int in_ep;
+      bit has_out;
+      bit has_in;
+      has_out = pipe_endpoint(pipe, OUT, out_side, out_ep, out_entry);
+      has_in = pipe_endpoint(pipe, IN, in_side, in_ep, in_entry);
+      value = '0;
+      mask = 32'hFC00_0000;
+      if (!has_out)
+        return;
+      if (out_entry.kind != KIND_ISO)
+        mask[23:16] = 8'hFF;
+      if (!strict || uncertain[pipe])
+        return;
+      value[4:0] = 5'(int'(out_entry.burst) + 1 - held[pipe]);
+      value[12:8] = 5'(pipe_queue[pipe].size());
+      value[24] = pending[out_side][OUT][out_ep];
+      value[25] = has_in ? pending[in_side][IN][in_ep] : 1'b0;
+      mask[4:0] = '1;
+      mask[12:8] = '1;
+      mask[25:24] = '1;
+    endfunction
+
+    function void read_register(logic [15:0] address, output logic [7:0] status, output logic [31:0] value, output logic [31:0] mask);
+      status = 0;
+      value = '0;
+      mask = '1;
+      case (address)
+        REG_ID: value = ID_VALUE;
+        REG_PIPES: begin
+          value = pipes_param;
+          if (pipes_param == 0)
+            mask = '0;
+        end
+        REG_MAP_SELECT: value = {30'd0, map_loaded, active_map[0]};
+        REG_ECC_INJECT: value = inject;
+        REG_ECC_CORRECTED: begin
+          value = ecc_corrected;
+          if (!strict)
+            mask = '0;
+        end
+        REG_ECC_UNCORRECTED: begin
+          value = ecc_uncorrected;
+          if (!strict)
+            mask = '0;
+        end
+        REG_FREE_PAGES: begin
+          value = free_pages();
+          if (!strict)
+            mask = '0;
+        end
+        REG_DROPPED: begin
+          value = dropped;
+          if (!strict || dropped_slack > 0)
+            mask = '0;
+        end
+        default:
+          if (address >= REG_PIPE_STATUS && pipes_param > 0 && address < REG_PIPE_STATUS + pipes_param)
+            pipe_status(address - REG_PIPE_STATUS, value, mask);
+          else if (address >= REG_PIPE_STATUS && address < REG_PIPE_STATUS + 32 && pipes_param == 0) begin
+            status = 8'hFF;
+            mask = '0;
+          end else begin
+            status = 1;
+            mask = '0;
+          end
+      endcase
+    endfunction
+
+    function void answer(logic [7:0] opcode, logic [15:0] address, logic [7:0] status, bit status_known,
+                         logic [31:0] low, logic [31:0] low_mask, logic [31:0] high, logic [31:0] high_mask);
+      expected_answer.push_back({opcode, status, address});
+      expected_mask.push_back(status_known ? 32'hFFFF_FFFF : 32'hFF00_FFFF);
+      expected_answer.push_back(low);
+      expected_mask.push_back(low_mask);
+      expected_answer.push_back(high);
+      expected_mask.push_back(high_mask);
+    endfunction
+
+    function void run_commands(ref byte unsigned data[$]);
+      int length = data.size();
+      expected_answer.delete();
+      expected_mask.delete();
+      if (length == 0 || length % 12 != 0 || length > 48) begin
+        answer(8'h00, 16'h0000, 8'h03, 1, 0, '1, 0, '1);
+        return;
+      end
+      for (int c = 0; c < length / 12; c++) begin
+        logic [31:0] header = word_of(data, 3 * c);
+        logic [31:0] low = word_of(data, 3 * c + 1);
+        logic [31:0] high = word_of(data, 3 * c + 2);
+        logic [7:0] opcode = header[31:24];
+        logic [15:0] address = header[15:0];
+        logic [7:0] status;
+        logic [31:0] value;
+        logic [31:0] mask;
+        case (opcode)
+          OP_WRITE_REG:
+            case (address)
+              REG_MAP_SELECT: begin
+                load(int'(low[0]));
+                answer(opcode, address, 0, 1, low, '1, high, '1);
+              end
+              REG_ECC_INJECT: begin
+                inject = (low[1:0] == 2'd1 || low[1:0] == 2'd2) ? int'(low[1:0]) : 0;
+                answer(opcode, address, 0, 1, low, '1, high, '1);
+              end
+              REG_ECC_CORRECTED: begin
+                ecc_corrected = 0;
+                answer(opcode, address, 0, 1, low, '1, high, '1);
+              end
+              REG_ECC_UNCORRECTED: begin
+                ecc_uncorrected = 0;
+                answer(opcode, address, 0, 1, low, '1, high, '1);
+              end
+              REG_DROPPED: begin
+                dropped = 0;
+                dropped_slack = 0;
+                answer(opcode, address, 0, 1, low, '1, high, '1);
+              end
+              default:
+                answer(opcode, address, 1, 1, 0, '0, 0, '0);
+            endcase
+          OP_READ_REG: begin
+            read_register(address, status, value, mask);
+            if (status == 0)
+              answer(opcode, address, 0, 1, value, mask, 0, '1);
+            else
+              answer(opcode, address, status, status != 8'hFF, 0, '0, 0, '0);
+          end
+          OP_WRITE_MAP: begin
+            int side = int'(address[8]);
+            int index = int'(address[5:0]);
+            if (address[15:9] != 0 || address[7:6] != 0)
+              answer(opcode, address, 1, 1, 0, '0, 0, '0);
+            else if (map_loaded && index / 32 == active_map)
+              answer(opcode, address, 2, 1, low, '1, high, '1);
+            else if (!map_loaded && index / 32 == active_map) begin
+              report("bench: map write into map 0 before any load");
+              answer(opcode, address, 0, 0, low, '0, high, '0);
+            end else begin
+              table_entry[side][index] = {high, low};
+              table_known[side][index] = 1;
+              answer(opcode, address, 0, 1, low, '1, high, '1);
+            end
+          end
+          OP_READ_MAP: begin
+            int side = int'(address[8]);
+            int index = int'(address[5:0]);
+            if (address[15:9] != 0 || address[7:6] != 0)
+              answer(opcode, address, 1, 1, 0, '0, 0, '0);
+            else if (table_known[side][index])
+              answer(opcode, address, 0, 1, table_entry[side][index][31:0], '1, table_entry[side][index][63:32], '1);
+            else
+              answer(opcode, address, 0, 1, 0, '0, 0, '0);
+          end
+          default:
+            answer(opcode, address, 1, 1, 0, '0, 0, '0);
+        endcase
+      end
+    endfunction
+
+    function void config_answer(ref byte unsigned data[$], input bit abort);
+      int words = (data.size() + 3) / 4;
+      cfg_busy = 0;
+      cfg_answer_waiting = 0;
+      switching = 0;
+      last_answer.delete();
+      for (int w = 0; w < words; w++)
+        last_answer.push_back(word_of(data, w));
+      answers_seen++;
+      if (abort)
+        report("configuration answer ends with tx_abort");
+      if (data.size() != 4 * expected_answer.size()) begin
+        report($sformatf("configuration answer of %0d bytes, expected %0d", data.size(), 4 * expected_answer.size()));
+        return;
+      end
+      foreach (expected_answer[w])
+        if (((last_answer[w] ^ expected_answer[w]) & expected_mask[w]) != 0)
+          report($sformatf("configuration answer word %0d is %08h, expected %08h (mask %08h)",
+                           w, last_answer[w], expected_answer[w], expected_mask[w]));
+    endfunction
+  endclass
+
+endpackage
