@@ -206,12 +206,10 @@ comes back when a packet of the pipe has been sent completely on the IN side
 endpoint's count is the number of complete packets queued for it.
 ``X_out_ready[n]`` and ``X_in_ready[n]`` are these counts above zero. The
 adapter takes one from the count in the link cycle in which it accepts a
-packet's first word or an IN request, so a ready bit never lags an acceptance.
-The count is taken at the edge after the accepting one, when the word or the
-request stands in the port register, and the ready bit changes at that edge.
-In the cycle between, ``X_in_req_ready`` is 0, and the minimum packet spacing
-keeps the controller from starting another packet on the stream. A credit given back reaches ``X_out_ready`` through the clock
-crossing a few cycles later.
+packet's first word or an IN request, so a ready bit never lags an acceptance:
+the ready bit that the controller sees in the cycle after the accepting edge
+already counts the acceptance. A credit given back reaches ``X_out_ready``
+through the clock crossing a few cycles later.
 
 A received packet is dropped, and its credit returned, when it ends with
 ``rx_abort``, when it is longer than the endpoint's ``max_packet``, or when a
@@ -340,8 +338,10 @@ before the next starts. A ``MAP_SELECT`` write is complete when the load has
 finished, so a later map write in the same packet sees the new active map.
 
 OUT endpoint 15 has one credit while the configuration unit is idle. It has
-none from the acceptance of a command packet until its answer has been sent.
-IN endpoint 15 counts one while an answer waits.
+none from the acceptance of a command packet until the last line of its
+answer has left the configuration unit, so the credit can show again a few
+cycles before the answer's last word is taken at the port. IN endpoint 15
+counts one while an answer waits.
 
 Registers
 ---------
@@ -424,7 +424,8 @@ Link reset alone
 
 TAP reset alone
   The TAP goes to Test-Logic-Reset, with ``IDCODE`` selected and
-  ``TEST_MODE`` and ``MBIST_CTRL`` cleared. A running MBIST stops, and the
+  ``TEST_MODE`` cleared and ``MBIST_CTRL`` at its reset value 0xE (every
+  group enabled, no start). A running MBIST stops, and the
   test lock stays set until a core reset. Functional traffic is not affected
   otherwise.
 
@@ -467,7 +468,7 @@ shifted least significant bit first.
 code    instruction       data register
 ======  ================  ==========================================================
 0x1     ``IDCODE``        32 bits, parameter ``IDCODE`` (default 0x1E5A0C01)
-0x4     ``MBIST_CTRL``    4 bits: bit 0 start on Update-DR, bits 1, 2, 3 enable groups A, B, C
+0x4     ``MBIST_CTRL``    4 bits: bit 0 start on Update-DR, bits 1, 2, 3 enable groups A, B, C; reset value 0xE
 0x5     ``MBIST_STATUS``  19 bits: bit 0 busy, bit 1 done, bits 18:2 a fail flag a macro
 0x6     ``TEST_MODE``     1 bit: scan mode
 0xF     ``BYPASS``        1 bit

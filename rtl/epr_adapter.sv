@@ -151,7 +151,7 @@ module epr_adapter (
     .take_out_valid (take_out_valid),
     .take_out_ep    (take_out_ep),
     .take_in_valid  (take_in_valid),
-    .take_in_ep     (in_req_port_ep),
+    .take_in_ep     (link_in_req_ep),
     .out_credit     (out_credit),
     .in_credit      (in_credit),
     .out_ready      (out_ready),
@@ -264,21 +264,22 @@ module epr_adapter (
   );
 
   // IN REQUESTS
-  // A request is taken whenever the port is ready. One on an endpoint with
-  // no queued packet is dropped here and never reaches the core. The ready
-  // drops for the cycle after each request, so that the controller sees the
-  // updated in_ready before it can make the next one.
+  // A request is taken whenever the port is ready, and it takes from its
+  // count at the accepting edge, so in_ready is current in the next cycle and
+  // requests can follow back to back. One on an endpoint with no queued
+  // packet is dropped here and never reaches the core.
   logic [$clog2(SMALL_DEPTH):0] in_req_used;
   logic       in_req_empty;
+
+  assign take_in_valid = link_in_req_valid & link_in_req_ready;
 
   always_ff @(posedge link_clk_tree or negedge cross_link_rst_n) begin
     if (!cross_link_rst_n) begin
       in_req_port_valid <= 1'b0;
       link_in_req_ready <= 1'b0;
     end else begin
-      in_req_port_valid <= link_in_req_valid & link_in_req_ready;
-      link_in_req_ready <= link_open & ~(link_in_req_valid & link_in_req_ready)
-                           & (in_req_used <= ($clog2(SMALL_DEPTH) + 1)'(SMALL_DEPTH - 3));
+      in_req_port_valid <= take_in_valid & in_credit[link_in_req_ep];
+      link_in_req_ready <= link_open & (in_req_used <= ($clog2(SMALL_DEPTH) + 1)'(SMALL_DEPTH - 3));
     end
   end
 
@@ -286,12 +287,10 @@ module epr_adapter (
     in_req_port_ep <= link_in_req_ep;
   end
 
-  assign take_in_valid = in_req_port_valid & in_credit[in_req_port_ep];
-
   epr_async_fifo #(.WIDTH(4), .DEPTH(SMALL_DEPTH)) u_in_req_fifo (
     .write_clk   (link_clk_tree),
     .write_rst_n (cross_link_rst_n),
-    .write_en    (take_in_valid),
+    .write_en    (in_req_port_valid),
     .write_data  (in_req_port_ep),
     .write_full  (),
     .write_used  (in_req_used),

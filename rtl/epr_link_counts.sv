@@ -7,9 +7,9 @@ module epr_link_counts (
   input  logic [1:0]  event_op,       // 0 add one, 1 clear, 2 send ERDY
   input  logic [3:0]  event_ep,
   input  logic        event_in,
-  input  logic        take_out_valid,
+  input  logic        take_out_valid, // first word accepted at the pin, credit or not
   input  logic [3:0]  take_out_ep,
-  input  logic        take_in_valid,
+  input  logic        take_in_valid,  // IN request accepted at the pin, queued packet or not
   input  logic [3:0]  take_in_ep,
   output logic [15:0] out_credit,     // OUT counts above zero
   output logic [15:0] in_credit,      // IN counts above zero
@@ -46,13 +46,15 @@ module epr_link_counts (
         take = take_in_valid && (take_in_ep == 4'(n - 16));
       end
 
-      // A take is only made on a count above zero, and an add at the top
+      // Takes come straight from the pins and are not checked against the
+      // count, so a take on a count of 0 is void here. An add at the top
       // saturates, so neither can wrap.
+      take = take && (count[n] != 5'd0);
       if (clear) begin
         count_next[n] = 5'd0;
       end else if (add && !take) begin
         count_next[n] = (count[n] == 5'd31) ? count[n] : count[n] + 5'd1;
-      end else if (take && !add && count[n] != 5'd0) begin
+      end else if (take && !add) begin
         count_next[n] = count[n] - 5'd1;
       end else begin
         count_next[n] = count[n];
@@ -81,7 +83,8 @@ module epr_link_counts (
   end
 
   // FLAGS
-  // Taken from the next counts, so a flag changes at the same edge as its count.
+  // Taken from the next counts, so a flag falls at the edge that accepts the
+  // packet or request using the last count.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_ready <= '0;

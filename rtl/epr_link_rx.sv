@@ -14,7 +14,7 @@ module epr_link_rx #(
   input  logic [2:0]   rx_bytes,
   input  logic         rx_abort,
   input  logic [15:0]  out_credit,        // OUT counts above zero
-  output logic         take_valid,
+  output logic         take_valid,        // first word accepted, taken at this edge
   output logic [3:0]   take_ep,
   input  logic [$clog2(LINE_DEPTH):0] line_used,  // line FIFO entries in use
   output logic         line_write,
@@ -25,32 +25,39 @@ module epr_link_rx #(
   localparam logic [4:0] NO_CREDIT_BYTES = 5'd31;
 
   // PORT REGISTERS
+  logic        pin_accept;
   logic        word_valid;
   logic [31:0] word_data;
   logic [3:0]  word_ep;
   logic        word_last;
   logic [2:0]  word_bytes;
   logic        word_abort;
+  logic        word_first;            // sent by the controller as a first word
+  logic        word_credit;           // its endpoint had a credit when it was accepted
   logic        controller_in_packet;  // the controller has sent a first word and no last word
+
+  assign pin_accept = rx_valid & rx_ready;
 
   always_ff @(posedge clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       word_valid           <= 1'b0;
       controller_in_packet <= 1'b0;
     end else begin
-      word_valid <= rx_valid & rx_ready;
-      if (word_valid) begin
-        controller_in_packet <= ~word_last;
+      word_valid <= pin_accept;
+      if (pin_accept) begin
+        controller_in_packet <= ~rx_last;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    word_data  <= rx_data;
-    word_ep    <= rx_ep;
-    word_last  <= rx_last;
-    word_bytes <= rx_bytes;
-    word_abort <= rx_abort;
+    word_data   <= rx_data;
+    word_ep     <= rx_ep;
+    word_last   <= rx_last;
+    word_bytes  <= rx_bytes;
+    word_abort  <= rx_abort;
+    word_first  <= ~controller_in_packet;
+    word_credit <= out_credit[rx_ep];
   end
 
   // The ready register only looks at the FIFO, never at a pin, so it can
@@ -64,6 +71,13 @@ module epr_link_rx #(
     end
   end
 
+  // CREDIT TAKE
+  // The count is taken at the accepting edge, so out_ready is already low in
+  // the next cycle when this was the last credit. The counts ignore a take on
+  // an endpoint with no credit, and word_credit sends that packet to the drop.
+  assign take_valid = pin_accept & ~controller_in_packet;
+  assign take_ep    = rx_ep;
+
   // PACKET STATE
   logic        packing;       // words of an accepted packet are being packed
   logic        dropping;      // the packet took no credit
@@ -74,7 +88,6 @@ module epr_link_rx #(
 
   logic       start;
   logic       follow;
-  logic       credit;
   logic       accept;
   logic [1:0] index;
   logic       line_done;
@@ -82,17 +95,13 @@ module epr_link_rx #(
 
   // A word after a reset that is not a first word is the tail of a cut packet
   // and is thrown away up to its last word.
-  assign start  = word_valid & ~controller_in_packet;
-  assign follow = word_valid & controller_in_packet & packing;
-  assign credit = out_credit[word_ep];
-  assign accept = (start & credit) | (follow & ~dropping);
+  assign start  = word_valid & word_first;
+  assign follow = word_valid & ~word_first & packing;
+  assign accept = (start & word_credit) | (follow & ~dropping);
   assign index  = start ? 2'd0 : word_index;
 
   assign line_done = accept & (word_last | (index == 2'd3));
-  assign marker    = word_valid & word_last & ((start & ~credit) | (follow & dropping));
-
-  assign take_valid = start & credit;
-  assign take_ep    = word_ep;
+  assign marker    = word_valid & word_last & ((start & ~word_credit) | (follow & dropping));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -104,7 +113,7 @@ module epr_link_rx #(
     end else begin
       if (start) begin
         packing   <= ~word_last;
-        dropping  <= ~credit;
+        dropping  <= ~word_credit;
         packet_ep <= word_ep;
       end else if (follow & word_last) begin
         packing <= 1'b0;
