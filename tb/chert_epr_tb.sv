@@ -254,6 +254,12 @@ module chert_epr_tb;
     return !core_rst_n || !link_rst_n;
   endfunction
 
+  // The word that ends a packet cut by a reset may be offered while the reset
+  // is still asserted. Any other TX word in a reset is an error.
+  function automatic bit ending_word(int s);
+    return tx_cut[s] != 0 && tx_last[s] && tx_abort[s] && tx_bytes[s] == 0;
+  endfunction
+
   function automatic void count_window(int stream, int bytes);
     stream_bytes[stream] += bytes;
     if (window_open)
@@ -279,10 +285,12 @@ module chert_epr_tb;
     // PORT RULES IN RESET
     if (checks_on && in_reset() && !reset_reported) begin
       for (int s = 0; s < 2; s++)
-        assert (!(rx_ready[s] || in_req_ready[s] || out_ready[s] != 0 || in_ready[s] != 0 || erdy_valid[s] || tx_valid[s]))
+        assert (!(rx_ready[s] || in_req_ready[s] || out_ready[s] != 0 || in_ready[s] != 0 || erdy_valid[s] ||
+                  (tx_valid[s] && !ending_word(s))))
         else begin
-          report($sformatf("%s port not closed while a reset is asserted (rx_ready %0b in_req_ready %0b out_ready %04h in_ready %04h erdy_valid %0b tx_valid %0b)",
-                           side_name(s), rx_ready[s], in_req_ready[s], out_ready[s], in_ready[s], erdy_valid[s], tx_valid[s]));
+          report($sformatf("%s port not closed while a reset is asserted (rx_ready %0b in_req_ready %0b out_ready %04h in_ready %04h erdy_valid %0b tx_valid %0b, last %0b abort %0b bytes %0d)",
+                           side_name(s), rx_ready[s], in_req_ready[s], out_ready[s], in_ready[s], erdy_valid[s], tx_valid[s],
+                           tx_last[s], tx_abort[s], tx_bytes[s]));
           reset_reported = 1;
         end
     end
@@ -380,7 +388,7 @@ module chert_epr_tb;
   function automatic void check_readiness();
     for (int s = 0; s < 2; s++)
       for (int e = 0; e < 16; e++) begin
-        int out_limit = model.out_bound(s, e);
+        int out_limit = model.out_ceiling(s, e);
         int in_limit = model.in_bound(s, e);
         bit quiet_map = model.switching;
         map_entry_t entry;
@@ -605,7 +613,7 @@ module chert_epr_tb;
       mon_tx_active[s] = 0;
       tx_done[s]++;
       if (!model.locked)
-        model.tx_end(s, mon_tx_ep[s], packet, tx_abort[s], mon_tx_words[s]);
+        model.tx_end(s, mon_tx_ep[s], packet, tx_abort[s]);
     end
   endfunction
 
@@ -1921,6 +1929,7 @@ module chert_epr_tb;
     command_t list [$];
     rx_job_c job;
     logic [31:0] value;
+    int base;
     standard_plan();
     plan[PH][OUT * 16 + 3] = make_entry(2, KIND_BULK, 64, 3, 0);
     plan[HU][IN * 16 + 3] = make_entry(2, KIND_BULK, 64, 3, 0);
@@ -2006,9 +2015,12 @@ module chert_epr_tb;
       report("phone OUT 4 ready with its pipe full");
     request_mask[HU][4] = 1;
     wait_idle(6000);
-    // a request on an empty endpoint gets one word with tx_abort
+    // a request on an empty endpoint is taken and answered by nothing
+    base = tx_started[HU] + ending_words[HU];
     request_jobs[HU].push_back(16 + 2);
     wait_idle(4000);
+    if (tx_started[HU] + ending_words[HU] != base)
+      report("hu TX: a request on an empty endpoint was answered");
 
     if (model.dropped != 8)
       report($sformatf("bench: %0d drops counted by the model, 8 sent", model.dropped));
@@ -2070,10 +2082,10 @@ module chert_epr_tb;
   endtask
 
   // MBIST
-  task automatic mbist_start(output real started);
+  task automatic mbist_start(output real started, input logic [3:0] control = 4'hF);
     logic [63:0] value;
     tap_instruction(4'h4);
-    tap_scan(SCAN_DR, 4, 64'hF, value);
+    tap_scan(SCAN_DR, 4, 64'(control), value);
     started = update_time;
     model.locked = 1;
     lock_cut = 1;
@@ -2122,8 +2134,8 @@ module chert_epr_tb;
       report("TEST_MODE not 0 after reset");
     tap_instruction(4'h4);
     tap_scan(SCAN_DR, 4, 64'h0, value);
-    if (value[3:0] !== 4'h0)
-      report($sformatf("MBIST_CTRL captured %h after reset", value[3:0]));
+    if (value[3:0] !== 4'hE)
+      report($sformatf("MBIST_CTRL captured %h after reset, expected E", value[3:0]));
     tap_instruction(4'h5);
     tap_scan(SCAN_DR, 19, 64'h0, value);
     if (value[1:0] !== 2'b00)
@@ -2146,8 +2158,10 @@ module chert_epr_tb;
     if (value[3:0] !== 4'hE)
       report($sformatf("MBIST_CTRL captured %h after the run, expected E", value[3:0]));
 
-    // a second start, cut by a TAP reset; the lock holds until a core reset
-    mbist_start(started);
+    // a second start of groups A and B, cut by a TAP reset
+    // The start leaves MBIST_CTRL at 6, so the capture after the reset shows
+    // the reset value E and not the last write. The lock holds until a core reset.
+    mbist_start(started, 4'h7);
     wait_core(3000);
     @(posedge tck);
     #1 trst_n = 0;
@@ -2162,8 +2176,8 @@ module chert_epr_tb;
       report("MBIST still busy after a TAP reset");
     tap_instruction(4'h4);
     tap_scan(SCAN_DR, 4, 64'h0, value);
-    if (value[3:0] !== 4'h0)
-      report($sformatf("MBIST_CTRL captured %h after a TAP reset, expected 0", value[3:0]));
+    if (value[3:0] !== 4'hE)
+      report($sformatf("MBIST_CTRL captured %h after a TAP reset, expected E", value[3:0]));
     wait_link(500);
     mbist_close();
     start_block();

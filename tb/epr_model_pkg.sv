@@ -121,6 +121,11 @@ package epr_model_pkg;
     int max_packet;
   endclass
 
+  class answer_c;
+    logic [31:0] words[$];
+    logic [31:0] masks[$];
+  endclass
+
   class rx_job_c;
     int ep;
     byte unsigned data[$];
@@ -173,10 +178,11 @@ package epr_model_pkg;
     bit locked;
     bit strict;                  // dynamic registers are checked exactly
 
-    bit cfg_busy;
+    bit cfg_busy;                // a command packet holds the credit of OUT 15
+    int cfg_commands;            // command packets taken whose answers are not yet sent
     int cfg_answer_waiting;
-    logic [31:0] expected_answer[$];
-    logic [31:0] expected_mask[$];
+    answer_c expected[$];
+    answer_c building;
     logic [31:0] last_answer[$];
     int answers_seen;
     int delivered;
@@ -227,9 +233,10 @@ package epr_model_pkg;
       switching = 0;
       locked = 0;
       cfg_busy = 0;
+      cfg_commands = 0;
       cfg_answer_waiting = 0;
-      expected_answer.delete();
-      expected_mask.delete();
+      expected.delete();
+      building = null;
     endfunction
 
     // A link reset keeps the core's packets. The packet being sent is lost,
@@ -315,6 +322,14 @@ package epr_model_pkg;
       return count;
     endfunction
 
+    function int config_asked();
+      int count = 0;
+      for (int r = 0; r < requests[HU].size(); r++)
+        if (requests[HU][r].has_packet && requests[HU][r].pipe < 0)
+          count++;
+      return count;
+    endfunction
+
     // READINESS BOUNDS (-1 unknown)
     function int out_bound(int side, int ep);
       map_entry_t entry;
@@ -327,15 +342,19 @@ package epr_model_pkg;
       return int'(entry.burst) + 1 - held[entry.pipe];
     endfunction
 
+    // OUT 15 may show its credit once the answer of every command taken has
+    // been asked for, because the credit returns when the answer's last line
+    // leaves the configuration unit and not when its last word is taken.
+    function int out_ceiling(int side, int ep);
+      if (side == HU && ep == CFG_EP)
+        return cfg_commands - config_asked() > 0 ? 0 : 1;
+      return out_bound(side, ep);
+    endfunction
+
     function int in_bound(int side, int ep);
       map_entry_t entry;
-      int asked_cfg = 0;
-      if (side == HU && ep == CFG_EP) begin
-        for (int r = 0; r < requests[HU].size(); r++)
-          if (requests[HU][r].has_packet && requests[HU][r].pipe < 0)
-            asked_cfg++;
-        return cfg_answer_waiting - asked_cfg;
-      end
+      if (side == HU && ep == CFG_EP)
+        return cfg_answer_waiting - config_asked();
       if (!lookup(side, IN, ep, entry))
         return 0;
       return pipe_queue[entry.pipe].size() - requested(entry.pipe);
@@ -359,8 +378,10 @@ package epr_model_pkg;
       if (side == HU && ep == CFG_EP) begin
         rx.is_config = 1;
         rx.credit = ready;
-        if (ready)
+        if (ready) begin
           cfg_busy = 1;
+          cfg_commands++;
+        end
         return rx;
       end
       if (changed_by_switch(side, OUT, ep))
@@ -379,10 +400,12 @@ package epr_model_pkg;
       if (rx.is_config) begin
         if (!rx.credit || abort) begin
           dropped++;
+          if (rx.credit)
+            config_done();
           return;
         end
         run_commands(data);
-        cfg_answer_waiting = 1;
+        cfg_answer_waiting++;
         return;
       end
       if (!rx.credit || abort || data.size() > rx.max_packet) begin
@@ -403,20 +426,23 @@ package epr_model_pkg;
     endfunction
 
     // TX SIDE
+    // A request on an endpoint whose count is 0 is taken and gets no packet.
     function void in_request(int side, int ep, bit ready);
       request_c request = new();
       map_entry_t entry;
       request.ep = ep;
       request.has_packet = ready;
       request.pipe = -1;
-      if (ready && !(side == HU && ep == CFG_EP)) begin
+      if (!ready)
+        return;
+      if (!(side == HU && ep == CFG_EP)) begin
         if (changed_by_switch(side, IN, ep))
           report($sformatf("bench: request on %s IN %0d while its mapping changes", side_name(side), ep));
         if (lookup(side, IN, ep, entry))
           request.pipe = entry.pipe;
         else begin
           report($sformatf("%s IN %0d: request taken with in_ready set on an unmapped endpoint", side_name(side), ep));
-          request.has_packet = 0;
+          return;
         end
       end
       requests[side].push_back(request);
@@ -462,18 +488,13 @@ package epr_model_pkg;
       return text;
     endfunction
 
-    function void tx_end(int side, int ep, ref byte unsigned data[$], input bit abort, input int words);
+    function void tx_end(int side, int ep, ref byte unsigned data[$], input bit abort);
       request_c request;
       packet_c packet;
       int pipe;
       if (requests[side].size() == 0)
         return;
       request = requests[side].pop_front();
-      if (!request.has_packet) begin
-        if (!(words == 1 && data.size() == 0 && abort))
-          report($sformatf("%s TX %0d: a request on an empty endpoint must get one word with bytes 0 and tx_abort", side_name(side), ep));
-        return;
-      end
       if (request.pipe < 0) begin
         config_answer(data, abort);
         return;
@@ -645,18 +666,18 @@ package epr_model_pkg;
 
     function void answer(logic [7:0] opcode, logic [15:0] address, logic [7:0] status, bit status_known,
                          logic [31:0] low, logic [31:0] low_mask, logic [31:0] high, logic [31:0] high_mask);
-      expected_answer.push_back({opcode, status, address});
-      expected_mask.push_back(status_known ? 32'hFFFF_FFFF : 32'hFF00_FFFF);
-      expected_answer.push_back(low);
-      expected_mask.push_back(low_mask);
-      expected_answer.push_back(high);
-      expected_mask.push_back(high_mask);
+      building.words.push_back({opcode, status, address});
+      building.masks.push_back(status_known ? 32'hFFFF_FFFF : 32'hFF00_FFFF);
+      building.words.push_back(low);
+      building.masks.push_back(low_mask);
+      building.words.push_back(high);
+      building.masks.push_back(high_mask);
     endfunction
 
     function void run_commands(ref byte unsigned data[$]);
       int length = data.size();
-      expected_answer.delete();
-      expected_mask.delete();
+      building = new();
+      expected.push_back(building);
       if (length == 0 || length % 12 != 0 || length > 48) begin
         answer(8'h00, 16'h0000, 8'h03, 1, 0, '1, 0, '1);
         return;
@@ -736,10 +757,18 @@ package epr_model_pkg;
       end
     endfunction
 
+    function void config_done();
+      if (cfg_commands > 0)
+        cfg_commands--;
+      cfg_busy = cfg_commands > 0;
+    endfunction
+
     function void config_answer(ref byte unsigned data[$], input bit abort);
       int words = (data.size() + 3) / 4;
-      cfg_busy = 0;
-      cfg_answer_waiting = 0;
+      answer_c wanted;
+      config_done();
+      if (cfg_answer_waiting > 0)
+        cfg_answer_waiting--;
       switching = 0;
       last_answer.delete();
       for (int w = 0; w < words; w++)
@@ -747,14 +776,19 @@ package epr_model_pkg;
       answers_seen++;
       if (abort)
         report("configuration answer ends with tx_abort");
-      if (data.size() != 4 * expected_answer.size()) begin
-        report($sformatf("configuration answer of %0d bytes, expected %0d", data.size(), 4 * expected_answer.size()));
+      if (expected.size() == 0) begin
+        report($sformatf("configuration answer of %0d bytes with no command waiting", data.size()));
         return;
       end
-      foreach (expected_answer[w])
-        if (((last_answer[w] ^ expected_answer[w]) & expected_mask[w]) != 0)
+      wanted = expected.pop_front();
+      if (data.size() != 4 * wanted.words.size()) begin
+        report($sformatf("configuration answer of %0d bytes, expected %0d", data.size(), 4 * wanted.words.size()));
+        return;
+      end
+      foreach (wanted.words[w])
+        if (((last_answer[w] ^ wanted.words[w]) & wanted.masks[w]) != 0)
           report($sformatf("configuration answer word %0d is %08h, expected %08h (mask %08h)",
-                           w, last_answer[w], expected_answer[w], expected_mask[w]));
+                           w, last_answer[w], wanted.words[w], wanted.masks[w]));
     endfunction
   endclass
 
