@@ -1,0 +1,146 @@
+set stage_input $::env(RESULTS)/1_floorplan.odb
+source [file dirname [info script]]/open.tcl
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Straps of both rails alternate every half pitch. The west column gets a second set between them, because the
+# keep-out leaves its straps fed from the north alone.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch -offset $strap_offset
+set west_straps [expr {2 * int($west_column / $strap_pitch)}]
+add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch \
+    -offset [expr {$strap_offset + $strap_pitch / 4}] -number_of_straps $west_straps
+add_pdn_connect -grid core -layers [list Metal1 $strap_layer]
+
+# MACRO GRID
+define_pdn_grid -name macros -macro -cells {RM_IHPSG13_.*} -halo 2.0 -voltage_domains CORE
+add_pdn_stripe -grid macros -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch -offset 14.0
+add_pdn_connect -grid macros -layers [list Metal4 Metal5]
+add_pdn_connect -grid macros -layers [list Metal5 $strap_layer]
+
+pdngen
+
+# BARS AND TAPS
+# TopMetal1 bars in the die margin join every strap to the taps, VDD inside and VSS outside. The keep-out stops
+# the south bars at its east side. A VSS strap passes under the VDD bar on a Metal5 jumper with TopVia1 arrays
+# at both ends. The block's supply pins are three taps on each bar.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+proc dbu {microns} { expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])} }
+set metal5 [$tech findLayer Metal5]
+set top_metal [$tech findLayer $strap_layer]
+set top_via [$tech findLayer TopVia1]
+set cut_size 0.42
+set cut_space 0.42
+lassign $core_area core_llx core_lly core_urx core_ury
+lassign $die_area die_llx die_lly die_urx die_ury
+lassign $keepout_area keep_llx keep_lly keep_urx keep_ury
+
+proc via_array {name width height} {
+    global block metal5 top_metal top_via cut_size cut_space
+    set columns [expr {int(($width - 2 * 0.42 + $cut_space) / ($cut_size + $cut_space))}]
+    set rows [expr {int(($height - 2 * 0.42 + $cut_space) / ($cut_size + $cut_space))}]
+    set via [odb::dbVia_create $block $name]
+    set params [odb::dbViaParams]
+    $params setBottomLayer $metal5
+    $params setCutLayer $top_via
+    $params setTopLayer $top_metal
+    $params setXCutSize [dbu $cut_size]
+    $params setYCutSize [dbu $cut_size]
+    $params setXCutSpacing [dbu $cut_space]
+    $params setYCutSpacing [dbu $cut_space]
+    $params setXBottomEnclosure [dbu 0.1]
+    $params setYBottomEnclosure [dbu 0.1]
+    $params setXTopEnclosure [dbu 0.42]
+    $params setYTopEnclosure [dbu 0.42]
+    $params setNumCutCols $columns
+    $params setNumCutRows $rows
+    $via setViaParams $params
+    return $via
+}
+
+set bars [dict create \
+    north [dict create VDD [list [expr {$core_ury + 1.72}] [expr {$core_ury + 1.72 + $bar_width}]] \
+                       VSS [list [expr {$die_ury - 2.0 - $bar_width}] [expr {$die_ury - 2.0}]] \
+                       from $core_llx to $core_urx edge $core_ury] \
+    south [dict create VDD [list [expr {$core_lly - 1.72 - $bar_width}] [expr {$core_lly - 1.72}]] \
+                       VSS [list [expr {$die_lly + 2.0}] [expr {$die_lly + 2.0 + $bar_width}]] \
+                       from [expr {$keep_urx + 2.0}] to $core_urx edge $core_lly]]
+set jumper_reach 8.0
+set jumper_via [via_array jumper_via $strap_width $jumper_reach]
+set bar_via [via_array bar_via $strap_width [expr {$bar_width - 2.0}]]
+
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set straps {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq $strap_layer} { lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] }
+        }
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    dict for {side bar} $bars {
+        lassign [dict get $bar $net_name] bar_low bar_high
+        set from [dict get $bar from]
+        set to [dict get $bar to]
+        set edge [dict get $bar edge]
+        odb::dbSBox_create $swire $top_metal [dbu $from] [dbu $bar_low] [dbu $to] [dbu $bar_high] STRIPE
+        foreach strap $straps {
+            lassign $strap x_low x_high y_low y_high
+            if {$x_low < [dbu $from] || $x_high > [dbu $to]} continue
+            if {$side eq "north" && $y_high < [dbu [expr {$edge - 20.0}]]} continue
+            if {$side eq "south" && $y_low > [dbu [expr {$edge + 40.0}]]} continue
+            set x_centre [expr {($x_low + $x_high) / 2}]
+            set strap_end [expr {$side eq "north" ? $y_high : $y_low}]
+            if {$net_name eq "VDD"} {
+                if {$side eq "north"} {
+                    odb::dbSBox_create $swire $top_metal $x_low $strap_end $x_high [dbu $bar_high] STRIPE
+                } else {
+                    odb::dbSBox_create $swire $top_metal $x_low [dbu $bar_low] $x_high $strap_end STRIPE
+                }
+                continue
+            }
+            if {$side eq "north"} {
+                set jumper_low [expr {$strap_end - [dbu $jumper_reach]}]
+                set jumper_high [dbu [expr {$bar_high - 1.0}]]
+                set via_y [expr {$strap_end - [dbu $jumper_reach] / 2}]
+            } else {
+                set jumper_low [dbu [expr {$bar_low + 1.0}]]
+                set jumper_high [expr {$strap_end + [dbu $jumper_reach]}]
+                set via_y [expr {$strap_end + [dbu $jumper_reach] / 2}]
+            }
+            odb::dbSBox_create $swire $metal5 $x_low $jumper_low $x_high $jumper_high STRIPE
+            odb::dbSBox_create $swire $jumper_via $x_centre $via_y STRIPE
+            odb::dbSBox_create $swire $bar_via $x_centre [dbu [expr {($bar_low + $bar_high) / 2}]] STRIPE
+        }
+    }
+
+    set bterm [odb::dbBTerm_create $net $net_name]
+    $bterm setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
+    $bterm setIoType INOUT
+    dict for {side bar} $bars {
+        lassign [dict get $bar $net_name] bar_low bar_high
+        set from [dict get $bar from]
+        set to [dict get $bar to]
+        set step [expr {($to - $from) / $taps_per_edge}]
+        for {set tap 0} {$tap < $taps_per_edge} {incr tap} {
+            set centre [expr {$from + ($tap + 0.5) * $step}]
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $top_metal [dbu [expr {$centre - $tap_length / 2}]] [dbu $bar_low] \
+                [dbu [expr {$centre + $tap_length / 2}]] [dbu $bar_high]
+            $bpin setPlacementStatus FIRM
+        }
+    }
+}
+
+write_db $::env(RESULTS)/2_power_grid.odb
+write_def $::env(RESULTS)/2_power_grid.def

@@ -1,0 +1,148 @@
+set stage_input $::env(RESULTS)/4_global_place.odb
+source [file dirname [info script]]/open.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+proc microns {dbu} { expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]} }
+
+# CLOCK DOMAINS
+# A flop's domain is the test clock mux that its clock comes from, traced back through clock gates and buffers.
+proc clock_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq "sg13g2_mux2_2"} { return [string map {\\/ /} [$inst getName]] }
+        if {$master eq "sg13g2_slgcp_1"} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[llength [lsearch -all -inline [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : ""} }] *]] == 1} {
+            foreach iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set net [$iterm getNet] } }
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+set flops {}
+set roots {}
+foreach inst [$block getInsts] {
+    set scan_in [$inst findITerm SCD]
+    if {$scan_in eq "NULL"} continue
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    if {$root eq ""} { error "no test clock mux found behind [$inst getName]" }
+    dict incr roots $root
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $root [microns $x] [microns $y]]
+}
+puts "scan flops by clock root: $roots"
+
+# CHAIN ORDER
+# The die is cut into as many vertical strips as chains, each with the same number of flops. Within a strip the
+# flops of one domain follow each other, so a chain changes domain at most once, and each domain runs up the
+# strip's west half and back down its east half, so the chain starts and ends near the south edge.
+set flops [lsort -real -index 2 $flops]
+set total [llength $flops]
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first [expr {$chain * $total / $scan_chains}]
+    set last [expr {($chain + 1) * $total / $scan_chains - 1}]
+    set strip [lrange $flops $first $last]
+    set middle [lindex [lsort -real [lmap flop $strip { lindex $flop 2 }]] [expr {[llength $strip] / 2}]]
+    set order {}
+    foreach root [lsort [dict keys $roots]] {
+        set up {}
+        set down {}
+        foreach flop $strip {
+            if {[lindex $flop 1] ne $root} continue
+            if {[lindex $flop 2] < $middle} { lappend up $flop } else { lappend down $flop }
+        }
+        lappend order {*}[lsort -real -index 3 $up] {*}[lsort -real -decreasing -index 3 $down]
+    }
+    lappend chains $order
+}
+
+# CHAIN ENDS
+# A chain never ends on a synchronizer's first stage, whose output must reach only the next stage. The last flop
+# must drive some logic besides flops, so the nearest such flop is swapped to the end.
+proc drives_logic {inst} {
+    set q [[$inst findITerm Q] getNet]
+    if {$q eq "NULL"} { return 0 }
+    foreach load [$q getITerms] {
+        if {![$load isInputSignal]} continue
+        if {[[$load getInst] findITerm SCD] eq "NULL"} { return 1 }
+    }
+    return 0
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set order [lindex $chains $chain]
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        if {[drives_logic [lindex $order $index 0]]} break
+    }
+    if {$index < 0} { error "chain $chain: no flop may end it" }
+    set end [lindex $order $index]
+    set order [lreplace $order $index $index]
+    lappend order $end
+    lset chains $chain $order
+}
+
+# STITCHING
+# Each flop's Q feeds the next flop's SCD. Where the domain changes a lockup latch, open while the launching
+# clock is low, holds the bit for half a cycle.
+proc output_net {inst} {
+    set q [$inst findITerm Q]
+    set net [$q getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]__q"]
+        $q connect $net
+    }
+    return $net
+}
+set latch_master [$db findMaster sg13g2_dllrq_1]
+set tie_master [$db findMaster sg13g2_tiehi]
+set latches 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set previous_net [$scan_in getNet]
+    set previous_root ""
+    set previous_inst ""
+    foreach flop [lindex $chains $chain] {
+        lassign $flop inst root
+        if {$previous_root ne "" && $root ne $previous_root} {
+            set name "scan_lockup_$chain"
+            set latch [odb::dbInst_create $block $latch_master $name]
+            set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
+            set tie_net [odb::dbNet_create $block "${name}_reset_n"]
+            [$tie findITerm L_HI] connect $tie_net
+            [$latch findITerm RESET_B] connect $tie_net
+            [$latch findITerm D] connect $previous_net
+            [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
+            set previous_net [odb::dbNet_create $block "${name}_q"]
+            [$latch findITerm Q] connect $previous_net
+            foreach cell [list $latch $tie] {
+                $cell setLocation {*}[$previous_inst getLocation]
+                $cell setPlacementStatus PLACED
+            }
+            incr latches
+        }
+        [$inst findITerm SCD] connect $previous_net
+        set previous_net [output_net $inst]
+        set previous_root $root
+        set previous_inst $inst
+    }
+
+    # The RTL ties each scan output low until the chains exist.
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    if {$tied ne "NULL" && [llength [$tied getITerms]] + [llength [$tied getBTerms]] <= 1} {
+        foreach iterm [$tied getITerms] { odb::dbInst_destroy [$iterm getInst] }
+        odb::dbNet_destroy $tied
+    }
+    $scan_out connect $previous_net
+    puts "chain $chain: [llength [lindex $chains $chain]] flops, from [$scan_in getName] to [$scan_out getName]"
+}
+puts "lockup latches: $latches"
+
+write_db $::env(RESULTS)/5_scan_chains.odb

@@ -1,0 +1,62 @@
+include = "signoff/chert_epr.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/chert_epr/synth.v"
+def = "build/chert_epr/final.def"
+gds = "build/chert_epr/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops, their chains and the lockup latches are put in after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the bit where a chain passes from one clock tree to the other"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "link_rst_n", "trst_n"]
+modes = ["func", "mbist"]
+reason = "resets are asserted asynchronously and released through each domain's own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "link_rst_n", "trst_n"]
+modes = ["shift", "capture"]
+reason = "in scan modes the test-mode bit bypasses the reset synchronizers and the tester drives the resets on tck"
