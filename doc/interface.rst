@@ -185,16 +185,30 @@ Writes of map entries go to the table only, and a write into the active map is
 refused, so a lookup never sees a half-written entry. The head unit writes the
 inactive map and then switches with one write of ``MAP_SELECT``.
 
-While a load runs, every ``X_out_ready`` and ``X_in_ready`` bit of both sides
-is 0. A packet whose first word or request was accepted before that is
-finished under the old map. Packets already queued in a pipe stay in it and
-are offered on the pipe's IN endpoint under the new map. After the load each
-endpoint's count is that of the pipe it now maps, and an unmapped endpoint's
-count is 0.
+A switch runs in this order:
+
+#. Every ``X_out_ready`` and ``X_in_ready`` bit of both sides falls to 0 and
+   ``X_in_req_ready`` is held at 0, except for the head unit's endpoint 15.
+#. A packet whose first word or request was accepted before that is finished
+   under the old map, and every ERDY still pending under the old map is
+   issued.
+#. Every packet still queued in a pipe is dropped and its pages are freed,
+   and every count of both adapters is cleared.
+#. The selected map is loaded. Each mapped OUT endpoint gets ``burst + 1``
+   credits, each mapped IN endpoint has a count of 0, and an ERDY is marked
+   pending on every mapped endpoint that is not isochronous.
+
+Queued packets are dropped because their pipes' sizes and pairings belong to
+the old map, and the page budget below holds only for packets of one map.
 
 A pipe must be mapped as OUT on exactly one side and as IN on the other side,
-with equal fields. The block does not check this. The sum over pipes of
-``(burst + 1) * ceil(max_packet / 128)`` must not exceed 256 pages.
+with equal fields. The block does not check this. The sum over the mapped OUT
+endpoints of ``(burst + 1) * ceil(max_packet / 128)`` must not exceed 256
+pages, so that every credit granted is backed by free pages. The block checks
+this budget before a switch: a ``MAP_SELECT`` write whose map exceeds it is
+refused with status 4 and nothing changes. An OUT packet that grows beyond its
+endpoint's ``max_packet`` takes no page beyond ``ceil(max_packet / 128)``
+before it is dropped.
 
 Credits and readiness
 ---------------------
@@ -235,14 +249,17 @@ it. Once the endpoint's count is above zero the adapter issues ERDY on
 ERDY follows at once. A second NRDY on an endpoint that already has a mark
 adds nothing, so it is answered by one ERDY.
 
-After a core reset, the first map load marks an ERDY pending on every
-endpoint it maps. A link reset marks one pending on every mapped endpoint of
-both sides, because the controllers may have lost an NRDY in it. A map switch
-first issues ERDY on every endpoint that has one pending under the old map. A
-host that saw NRDY waits for ERDY, and an extra ERDY only makes it retry.
+Every map load, the first after a core reset included, marks an ERDY
+pending on every non-isochronous endpoint it maps. A link reset marks one
+pending on every mapped non-isochronous endpoint of both sides, because the
+controllers may have lost an NRDY in it. A map switch first issues ERDY on
+every endpoint that has one pending under the old map. A host that saw NRDY
+waits for ERDY, and an extra ERDY only makes it retry.
 
 The head unit's endpoint 15 has no pipe. The configuration unit keeps its
-counts and its pending ERDYs under the same rules.
+counts and its pending ERDYs under the same rules. After a reset of either
+domain it marks an ERDY pending on OUT 15 and on IN 15, so a command refused
+with NRDY during the reset is retried.
 
 Data integrity
 --------------
@@ -328,6 +345,7 @@ status  meaning
 1       unknown opcode or address, or a write to a read-only register; nothing changes
 2       write to the active map, refused; nothing changes
 3       malformed packet
+4       ``MAP_SELECT`` write whose map exceeds the page budget, refused; nothing changes
 ======  =========================================================================
 
 A packet whose length is not a multiple of 12 bytes, or is over 48, or is a
@@ -394,17 +412,24 @@ leaves on the falling edge of ``tck`` and is taken on the next rising edge.
 Resets
 ------
 
-The three resets are active low and asserted asynchronously. Each is released
-through its own domain's synchronizer, ``trst_n`` in the TAP. No port accepts
-a transfer while the logic behind it is in reset: while ``core_rst_n`` or
-``link_rst_n`` is low, and until the core has finished its initialisation,
-``X_rx_ready``, ``X_in_req_ready``, ``X_out_ready`` and ``X_in_ready`` of both
-sides are 0, ``X_erdy_valid`` is 0, and ``X_tx_valid`` is 0 except for the
-ending word described below. A transfer offered in the first cycle after a
-release is not taken, and changes nothing.
+The three resets are active low. Each is asserted asynchronously only in its
+own domain and released through that domain's synchronizer, ``trst_n`` in the
+TAP. The other domain, which keeps running, learns of a reset through a
+synchronizer within three of its own cycles. It then clears its half of every
+crossing synchronously and ignores the crossing's inputs, and the two halves
+restart only after a handshake through the crossing once both are released.
+So no flop is cleared asynchronously while its clock domain is running, and
+no domain samples a crossing that is being cleared.
 
-A reset of either domain clears both sides of every crossing in both
-adapters.
+No port accepts a transfer while the logic behind it is in reset. While
+``link_rst_n`` is low, from the third link cycle after ``core_rst_n`` falls,
+and until both halves have restarted and the core has finished its
+initialisation, ``X_rx_ready``, ``X_in_req_ready``, ``X_out_ready`` and
+``X_in_ready`` of both sides are 0, ``X_erdy_valid`` is 0, and ``X_tx_valid`` is
+0 except for the ending word described below. A word or request that the link
+half takes in the link cycles before it sees a core reset belongs to a cut
+packet and is dropped with it. A transfer offered in the first cycle after a
+release is not taken, and changes nothing.
 
 Core reset alone
   Every buffered packet is dropped. The free-page bitmap is rebuilt and the
@@ -436,10 +461,14 @@ other TX word. The cut packet is lost and its credit returned, so the host's
 retry gets the pipe's next packet. The port stage that ends the packet is
 reset only when both domains are in reset.
 
-A controller must not continue an RX packet that a reset has cut. The next
-word it offers is taken as the first word of a new packet. After a core reset
-such a tail is dropped as a packet to an unmapped endpoint, except on the head
-unit's endpoint 15, where it is taken as a command packet.
+A controller may go on with an RX packet that a reset has cut. The port
+stage next to the pins is reset only when both domains are in reset, so it
+keeps track of the controller's packet boundaries over a reset of one domain.
+Every word of the cut packet that arrives after the reset, up to and
+including its last word, is taken and thrown away, and the next word starts a
+new packet. When both domains are reset together, the controllers are
+expected to be reset with them, and the first word after the release starts
+a packet.
 
 MBIST and scan mode
 -------------------
