@@ -9,9 +9,13 @@ only faults they could show with a failing case. Every finding below was
 checked against the plan and the kit's views, and the plan was fixed before
 the specification was written. No target was relaxed.
 
+Findings R13 to R18 come from a second review of the plan, made once the RTL
+existed, by reading the plan and the requirements. Each held for the plan as
+written and was fixed in the specification and the design.
+
 Bench runs are named by their plusargs. Flow runs are named by the stage and
-the check that reads them. Every row is still planned, and its status changes
-when the run that covers it has passed.
+the check that reads them. A row's status is ``passed`` once the run that
+covers it has passed, ``open`` while it has not.
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +165,87 @@ when the run that covers it has passed.
      - Wider north bar and half the strap pitch over the W column.
      - sign-off drop analysis under both loads; the drop map
      - planned
+   * - R13
+     - serious
+     - Each reset was asserted asynchronously into both halves of every
+       crossing. A link reset that falls just before a core edge cleared the
+       core half of the RX line FIFO while the engine, ``u_flow`` and
+       ``u_bufmgr`` sampled it, so one could see a line that another missed,
+       or a flop could go metastable. A page could be taken and never
+       linked, or a credit miscounted, and the error outlived the reset. A
+       core reset did the same to link-side outputs that the controller
+       samples. Static timing checks only the release, and zero-delay
+       simulation passes.
+     - Each reset is asserted asynchronously only in its own domain. The
+       other domain learns of it through a synchronizer, clears its half of
+       each crossing synchronously while ignoring its inputs, and both halves
+       restart after a handshake through the crossing.
+     - (filled when the run lands)
+     - open
+   * - R14
+     - serious
+     - A map switch kept the adapters' counts and the queued packets. With
+       phone IN 2 moved from pipe 5 (one packet queued) to the empty pipe 7,
+       ``in_ready[2]`` stayed 1, and the request that followed was never
+       answered. The packet in pipe 5 held its eight pages, and an OUT credit
+       granted for a 64-byte endpoint could admit a 1,024-byte packet.
+     - A switch closes both sides, finishes accepted packets and requests,
+       issues the old map's pending ERDYs, drops every queued packet and
+       frees its pages, clears the counts, loads the new map and grants fresh
+       credits.
+     - (filled when the run lands)
+     - open
+   * - R15
+     - moderate
+     - After a link reset the controller may send the rest of a cut RX
+       packet. With no record of the open packet, its tail (156 words after
+       a cut at word 100 of 256) would be taken as a new packet and
+       delivered without an error flag. A cut TX packet could not be ended
+       with ``tx_abort`` for the same reason.
+     - The adapter's port stage is reset only when both domains are in
+       reset, so it keeps each controller's packet boundaries over a reset
+       of one domain. The tail of a cut RX packet is taken and thrown away
+       up to its last word, and a cut TX packet is ended with ``last`` and
+       ``tx_abort``.
+     - (filled when the run lands)
+     - open
+   * - R16
+     - serious
+     - Ready counts and ERDYs lost in a reset were not restored. After a
+       link reset an endpoint that had seen NRDY and then had its packet
+       granted kept ``in_ready`` at 0 with no ERDY. A command sent to OUT 15
+       during a core reset was refused with NRDY, and no ERDY ever followed,
+       because endpoint 15 is never mapped.
+     - After a link reset ``u_flow`` sends every count again and marks an
+       ERDY pending on every mapped non-isochronous endpoint. After a reset
+       of either domain ``u_cfg`` marks ERDY pending on OUT 15 and IN 15.
+     - (filled when the run lands)
+     - open
+   * - R17
+     - serious
+     - Credits were kept per pipe with no tie to the shared pages. With nine
+       pages free, two pipes could each hold a credit for a 1,024-byte
+       packet. Both packets took four pages, and the two find-first-set scans
+       then returned the same last page in one cycle, so each host received
+       some of the other's data with correct ECC.
+     - The sum over mapped OUT endpoints of ``(burst + 1) *
+       ceil(max_packet / 128)`` may not exceed 256 pages, and a switch to a
+       map over that budget is refused. Packets of the old map are dropped at
+       a switch (R14), and a packet longer than its ``max_packet`` takes no
+       more pages than that allows, so every credit is backed by free pages.
+     - (filled when the run lands)
+     - open
+   * - R18
+     - moderate
+     - The map's state after a core reset was not defined. If it survived,
+       random power-up contents bound random endpoints and ERDYs went out for
+       them. If it was cleared, a phone that saw NRDY before the reset got no
+       ERDY when the head unit later loaded a map.
+     - A core reset unmaps every endpoint, and endpoint 15 keeps working.
+       Every map load marks ERDY pending on each non-isochronous endpoint
+       that it maps.
+     - (filled when the run lands)
+     - open
 
 One proposal was not taken: two-port 256x32 macros for the descriptor queues
 (R7). USB 3 framing keeps a controller to one packet start every four link

@@ -140,11 +140,17 @@ every four cycles, which a single-port 256x32 serves at half its rate. The
 page links see one write per page that an RX stream crosses and one read per
 page that a TX stream crosses, at most four accesses in 32 cycles.
 
-The map entries bound the pages in use: the sum over pipes of
-``(burst + 1) * ceil(max_packet / 128)`` is at most 256. Every packet but a
-zero-length one takes at least one page, so the packets queued in both
-directions together stay within 256 too, and each 256-entry queue is deep
-enough.
+Credits are kept per pipe, but pages are shared, so every credit must be
+backed by free pages or two packets could take the same last page. The map
+entries bound the pages in use: the sum over mapped OUT endpoints of
+``(burst + 1) * ceil(max_packet / 128)`` is at most 256, and ``u_cfg``
+refuses a switch to a map over that budget. Packets of the old map are
+dropped at a switch, and a packet that grows past its ``max_packet`` takes no
+more pages before it is dropped. The free pages therefore never run out
+while a credit is outstanding, and the two scans from opposite ends never
+meet on one page. Every packet but a zero-length one takes at least one
+page, so the packets queued in both directions together stay within 256
+too, and each 256-entry queue is deep enough.
 
 Bank schedule
 ~~~~~~~~~~~~~
@@ -188,10 +194,17 @@ When the controller has sent NRDY it reports it on ``nrdy_*``. ``u_flow``
 marks an ERDY pending for that pipe, and the adapter issues ``erdy_*`` once
 the endpoint becomes ready. Endpoint 15 on the head side has no pipe, so
 ``u_cfg`` keeps its readiness and pending ERDYs itself. A map switch first
-issues ERDY on every endpoint that has one pending under the old map. After a
-core reset the first map load marks an ERDY pending on every endpoint it maps,
-because a host that saw NRDY waits for ERDY and an extra ERDY only makes it
-retry.
+issues ERDY on every endpoint that has one pending under the old map. A core
+reset unmaps every endpoint, with endpoint 15 still working, and every map
+load, the first after a reset included, marks an ERDY pending on each
+non-isochronous endpoint that it maps. A host that saw NRDY waits for ERDY,
+and an extra ERDY only makes it retry.
+
+A map switch must not leave counts or packets of the old map behind, because
+a pipe's sizes and pairing belong to its map. The switch closes both sides
+(endpoint 15 aside), lets accepted packets and requests finish, issues the
+old map's pending ERDYs, drops every queued packet and frees its pages,
+clears the adapters' counts and then loads the new map with fresh credits.
 
 Credit and ERDY handling is a link-protocol ordering job, so it is
 model-checked in Murphi before its RTL is written. One model covers the
@@ -275,17 +288,28 @@ and functional traffic restarts only after a core reset.
 Resets and mode changes
 -----------------------
 
-- ``core_rst_n``, ``link_rst_n`` and ``trst_n`` are active low, asserted
-  asynchronously and released through a synchronizer in their own domain.
-- A reset of either domain clears both sides of every crossing in the
-  adapters. It is asserted asynchronously into both domains and released
-  through each domain's own synchronizer. The link-side ready and
-  request-ready outputs stay 0 while either side is in reset or initializing,
-  so no port accepts a transfer while the logic behind it is in reset.
+- ``core_rst_n``, ``link_rst_n`` and ``trst_n`` are active low. Each is
+  asserted asynchronously only in its own domain and released through a
+  synchronizer there.
+- The other domain keeps running, so it must never see a flop cleared
+  asynchronously under its clock. It learns of the reset through a
+  synchronizer, clears its half of every adapter crossing synchronously and
+  ignores the crossing's inputs. Both halves restart together after a
+  handshake through the crossing once both domains are released. The
+  link-side ready and request-ready outputs stay 0 from then until the core
+  has finished its initialisation, so no port accepts a transfer while the
+  logic behind it is in reset.
+- The port stage next to the controller pins is reset only when both
+  domains are in reset. It keeps each controller's packet boundaries over a
+  reset of one domain, so the tail of an RX packet that the reset cut is taken
+  and thrown away up to its last word, and a TX packet that the reset cut is
+  ended with ``last`` and ``tx_abort``.
 - A core reset drops the buffered packets, rebuilds the free-page bitmap and
   resets the flow state before any ``out_ready`` rises.
-- A TX packet cut by a reset of either domain ends with ``last`` and
-  ``tx_abort``. An RX packet cut by a link reset is discarded.
+- After a link reset ``u_flow`` sends every count to the adapters again and
+  marks an ERDY pending on every mapped non-isochronous endpoint. After a
+  reset of either domain ``u_cfg`` does the same for the head unit's endpoint
+  15, OUT and IN. A host that saw NRDY in the reset thus gets its ERDY.
 - MBIST start sets a sticky test lock in the core domain, which only
   ``core_rst_n`` clears. It holds every functional ``A_MEN`` and every port
   ready at 0. ``A_BIST_EN`` first changes two cycles after the lock is set,
