@@ -28,6 +28,7 @@ port                    dir  width  clock       meaning
 ``X_rx_ready``          out  1      link_clk    the block takes the RX word
 ``X_rx_data``           in   32     link_clk    OUT data, packet byte ``4w`` in bits 7:0 of word ``w``
 ``X_rx_ep``             in   4      link_clk    OUT endpoint of the packet
+``X_rx_first``          in   1      link_clk    first word of a packet
 ``X_rx_last``           in   1      link_clk    last word of the packet
 ``X_rx_bytes``          in   3      link_clk    valid bytes in the last word, 1 to 4, or 0 for a zero-length packet
 ``X_rx_abort``          in   1      link_clk    with ``X_rx_last``, discard the packet
@@ -35,6 +36,7 @@ port                    dir  width  clock       meaning
 ``X_tx_ready``          in   1      link_clk    the controller takes the TX word
 ``X_tx_data``           out  32     link_clk    IN data, byte order as for RX
 ``X_tx_ep``             out  4      link_clk    IN endpoint of the packet
+``X_tx_first``          out  1      link_clk    first word of a packet
 ``X_tx_last``           out  1      link_clk    last word of the packet
 ``X_tx_bytes``          out  3      link_clk    as ``X_rx_bytes``
 ``X_tx_abort``          out  1      link_clk    with ``X_tx_last``, the packet is bad (uncorrectable error or cut)
@@ -103,7 +105,8 @@ IN request and the ERDY port all follow one handshake:
   offer.
 - The receiver may raise or drop ``ready`` in any cycle.
 
-A packet is one or more words, and its last word has ``last`` set. Every word
+A packet is one or more words. Its first word has ``first`` set and its last
+word has ``last`` set, so a one-word packet has both. Every word
 of a packet carries the same endpoint (the block takes the first word's).
 ``bytes`` and ``abort`` count only on the last word, and every other word
 carries four bytes. A packet of ``w`` words is ``4 (w - 1) + bytes`` bytes
@@ -157,7 +160,7 @@ endpoint on one side with one IN endpoint on the other side, and its data
 flows from the OUT side to the IN side. Endpoint 15 of the head unit, OUT and
 IN, carries configuration and is never mapped. The head unit's map entries for
 endpoint 15 can be written and read but are never used. The number of pipes is
-the parameter ``PIPES`` (default 24, accepted 8 to 32).
+the parameter ``PIPES`` (default 32, accepted 8 to 32).
 
 Map entries
 -----------
@@ -459,16 +462,18 @@ A TX packet that a reset of either domain cuts ends with one word that carries
 the reset is still asserted or after its release, and it comes before any
 other TX word. The cut packet is lost and its credit returned, so the host's
 retry gets the pipe's next packet. The port stage that ends the packet is
-reset only when both domains are in reset.
+reset only when both domains are in reset, so a cut TX packet is ended after
+a reset of either domain alone.
 
-A controller may go on with an RX packet that a reset has cut. The port
-stage next to the pins is reset only when both domains are in reset, so it
-keeps track of the controller's packet boundaries over a reset of one domain.
-Every word of the cut packet that arrives after the reset, up to and
-including its last word, is taken and thrown away, and the next word starts a
-new packet. When both domains are reset together, the controllers are
-expected to be reset with them, and the first word after the release starts
-a packet.
+A controller may go on with an RX packet that a reset has cut, or drop it and
+start a new one. After a reset of either domain the adapter takes and throws
+away every RX word up to the next word with ``X_rx_first``, which starts a
+new packet. The tail of a cut packet is thus never taken as a packet, and a
+new packet is never taken as a tail. A word with ``X_rx_first`` that arrives
+while a packet is open ends the open packet, which is dropped as cut, and
+starts the new one. The controller should treat ``X_tx_first`` in the same
+way, so a TX packet cut when both domains are reset together, which the
+block cannot end, is dropped by the controller when the next packet starts.
 
 MBIST and scan mode
 -------------------

@@ -62,7 +62,9 @@ figure                  limit          meaning
 
 Size is set by the number of pipes, ``PIPES``: 24 planned and 8 to 32
 accepted. The first trial synthesis fixes ``PIPES`` within that range so that
-the netlist comes nearest 100,000 cells.
+the netlist comes nearest 100,000 cells. It gave about 450 cells a pipe and
+79,916 cells at 32 pipes (run 002), so ``PIPES`` is 32, the most accepted, and
+the RTL's default is 32.
 
 Units
 -----
