@@ -202,10 +202,11 @@ covers it has passed, ``open`` while it has not.
        a cut at word 100 of 256) would be taken as a new packet and
        delivered without an error flag. A cut TX packet could not be ended
        with ``tx_abort`` for the same reason.
-     - The adapter's port stage is reset only when both domains are in
-       reset, so it keeps each controller's packet boundaries over a reset
-       of one domain. The tail of a cut RX packet is taken and thrown away
-       up to its last word, and a cut TX packet is ended with ``last`` and
+     - Both streams carry a first-word flag (``X_rx_first``,
+       ``X_tx_first``). After a reset of either domain the adapter throws RX
+       words away up to the next first word, and a first word inside an open
+       packet ends that packet as cut. The port stage is reset only when both
+       domains are, so a cut TX packet is still ended with ``last`` and
        ``tx_abort``.
      - (filled when the run lands)
      - open

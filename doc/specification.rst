@@ -302,10 +302,11 @@ Resets and mode changes
   has finished its initialisation, so no port accepts a transfer while the
   logic behind it is in reset.
 - The port stage next to the controller pins is reset only when both
-  domains are in reset. It keeps each controller's packet boundaries over a
-  reset of one domain, so the tail of an RX packet that the reset cut is taken
-  and thrown away up to its last word, and a TX packet that the reset cut is
-  ended with ``last`` and ``tx_abort``.
+  domains are in reset, so a TX packet that a reset of one domain cut is
+  still ended with ``last`` and ``tx_abort``. Both streams carry a first-word
+  flag. After a reset the adapter throws RX words away up to the next first
+  word, so neither the tail of a cut packet nor a new packet that a
+  controller starts in its place is mistaken for the other.
 - A core reset drops the buffered packets, rebuilds the free-page bitmap and
   resets the flow state before any ``out_ready`` rises.
 - After a link reset ``u_flow`` sends every count to the adapters again and
