@@ -30,9 +30,9 @@ Pins
 ======  ======================================================  =====  ======  ===================================
 edge    pins                                                    count  layer   place
 ======  ======================================================  =====  ======  ===================================
-west    ``ph_*``                                                137    Metal3  above the keep-out, facing the
+west    ``ph_*``                                                139    Metal3  above the keep-out, facing the
                                                                                phone-side controller
-east    ``hu_*``                                                137    Metal3  facing the head-unit controller
+east    ``hu_*``                                                139    Metal3  facing the head-unit controller
 north   ``po_*``, ``core_clk``, ``core_rst_n``                  26     Metal4  centre
 south   ``link_clk``, ``link_rst_n``, ``tck``, ``tms``,         40     Metal4  just east of the keep-out
         ``tdi``, ``tdo``, ``trst_n``, ``scan_en``,

@@ -232,7 +232,9 @@ A received packet is dropped, and its credit returned, when it ends with
 ``rx_abort``, when it is longer than the endpoint's ``max_packet``, or when a
 link reset cuts it. A packet that arrives on an endpoint with no credit or no
 mapping is dropped too, and takes and returns no credit. Each drop counts in
-``DROPPED``. A dropped packet is never offered on the other side.
+``DROPPED``. A dropped packet is never offered on the other side. Packets
+dropped at a map switch are not counted, and neither is a packet cut by a
+core reset, since the reset clears the counter.
 
 Isochronous pipes
 -----------------
@@ -260,8 +262,8 @@ every endpoint that has one pending under the old map. A host that saw NRDY
 waits for ERDY, and an extra ERDY only makes it retry.
 
 The head unit's endpoint 15 has no pipe. The configuration unit keeps its
-counts and its pending ERDYs under the same rules. After a reset of either
-domain it marks an ERDY pending on OUT 15 and on IN 15, so a command refused
+counts and its pending ERDYs under the same rules. After a reset of one
+domain alone it marks an ERDY pending on OUT 15 and on IN 15, so a command refused
 with NRDY during the reset is retried.
 
 Data integrity
@@ -425,7 +427,8 @@ So no flop is cleared asynchronously while its clock domain is running, and
 no domain samples a crossing that is being cleared.
 
 No port accepts a transfer while the logic behind it is in reset. While
-``link_rst_n`` is low, from the third link cycle after ``core_rst_n`` falls,
+``link_rst_n`` is low, from the fourth rising edge of ``link_clk`` after
+``core_rst_n`` falls,
 and until both halves have restarted and the core has finished its
 initialisation, ``X_rx_ready``, ``X_in_req_ready``, ``X_out_ready`` and
 ``X_in_ready`` of both sides are 0, ``X_erdy_valid`` is 0, and ``X_tx_valid`` is
@@ -461,7 +464,10 @@ A TX packet that a reset of either domain cuts ends with one word that carries
 ``X_tx_last``, ``X_tx_abort`` and ``X_tx_bytes`` 0. It may be offered while
 the reset is still asserted or after its release, and it comes before any
 other TX word. The cut packet is lost and its credit returned, so the host's
-retry gets the pipe's next packet. The port stage that ends the packet is
+retry gets the pipe's next packet. A reset of one domain also drops every
+line and IN request still in the crossing, so an RX packet whose last word
+was accepted in the last few cycles before a link reset can be lost as well,
+with its credit returned. The port stage that ends the packet is
 reset only when both domains are in reset, so a cut TX packet is ended after
 a reset of either domain alone.
 

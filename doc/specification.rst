@@ -325,6 +325,95 @@ Resets and mode changes
 What each reset alone does at the ports is listed in the Interface note,
 section Resets.
 
+Resets at the clock crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each adapter has a core half and a link half, and every flop in it belongs to
+one of them. A half is reset only by its own domain's reset, asserted
+asynchronously and released through that domain's synchronizer. The parts
+that both halves read are reset only while both ``core_rst_n`` and
+``link_rst_n`` are low:
+
+- the Gray pointers of the five FIFOs (events, TX lines, RX lines, IN
+  requests, NRDY) and their synchronizers,
+- the synchronizers of the handshake flags,
+- the TX port stage, which must end a packet that a reset of one domain cut.
+
+So a reset of one domain never moves a flop that the running domain
+samples. Clearing flops of the running domain under its clock could let one
+unit see a line that another did not, or leave a flop metastable, and static
+timing and zero-delay simulation would show neither (finding R13 of the
+design review).
+
+Link reset alone
+  The link half is cleared at once, so every ready bit, ``X_erdy_valid`` and
+  ``X_tx_valid`` of both sides fall with ``link_rst_n``. The core half sees
+  the link's flags fall through its synchronizer two to three core cycles
+  later. In that cycle ``link_up`` falls, the core half stops writing events
+  and TX lines, and it empties the RX, request and NRDY FIFOs that it reads.
+  A TX packet that the controller had begun gets its ending word (last,
+  abort, bytes 0) once the link is released.
+
+Core reset alone
+  The core half is cleared with the core. The link half sees it two to three
+  link cycles later, so the ports are closed from the third link cycle. It
+  then clears its counts, RX packing state and ERDY queue, empties the event
+  and TX FIFOs, and ends a TX packet the controller had begun. Words taken in
+  the cycles before it saw the reset go into the RX FIFO, which the core
+  half empties, so they are dropped with the packet they belong to.
+
+Both together
+  The crossing resets assert as well, so pointers, synchronizers and the
+  port stage start from zero. The controllers are expected to be reset with
+  the block.
+
+The halves restart through a handshake of two flags each way:
+
+======  ==============================================================
+flag    set when
+======  ==============================================================
+live    the half is out of reset and has seen the other half's ack low
+ack     the half's live is set, it sees the other's live high, and the
+        FIFOs it reads are empty
+======  ==============================================================
+
+A half opens once it sees both flags of the other half high and its own
+ack is set. It closes in the cycle its synchronizer shows either flag of the
+other half low, clears its state and drops its ack. A half that comes out of
+reset waits for the other's ack to fall, which proves that the other half has
+seen the reset and cleared, and then for it to rise again. A short reset can
+therefore not be missed. The flag synchronizers are not cleared by a reset of
+one domain, so their reset value never stands in for an ack that was not
+given. Until its ack is set a half discards whatever is left in the FIFOs it
+reads. The ack of the half that stayed up falls one edge after its last write
+and the other half's ack rises no earlier than a cycle after its live, so at
+equal clock rates the last write pointer has crossed before the FIFO is
+judged empty.
+
+We keep the pointers over a one-domain reset rather than adding a stage to
+each pointer synchronizer (so that the reader would see the other side go
+down no later than a cleared pointer). Both are safe, but the deeper
+synchronizer adds a cycle to each crossing, which would take
+``rx_to_ready_cycles`` from 14 to 16 and ``in_to_data_cycles`` from 15 to 17
+against the limit of 16. Each pointer is held in Gray code only, with the
+binary value decoded from it, so a reset that lands on an edge moving a
+pointer leaves either the old or the new value.
+
+The handshake adds eight to ten cycles to the restart after the release and
+nothing to normal traffic. A one-domain reset loses every RX line still in
+the crossing and every IN request that the engine has not yet taken. After a
+link reset this can include a whole packet whose last word was accepted in
+the last few cycles before the reset. The Interface names only cut packets
+as lost, so we propose that its Resets section say this too.
+
+One case is left open. A FIFO entry written at the very edge at which its
+writer's reset asserts may carry flags of half-cleared flops, and the reader
+can take it before its synchronizer shows the reset. The Gray pointer stays
+consistent, and the entry belongs to a packet that the reset cuts, but a TX
+line that reaches the port in those two cycles could end a packet without
+``tx_abort``. We accept this for a reset that falls inside the setup window
+of that one edge.
+
 Memories and MBIST
 ------------------
 
