@@ -55,22 +55,23 @@ Clocks and resets
 ``epr_clkrst`` takes the raw clocks and resets and ``test_mode`` (from the
 TAP, static while scan runs).
 
-=====================  ===  ========  ===================================================
+=====================  ===  ========  ==================================================================
 signal                 dir  domain    meaning
-=====================  ===  ========  ===================================================
+=====================  ===  ========  ==================================================================
 ``core_clk_tree``      out            ``tck`` when ``test_mode``, else ``core_clk``
 ``link_clk_tree``      out            ``tck`` when ``test_mode``, else ``link_clk``
 ``core_rst_sync_n``    out  core      ``core_rst_n``, released through a synchronizer
 ``link_rst_sync_n``    out  link      ``link_rst_n``, released through a synchronizer
-``cross_core_rst_n``   out  core      ``core_rst_n & link_rst_n``, released in the core domain
-``cross_link_rst_n``   out  link      ``core_rst_n & link_rst_n``, released in the link domain
-``port_link_rst_n``    out  link      ``core_rst_n | link_rst_n``, released in the link domain
-=====================  ===  ========  ===================================================
+``cross_core_rst_n``   out  core      low only while ``core_rst_n`` and ``link_rst_n`` are both low,
+                                      released in the core domain
+``cross_link_rst_n``   out  link      as ``cross_core_rst_n``, released in the link domain
+=====================  ===  ========  ==================================================================
 
 Each reset is asserted asynchronously. In test mode every one of them
-equals ``core_rst_n`` directly, with no synchronizer in the path. Only the
-adapters' port registers use ``port_link_rst_n``, so that they can still end
-a TX packet that a reset of one domain cuts.
+equals ``core_rst_n`` directly, with no synchronizer in the path. The
+crossing resets clear only the adapters' FIFO pointers, the synchronizers
+between the domains and the TX port stage, so these keep their state over a
+reset of one domain. Every other flop is on its own domain's reset.
 
 Adapter, core side
 ------------------
@@ -80,8 +81,9 @@ side prefix, except the IN request and NRDY ports, which become
 ``link_in_req_*`` and ``link_nrdy_*`` beside the core-side names below.
 It holds the port registers, line packing and unpacking, the RX
 and TX line FIFOs, the per-endpoint ready counts and the ERDY queue. Its
-link-side logic and both sides of every crossing are reset by
-``cross_link_rst_n`` and ``cross_core_rst_n``. Its core side is listed here.
+link half is reset by ``link_rst_sync_n`` and its core half by
+``core_rst_sync_n`` (ports ``link_rst_n`` and ``core_rst_n``), and the
+crossing resets go to the parts named above. Its core side is listed here.
 A line is 128 bits, word 0 in bits 31:0. Bytes within a word are little
 endian.
 
@@ -94,42 +96,150 @@ signal             dir  width  meaning
 ``rx_line_ep``     out  4      endpoint
 ``rx_line_first``  out  1      first line of a packet
 ``rx_line_last``   out  1      last line of a packet
-``rx_line_bytes``  out  5      valid bytes in this line, 0 to 16, 0 only for a zero-length packet
+``rx_line_bytes``  out  5      valid bytes in this line, 0 to 16, or 31 (see below)
 ``rx_line_abort``  out  1      with last: drop the packet
 ``tx_line_valid``  in   1      TX line handshake
 ``tx_line_ready``  out  1
 ``tx_line_data``   in   128
 ``tx_line_ep``     in   4
-``tx_line_first``  in   1
+``tx_line_first``  in   1      first line of a packet
 ``tx_line_last``   in   1
 ``tx_line_bytes``  in   5
 ``tx_line_abort``  in   1      with last: end the packet with ``tx_abort``
-``in_req_valid``   out  1      an accepted IN request, one cycle; the core takes every one
+``in_req_valid``   out  1      an accepted IN request, held until taken
+``in_req_ready``   in   1      the core takes the request
 ``in_req_ep``      out  4
 ``nrdy_valid``     out  1      the controller sent NRDY, one cycle; the core takes every one
 ``nrdy_ep``        out  4
 ``nrdy_in``        out  1
 ``event_valid``    in   1      count and ERDY events into the link domain, in order
 ``event_ready``    out  1
-``event_op``       in   2      0 add one to a count, 1 clear a count, 2 send ERDY
+``event_op``       in   2      0 add one to a count, 1 clear a count, 2 send ERDY, 3 hold or
+                               release ``X_in_req_ready``
 ``event_ep``       in   4
-``event_in``       in   1      0 OUT endpoint (credit), 1 IN endpoint (queued packet)
+``event_in``       in   1      0 OUT endpoint (credit), 1 IN endpoint (queued packet); with op 3,
+                               1 holds and 0 releases
 ``core_open``      in   1      core initialised and not test-locked; readies stay 0 until it is 1
-``link_up``        out  1      both sides of the crossings are out of reset
+``link_up``        out  1      the crossings of this side are open (handshake done)
 =================  ===  =====  ====================================================================
 
 The adapter takes one from an OUT endpoint's count in the link cycle in which
 it accepts a packet's first word, and one from an IN endpoint's count in the
 cycle in which it accepts an IN request. ``X_out_ready[n]`` and
-``X_in_ready[n]`` are those counts above zero, gated by ``core_open`` and the
-crossing resets. ``rx_abort`` counts only on the last word. An ERDY event is
-issued on ``X_erdy_*`` after every event ahead of it has been applied.
+``X_in_ready[n]`` are those counts above zero, gated by ``core_open`` and
+the handshake. ``rx_abort`` counts only on the last word. An ERDY event is
+issued on ``X_erdy_*`` after every event ahead of it has been applied. An
+op 3 hold takes ``X_in_req_ready`` to 0 from the cycle after the edge that
+applies it, so a request taken at that edge is ahead of the hold. A crossing
+that goes down clears the hold.
 
-A reset of either domain resets both sides of every crossing. The core side
-then sees ``link_up`` low. An RX packet that was cut is never delivered in
+The RX lines of a packet take these shapes:
+
+- Every line but the last carries 16 bytes, and the last 0 to 16. A line of
+  0 bytes is a zero-length packet or the end of a cut one.
+- A packet whose first word was accepted while the endpoint's count was 0
+  took no credit at the port. It is sent as one line with first, last and
+  abort set and ``rx_line_bytes`` 31, and the core drops it without taking
+  or returning a credit.
+- A word with ``X_rx_first`` inside an open packet ends that packet with one
+  line of 0 bytes with last and abort set, and first set if no line of it
+  was sent yet. An open packet that took no credit ends with the line above
+  instead. A one-word packet that starts with that word follows a cycle
+  later.
+
+Each half of the adapter is reset only by its own domain. The halves tell
+each other their state by two flags, live and ack, through synchronizers on
+the crossing resets:
+
+=========  ===================================================================
+flag       meaning
+=========  ===================================================================
+live       the half is out of reset and has seen the other half's ack low
+ack        the half has seen the other's live high and has emptied the FIFOs it reads
+=========  ===================================================================
+
+A half opens once both flags of both halves are high. It closes in the cycle
+its synchronizer shows either flag of the other half low, clears its state,
+takes nothing from the other domain and drops its ack. Until its ack is up
+it discards whatever is left in the FIFOs it reads. The core side sees this
+as ``link_up`` low. While ``link_up`` is 0, ``event_ready`` and
+``tx_line_ready`` are 0 and ``rx_line_valid``, ``in_req_valid`` and
+``nrdy_valid`` are 0. An RX packet that was cut is never delivered in
 part: the engine drops a packet whose last line it has not seen when
 ``link_up`` falls. A TX packet cut by a reset ends at the port with ``last``
-and ``tx_abort``, which the adapter's link side produces itself.
+and ``tx_abort``, which the adapter's link side produces itself, and after
+a restart the link side drops TX lines until one with ``tx_line_first``.
+
+Core units
+----------
+
+The core units talk through the signals below, all in the core domain. A
+pulse lasts one cycle. Where two copies exist, index 0 belongs to ``u_p2h``
+and index 1 to ``u_h2p``.
+
+``u_bufmgr`` offers each engine one free page at a time, the lowest free page
+to ``u_p2h`` and the highest to ``u_h2p``.
+
+================  ===============  =====  ==============================================================
+signal            from             width  meaning
+================  ===============  =====  ==============================================================
+``page_valid``    ``u_bufmgr``     1      a page is offered
+``page``          ``u_bufmgr``     8      the page offered
+``page_take``     engine           1      the engine takes the page offered in this cycle
+``page_wanted``   engine           1      a line in the engine, or on its way to it, may take a page
+================  ===============  =====  ==============================================================
+
+An engine takes a page only in a cycle that follows one with ``page_wanted``
+set, and a line waits for a page only if it may take one. After a take,
+``page_valid`` is 0 for a cycle while the next page is found. The page offered
+to an engine that wants none may be offered to the other engine as well, and
+it goes to the one that wanted a page first, ``u_p2h`` when both did. So a
+free page is never held back from an engine that needs it, and every credit
+that the page budget backs can be used even when the pool is down to its last
+pages.
+
+A map switch is run by ``u_flow`` for ``u_cfg``.
+
+=====================  ======================  ===========================================================
+signal                 from                    meaning
+=====================  ======================  ===========================================================
+``switch_request``     ``u_cfg``               level, held until ``switch_done``
+``switch_select``      ``u_cfg``               the map to load
+``switch_done``        ``u_flow``              pulse, the switch has ended or was refused
+``switch_refused``     ``u_flow``              with ``switch_done``: the map exceeds the page budget
+``map_check_start``    ``u_flow``              pulse, each map reads the selected map's sixteen OUT entries
+``check_entry_valid``  maps                    an OUT entry is on ``load_entry``, the active copy is kept
+``check_done``         maps                    pulse, the last OUT entry has been read
+``map_load_start``     ``u_flow``              pulse, each map loads the selected map into its active copy
+``rx_hold``            ``u_flow``              the engines start no RX packet
+``tx_hold``            ``u_flow``              the engines start no TX packet and take no request forward
+``engine_idle``        engines                 no packet and no request is in progress
+``drop_queued``        ``u_flow``              pulse, every queued packet is forgotten and every page freed
+=====================  ======================  ===========================================================
+
+``u_flow`` first sums the budget over the OUT entries that the maps read
+back, and refuses the switch if it is over 256 pages. Otherwise it holds the
+IN requests of both adapters (event op 3 with ``event_in`` 1) and clears every
+count but those of the head unit's endpoint 15 (op 1). It waits 32 cycles for
+what the adapters took before the clear to reach the engines, sends the ERDYs
+still pending, and waits for both engines to be idle. It then holds them,
+pulses ``drop_queued`` once the last page frees have landed, loads the new
+map, gives every mapped OUT endpoint its credits and releases the IN
+requests (op 3 with ``event_in`` 0) ahead of every count of the new map.
+``drop_queued`` may free every page at once, because with both engines idle
+every page in use belongs to a queued packet.
+
+``u_cfg`` passes a request on IN 15 to ``u_p2h`` only when an answer waits.
+``u_p2h`` queues it with the other requests, so the answer keeps its place
+among the packets asked for on the head unit's side.
+
+=================  ==========  ===================================================================
+signal             from        meaning
+=================  ==========  ===================================================================
+``in_req_ready``   engine      the request queue has room, so the request on ``in_req_*`` is taken
+``answer_turn``    ``u_p2h``   the answer is at the front and every packet before it has left
+``answer_done``    ``u_cfg``   pulse, the answer's last line has been taken by the adapter
+=================  ==========  ===================================================================
 
 Memories and MBIST
 ------------------

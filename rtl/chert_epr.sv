@@ -1,6 +1,6 @@
 // Chert-EPR: the dual-host endpoint reflector of the hub.
 module chert_epr #(
-  parameter int PIPES = 24
+  parameter int PIPES = 32
 ) (
   // CLOCKS, RESETS AND TEST
   input  logic         core_clk,
@@ -23,6 +23,7 @@ module chert_epr #(
   output logic         ph_rx_ready,
   input  logic [31:0]  ph_rx_data,
   input  logic [3:0]   ph_rx_ep,
+  input  logic         ph_rx_first,
   input  logic         ph_rx_last,
   input  logic [2:0]   ph_rx_bytes,
   input  logic         ph_rx_abort,
@@ -30,6 +31,7 @@ module chert_epr #(
   input  logic         ph_tx_ready,
   output logic [31:0]  ph_tx_data,
   output logic [3:0]   ph_tx_ep,
+  output logic         ph_tx_first,
   output logic         ph_tx_last,
   output logic [2:0]   ph_tx_bytes,
   output logic         ph_tx_abort,
@@ -51,6 +53,7 @@ module chert_epr #(
   output logic         hu_rx_ready,
   input  logic [31:0]  hu_rx_data,
   input  logic [3:0]   hu_rx_ep,
+  input  logic         hu_rx_first,
   input  logic         hu_rx_last,
   input  logic [2:0]   hu_rx_bytes,
   input  logic         hu_rx_abort,
@@ -58,6 +61,7 @@ module chert_epr #(
   input  logic         hu_tx_ready,
   output logic [31:0]  hu_tx_data,
   output logic [3:0]   hu_tx_ep,
+  output logic         hu_tx_first,
   output logic         hu_tx_last,
   output logic [2:0]   hu_tx_bytes,
   output logic         hu_tx_abort,
@@ -87,12 +91,9 @@ module chert_epr #(
   logic core_clk_tree;
   logic link_clk_tree;
   logic core_rst_sync_n;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic link_rst_sync_n;                 // link logic sits in the adapters, on the crossing resets
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic link_rst_sync_n;
   logic cross_core_rst_n;
   logic cross_link_rst_n;
-  logic port_link_rst_n;
   logic test_mode;
 
   // TEST
@@ -147,6 +148,7 @@ module chert_epr #(
   logic [1:0][4:0]     tx_line_bytes;
   logic [1:0]          tx_line_abort;
   logic [1:0]          in_req_valid;
+  logic [1:0]          in_req_ready;
   logic [1:0][3:0]     in_req_ep;
   logic [1:0]          nrdy_valid;
   logic [1:0][3:0]     nrdy_ep;
@@ -171,7 +173,10 @@ module chert_epr #(
   logic [4:0]          head_tx_bytes;
   logic                head_tx_abort;
   logic                head_in_req_valid;
+  logic                head_in_req_ready;
   logic [3:0]          head_in_req_ep;
+  logic                answer_turn;
+  logic                answer_done;
 
   // MAPS (0 PHONE, 1 HEAD)
   logic [1:0][31:0][26:0] map_entries;
@@ -179,7 +184,10 @@ module chert_epr #(
   logic [1:0][4:0]     load_entry_index;
   logic [1:0][26:0]    load_entry;
   logic [1:0]          load_done;
+  logic [1:0]          check_entry_valid;
+  logic [1:0]          check_done;
   logic                map_load_start;
+  logic                map_check_start;
   logic                map_load_select;
   logic [1:0]          map_access_valid;
   logic                map_access_write;
@@ -208,6 +216,8 @@ module chert_epr #(
   logic [1:0]          page_valid;
   logic [1:0][7:0]     page;
   logic [1:0]          page_take;
+  logic [1:0]          page_wanted;
+  logic                drop_queued;
   logic [3:0]          free_valid;
   logic [3:0][7:0]     free_page;
   logic [8:0]          free_count;
@@ -234,15 +244,15 @@ module chert_epr #(
   logic [1:0][20:0]    head_read_desc;
   logic [1:0][PIPES-1:0] queue_empty;
   logic [1:0]          start_valid;
-  logic [1:0][4:0]     start_pipe;
+  logic [1:0][PIPES-1:0] start_pipes;
   logic [1:0]          start_ok;
   logic [1:0]          done_valid;
-  logic [1:0][4:0]     done_pipe;
+  logic [1:0][PIPES-1:0] done_pipes;
   logic [1:0]          done_queued;
   logic [1:0]          dequeue_valid;
-  logic [1:0][4:0]     dequeue_pipe;
+  logic [1:0][PIPES-1:0] dequeue_pipes;
   logic [1:0]          sent_valid;
-  logic [1:0][4:0]     sent_pipe;
+  logic [1:0][PIPES-1:0] sent_pipes;
   logic [1:0]          sent_clean;
   logic [1:0]          inject;
   logic [1:0]          inject_taken;
@@ -258,6 +268,7 @@ module chert_epr #(
   logic                switch_request;
   logic                switch_select;
   logic                switch_done;
+  logic                switch_refused;
   logic [4:0]          status_pipe;
   logic [25:0]         status;
 
@@ -288,8 +299,7 @@ module chert_epr #(
     .core_rst_sync_n  (core_rst_sync_n),
     .link_rst_sync_n  (link_rst_sync_n),
     .cross_core_rst_n (cross_core_rst_n),
-    .cross_link_rst_n (cross_link_rst_n),
-    .port_link_rst_n  (port_link_rst_n)
+    .cross_link_rst_n (cross_link_rst_n)
   );
 
   epr_tap u_tap (
@@ -351,13 +361,15 @@ module chert_epr #(
   epr_adapter u_ph_adapter (
     .link_clk_tree     (link_clk_tree),
     .core_clk_tree     (core_clk_tree),
+    .link_rst_n        (link_rst_sync_n),
+    .core_rst_n        (core_rst_sync_n),
     .cross_link_rst_n  (cross_link_rst_n),
     .cross_core_rst_n  (cross_core_rst_n),
-    .port_link_rst_n   (port_link_rst_n),
     .rx_valid          (ph_rx_valid),
     .rx_ready          (ph_rx_ready),
     .rx_data           (ph_rx_data),
     .rx_ep             (ph_rx_ep),
+    .rx_first          (ph_rx_first),
     .rx_last           (ph_rx_last),
     .rx_bytes          (ph_rx_bytes),
     .rx_abort          (ph_rx_abort),
@@ -365,6 +377,7 @@ module chert_epr #(
     .tx_ready          (ph_tx_ready),
     .tx_data           (ph_tx_data),
     .tx_ep             (ph_tx_ep),
+    .tx_first          (ph_tx_first),
     .tx_last           (ph_tx_last),
     .tx_bytes          (ph_tx_bytes),
     .tx_abort          (ph_tx_abort),
@@ -397,6 +410,7 @@ module chert_epr #(
     .tx_line_bytes     (tx_line_bytes[0]),
     .tx_line_abort     (tx_line_abort[0]),
     .in_req_valid      (in_req_valid[0]),
+    .in_req_ready      (in_req_ready[0]),
     .in_req_ep         (in_req_ep[0]),
     .nrdy_valid        (nrdy_valid[0]),
     .nrdy_ep           (nrdy_ep[0]),
@@ -413,13 +427,15 @@ module chert_epr #(
   epr_adapter u_hu_adapter (
     .link_clk_tree     (link_clk_tree),
     .core_clk_tree     (core_clk_tree),
+    .link_rst_n        (link_rst_sync_n),
+    .core_rst_n        (core_rst_sync_n),
     .cross_link_rst_n  (cross_link_rst_n),
     .cross_core_rst_n  (cross_core_rst_n),
-    .port_link_rst_n   (port_link_rst_n),
     .rx_valid          (hu_rx_valid),
     .rx_ready          (hu_rx_ready),
     .rx_data           (hu_rx_data),
     .rx_ep             (hu_rx_ep),
+    .rx_first          (hu_rx_first),
     .rx_last           (hu_rx_last),
     .rx_bytes          (hu_rx_bytes),
     .rx_abort          (hu_rx_abort),
@@ -427,6 +443,7 @@ module chert_epr #(
     .tx_ready          (hu_tx_ready),
     .tx_data           (hu_tx_data),
     .tx_ep             (hu_tx_ep),
+    .tx_first          (hu_tx_first),
     .tx_last           (hu_tx_last),
     .tx_bytes          (hu_tx_bytes),
     .tx_abort          (hu_tx_abort),
@@ -459,6 +476,7 @@ module chert_epr #(
     .tx_line_bytes     (tx_line_bytes[1]),
     .tx_line_abort     (tx_line_abort[1]),
     .in_req_valid      (in_req_valid[1]),
+    .in_req_ready      (in_req_ready[1]),
     .in_req_ep         (in_req_ep[1]),
     .nrdy_valid        (nrdy_valid[1]),
     .nrdy_ep           (nrdy_ep[1]),
@@ -480,64 +498,70 @@ module chert_epr #(
     .PIPES        (PIPES),
     .RESERVE_EP15 (1'b0)
   ) u_ph_map (
-    .clk              (core_clk_tree),
-    .rst_n            (core_rst_sync_n),
-    .hold             (test_lock),
-    .access_valid     (map_access_valid[0]),
-    .access_write     (map_access_write),
-    .access_index     (map_access_index),
-    .access_wdata     (map_access_wdata),
-    .access_done      (map_access_done[0]),
-    .access_rdata     (map_access_rdata[0]),
-    .load_start       (map_load_start),
-    .load_select      (map_load_select),
-    .load_done        (load_done[0]),
-    .load_entry_valid (load_entry_valid[0]),
-    .load_entry_index (load_entry_index[0]),
-    .load_entry       (load_entry[0]),
-    .entries          (map_entries[0]),
-    .bist_en          (bist_c_en),
-    .bist_men         (bist_c_men),
-    .bist_wen         (bist_c_wen),
-    .bist_ren         (bist_c_ren),
-    .bist_addr        (bist_c_addr),
-    .bist_din         (bist_c_din),
-    .bist_cmp         (bist_c_cmp),
-    .bist_exp         (bist_c_exp),
-    .bist_clear       (bist_clear),
-    .bist_fail        (bist_fail[12])
+    .clk               (core_clk_tree),
+    .rst_n             (core_rst_sync_n),
+    .hold              (test_lock),
+    .access_valid      (map_access_valid[0]),
+    .access_write      (map_access_write),
+    .access_index      (map_access_index),
+    .access_wdata      (map_access_wdata),
+    .access_done       (map_access_done[0]),
+    .access_rdata      (map_access_rdata[0]),
+    .load_start        (map_load_start),
+    .check_start       (map_check_start),
+    .load_select       (map_load_select),
+    .load_done         (load_done[0]),
+    .check_done        (check_done[0]),
+    .load_entry_valid  (load_entry_valid[0]),
+    .check_entry_valid (check_entry_valid[0]),
+    .load_entry_index  (load_entry_index[0]),
+    .load_entry        (load_entry[0]),
+    .entries           (map_entries[0]),
+    .bist_en           (bist_c_en),
+    .bist_men          (bist_c_men),
+    .bist_wen          (bist_c_wen),
+    .bist_ren          (bist_c_ren),
+    .bist_addr         (bist_c_addr),
+    .bist_din          (bist_c_din),
+    .bist_cmp          (bist_c_cmp),
+    .bist_exp          (bist_c_exp),
+    .bist_clear        (bist_clear),
+    .bist_fail         (bist_fail[12])
   );
 
   epr_map #(
     .PIPES        (PIPES),
     .RESERVE_EP15 (1'b1)
   ) u_hu_map (
-    .clk              (core_clk_tree),
-    .rst_n            (core_rst_sync_n),
-    .hold             (test_lock),
-    .access_valid     (map_access_valid[1]),
-    .access_write     (map_access_write),
-    .access_index     (map_access_index),
-    .access_wdata     (map_access_wdata),
-    .access_done      (map_access_done[1]),
-    .access_rdata     (map_access_rdata[1]),
-    .load_start       (map_load_start),
-    .load_select      (map_load_select),
-    .load_done        (load_done[1]),
-    .load_entry_valid (load_entry_valid[1]),
-    .load_entry_index (load_entry_index[1]),
-    .load_entry       (load_entry[1]),
-    .entries          (map_entries[1]),
-    .bist_en          (bist_c_en),
-    .bist_men         (bist_c_men),
-    .bist_wen         (bist_c_wen),
-    .bist_ren         (bist_c_ren),
-    .bist_addr        (bist_c_addr),
-    .bist_din         (bist_c_din),
-    .bist_cmp         (bist_c_cmp),
-    .bist_exp         (bist_c_exp),
-    .bist_clear       (bist_clear),
-    .bist_fail        (bist_fail[13])
+    .clk               (core_clk_tree),
+    .rst_n             (core_rst_sync_n),
+    .hold              (test_lock),
+    .access_valid      (map_access_valid[1]),
+    .access_write      (map_access_write),
+    .access_index      (map_access_index),
+    .access_wdata      (map_access_wdata),
+    .access_done       (map_access_done[1]),
+    .access_rdata      (map_access_rdata[1]),
+    .load_start        (map_load_start),
+    .check_start       (map_check_start),
+    .load_select       (map_load_select),
+    .load_done         (load_done[1]),
+    .check_done        (check_done[1]),
+    .load_entry_valid  (load_entry_valid[1]),
+    .check_entry_valid (check_entry_valid[1]),
+    .load_entry_index  (load_entry_index[1]),
+    .load_entry        (load_entry[1]),
+    .entries           (map_entries[1]),
+    .bist_en           (bist_c_en),
+    .bist_men          (bist_c_men),
+    .bist_wen          (bist_c_wen),
+    .bist_ren          (bist_c_ren),
+    .bist_addr         (bist_c_addr),
+    .bist_din          (bist_c_din),
+    .bist_cmp          (bist_c_cmp),
+    .bist_exp          (bist_c_exp),
+    .bist_clear        (bist_clear),
+    .bist_fail         (bist_fail[13])
   );
 
   // ===================================================================
@@ -547,49 +571,54 @@ module chert_epr #(
   epr_flow #(
     .PIPES (PIPES)
   ) u_flow (
-    .clk              (core_clk_tree),
-    .rst_n            (core_rst_sync_n),
-    .test_lock        (test_lock),
-    .core_open        (core_open),
-    .map_entries      (map_entries),
-    .load_entry_valid (load_entry_valid),
-    .load_entry_index (load_entry_index),
-    .load_entry       (load_entry),
-    .load_done        (load_done),
-    .map_load_start   (map_load_start),
-    .map_load_select  (map_load_select),
-    .switch_request   (switch_request),
-    .switch_select    (switch_select),
-    .switch_done      (switch_done),
-    .rx_hold          (rx_hold),
-    .tx_hold          (tx_hold),
-    .engine_idle      (engine_idle),
-    .start_valid      (start_valid),
-    .start_pipe       (start_pipe),
-    .start_ok         (start_ok),
-    .done_valid       (done_valid),
-    .done_pipe        (done_pipe),
-    .done_queued      (done_queued),
-    .dequeue_valid    (dequeue_valid),
-    .dequeue_pipe     (dequeue_pipe),
-    .sent_valid       (sent_valid),
-    .sent_pipe        (sent_pipe),
-    .sent_clean       (sent_clean),
-    .link_up          (link_up),
-    .nrdy_valid       (nrdy_valid),
-    .nrdy_ep          (nrdy_ep),
-    .nrdy_in          (nrdy_in),
-    .event_valid      (event_valid),
-    .event_op         (event_op),
-    .event_ep         (event_ep),
-    .event_in         (event_in),
-    .event_ready      (event_ready),
-    .cfg_event_valid  (cfg_event_valid),
-    .cfg_event_op     (cfg_event_op),
-    .cfg_event_in     (cfg_event_in),
-    .cfg_event_ready  (cfg_event_ready),
-    .status_pipe      (status_pipe),
-    .status           (status)
+    .clk               (core_clk_tree),
+    .rst_n             (core_rst_sync_n),
+    .test_lock         (test_lock),
+    .core_open         (core_open),
+    .map_entries       (map_entries),
+    .load_entry_valid  (load_entry_valid),
+    .load_entry_index  (load_entry_index),
+    .load_entry        (load_entry),
+    .load_done         (load_done),
+    .check_entry_valid (check_entry_valid),
+    .check_done        (check_done),
+    .map_load_start    (map_load_start),
+    .map_check_start   (map_check_start),
+    .map_load_select   (map_load_select),
+    .switch_request    (switch_request),
+    .switch_select     (switch_select),
+    .switch_done       (switch_done),
+    .switch_refused    (switch_refused),
+    .rx_hold           (rx_hold),
+    .tx_hold           (tx_hold),
+    .drop_queued       (drop_queued),
+    .engine_idle       (engine_idle),
+    .start_valid       (start_valid),
+    .start_pipes       (start_pipes),
+    .start_ok          (start_ok),
+    .done_valid        (done_valid),
+    .done_pipes        (done_pipes),
+    .done_queued       (done_queued),
+    .dequeue_valid     (dequeue_valid),
+    .dequeue_pipes     (dequeue_pipes),
+    .sent_valid        (sent_valid),
+    .sent_pipes        (sent_pipes),
+    .sent_clean        (sent_clean),
+    .link_up           (link_up),
+    .nrdy_valid        (nrdy_valid),
+    .nrdy_ep           (nrdy_ep),
+    .nrdy_in           (nrdy_in),
+    .event_valid       (event_valid),
+    .event_op          (event_op),
+    .event_ep          (event_ep),
+    .event_in          (event_in),
+    .event_ready       (event_ready),
+    .cfg_event_valid   (cfg_event_valid),
+    .cfg_event_op      (cfg_event_op),
+    .cfg_event_in      (cfg_event_in),
+    .cfg_event_ready   (cfg_event_ready),
+    .status_pipe       (status_pipe),
+    .status            (status)
   );
 
   // ===================================================================
@@ -597,7 +626,8 @@ module chert_epr #(
   // ===================================================================
 
   epr_engine #(
-    .PIPES (PIPES)
+    .PIPES     (PIPES),
+    .CONFIG_TX (1'b1)
   ) u_p2h (
     .clk               (core_clk_tree),
     .rst_n             (core_rst_sync_n),
@@ -606,6 +636,7 @@ module chert_epr #(
     .rx_hold           (rx_hold),
     .tx_hold           (tx_hold),
     .lock              (test_lock),
+    .drop_queued       (drop_queued),
     .idle              (engine_idle[0]),
     .rx_line_valid     (rx_line_valid[0]),
     .rx_line_ready     (rx_line_ready[0]),
@@ -626,7 +657,10 @@ module chert_epr #(
     .tx_line_abort     (head_tx_abort),
     .tx_link_up        (link_up[1]),
     .in_req_valid      (head_in_req_valid),
+    .in_req_ready      (head_in_req_ready),
     .in_req_ep         (head_in_req_ep),
+    .answer_turn       (answer_turn),
+    .answer_done       (answer_done),
     .write_valid       (write_valid[0]),
     .write_any         (write_any[0]),
     .write_bank        (write_bank[0]),
@@ -643,6 +677,7 @@ module chert_epr #(
     .page_valid        (page_valid[0]),
     .page              (page[0]),
     .page_take         (page_take[0]),
+    .page_wanted       (page_wanted[0]),
     .rx_free_valid     (free_valid[0]),
     .rx_free_page      (free_page[0]),
     .tx_free_valid     (free_valid[1]),
@@ -670,15 +705,15 @@ module chert_epr #(
     .head_read_desc    (head_read_desc[0]),
     .queue_empty       (queue_empty[0]),
     .start_valid       (start_valid[0]),
-    .start_pipe        (start_pipe[0]),
+    .start_pipes       (start_pipes[0]),
     .start_ok          (start_ok[0]),
     .done_valid        (done_valid[0]),
-    .done_pipe         (done_pipe[0]),
+    .done_pipes        (done_pipes[0]),
     .done_queued       (done_queued[0]),
     .dequeue_valid     (dequeue_valid[0]),
-    .dequeue_pipe      (dequeue_pipe[0]),
+    .dequeue_pipes     (dequeue_pipes[0]),
     .sent_valid        (sent_valid[0]),
-    .sent_pipe         (sent_pipe[0]),
+    .sent_pipes        (sent_pipes[0]),
     .sent_clean        (sent_clean[0]),
     .inject            (inject),
     .inject_taken      (inject_taken[0]),
@@ -688,7 +723,8 @@ module chert_epr #(
   );
 
   epr_engine #(
-    .PIPES (PIPES)
+    .PIPES     (PIPES),
+    .CONFIG_TX (1'b0)
   ) u_h2p (
     .clk               (core_clk_tree),
     .rst_n             (core_rst_sync_n),
@@ -697,6 +733,7 @@ module chert_epr #(
     .rx_hold           (rx_hold),
     .tx_hold           (tx_hold),
     .lock              (test_lock),
+    .drop_queued       (drop_queued),
     .idle              (engine_idle[1]),
     .rx_line_valid     (head_rx_valid),
     .rx_line_ready     (head_rx_ready),
@@ -717,7 +754,10 @@ module chert_epr #(
     .tx_line_abort     (tx_line_abort[0]),
     .tx_link_up        (link_up[0]),
     .in_req_valid      (in_req_valid[0]),
+    .in_req_ready      (in_req_ready[0]),
     .in_req_ep         (in_req_ep[0]),
+    .answer_turn       (),
+    .answer_done       (1'b0),
     .write_valid       (write_valid[1]),
     .write_any         (write_any[1]),
     .write_bank        (write_bank[1]),
@@ -734,6 +774,7 @@ module chert_epr #(
     .page_valid        (page_valid[1]),
     .page              (page[1]),
     .page_take         (page_take[1]),
+    .page_wanted       (page_wanted[1]),
     .rx_free_valid     (free_valid[2]),
     .rx_free_page      (free_page[2]),
     .tx_free_valid     (free_valid[3]),
@@ -761,15 +802,15 @@ module chert_epr #(
     .head_read_desc    (head_read_desc[1]),
     .queue_empty       (queue_empty[1]),
     .start_valid       (start_valid[1]),
-    .start_pipe        (start_pipe[1]),
+    .start_pipes       (start_pipes[1]),
     .start_ok          (start_ok[1]),
     .done_valid        (done_valid[1]),
-    .done_pipe         (done_pipe[1]),
+    .done_pipes        (done_pipes[1]),
     .done_queued       (done_queued[1]),
     .dequeue_valid     (dequeue_valid[1]),
-    .dequeue_pipe      (dequeue_pipe[1]),
+    .dequeue_pipes     (dequeue_pipes[1]),
     .sent_valid        (sent_valid[1]),
-    .sent_pipe         (sent_pipe[1]),
+    .sent_pipes        (sent_pipes[1]),
     .sent_clean        (sent_clean[1]),
     .inject            (inject),
     .inject_taken      (inject_taken[1]),
@@ -788,9 +829,11 @@ module chert_epr #(
     .clk               (core_clk_tree),
     .rst_n             (core_rst_sync_n),
     .hold              (test_lock),
+    .drop_queued       (drop_queued),
     .page_valid        (page_valid),
     .page              (page),
     .page_take         (page_take),
+    .page_wanted       (page_wanted),
     .free_valid        (free_valid),
     .free_page         (free_page),
     .free_count        (free_count),
@@ -967,6 +1010,7 @@ module chert_epr #(
     .adapter_tx_bytes     (tx_line_bytes[1]),
     .adapter_tx_abort     (tx_line_abort[1]),
     .adapter_in_req_valid (in_req_valid[1]),
+    .adapter_in_req_ready (in_req_ready[1]),
     .adapter_in_req_ep    (in_req_ep[1]),
     .adapter_nrdy_valid   (nrdy_valid[1]),
     .adapter_nrdy_ep      (nrdy_ep[1]),
@@ -983,7 +1027,10 @@ module chert_epr #(
     .engine_tx_bytes      (head_tx_bytes),
     .engine_tx_abort      (head_tx_abort),
     .engine_in_req_valid  (head_in_req_valid),
+    .engine_in_req_ready  (head_in_req_ready),
     .engine_in_req_ep     (head_in_req_ep),
+    .engine_answer_turn   (answer_turn),
+    .engine_answer_done   (answer_done),
     .event_valid          (cfg_event_valid),
     .event_op             (cfg_event_op),
     .event_in             (cfg_event_in),
@@ -991,6 +1038,7 @@ module chert_epr #(
     .switch_request       (switch_request),
     .switch_select        (switch_select),
     .switch_done          (switch_done),
+    .switch_refused       (switch_refused),
     .map_access_valid     (map_access_valid),
     .map_access_write     (map_access_write),
     .map_access_index     (map_access_index),

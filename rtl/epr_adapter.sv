@@ -4,15 +4,17 @@ module epr_adapter (
   // CLOCKS AND RESETS
   input  logic         link_clk_tree,
   input  logic         core_clk_tree,
-  input  logic         cross_link_rst_n,
-  input  logic         cross_core_rst_n,
-  input  logic         port_link_rst_n,  // port stage, held only while both domains are in reset
+  input  logic         link_rst_n,
+  input  logic         core_rst_n,
+  input  logic         cross_link_rst_n,  // pointers and port stage, held only while both domains are in reset
+  input  logic         cross_core_rst_n,  // pointers, held only while both domains are in reset
 
   // LINK SIDE
   input  logic         rx_valid,
   output logic         rx_ready,
   input  logic [31:0]  rx_data,
   input  logic [3:0]   rx_ep,
+  input  logic         rx_first,
   input  logic         rx_last,
   input  logic [2:0]   rx_bytes,
   input  logic         rx_abort,
@@ -20,6 +22,7 @@ module epr_adapter (
   input  logic         tx_ready,
   output logic [31:0]  tx_data,
   output logic [3:0]   tx_ep,
+  output logic         tx_first,
   output logic         tx_last,
   output logic [2:0]   tx_bytes,
   output logic         tx_abort,
@@ -49,13 +52,12 @@ module epr_adapter (
   output logic         tx_line_ready,
   input  logic [127:0] tx_line_data,
   input  logic [3:0]   tx_line_ep,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic         tx_line_first,  // unused, the last flag alone delimits packets
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         tx_line_first,
   input  logic         tx_line_last,
   input  logic [4:0]   tx_line_bytes,
   input  logic         tx_line_abort,
   output logic         in_req_valid,
+  input  logic         in_req_ready,
   output logic [3:0]   in_req_ep,
   output logic         nrdy_valid,
   output logic [3:0]   nrdy_ep,
@@ -73,60 +75,74 @@ module epr_adapter (
   localparam int TX_DEPTH    = 4;
   localparam int SMALL_DEPTH = 8;
 
-  // SIDES UP
-  logic link_live;       // link half of the crossings out of reset
-  logic core_live;       // core half of the crossings out of reset
+  // CROSSING HANDSHAKE
+  // Each half is reset only by its own domain. A half that sees the other's
+  // live or ack flag fall closes at once, clears its state and drops its own
+  // ack. After a reset a half raises live only once it has seen the other's
+  // ack low, and opens once it sees ack high again, so a short reset is never
+  // missed. The flag synchronizers are cleared only with the pointers, so
+  // their reset value never stands in for an ack.
+  logic core_live;
+  logic core_ack;
+  logic core_running;
   logic core_open_held;
+  logic core_drained;
+  logic link_live;
+  logic link_ack;
+  logic link_running;
+  logic link_drained;
   logic link_live_core;
+  logic link_ack_core;
   logic core_live_link;
+  logic core_ack_link;
   logic core_open_link;
-  logic link_live_port;
   logic link_side_up;
   logic link_open;
 
-  always_ff @(posedge link_clk_tree or negedge cross_link_rst_n) begin
-    if (!cross_link_rst_n) begin
-      link_live <= 1'b0;
-    end else begin
-      link_live <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge core_clk_tree or negedge cross_core_rst_n) begin
-    if (!cross_core_rst_n) begin
+  always_ff @(posedge core_clk_tree or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       core_live      <= 1'b0;
+      core_ack       <= 1'b0;
+      core_running   <= 1'b0;
       core_open_held <= 1'b0;
     end else begin
-      core_live      <= 1'b1;
+      core_live      <= core_live | ~link_ack_core;
+      core_ack       <= core_live & link_live_core & (core_ack | core_drained);
+      core_running   <= core_live & core_ack & link_live_core & link_ack_core;
       core_open_held <= core_open;
     end
   end
 
-  epr_sync u_link_live_sync (
+  always_ff @(posedge link_clk_tree or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      link_live    <= 1'b0;
+      link_ack     <= 1'b0;
+      link_running <= 1'b0;
+    end else begin
+      link_live    <= link_live | ~core_ack_link;
+      link_ack     <= link_live & core_live_link & (link_ack | link_drained);
+      link_running <= link_live & link_ack & core_live_link & core_ack_link;
+    end
+  end
+
+  epr_sync #(.WIDTH(2)) u_link_state_sync (
     .clk   (core_clk_tree),
     .rst_n (cross_core_rst_n),
-    .d     (link_live),
-    .q     (link_live_core)
+    .d     ({link_live, link_ack}),
+    .q     ({link_live_core, link_ack_core})
   );
 
-  epr_sync #(.WIDTH(2)) u_core_state_sync (
+  epr_sync #(.WIDTH(3)) u_core_state_sync (
     .clk   (link_clk_tree),
     .rst_n (cross_link_rst_n),
-    .d     ({core_open_held, core_live}),
-    .q     ({core_open_link, core_live_link})
+    .d     ({core_open_held, core_live, core_ack}),
+    .q     ({core_open_link, core_live_link, core_ack_link})
   );
 
-  // The port stage sees the crossing reset only through its own synchronizer,
-  // because it keeps running while one domain is in reset.
-  epr_sync u_link_live_port_sync (
-    .clk   (link_clk_tree),
-    .rst_n (port_link_rst_n),
-    .d     (link_live),
-    .q     (link_live_port)
-  );
-
-  assign link_up      = core_live & link_live_core;
-  assign link_side_up = link_live & core_live_link;
+  // Both halves close in the cycle their synchronizer shows the other side
+  // down, ahead of the registered running flags.
+  assign link_up      = core_running & link_live_core & link_ack_core;
+  assign link_side_up = link_running & core_live_link & core_ack_link;
   assign link_open    = link_side_up & core_open_link;
 
   // READY COUNTS AND ERDY
@@ -142,9 +158,10 @@ module epr_adapter (
 
   epr_link_counts u_counts (
     .clk            (link_clk_tree),
-    .rst_n          (cross_link_rst_n),
+    .rst_n          (link_rst_n),
+    .up             (link_side_up),
     .open           (link_open),
-    .event_valid    (~event_empty),
+    .event_valid    (~event_empty & link_side_up),
     .event_op       (event_entry[6:5]),
     .event_ep       (event_entry[4:1]),
     .event_in       (event_entry[0]),
@@ -175,7 +192,8 @@ module epr_adapter (
     .write_used  (),
     .read_clk    (link_clk_tree),
     .read_rst_n  (cross_link_rst_n),
-    .read_en     (1'b1),
+    .read_en     (link_side_up),
+    .read_drain  (~link_ack),
     .read_empty  (event_empty),
     .read_data   (event_entry)
   );
@@ -189,13 +207,14 @@ module epr_adapter (
 
   epr_link_rx #(.LINE_DEPTH(RX_DEPTH)) u_rx (
     .clk        (link_clk_tree),
-    .rst_n      (cross_link_rst_n),
-    .port_rst_n (port_link_rst_n),
+    .rst_n      (link_rst_n),
+    .up         (link_side_up),
     .open       (link_open),
     .rx_valid   (rx_valid),
     .rx_ready   (rx_ready),
     .rx_data    (rx_data),
     .rx_ep      (rx_ep),
+    .rx_first   (rx_first),
     .rx_last    (rx_last),
     .rx_bytes   (rx_bytes),
     .rx_abort   (rx_abort),
@@ -216,41 +235,43 @@ module epr_adapter (
     .write_used  (rx_line_used),
     .read_clk    (core_clk_tree),
     .read_rst_n  (cross_core_rst_n),
-    .read_en     (rx_line_ready),
+    .read_en     (rx_line_ready & link_up),
+    .read_drain  (~core_ack),
     .read_empty  (rx_line_empty),
     .read_data   (rx_line_head)
   );
 
-  assign rx_line_valid = ~rx_line_empty;
+  assign rx_line_valid = ~rx_line_empty & link_up;
   assign {rx_line_abort, rx_line_bytes, rx_line_last, rx_line_first, rx_line_ep, rx_line_data} = rx_line_head;
 
   // TRANSMIT
   logic         tx_line_full;
   logic         tx_line_empty;
   logic         tx_line_pop;
-  logic [138:0] tx_line_head;
+  logic [139:0] tx_line_head;
 
   assign tx_line_ready = link_up & ~tx_line_full;
 
-  epr_async_fifo #(.WIDTH(139), .DEPTH(TX_DEPTH)) u_tx_fifo (
+  epr_async_fifo #(.WIDTH(140), .DEPTH(TX_DEPTH)) u_tx_fifo (
     .write_clk   (core_clk_tree),
     .write_rst_n (cross_core_rst_n),
     .write_en    (tx_line_valid & tx_line_ready),
-    .write_data  ({tx_line_abort, tx_line_bytes, tx_line_last, tx_line_ep, tx_line_data}),
+    .write_data  ({tx_line_abort, tx_line_bytes, tx_line_last, tx_line_first, tx_line_ep, tx_line_data}),
     .write_full  (tx_line_full),
     .write_used  (),
     .read_clk    (link_clk_tree),
     .read_rst_n  (cross_link_rst_n),
     .read_en     (tx_line_pop),
+    .read_drain  (~link_ack),
     .read_empty  (tx_line_empty),
     .read_data   (tx_line_head)
   );
 
   epr_link_tx u_tx (
     .clk        (link_clk_tree),
-    .rst_n      (cross_link_rst_n),
-    .port_rst_n (port_link_rst_n),
-    .live       (link_live_port),
+    .rst_n      (link_rst_n),
+    .port_rst_n (cross_link_rst_n),
+    .up         (link_side_up),
     .line_valid (~tx_line_empty),
     .line_entry (tx_line_head),
     .line_pop   (tx_line_pop),
@@ -258,6 +279,7 @@ module epr_adapter (
     .tx_ready   (tx_ready),
     .tx_data    (tx_data),
     .tx_ep      (tx_ep),
+    .tx_first   (tx_first),
     .tx_last    (tx_last),
     .tx_bytes   (tx_bytes),
     .tx_abort   (tx_abort)
@@ -267,19 +289,37 @@ module epr_adapter (
   // A request is taken whenever the port is ready, and it takes from its
   // count at the accepting edge, so in_ready is current in the next cycle and
   // requests can follow back to back. One on an endpoint with no queued
-  // packet is dropped here and never reaches the core.
+  // packet is dropped here and never reaches the core. Event op 3 closes the
+  // port through a map switch (event_in 1) and opens it again (event_in 0).
+  // A request taken at the edge that applies the hold is ahead of it.
+  localparam logic [1:0] OP_HOLD = 2'd3;
+
   logic [$clog2(SMALL_DEPTH):0] in_req_used;
   logic       in_req_empty;
+  logic       request_hold;
+  logic       request_hold_next;
 
   assign take_in_valid = link_in_req_valid & link_in_req_ready;
 
-  always_ff @(posedge link_clk_tree or negedge cross_link_rst_n) begin
-    if (!cross_link_rst_n) begin
+  always_comb begin
+    request_hold_next = request_hold;
+    if (!link_side_up) begin
+      request_hold_next = 1'b0;
+    end else if (!event_empty && (event_entry[6:5] == OP_HOLD)) begin
+      request_hold_next = event_entry[0];
+    end
+  end
+
+  always_ff @(posedge link_clk_tree or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       in_req_port_valid <= 1'b0;
       link_in_req_ready <= 1'b0;
+      request_hold      <= 1'b0;
     end else begin
-      in_req_port_valid <= take_in_valid & in_credit[link_in_req_ep];
-      link_in_req_ready <= link_open & (in_req_used <= ($clog2(SMALL_DEPTH) + 1)'(SMALL_DEPTH - 3));
+      in_req_port_valid <= take_in_valid & in_credit[link_in_req_ep] & link_side_up;
+      link_in_req_ready <= link_open & ~request_hold_next
+                         & (in_req_used <= ($clog2(SMALL_DEPTH) + 1)'(SMALL_DEPTH - 3));
+      request_hold      <= request_hold_next;
     end
   end
 
@@ -290,18 +330,19 @@ module epr_adapter (
   epr_async_fifo #(.WIDTH(4), .DEPTH(SMALL_DEPTH)) u_in_req_fifo (
     .write_clk   (link_clk_tree),
     .write_rst_n (cross_link_rst_n),
-    .write_en    (in_req_port_valid),
+    .write_en    (in_req_port_valid & link_side_up),
     .write_data  (in_req_port_ep),
     .write_full  (),
     .write_used  (in_req_used),
     .read_clk    (core_clk_tree),
     .read_rst_n  (cross_core_rst_n),
-    .read_en     (1'b1),
+    .read_en     (in_req_ready & link_up),
+    .read_drain  (~core_ack),
     .read_empty  (in_req_empty),
     .read_data   (in_req_ep)
   );
 
-  assign in_req_valid = ~in_req_empty;
+  assign in_req_valid = ~in_req_empty & link_up;
 
   // NRDY REPORTS
   // NRDY has no ready. A report that finds the FIFO full, or the crossings
@@ -312,8 +353,8 @@ module epr_adapter (
   logic       nrdy_full;
   logic       nrdy_empty;
 
-  always_ff @(posedge link_clk_tree or negedge cross_link_rst_n) begin
-    if (!cross_link_rst_n) begin
+  always_ff @(posedge link_clk_tree or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       nrdy_port_valid <= 1'b0;
     end else begin
       nrdy_port_valid <= link_nrdy_valid;
@@ -334,11 +375,20 @@ module epr_adapter (
     .write_used  (),
     .read_clk    (core_clk_tree),
     .read_rst_n  (cross_core_rst_n),
-    .read_en     (1'b1),
+    .read_en     (link_up),
+    .read_drain  (~core_ack),
     .read_empty  (nrdy_empty),
     .read_data   ({nrdy_ep, nrdy_in})
   );
 
-  assign nrdy_valid = ~nrdy_empty;
+  assign nrdy_valid = ~nrdy_empty & link_up;
+
+  // DRAIN STATE
+  // Until its ack is up, each half empties the FIFOs it reads. Ack falls one
+  // edge after the last write and rises no earlier than a cycle after live,
+  // so with both clocks at the same rate the last write pointer has arrived
+  // before drained is trusted.
+  assign core_drained = rx_line_empty & in_req_empty & nrdy_empty;
+  assign link_drained = event_empty & tx_line_empty;
 
 endmodule

@@ -4,14 +4,15 @@ module epr_async_fifo #(
   parameter int DEPTH = 8  // power of two
 ) (
   input  logic                   write_clk,
-  input  logic                   write_rst_n,
+  input  logic                   write_rst_n,  // low only while both domains are in reset
   input  logic                   write_en,
   input  logic [WIDTH-1:0]       write_data,
   output logic                   write_full,
-  output logic [$clog2(DEPTH):0] write_used,  // pessimistic, lags reads by the synchronizer
+  output logic [$clog2(DEPTH):0] write_used,   // pessimistic, lags reads by the synchronizer
   input  logic                   read_clk,
-  input  logic                   read_rst_n,
+  input  logic                   read_rst_n,   // low only while both domains are in reset
   input  logic                   read_en,
+  input  logic                   read_drain,   // discard entries, one a cycle
   output logic                   read_empty,
   output logic [WIDTH-1:0]       read_data
 );
@@ -31,13 +32,17 @@ module epr_async_fifo #(
     return result;
   endfunction
 
+  // The pointers and their synchronizers are cleared only while both domains
+  // are in reset, so a reset of one side never shows the other a jumping
+  // pointer, and no synchronizer stage is added to the latency. Each pointer
+  // is held in Gray code alone, because a reset that lands on an edge moving
+  // it then leaves the old or the new value and never a third.
   logic [WIDTH-1:0] memory [DEPTH];
   logic [ABITS:0]   write_gray;
   logic [ABITS:0]   read_gray;
 
   // WRITE SIDE
   logic [ABITS:0] write_bin;
-  logic [ABITS:0] write_bin_next;
   logic [ABITS:0] read_gray_sync;
   logic           write_push;
 
@@ -48,18 +53,16 @@ module epr_async_fifo #(
     .q     (read_gray_sync)
   );
 
-  assign write_used     = write_bin - from_gray(read_gray_sync);
-  assign write_full     = write_used[ABITS];
-  assign write_push     = write_en & ~write_full;
-  assign write_bin_next = write_bin + {{ABITS{1'b0}}, write_push};
+  assign write_bin  = from_gray(write_gray);
+  assign write_used = write_bin - from_gray(read_gray_sync);
+  assign write_full = write_used[ABITS];
+  assign write_push = write_en & ~write_full;
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
-      write_bin  <= '0;
       write_gray <= '0;
-    end else begin
-      write_bin  <= write_bin_next;
-      write_gray <= to_gray(write_bin_next);
+    end else if (write_push) begin
+      write_gray <= to_gray(write_bin + (ABITS + 1)'(1));
     end
   end
 
@@ -76,7 +79,6 @@ module epr_async_fifo #(
 
   // READ SIDE
   logic [ABITS:0] read_bin;
-  logic [ABITS:0] read_bin_next;
   logic [ABITS:0] write_gray_sync;
   logic           read_pop;
 
@@ -87,18 +89,16 @@ module epr_async_fifo #(
     .q     (write_gray_sync)
   );
 
-  assign read_empty    = (read_gray == write_gray_sync);
-  assign read_pop      = read_en & ~read_empty;
-  assign read_bin_next = read_bin + {{ABITS{1'b0}}, read_pop};
-  assign read_data     = memory[read_bin[ABITS-1:0]];
+  assign read_bin   = from_gray(read_gray);
+  assign read_empty = (read_gray == write_gray_sync);
+  assign read_pop   = (read_en | read_drain) & ~read_empty;
+  assign read_data  = memory[read_bin[ABITS-1:0]];
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
-      read_bin  <= '0;
       read_gray <= '0;
-    end else begin
-      read_bin  <= read_bin_next;
-      read_gray <= to_gray(read_bin_next);
+    end else if (read_pop) begin
+      read_gray <= to_gray(read_bin + (ABITS + 1)'(1));
     end
   end
 

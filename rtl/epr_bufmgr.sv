@@ -5,11 +5,13 @@ module epr_bufmgr #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   hold,
+  input  logic                   drop_queued,     // every queued packet is dropped, engines idle
 
   // PAGE ALLOCATION (0 U_P2H FROM PAGE 0 UP, 1 U_H2P FROM PAGE 255 DOWN)
   output logic [1:0]             page_valid,
   output logic [1:0][7:0]        page,
   input  logic [1:0]             page_take,
+  input  logic [1:0]             page_wanted,     // the engine's next line may take a page
 
   // PAGE FREES (RX AND TX OF EACH ENGINE)
   input  logic [3:0]             free_valid,
@@ -56,69 +58,94 @@ module epr_bufmgr #(
 );
 
   // FREE PAGE BITMAP
-  // The count includes the two pages that wait in the engines' page registers.
-  logic [255:0] free_map;
-  logic [8:0]   map_count;               // set bits of the bitmap
-  logic [255:0] lowest;                  // one-hot
-  logic [255:0] highest;                 // one-hot
-  logic [255:0] below;                   // some free page below each index
-  logic [255:0] above;                   // some free page above each index
-  logic         any_free;
-  logic         one_free;
-  logic [255:0] take_mask;
-  logic [255:0] return_mask;
-  logic [1:0]   refill;
-  logic [1:0]   fill;
-  logic [1:0]   page_valid_q;
-  logic [1:0][7:0] page_q;
-  logic [7:0]   lowest_index;
-  logic [7:0]   highest_index;
-  logic [2:0]   returned;
+  // Each engine is offered a candidate page, the free page nearest its own
+  // end of the bitmap when it was found. A candidate stays in the bitmap
+  // until its engine takes it, and the scans leave out the candidates, so
+  // the scan feeds only the candidate registers and never the bitmap in the
+  // same cycle. A take is registered before it clears its page from the
+  // bitmap and loads the next candidate, which keeps the engine's take off
+  // both, and no page is offered to that engine in the cycle between.
+  //
+  // An engine that wanted no page in the last cycle does not keep its
+  // candidate from the other engine, and cannot take it in this one, so a
+  // page held for an idle engine never starves the other one when the pool
+  // is down to its last pages. Both candidates may then name one page, and
+  // it goes to the engine that wanted a page in the last cycle, the phone
+  // engine when both did; the other loses its candidate when the take lands.
+  logic [255:0]    free_map;
+  logic [1:0][255:0] candidate;          // one-hot
+  logic [1:0]      candidate_valid;
+  logic [1:0]      wanted_q;
+  logic [1:0][255:0] scan_input;
+  logic [255:0]    lowest;               // one-hot
+  logic [255:0]    highest;              // one-hot
+  logic [1:0][15:0] group_any;
+  logic [1:0][15:0] group_first;         // one-hot: the lowest group for u_p2h, the highest for u_h2p
+  logic [1:0][15:0] group_pick;          // group_first of the cycle before
+  logic [1:0]      found;
+  logic            shared;               // both candidates name one page
+  logic [1:0]      consume;
+  logic [1:0]      taken;                // consume of the cycle before
+  logic [1:0]      protect;              // the candidate is kept from the other engine
+  logic [1:0]      reload;
+  logic [255:0]    take_mask;
+  logic [255:0]    return_mask;
+  logic [2:0]      returned;
 
-  // Each engine takes the free page nearest its own end of the bitmap, so
-  // both can take a page in one cycle. The scans are prefix ORs that give
-  // one-hot results, and the register of free pages is counted alongside,
-  // so no index has to be decoded on the way back into the bitmap.
-  logic [8:0][255:0] up_scan;            // prefix ORs from page 0 up, by stage
-  logic [8:0][255:0] down_scan;          // and from page 255 down
-
-  assign up_scan[0] = {free_map[254:0], 1'b0};
-  assign down_scan[0] = {1'b0, free_map[255:1]};
-
-  for (genvar stage = 0; stage < 8; stage++) begin : g_scan
-    assign up_scan[stage + 1] = up_scan[stage] | (up_scan[stage] << (1 << stage));
-    assign down_scan[stage + 1] = down_scan[stage] | (down_scan[stage] >> (1 << stage));
-  end
-
-  assign below = up_scan[8];
-  assign above = down_scan[8];
-
-  assign lowest = free_map & ~below;
-  assign highest = free_map & ~above;
-  assign any_free = (map_count != 9'd0);
-  assign one_free = (map_count == 9'd1);
-
-  // With one free page left, u_p2h gets it.
-  assign refill = ~page_valid_q | page_take;
-  assign fill[0] = refill[0] & any_free;
-  assign fill[1] = refill[1] & any_free & !(fill[0] && one_free);
+  assign protect = candidate_valid & (wanted_q | taken);
 
   always_comb begin
-    take_mask = ({256{fill[0]}} & lowest) | ({256{fill[1]}} & highest);
+    for (int engine = 0; engine < 2; engine++) begin
+      scan_input[engine] = free_map & ~candidate[engine]
+                         & ~(candidate[1 - engine] & {256{protect[1 - engine]}});
+    end
+  end
+
+  // The scans give one-hot results, so no index has to be decoded on the
+  // way back into the bitmap. Each works in sixteen groups of sixteen pages.
+  // The group is picked from the scan of the cycle before, which keeps the
+  // scan to a few levels. A stale pick may find its group empty, and the
+  // candidate then comes a cycle later, but since one group alone is looked
+  // at, a candidate never names two pages.
+  always_comb begin
+    for (int group = 0; group < 16; group++) begin
+      group_any[0][group] = |scan_input[0][group * 16 +: 16];
+      group_any[1][group] = |scan_input[1][group * 16 +: 16];
+    end
+    for (int group = 0; group < 16; group++) begin
+      group_first[0][group] = group_any[0][group] && !(|(group_any[0] & ~(16'hffff << group)));
+      group_first[1][group] = group_any[1][group] && !(|(group_any[1] & (16'hfffe << group)));
+    end
+    for (int index = 0; index < 256; index++) begin
+      lowest[index] = scan_input[0][index] && group_pick[0][index / 16]
+                    && !(|(scan_input[0][(index / 16) * 16 +: 16] & ~(16'hffff << (index % 16))));
+      highest[index] = scan_input[1][index] && group_pick[1][index / 16]
+                     && !(|(scan_input[1][(index / 16) * 16 +: 16] & (16'hfffe << (index % 16))));
+    end
+    for (int engine = 0; engine < 2; engine++) begin
+      found[engine] = |(group_any[engine] & group_pick[engine]);
+    end
+  end
+
+  assign shared = |(candidate[0] & candidate[1]);
+  assign page_valid[0] = candidate_valid[0] && wanted_q[0] && !taken[0] && !(shared && taken[1]);
+  assign page_valid[1] = candidate_valid[1] && wanted_q[1] && !taken[1]
+                       && !(shared && (taken[0] || (candidate_valid[0] && wanted_q[0])));
+  assign consume = page_take & page_valid;
+
+  // A page named by both candidates goes to one engine only.
+  always_ff @(posedge clk) begin
+    assert (!(consume[0] && consume[1] && shared));
+  end
+  assign reload = ~candidate_valid | taken;
+
+  always_comb begin
+    take_mask = ({256{taken[0]}} & candidate[0]) | ({256{taken[1]}} & candidate[1]);
     return_mask = 256'd0;
     for (int port = 0; port < 4; port++) begin
       if (free_valid[port]) begin
         return_mask[free_page[port]] = 1'b1;
       end
-    end
-  end
-
-  always_comb begin
-    lowest_index = 8'd0;
-    highest_index = 8'd0;
-    for (int index = 0; index < 256; index++) begin
-      lowest_index = lowest_index | ({8{lowest[index]}} & 8'(index));
-      highest_index = highest_index | ({8{highest[index]}} & 8'(index));
     end
   end
 
@@ -129,34 +156,54 @@ module epr_bufmgr #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      free_map <= {256{1'b1}};
-      map_count <= 9'd256;
-      page_valid_q <= 2'b00;
-      page_q <= '0;
-      free_count <= 9'd256;
-    end else begin
-      free_map <= (free_map & ~take_mask) | return_mask;
-      map_count <= map_count + 9'(returned) - 9'(fill[0]) - 9'(fill[1]);
-      for (int engine = 0; engine < 2; engine++) begin
-        if (refill[engine]) begin
-          page_valid_q[engine] <= fill[engine];
-        end
-      end
-      if (fill[0]) begin
-        page_q[0] <= lowest_index;
-      end
-      if (fill[1]) begin
-        page_q[1] <= highest_index;
-      end
-      free_count <= free_count + 9'(returned) - 9'(page_take[0] & page_valid_q[0])
-                    - 9'(page_take[1] & page_valid_q[1]);
+  // The index of a candidate is encoded from its one-hot register.
+  always_comb begin
+    page = '0;
+    for (int index = 0; index < 256; index++) begin
+      page[0] = page[0] | ({8{candidate[0][index]}} & 8'(index));
+      page[1] = page[1] | ({8{candidate[1][index]}} & 8'(index));
     end
   end
 
-  assign page_valid = page_valid_q;
-  assign page = page_q;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_map <= {256{1'b1}};
+      free_count <= 9'd256;
+      candidate <= '0;
+      candidate_valid <= 2'b00;
+      wanted_q <= 2'b00;
+      taken <= 2'b00;
+      group_pick <= '0;
+    end else begin
+      wanted_q <= page_wanted;
+      taken <= consume;
+      group_pick <= group_first;
+      // a map switch frees at once every page, since all that are not free
+      // then belong to queued packets
+      if (drop_queued) begin
+        free_map <= {256{1'b1}};
+        free_count <= 9'd256;
+      end else begin
+        free_map <= (free_map & ~take_mask) | return_mask;
+        free_count <= free_count + 9'(returned) - 9'(taken[0]) - 9'(taken[1]);
+      end
+      if (reload[0]) begin
+        candidate[0] <= lowest;
+        candidate_valid[0] <= found[0];
+      end
+      if (reload[1]) begin
+        candidate[1] <= highest;
+        candidate_valid[1] <= found[1];
+      end
+      // a shared page taken by one engine is gone for the other
+      if (shared && taken[0]) begin
+        candidate_valid[1] <= 1'b0;
+      end
+      if (shared && taken[1]) begin
+        candidate_valid[0] <= 1'b0;
+      end
+    end
+  end
 
   // PAGE LINKS
   logic        link_turn;                // engine that wins a tie
@@ -327,6 +374,9 @@ module epr_bufmgr #(
         end
 
         direct_valid_q[queue] <= enq_valid[queue] & becomes_head[queue];
+        if (drop_queued) begin
+          empty[queue] <= '1;
+        end
 
         if (write_pending[queue]) begin
           write_pending[queue] <= 1'b0;

@@ -26,6 +26,7 @@ module epr_cfg #(
   output logic [4:0]         adapter_tx_bytes,
   output logic               adapter_tx_abort,
   input  logic               adapter_in_req_valid,
+  output logic               adapter_in_req_ready,
   input  logic [3:0]         adapter_in_req_ep,
   input  logic               adapter_nrdy_valid,
   input  logic [3:0]         adapter_nrdy_ep,
@@ -44,7 +45,10 @@ module epr_cfg #(
   input  logic [4:0]         engine_tx_bytes,
   input  logic               engine_tx_abort,
   output logic               engine_in_req_valid,
+  input  logic               engine_in_req_ready,
   output logic [3:0]         engine_in_req_ep,
+  input  logic               engine_answer_turn,   // every packet asked for before the answer has left
+  output logic               engine_answer_done,
 
   // ENDPOINT 15 EVENTS
   output logic               event_valid,
@@ -56,6 +60,7 @@ module epr_cfg #(
   output logic               switch_request,
   output logic               switch_select,
   input  logic               switch_done,
+  input  logic               switch_refused,     // the selected map is over the page budget
   output logic [1:0]         map_access_valid,
   output logic               map_access_write,
   output logic [5:0]         map_access_index,
@@ -113,8 +118,6 @@ module epr_cfg #(
   logic [1:0]        send_lines;
   logic [5:0]        answer_bytes;
   logic              own_tx;
-  logic              engine_mid;
-  logic              engine_mid_next;
   logic [15:0]       corrected_count;
   logic [15:0]       uncorrected_count;
   logic [15:0]       dropped_count;
@@ -132,7 +135,9 @@ module epr_cfg #(
 
   logic              rx_mine;
   logic              rx_take;
+  logic              rx_no_credit;       // the adapter's mark of a packet that found no credit
   logic              answer_request;
+  logic              answer_taken;
   logic              length_ok;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]       header;
@@ -148,10 +153,16 @@ module epr_cfg #(
   assign engine_rx_valid = adapter_rx_valid && !rx_mine;
   assign adapter_rx_ready = rx_mine ? 1'b1 : engine_rx_ready;
   assign rx_take = adapter_rx_valid && rx_mine;
+  assign rx_no_credit = adapter_rx_bytes == 5'd31;
 
-  assign engine_in_req_valid = adapter_in_req_valid && (adapter_in_req_ep != 4'd15);
+  // A request on IN 15 that finds an answer waiting joins the engine's
+  // request queue, so that the answer keeps its place among the packets.
+  // Any other request on IN 15 is ignored.
+  assign answer_request = adapter_in_req_valid && engine_in_req_ready && (adapter_in_req_ep == 4'd15);
+  assign answer_taken = answer_request && (state == ANNOUNCE) && answer_given;
+  assign engine_in_req_valid = adapter_in_req_valid && ((adapter_in_req_ep != 4'd15) || answer_taken);
   assign engine_in_req_ep = adapter_in_req_ep;
-  assign answer_request = adapter_in_req_valid && (adapter_in_req_ep == 4'd15);
+  assign adapter_in_req_ready = engine_in_req_ready;
 
   // COMMAND RECEIVE
   // A command packet that arrives while an earlier one is still being
@@ -224,7 +235,7 @@ module epr_cfg #(
           discarding <= (state != IDLE);
           receive_line <= 2'd1;
           receive_length <= {6'd0, adapter_rx_bytes};
-          if (state == IDLE) begin
+          if ((state == IDLE) && !rx_no_credit) begin
             words[3:0] <= adapter_rx_data;
             credit_given <= 1'b0;
           end
@@ -245,8 +256,10 @@ module epr_cfg #(
         if (discarding || (receiving && (state != IDLE)) || (!receiving && (state != IDLE))) begin
           own_drop <= 1'b1;
         end else if (adapter_rx_abort) begin
+          // an aborted command gives its credit back, a packet that took
+          // none leaves the credit where it is
           own_drop <= 1'b1;
-          owe_credit <= 1'b1;
+          owe_credit <= !rx_no_credit;
         end else begin
           state <= ISSUE;
           command_index <= 2'd0;
@@ -356,9 +369,13 @@ module epr_cfg #(
             WAIT_SWITCH: begin
               if (switch_done) begin
                 switch_request <= 1'b0;
-                map_active <= switch_select;
-                map_loaded <= 1'b1;
                 state <= WRITEBACK;
+                if (switch_refused) begin
+                  result_status <= 8'd4;
+                end else begin
+                  map_active <= switch_select;
+                  map_loaded <= 1'b1;
+                end
               end
             end
             WAIT_MAP: begin
@@ -399,7 +416,7 @@ module epr_cfg #(
           end
           send_line <= 2'd0;
           send_lines <= (answer_bytes > 6'd32) ? 2'd2 : ((answer_bytes > 6'd16) ? 2'd1 : 2'd0);
-          if (answer_request && answer_given) begin
+          if (answer_taken) begin
             answer_given <= 1'b0;
             state <= SEND;
           end
@@ -463,12 +480,23 @@ module epr_cfg #(
         inject_q <= 2'd0;
       end
 
-      // A link reset clears the adapter's counts and cuts any exchange, so
-      // the unit starts over and offers its credit again.
+      // A reset of either domain takes the crossing down and clears the
+      // adapter's counts. A command packet being received and an answer
+      // being sent are cut and lost, while a command being carried out goes
+      // on and an answer that waits is kept. Once the crossing is back the
+      // counts go out again, and both endpoints get an ERDY, since the
+      // controller may have had a command refused with NRDY in the reset.
       if (!link_up) begin
-        if (state != WAIT) begin
-          state <= IDLE;
-          command_count <= 3'd0;
+        if (link_up_q && receiving) begin
+          own_drop <= 1'b1;
+        end
+        if (state == SEND) begin
+          if (own_tx) begin
+            state <= IDLE;
+            command_count <= 3'd0;
+          end else begin
+            state <= ANNOUNCE;
+          end
         end
         receiving <= 1'b0;
         owe_credit <= 1'b0;
@@ -478,7 +506,9 @@ module epr_cfg #(
         erdy_out <= 1'b0;
         erdy_in <= 1'b0;
       end else if (!link_up_q) begin
-        owe_credit <= 1'b1;
+        owe_credit <= (state == IDLE);
+        erdy_out <= 1'b1;
+        erdy_in <= 1'b1;
       end
     end
   end
@@ -513,22 +543,15 @@ module epr_cfg #(
   end
 
   // TRANSMIT SHARING
-  // The answer takes the head unit's transmit port only between two of the
-  // engine's packets.
-  always_comb begin
-    engine_mid_next = engine_mid;
-    if (!own_tx && engine_tx_valid && adapter_tx_ready) begin
-      engine_mid_next = !engine_tx_last;
-    end
-  end
+  // The answer takes the head unit's transmit port when its turn comes in
+  // the engine's request queue, which is always between two packets.
+  assign engine_answer_done = own_tx && adapter_tx_ready && (send_line == send_lines) && !lock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      engine_mid <= 1'b0;
       own_tx <= 1'b0;
     end else begin
-      engine_mid <= engine_mid_next;
-      if ((state == SEND) && !own_tx && !engine_mid_next && !lock) begin
+      if ((state == SEND) && !own_tx && engine_answer_turn && !lock) begin
         own_tx <= 1'b1;
       end
       if (own_tx && adapter_tx_ready && (send_line == send_lines)) begin
@@ -541,7 +564,6 @@ module epr_cfg #(
       end
       if (!link_up) begin
         own_tx <= 1'b0;
-        engine_mid <= 1'b0;
       end
     end
   end

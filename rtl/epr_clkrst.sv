@@ -10,9 +10,8 @@ module epr_clkrst (
   output logic link_clk_tree,
   output logic core_rst_sync_n,
   output logic link_rst_sync_n,
-  output logic cross_core_rst_n,
-  output logic cross_link_rst_n,
-  output logic port_link_rst_n  // link port stage, reset only while both inputs are low
+  output logic cross_core_rst_n,  // crossing pointers, core domain, low only while both resets are low
+  output logic cross_link_rst_n   // crossing pointers and port stage, link domain, likewise
 );
 
   // TEST CLOCK MUXES
@@ -31,18 +30,17 @@ module epr_clkrst (
   );
 
   // RESET SOURCES
-  logic cross_rst_n;
-  logic port_rst_n;
+  // The crossing reset asserts only once both domains are in reset, so a
+  // reset of one domain never clears a flop that the running domain reads.
+  logic both_rst_n;
 
-  assign cross_rst_n = core_rst_n & link_rst_n;
-  assign port_rst_n  = core_rst_n | link_rst_n;
+  assign both_rst_n = core_rst_n | link_rst_n;
 
   // SYNCHRONIZERS
   logic core_released;
   logic link_released;
   logic cross_core_released;
   logic cross_link_released;
-  logic port_link_released;
 
   epr_sync u_core_rst_sync (
     .clk   (core_clk_tree),
@@ -60,23 +58,16 @@ module epr_clkrst (
 
   epr_sync u_cross_core_rst_sync (
     .clk   (core_clk_tree),
-    .rst_n (cross_rst_n),
+    .rst_n (both_rst_n),
     .d     (1'b1),
     .q     (cross_core_released)
   );
 
   epr_sync u_cross_link_rst_sync (
     .clk   (link_clk_tree),
-    .rst_n (cross_rst_n),
+    .rst_n (both_rst_n),
     .d     (1'b1),
     .q     (cross_link_released)
-  );
-
-  epr_sync u_port_link_rst_sync (
-    .clk   (link_clk_tree),
-    .rst_n (port_rst_n),
-    .d     (1'b1),
-    .q     (port_link_released)
   );
 
   // TEST MODE BYPASS
@@ -86,6 +77,5 @@ module epr_clkrst (
   assign link_rst_sync_n  = test_mode ? core_rst_n : link_released;
   assign cross_core_rst_n = test_mode ? core_rst_n : cross_core_released;
   assign cross_link_rst_n = test_mode ? core_rst_n : cross_link_released;
-  assign port_link_rst_n  = test_mode ? core_rst_n : port_link_released;
 
 endmodule

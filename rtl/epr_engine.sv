@@ -1,6 +1,7 @@
 // Buffer engine of one direction: writes received packets into pages and reads them out to the other side.
 module epr_engine #(
-  parameter int PIPES = 24
+  parameter int PIPES = 24,
+  parameter bit CONFIG_TX = 1'b0              // the receiving side is the head unit's, with endpoint 15
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -11,6 +12,7 @@ module epr_engine #(
   input  logic                  rx_hold,          // take no new packet
   input  logic                  tx_hold,          // start no new packet
   input  logic                  lock,             // MBIST test lock, until a core reset
+  input  logic                  drop_queued,      // a map switch drops every queued packet
   output logic                  idle,
 
   // RECEIVED LINES
@@ -37,7 +39,10 @@ module epr_engine #(
   output logic                  tx_line_abort,
   input  logic                  tx_link_up,
   input  logic                  in_req_valid,
+  output logic                  in_req_ready,
   input  logic [3:0]            in_req_ep,
+  output logic                  answer_turn,      // an answer on IN 15 may take the port now
+  input  logic                  answer_done,      // its last line has been taken
 
   // CROSSBAR
   output logic                  write_valid,
@@ -58,6 +63,7 @@ module epr_engine #(
   input  logic                  page_valid,
   input  logic [7:0]            page,
   output logic                  page_take,
+  output logic                  page_wanted,      // a line here or on its way may take a page
   output logic                  rx_free_valid,
   output logic [7:0]            rx_free_page,
   output logic                  tx_free_valid,
@@ -89,15 +95,15 @@ module epr_engine #(
 
   // FLOW STATE
   output logic                  start_valid,      // take a credit
-  output logic [4:0]            start_pipe,
+  output logic [PIPES-1:0]      start_pipes,      // one-hot, as are the three below
   input  logic                  start_ok,         // answer in the same cycle
   output logic                  done_valid,
-  output logic [4:0]            done_pipe,
+  output logic [PIPES-1:0]      done_pipes,
   output logic                  done_queued,      // 1 queued, 0 dropped with its credit
   output logic                  dequeue_valid,
-  output logic [4:0]            dequeue_pipe,
+  output logic [PIPES-1:0]      dequeue_pipes,
   output logic                  sent_valid,
-  output logic [4:0]            sent_pipe,
+  output logic [PIPES-1:0]      sent_pipes,
   output logic                  sent_clean,       // ended without tx_abort
 
   // CONFIGURATION
@@ -108,9 +114,17 @@ module epr_engine #(
   output logic                  dropped
 );
 
+  // Pipes go to the flow state one-hot, so that it decodes none.
+  function automatic logic [PIPES-1:0] pipe_bit(input logic [4:0] pipe);
+    pipe_bit = '0;
+    pipe_bit[pipe] = 1'b1;
+  endfunction
+
   // ===================================================================
   // RECEIVE SIDE
   // ===================================================================
+
+  localparam logic [4:0] NO_CREDIT_BYTES = 5'd31;
 
   typedef struct packed {
     logic         store;           // write the line to a bank
@@ -146,6 +160,7 @@ module epr_engine #(
   logic         rx_accept;              // the input register moves on
   logic         rx_starts;
   logic         rx_can_take;
+  logic         rx_page_need;           // the line in the input register may take a page
 
   // INPUT REGISTER
   logic         in_valid;
@@ -158,6 +173,7 @@ module epr_engine #(
   logic [26:0]  rx_entry;
   /* verilator lint_on UNUSEDSIGNAL */
   logic         now_mapped;
+  logic         now_credited;           // mapped, and took a credit at the port
   logic [4:0]   now_pipe;
   logic [10:0]  now_max;
   logic [11:0]  now_sum;
@@ -197,6 +213,7 @@ module epr_engine #(
   logic         done_keep;
   logic         done_credit;
   logic [4:0]   done_pipe_q;
+  logic [PIPES-1:0] done_pipes_q;
   logic [20:0]  done_desc;
   logic [3:0]   done_pages;
   logic         done_taken;
@@ -219,12 +236,22 @@ module epr_engine #(
   logic         walk_link_load;
 
   logic         start_q;
-  logic [4:0]   start_pipe_q;
+  logic [PIPES-1:0] start_pipes_q;
 
   // INPUT REGISTER
   // Lines are registered as they arrive, so that the map lookup, the page
   // choice and the ECC encode start from flops.
-  assign rx_can_take = (write_count != 2'd2) && page_valid && !link_q
+  //
+  // Only a line that may take a page waits for one. It is judged from flops
+  // alone: a first line may, unless it marks a packet without a credit, and
+  // a later one at a page boundary while its packet is still stored. A line
+  // inside a page never waits, so a packet whose pages are all taken can
+  // always finish, however full the pool.
+  assign rx_page_need = (!rx_in_packet && (in_bytes != NO_CREDIT_BYTES))
+                      || ((rx_line[2:0] == 3'd0) && rx_mapped && !rx_too_long
+                          && (rx_credit_pending || rx_credit_ok) && (rx_room != 12'd0));
+  assign page_wanted = rx_line_valid || (in_valid && rx_page_need);
+  assign rx_can_take = (write_count != 2'd2) && (page_valid || !rx_page_need) && !link_q
                      && !(rx_hold && !rx_in_packet);
   assign rx_line_ready = rx_link_up && (!in_valid || rx_can_take);
   assign rx_accept = in_valid && rx_can_take && rx_link_up;
@@ -257,6 +284,9 @@ module epr_engine #(
 
   always_comb begin
     now_mapped = rx_starts ? rx_entry[5] : rx_mapped;
+    // The adapter marks a packet that found no credit at the port by one
+    // line of 31 bytes. It is dropped without taking or returning a credit.
+    now_credited = now_mapped && !(rx_starts && (in_bytes == NO_CREDIT_BYTES));
     now_pipe = rx_starts ? rx_entry[4:0] : rx_pipe;
     now_max = rx_starts ? rx_entry[18:8] : rx_max;
     now_sum = {1'b0, (rx_starts ? 11'd0 : rx_length)} + {7'd0, in_bytes};
@@ -266,7 +296,7 @@ module epr_engine #(
                 || ((now_room[11:5] == 7'd0) && ({2'b00, in_bytes} > now_room[6:0]));
     now_denied = !rx_starts && !rx_credit_pending && !rx_credit_ok;
     now_line = rx_starts ? 6'd0 : rx_line;
-    now_store = now_mapped && !now_too_long && !now_denied && (in_bytes != 5'd0);
+    now_store = now_credited && !now_too_long && !now_denied && (in_bytes != 5'd0);
     now_zlp = rx_starts && now_mapped && in_last && (in_bytes == 5'd0);
     now_needs_page = (now_store && (now_line[2:0] == 3'd0)) || now_zlp;
     now_needs_link = now_store && (now_line[2:0] == 3'd0) && (now_line != 6'd0);
@@ -314,7 +344,7 @@ module epr_engine #(
     write_in.last = in_last;
     write_in.keep_map = now_mapped && !now_too_long && !(in_last && in_abort);
     write_in.credit_ok = rx_starts ? 1'b0 : now_credit_ok;
-    write_in.credit_pending = rx_starts && now_mapped;
+    write_in.credit_pending = rx_starts && now_credited;
     write_in.pipe = now_pipe;
     write_in.token = now_token;
     write_in.pages = now_pages;
@@ -335,6 +365,11 @@ module epr_engine #(
 
   assign write_push = rx_accept | rx_cut;
 
+  // A line takes a page only where the wait above looked for one.
+  always_ff @(posedge clk) begin
+    assert (!(rx_accept && now_needs_page && !rx_page_need));
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_in_packet <= 1'b0;
@@ -351,16 +386,16 @@ module epr_engine #(
       rx_credit_pending <= 1'b0;
       rx_credit_ok <= 1'b0;
       start_q <= 1'b0;
-      start_pipe_q <= 5'd0;
+      start_pipes_q <= '0;
     end else begin
-      start_q <= rx_accept && rx_starts && now_mapped;
+      start_q <= rx_accept && rx_starts && now_credited;
       if (rx_accept) begin
-        start_pipe_q <= now_pipe;
+        start_pipes_q <= pipe_bit(now_pipe);
       end
       if (rx_credit_pending) begin
         rx_credit_ok <= start_ok;
       end
-      rx_credit_pending <= rx_accept && rx_starts && now_mapped;
+      rx_credit_pending <= rx_accept && rx_starts && now_credited;
       if (rx_cut) begin
         rx_in_packet <= 1'b0;
       end else if (rx_accept) begin
@@ -383,7 +418,7 @@ module epr_engine #(
   end
 
   assign start_valid = start_q;
-  assign start_pipe = start_pipe_q;
+  assign start_pipes = start_pipes_q;
 
   // WRITE QUEUE
   assign head = write_queue[write_head];
@@ -450,6 +485,7 @@ module epr_engine #(
       done_keep <= 1'b0;
       done_credit <= 1'b0;
       done_pipe_q <= 5'd0;
+      done_pipes_q <= '0;
       done_desc <= 21'd0;
       done_pages <= 4'd0;
     end else begin
@@ -461,6 +497,7 @@ module epr_engine #(
         done_keep <= head_keep;
         done_credit <= head_credit;
         done_pipe_q <= head.pipe;
+        done_pipes_q <= pipe_bit(head.pipe);
         done_desc <= {head.length, (head.store && head.line_zero) ? write_grant_bank : start_bank, head.token};
         done_pages <= head.pages;
       end
@@ -471,7 +508,7 @@ module epr_engine #(
   assign enq_pipe = done_pipe_q;
   assign enq_desc = done_desc;
   assign done_valid = done_q & done_taken & (done_keep | done_credit);
-  assign done_pipe = done_pipe_q;
+  assign done_pipes = done_pipes_q;
   assign done_queued = done_keep;
   assign dropped = done_q & done_taken & !done_keep;
 
@@ -535,6 +572,7 @@ module epr_engine #(
 
   // HEAD DESCRIPTORS
   logic [PIPES-1:0]        head_valid;
+  logic [PIPES-1:0]        head_arrive;
   logic [PIPES-1:0][20:0]  head_desc;
 
   // IN REQUESTS
@@ -542,20 +580,35 @@ module epr_engine #(
   logic [3:0]        request_read;
   logic [3:0]        request_write;
   logic [4:0]        request_count;
-  logic              candidate_valid;
-  logic [3:0]        candidate_ep;
+  logic              request_pop;
+  logic              request_push;
+  logic              queue_has;
+
+  // FRONT REQUEST, LOOKED UP
+  logic              front_valid;
+  logic [3:0]        front_ep;
+  logic              front_mapped;
+  logic [4:0]        front_pipe;
+  logic [PIPES-1:0]  front_select;        // front_pipe, one-hot
+  logic              front_answer;        // IN 15: the configuration unit answers
+  logic              front_head_valid;
+  logic              front_queue_empty;
+  logic [20:0]       front_head_desc;
+  logic              front_free;
+  logic              front_load;
+  logic              front_pop;
+  logic              tx_discard;          // lines of packets cut by a link reset
+  logic              tx_busy;
+  logic [3:0]        load_ep;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [26:0]       candidate_entry;
+  logic [26:0]       load_entry;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [4:0]        candidate_pipe;
   logic              candidate_head;
   logic [20:0]       candidate_desc;
   logic              candidate_drop;
   logic              head_bypass;
   logic              can_start;
   logic              tx_start;
-  logic              request_pop;
-  logic              request_push;
 
   // PACKET BEING READ
   logic              tx_active;
@@ -607,6 +660,8 @@ module epr_engine #(
   logic [7:0]        zlp_free_page;
   logic              zlp_emit;
   logic              abort_sticky;
+  logic              return_valid;
+  logic [143:0]      return_data;
   logic [63:0]       fixed_low;
   logic [63:0]       fixed_high;
   logic              single_low;
@@ -628,47 +683,45 @@ module epr_engine #(
   logic [4:0]        deq_pipe_q;
   logic [7:0]        deq_token_q;
   logic              dequeue_q;
-  logic [4:0]        dequeue_pipe_q;
+  logic [PIPES-1:0]  dequeue_pipes_q;
   logic              sent_q;
-  logic [4:0]        sent_pipe_q;
+  logic [PIPES-1:0]  sent_pipes_q;
   logic              sent_clean_q;
   logic              tx_free_q;
   logic [7:0]        tx_free_page_q;
 
   // REQUEST SELECTION
-  // A request waits while its pipe's head descriptor is on its way from the
-  // queue memory, and is dropped when the pipe holds no packet.
-  assign candidate_valid = (request_count != 5'd0) || (in_req_valid && tx_link_up);
-  assign candidate_ep = (request_count != 5'd0) ? request_queue[request_read] : in_req_ep;
-  assign candidate_entry = tx_map[{1'b1, candidate_ep}];
-  assign candidate_pipe = candidate_entry[4:0];
-  // A head descriptor that arrives from the queue memory can start its
-  // packet in the same cycle, which back-to-back short packets of one pipe
-  // need.
-  assign head_bypass = head_read_valid && (head_read_pipe == candidate_pipe);
-  assign candidate_head = head_valid[candidate_pipe] || head_bypass;
-  assign candidate_desc = head_bypass ? head_read_desc : head_desc[candidate_pipe];
-  assign candidate_drop = !candidate_entry[5]
-                        || (!candidate_head && queue_empty[candidate_pipe]);
-
-  assign can_start = !tx_hold && !lock && tx_link_up && !tx_active && !zlp_pending
-                   && (!read_q || read_grant) && (!deq_q || deq_ready)
-                   && (reserved < 3'd4);
-  assign tx_start = candidate_valid && !candidate_drop && candidate_head && can_start;
-  // Every request is written to the queue, so the write does not wait for
-  // the start decision; one that starts at once leaves it in the same cycle.
-  assign request_pop = candidate_valid && (tx_start || candidate_drop);
-  assign request_push = in_req_valid && tx_link_up && (request_count != 5'd16);
+  // Requests queue in order, and the one in front is looked up in the map as
+  // it moves there, so the start decision begins at flops. A request waits
+  // while its pipe's head descriptor is on its way from the queue memory,
+  // and is dropped when the pipe holds no packet. No request moves to the
+  // front while a map switch holds the engine.
+  assign queue_has = (request_count != 5'd0);
+  assign front_free = !front_valid || front_pop;
+  assign front_load = front_free && !tx_hold && (queue_has || (in_req_valid && tx_link_up));
+  assign load_ep = queue_has ? request_queue[request_read] : in_req_ep;
+  assign load_entry = tx_map[{1'b1, load_ep}];
+  assign request_pop = front_load && queue_has;
+  assign request_push = in_req_valid && tx_link_up && (request_count != 5'd16)
+                      && !(front_load && !queue_has);
+  assign in_req_ready = (request_count != 5'd16);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_read <= 4'd0;
       request_write <= 4'd0;
       request_count <= 5'd0;
+      front_valid <= 1'b0;
+      front_ep <= 4'd0;
+      front_answer <= 1'b0;
+      front_mapped <= 1'b0;
+      front_pipe <= 5'd0;
+      front_select <= '0;
     end else if (!tx_link_up) begin
       request_read <= 4'd0;
       request_write <= 4'd0;
       request_count <= 5'd0;
+      front_valid <= 1'b0;
     end else begin
       if (request_pop) begin
         request_read <= request_read + 4'd1;
@@ -676,7 +729,22 @@ module epr_engine #(
       if (request_push) begin
         request_write <= request_write + 4'd1;
       end
-      request_count <= request_count + 5'(request_push) - 5'(request_pop);
+      // the push comes late from the adapter, so it only selects a sum
+      if (request_push && !request_pop) begin
+        request_count <= request_count + 5'd1;
+      end else if (request_pop && !request_push) begin
+        request_count <= request_count - 5'd1;
+      end
+      // the fields load whenever the front is free, so that a request
+      // arriving late from the adapter only decides front_valid
+      if (front_free) begin
+        front_valid <= front_load;
+        front_ep <= load_ep;
+        front_answer <= CONFIG_TX && (load_ep == 4'd15);
+        front_mapped <= load_entry[5];
+        front_pipe <= load_entry[4:0];
+        front_select <= pipe_bit(load_entry[4:0]);
+      end
     end
   end
 
@@ -686,20 +754,56 @@ module epr_engine #(
     end
   end
 
+  // The front's pipe picks its flops by AND-OR with the one-hot copy.
+  always_comb begin
+    front_head_valid = |(head_valid & front_select);
+    front_queue_empty = |(queue_empty & front_select);
+    front_head_desc = 21'd0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      front_head_desc = front_head_desc | ({21{front_select[pipe]}} & head_desc[pipe]);
+    end
+  end
+
+  // A head descriptor that arrives from the queue memory can start its
+  // packet in the same cycle, which back-to-back short packets of one pipe
+  // need.
+  assign head_bypass = head_read_valid && (head_read_pipe == front_pipe);
+  assign candidate_head = front_head_valid || head_bypass;
+  assign candidate_desc = head_bypass ? head_read_desc : front_head_desc;
+  assign candidate_drop = !front_answer && (!front_mapped || (!candidate_head && front_queue_empty));
+
+  // A packet starts only once the last read of the one before has been
+  // granted, so the crossbar's grant stays off the start decision.
+  assign can_start = !tx_hold && !lock && tx_link_up && !tx_discard && !tx_active && !zlp_pending
+                   && !read_q && (!deq_q || deq_ready) && (reserved < 3'd4);
+  assign tx_start = front_valid && !front_answer && !candidate_drop && candidate_head && can_start;
+  assign front_pop = front_valid && (tx_start || candidate_drop || (front_answer && answer_done));
+
+  // An answer of the configuration unit keeps its place among the requests:
+  // it takes the port once every packet asked for before it has left.
+  assign tx_busy = tx_active || (reserved != 3'd0) || zlp_pending || read_q;
+  assign answer_turn = front_valid && front_answer && !tx_busy && tx_link_up;
+
   // HEAD DESCRIPTOR FLOPS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= '0;
+    end else if (drop_queued) begin
+      head_valid <= '0;
     end else begin
-      if (head_direct_valid) begin
-        head_valid[head_direct_pipe] <= 1'b1;
-      end
-      if (head_read_valid) begin
-        head_valid[head_read_pipe] <= 1'b1;
-      end
-      if (tx_start) begin
-        head_valid[candidate_pipe] <= 1'b0;
-      end
+      // a start clears the flag of its pipe, also over a descriptor that
+      // arrives for it in the same cycle and starts it at once
+      head_valid <= (head_valid | head_arrive) & ~(front_select & {PIPES{tx_start}});
+    end
+  end
+
+  always_comb begin
+    head_arrive = '0;
+    if (head_direct_valid) begin
+      head_arrive[head_direct_pipe] = 1'b1;
+    end
+    if (head_read_valid) begin
+      head_arrive[head_read_pipe] = 1'b1;
     end
   end
 
@@ -771,8 +875,8 @@ module epr_engine #(
       end
 
       if (tx_start) begin
-        tx_pipe <= candidate_pipe;
-        tx_ep <= candidate_ep;
+        tx_pipe <= front_pipe;
+        tx_ep <= front_ep;
         tx_page <= candidate_desc[7:0];
         tx_start_bank <= candidate_desc[9:8];
         tx_lines <= start_lines;
@@ -781,8 +885,8 @@ module epr_engine #(
         tx_next_valid <= 1'b0;
         if (start_zero) begin
           zlp_pending <= 1'b1;
-          zlp_ep <= candidate_ep;
-          zlp_pipe <= candidate_pipe;
+          zlp_ep <= front_ep;
+          zlp_pipe <= front_pipe;
           zlp_free_pending <= 1'b1;
           zlp_free_page <= candidate_desc[7:0];
         end else begin
@@ -793,8 +897,8 @@ module epr_engine #(
           read_meta.first <= 1'b1;
           read_meta.last <= start_single;
           read_meta.bytes <= start_single ? start_last_bytes : 5'd16;
-          read_meta.ep <= candidate_ep;
-          read_meta.pipe <= candidate_pipe;
+          read_meta.ep <= front_ep;
+          read_meta.pipe <= front_pipe;
           read_free <= start_single;
           read_page <= candidate_desc[7:0];
           if (start_pages) begin
@@ -857,7 +961,7 @@ module epr_engine #(
       deq_pipe_q <= 5'd0;
       deq_token_q <= 8'd0;
       dequeue_q <= 1'b0;
-      dequeue_pipe_q <= 5'd0;
+      dequeue_pipes_q <= '0;
     end else begin
       if (deq_q && deq_ready) begin
         deq_q <= 1'b0;
@@ -865,9 +969,9 @@ module epr_engine #(
       dequeue_q <= tx_start;
       if (tx_start) begin
         deq_q <= 1'b1;
-        deq_pipe_q <= candidate_pipe;
+        deq_pipe_q <= front_pipe;
         deq_token_q <= candidate_desc[7:0];
-        dequeue_pipe_q <= candidate_pipe;
+        dequeue_pipes_q <= front_select;
       end
     end
   end
@@ -876,7 +980,7 @@ module epr_engine #(
   assign deq_pipe = deq_pipe_q;
   assign deq_token = deq_token_q;
   assign dequeue_valid = dequeue_q;
-  assign dequeue_pipe = dequeue_pipe_q;
+  assign dequeue_pipes = dequeue_pipes_q;
 
   // LINES IN FLIGHT
   assign flight_head = line_meta_t'(flight_meta[flight_read]);
@@ -890,10 +994,10 @@ module epr_engine #(
       if (read_q && read_grant) begin
         flight_write <= flight_write + 2'd1;
       end
-      if (read_data_valid) begin
+      if (return_valid) begin
         flight_read <= flight_read + 2'd1;
       end
-      flight_count <= flight_count + 3'(read_q && read_grant) - 3'(read_data_valid);
+      flight_count <= flight_count + 3'(read_q && read_grant) - 3'(return_valid);
     end
   end
 
@@ -903,18 +1007,35 @@ module epr_engine #(
     end
   end
 
+  // RETURN REGISTER
+  // Lines from the banks are registered as they reach this column, and
+  // decoded in the next cycle, on their way to the adapter.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_valid <= 1'b0;
+    end else begin
+      return_valid <= read_data_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_data_valid) begin
+      return_data <= read_data;
+    end
+  end
+
   // ECC DECODE
   epr_ecc_decode u_decode_low (
-    .data         (read_data[63:0]),
-    .check        (read_data[135:128]),
+    .data         (return_data[63:0]),
+    .check        (return_data[135:128]),
     .corrected    (fixed_low),
     .single_error (single_low),
     .double_error (double_low)
   );
 
   epr_ecc_decode u_decode_high (
-    .data         (read_data[127:64]),
-    .check        (read_data[143:136]),
+    .data         (return_data[127:64]),
+    .check        (return_data[143:136]),
     .corrected    (fixed_high),
     .single_error (single_high),
     .double_error (double_high)
@@ -926,19 +1047,19 @@ module epr_engine #(
       corrected <= 2'b00;
       uncorrected <= 2'b00;
     end else begin
-      corrected <= {single_high, single_low} & {2{read_data_valid}};
-      uncorrected <= {double_high, double_low} & {2{read_data_valid}};
+      corrected <= {single_high, single_low} & {2{return_valid}};
+      uncorrected <= {double_high, double_low} & {2{return_valid}};
     end
   end
 
   // A zero-length packet follows every line ahead of it, so it waits until
   // no read is outstanding.
-  assign zlp_emit = zlp_pending && !read_q && (flight_count == 3'd0) && !read_data_valid;
+  assign zlp_emit = zlp_pending && !read_q && (flight_count == 3'd0) && !return_valid;
 
   always_comb begin
     fresh_line = '0;
-    fresh_valid = read_data_valid || zlp_emit;
-    if (read_data_valid) begin
+    fresh_valid = return_valid || zlp_emit;
+    if (return_valid) begin
       fresh_line.data = {fixed_high, fixed_low};
       fresh_line.first = flight_head.first;
       fresh_line.last = flight_head.last;
@@ -958,7 +1079,7 @@ module epr_engine #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       abort_sticky <= 1'b0;
-    end else if (read_data_valid) begin
+    end else if (return_valid) begin
       abort_sticky <= (double_low || double_high) || (!flight_head.first && abort_sticky);
     end
   end
@@ -982,8 +1103,20 @@ module epr_engine #(
   end
 
   assign out_valid = (skid_count != 3'd0) || fresh_valid;
-  assign out_done = out_valid && (tx_line_ready || !tx_link_up || lock);
+  assign out_done = out_valid && (tx_line_ready || !tx_link_up || lock || tx_discard);
   assign closing = lock && out_open && tx_link_up;
+
+  // A link reset cuts the packets being read, and the adapter ends the one
+  // at the port. Their remaining lines are still read, so that their pages
+  // are freed, but never sent, even once the link is back, and no packet
+  // starts until they are gone.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_discard <= 1'b0;
+    end else begin
+      tx_discard <= (tx_active || (reserved != 3'd0)) && (tx_discard || !tx_link_up);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -995,7 +1128,7 @@ module epr_engine #(
       if (tx_line_ready) begin
         out_open <= 1'b0;
       end
-    end else if (out_valid && tx_line_ready && !lock) begin
+    end else if (out_valid && tx_line_ready && !lock && !tx_discard) begin
       out_open <= !out_line.last;
       out_ep <= out_line.ep;
     end
@@ -1010,7 +1143,7 @@ module epr_engine #(
       skid_count <= 3'd0;
       reserved <= 3'd0;
       sent_q <= 1'b0;
-      sent_pipe_q <= 5'd0;
+      sent_pipes_q <= '0;
       sent_clean_q <= 1'b0;
     end else begin
       if (skid_pop) begin
@@ -1023,8 +1156,8 @@ module epr_engine #(
       reserved <= reserved + 3'(read_load || (tx_start && start_zero)) - 3'(out_done);
       sent_q <= out_done && out_line.last && !lock;
       if (out_done) begin
-        sent_pipe_q <= out_line.pipe;
-        sent_clean_q <= !out_line.uncorrectable && tx_link_up;
+        sent_pipes_q <= pipe_bit(out_line.pipe);
+        sent_clean_q <= !out_line.uncorrectable && tx_link_up && !tx_discard;
       end
     end
   end
@@ -1035,7 +1168,7 @@ module epr_engine #(
     end
   end
 
-  assign tx_line_valid = lock ? closing : (out_valid && tx_link_up);
+  assign tx_line_valid = lock ? closing : (out_valid && tx_link_up && !tx_discard);
   assign tx_line_data = out_line.data;
   assign tx_line_ep = out_line.ep;
   assign tx_line_first = out_line.first;
@@ -1043,7 +1176,7 @@ module epr_engine #(
   assign tx_line_bytes = out_line.bytes;
   assign tx_line_abort = out_line.uncorrectable;
   assign sent_valid = sent_q;
-  assign sent_pipe = sent_pipe_q;
+  assign sent_pipes = sent_pipes_q;
   assign sent_clean = sent_clean_q;
 
   // ===================================================================
@@ -1104,6 +1237,6 @@ module epr_engine #(
   // under the old map before it loads the new one.
   assign idle = !rx_in_packet && (write_count == 2'd0) && !done_q && !walk_active
               && !tx_active && !read_q && (reserved == 3'd0) && !zlp_pending
-              && (request_count == 5'd0);
+              && (request_count == 5'd0) && !front_valid;
 
 endmodule

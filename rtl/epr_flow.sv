@@ -13,28 +13,33 @@ module epr_flow #(
   input  logic [1:0][4:0]         load_entry_index,
   input  logic [1:0][26:0]        load_entry,
   input  logic [1:0]              load_done,
+  input  logic [1:0]              check_entry_valid,
+  input  logic [1:0]              check_done,
   output logic                    map_load_start,
+  output logic                    map_check_start,
   output logic                    map_load_select,
 
   // MAP SWITCH
   input  logic                    switch_request,
   input  logic                    switch_select,
   output logic                    switch_done,
+  output logic                    switch_refused,   // with switch_done: over the page budget
   output logic                    rx_hold,
   output logic                    tx_hold,
+  output logic                    drop_queued,      // free every queued packet, one cycle
   input  logic [1:0]              engine_idle,
 
   // ENGINES (0 U_P2H, 1 U_H2P)
   input  logic [1:0]              start_valid,
-  input  logic [1:0][4:0]         start_pipe,
+  input  logic [1:0][PIPES-1:0]   start_pipes,      // one-hot, as are the three below
   output logic [1:0]              start_ok,
   input  logic [1:0]              done_valid,
-  input  logic [1:0][4:0]         done_pipe,
+  input  logic [1:0][PIPES-1:0]   done_pipes,
   input  logic [1:0]              done_queued,
   input  logic [1:0]              dequeue_valid,
-  input  logic [1:0][4:0]         dequeue_pipe,
+  input  logic [1:0][PIPES-1:0]   dequeue_pipes,
   input  logic [1:0]              sent_valid,
-  input  logic [1:0][4:0]         sent_pipe,
+  input  logic [1:0][PIPES-1:0]   sent_pipes,
   input  logic [1:0]              sent_clean,
 
   // ADAPTERS (0 PHONE, 1 HEAD)
@@ -62,13 +67,17 @@ module epr_flow #(
   localparam logic [1:0] OP_ADD = 2'd0;
   localparam logic [1:0] OP_CLEAR = 2'd1;
   localparam logic [1:0] OP_ERDY = 2'd2;
+  localparam logic [1:0] OP_HOLD = 2'd3;          // event_in 1 holds IN requests, 0 lets them in
+  localparam int PAGE_BUDGET = 256;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     RUN,
-    FLUSH,
-    CLEAR,
+    CHECK,
+    CLOSE,
     DRAIN,
+    FLUSH,
     SETTLE,
+    DROP,
     LOAD,
     INIT
   } phase_t;
@@ -92,14 +101,24 @@ module epr_flow #(
   logic [PIPES-1:0][3:0] in_ep;
   logic [PIPES-1:0][3:0] burst;
   logic [PIPES-1:0]      iso;
+  logic [PIPES-1:0]      in_iso;
   logic [PIPES-1:0][2:0] interval;
 
   phase_t                phase;
-  logic                  first_load_done;
+  phase_t                phase_next;
   logic                  load_select_q;
   logic [1:0]            loads_seen;
   logic [1:0]            link_up_q;
   logic [1:0]            announce;
+
+  // Decodes of the phase, registered with it, so that no scan path starts
+  // at the phase register's compare.
+  logic                  running;
+  logic                  clearing;
+  logic                  flush;
+  logic                  nrdy_open;
+  logic                  closed;              // IN requests held at the adapters
+  logic                  initialising;
 
   // CORE OPEN
   // All state here and the free bitmap come out of reset rebuilt, so the
@@ -120,8 +139,8 @@ module epr_flow #(
 
   always_comb begin
     for (int pipe = 0; pipe < PIPES; pipe++) begin
-      take[0][pipe] = start_valid[0] && (start_pipe[0] == 5'(pipe)) && (credits[pipe] != 5'd0);
-      take[1][pipe] = start_valid[1] && (start_pipe[1] == 5'(pipe))
+      take[0][pipe] = start_valid[0] && start_pipes[0][pipe] && (credits[pipe] != 5'd0);
+      take[1][pipe] = start_valid[1] && start_pipes[1][pipe]
                     && (credits[pipe] > {4'd0, take[0][pipe]});
     end
   end
@@ -137,9 +156,6 @@ module epr_flow #(
   logic [1:0][4:0]  nrdy_pick;
   logic [1:0]       nrdy_apply;
   logic [1:0][26:0] nrdy_entry;
-  logic             nrdy_open;
-
-  assign nrdy_open = (phase == RUN) || (phase == FLUSH);
 
   for (genvar side = 0; side < 2; side++) begin : g_nrdy
     epr_find_first #(
@@ -170,13 +186,12 @@ module epr_flow #(
 
   // EVENT SCAN
   // Candidates are registered and picked a cycle later, which keeps the
-  // pick off the paths that compute them. A candidate picked in one cycle is
-  // masked in the next, since its registered bit may still show it. An ERDY
-  // is also checked against the owed count of that cycle, so that it never
-  // overtakes a count event of its endpoint.
-  logic                        flush;
-  logic                        announce_open;
-  logic                        erdy_open;
+  // pick off the paths that compute them. An owed count loses a picked event
+  // a cycle after the pick, from the registered pick, so the pick does not
+  // reach the count either. A candidate picked is so masked for the next two
+  // cycles, while its registered bit may still show it. An ERDY is also
+  // checked against the owed count of that cycle, so that it never overtakes
+  // a count event of its endpoint.
   logic [1:0][3:0][PIPES-1:0]  candidate;     // [side][add out, add in, erdy out, erdy in][pipe]
   logic [1:0][3:0][PIPES-1:0]  candidate_q;
   logic [1:0][3:0][PIPES-1:0]  eligible;
@@ -186,10 +201,14 @@ module epr_flow #(
   logic [1:0][3:0]             kind_pick;     // one-hot
   logic [1:0][3:0][PIPES-1:0]  picked;
   logic [1:0][3:0][PIPES-1:0]  picked_q;
+  logic [1:0][1:0][PIPES-1:0]  picked_count_q;  // count kinds, two cycles back
   logic [1:0][3:0][PIPES-1:0]  phase_gate;
   logic [PIPES-1:0]            credit_clear;  // no credit owed
   logic [PIPES-1:0]            queued_clear;
   logic [1:0]                  load_ok;
+  logic [1:0]                  hold_sent;     // the adapter holds IN requests
+  logic [1:0]                  hold_load;
+  logic [1:0]                  cfg_first;
   logic [1:0]                  scan_load;
   logic [1:0][3:0]             scan_ep;
   logic [1:0][5:0]             clear_index;
@@ -201,18 +220,15 @@ module epr_flow #(
   logic [1:0][PIPES-1:0]       pick_erdy_out;
   logic [1:0][PIPES-1:0]       pick_erdy_in;
 
-  assign flush = (phase == FLUSH);
-  assign announce_open = (phase == RUN);
-  assign erdy_open = (phase == RUN) || (phase == FLUSH);
-
   // Phase gates apply as candidates are registered, a cycle ahead of use.
+  // Counts go out only while running, ERDYs also in the flush of a switch.
   always_comb begin
     for (int side = 0; side < 2; side++) begin
       for (int pipe = 0; pipe < PIPES; pipe++) begin
-        phase_gate[side][0][pipe] = announce_open;
-        phase_gate[side][1][pipe] = announce_open;
-        phase_gate[side][2][pipe] = erdy_open;
-        phase_gate[side][3][pipe] = erdy_open;
+        phase_gate[side][0][pipe] = running;
+        phase_gate[side][1][pipe] = running;
+        phase_gate[side][2][pipe] = running || flush;
+        phase_gate[side][3][pipe] = running || flush;
       end
     end
   end
@@ -238,11 +254,15 @@ module epr_flow #(
     if (!rst_n) begin
       candidate_q <= '0;
       picked_q <= '0;
+      picked_count_q <= '0;
     end else begin
       // a link restart rewrites the owed counts, so no registered candidate
       // of that cycle survives it
-      candidate_q <= (|announce) ? '0 : candidate & phase_gate;
+      candidate_q <= ((|announce) || (|(~link_up))) ? '0 : candidate & phase_gate;
       picked_q <= picked;
+      for (int side = 0; side < 2; side++) begin
+        picked_count_q[side] <= picked_q[side][1:0];
+      end
     end
   end
 
@@ -257,6 +277,9 @@ module epr_flow #(
                                 && (flush || queued_clear[pipe]);
         for (int kind = 0; kind < 4; kind++) begin
           eligible[side][kind][pipe] = eligible[side][kind][pipe] && !picked_q[side][kind][pipe];
+        end
+        for (int kind = 0; kind < 2; kind++) begin
+          eligible[side][kind][pipe] = eligible[side][kind][pipe] && !picked_count_q[side][kind][pipe];
         end
       end
     end
@@ -276,27 +299,36 @@ module epr_flow #(
     end
   end
 
-  // Endpoint 15 events of the head unit go first, then the clearing sweep of
-  // a map switch, then credits, queued packets and ERDY in that order.
-  assign cfg_load = cfg_event_valid && load_ok[1];
-  assign cfg_event_ready = load_ok[1];
+  // The hold or release of IN requests goes first, then endpoint 15 events
+  // of the head unit, then the clearing sweep of a map switch, then credits,
+  // queued packets and ERDY in that order. The release at the end of a
+  // switch so goes out ahead of every count of the new map.
+  assign cfg_load = cfg_event_valid && load_ok[1] && !hold_load[1];
+  assign cfg_event_ready = load_ok[1] && !hold_load[1];
 
   always_comb begin
     for (int side = 0; side < 2; side++) begin
-      load_ok[side] = !event_valid[side] || event_ready[side];
-      clear_load[side] = (phase == CLEAR) && !clear_done[side] && load_ok[side]
-                       && !((side == 1) && cfg_event_valid);
-      scan_load[side] = load_ok[side] && !clear_load[side] && !((side == 1) && cfg_event_valid)
+      load_ok[side] = link_up[side] && (!event_valid[side] || event_ready[side]);
+      hold_load[side] = load_ok[side] && (closed != hold_sent[side]);
+      cfg_first[side] = (side == 1) && cfg_event_valid;
+      // with the crossing down the adapter's counts are cleared anyway, so
+      // the sweep runs on without sending
+      clear_load[side] = clearing && !clear_done[side]
+                       && ((hold_sent[side] && load_ok[side] && !cfg_first[side]) || !link_up[side]);
+      scan_load[side] = load_ok[side] && !hold_load[side] && !clear_load[side] && !cfg_first[side]
                       && (|kind_found[side]);
       kind_pick[side][0] = kind_found[side][0];
       kind_pick[side][1] = kind_found[side][1] && !kind_found[side][0];
       kind_pick[side][2] = kind_found[side][2] && !(|kind_found[side][1:0]);
       kind_pick[side][3] = kind_found[side][3] && !(|kind_found[side][2:0]);
+      // a picked kind is found, so the pick needs only the port
       for (int kind = 0; kind < 4; kind++) begin
-        picked[side][kind] = first[side][kind] & {PIPES{kind_pick[side][kind] && scan_load[side]}};
+        picked[side][kind] = first[side][kind]
+                           & {PIPES{kind_pick[side][kind] && load_ok[side] && !hold_load[side]
+                                    && !clear_load[side] && !cfg_first[side]}};
       end
-      pick_credit[side] = picked[side][0];
-      pick_queued[side] = picked[side][1];
+      pick_credit[side] = picked_q[side][0];
+      pick_queued[side] = picked_q[side][1];
       pick_erdy_out[side] = picked[side][2];
       pick_erdy_in[side] = picked[side][3];
       scan_ep[side] = 4'd0;
@@ -317,12 +349,19 @@ module epr_flow #(
       event_ep <= '0;
       event_in <= 2'b00;
       clear_index <= '0;
+      hold_sent <= 2'b00;
     end else begin
       for (int side = 0; side < 2; side++) begin
         if (event_valid[side] && event_ready[side]) begin
           event_valid[side] <= 1'b0;
         end
-        if ((side == 1) && cfg_load) begin
+        if (hold_load[side]) begin
+          event_valid[side] <= 1'b1;
+          event_op[side] <= OP_HOLD;
+          event_ep[side] <= 4'd0;
+          event_in[side] <= closed;
+          hold_sent[side] <= closed;
+        end else if ((side == 1) && cfg_load) begin
           event_valid[side] <= 1'b1;
           event_op[side] <= cfg_event_op;
           event_ep[side] <= 4'd15;
@@ -338,7 +377,12 @@ module epr_flow #(
           event_ep[side] <= scan_ep[side];
           event_in[side] <= kind_pick[side][1] || kind_pick[side][3];
         end
-        if (phase != CLEAR) begin
+        // a crossing that goes down takes the event and the hold with it
+        if (!link_up[side]) begin
+          event_valid[side] <= 1'b0;
+          hold_sent[side] <= 1'b0;
+        end
+        if (!clearing) begin
           clear_index[side] <= 6'd0;
         end else if (clear_load[side]) begin
           // the head unit's endpoint 15 belongs to the configuration unit
@@ -358,86 +402,179 @@ module epr_flow #(
     end
   end
 
+  // PAGE BUDGET
+  // Each mapped OUT endpoint of the selected map may hold burst + 1 packets
+  // of max_packet bytes. Terms are registered before they are summed.
+  logic [1:0][7:0]  budget_term;
+  logic [1:0]       budget_term_valid;
+  logic [1:0][12:0] budget_sum;
+  logic [13:0]      budget_total;
+  logic [1:0]       checks_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      budget_term <= '0;
+      budget_term_valid <= 2'b00;
+      budget_sum <= '0;
+    end else begin
+      for (int side = 0; side < 2; side++) begin
+        budget_term_valid[side] <= check_entry_valid[side] && load_entry[side][5];
+        budget_term[side] <= page_term(load_entry[side][18:8], load_entry[side][22:19]);
+        if (map_check_start) begin
+          budget_sum[side] <= 13'd0;
+        end else if (budget_term_valid[side]) begin
+          budget_sum[side] <= budget_sum[side] + {5'd0, budget_term[side]};
+        end
+      end
+    end
+  end
+
+  function automatic logic [7:0] page_term(input logic [10:0] max_packet, input logic [3:0] burst_field);
+    logic [3:0] pages;
+    pages = max_packet[10:7] + {3'd0, (max_packet[6:0] != 7'd0)};
+    page_term = 8'(pages) * (8'(burst_field) + 8'd1);
+  endfunction
+
+  assign budget_total = {1'b0, budget_sum[0]} + {1'b0, budget_sum[1]};
+
   // MAP SWITCH
-  // Send the ERDYs still pending under the old map, then clear every count
-  // in the adapters. After the clear no port takes a new packet or request,
-  // so everything taken before it is left to finish under the old map. Only
-  // then are the engines held, the new map loaded and every count announced
-  // again under it, so nothing taken before the clear is counted twice.
+  // A switch is first checked against the page budget and refused when over
+  // it. Otherwise IN requests are held and every count in the adapters is
+  // cleared, which closes both sides, except the head unit's endpoint 15.
+  // Whatever was taken before the clear is left to finish under the old map,
+  // and the ERDYs pending under it are sent. Then every queued packet is
+  // dropped, the new map loaded, and its counts announced.
   localparam int DRAIN_CYCLES = 32;       // a crossing and back, with margin
+  localparam int DROP_CYCLES = 4;         // last page frees and queue reads land
 
   logic any_erdy;
-  logic [5:0] drain_count;
+  logic [5:0] wait_count;
+  logic [1:0] checks_now;
 
-  assign any_erdy = (|candidate[0][2]) || (|candidate[0][3]) || (|candidate[1][2]) || (|candidate[1][3])
-                  || (|candidate_q[0][2]) || (|candidate_q[0][3]) || (|candidate_q[1][2]) || (|candidate_q[1][3]);
+  // A side whose crossing is down cannot take its ERDYs, and its link reset
+  // marks new ones when it comes back, so it does not hold up the flush.
+  always_comb begin
+    any_erdy = 1'b0;
+    for (int side = 0; side < 2; side++) begin
+      any_erdy = any_erdy || (link_up[side] && ((|candidate[side][2]) || (|candidate[side][3])
+                                               || (|candidate_q[side][2]) || (|candidate_q[side][3])));
+    end
+  end
+  assign checks_now = checks_seen | check_done;
+
+  always_comb begin
+    phase_next = phase;
+    case (phase)
+      RUN: begin
+        if (switch_request && !switch_done) begin
+          phase_next = CHECK;
+        end
+      end
+      CHECK: begin
+        if ((&checks_seen) && !(|budget_term_valid)) begin
+          phase_next = (budget_total > 14'(PAGE_BUDGET)) ? RUN : CLOSE;
+        end
+      end
+      CLOSE: begin
+        if (&clear_done) begin
+          phase_next = DRAIN;
+        end
+      end
+      DRAIN: begin
+        if (wait_count == 6'd0) begin
+          phase_next = FLUSH;
+        end
+      end
+      FLUSH: begin
+        if (!any_erdy) begin
+          phase_next = SETTLE;
+        end
+      end
+      SETTLE: begin
+        if (&engine_idle) begin
+          phase_next = DROP;
+        end
+      end
+      DROP: begin
+        if (wait_count == 6'd0) begin
+          phase_next = LOAD;
+        end
+      end
+      LOAD: begin
+        if (&(loads_seen | load_done)) begin
+          phase_next = INIT;
+        end
+      end
+      default: begin
+        phase_next = RUN;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= RUN;
-      first_load_done <= 1'b0;
+      running <= 1'b1;
+      clearing <= 1'b0;
+      flush <= 1'b0;
+      nrdy_open <= 1'b1;
+      closed <= 1'b0;
+      initialising <= 1'b0;
       load_select_q <= 1'b0;
       loads_seen <= 2'b00;
+      checks_seen <= 2'b00;
       map_load_start <= 1'b0;
+      map_check_start <= 1'b0;
+      drop_queued <= 1'b0;
       switch_done <= 1'b0;
-      drain_count <= 6'd0;
+      switch_refused <= 1'b0;
+      wait_count <= 6'd0;
     end else begin
-      map_load_start <= 1'b0;
-      switch_done <= 1'b0;
-      case (phase)
-        RUN: begin
-          if (switch_request && !switch_done) begin
-            phase <= FLUSH;
-            load_select_q <= switch_select;
-          end
-        end
-        FLUSH: begin
-          if (!any_erdy && (nrdy_seen == '0)) begin
-            phase <= CLEAR;
-          end
-        end
-        CLEAR: begin
-          drain_count <= 6'(DRAIN_CYCLES);
-          if (&clear_done) begin
-            phase <= DRAIN;
-          end
-        end
-        DRAIN: begin
-          drain_count <= drain_count - 6'd1;
-          if (drain_count == 6'd0) begin
-            phase <= SETTLE;
-          end
-        end
-        SETTLE: begin
-          if (&engine_idle) begin
-            phase <= LOAD;
-            map_load_start <= 1'b1;
-            loads_seen <= 2'b00;
-          end
-        end
-        LOAD: begin
-          loads_seen <= loads_seen | load_done;
-          if (&(loads_seen | load_done)) begin
-            phase <= INIT;
-          end
-        end
-        default: begin
-          phase <= RUN;
-          first_load_done <= 1'b1;
-          switch_done <= 1'b1;
-        end
-      endcase
+      phase <= phase_next;
+      running <= (phase_next == RUN);
+      clearing <= (phase_next == CLOSE);
+      flush <= (phase_next == FLUSH);
+      // NRDY reports go through the old map up to the flush, which then
+      // sees every one of them; later ones wait for the new map
+      nrdy_open <= (phase_next == RUN) || (phase_next == CHECK) || (phase_next == CLOSE)
+                 || (phase_next == DRAIN);
+      closed <= (phase_next != RUN) && (phase_next != CHECK);
+      initialising <= (phase_next == INIT);
+      map_load_start <= (phase == DROP) && (phase_next == LOAD);
+      map_check_start <= (phase == RUN) && (phase_next == CHECK);
+      drop_queued <= (phase == DROP) && (phase_next == LOAD);
+      switch_done <= ((phase == CHECK) && (phase_next == RUN)) || (phase == INIT);
+      switch_refused <= (phase == CHECK) && (phase_next == RUN);
+      if (phase == RUN) begin
+        load_select_q <= switch_select;
+        checks_seen <= 2'b00;
+      end else begin
+        checks_seen <= checks_now;
+      end
+      if (phase == DROP) begin
+        loads_seen <= 2'b00;
+      end else begin
+        loads_seen <= loads_seen | load_done;
+      end
+      if ((phase_next == DRAIN) && (phase != DRAIN)) begin
+        wait_count <= 6'(DRAIN_CYCLES);
+      end else if ((phase_next == DROP) && (phase != DROP)) begin
+        wait_count <= 6'(DROP_CYCLES);
+      end else if (wait_count != 6'd0) begin
+        wait_count <= wait_count - 6'd1;
+      end
     end
   end
 
   assign map_load_select = load_select_q;
-  assign rx_hold = (phase == SETTLE) || (phase == LOAD) || (phase == INIT);
-  assign tx_hold = (phase == LOAD) || (phase == INIT);
+  assign rx_hold = (phase == SETTLE) || (phase == DROP) || (phase == LOAD) || (phase == INIT);
+  assign tx_hold = (phase == DROP) || (phase == LOAD) || (phase == INIT);
 
   // LINK RESTART
   // A link reset clears the adapters' counts, so every count of that side is
-  // announced again once the link is back, and every mapped endpoint gets an
-  // ERDY because the controller may have lost an NRDY in the reset.
+  // announced again once the link is back, and every mapped endpoint that is
+  // not isochronous gets an ERDY because the controller may have lost an NRDY
+  // in the reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_up_q <= 2'b00;
@@ -483,10 +620,12 @@ module epr_flow #(
   logic [PIPES-1:0][4:0] queued_next;
   logic [PIPES-1:0][4:0] credit_owed_next;
   logic [PIPES-1:0][4:0] queued_owed_next;
-  logic [PIPES-1:0][4:0] credit_owed_more;
-  logic [PIPES-1:0][4:0] credit_owed_less;
-  logic [PIPES-1:0][4:0] queued_owed_more;
-  logic [PIPES-1:0][4:0] queued_owed_less;
+  logic [PIPES-1:0][4:0] credit_owed_base;  // less the event sent
+  logic [PIPES-1:0][4:0] queued_owed_base;
+  logic [PIPES-1:0][4:0][4:0] credit_owed_step; // base plus 0 to 4
+  logic [PIPES-1:0][2:0][4:0] queued_owed_step; // base plus 0 to 2
+  logic [PIPES-1:0][4:0][4:0] credit_step;      // credits plus 0 to 4
+  logic [PIPES-1:0][2:0][4:0] queued_step;      // queued packets plus 0 to 2
   logic [PIPES-1:0][4:0] fill;
 
   always_comb begin
@@ -502,18 +641,18 @@ module epr_flow #(
         if (take[engine][pipe]) begin
           credit_take[pipe] = 1'b1;
         end
-        if (sent_valid[engine] && (sent_pipe[engine] == 5'(pipe))) begin
+        if (sent_valid[engine] && sent_pipes[engine][pipe]) begin
           credit_gain[pipe] = credit_gain[pipe] + 3'd1;
           sent_now[pipe] = sent_now[pipe] | sent_clean[engine];
         end
-        if (done_valid[engine] && (done_pipe[engine] == 5'(pipe))) begin
+        if (done_valid[engine] && done_pipes[engine][pipe]) begin
           if (done_queued[engine]) begin
             queued_gain[pipe] = queued_gain[pipe] + 2'd1;
           end else begin
             credit_gain[pipe] = credit_gain[pipe] + 3'd1;
           end
         end
-        if (dequeue_valid[engine] && (dequeue_pipe[engine] == 5'(pipe))) begin
+        if (dequeue_valid[engine] && dequeue_pipes[engine][pipe]) begin
           queued_loss[pipe] = queued_loss[pipe] + 2'd1;
         end
       end
@@ -528,22 +667,41 @@ module epr_flow #(
       end
       credit_next[pipe] = saturate({1'b0, credits[pipe]} + 6'(credit_gain[pipe]) - 6'(credit_take[pipe]));
       queued_next[pipe] = floor_zero({1'b0, queued[pipe]} + 6'(queued_gain[pipe]) - 6'(queued_loss[pipe]));
-      // the pick arrives last, so it only selects between two sums
-      credit_owed_more[pipe] = saturate({1'b0, credit_owed[pipe]} + 6'(credit_gain[pipe]));
-      credit_owed_less[pipe] = saturate({1'b0, credit_owed[pipe]} + 6'(credit_gain[pipe]) - 6'd1);
-      queued_owed_more[pipe] = saturate({1'b0, queued_owed[pipe]} + 6'(queued_gain[pipe]));
-      queued_owed_less[pipe] = saturate({1'b0, queued_owed[pipe]} + 6'(queued_gain[pipe]) - 6'd1);
-      credit_owed_next[pipe] = (pick_credit[0][pipe] | pick_credit[1][pipe])
-                             ? credit_owed_less[pipe] : credit_owed_more[pipe];
-      queued_owed_next[pipe] = (pick_queued[0][pipe] | pick_queued[1][pipe])
-                             ? queued_owed_less[pipe] : queued_owed_more[pipe];
+      // Owed counts are summed from flops alone, and the gains, which come
+      // last from the engines, only pick one of the sums. A count with an
+      // event picked is never 0, so the base cannot wrap.
+      credit_owed_base[pipe] = credit_owed[pipe] - 5'(pick_credit[0][pipe] | pick_credit[1][pipe]);
+      queued_owed_base[pipe] = queued_owed[pipe] - 5'(pick_queued[0][pipe] | pick_queued[1][pipe]);
+      for (int step = 0; step < 5; step++) begin
+        credit_owed_step[pipe][step] = saturate({1'b0, credit_owed_base[pipe]} + 6'(step));
+      end
+      for (int step = 0; step < 3; step++) begin
+        queued_owed_step[pipe][step] = saturate({1'b0, queued_owed_base[pipe]} + 6'(step));
+      end
+      credit_owed_next[pipe] = credit_owed_step[pipe][credit_gain[pipe]];
+      queued_owed_next[pipe] = queued_owed_step[pipe][queued_gain[pipe]];
+      // A restart owes every count. No packet or request of its side can be
+      // taken in that cycle, so the count is the flop plus the gains.
+      for (int step = 0; step < 5; step++) begin
+        credit_step[pipe][step] = saturate({1'b0, credits[pipe]} + 6'(step));
+      end
+      for (int step = 0; step < 3; step++) begin
+        queued_step[pipe][step] = saturate({1'b0, queued[pipe]} + 6'(step));
+      end
       if (announce[out_side[pipe]] && out_valid[pipe]) begin
-        credit_owed_next[pipe] = credit_next[pipe];
+        credit_owed_next[pipe] = credit_step[pipe][credit_gain[pipe]];
       end
       if (announce[in_side[pipe]] && in_valid[pipe]) begin
-        queued_owed_next[pipe] = queued_next[pipe];
+        queued_owed_next[pipe] = queued_step[pipe][queued_gain[pipe]];
       end
-      fill[pipe] = floor_zero(6'(burst[pipe]) + 6'd1 - {1'b0, queued[pipe]});
+      fill[pipe] = 5'(burst[pipe]) + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      assert (!(announce[out_side[pipe]] && out_valid[pipe] && credit_take[pipe]));
+      assert (!(announce[in_side[pipe]] && in_valid[pipe] && (queued_loss[pipe] != 2'd0)));
     end
   end
 
@@ -578,10 +736,10 @@ module epr_flow #(
         if (pick_erdy_in[0][pipe] || pick_erdy_in[1][pipe]) begin
           erdy_in[pipe] <= 1'b0;
         end
-        if (nrdy_out_now[pipe] || (announce[out_side[pipe]] && out_valid[pipe])) begin
+        if (nrdy_out_now[pipe] || (announce[out_side[pipe]] && out_valid[pipe] && !iso[pipe])) begin
           erdy_out[pipe] <= 1'b1;
         end
-        if (nrdy_in_now[pipe] || (announce[in_side[pipe]] && in_valid[pipe])) begin
+        if (nrdy_in_now[pipe] || (announce[in_side[pipe]] && in_valid[pipe] && !in_iso[pipe])) begin
           erdy_in[pipe] <= 1'b1;
         end
 
@@ -596,13 +754,15 @@ module epr_flow #(
           iso_done[pipe] <= 1'b1;
         end
 
-        // the first load after a reset owes an ERDY on every endpoint it maps
-        if (phase == INIT) begin
+        // every load starts the pipes empty and owes an ERDY on each endpoint
+        // it maps that is not isochronous
+        if (initialising) begin
           credits[pipe] <= out_valid[pipe] ? fill[pipe] : 5'd0;
           credit_owed[pipe] <= out_valid[pipe] ? fill[pipe] : 5'd0;
-          queued_owed[pipe] <= in_valid[pipe] ? queued[pipe] : 5'd0;
-          erdy_out[pipe] <= !first_load_done && out_valid[pipe];
-          erdy_in[pipe] <= !first_load_done && in_valid[pipe];
+          queued[pipe] <= 5'd0;
+          queued_owed[pipe] <= 5'd0;
+          erdy_out[pipe] <= out_valid[pipe] && !iso[pipe];
+          erdy_in[pipe] <= in_valid[pipe] && !in_iso[pipe];
         end
       end
     end
@@ -619,6 +779,7 @@ module epr_flow #(
       in_ep <= '0;
       burst <= '0;
       iso <= '0;
+      in_iso <= '0;
       interval <= '0;
     end else begin
       for (int pipe = 0; pipe < PIPES; pipe++) begin
@@ -640,6 +801,7 @@ module epr_flow #(
               in_valid[pipe] <= 1'b1;
               in_side[pipe] <= 1'(side);
               in_ep[pipe] <= load_entry_index[side][3:0];
+              in_iso[pipe] <= (load_entry[side][7:6] == 2'd1);
             end
           end
         end

@@ -1,10 +1,11 @@
 // Per-endpoint ready counts of the link adapter, their flags and the ERDY queue.
 module epr_link_counts (
   input  logic        clk,
-  input  logic        rst_n,          // crossing reset, link domain
-  input  logic        open,           // both sides up and the core open
+  input  logic        rst_n,          // link reset
+  input  logic        up,             // crossing up, and low clears every count and pending ERDY
+  input  logic        open,           // crossing up and the core open
   input  logic        event_valid,
-  input  logic [1:0]  event_op,       // 0 add one, 1 clear, 2 send ERDY
+  input  logic [1:0]  event_op,       // 0 add one, 1 clear, 2 send ERDY, 3 left to the adapter
   input  logic [3:0]  event_ep,
   input  logic        event_in,
   input  logic        take_out_valid, // first word accepted at the pin, credit or not
@@ -50,7 +51,7 @@ module epr_link_counts (
       // count, so a take on a count of 0 is void here. An add at the top
       // saturates, so neither can wrap.
       take = take && (count[n] != 5'd0);
-      if (clear) begin
+      if (!up || clear) begin
         count_next[n] = 5'd0;
       end else if (add && !take) begin
         count_next[n] = (count[n] == 5'd31) ? count[n] : count[n] + 5'd1;
@@ -137,6 +138,9 @@ module epr_link_counts (
       erdy_valid  <= 1'b0;
       erdy_ep     <= '0;
       erdy_in     <= 1'b0;
+    end else if (!up) begin
+      pending    <= '0;
+      erdy_valid <= 1'b0;
     end else begin
       pending <= (pending & ~pending_clear) | pending_set;
       if (erdy_free) begin

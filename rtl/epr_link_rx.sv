@@ -3,13 +3,14 @@ module epr_link_rx #(
   parameter int LINE_DEPTH = 8
 ) (
   input  logic         clk,
-  input  logic         rst_n,             // crossing reset, link domain
-  input  logic         port_rst_n,        // port stage, survives a reset of one domain
-  input  logic         open,              // both sides up and the core open
+  input  logic         rst_n,             // link reset
+  input  logic         up,                // crossing up, and low clears the packing state
+  input  logic         open,              // crossing up and the core open
   input  logic         rx_valid,
   output logic         rx_ready,
   input  logic [31:0]  rx_data,
   input  logic [3:0]   rx_ep,
+  input  logic         rx_first,
   input  logic         rx_last,
   input  logic [2:0]   rx_bytes,
   input  logic         rx_abort,
@@ -29,34 +30,29 @@ module epr_link_rx #(
   logic        word_valid;
   logic [31:0] word_data;
   logic [3:0]  word_ep;
+  logic        word_first;
   logic        word_last;
   logic [2:0]  word_bytes;
   logic        word_abort;
-  logic        word_first;            // sent by the controller as a first word
   logic        word_credit;           // its endpoint had a credit when it was accepted
-  logic        controller_in_packet;  // the controller has sent a first word and no last word
 
   assign pin_accept = rx_valid & rx_ready;
 
-  always_ff @(posedge clk or negedge port_rst_n) begin
-    if (!port_rst_n) begin
-      word_valid           <= 1'b0;
-      controller_in_packet <= 1'b0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
     end else begin
       word_valid <= pin_accept;
-      if (pin_accept) begin
-        controller_in_packet <= ~rx_last;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     word_data   <= rx_data;
     word_ep     <= rx_ep;
+    word_first  <= rx_first;
     word_last   <= rx_last;
     word_bytes  <= rx_bytes;
     word_abort  <= rx_abort;
-    word_first  <= ~controller_in_packet;
     word_credit <= out_credit[rx_ep];
   end
 
@@ -75,7 +71,7 @@ module epr_link_rx #(
   // The count is taken at the accepting edge, so out_ready is already low in
   // the next cycle when this was the last credit. The counts ignore a take on
   // an endpoint with no credit, and word_credit sends that packet to the drop.
-  assign take_valid = pin_accept & ~controller_in_packet;
+  assign take_valid = pin_accept & rx_first;
   assign take_ep    = rx_ep;
 
   // PACKET STATE
@@ -88,15 +84,20 @@ module epr_link_rx #(
 
   logic       start;
   logic       follow;
+  logic       cut;
   logic       accept;
   logic [1:0] index;
   logic       line_done;
   logic       marker;
 
-  // A word after a reset that is not a first word is the tail of a cut packet
-  // and is thrown away up to its last word.
+  // Only a word with rx_first starts a packet. A later word with no packet
+  // open is the tail of a packet that a reset cut, and it is thrown away.
+  // While the crossing is down the packing state is held clear, so the words
+  // taken before the link side saw a core reset leave a cut packet behind and
+  // nothing more. A first word inside an open packet ends that packet as cut.
   assign start  = word_valid & word_first;
   assign follow = word_valid & ~word_first & packing;
+  assign cut    = start & packing;
   assign accept = (start & word_credit) | (follow & ~dropping);
   assign index  = start ? 2'd0 : word_index;
 
@@ -110,6 +111,11 @@ module epr_link_rx #(
       first_line <= 1'b0;
       word_index <= 2'd0;
       packet_ep  <= 4'd0;
+    end else if (!up) begin
+      packing    <= 1'b0;
+      dropping   <= 1'b0;
+      first_line <= 1'b0;
+      word_index <= 2'd0;
     end else begin
       if (start) begin
         packing   <= ~word_last;
@@ -136,6 +142,8 @@ module epr_link_rx #(
   logic [127:0] line_data;
   logic [4:0]   line_bytes;
   logic [2:0]   last_bytes;
+  logic [139:0] word_entry;
+  logic [139:0] cut_entry;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
@@ -153,14 +161,76 @@ module epr_link_rx #(
   assign last_bytes = (word_bytes > 3'd4) ? 3'd4 : word_bytes;
   assign line_bytes = word_last ? {index, 2'b00} + {2'b00, last_bytes} : 5'd16;
 
-  assign line_write = line_done | marker;
-
   always_comb begin
     if (marker) begin
-      line_entry = {1'b1, NO_CREDIT_BYTES, 1'b1, 1'b1, start ? word_ep : packet_ep, 128'd0};
+      word_entry = {1'b1, NO_CREDIT_BYTES, 1'b1, 1'b1, start ? word_ep : packet_ep, 128'd0};
     end else begin
-      line_entry = {word_last & word_abort, line_bytes, word_last, start | first_line,
+      word_entry = {word_last & word_abort, line_bytes, word_last, start | first_line,
                     start ? word_ep : packet_ep, line_data};
+    end
+  end
+
+  // The open packet that a first word cuts ends with an empty line with
+  // abort, or with the drop marker if it took no credit.
+  always_comb begin
+    if (dropping) begin
+      cut_entry = {1'b1, NO_CREDIT_BYTES, 1'b1, 1'b1, packet_ep, 128'd0};
+    end else begin
+      cut_entry = {1'b1, 5'd0, 1'b1, first_line, packet_ep, 128'd0};
+    end
+  end
+
+  // DEFERRED LINE
+  // A cut and a one-word packet that starts in its place both write a line
+  // in the same cycle, so the short packet's line follows a cycle later. A
+  // controller starts at most one packet every four cycles, so nothing else
+  // is written then.
+  logic        deferred_valid;
+  logic        deferred_marker;
+  logic [31:0] deferred_data;
+  logic [3:0]  deferred_ep;
+  logic [4:0]  deferred_bytes;
+  logic        deferred_abort;
+  logic        word_write;
+
+  assign word_write = line_done | marker;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      deferred_valid <= 1'b0;
+    end else begin
+      deferred_valid <= up & cut & word_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cut) begin
+      deferred_marker <= marker;
+      deferred_data   <= word_data;
+      deferred_ep     <= word_ep;
+      deferred_bytes  <= line_bytes;
+      deferred_abort  <= word_abort;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    assert (!(up && deferred_valid && (cut || word_write)));
+  end
+
+  // LINE WRITE
+  assign line_write = up & (cut | word_write | deferred_valid);
+
+  always_comb begin
+    if (cut) begin
+      line_entry = cut_entry;
+    end else if (deferred_valid) begin
+      if (deferred_marker) begin
+        line_entry = {1'b1, NO_CREDIT_BYTES, 1'b1, 1'b1, deferred_ep, 128'd0};
+      end else begin
+        line_entry = {deferred_abort, deferred_bytes, 1'b1, 1'b1, deferred_ep, 96'd0, deferred_data};
+      end
+    end else begin
+      line_entry = word_entry;
     end
   end
 

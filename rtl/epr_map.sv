@@ -15,11 +15,14 @@ module epr_map #(
   output logic             access_done,
   output logic [63:0]      access_rdata,
 
-  // MAP LOAD
+  // MAP LOAD AND BUDGET CHECK
   input  logic             load_start,
+  input  logic             check_start,      // read the OUT entries only, the active copy is kept
   input  logic             load_select,
   output logic             load_done,
+  output logic             check_done,
   output logic             load_entry_valid,
+  output logic             check_entry_valid,
   output logic [4:0]       load_entry_index,
   output logic [26:0]      load_entry,
 
@@ -46,12 +49,16 @@ module epr_map #(
   logic [63:0] sram_dout;
 
   logic        loading;
+  logic        checking;
   logic        load_map;
   logic [5:0]  load_count;               // next entry to read, 32 when all issued
+  logic        load_issued;
   logic        read_1;                   // a read sampled at the last edge
   logic        read_2;                   // its data is in the output flops
   logic        read_is_load_1;
   logic        read_is_load_2;
+  logic        read_is_check_1;
+  logic        read_is_check_2;
   logic [4:0]  read_index_1;
   logic [4:0]  read_index_2;
   logic        access_read_done;
@@ -60,37 +67,42 @@ module epr_map #(
   logic        fresh_valid;
 
   // TABLE REQUESTS
-  // Loads and accesses never overlap, since both come from the configuration
-  // unit one command at a time.
+  // Loads, checks and accesses never overlap, since all come from the
+  // configuration unit one command at a time. A check reads the sixteen OUT
+  // entries of the selected map, a load all thirty-two.
+  assign load_issued = checking ? load_count[4] : load_count[5];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_men <= 1'b0;
       sram_wen <= 1'b0;
       loading <= 1'b0;
+      checking <= 1'b0;
       load_map <= 1'b0;
       load_count <= 6'd0;
     end else begin
       sram_men <= 1'b0;
       sram_wen <= 1'b0;
-      if (load_start) begin
+      if (load_start || check_start) begin
         loading <= 1'b1;
+        checking <= check_start;
         load_map <= load_select;
         load_count <= 6'd0;
-      end else if (loading && !load_count[5]) begin
+      end else if (loading && !load_issued) begin
         sram_men <= 1'b1;
         load_count <= load_count + 6'd1;
       end else if (access_valid) begin
         sram_men <= 1'b1;
         sram_wen <= access_write;
       end
-      if (load_done) begin
+      if (load_done || check_done) begin
         loading <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (loading && !load_count[5]) begin
+    if (loading && !load_issued) begin
       sram_addr <= {load_map, load_count[4:0]};
     end else begin
       sram_addr <= access_index;
@@ -129,18 +141,22 @@ module epr_map #(
       read_2 <= 1'b0;
       read_is_load_1 <= 1'b0;
       read_is_load_2 <= 1'b0;
+      read_is_check_1 <= 1'b0;
+      read_is_check_2 <= 1'b0;
       read_index_1 <= 5'd0;
       read_index_2 <= 5'd0;
       access_done <= 1'b0;
       access_read_done <= 1'b0;
     end else begin
       read_1 <= sram_men & !sram_wen;
-      read_is_load_1 <= loading;
+      read_is_load_1 <= loading & !checking;
+      read_is_check_1 <= loading & checking;
       read_index_1 <= sram_addr[4:0];
       read_2 <= read_1;
       read_is_load_2 <= read_is_load_1;
+      read_is_check_2 <= read_is_check_1;
       read_index_2 <= read_index_1;
-      access_read_done <= read_1 & !read_is_load_1;
+      access_read_done <= read_1 & !read_is_load_1 & !read_is_check_1;
       access_done <= (sram_men & sram_wen) | access_read_done;
     end
   end
@@ -152,7 +168,7 @@ module epr_map #(
   // max_packet above 1024 is loaded as 1024.
   always_comb begin
     fresh = sram_dout[26:0];
-    fresh_valid = sram_dout[5] && (sram_dout[4:0] < 5'(PIPES));
+    fresh_valid = sram_dout[5] && (6'(sram_dout[4:0]) < 6'(PIPES));
     if (sram_dout[18:8] > 11'd1024) begin
       fresh[18:8] = 11'd1024;
     end
@@ -168,8 +184,10 @@ module epr_map #(
         entries[index] <= 27'd0;
       end
       load_done <= 1'b0;
+      check_done <= 1'b0;
     end else begin
       load_done <= read_2 && read_is_load_2 && (read_index_2 == 5'd31);
+      check_done <= read_2 && read_is_check_2 && (read_index_2 == 5'd15);
       if (read_2 && read_is_load_2) begin
         entries[read_index_2] <= fresh;
       end
@@ -177,6 +195,7 @@ module epr_map #(
   end
 
   assign load_entry_valid = read_2 & read_is_load_2;
+  assign check_entry_valid = read_2 & read_is_check_2;
   assign load_entry_index = read_index_2;
   assign load_entry = fresh;
 
