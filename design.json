@@ -73,7 +73,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +link_ppm=600",
       "+test=latency",
       "+test=short",
       "+test=resets",
@@ -82,7 +82,9 @@
       "+test=ecc",
       "+test=iso",
       "+test=mbist",
-      "+test=lock"
+      "+test=lock",
+      "+test=switch",
+      "+test=budget"
     ],
     "timescale": "1ns/1ps"
   },

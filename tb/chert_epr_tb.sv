@@ -23,6 +23,7 @@ module chert_epr_tb;
   logic        rx_ready [2];
   logic [31:0] rx_data [2];
   logic [3:0]  rx_ep [2];
+  logic        rx_first [2];
   logic        rx_last [2];
   logic [2:0]  rx_bytes [2];
   logic        rx_abort [2];
@@ -30,6 +31,7 @@ module chert_epr_tb;
   logic        tx_ready [2];
   logic [31:0] tx_data [2];
   logic [3:0]  tx_ep [2];
+  logic        tx_first [2];
   logic        tx_last [2];
   logic [2:0]  tx_bytes [2];
   logic        tx_abort [2];
@@ -60,7 +62,18 @@ module chert_epr_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
+  // FIRST-WORD FLAGS, CONNECTED BY NAME
+  logic        ph_rx_first;
+  logic        hu_rx_first;
+  wire         ph_tx_first;
+  wire         hu_tx_first;
+  assign ph_rx_first = rx_first[PH];
+  assign hu_rx_first = rx_first[HU];
+  assign tx_first[PH] = ph_tx_first;
+  assign tx_first[HU] = hu_tx_first;
+
   chert_epr dut (
+    .*,
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .link_clk        (link_clk),
@@ -142,6 +155,9 @@ module chert_epr_tb;
   bit finished;
   longint link_cycle;             // index of the coming rising edge of link_clk
   longint core_cycle;
+  longint link_edges;             // rising edges of link_clk so far
+  longint core_fall_edge;         // link_edges when core_rst_n last fell
+  real    last_core_rise;
   int live_hold;                  // cycles in which readiness may lag the model
   int live_limit;
   bit lock_expected;              // test lock set, every port must stay closed
@@ -167,6 +183,11 @@ module chert_epr_tb;
   int          nrdy_jobs [2][$];      // endpoint, plus 16 for an IN endpoint
   int          tx_stall [2];          // percent of cycles with tx_ready low
   int          erdy_stall [2];
+  bit          rx_tail [2];           // the job in progress is the tail of a packet cut by a reset
+  bit          rx_tail_core [2];
+  bit          rx_paused [2];
+  int          tails_done [2];
+  int          tail_words [2];
 
   // MONITOR STATE
   bit          mon_rx_active [2];
@@ -179,7 +200,7 @@ module chert_epr_tb;
   int          tx_cut [2];              // 1 packet cut by a reset, 2 first word offered when a reset came
   bit          reset_reported;
   bit          tx_wait_previous [2];
-  logic [41:0] tx_fields_previous [2];
+  logic [42:0] tx_fields_previous [2];
   bit          erdy_wait_previous [2];
   logic [4:0]  erdy_fields_previous [2];
   logic [3:0]  request_fields_previous [2];
@@ -199,6 +220,7 @@ module chert_epr_tb;
   int          tx_done [2];
   int          requests_taken [2];
   int          erdy_seen [2];
+  int          erdy_count [2][2][16];
   longint      rx_last_cycle [2];
   longint      request_cycle [2];
   longint      tx_first_cycle [2];
@@ -249,9 +271,21 @@ module chert_epr_tb;
     end
   end
 
+  always @(posedge link_clk)
+    link_edges++;
+
+  always @(posedge core_clk)
+    last_core_rise = $realtime;
+
   // HELPERS
   function automatic bit in_reset();
     return !core_rst_n || !link_rst_n;
+  endfunction
+
+  // The link half learns of a core reset through a synchronizer, so its ports
+  // may still move at the first three link edges after core_rst_n falls.
+  function automatic bit core_window();
+    return !core_rst_n && link_rst_n && link_edges + 1 - core_fall_edge <= 3;
   endfunction
 
   // The word that ends a packet cut by a reset may be offered while the reset
@@ -283,7 +317,7 @@ module chert_epr_tb;
     bit erdy_transfer [2];
 
     // PORT RULES IN RESET
-    if (checks_on && in_reset() && !reset_reported) begin
+    if (checks_on && in_reset() && !core_window() && !reset_reported) begin
       for (int s = 0; s < 2; s++)
         assert (!(rx_ready[s] || in_req_ready[s] || out_ready[s] != 0 || in_ready[s] != 0 || erdy_valid[s] ||
                   (tx_valid[s] && !ending_word(s))))
@@ -355,8 +389,10 @@ module chert_epr_tb;
         erdy_seen[s]++;
         if (trace_on)
           $display("%0.1f %s ERDY %s %0d", $realtime, side_name(s), erdy_in[s] ? "IN" : "OUT", erdy_ep[s]);
-        if (checks_on && !model.locked)
+        if (checks_on && !model.locked && !core_window()) begin
           model.erdy(s, erdy_ep[s], int'(erdy_in[s]));
+          erdy_count[s][erdy_in[s]][erdy_ep[s]]++;
+        end
       end
       if (nrdy_valid[s] && trace_on)
         $display("%0.1f %s NRDY %s %0d", $realtime, side_name(s), nrdy_in[s] ? "IN" : "OUT", nrdy_ep[s]);
@@ -418,7 +454,7 @@ module chert_epr_tb;
         for (int d = 0; d < 2; d++) begin
           int count = d == OUT ? model.out_bound(s, e) : in_limit;
           if (model.due[s][d][e] || (model.pending[s][d][e] && count > 0 && model.certain(s, d, e)))
-            if (live_hold == 0)
+            if (live_hold == 0 && !quiet_map)
               erdy_wait[s][d][e]++;
             else
               erdy_wait[s][d][e] = 0;
@@ -431,12 +467,12 @@ module chert_epr_tb;
   endfunction
 
   function automatic void stream_rules(int s);
-    logic [41:0] tx_fields;
-    tx_fields = {tx_data[s], tx_ep[s], tx_last[s], tx_bytes[s], tx_abort[s]};
+    logic [42:0] tx_fields;
+    tx_fields = {tx_data[s], tx_ep[s], tx_first[s], tx_last[s], tx_bytes[s], tx_abort[s]};
     if (!in_reset()) begin
-      assert (!(tx_wait_previous[s] && (!tx_valid[s] || tx_fields != tx_fields_previous[s])))
+      assert (!(tx_wait_previous[s] && (!tx_valid[s] || tx_fields !== tx_fields_previous[s])))
       else report($sformatf("%s TX word changed or withdrawn before it was taken", side_name(s)));
-      assert (!(erdy_wait_previous[s] && (!erdy_valid[s] || {erdy_ep[s], erdy_in[s]} != erdy_fields_previous[s])))
+      assert (!(erdy_wait_previous[s] && (!erdy_valid[s] || {erdy_ep[s], erdy_in[s]} !== erdy_fields_previous[s])))
       else report($sformatf("%s ERDY changed or withdrawn before it was taken", side_name(s)));
       assert (!(mon_tx_active[s] && !tx_valid[s] && !lock_cut && tx_cut[s] == 0))
       else report($sformatf("%s gap inside a TX packet", side_name(s)));
@@ -454,41 +490,53 @@ module chert_epr_tb;
     bit last = rx_word[s] == words - 1;
     rx_valid[s] = 1;
     rx_ep[s] = job.ep[3:0];
+    rx_first[s] = rx_word[s] == 0;
     rx_last[s] = last;
     rx_data[s] = word_of(job.data, rx_word[s]);
     rx_bytes[s] = last ? 3'(job.data.size() - 4 * (words - 1)) : 3'd4;
     rx_abort[s] = last && job.abort;
   endfunction
 
+  // A host that saw NRDY waits for ERDY before it sends on the endpoint. A
+  // job may report NRDY while the ports are closed by a reset.
   function automatic void drive_rx(int s);
     if (rx_moved[s]) begin
       rx_moved[s] = 0;
-      if (rx_last[s])
+      if (rx_last[s] || rx_job[s] == null)
         rx_job[s] = null;
-      else
+      else begin
         rx_word[s]++;
-    end
-    if (rx_job[s] == null && rx_jobs[s].size() > 0 && !in_reset()) begin
-      rx_job_c job = rx_jobs[s][0];
-      if (job.delay > 0)
-        job.delay--;
-      else if (link_cycle >= rx_start_cycle[s] + 4) begin
-        if (job.force_start || out_ready[s][job.ep]) begin
-          rx_job[s] = rx_jobs[s].pop_front();
-          rx_word[s] = 0;
-        end else begin
-          credit_wait_cycles[s]++;
-          if (job.nrdy && !job.nrdy_sent) begin
-            nrdy_jobs[s].push_back(job.ep);
-            job.nrdy_sent = 1;
-          end
-        end
+        if (rx_job[s].stop_after > 0 && rx_word[s] == rx_job[s].stop_after)
+          rx_job[s] = null;
       end
     end
-    if (rx_job[s] != null)
+    if (rx_job[s] == null && rx_jobs[s].size() > 0) begin
+      rx_job_c job = rx_jobs[s][0];
+      bit waiting = 0;
+      if (in_reset() || job.delay > 0 || link_cycle < rx_start_cycle[s] + 4)
+        waiting = 1;
+      else if (job.nrdy_sent && erdy_count[s][OUT][job.ep] == job.erdy_mark)
+        waiting = 1;
+      else if (job.force_start || out_ready[s][job.ep]) begin
+        rx_job[s] = rx_jobs[s].pop_front();
+        rx_word[s] = 0;
+      end else begin
+        waiting = 1;
+        credit_wait_cycles[s]++;
+      end
+      if (waiting && !in_reset() && job.delay > 0)
+        job.delay--;
+      if (waiting && job.nrdy && !job.nrdy_sent && !out_ready[s][job.ep] && !core_window()) begin
+        nrdy_jobs[s].push_back(job.ep);
+        job.nrdy_sent = 1;
+        job.erdy_mark = erdy_count[s][OUT][job.ep];
+      end
+    end
+    if (rx_job[s] != null && !rx_paused[s])
       present_rx(s);
     else begin
       rx_valid[s] = 0;
+      rx_first[s] = 0;
       rx_last[s] = 0;
       rx_abort[s] = 0;
       rx_bytes[s] = 0;
@@ -499,10 +547,39 @@ module chert_epr_tb;
 
   function automatic void monitor_rx(int s);
     int bytes;
+
+    // a first word ends the tail of a cut packet, or an open packet as cut
+    if (rx_first[s] && rx_tail[s]) begin
+      if (rx_tail_core[s])
+        model.dropped_slack++;
+      rx_tail[s] = 0;
+      rx_tail_core[s] = 0;
+      tails_done[s]++;
+    end
+    if (rx_first[s] && mon_rx_active[s]) begin
+      if (trace_on)
+        $display("%0.1f %s RX first word inside an open packet on OUT %0d", $realtime, side_name(s), mon_rx_context[s].ep);
+      model.rx_cut(mon_rx_context[s]);
+      mon_rx_active[s] = 0;
+    end
+    if (rx_tail[s]) begin
+      tail_words[s]++;
+      rx_moved[s] = 1;
+      if (rx_last[s]) begin
+        if (trace_on)
+          $display("%0.1f %s RX tail of a cut packet ends, %0d words after the reset", $realtime, side_name(s), tail_words[s]);
+        if (rx_tail_core[s])
+          model.dropped_slack++;
+        rx_tail[s] = 0;
+        rx_tail_core[s] = 0;
+        tails_done[s]++;
+      end
+      return;
+    end
     if (!mon_rx_active[s]) begin
       mon_rx_context[s] = model.rx_start(s, rx_ep[s], out_ready[s][rx_ep[s]]);
       if (trace_on)
-        $display("%0.1f %s RX start OUT %0d, out_ready %0b", $realtime, side_name(s), rx_ep[s], out_ready[s][rx_ep[s]]);
+        $display("%0.1f %s RX start OUT %0d, out_ready %0b, rx_first %b", $realtime, side_name(s), rx_ep[s], out_ready[s][rx_ep[s]], rx_first[s]);
       mon_rx_data[s].delete();
       mon_rx_active[s] = 1;
       rx_start_cycle[s] = link_cycle;
@@ -526,7 +603,7 @@ module chert_epr_tb;
 
   // IN REQUEST DRIVER
   function automatic void drive_request(int s);
-    if (request_moved[s]) begin
+    if (request_moved[s] || in_reset()) begin
       request_moved[s] = 0;
       in_req_valid[s] = 0;
     end
@@ -553,12 +630,24 @@ module chert_epr_tb;
   endfunction
 
   // TX MONITOR
+  function automatic void first_flag(int s, bit expected, string where);
+    if (tx_first[s] !== expected)
+      report($sformatf("%s tx_first is %b on %s", side_name(s), tx_first[s], where));
+  endfunction
+
   function automatic void monitor_tx(int s);
     int bytes;
+    bit window = core_window();
     if (tx_cut[s] == 1) begin
+      first_flag(s, 0, "a word of a packet cut by a reset");
       if (!tx_last[s]) begin
         if (!in_reset())
           report($sformatf("%s: TX data word after a reset cut the packet", side_name(s)));
+        return;
+      end
+      if (window && !(tx_abort[s] && tx_bytes[s] == 0)) begin
+        mon_tx_active[s] = 0;
+        tx_cut[s] = 0;
         return;
       end
       if (!tx_abort[s] || tx_bytes[s] != 0)
@@ -577,6 +666,18 @@ module chert_epr_tb;
         return;
       end
     end
+
+    // a packet that starts before the link half sees a core reset is cut
+    if (!mon_tx_active[s] && window) begin
+      first_flag(s, 1, "the first word of a packet");
+      if (!tx_last[s]) begin
+        mon_tx_active[s] = 1;
+        mon_tx_ep[s] = tx_ep[s];
+        tx_cut[s] = 1;
+      end
+      return;
+    end
+    first_flag(s, !mon_tx_active[s], mon_tx_active[s] ? "a word inside a packet" : "the first word of a packet");
     if (!mon_tx_active[s]) begin
       if (!model.locked)
         void'(model.tx_start(s, tx_ep[s]));
@@ -893,6 +994,8 @@ module chert_epr_tb;
   endtask
 
   // RUN CONTROL
+  // An RX packet in progress is kept and finished after the reset, as a
+  // controller does, and its tail is not a packet.
   function automatic void reset_bookkeeping(bit core);
     bit cut [2];
     for (int s = 0; s < 2; s++) begin
@@ -905,19 +1008,24 @@ module chert_epr_tb;
       erdy_wait_previous[s] = 0;
       if (mon_rx_active[s] && !core)
         model.rx_cut(mon_rx_context[s]);
+      if (mon_rx_active[s] || rx_tail[s]) begin
+        rx_tail[s] = 1;
+        rx_tail_core[s] |= core;
+        tail_words[s] = 0;
+      end else begin
+        rx_job[s] = null;
+        rx_moved[s] = 0;
+      end
       mon_rx_active[s] = 0;
-      rx_job[s] = null;
-      rx_moved[s] = 0;
       rx_jobs[s].delete();
       request_jobs[s].delete();
-      request_moved[s] = 0;
-      in_req_valid[s] = 0;
       nrdy_jobs[s].delete();
     end
     reset_reported = 0;
-    if (core)
+    if (core) begin
+      core_fall_edge = link_edges;
       model.core_reset();
-    else
+    end else
       model.link_reset(cut);
     live_hold = 1000000;
   endfunction
@@ -959,7 +1067,7 @@ module chert_epr_tb;
     real watchdog_us;
     wait (clocks_ready);
     if (!$value$plusargs("watchdog_us=%f", watchdog_us))
-      watchdog_us = 400.0;
+      watchdog_us = test_name == "resets" ? 3000.0 : test_name inside {"switch", "budget", "erdy"} ? 1000.0 : 400.0;
     #(watchdog_us * 1000.0);
     if (!finished)
       fail_now($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
@@ -993,10 +1101,12 @@ module chert_epr_tb;
       report($sformatf("%s RX jobs not sent after %0d cycles", side_name(side), limit));
   endtask
 
+  // Packets that a reset or a switch may have dropped are not waited for.
   function automatic bit pipes_empty();
     for (int p = 0; p < PIPE_SLOTS; p++)
-      if (model.pipe_queue[p].size() > 0)
-        return 0;
+      foreach (model.pipe_queue[p][k])
+        if (!model.pipe_queue[p][k].optional)
+          return 0;
     return 1;
   endfunction
 
@@ -1218,6 +1328,8 @@ module chert_epr_tb;
     finished = 0;
     link_cycle = 0;
     core_cycle = 0;
+    link_edges = 0;
+    core_fall_edge = 0;
     live_hold = 1000000;
     live_limit = 100;
     lock_expected = 0;
@@ -1238,6 +1350,11 @@ module chert_epr_tb;
       rx_word[s] = 0;
       rx_moved[s] = 0;
       rx_start_cycle[s] = -8;
+      rx_tail[s] = 0;
+      rx_tail_core[s] = 0;
+      rx_paused[s] = 0;
+      tails_done[s] = 0;
+      tail_words[s] = 0;
       request_moved[s] = 0;
       request_auto[s] = 0;
       request_mask[s] = s == HU ? 16'h7FFF : 16'hFFFF;
@@ -1261,6 +1378,7 @@ module chert_epr_tb;
       rx_valid[s] = 0;
       rx_data[s] = 0;
       rx_ep[s] = 0;
+      rx_first[s] = 0;
       rx_last[s] = 0;
       rx_bytes[s] = 0;
       rx_abort[s] = 0;
@@ -1276,6 +1394,8 @@ module chert_epr_tb;
         in_wait[s][e] = 0;
         erdy_wait[s][0][e] = 0;
         erdy_wait[s][1][e] = 0;
+        erdy_count[s][0][e] = 0;
+        erdy_count[s][1][e] = 0;
       end
     end
     for (int k = 0; k < 4; k++)
@@ -1319,16 +1439,65 @@ module chert_epr_tb;
     first_cycle_check = 1;
   endtask
 
-  // Resets are moved just after a rising edge of link_clk, so the falling
-  // edge that follows already sees the ports in their reset state.
-  task automatic pulse_reset(bit core, int cycles, bit access);
+  // A link reset falls or rises between a rising and a falling edge of
+  // link_clk, so the falling edge that follows already sees the ports in
+  // their new state. The phase is counted from a rising edge of core_clk, and
+  // link_clk is stretched once where the two windows do not meet. A core
+  // reset may fall at any phase of link_clk.
+  task automatic reset_edge(bit core, bit level, real phase);
+    real offset;
     @(posedge link_clk);
-    #1;
+    if (phase < 0.0)
+      offset = 1.0;
+    else if (core)
+      offset = phase;
+    else begin
+      offset = phase - ($realtime - last_core_rise);
+      while (offset < 0.0)
+        offset += core_period;
+      if (offset < 0.2 || offset > 3.8) begin
+        link_shift = offset - 2.0;
+        if (link_shift < 0.0)
+          link_shift += core_period;
+        @(posedge link_clk);
+        offset = 2.0;
+      end
+    end
+    #(offset);
     if (core)
-      core_rst_n = 0;
+      core_rst_n = level;
     else
-      link_rst_n = 0;
+      link_rst_n = level;
+  endtask
+
+  // A controller may hold the tail of a cut packet back, or give it up and
+  // start a new packet.
+  task automatic reset_fall(bit core, real phase = -1.0, bit pause_tails = 0, bit give_up_tails = 0);
+    reset_edge(core, 0, phase);
     reset_bookkeeping(core);
+    for (int s = 0; s < 2; s++)
+      if (give_up_tails && rx_tail[s]) begin
+        if (core)
+          model.dropped_slack++;
+        rx_tail[s] = 0;
+        rx_tail_core[s] = 0;
+        rx_job[s] = null;
+        tails_done[s]++;
+      end else if (pause_tails)
+        rx_paused[s] = rx_tail[s];
+  endtask
+
+  task automatic reset_rise(bit core, real phase = -1.0);
+    reset_edge(core, 1, phase);
+    if (!core)
+      live_hold = 600;
+    first_cycle_check = 1;
+  endtask
+
+  // With access set, a packet and an IN request are offered in the first
+  // cycle after the release.
+  task automatic pulse_reset(bit core, int cycles, bit access, real fall_phase = -1.0, real rise_phase = -1.0);
+    reset_fall(core, fall_phase);
     wait_link(cycles);
     if (access) begin
       rx_job_c job = make_job(1, 20);
@@ -1336,15 +1505,7 @@ module chert_epr_tb;
       rx_jobs[PH].push_back(job);
       request_jobs[HU].push_back(16 + 1);
     end
-    @(posedge link_clk);
-    #1;
-    if (core)
-      core_rst_n = 1;
-    else begin
-      link_rst_n = 1;
-      live_hold = 600;
-    end
-    first_cycle_check = 1;
+    reset_rise(core, rise_phase);
   endtask
 
   task automatic check_free_pages(string where);
@@ -1371,6 +1532,22 @@ module chert_epr_tb;
       send(side, 1 + $urandom_range(3), $urandom_range(longest, shortest));
   endfunction
 
+  function automatic void mapped_traffic(int count);
+    int endpoints [$];
+    for (int s = 0; s < 2; s++)
+      for (int e = 0; e < 16; e++) begin
+        map_entry_t entry;
+        if (model.lookup(s, OUT, e, entry))
+          endpoints.push_back(16 * s + e);
+      end
+    for (int k = 0; k < count; k++) begin
+      int pick = endpoints[$urandom_range(endpoints.size() - 1)];
+      map_entry_t entry;
+      void'(model.lookup(pick / 16, OUT, pick % 16, entry));
+      send(pick / 16, pick % 16, $urandom_range(int'(entry.max_packet), 1));
+    end
+  endfunction
+
   // Waits until data packets are under way on both RX streams and on one TX
   // stream, after a few have gone through.
   task automatic wait_mid_traffic(int limit);
@@ -1390,34 +1567,107 @@ module chert_epr_tb;
     read_register(REG_PIPE_STATUS + pipe, value, 0);
   endtask
 
-  // After a link reset the model learns what survived from a drained block.
-  task automatic resync_after_link_reset();
+  // DROPPED may lag the model by the drops it could not be sure of.
+  task automatic check_dropped(string when);
     logic [31:0] value;
-    drain(20000);
-    for (int p = 0; p < 8; p++) begin
-      int out_side;
-      int out_ep;
-      map_entry_t entry;
-      read_status_loose(p, value);
-      if (value[12:8] != 0)
-        report($sformatf("pipe %0d: %0d packets left queued after a drain", p, value[12:8]));
-      while (model.pipe_queue[p].size() > 0) begin
-        if (!model.pipe_queue[p][0].optional)
-          report($sformatf("pipe %0d: a packet queued before the link reset was never offered", p));
-        void'(model.pipe_queue[p].pop_front());
-        model.held[p]--;
-      end
-      if (model.pipe_endpoint(p, OUT, out_side, out_ep, entry) && value[4:0] != 5'(int'(entry.burst) + 1))
-        report($sformatf("pipe %0d: %0d credits after a link reset and a drain, expected %0d", p, value[4:0], int'(entry.burst) + 1));
-      model.held[p] = 0;
-      model.uncertain[p] = 0;
-    end
     read_register(REG_DROPPED, value, 0);
+    $display("DROPPED reads %0d %s (model %0d to %0d)", value, when, model.dropped, model.dropped + model.dropped_slack);
     if (value < model.dropped || value > model.dropped + model.dropped_slack)
-      report($sformatf("DROPPED reads %0d after a link reset, expected %0d to %0d", value, model.dropped, model.dropped + model.dropped_slack));
+      report($sformatf("DROPPED reads %0d %s, expected %0d to %0d", value, when, model.dropped, model.dropped + model.dropped_slack));
     model.dropped = value;
     model.dropped_slack = 0;
+  endtask
+
+  task automatic expect_free_pages(int pages, string when);
+    logic [31:0] value;
+    read_register(REG_FREE_PAGES, value, 0);
+    if (value != pages)
+      report($sformatf("FREE_PAGES reads %0d %s, expected %0d", value, when, pages));
+  endtask
+
+  // After a link reset or a switch under traffic the model learns what
+  // survived from a drained block.
+  task automatic resync(string when);
+    command_t list [$];
+    int pipes [$];
+    drain(20000);
+    for (int p = 0; p < PIPE_SLOTS; p++) begin
+      int side;
+      int ep;
+      map_entry_t entry;
+      if (model.pipe_queue[p].size() > 0 || model.pipe_endpoint(p, OUT, side, ep, entry))
+        pipes.push_back(p);
+    end
+    for (int first = 0; first < pipes.size(); first += 4) begin
+      list.delete();
+      for (int k = first; k < first + 4 && k < pipes.size(); k++)
+        list.push_back(command(OP_READ_REG, REG_PIPE_STATUS + pipes[k]));
+      configure(list, 0);
+      for (int k = first; k < first + 4 && k < pipes.size(); k++) begin
+        logic [31:0] value = answer_words[3 * (k - first) + 1];
+        int p = pipes[k];
+        int side;
+        int ep;
+        map_entry_t entry;
+        if (value[12:8] != 0)
+          report($sformatf("pipe %0d: %0d packets left queued after a drain %s", p, value[12:8], when));
+        while (model.pipe_queue[p].size() > 0) begin
+          if (!model.pipe_queue[p][0].optional)
+            report($sformatf("pipe %0d: a packet queued %s was never offered", p, when));
+          void'(model.pipe_queue[p].pop_front());
+        end
+        if (model.pipe_endpoint(p, OUT, side, ep, entry) && value[4:0] != 5'(int'(entry.burst) + 1))
+          report($sformatf("pipe %0d: %0d credits after a drain %s, expected %0d", p, value[4:0], when, int'(entry.burst) + 1));
+        model.held[p] = 0;
+        model.uncertain[p] = 0;
+      end
+    end
+    check_dropped(when);
     model.erdy_loose = 0;
+  endtask
+
+  // Every mapped OUT endpoint sends burst + 1 packets while no IN endpoint
+  // is asked, which takes every credit. Packets of max_packet (length 0)
+  // also take every page on a map that fills the budget. Then the block is
+  // drained.
+  task automatic credit_sweep(string when, int length = 0);
+    bit auto_saved [2];
+    int waited;
+    for (int s = 0; s < 2; s++) begin
+      auto_saved[s] = request_auto[s];
+      request_auto[s] = 0;
+    end
+    wait_idle(6000);
+    for (int s = 0; s < 2; s++)
+      for (int e = 0; e < 16; e++) begin
+        map_entry_t entry;
+        if (model.lookup(s, OUT, e, entry))
+          for (int k = 0; k <= int'(entry.burst); k++)
+            send(s, e, length > 0 ? length : int'(entry.max_packet));
+      end
+    waited = 0;
+    while ((rx_jobs[PH].size() > 0 || rx_job[PH] != null || rx_jobs[HU].size() > 0 || rx_job[HU] != null) && waited < 20000) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    if (waited >= 20000)
+      report($sformatf("credits missing %s: packets up to burst + 1 not taken after %0d cycles", when, waited));
+    wait_link(100);
+    for (int s = 0; s < 2; s++)
+      for (int e = 0; e < 16; e++) begin
+        map_entry_t entry;
+        if (model.lookup(s, OUT, e, entry) && out_ready[s][e])
+          report($sformatf("%s out_ready[%0d] still 1 after burst + 1 packets %s", side_name(s), e, when));
+        if (model.lookup(s, IN, e, entry) && !in_ready[s][e])
+          report($sformatf("%s in_ready[%0d] 0 with packets queued %s", side_name(s), e, when));
+      end
+    expect_free_pages(model.free_pages(), {"with every credit taken ", when});
+    for (int s = 0; s < 2; s++)
+      request_auto[s] = 1;
+    drain(40000);
+    for (int s = 0; s < 2; s++)
+      request_auto[s] = auto_saved[s];
+    expect_free_pages(256, {"after a drain ", when});
   endtask
 
   task automatic wait_handover(int port, int count, int limit);
@@ -1656,9 +1906,80 @@ module chert_epr_tb;
   endtask
 
   // EACH RESET ALONE IN MID-TRAFFIC
+  task automatic wait_rx_words(int side, int words, int limit);
+    int waited = 0;
+    while (!(mon_rx_active[side] && mon_rx_data[side].size() >= 4 * words) && waited < limit) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    if (waited >= limit)
+      report($sformatf("%s RX never reached word %0d", side_name(side), words));
+  endtask
+
+  task automatic wait_tail(int side, int count, int limit);
+    int waited = 0;
+    while (tails_done[side] < count && waited < limit) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    if (waited >= limit)
+      report($sformatf("%s RX tail of the cut packet not taken after %0d cycles", side_name(side), limit));
+  endtask
+
+  // Pages, credits and data after a reset: the block drains, every credit
+  // is taken and given back on every pipe, and every page comes back.
+  task automatic check_after_reset(string when, int length = 0);
+    resync(when);
+    expect_free_pages(256, when);
+    credit_sweep(when, length);
+  endtask
+
+  // A packet of 256 words is cut after word 100, and the controller either
+  // sends the other 156 words or starts a new packet in their place. After a
+  // core reset the tail waits for the new map, so that a tail taken for a
+  // packet would be queued.
+  task automatic cut_at_word_100(bit core, real phase, bit give_up);
+    string when = core ? "after a core reset cut a packet at word 100" : "after a link reset cut a packet at word 100";
+    int tails = tails_done[PH];
+    if (give_up)
+      when = {when, " and the controller started a new one"};
+    else
+      when = {when, " and the controller sent the rest"};
+    wait_idle(6000);
+    request_mask[HU][1] = 0;
+    write_register(REG_DROPPED, 0);
+    send(PH, 1, 1024);
+    wait_rx_words(PH, 99, 4000);
+    reset_fall(core, phase, core, give_up);
+    wait_link(20);
+    reset_rise(core);
+    if (core) begin
+      wait_open(4000);
+      start_block();
+      rx_paused[PH] = 0;
+    end
+    if (give_up)
+      send(PH, 1, 64);
+    else begin
+      wait_tail(PH, tails + 1, 2000);
+      $display("%s: %0d words of the tail taken after the release", when, tail_words[PH]);
+    end
+    wait_link(200);
+    if (!give_up && in_ready[HU][1])
+      report($sformatf("hu in_ready[1] is 1 %s", when));
+    request_mask[HU][1] = 1;
+    if (!give_up)
+      send(PH, 1, 64);
+    resync(when);
+    if (!core && model.dropped != 1)
+      report($sformatf("DROPPED reads %0d %s, expected 1", model.dropped, when));
+  endtask
+
   task automatic test_resets();
+    real core_phases [$] = '{1.3, 5.9};
+    real link_phases [$] = '{0.7, 2.5, 4.3, 6.1};
     logic [63:0] value;
-    logic [31:0] word;
+    int cut_words;
     standard_plan();
     start_block();
     request_auto[PH] = 1;
@@ -1673,35 +1994,49 @@ module chert_epr_tb;
     wait_handover(0, 1, 400);
     claim_ph_want[0] = 0;
 
-    // core reset
-    random_traffic(PH, 30, 40, 1024);
-    random_traffic(HU, 30, 40, 1024);
-    wait_mid_traffic(20000);
-    $display("core reset at %0.1f ns", $realtime);
-    pulse_reset(1, 20, 1);
-    wait_open(4000);
-    if (ending_words[PH] + ending_words[HU] == 0)
-      report("no TX packet was cut by the core reset; the test missed its case");
-    start_block();
-    if (model.dropped != 1)
-      report($sformatf("the packet offered at the core reset release was not dropped (model count %0d)", model.dropped));
-    if (po_owner_hu !== 4'hF || po_settled !== 4'hF)
-      report($sformatf("ports %b, settled %b after a core reset", po_owner_hu, po_settled));
+    // core resets with TX busy, at two phases of link_clk
+    foreach (core_phases[i]) begin
+      string when = $sformatf("after core reset %0d", i + 1);
+      cut_words = ending_words[PH] + ending_words[HU];
+      random_traffic(PH, 30, 40, 1024);
+      random_traffic(HU, 30, 40, 1024);
+      wait_mid_traffic(20000);
+      note($sformatf("core reset, %0.1f ns after a link_clk edge", core_phases[i]));
+      pulse_reset(1, 20, 1, core_phases[i]);
+      wait_open(4000);
+      wait_until_sent(PH, 4000);
+      if (ending_words[PH] + ending_words[HU] == cut_words)
+        report("no TX packet was cut by the core reset; the test missed its case");
+      start_block();
+      if (model.dropped != 1)
+        report($sformatf("the packet offered at the core reset release was not dropped (model count %0d)", model.dropped));
+      if (i == 0 && (po_owner_hu !== 4'hF || po_settled !== 4'hF))
+        report($sformatf("ports %b, settled %b after a core reset", po_owner_hu, po_settled));
+      check_dropped(when);
+      check_after_reset(when, i == 0 ? 0 : 64);
+    end
+    cut_at_word_100(1, 3.3, 0);
+    cut_at_word_100(1, 6.8, 1);
 
     // port 1 goes to the phone and stays there through the link and TAP resets
     claim_ph_want[1] = 1;
     wait_handover(1, handovers + 1, 400);
     claim_ph_want[1] = 0;
-    random_traffic(PH, 30, 1, 1024);
-    random_traffic(HU, 30, 1, 1024);
-    wait_mid_traffic(20000);
 
-    // link reset
-    $display("link reset at %0.1f ns", $realtime);
-    pulse_reset(0, 20, 1);
-    random_traffic(PH, 10, 1, 600);
-    random_traffic(HU, 10, 1, 600);
-    resync_after_link_reset();
+    // link resets with phone RX busy, at four phases of core_clk
+    foreach (link_phases[i]) begin
+      string when = $sformatf("after link reset %0d", i + 1);
+      random_traffic(PH, 30, 1, 1024);
+      random_traffic(HU, 30, 1, 1024);
+      wait_mid_traffic(20000);
+      note($sformatf("link reset, %0.1f ns after a core_clk edge", link_phases[i]));
+      pulse_reset(0, 20, 1, link_phases[i], link_phases[(i + 1) % 4]);
+      random_traffic(PH, 10, 1, 600);
+      random_traffic(HU, 10, 1, 600);
+      check_after_reset(when, i % 2 == 0 ? 0 : 64);
+    end
+    cut_at_word_100(0, 1.9, 0);
+    cut_at_word_100(0, 5.2, 1);
 
     // TAP reset while IDCODE is shifted, with traffic checked throughout
     random_traffic(PH, 30, 1, 1024);
@@ -1734,10 +2069,32 @@ module chert_epr_tb;
       report($sformatf("no ERDY on %s %s %0d %s", side_name(side), dir == IN ? "IN" : "OUT", ep, what));
   endtask
 
+  task automatic wait_mapped_erdy(string what);
+    for (int s = 0; s < 2; s++)
+      for (int e = 0; e < 16; e++) begin
+        map_entry_t entry;
+        if (model.lookup(s, OUT, e, entry) && entry.kind != KIND_ISO)
+          wait_erdy(s, OUT, e, 400, what);
+      end
+  endtask
+
+  // Only head-unit OUT 15 may be ready before the first map load.
+  task automatic check_unmapped(int cycles, string when);
+    for (int k = 0; k < cycles; k++) begin
+      @(negedge link_clk);
+      if (out_ready[PH] != 0 || in_ready[PH] != 0 || in_ready[HU] != 0 || out_ready[HU] != 16'h8000) begin
+        report($sformatf("ready bits %s with no map loaded: phone out %04h in %04h, head out %04h in %04h",
+                         when, out_ready[PH], in_ready[PH], out_ready[HU], in_ready[HU]));
+        break;
+      end
+    end
+  endtask
+
   task automatic test_erdy();
     rx_job_c job;
     command_t list [$];
     int base;
+    int answers;
     standard_plan();
     start_block();
     erdy_stall[PH] = 30;
@@ -1758,6 +2115,22 @@ module chert_epr_tb;
         report("model: first load did not mark the IN endpoints");
     send(PH, 1, 200);
     wait_erdy(HU, IN, 1, 400, "for data after NRDY and a core reset");
+    drain(4000);
+
+    // NRDY on a full phone OUT endpoint, then a core reset: nothing but
+    // OUT 15 is ready until the map load, whose ERDY answers the NRDY
+    wait_idle(2000);
+    for (int k = 0; k < 4; k++)
+      send(PH, 2, 64);
+    wait_until_sent(PH, 4000);
+    wait_link(100);
+    nrdy_jobs[PH].push_back(2);
+    wait_link(40);
+    pulse_reset(1, 10, 0, 4.7);
+    wait_open(4000);
+    check_unmapped(300, "after a core reset");
+    start_block();
+    wait_erdy(PH, OUT, 2, 400, "after the map load, for an NRDY seen before a core reset");
     drain(4000);
 
     // NRDY on IN 15 and OUT 15 before the answer is queued
@@ -1782,6 +2155,56 @@ module chert_epr_tb;
     while (model.answers_seen == base)
       @(posedge link_clk);
     wait_erdy(HU, OUT, CFG_EP, 400, "after the answer was sent");
+
+    // a command offered on OUT 15 during a core reset sees NRDY, and the
+    // ERDY after the release lets it go
+    wait_idle(2000);
+    reset_fall(1, 2.2);
+    wait_link(6);
+    list.delete();
+    list.push_back(command(OP_READ_REG, REG_ID));
+    job = command_job(list);
+    job.nrdy = 1;
+    rx_jobs[HU].push_back(job);
+    request_jobs[HU].push_back(CFG_EP);
+    wait_link(20);
+    if (!job.nrdy_sent)
+      report("bench: no NRDY on OUT 15 during the core reset");
+    answers = model.answers_seen;
+    reset_rise(1);
+    base = 0;
+    while (model.answers_seen == answers && base < 4000) begin
+      @(posedge link_clk);
+      base++;
+    end
+    if (model.answers_seen == answers)
+      report("a command refused with NRDY during a core reset got no ERDY on OUT 15 or no answer");
+    wait_erdy(HU, IN, CFG_EP, 400, "after a core reset, once an answer waited");
+    start_block();
+
+    // NRDY on phone IN 1, a packet arrives and its ERDY goes, then a link
+    // reset: in_ready[1] comes back and another ERDY follows
+    wait_idle(2000);
+    nrdy_jobs[PH].push_back(16 + 1);
+    wait_link(40);
+    send(HU, 1, 300);
+    wait_erdy(PH, IN, 1, 400, "after data reached an endpoint that saw NRDY");
+    wait_link(100);
+    base = erdy_count[PH][IN][1];
+    pulse_reset(0, 20, 0, 3.1);
+    answers = 0;
+    while (!in_ready[PH][1] && answers < 600) begin
+      @(posedge link_clk);
+      answers++;
+    end
+    if (!in_ready[PH][1])
+      report("ph in_ready[1] not back 600 cycles after a link reset with its packet queued");
+    wait_erdy(PH, IN, 1, 600, "after a link reset with a packet queued");
+    wait_erdy(HU, OUT, CFG_EP, 600, "after a link reset");
+    if (erdy_count[PH][IN][1] == base)
+      report("no ERDY on ph IN 1 after a link reset");
+    resync("after a link reset");
+    wait_erdy(HU, IN, CFG_EP, 400, "after a link reset, once an answer waited");
 
     // NRDY, then a map switch that moves both endpoints
     wait_idle(2000);
@@ -1809,9 +2232,13 @@ module chert_epr_tb;
     load_map(0);
     wait_erdy(PH, OUT, 2, 400, "pending under the old map");
     wait_erdy(HU, IN, 3, 400, "pending under the old map");
-    for (int k = 0; k < 4; k++)
-      request_jobs[HU].push_back(6);
-    wait_idle(6000);
+    wait_mapped_erdy("after a map switch");
+    wait_link(100);
+    if (in_ready[HU][6])
+      report("hu in_ready[6] is 1 after a switch that should have dropped the packets queued on its pipe");
+    expect_free_pages(256, "after a switch dropped four queued packets");
+    check_dropped("after a switch dropped four queued packets");
+    send(PH, 6, 100);
     send(PH, 7, 100);
     drain(4000);
     wait_link(200);
@@ -1910,18 +2337,266 @@ module chert_epr_tb;
     wait_link(100);
     if (in_ready[HU][1])
       report("head IN 1 still ready after its pipe moved");
-    request_jobs[HU].push_back(6);
-    request_jobs[HU].push_back(6);
+    if (in_ready[HU][6])
+      report("head IN 6 ready after a switch that should have dropped the packets queued on its pipe");
     send(PH, 5, 77);
     request_jobs[HU].push_back(6);
     wait_until_sent(HU, 40000);
-    drain(20000);
+    resync("after a switch under head-unit traffic");
+    expect_free_pages(256, "after a switch under head-unit traffic");
     list = '{command(OP_WRITE_MAP, 16'h0000, 32'h0), command(OP_WRITE_MAP, 16'h0020, 32'h0),
              command(OP_READ_MAP, 16'h0020), command(OP_READ_REG, REG_MAP_SELECT)};
     configure(list, 1);
     final_checks();
     while (!owner_done)
       @(posedge core_clk);
+  endtask
+
+  // MAP SWITCH
+  function automatic void route(int side, int out_ep, int pipe, int in_ep, int max_packet, int burst);
+    plan[side][OUT * 16 + out_ep] = make_entry(pipe, KIND_BULK, max_packet, burst, 0);
+    plan[1 - side][IN * 16 + in_ep] = make_entry(pipe, KIND_BULK, max_packet, burst, 0);
+  endfunction
+
+  // Map 1 pairs head OUT 3 with phone IN 2 through pipe 5 and gives head
+  // OUT 4 sixteen credits of 64 bytes. Map 0 binds phone IN 2 to the empty
+  // pipe 7 and gives head OUT 4 two credits of 1024 bytes. Pipes 0 and 4
+  // are the same in both.
+  function automatic void switch_plan(int map);
+    clear_plan();
+    route(PH, 1, 0, 1, 1024, 3);
+    route(HU, 1, 4, 1, 1024, 3);
+    if (map == 1) begin
+      route(HU, 3, 5, 2, 1024, 3);
+      route(HU, 4, 3, 4, 64, 15);
+      route(HU, 6, 7, 6, 1024, 3);
+    end else begin
+      route(HU, 6, 7, 2, 1024, 3);
+      route(HU, 3, 5, 3, 1024, 3);
+      route(HU, 4, 3, 4, 1024, 1);
+    end
+  endfunction
+
+  int  request_delay;
+  bit  request_offered;
+  bit  request_done;
+
+  task automatic test_switch();
+    int delays [$] = '{0, 2, 4, 6, 8, 10, 12, 16, 20, 28, 40, 60};
+    command_t list [$];
+    int base;
+    int answered;
+    int waited;
+    switch_plan(1);
+    start_block();
+    switch_plan(0);
+    write_map(0);
+    request_auto[PH] = 1;
+    request_auto[HU] = 1;
+    request_mask[PH] = 16'h0002;
+    request_mask[HU] = 16'h0002;
+    wait_idle(2000);
+
+    // a 1024-byte packet waits on phone IN 2 and five 64-byte packets on
+    // phone IN 4 when the switch comes
+    send(HU, 3, 1024);
+    for (int k = 0; k < 5; k++)
+      send(HU, 4, 64);
+    wait_idle(4000);
+    if (!in_ready[PH][2] || !in_ready[PH][4])
+      report("bench: packets not queued on phone IN 2 and IN 4 before the switch");
+    expect_free_pages(243, "with six packets queued");
+    write_register(REG_DROPPED, 0);
+    note("map switch with packets queued");
+    load_map(0);
+    if (in_ready[PH][2])
+      report("ph in_ready[2] still 1 after IN 2 moved to an empty pipe");
+    if (in_ready[PH][4])
+      report("ph in_ready[4] still 1 after a switch that should have dropped its queued packets");
+    wait_mapped_erdy("after a map switch");
+    wait_idle(4000);
+    expect_free_pages(256, "after a switch dropped six queued packets");
+    check_dropped("after a switch dropped six queued packets");
+    list = '{command(OP_READ_REG, REG_PIPE_STATUS + 3), command(OP_READ_REG, REG_PIPE_STATUS + 5),
+             command(OP_READ_REG, REG_PIPE_STATUS + 7), command(OP_READ_REG, REG_PIPE_STATUS + 0)};
+    configure(list, 1);
+
+    // head OUT 4 now has two credits of 1024 bytes, not sixteen of 64
+    base = rx_done[HU];
+    for (int k = 0; k < 3; k++)
+      send(HU, 4, 1024);
+    wait_link(800);
+    if (rx_done[HU] - base != 2)
+      report($sformatf("head OUT 4 took %0d packets of 1024 bytes after the switch, its new burst allows 2", rx_done[HU] - base));
+    if (out_ready[HU][4])
+      report("hu out_ready[4] is 1 with both credits of the new map taken");
+    request_mask[PH][4] = 1;
+    drain(6000);
+    request_mask[PH][4] = 0;
+
+    // a phone request on IN 2 raised near the switch: it is taken and, if it
+    // took the count, answered with the old packet
+    answered = 0;
+    foreach (delays[i]) begin
+      load_map(1);
+      wait_out_ready(400);
+      wait_idle(2000);
+      send(HU, 3, 1024);
+      wait_idle(4000);
+      base = tx_done[PH];
+      request_delay = delays[i];
+      request_offered = 0;
+      request_done = 0;
+      fork
+        begin
+          wait_link(request_delay);
+          if (in_ready[PH][2]) begin
+            request_jobs[PH].push_back(16 + 2);
+            request_offered = 1;
+          end
+          request_done = 1;
+        end
+      join_none
+      load_map(0);
+      waited = 0;
+      while (!request_done && waited < 200) begin
+        @(posedge link_clk);
+        waited++;
+      end
+      wait_idle(4000);
+      answered += tx_done[PH] - base;
+      if (in_ready[PH][2])
+        report("ph in_ready[2] is 1 after the switch to the empty pipe");
+      expect_free_pages(256, $sformatf("after a switch with a phone request %0d cycles after MAP_SELECT", delays[i]));
+    end
+    $display("phone requests near the switch: %0d of %0d answered with the old packet", answered, delays.size());
+
+    // a switch under traffic on the pipes that both maps keep
+    load_map(1);
+    wait_out_ready(400);
+    request_mask[PH] = 16'hFFFF;
+    request_mask[HU] = 16'h7FFF;
+    for (int k = 0; k < 12; k++) begin
+      send(PH, 1, $urandom_range(1024, 1));
+      send(HU, 1, $urandom_range(1024, 1));
+    end
+    waited = 0;
+    while (!(mon_rx_active[PH] && rx_word[PH] > 8 && mon_rx_active[HU] && rx_word[HU] > 8 && rx_ep[HU] != CFG_EP) && waited < 20000) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    note("map switch under traffic");
+    load_map(0);
+    resync("after a switch under traffic");
+    credit_sweep("after a switch under traffic");
+    final_checks();
+  endtask
+
+  // PAGE BUDGET
+  // Pipes 0, 5, 2, 7 and 1 take 32 + 32 + 128 + 56 + 8 = 256 pages.
+  function automatic void budget_plan();
+    clear_plan();
+    route(PH, 1, 0, 1, 1024, 3);
+    route(HU, 2, 5, 2, 1024, 3);
+    route(PH, 3, 2, 3, 1024, 15);
+    route(HU, 4, 7, 4, 1024, 6);
+    route(PH, 5, 1, 5, 200, 3);
+  endfunction
+
+  task automatic wait_sent(int limit);
+    wait_until_sent(PH, limit);
+    wait_until_sent(HU, limit);
+    wait_link(100);
+  endtask
+
+  task automatic test_budget();
+    rx_job_c job;
+    logic [31:0] value;
+    budget_plan();
+    start_block();
+    request_auto[PH] = 1;
+    request_auto[HU] = 1;
+    request_mask[PH] = 0;
+    request_mask[HU] = 0;
+    wait_idle(2000);
+
+    // one page over the budget is refused and nothing changes
+    route(PH, 6, 3, 6, 128, 0);
+    write_map(0);
+    send(PH, 1, 500);
+    send(PH, 1, 500);
+    wait_sent(4000);
+    note("MAP_SELECT of a map of 257 pages");
+    write_register(REG_MAP_SELECT, 0);
+    if (answer_words.size() != 3 || answer_words[0][23:16] != 8'd4)
+      report("MAP_SELECT of a map of 257 pages not refused with status 4");
+    read_register(REG_MAP_SELECT, value);
+    wait_link(200);
+    if (!in_ready[HU][1])
+      report("hu in_ready[1] fell after a refused MAP_SELECT");
+    expect_free_pages(248, "after a refused MAP_SELECT");
+    request_mask[PH] = 16'hFFFF;
+    request_mask[HU] = 16'h7FFF;
+    drain(6000);
+
+    // entries of head OUT 15 and invalid entries take no part in the budget
+    budget_plan();
+    plan[HU][OUT * 16 + CFG_EP] = make_entry(9, KIND_BULK, 1024, 15, 0);
+    plan[PH][OUT * 16 + 9] = make_entry(10, KIND_BULK, 1024, 15, 0);
+    plan[PH][OUT * 16 + 9].valid = 0;
+    write_map(0);
+    write_register(REG_MAP_SELECT, 0);
+    if (answer_words.size() != 3 || answer_words[0][23:16] != 8'd0)
+      report("MAP_SELECT of a map of 256 pages with a head OUT 15 entry not taken");
+    live_hold = 300;
+    wait_out_ready(400);
+    request_mask[PH] = 0;
+    request_mask[HU] = 0;
+    wait_idle(2000);
+
+    // every pipe full but for one credit on pipes 0, 5, 7 and 1
+    for (int k = 0; k < 16; k++)
+      send(PH, 3, 1024);
+    for (int k = 0; k < 3; k++) begin
+      send(PH, 1, 1024);
+      send(HU, 2, 1024);
+      send(PH, 5, 200);
+    end
+    for (int k = 0; k < 6; k++)
+      send(HU, 4, 1024);
+    wait_sent(20000);
+    expect_free_pages(26, "with all but four credits taken");
+
+    // maximum-size packets start on both RX streams in one cycle
+    send(PH, 1, 1024);
+    send(HU, 2, 1024);
+    wait_rx_words(PH, 1, 200);
+    if (!mon_rx_active[HU] || rx_start_cycle[PH] != rx_start_cycle[HU])
+      report("bench: the two maximum-size packets did not start together");
+    wait_sent(4000);
+    expect_free_pages(10, "after two maximum-size packets at once");
+
+    // a packet over max_packet beside the last credit of pipe 7
+    write_register(REG_DROPPED, 0);
+    job = make_job(5, 1024);
+    rx_jobs[PH].push_back(job);
+    send(HU, 4, 1024);
+    wait_sent(4000);
+    expect_free_pages(2, "after an over-long packet was dropped beside a full one");
+    read_register(REG_DROPPED, value);
+    if (value != 1)
+      report($sformatf("DROPPED reads %0d after one over-long packet, expected 1", value));
+    if (!out_ready[PH][5])
+      report("ph out_ready[5] is 0 after its over-long packet was dropped");
+    send(PH, 5, 200);
+    wait_sent(4000);
+    expect_free_pages(0, "with every credit taken");
+    request_mask[PH] = 16'hFFFF;
+    request_mask[HU] = 16'h7FFF;
+    drain(40000);
+    expect_free_pages(256, "after the full budget drained");
+    mapped_traffic(24);
+    final_checks();
   endtask
 
   // ECC AND DROPS
@@ -2008,6 +2683,12 @@ module chert_epr_tb;
     job = make_job(12, 8);
     job.force_start = 1;
     rx_jobs[HU].push_back(job);
+
+    // a first word inside an open packet ends that packet as cut
+    job = make_job(1, 100);
+    job.stop_after = 10;
+    rx_jobs[HU].push_back(job);
+    send(HU, 1, 40);
     wait_until_sent(PH, 4000);
     wait_until_sent(HU, 4000);
     wait_link(60);
@@ -2022,8 +2703,8 @@ module chert_epr_tb;
     if (tx_started[HU] + ending_words[HU] != base)
       report("hu TX: a request on an empty endpoint was answered");
 
-    if (model.dropped != 8)
-      report($sformatf("bench: %0d drops counted by the model, 8 sent", model.dropped));
+    if (model.dropped != 9)
+      report($sformatf("bench: %0d drops counted by the model, 9 sent", model.dropped));
     read_register(REG_DROPPED, value);
     list = '{command(OP_WRITE_REG, REG_DROPPED, 0), command(OP_READ_REG, REG_DROPPED)};
     configure(list, 1);
@@ -2251,7 +2932,7 @@ module chert_epr_tb;
     $display("test %s, core_clk %0.4f ns, link_clk %0.6f ns, seed %0d", test_name, core_period, link_period, seed);
     power_on();
     started = 1;
-    if (!(test_name inside {"workload", "latency", "short", "resets", "erdy", "config", "ecc", "iso", "mbist", "lock"}))
+    if (!(test_name inside {"workload", "latency", "short", "resets", "erdy", "config", "ecc", "iso", "mbist", "lock", "switch", "budget"}))
       fail_now($sformatf("unknown test %s", test_name));
   end
 
@@ -2333,6 +3014,22 @@ module chert_epr_tb;
     wait (started);
     if (test_name == "lock") begin
       test_lock();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "switch") begin
+      test_switch();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "budget") begin
+      test_budget();
       finish_run();
     end
   end

@@ -19,6 +19,7 @@ module chert_epr_xcheck_tb;
   logic        ph_rx_ready;
   logic [31:0] ph_rx_data = 0;
   logic [3:0]  ph_rx_ep = 0;
+  logic        ph_rx_first = 0;
   logic        ph_rx_last = 0;
   logic [2:0]  ph_rx_bytes = 0;
   logic        ph_rx_abort = 0;
@@ -26,6 +27,7 @@ module chert_epr_xcheck_tb;
   logic        ph_tx_ready = 1;
   logic [31:0] ph_tx_data;
   logic [3:0]  ph_tx_ep;
+  wire         ph_tx_first;
   logic        ph_tx_last;
   logic [2:0]  ph_tx_bytes;
   logic        ph_tx_abort;
@@ -45,6 +47,7 @@ module chert_epr_xcheck_tb;
   logic        hu_rx_ready;
   logic [31:0] hu_rx_data = 0;
   logic [3:0]  hu_rx_ep = 0;
+  logic        hu_rx_first = 0;
   logic        hu_rx_last = 0;
   logic [2:0]  hu_rx_bytes = 0;
   logic        hu_rx_abort = 0;
@@ -52,6 +55,7 @@ module chert_epr_xcheck_tb;
   logic        hu_tx_ready = 1;
   logic [31:0] hu_tx_data;
   logic [3:0]  hu_tx_ep;
+  wire         hu_tx_first;
   logic        hu_tx_last;
   logic [2:0]  hu_tx_bytes;
   logic        hu_tx_abort;
@@ -84,9 +88,9 @@ module chert_epr_xcheck_tb;
 
   // Every output but the two TX data buses.
   wire [255:0] control = {
-    ph_rx_ready, ph_tx_valid, ph_tx_ep, ph_tx_last, ph_tx_bytes, ph_tx_abort, ph_out_ready, ph_in_ready,
+    ph_rx_ready, ph_tx_valid, ph_tx_ep, ph_tx_first, ph_tx_last, ph_tx_bytes, ph_tx_abort, ph_out_ready, ph_in_ready,
     ph_in_req_ready, ph_erdy_valid, ph_erdy_ep, ph_erdy_in,
-    hu_rx_ready, hu_tx_valid, hu_tx_ep, hu_tx_last, hu_tx_bytes, hu_tx_abort, hu_out_ready, hu_in_ready,
+    hu_rx_ready, hu_tx_valid, hu_tx_ep, hu_tx_first, hu_tx_last, hu_tx_bytes, hu_tx_abort, hu_out_ready, hu_in_ready,
     hu_in_req_ready, hu_erdy_valid, hu_erdy_ep, hu_erdy_in,
     po_owner_hu, po_settled, po_disc_req, tdo, scan_out};
 
@@ -110,12 +114,14 @@ module chert_epr_xcheck_tb;
     words[0] = 32'h0200_0000;
     words[1] = 0;
     words[2] = 0;
-    while (hu_out_ready[15] !== 1'b1)
+    do
       @(negedge link_clk);
+    while (hu_out_ready[15] !== 1'b1);
     for (int w = 0; w < 3; w++) begin
       hu_rx_valid = 1;
       hu_rx_ep = 15;
       hu_rx_data = words[w];
+      hu_rx_first = w == 0;
       hu_rx_last = w == 2;
       hu_rx_bytes = w == 2 ? 3'd4 : 3'd4;
       @(posedge link_clk);
@@ -124,6 +130,7 @@ module chert_epr_xcheck_tb;
       @(negedge link_clk);
     end
     hu_rx_valid = 0;
+    hu_rx_first = 0;
     hu_rx_last = 0;
     while (hu_in_ready[15] !== 1'b1)
       @(negedge link_clk);

@@ -100,7 +100,9 @@ package epr_model_pkg;
 
   class packet_c;
     byte unsigned data[$];
-    bit optional;                // may have been lost in a link reset
+    bit optional;                // may have been lost in a link reset or a map switch
+    bit old;                     // queued under a map that is being switched out
+    bit holds_credit;
     int inject;                  // ECC_INJECT pattern applied to its first line
     longint end_cycle;
   endclass
@@ -119,6 +121,8 @@ package epr_model_pkg;
     bit credit;
     int pipe;
     int max_packet;
+    int epoch;                   // map loads ordered before its first word
+    bit window;                  // started while a map switch was running
   endclass
 
   class answer_c;
@@ -133,6 +137,8 @@ package epr_model_pkg;
     bit force_start;             // offer without looking at out_ready
     bit nrdy;                    // report NRDY while out_ready is 0
     bit nrdy_sent;
+    int erdy_mark;               // ERDYs seen on the endpoint when the NRDY went
+    int stop_after;              // words sent before the packet is given up, 0 for all
     int delay;                   // idle cycles before the first word
   endclass
 
@@ -158,8 +164,9 @@ package epr_model_pkg;
     map_entry_t previous_entry[2][32];
     int active_map;
     bit map_loaded;
-    bit first_load;
     bit switching;               // a load was ordered and its answer is not back yet
+    int switch_epoch;
+    rx_context_c open_rx[2];
 
     packet_c pipe_queue[PIPE_SLOTS][$];
     int held[PIPE_SLOTS];
@@ -167,6 +174,7 @@ package epr_model_pkg;
     request_c requests[2][$];
     bit pending[2][2][16];
     bit due[2][2][16];
+    bit may_erdy[2][2][16];      // one ERDY here is allowed without a mark
     bit erdy_loose;
 
     int dropped;
@@ -199,10 +207,20 @@ package epr_model_pkg;
       answers_seen = 0;
       delivered = 0;
       now = 0;
-      core_reset();
+      power_on();
     endfunction
 
     // RESETS
+    // The controllers are reset with both domains, so no NRDY can be lost
+    // there and the ERDYs of endpoint 15 may or may not follow.
+    function void power_on();
+      core_reset();
+      for (int d = 0; d < 2; d++) begin
+        pending[HU][d][CFG_EP] = 0;
+        may_erdy[HU][d][CFG_EP] = 1;
+      end
+    endfunction
+
     function void core_reset();
       for (int p = 0; p < PIPE_SLOTS; p++) begin
         pipe_queue[p].delete();
@@ -219,8 +237,13 @@ package epr_model_pkg;
           for (int e = 0; e < 16; e++) begin
             pending[s][d][e] = 0;
             due[s][d][e] = 0;
+            may_erdy[s][d][e] = 0;
           end
       end
+      pending[HU][OUT][CFG_EP] = 1;
+      pending[HU][IN][CFG_EP] = 1;
+      open_rx[PH] = null;
+      open_rx[HU] = null;
       erdy_loose = 0;
       dropped = 0;
       dropped_slack = 0;
@@ -229,8 +252,8 @@ package epr_model_pkg;
       inject = 0;
       active_map = 0;
       map_loaded = 0;
-      first_load = 1;
       switching = 0;
+      switch_epoch = 0;
       locked = 0;
       cfg_busy = 0;
       cfg_commands = 0;
@@ -250,14 +273,17 @@ package epr_model_pkg;
           if (requests[s][r].has_packet && requests[s][r].pipe >= 0) begin
             int p = requests[s][r].pipe;
             if (r == 0 && tx_cut[s] && pipe_queue[p].size() > 0) begin
-              void'(pipe_queue[p].pop_front());
-              held[p]--;
+              packet_c lost = pipe_queue[p].pop_front();
+              if (lost.holds_credit)
+                held[p]--;
               uncertain[p] = 1;
             end else
               asked[p]++;
           end
         requests[s].delete();
       end
+      open_rx[PH] = null;
+      open_rx[HU] = null;
       for (int p = 0; p < PIPE_SLOTS; p++)
         for (int k = 0; k < pipe_queue[p].size(); k++)
           if (k < asked[p] || pipe_queue[p][k].end_cycle > now - 24) begin
@@ -270,19 +296,29 @@ package epr_model_pkg;
         for (int d = 0; d < 2; d++)
           for (int e = 0; e < 16; e++) begin
             map_entry_t entry;
-            if (lookup(s, d, e, entry))
+            if (lookup(s, d, e, entry) && entry.kind != KIND_ISO)
               pending[s][d][e] = 1;
           end
+      pending[HU][OUT][CFG_EP] = 1;
+      pending[HU][IN][CFG_EP] = 1;
       erdy_loose = 1;
     endfunction
 
+    // A packet that a link reset cuts is dropped and counted. A cut command
+    // packet may or may not count.
     function void rx_cut(rx_context_c rx);
       if (rx == null)
         return;
-      if (rx.credit && !rx.is_config)
-        held[rx.pipe]--;
-      if (!rx.is_config)
+      open_rx[rx.side] = null;
+      if (rx.is_config) begin
         dropped_slack++;
+        if (rx.credit)
+          config_done();
+        return;
+      end
+      if (rx.credit)
+        held[rx.pipe]--;
+      dropped++;
     endfunction
 
     // MAP LOOKUP
@@ -384,19 +420,25 @@ package epr_model_pkg;
         end
         return rx;
       end
-      if (changed_by_switch(side, OUT, ep))
+      if (changed_by_switch(side, OUT, ep) && ready)
         report($sformatf("bench: packet on %s OUT %0d while its mapping changes", side_name(side), ep));
       rx.mapped = lookup(side, OUT, ep, entry);
       rx.credit = ready && rx.mapped;
       rx.pipe = entry.pipe;
       rx.max_packet = entry.max_packet;
+      rx.epoch = switch_epoch;
+      rx.window = switching && rx.credit;
       if (rx.credit)
         held[rx.pipe]++;
+      if (rx.window)
+        uncertain[rx.pipe] = 1;
+      open_rx[side] = rx;
       return rx;
     endfunction
 
     function void rx_end(rx_context_c rx, ref byte unsigned data[$], input bit abort);
       packet_c packet;
+      open_rx[rx.side] = null;
       if (rx.is_config) begin
         if (!rx.credit || abort) begin
           dropped++;
@@ -417,6 +459,11 @@ package epr_model_pkg;
       packet = new();
       packet.data = data;
       packet.end_cycle = now;
+      packet.holds_credit = 1;
+      packet.optional = rx.window;
+      packet.old = rx.epoch != switch_epoch;
+      if (packet.old)
+        packet.optional = 1;
       packet.inject = 0;
       if (data.size() > 0) begin
         packet.inject = inject;
@@ -436,9 +483,17 @@ package epr_model_pkg;
       if (!ready)
         return;
       if (!(side == HU && ep == CFG_EP)) begin
-        if (changed_by_switch(side, IN, ep))
-          report($sformatf("bench: request on %s IN %0d while its mapping changes", side_name(side), ep));
-        if (lookup(side, IN, ep, entry))
+        // A request that still saw in_ready during a switch was taken before
+        // the ready bits fell, so it belongs to the old map.
+        if (changed_by_switch(side, IN, ep)) begin
+          entry = previous_entry[side][IN * 16 + ep];
+          if (entry.valid)
+            request.pipe = entry.pipe;
+          else begin
+            report($sformatf("%s IN %0d: request taken with in_ready set on an endpoint that the old map left unmapped", side_name(side), ep));
+            return;
+          end
+        end else if (lookup(side, IN, ep, entry))
           request.pipe = entry.pipe;
         else begin
           report($sformatf("%s IN %0d: request taken with in_ready set on an unmapped endpoint", side_name(side), ep));
@@ -501,15 +556,17 @@ package epr_model_pkg;
       end
       pipe = request.pipe;
       while (pipe_queue[pipe].size() > 1 && pipe_queue[pipe][0].optional && !same_packet(pipe_queue[pipe][0], data, abort)) begin
-        void'(pipe_queue[pipe].pop_front());
-        held[pipe]--;
+        packet = pipe_queue[pipe].pop_front();
+        if (packet.holds_credit)
+          held[pipe]--;
       end
       if (pipe_queue[pipe].size() == 0) begin
         report($sformatf("%s TX %0d: packet of %0d bytes on pipe %0d, none expected", side_name(side), ep, data.size(), pipe));
         return;
       end
       packet = pipe_queue[pipe].pop_front();
-      held[pipe]--;
+      if (packet.holds_credit)
+        held[pipe]--;
       if (!same_packet(packet, data, abort)) begin
         if (packet.optional)
           report($sformatf("%s TX %0d: packet on pipe %0d matches none that may be left after a link reset", side_name(side), ep, pipe));
@@ -539,11 +596,14 @@ package epr_model_pkg;
     function void erdy(int side, int ep, int dir);
       if (due[side][dir][ep]) begin
         due[side][dir][ep] = 0;
-        pending[side][dir][ep] = 0;
         return;
       end
       if (pending[side][dir][ep]) begin
         pending[side][dir][ep] = 0;
+        return;
+      end
+      if (may_erdy[side][dir][ep]) begin
+        may_erdy[side][dir][ep] = 0;
         return;
       end
       if (!erdy_loose)
@@ -551,15 +611,28 @@ package epr_model_pkg;
     endfunction
 
     // CONFIGURATION
+    // Called when the MAP_SELECT command is taken. A switch drops every
+    // queued packet that no request has taken by the time the ready bits
+    // fall, so the packets queued now may or may not be offered.
     function void load(int select);
-      if (map_loaded && !first_load)
-        for (int s = 0; s < 2; s++)
-          for (int d = 0; d < 2; d++)
-            for (int e = 0; e < 16; e++)
-              if (pending[s][d][e] && !(s == HU && e == CFG_EP)) begin
+      bit switch_load = map_loaded;
+      for (int s = 0; s < 2; s++)
+        for (int d = 0; d < 2; d++)
+          for (int e = 0; e < 16; e++)
+            if (!(s == HU && e == CFG_EP)) begin
+              if (switch_load && pending[s][d][e])
                 due[s][d][e] = 1;
-                pending[s][d][e] = 0;
-              end
+              pending[s][d][e] = 0;
+            end
+      if (switch_load)
+        for (int p = 0; p < PIPE_SLOTS; p++) begin
+          int asked = requested(p);
+          for (int k = 0; k < pipe_queue[p].size(); k++) begin
+            pipe_queue[p][k].old = 1;
+            if (k >= asked)
+              pipe_queue[p][k].optional = 1;
+          end
+        end
       for (int s = 0; s < 2; s++)
         for (int i = 0; i < 32; i++) begin
           previous_entry[s][i] = active_entry[s][i];
@@ -570,16 +643,66 @@ package epr_model_pkg;
       active_map = select;
       map_loaded = 1;
       switching = 1;
-      if (first_load) begin
-        first_load = 0;
+      switch_epoch++;
+      for (int s = 0; s < 2; s++)
+        for (int d = 0; d < 2; d++)
+          for (int e = 0; e < 16; e++) begin
+            map_entry_t entry;
+            if (lookup(s, d, e, entry) && entry.kind != KIND_ISO)
+              pending[s][d][e] = 1;
+          end
+    endfunction
+
+    // Called with the answer, once the load has finished. Old packets stay
+    // only where a request took them, and those hold no credit of the new map.
+    function void finish_switch();
+      for (int p = 0; p < PIPE_SLOTS; p++) begin
+        packet_c kept[$];
+        int asked = requested(p);
+        int credits = 0;
+        bit window = 0;
+        foreach (pipe_queue[p][k]) begin
+          packet_c packet = pipe_queue[p][k];
+          if (packet.old) begin
+            if (asked > 0) begin
+              asked--;
+              packet.old = 0;
+              packet.optional = 0;
+              packet.holds_credit = 0;
+              kept.push_back(packet);
+            end else
+              dropped_slack++;
+          end else begin
+            kept.push_back(packet);
+            if (packet.holds_credit)
+              credits++;
+            if (packet.optional)
+              window = 1;
+          end
+        end
+        pipe_queue[p] = kept;
         for (int s = 0; s < 2; s++)
-          for (int d = 0; d < 2; d++)
-            for (int e = 0; e < 16; e++) begin
-              map_entry_t entry;
-              if (lookup(s, d, e, entry))
-                pending[s][d][e] = 1;
-            end
+          if (open_rx[s] != null && !open_rx[s].is_config && open_rx[s].credit && open_rx[s].pipe == p) begin
+            credits++;
+            window = 1;
+          end
+        held[p] = credits;
+        uncertain[p] = window;
       end
+      for (int s = 0; s < 2; s++)
+        if (open_rx[s] != null && !open_rx[s].is_config && open_rx[s].credit && open_rx[s].epoch != switch_epoch)
+          report($sformatf("map switch finished while %s OUT %0d had a packet under the old map in progress", side_name(s), open_rx[s].ep));
+    endfunction
+
+    function int budget(int select);
+      int pages = 0;
+      for (int s = 0; s < 2; s++)
+        for (int e = 0; e < 16; e++) begin
+          map_entry_t entry = table_entry[s][select * 32 + OUT * 16 + e];
+          if (entry.valid && !(s == HU && e == CFG_EP))
+            pages += (int'(entry.burst) + 1) * ((int'(entry.max_packet) + 127) / 128);
+        end
+      return pages;
     endfunction
 
     function int free_pages();
@@ -694,10 +817,13 @@ package epr_model_pkg;
         case (opcode)
           OP_WRITE_REG:
             case (address)
-              REG_MAP_SELECT: begin
-                load(int'(low[0]));
-                answer(opcode, address, 0, 1, low, '1, high, '1);
-              end
+              REG_MAP_SELECT:
+                if (budget(int'(low[0])) > 256)
+                  answer(opcode, address, 4, 1, low, '1, high, '1);
+                else begin
+                  load(int'(low[0]));
+                  answer(opcode, address, 0, 1, low, '1, high, '1);
+                end
               REG_ECC_INJECT: begin
                 inject = (low[1:0] == 2'd1 || low[1:0] == 2'd2) ? int'(low[1:0]) : 0;
                 answer(opcode, address, 0, 1, low, '1, high, '1);
@@ -769,6 +895,8 @@ package epr_model_pkg;
       config_done();
       if (cfg_answer_waiting > 0)
         cfg_answer_waiting--;
+      if (switching)
+        finish_switch();
       switching = 0;
       last_answer.delete();
       for (int w = 0; w < words; w++)
