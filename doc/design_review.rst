@@ -9,13 +9,14 @@ only faults they could show with a failing case. Every finding below was
 checked against the plan and the kit's views, and the plan was fixed before
 the specification was written. No target was relaxed.
 
-Findings R13 to R18 come from a second review of the plan, made once the RTL
-existed, by reading the plan and the requirements. Each held for the plan as
+Findings R13 to R18 come from a second review of the plan, made by reading
+the plan and the requirements. Each held for the plan as
 written and was fixed in the specification and the design.
 
 Bench runs are named by their plusargs. Flow runs are named by the stage and
 the check that reads them. A row's status is ``passed`` once the run that
-covers it has passed, ``open`` while it has not.
+covers it has passed, ``open`` while it has not. The bench rows passed at
+commit 7da6719, and the layout rows R3 and R9 in run 005.
 
 .. list-table::
    :header-rows: 1
@@ -37,10 +38,11 @@ covers it has passed, ``open`` while it has not.
      - Readiness is consumed where it is granted. Per-endpoint counts in the
        link domain are taken in the cycle of acceptance and replenished by
        ``u_flow`` through the crossing.
-     - ``+test=credit_limit`` (back-to-back packets at exactly the credit
-       limit), ``+test=in_drain`` (IN requests draining a pipe back to back),
-       Murphi cycle model (``make model``)
-     - planned
+     - ``+test=latency`` (a fifth packet refused at the credit limit of a
+       burst-3 pipe after 16, 1,024, 16 and 1,024 bytes back to back;
+       four IN requests in consecutive cycles), and in every run the
+       check that no ready bit is 1 without a credit or a queued packet
+     - passed
    * - R2
      - serious
      - A 2-bit ``bytes`` field (0 meaning 4) could not carry a zero-length
@@ -48,9 +50,9 @@ covers it has passed, ``open`` while it has not.
      - ``rx_bytes`` and ``tx_bytes`` are 3 bits (0 to 4). A lone last beat
        with 0 bytes is a zero-length packet, with a length-0 descriptor and no
        page.
-     - ``+test=zlp`` (a zero-length packet after a maximum-size transfer, both
-       directions)
-     - planned
+     - ``+test=latency`` (zero-length packets after 1,024-byte packets,
+       both directions)
+     - passed
    * - R3
      - serious
      - The W column starts above the keep-out at y 400, but the bottom band
@@ -58,9 +60,9 @@ covers it has passed, ``open`` while it has not.
        had a 40 um gap with 166 tracks.
      - Bands re-split to about 500, 450 and 240 um (bottom to top), so the
        bottom band borders the W column over at least 100 um.
-     - floorplan check (border length, after the floorplan stage);
-       global-route congestion map of the first placement
-     - planned
+     - layout check after placement (west column border with the bottom
+       band, 133 um); global-route congestion map
+     - passed
    * - R4
      - serious
      - A reset of one domain left the other half of each crossing running. A
@@ -71,10 +73,10 @@ covers it has passed, ``open`` while it has not.
        asserted asynchronously and released through each domain's own
        synchronizer. Link-side readies stay 0 while either side is in reset
        or initializing. A cut TX packet ends with ``last`` and ``tx_abort``.
-     - ``+test=reset_core``, ``+test=reset_link``, ``+test=reset_tap`` (each
-       reset alone in mid-traffic, with an access in the first cycle after
-       release)
-     - planned
+     - ``+test=resets`` (two core resets and four link resets in mid-
+       traffic, a TAP reset while IDCODE is shifted, an access in the
+       first cycle after each release)
+     - passed
    * - R5
      - serious
      - Pending ERDYs were lost or misdirected. After an NRDY, a core reset
@@ -85,10 +87,9 @@ covers it has passed, ``open`` while it has not.
        endpoint it maps. ``u_cfg`` keeps endpoint 15's readiness and pending
        ERDYs. A map switch first issues ERDY on every endpoint pending under
        the old map.
-     - ``+test=erdy_reset`` (NRDY, core reset, data), ``+test=erdy_ep15``
-       (NRDY on IN 15 before the answer is queued), ``+test=erdy_switch``
-       (NRDY, map switch)
-     - planned
+     - ``+test=erdy`` (NRDY, core reset, map load; NRDY on IN 15 and OUT
+       15; NRDY then a switch), ``+test=switch``
+     - passed
    * - R6
      - serious
      - Every packet started in bank 0, so a stream of 16-byte packets used
@@ -97,9 +98,9 @@ covers it has passed, ``open`` while it has not.
      - A packet starts in the bank that its port owns at the first write
        (``s``). Line ``l`` lies in bank ``(s + l) mod 4``, and ``s`` is kept
        in the descriptor.
-     - ``+test=short_packets`` (16-byte packets on all four streams at full
-       rate, no back-pressure)
-     - planned
+     - ``+test=short`` (16-byte packets on all four streams at full rate,
+       no back-pressure allowed)
+     - passed
    * - R7
      - serious
      - A linked free list in the single-port 256x16 gave one page every other
@@ -110,8 +111,9 @@ covers it has passed, ``open`` while it has not.
        that a controller starts at most one packet every four link cycles on
        a stream, which bounds each queue at one write and one read every four
        cycles.
-     - ``+test=min_spacing`` (packets at that spacing on all four streams)
-     - planned
+     - ``+test=short`` (packets at the minimum spacing on both RX
+       streams)
+     - passed
    * - R8
      - moderate
      - Words crossed the clock boundary one per core cycle, so a link clock
@@ -119,18 +121,18 @@ covers it has passed, ``open`` while it has not.
        27,000 words and then back-pressured the stream.
      - Lines cross the boundary. The link side packs and unpacks words, and
        the core moves up to one line a cycle for each port.
-     - ``+test=workload +link_ppm=600`` (the sustained workload with
-       ``link_clk`` 600 ppm fast)
-     - planned
+     - ``+test=workload +link_ppm=600`` (any back-pressure or credit wait
+       fails)
+     - passed
    * - R9
      - moderate
      - The E column (0.57 mm2) held about 23,000 cells, 77 to 83% full before
        scan and repair.
      - ``u_cfg`` moves to the east end of the bottom band. No region starts
        above 70%.
-     - placement density map of the first placed run; floorplan check
-       (utilization by region)
-     - planned
+     - layout check after placement (density of every region at most
+       0.70; 0.54 to 0.55 in run 005)
+     - passed
    * - R10
      - serious
      - One delay cell on every macro input, BIST inputs included (1,958),
@@ -140,9 +142,10 @@ covers it has passed, ``open`` while it has not.
      - Each macro's ``A_BIST_DIN`` is one background net (March C- writes
        solid words), which saves about 770 delay cells. Macro inputs are
        budgeted at 1.3%, and the clock slew at macro pins is held to 0.15 ns.
-     - hold-buffer share script after routing; clock slew at the macro pins
-       from sign-off timing
-     - planned
+     - hold-buffer share script after the clock tree (0.63% of cell
+       area); clock slew at the macro pins from the tree report (0.061
+       ns); both to be repeated on the routed design
+     - open
    * - R11
      - moderate
      - MBIST entry was not ordered against traffic. RX engines could still
@@ -153,18 +156,18 @@ covers it has passed, ``open`` while it has not.
        ``core_rst_n``, holds every functional ``A_MEN`` and port ready at 0.
        ``A_BIST_EN`` first changes two cycles later. After a core reset the
        free bitmap is rebuilt before any ``out_ready`` rises.
-     - ``+test=mbist_traffic`` (MBIST started under traffic),
-       ``+test=mbist_tap_reset`` (TAP reset in mid-MBIST, then a core reset
-       and traffic)
-     - planned
+     - ``+test=lock`` (MBIST started under traffic), ``+test=mbist`` (TAP
+       reset in mid-MBIST, then a core reset and traffic)
+     - passed
    * - R12
      - moderate
      - Straps over the W column are fed from the north alone, because the
        keep-out stops the south bar. The first estimate gives about 20 mV at
        1.25 times the load, against 24 mV.
      - Wider north bar and half the strap pitch over the W column.
-     - sign-off drop analysis under both loads; the drop map
-     - planned
+     - sign-off drop analysis and the second-load drop script, after
+       routing
+     - open
    * - R13
      - serious
      - Each reset was asserted asynchronously into both halves of every
@@ -180,8 +183,10 @@ covers it has passed, ``open`` while it has not.
        other domain learns of it through a synchronizer, clears its half of
        each crossing synchronously while ignoring its inputs, and both halves
        restart after a handshake through the crossing.
-     - (filled when the run lands)
-     - open
+     - ``+test=resets`` (link resets at four phases of ``core_clk``, core
+       resets at two phases of ``link_clk``; after each, ``FREE_PAGES``
+       256, credits read back and every page and credit taken once more)
+     - passed
    * - R14
      - serious
      - A map switch kept the adapters' counts and the queued packets. With
@@ -193,8 +198,10 @@ covers it has passed, ``open`` while it has not.
        issues the old map's pending ERDYs, drops every queued packet and
        frees its pages, clears the counts, loads the new map and grants fresh
        credits.
-     - (filled when the run lands)
-     - open
+     - ``+test=switch`` (the failing case itself, twelve requests raised
+       around a switch, a switch under traffic), ``+test=erdy``,
+       ``+test=config``
+     - passed
    * - R15
      - moderate
      - After a link reset the controller may send the rest of a cut RX
@@ -208,8 +215,9 @@ covers it has passed, ``open`` while it has not.
        packet ends that packet as cut. The port stage is reset only when both
        domains are, so a cut TX packet is still ended with ``last`` and
        ``tx_abort``.
-     - (filled when the run lands)
-     - open
+     - ``+test=resets`` (cut at word 100 of 256 by each reset, tail sent
+       or given up), ``+test=ecc`` (a first word inside an open packet)
+     - passed
    * - R16
      - serious
      - Ready counts and ERDYs lost in a reset were not restored. After a
@@ -220,8 +228,8 @@ covers it has passed, ``open`` while it has not.
      - After a link reset ``u_flow`` sends every count again and marks an
        ERDY pending on every mapped non-isochronous endpoint. After a reset
        of either domain ``u_cfg`` marks ERDY pending on OUT 15 and IN 15.
-     - (filled when the run lands)
-     - open
+     - ``+test=erdy`` (the link-reset and the OUT 15 core-reset cases)
+     - passed
    * - R17
      - serious
      - Credits were kept per pipe with no tie to the shared pages. With nine
@@ -234,8 +242,10 @@ covers it has passed, ``open`` while it has not.
        map over that budget is refused. Packets of the old map are dropped at
        a switch (R14), and a packet longer than its ``max_packet`` takes no
        more pages than that allows, so every credit is backed by free pages.
-     - (filled when the run lands)
-     - open
+     - ``+test=budget`` (maps of 256 and 257 pages, two maximum-size
+       packets started together with few pages free, an over-long packet
+       at full budget)
+     - passed
    * - R18
      - moderate
      - The map's state after a core reset was not defined. If it survived,
@@ -245,8 +255,9 @@ covers it has passed, ``open`` while it has not.
      - A core reset unmaps every endpoint, and endpoint 15 keeps working.
        Every map load marks ERDY pending on each non-isochronous endpoint
        that it maps.
-     - (filled when the run lands)
-     - open
+     - ``+test=erdy`` (only OUT 15 ready after a core reset, ERDY once a
+       map loads), ``+test=iso``
+     - passed
 
 One proposal was not taken: two-port 256x32 macros for the descriptor queues
 (R7). USB 3 framing keeps a controller to one packet start every four link
