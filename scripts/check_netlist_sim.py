@@ -1,0 +1,264 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "L_HI", "L_LO", "GCLK"}
+SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
+LOCKUP_LATCH = "sg13g2_dllrq_1"
+PASS_THROUGH = {re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$"): ("A", "X", 0),
+                re.compile(r"sg13g2_inv_\d+$"): ("A", "Y", 1)}
+MACRO = re.compile(r"RM_IHPSG13_\w+$")
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|'[bhd]\w+|\d+|[(){}.,;=\[\]:]")
+
+
+class Verdict:
+    def __init__(self):
+        self.failed = 0
+
+    def judge(self, condition, text):
+        print(("PASS  " if condition else "FAIL  ") + text)
+        if not condition:
+            self.failed += 1
+
+
+def read_netlist(path, top):
+    """Instances (master, pins) and net aliases from a flat netlist."""
+    text = open(path).read()
+    start = re.search(r"\bmodule\s+%s\b" % re.escape(top), text)
+    if not start:
+        raise ValueError("%s: no module %s" % (path, top))
+    body = text[start.end():text.index("endmodule", start.end())]
+    tokens = TOKEN.findall(body)
+    instances = {}
+    aliases = {}
+    index = 0
+    declarations = {"input", "output", "inout", "wire", "reg", "supply0", "supply1", "tri"}
+    while index < len(tokens) and tokens[index] != ";":
+        index += 1
+    index += 1
+    while index < len(tokens):
+        word = tokens[index]
+        if word in declarations:
+            while tokens[index] != ";":
+                index += 1
+            index += 1
+        elif word == "assign":
+            end = tokens.index(";", index)
+            left, right = tokens[index + 1:end][0], tokens[index + 1:end][-1]
+            aliases[net_name(left)] = net_name(right)
+            index = end + 1
+        elif index + 2 < len(tokens) and tokens[index + 2] == "(":
+            master, name = word, net_name(tokens[index + 1])
+            end = tokens.index(";", index)
+            pins = {}
+            position = index + 3
+            while position < end:
+                if tokens[position] == "." and tokens[position + 2] == "(":
+                    close = position + 3
+                    depth = 1
+                    while depth:
+                        depth += {"(": 1, ")": -1}.get(tokens[close], 0)
+                        close += 1
+                    inner = tokens[position + 3:close - 1]
+                    pins[tokens[position + 1]] = net_name(inner[0]) if len(inner) == 1 else None
+                    position = close
+                else:
+                    position += 1
+            instances[name] = (master, pins)
+            index = end + 1
+        else:
+            index += 1
+    return instances, aliases
+
+
+def net_name(token):
+    return token[1:] if token.startswith("\\") else token
+
+
+def resolve(net, aliases):
+    seen = set()
+    while net in aliases and net not in seen:
+        seen.add(net)
+        net = aliases[net]
+    return net
+
+
+def trace_chains(instances, aliases, chains):
+    """Each chain's flops from scan_in[c] to scan_out[c], with the inversions met on the way."""
+    loads = defaultdict(list)
+    for name, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            if net is not None and pin not in OUTPUT_PINS:
+                loads[resolve(net, aliases)].append((name, pin))
+    port_of = defaultdict(set)
+    for port, net in aliases.items():
+        if port.startswith("scan_out["):
+            port_of[resolve(net, aliases)].add(port)
+
+    def step(net, chain):
+        """Chain elements fed by a net through buffers and inverters, and whether it reaches scan_out."""
+        found, at_port, seen, todo = [], None, set(), [(net, 0)]
+        while todo:
+            current, inverts = todo.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current == "scan_out[%d]" % chain or "scan_out[%d]" % chain in port_of.get(current, ()):
+                at_port = inverts
+            for name, pin in loads.get(current, []):
+                master = instances[name][0]
+                if pin == "SCD" and SCAN_FLOP.match(master):
+                    found.append((name, inverts, True))
+                elif master == LOCKUP_LATCH and pin == "D":
+                    found.append((name, inverts, False))
+                else:
+                    for pattern, (input_pin, output_pin, inverting) in PASS_THROUGH.items():
+                        output = instances[name][1].get(output_pin)
+                        if pattern.match(master) and pin == input_pin and output is not None:
+                            todo.append((resolve(output, aliases), inverts ^ inverting))
+        return found, at_port
+
+    results = []
+    for chain in range(chains):
+        net = resolve("scan_in[%d]" % chain, aliases)
+        flops, inversions, problem = [], 0, None
+        for _ in range(200000):
+            following, at_port = step(net, chain)
+            if at_port is not None and not following:
+                inversions ^= at_port
+                break
+            if len(following) != 1:
+                problem = "net %s feeds %d chain elements" % (net, len(following))
+                break
+            name, inverts, counted = following[0]
+            if counted:
+                flops.append(name)
+            inversions ^= inverts
+            net = instances[name][1].get("Q")
+            if net is None:
+                problem = "%s drives no net" % name
+                break
+            net = resolve(net, aliases)
+        results.append((flops, inversions, problem))
+    return results
+
+
+def shift_length(applied, seen, inverted, window):
+    """The delay at which scan_out repeats scan_in over at least the window, or None."""
+    if inverted:
+        applied = applied.translate(str.maketrans("01", "10"))
+    for delay in range(1, len(applied) - window + 1):
+        if seen[delay:] == applied[:len(applied) - delay]:
+            return delay
+    return None
+
+
+def check_scan(args):
+    verdict = Verdict()
+    instances, aliases = read_netlist(args.netlist, args.top)
+    traced = trace_chains(instances, aliases, args.chains)
+    scan_flops = sum(1 for master, pins in instances.values() if SCAN_FLOP.match(master))
+    streams = {}
+    done = None
+    for line in open(args.log):
+        words = line.split()
+        if len(words) == 3 and words[0] in ("SCAN_IN", "SCAN_OUT"):
+            streams[(words[0], int(words[1]))] = words[2]
+        elif words[:1] == ["SCAN_DONE"]:
+            done = dict(zip(words[1::2], words[2::2]))
+    if done is None:
+        verdict.judge(False, "the simulation ran to its end (no SCAN_DONE line in %s)" % args.log)
+        return verdict
+    verdict.judge(int(done["tap_errors"]) == 0, "TAP set TEST_MODE (%s TAP errors)" % done["tap_errors"])
+    cycles = int(done["cycles"])
+    on_chains = 0
+    for chain, (flops, inverted, problem) in enumerate(traced):
+        applied = streams.get(("SCAN_IN", chain))
+        seen = streams.get(("SCAN_OUT", chain))
+        if applied is None or seen is None or len(applied) != cycles or len(seen) != cycles:
+            verdict.judge(False, "chain %d: streams of %d cycles in the log" % (chain, cycles))
+            continue
+        if problem:
+            verdict.judge(False, "chain %d: traced in the netlist (%s)" % (chain, problem))
+            continue
+        on_chains += len(flops)
+        length = shift_length(applied, seen, inverted, args.window)
+        if length is None:
+            unknown = sum(1 for bit in seen[-args.window:] if bit not in "01")
+            verdict.judge(False, "chain %d: scan_out never repeats scan_in over %d cycles (%d of the last %d samples unknown)"
+                          % (chain, cycles, unknown, args.window))
+        else:
+            verdict.judge(length == len(flops), "chain %d: a pattern shifts through in %d cycles, %d flops in the netlist"
+                          % (chain, length, len(flops)))
+    verdict.judge(on_chains == scan_flops, "%d of %d scan flops lie on the %d chains" % (on_chains, scan_flops, args.chains))
+    return verdict
+
+
+def check_mbist(args):
+    verdict = Verdict()
+    instances, aliases = read_netlist(args.netlist, args.top)
+    macros = sorted(name for name, (master, pins) in instances.items() if MACRO.match(master))
+    status = None
+    watched = {}
+    for line in open(args.log):
+        words = line.split()
+        if words[:1] == ["MBIST_STATUS"]:
+            status = dict(zip(words[1::2], words[2::2]))
+        elif words[:1] == ["MACRO"] and len(words) == 8:
+            path = words[1].split(".", 2)[2].rsplit(".u_watch", 1)[0]
+            watched[path] = {key: int(value) for key, value in zip(words[2::2], words[3::2])}
+    if status is None:
+        verdict.judge(False, "the simulation ran to its end (no MBIST_STATUS line in %s)" % args.log)
+        return verdict
+    verdict.judge(int(status["tap_errors"]) == 0, "TAP scans (%s errors)" % status["tap_errors"])
+    verdict.judge(status["done"] == "1" and status["busy"] == "0",
+                  "MBIST done after %s core cycles (busy %s, done %s)" % (status["cycles"], status["busy"], status["done"]))
+    verdict.judge(re.fullmatch(r"0+", status["fail"]) is not None, "no fail flag (flags %s)" % status["fail"])
+    verdict.judge(len(macros) == args.macros, "%d macros in the netlist, %d planned" % (len(macros), args.macros))
+    verdict.judge(len(watched) == len(macros), "%d macros watched in the simulation" % len(watched))
+    for name in macros:
+        key = name.replace("/", ".")
+        figures = watched.get(key) or watched.get(name)
+        if figures is None:
+            verdict.judge(False, "%s: not seen in the simulation" % name)
+            continue
+        wanted = 10 * figures["words"]
+        verdict.judge(figures["rose"] == 1 and figures["accesses"] >= wanted,
+                      "%s: A_BIST_EN rose %s, %d BIST accesses (March C- needs %d)"
+                      % (name, "yes" if figures["rose"] else "no", figures["accesses"], wanted))
+    return verdict
+
+
+def shift_cycles(args):
+    """Cycles for the scan run: the longest chain and twice the matching window."""
+    instances, aliases = read_netlist(args.netlist, args.top)
+    longest = max(len(flops) for flops, inverted, problem in trace_chains(instances, aliases, args.chains))
+    print(longest + 2 * args.window)
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("check", choices=["scan", "mbist", "cycles"])
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--log")
+    parser.add_argument("--top", default="chert_epr")
+    parser.add_argument("--chains", type=int, default=16)
+    parser.add_argument("--window", type=int, default=64, help="cycles that a shifted pattern must match")
+    parser.add_argument("--macros", type=int, default=17)
+    args = parser.parse_args()
+    if args.check == "cycles":
+        return shift_cycles(args)
+    try:
+        verdict = check_scan(args) if args.check == "scan" else check_mbist(args)
+    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+        print("FAIL  %s check could not read its inputs: %s" % (args.check, error))
+        return 1
+    print("%s: %s" % ({"scan": "scan shift", "mbist": "MBIST"}[args.check], "FAIL" if verdict.failed else "PASS"))
+    return 1 if verdict.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
