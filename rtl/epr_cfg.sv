@@ -246,7 +246,9 @@ module epr_cfg #(
             receive_line <= receive_line + 2'd1;
           end
           if (!discarding && (receive_line != 2'd3)) begin
-            words[{receive_line, 2'd0} +: 4] <= adapter_rx_data;
+            for (int word = 0; word < 4; word++) begin
+              words[{receive_line, 2'd0} + 4'(word)] <= adapter_rx_data[32 * word +: 32];
+            end
           end
         end
       end
@@ -571,7 +573,9 @@ module epr_cfg #(
   always_comb begin
     if (own_tx) begin
       adapter_tx_valid = 1'b1;
-      adapter_tx_data = words[{send_line, 2'd0} +: 4];
+      for (int word = 0; word < 4; word++) begin
+        adapter_tx_data[32 * word +: 32] = words[{send_line, 2'd0} + 4'(word)];
+      end
       adapter_tx_ep = 4'd15;
       adapter_tx_first = (send_line == 2'd0);
       adapter_tx_last = (send_line == send_lines);
