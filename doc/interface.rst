@@ -240,7 +240,11 @@ Isochronous pipes
 -----------------
 
 For an isochronous pipe, the core counts service intervals of
-``1024 << interval`` core cycles. An interval in which no packet of the pipe
+``1024 << interval`` core cycles. Every pipe's intervals are aligned to one
+free-running count of core cycles that starts at the release of the core
+reset, so interval ``k`` of a pipe ends ``(k + 1) * (1024 << interval)``
+cycles after it, whatever map is loaded. A map load does not clear the
+missed-interval counts. An interval in which no packet of the pipe
 finishes on the IN side adds one to the pipe's missed-interval count
 (8 bits, saturating), which ``PIPE_STATUS`` reports. A packet that ends with
 ``tx_abort`` does not count as finished.

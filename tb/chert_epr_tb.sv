@@ -230,6 +230,14 @@ module chert_epr_tb;
   int          watch_base;
   longint      watch_cycle;
   int          ending_words [2];
+  longint      core_edges;            // rising edges of core_clk so far
+  longint      core_release_edge;     // core_edges when core_rst_n last rose
+  bit          iso_watch;             // record the clean packet ends of every pipe
+  longint      iso_finish [PIPE_SLOTS][$];
+  int          erdy_period [2];       // erdy_ready only every so many cycles, 0 to use erdy_stall
+  logic [31:0] nrdy_repeat [2];       // {in, ep}: NRDY again after each ERDY
+  bit          scan_watch;
+  real         last_tck_rise;
 
   // FIGURES
   int          worst_rx_to_ready;
@@ -274,8 +282,20 @@ module chert_epr_tb;
   always @(posedge link_clk)
     link_edges++;
 
-  always @(posedge core_clk)
+  always @(posedge core_clk) begin
     last_core_rise = $realtime;
+    core_edges++;
+  end
+
+  always @(posedge tck)
+    last_tck_rise = $realtime;
+
+  // In scan mode both trees run from tck, so the link ports move only with
+  // its rising edge.
+  always @(out_ready[PH] or out_ready[HU] or in_ready[PH] or in_ready[HU] or rx_ready[PH] or rx_ready[HU] or
+           in_req_ready[PH] or in_req_ready[HU] or erdy_valid[PH] or erdy_valid[HU] or tx_valid[PH] or tx_valid[HU])
+    if (scan_watch && core_rst_n && $realtime != last_tck_rise)
+      report($sformatf("scan mode: a link port changed at %0.1f ns, away from a rising edge of tck", $realtime));
 
   // HELPERS
   function automatic bit in_reset();
@@ -371,7 +391,10 @@ module chert_epr_tb;
         nrdy_in[s] = job[4];
       end
       tx_ready[s] = tx_stall[s] == 0 || $urandom_range(99) >= tx_stall[s];
-      erdy_ready[s] = erdy_stall[s] == 0 || $urandom_range(99) >= erdy_stall[s];
+      if (erdy_period[s] > 0)
+        erdy_ready[s] = link_cycle % erdy_period[s] == 0;
+      else
+        erdy_ready[s] = erdy_stall[s] == 0 || $urandom_range(99) >= erdy_stall[s];
     end
 
     // TRANSFERS AT THE COMING EDGE
@@ -393,6 +416,8 @@ module chert_epr_tb;
           model.erdy(s, erdy_ep[s], int'(erdy_in[s]));
           erdy_count[s][erdy_in[s]][erdy_ep[s]]++;
         end
+        if (nrdy_repeat[s][{erdy_in[s], erdy_ep[s]}])
+          nrdy_jobs[s].push_back(16 * int'(erdy_in[s]) + int'(erdy_ep[s]));
       end
       if (nrdy_valid[s] && trace_on)
         $display("%0.1f %s NRDY %s %0d", $realtime, side_name(s), nrdy_in[s] ? "IN" : "OUT", nrdy_ep[s]);
@@ -713,6 +738,11 @@ module chert_epr_tb;
         $display("%0.1f %s TX IN %0d, %0d bytes, abort %0b", $realtime, side_name(s), mon_tx_ep[s], packet.size(), tx_abort[s]);
       mon_tx_active[s] = 0;
       tx_done[s]++;
+      if (iso_watch && !tx_abort[s]) begin
+        map_entry_t entry;
+        if (model.lookup(s, IN, mon_tx_ep[s], entry))
+          iso_finish[entry.pipe].push_back(core_edges);
+      end
       if (!model.locked)
         model.tx_end(s, mon_tx_ep[s], packet, tx_abort[s]);
     end
@@ -726,6 +756,7 @@ module chert_epr_tb;
   int         claim_held [4];
   int         ack_age [4];
   int         ack_timer [4];
+  int         ack_extra [4];        // cycles added to the hosts' disconnect answer
   logic [3:0] owner_expected;
   int         handovers;
   bit         owner_done;
@@ -818,7 +849,7 @@ module chert_epr_tb;
         ack_next = 0;
       else if (po_disc_req[i] != po_disc_ack[i]) begin
         if (ack_timer[i] == 0)
-          ack_timer[i] = 1 + $urandom_range(4);
+          ack_timer[i] = 1 + ack_extra[i] + $urandom_range(4);
         else if (--ack_timer[i] == 0)
           ack_next = po_disc_req[i];
       end
@@ -1067,7 +1098,7 @@ module chert_epr_tb;
     real watchdog_us;
     wait (clocks_ready);
     if (!$value$plusargs("watchdog_us=%f", watchdog_us))
-      watchdog_us = test_name == "resets" ? 3000.0 : test_name inside {"switch", "budget", "erdy"} ? 1000.0 : 400.0;
+      watchdog_us = test_name == "resets" ? 3000.0 : test_name inside {"switch", "budget", "erdy", "config", "iso"} ? 1000.0 : 400.0;
     #(watchdog_us * 1000.0);
     if (!finished)
       fail_now($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
@@ -1329,6 +1360,7 @@ module chert_epr_tb;
     link_cycle = 0;
     core_cycle = 0;
     link_edges = 0;
+    core_edges = 0;
     core_fall_edge = 0;
     live_hold = 1000000;
     live_limit = 100;
@@ -1408,6 +1440,16 @@ module chert_epr_tb;
       ack_timer[i] = 0;
     end
     owner_expected = 4'hF;
+    for (int i = 0; i < 4; i++)
+      ack_extra[i] = 0;
+    for (int s = 0; s < 2; s++) begin
+      erdy_period[s] = 0;
+      nrdy_repeat[s] = '0;
+    end
+    for (int p = 0; p < PIPE_SLOTS; p++)
+      iso_finish[p].delete();
+    iso_watch = 0;
+    scan_watch = 0;
     claim_ph_want = 0;
     claim_hu_want = 0;
     po_claim_ph = 0;
@@ -1433,6 +1475,7 @@ module chert_epr_tb;
     tap_checks_on = 1;
     @(posedge link_clk);
     #1 core_rst_n = 1;
+    core_release_edge = core_edges;
     wait_link(3);
     @(posedge link_clk);
     #1 link_rst_n = 1;
@@ -1464,9 +1507,11 @@ module chert_epr_tb;
       end
     end
     #(offset);
-    if (core)
+    if (core) begin
       core_rst_n = level;
-    else
+      if (level)
+        core_release_edge = core_edges;
+    end else
       link_rst_n = level;
   endtask
 
@@ -1628,9 +1673,11 @@ module chert_epr_tb;
 
   // Every mapped OUT endpoint sends burst + 1 packets while no IN endpoint
   // is asked, which takes every credit. Packets of max_packet (length 0)
-  // also take every page on a map that fills the budget. Then the block is
+  // also take every page on a map that fills the budget. With nrdy_all,
+  // every mapped endpoint then reports NRDY, so the IN endpoints get ERDY at
+  // once and the OUT endpoints as their credits come back. Then the block is
   // drained.
-  task automatic credit_sweep(string when, int length = 0);
+  task automatic credit_sweep(string when, int length = 0, bit nrdy_all = 0);
     bit auto_saved [2];
     int waited;
     for (int s = 0; s < 2; s++) begin
@@ -1662,6 +1709,23 @@ module chert_epr_tb;
           report($sformatf("%s in_ready[%0d] 0 with packets queued %s", side_name(s), e, when));
       end
     expect_free_pages(model.free_pages(), {"with every credit taken ", when});
+    if (nrdy_all) begin
+      // the ERDYs of the map load come first, now that packets wait
+      for (int s = 0; s < 2; s++)
+        for (int e = 0; e < 16; e++) begin
+          map_entry_t entry;
+          if (model.lookup(s, IN, e, entry) && entry.kind != KIND_ISO)
+            wait_erdy(s, IN, e, 400, {"with packets queued ", when});
+        end
+      for (int s = 0; s < 2; s++)
+        for (int d = 0; d < 2; d++)
+          for (int e = 0; e < 16; e++) begin
+            map_entry_t entry;
+            if (model.lookup(s, d, e, entry))
+              nrdy_jobs[s].push_back(16 * d + e);
+          end
+      wait_link(300);
+    end
     for (int s = 0; s < 2; s++)
       request_auto[s] = 1;
     drain(40000);
@@ -1727,6 +1791,41 @@ module chert_epr_tb;
     wait_core(20);
     if (po_owner_hu !== 4'b0101)
       report($sformatf("ports end with owners %b, expected 0101", po_owner_hu));
+
+    // every port: the old owner claims back while the owner flips (phase 1)
+    // and while the ack falls (phase 2), which hands the port back only once
+    // it has settled; then claims by both and by the owner alone move nothing
+    for (int i = 0; i < 4; i++)
+      for (int phase = 1; phase <= 2; phase++) begin
+        bit owner_hu = po_owner_hu[i];
+        int waited = 0;
+        int start = handovers;
+        ack_extra[i] = phase == 2 ? 6 : 0;
+        claim_ph_want[i] = owner_hu;
+        claim_hu_want[i] = !owner_hu;
+        while (owner_phase[i] != phase && waited < 400) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (owner_phase[i] != phase)
+          report($sformatf("port %0d: hand-over never reached phase %0d", i, phase));
+        claim_ph_want[i] = !owner_hu;
+        claim_hu_want[i] = owner_hu;
+        wait_handover(i, start + 2, 600);
+        ack_extra[i] = 0;
+        claim_ph_want[i] = 1;
+        claim_hu_want[i] = 1;
+        wait_core(20);
+        claim_ph_want[i] = !owner_hu;
+        claim_hu_want[i] = owner_hu;
+        wait_core(20);
+        claim_ph_want[i] = 0;
+        claim_hu_want[i] = 0;
+        wait_core(10);
+        if (po_owner_hu[i] !== owner_hu || handovers != start + 2)
+          report($sformatf("port %0d: %0d hand-overs and owner %b after a claim back in phase %0d, expected 2 and %b",
+                           i, handovers - start, po_owner_hu[i], phase, owner_hu));
+      end
     $display("port ownership: %0d hand-overs", handovers - count);
   endtask
 
@@ -1815,6 +1914,9 @@ module chert_epr_tb;
 
   task automatic test_latency();
     int lengths [$] = '{0, 1, 3, 4, 5, 8, 12, 15, 16, 17, 20, 32, 33, 64, 100, 127, 128, 129, 256, 1024};
+    int packets [$] = '{2, 3, 4, 4, 4, 4};
+    int short_lengths [$] = '{16, 4, 16, 1, 8, 16};
+    int gaps [$] = '{0, 0, 0, 1, 2, 3};
     int base;
     standard_plan();
     start_block();
@@ -1853,6 +1955,23 @@ module chert_epr_tb;
     wait_idle(6000);
     if (!pipes_empty())
       report("pipe 0 not drained");
+
+    // the same on phone IN 1 with short packets, whose heads come from the
+    // queue memory while the next request waits at the front
+    foreach (packets[k]) begin
+      wait_idle(4000);
+      for (int n = 0; n < packets[k]; n++)
+        send(HU, 1, short_lengths[k]);
+      wait_idle(4000);
+      for (int n = 0; n < packets[k]; n++) begin
+        request_jobs[PH].push_back(1);
+        if (gaps[k] > 0)
+          wait_link(gaps[k]);
+      end
+      wait_idle(6000);
+      if (!pipes_empty())
+        report($sformatf("pipe 4 not drained by %0d requests %0d cycles apart", packets[k], gaps[k]));
+    end
 
     // zero-length packets after maximum-size ones, both directions
     request_auto[PH] = 1;
@@ -2206,6 +2325,33 @@ module chert_epr_tb;
     resync("after a link reset");
     wait_erdy(HU, IN, CFG_EP, 400, "after a link reset, once an answer waited");
 
+    // ERDYs pending together on one side go out in turn: NRDY again after
+    // every ERDY on OUT 1 to 3, with ERDY taken every 16 cycles, must not
+    // hold back the one on IN 1
+    wait_idle(2000);
+    send(PH, 1, 40);
+    send(HU, 1, 40);
+    wait_idle(2000);
+    for (int s = 0; s < 2; s++) begin
+      erdy_period[s] = 16;
+      nrdy_repeat[s] = 32'h0000_000E;
+      nrdy_jobs[s].push_back(1);
+      nrdy_jobs[s].push_back(2);
+      nrdy_jobs[s].push_back(3);
+      nrdy_jobs[s].push_back(16 + 1);
+    end
+    wait_link(600);
+    for (int s = 0; s < 2; s++) begin
+      nrdy_repeat[s] = '0;
+      erdy_period[s] = 0;
+    end
+    for (int s = 0; s < 2; s++) begin
+      wait_erdy(s, IN, 1, 400, "with NRDY repeated on OUT 1 to 3");
+      for (int e = 1; e <= 3; e++)
+        wait_erdy(s, OUT, e, 400, "with NRDY repeated on OUT 1 to 3");
+    end
+    drain(4000);
+
     // NRDY, then a map switch that moves both endpoints
     wait_idle(2000);
     for (int k = 0; k < 4; k++)
@@ -2347,6 +2493,7 @@ module chert_epr_tb;
     list = '{command(OP_WRITE_MAP, 16'h0000, 32'h0), command(OP_WRITE_MAP, 16'h0020, 32'h0),
              command(OP_READ_MAP, 16'h0020), command(OP_READ_REG, REG_MAP_SELECT)};
     configure(list, 1);
+    wide_sweep();
     final_checks();
     while (!owner_done)
       @(posedge core_clk);
@@ -2357,6 +2504,93 @@ module chert_epr_tb;
     plan[side][OUT * 16 + out_ep] = make_entry(pipe, KIND_BULK, max_packet, burst, 0);
     plan[1 - side][IN * 16 + in_ep] = make_entry(pipe, KIND_BULK, max_packet, burst, 0);
   endfunction
+
+  // WIDE MAPS
+  // Fifteen pipes run from phone OUT to head IN and fifteen the other way,
+  // which uses every endpoint of the head unit but OUT 15 and IN 15. Over
+  // the three layouts every pipe has its IN endpoint once on each side, and
+  // every phone endpoint is used.
+  function automatic void wide_pair(int layout, int index, output int forward, output int phone_out,
+                                    output int head_in, output int backward, output int head_out,
+                                    output int phone_in);
+    case (layout)
+      0: begin
+        forward = index;
+        phone_out = index;
+        head_in = 14 - index;
+        backward = 15 + index;
+        head_out = index;
+        phone_in = index + 1;
+      end
+      1: begin
+        forward = 15 + index;
+        phone_out = index + 1;
+        head_in = index;
+        backward = (30 + index) % 32;
+        head_out = 14 - index;
+        phone_in = index;
+      end
+      default: begin
+        forward = (30 + index) % 32;
+        phone_out = index;
+        head_in = (index + 7) % 15;
+        backward = 13 + index;
+        head_out = (index + 3) % 15;
+        phone_in = 15 - index;
+      end
+    endcase
+  endfunction
+
+  // Bursts run from 0 to 15, so an IN count passes every value up to 16,
+  // and every packet fits one page. Layouts 0 and 1 are all interrupt
+  // endpoints, so every pipe has an interrupt IN endpoint on each side, and
+  // layout 2 has bulk and control endpoints on pipes 15 to 29.
+  function automatic map_entry_t wide_entry(int layout, int pipe, bit iso);
+    int burst = (5 * pipe + 3 * layout) % 13;
+    int kind = KIND_INTERRUPT;
+    if (iso)
+      return make_entry(pipe, KIND_ISO, 64, 1, pipe % 4 == 3 ? 1 : 0);
+    if (burst == 12)
+      burst = 15;
+    if (layout == 2 && pipe >= 15 && pipe < 30)
+      kind = pipe % 2 == 0 ? KIND_BULK : KIND_CONTROL;
+    return make_entry(pipe, kind, 16 + 8 * (pipe % 14), burst, 0);
+  endfunction
+
+  function automatic void wide_plan(int layout, bit iso = 0);
+    clear_plan();
+    for (int i = 0; i < 15; i++) begin
+      int forward;
+      int phone_out;
+      int head_in;
+      int backward;
+      int head_out;
+      int phone_in;
+      wide_pair(layout, i, forward, phone_out, head_in, backward, head_out, phone_in);
+      plan[PH][OUT * 16 + phone_out] = wide_entry(layout, forward, iso);
+      plan[HU][IN * 16 + head_in] = wide_entry(layout, forward, iso);
+      plan[HU][OUT * 16 + head_out] = wide_entry(layout, backward, iso);
+      plan[PH][IN * 16 + phone_in] = wide_entry(layout, backward, iso);
+    end
+  endfunction
+
+  // Each layout in turn: every credit taken and given back, NRDY on every
+  // mapped endpoint, and the block drained.
+  task automatic wide_sweep();
+    for (int layout = 0; layout < 3; layout++) begin
+      int map = 1 - model.active_map;
+      string when = $sformatf("on wide layout %0d", layout);
+      wide_plan(layout);
+      write_map(map);
+      if (model.budget(map) > 256)
+        report($sformatf("bench: wide layout %0d needs %0d pages", layout, model.budget(map)));
+      note($sformatf("map switch to wide layout %0d", layout));
+      load_map(map);
+      wait_out_ready(400);
+      credit_sweep(when, 16, 1);
+      check_dropped(when);
+    end
+  endtask
 
   // Map 1 pairs head OUT 3 with phone IN 2 through pipe 5 and gives head
   // OUT 4 sixteen credits of 64 bytes. Map 0 binds phone IN 2 to the empty
@@ -2712,6 +2946,161 @@ module chert_epr_tb;
   endtask
 
   // ISOCHRONOUS MISSED INTERVALS
+  // Intervals are taken to run from the core reset. The count starts at the
+  // second core edge after core_rst_n rises, and an interval of N cycles ends
+  // N, 2N and so on edges after that one.
+  function automatic longint interval_start();
+    return core_release_edge + 2;
+  endfunction
+
+  function automatic int interval_phase();
+    return int'((core_edges - interval_start()) % 1024);
+  endfunction
+
+  task automatic wait_interval_phase(int offset);
+    while (interval_phase() < offset || interval_phase() >= offset + 16)
+      @(posedge core_clk);
+  endtask
+
+  // Interval ends in (from_edge, to_edge] in which no packet of the pipe
+  // finished cleanly.
+  function automatic int missed_between(int pipe, int interval, longint from_edge, longint to_edge);
+    longint length = longint'(1024) << interval;
+    longint start = interval_start();
+    int count = 0;
+    for (longint boundary = start + ((from_edge - start) / length + 1) * length; boundary <= to_edge; boundary += length) begin
+      bit served = 0;
+      foreach (iso_finish[pipe][k])
+        if (iso_finish[pipe][k] > boundary - length && iso_finish[pipe][k] <= boundary)
+          served = 1;
+      if (!served)
+        count++;
+    end
+    return count;
+  endfunction
+
+  logic [7:0] missed_read [PIPE_SLOTS];
+  longint     missed_from [PIPE_SLOTS];
+  longint     missed_to [PIPE_SLOTS];
+
+  // Each value is taken at some edge between the start of the command
+  // packet and the end of its answer.
+  task automatic read_missed(int pipes [$]);
+    for (int first = 0; first < pipes.size(); first += 4) begin
+      command_t list [$];
+      longint from_edge = core_edges;
+      for (int k = first; k < first + 4 && k < pipes.size(); k++)
+        list.push_back(command(OP_READ_REG, REG_PIPE_STATUS + pipes[k]));
+      configure(list, 1);
+      for (int k = first; k < first + 4 && k < pipes.size(); k++) begin
+        missed_read[pipes[k]] = answer_words[3 * (k - first) + 1][23:16];
+        missed_from[pipes[k]] = from_edge;
+        missed_to[pipes[k]] = core_edges;
+      end
+    end
+  endtask
+
+  // Every pipe of a wide layout is isochronous, pipes 3, 7 and so on with
+  // intervals of 2048 cycles. Over four intervals of 1024 cycles each pipe
+  // is served in a set of them that differs in size from the set it misses,
+  // so a count of the served intervals in place of the missed ones shows.
+  function automatic bit served_in(int pipe, int round);
+    if (pipe % 4 == 3)
+      return pipe % 8 == 3 && (round == 0 || round == 2);
+    case (pipe % 3)
+      0: return round == 1;
+      1: return round != 2;
+      default: return 0;
+    endcase
+  endfunction
+
+  // A pipe that was never isochronous starts at 0 when the map is loaded,
+  // so its first read is checked as well as the growth to the second.
+  task automatic missed_sweep(int layout);
+    int pipes [$];
+    bit fresh [PIPE_SLOTS];
+    logic [7:0] first_value [PIPE_SLOTS];
+    longint first_from [PIPE_SLOTS];
+    longint first_to [PIPE_SLOTS];
+    longint load_from;
+    longint load_to;
+    int map = 1 - model.active_map;
+    for (int p = 0; p < PIPE_SLOTS; p++)
+      fresh[p] = !model.ever_iso[p];
+    wide_plan(layout, 1);
+    write_map(map);
+    note($sformatf("map switch to isochronous layout %0d", layout));
+    load_from = core_edges;
+    load_map(map);
+    load_to = core_edges;
+    wait_out_ready(400);
+    for (int p = 0; p < PIPE_SLOTS; p++) begin
+      int side;
+      int ep;
+      map_entry_t entry;
+      if (model.pipe_endpoint(p, OUT, side, ep, entry))
+        pipes.push_back(p);
+      iso_finish[p].delete();
+    end
+
+    // every pipe misses at least one interval before the first read
+    wait_idle(2000);
+    wait_core(2100);
+    wait_interval_phase(60);
+    read_missed(pipes);
+    foreach (pipes[k]) begin
+      int p = pipes[k];
+      int interval = p % 4 == 3 ? 1 : 0;
+      int least = missed_between(p, interval, load_to, missed_from[p]);
+      int most = missed_between(p, interval, load_from, missed_to[p]);
+      first_value[p] = missed_read[p];
+      first_from[p] = missed_from[p];
+      first_to[p] = missed_to[p];
+      if (fresh[p] && (missed_read[p] < least || missed_read[p] > most))
+        report($sformatf("pipe %0d: missed count %0d after the first map that made it isochronous, expected %0d%s",
+                         p, missed_read[p], least, most != least ? $sformatf(" to %0d", most) : ""));
+    end
+
+    iso_watch = 1;
+    for (int round = 0; round < 4; round++) begin
+      wait_interval_phase(300);
+      foreach (pipes[k]) begin
+        int p = pipes[k];
+        int side;
+        int ep;
+        map_entry_t entry;
+        if (served_in(p, round)) begin
+          void'(model.pipe_endpoint(p, OUT, side, ep, entry));
+          send(side, ep, 16);
+        end
+      end
+      wait_idle(2000);
+      wait_core(100);
+    end
+    iso_watch = 0;
+    wait_interval_phase(60);
+    read_missed(pipes);
+
+    foreach (pipes[k]) begin
+      int p = pipes[k];
+      int interval = p % 4 == 3 ? 1 : 0;
+      int least = int'(first_value[p]) + missed_between(p, interval, first_to[p], missed_from[p]);
+      int most = int'(first_value[p]) + missed_between(p, interval, first_from[p], missed_to[p]);
+      foreach (iso_finish[p][n])
+        if ((iso_finish[p][n] - interval_start()) % 1024 < 60 || (iso_finish[p][n] - interval_start()) % 1024 > 1024 - 60)
+          report($sformatf("bench: a packet of pipe %0d finished within 60 cycles of an interval end", p));
+      if (least > 255)
+        least = 255;
+      if (most > 255)
+        most = 255;
+      if (trace_on)
+        $display("pipe %0d: missed %0d then %0d, expected %0d to %0d, %0d packets", p, first_value[p], missed_read[p], least, most, iso_finish[p].size());
+      if (missed_read[p] < least || missed_read[p] > most)
+        report($sformatf("pipe %0d: missed count went from %0d to %0d over four intervals, expected %0d%s",
+                         p, first_value[p], missed_read[p], least, most != least ? $sformatf(" to %0d", most) : ""));
+    end
+  endtask
+
   task automatic test_iso();
     logic [31:0] first [2];
     logic [31:0] second [2];
@@ -2759,6 +3148,12 @@ module chert_epr_tb;
       report($sformatf("pipe 0 missed %0d intervals while served", third[0][23:16] - second[0][23:16]));
     if (third[1][23:16] - second[1][23:16] < 3 || third[1][23:16] - second[1][23:16] > 6)
       report($sformatf("pipe 1 missed %0d intervals with only aborted packets", third[1][23:16] - second[1][23:16]));
+
+    // every pipe isochronous, over two layouts
+    request_mask[PH] = 16'hFFFF;
+    request_mask[HU] = 16'h7FFF;
+    missed_sweep(0);
+    missed_sweep(1);
     final_checks();
   endtask
 
@@ -2791,11 +3186,111 @@ module chert_epr_tb;
         model.table_known[s][i] = 0;
   endtask
 
+  // March C- makes ten operations a word, 12,800 cycles for the three
+  // groups. The schedule adds two cycles after the lock, an idle cycle on
+  // each side of every change of A_BIST_EN and at most two cycles at the
+  // start of each March element. The measurement adds up to 50 cycles,
+  // because start and status pass synchronizers and the poll comes every
+  // 30 cycles.
+  task automatic check_mbist_cycles(int cycles, int groups, int operations, string what);
+    int overhead = 2 + 4 * groups + 12 * groups;
+    if (cycles < operations || cycles > operations + overhead + 50)
+      report($sformatf("MBIST of %s took %0d cycles, expected %0d to %0d", what, cycles, operations, operations + overhead + 50));
+  endtask
+
+  // done rises once and stays, and busy stays low
+  task automatic check_mbist_done(string what);
+    logic [63:0] value;
+    wait_core(400);
+    tap_instruction(4'h5);
+    tap_scan(SCAN_DR, 19, 64'h0, value);
+    if (value[1:0] !== 2'b10)
+      report($sformatf("MBIST busy and done %b 400 cycles after the end of %s", value[1:0], what));
+  endtask
+
+  // Every code selects its register or BYPASS. A DR scan of 48 bits shows
+  // the captured value followed by tdi delayed by the register's length.
+  // The bits left in MBIST_CTRL are its reset value and TEST_MODE stays 0.
+  task automatic instruction_sweep();
+    for (int code = 0; code < 16; code++) begin
+      logic [63:0] data;
+      logic [63:0] value;
+      logic [31:0] capture;
+      int length;
+      case (code)
+        1: begin
+          length = 32;
+          capture = 32'h1E5A0C01;
+        end
+        4: begin
+          length = 4;
+          capture = 32'hE;
+        end
+        5: begin
+          length = 19;
+          capture = 32'h0;
+        end
+        default: begin
+          length = 1;
+          capture = 32'h0;
+        end
+      endcase
+      data = {16'h0, code == 6 ? 4'h6 : 4'hE, 44'hA3C_96F0_E1D2};
+      tap_instruction(4'(code));
+      tap_scan(SCAN_DR, 48, data, value);
+      for (int i = 0; i < 48; i++)
+        if (value[i] !== (i < length ? capture[i] : data[i - length])) begin
+          report($sformatf("instruction %h: DR scan gave %012h, expected a %0d-bit register capturing %0h",
+                           code, value[47:0], length, capture));
+          break;
+        end
+    end
+  endtask
+
+  // TEST_MODE written and read back. In scan mode core_rst_n resets both
+  // domains, which then run from tck, so head OUT 15 comes up and every link
+  // port moves with the rising edge of tck.
+  task automatic scan_mode_check();
+    logic [63:0] value;
+    int waited;
+    checks_on = 0;
+    tap_instruction(4'h6);
+    tap_scan(SCAN_DR, 1, 64'h1, value);
+    tap_scan(SCAN_DR, 1, 64'h1, value);
+    if (value[0] !== 1'b1)
+      report("TEST_MODE reads 0 after a write of 1");
+    @(negedge tck);
+    core_rst_n = 0;
+    repeat (4) @(negedge tck);
+    scan_watch = 1;
+    core_rst_n = 1;
+    waited = 0;
+    while (out_ready[HU][CFG_EP] !== 1'b1 && waited < 2000) begin
+      @(posedge tck);
+      waited++;
+    end
+    if (out_ready[HU][CFG_EP] !== 1'b1)
+      report("scan mode: head OUT 15 not ready 2000 tck cycles after a core reset");
+    repeat (20) @(posedge tck);
+    scan_watch = 0;
+    $display("scan mode: head OUT 15 ready %0d tck cycles after the core reset", waited);
+    tap_scan(SCAN_DR, 1, 64'h0, value);
+    tap_scan(SCAN_DR, 1, 64'h0, value);
+    if (value[0] !== 1'b0)
+      report("TEST_MODE reads 1 after a write of 0");
+  endtask
+
   task automatic test_mbist();
     logic [63:0] value;
     logic [18:0] status;
     real started;
     int cycles;
+
+    // every instruction, then scan mode, then a reset of every domain
+    tap_scan(SCAN_IDLE, 1, 64'h0, value);
+    instruction_sweep();
+    scan_mode_check();
+    power_on();
     standard_plan();
 
     // TAP registers
@@ -2834,10 +3329,21 @@ module chert_epr_tb;
     if (status[18:2] !== 17'h0)
       report($sformatf("MBIST fail flags %05h", status[18:2]));
     $display("FIGURE mbist_cycles %0d", cycles);
+    check_mbist_cycles(cycles, 3, 12800, "all three groups");
+    check_mbist_done("a run of all three groups");
     tap_instruction(4'h4);
     tap_scan(SCAN_DR, 4, 64'h0, value);
     if (value[3:0] !== 4'hE)
       report($sformatf("MBIST_CTRL captured %h after the run, expected E", value[3:0]));
+
+    // group C alone
+    mbist_start(started, 4'h9);
+    mbist_poll(5000, started, status, cycles);
+    if (status !== 19'b10)
+      report($sformatf("MBIST of group C ended with status %05h", status));
+    $display("MBIST of group C: %0d cycles", cycles);
+    check_mbist_cycles(cycles, 1, 2560, "group C");
+    check_mbist_done("a run of group C");
 
     // a second start of groups A and B, cut by a TAP reset
     // The start leaves MBIST_CTRL at 6, so the capture after the reset shows
@@ -2900,6 +3406,8 @@ module chert_epr_tb;
     if (cycles > 13500)
       report($sformatf("MBIST took %0d cycles with a second start in the run; the start was not ignored", cycles));
     $display("MBIST under traffic: %0d cycles", cycles);
+    check_mbist_cycles(cycles, 3, 12800, "all three groups under traffic");
+    check_mbist_done("a run under traffic");
     wait_link(200);
     mbist_close();
     start_block();

@@ -11,8 +11,10 @@ package epr_model_pkg;
   localparam int CFG_EP = 15;
 
   // ENTRY TYPES
+  localparam int KIND_CONTROL = 0;
   localparam int KIND_ISO = 1;
   localparam int KIND_BULK = 2;
+  localparam int KIND_INTERRUPT = 3;
 
   // REGISTERS
   localparam logic [15:0] REG_ID = 16'h0000;
@@ -171,6 +173,7 @@ package epr_model_pkg;
     packet_c pipe_queue[PIPE_SLOTS][$];
     int held[PIPE_SLOTS];
     bit uncertain[PIPE_SLOTS];
+    bit ever_iso[PIPE_SLOTS];    // isochronous under some map since the core reset
     request_c requests[2][$];
     bit pending[2][2][16];
     bit due[2][2][16];
@@ -226,6 +229,7 @@ package epr_model_pkg;
         pipe_queue[p].delete();
         held[p] = 0;
         uncertain[p] = 0;
+        ever_iso[p] = 0;
       end
       for (int s = 0; s < 2; s++) begin
         requests[s].delete();
@@ -643,6 +647,12 @@ package epr_model_pkg;
       active_map = select;
       map_loaded = 1;
       switching = 1;
+      for (int s = 0; s < 2; s++)
+        for (int e = 0; e < 16; e++) begin
+          map_entry_t entry;
+          if (lookup(s, OUT, e, entry) && entry.kind == KIND_ISO)
+            ever_iso[entry.pipe] = 1;
+        end
       switch_epoch++;
       for (int s = 0; s < 2; s++)
         for (int d = 0; d < 2; d++)
@@ -726,10 +736,11 @@ package epr_model_pkg;
       has_in = pipe_endpoint(pipe, IN, in_side, in_ep, in_entry);
       value = '0;
       mask = 32'hFC00_0000;
+      // a pipe counts missed intervals only while it is isochronous
+      if (!ever_iso[pipe])
+        mask[23:16] = 8'hFF;
       if (!has_out)
         return;
-      if (out_entry.kind != KIND_ISO)
-        mask[23:16] = 8'hFF;
       if (!strict || uncertain[pipe])
         return;
       value[4:0] = 5'(int'(out_entry.burst) + 1 - held[pipe]);
