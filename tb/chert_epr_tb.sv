@@ -151,6 +151,7 @@ module chert_epr_tb;
   string test_name;
   int unsigned seed;
   bit checks_on;                  // reset has acted on every domain
+  bit transfers_on;               // the resets have been applied, so outputs mean something
   bit tap_checks_on;
   bit finished;
   longint link_cycle;             // index of the coming rising edge of link_clk
@@ -399,10 +400,10 @@ module chert_epr_tb;
 
     // TRANSFERS AT THE COMING EDGE
     for (int s = 0; s < 2; s++) begin
-      erdy_transfer[s] = erdy_valid[s] && erdy_ready[s];
-      rx_transfer[s] = rx_valid[s] && rx_ready[s];
-      request_transfer[s] = in_req_valid[s] && in_req_ready[s];
-      tx_transfer[s] = tx_valid[s] && tx_ready[s];
+      erdy_transfer[s] = transfers_on && erdy_valid[s] && erdy_ready[s];
+      rx_transfer[s] = transfers_on && rx_valid[s] && rx_ready[s];
+      request_transfer[s] = transfers_on && in_req_valid[s] && in_req_ready[s];
+      tx_transfer[s] = transfers_on && tx_valid[s] && tx_ready[s];
     end
 
     for (int s = 0; s < 2; s++) begin
@@ -1355,6 +1356,7 @@ module chert_epr_tb;
   task automatic power_on();
     model = new();
     checks_on = 0;
+    transfers_on = 0;
     tap_checks_on = 0;
     finished = 0;
     link_cycle = 0;
@@ -1467,6 +1469,7 @@ module chert_epr_tb;
     last_trst_change = 0.0;
 
     // all three resets act together, then leave one by one
+    #1 transfers_on = 1;
     wait_link(12);
     checks_on = 1;
     wait_link(4);
