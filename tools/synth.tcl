@@ -14,7 +14,8 @@ set_flatten_separator /
 
 read_rtl -top $::env(TOP) -parameter PIPES=$::env(PIPES) {*}$::env(RTL)
 read_sdc -read_dir /opt/signoff $::env(SDC)
-synthesize -effort high
+# The stages guide the equivalence check of this netlist and of its layouts.
+synthesize -effort high -stages $::env(RESULTS)/synth_stages
 
 report_results
 report_cell_usage > $::env(REPORTS)/synth_cells.txt

@@ -19,3 +19,5 @@ tool-versions:
 
 # Settings of the place-and-route tool that OpenROAD lacks; flow/open.tcl sources the file.
 export PNR_SETUP := tools/pnr_setup.tcl
+
+include tools/eq.mk
