@@ -2,10 +2,14 @@ include = "signoff/chert_epr.limits.toml"
 design = "design.json"
 patience = 3
 
+# A copy of a finished layout can be judged while the flow runs again: -D final=build/release
+[vars]
+final = "build/chert_epr"
+
 [files]
-synth = "build/chert_epr/synth.v"
-def = "build/chert_epr/final.def"
-gds = "build/chert_epr/final.gds"
+synth = "$final/synth.v"
+def = "$final/final.def"
+gds = "$final/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
