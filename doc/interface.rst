@@ -123,8 +123,10 @@ therefore followed by idle cycles on its stream.
 RX packets
 ~~~~~~~~~~
 
-The controller forwards an OUT packet only on an endpoint whose
-``X_out_ready`` bit it has seen at 1. The block takes one credit from the
+The controller forwards an OUT packet only in a cycle in which it sees the
+endpoint's ``X_out_ready`` bit at 1. A map switch or a reset can clear the bit
+without an acceptance, so a bit seen in an earlier cycle does not allow a
+packet. The block takes one credit from the
 endpoint in the cycle in which it accepts the packet's first word. While the
 side is open (out of reset, initialised and not test-locked) and the
 controller keeps the minimum packet spacing, ``X_rx_ready`` stays at 1, so an
@@ -138,8 +140,9 @@ TX packets
 ~~~~~~~~~~
 
 The host asks for an IN packet through the controller, which raises
-``X_in_req_valid`` with the endpoint. The controller asks only on an endpoint
-whose ``X_in_ready`` bit it has seen at 1. The block takes one from that
+``X_in_req_valid`` with the endpoint. The controller asks only in a cycle in
+which it sees the endpoint's ``X_in_ready`` bit at 1, for the same reason. The
+block takes one from that
 endpoint's count in the cycle in which it accepts the request. Requests are
 answered in the order in which they were accepted, one packet each, on the TX
 stream of the same side, with ``X_tx_ep`` equal to the requested endpoint.
@@ -454,7 +457,9 @@ Link reset alone
   the reset cuts is dropped and its credit returned. After the release the
   adapters get every count back from the core (credits of each mapped OUT
   endpoint, queued packets of each mapped IN endpoint) and the ready bits
-  rise. An ERDY is marked pending on every mapped endpoint. Port ownership and
+  rise. An ERDY is marked pending on every mapped endpoint that is not
+  isochronous. NRDY reports that arrive while the core half is closed are
+  lost, and these marks stand in for them. Port ownership and
   the TAP are not affected.
 
 TAP reset alone

@@ -208,14 +208,36 @@ a pipe's sizes and pairing belong to its map. The switch closes both sides
 old map's pending ERDYs, drops every queued packet and frees its pages,
 clears the adapters' counts and then loads the new map with fresh credits.
 
+The load of a switch waits at least 10 core cycles after the last clear is
+written, so that a first word taken in the cycle in which the clear reaches
+the adapter has reached the engine. The wait covers the clear's time in the
+event FIFO and its synchronizer and up to four link cycles of line packing.
+``u_flow`` waits 32.
+
 Credit and ERDY handling is a link-protocol ordering job, so it is
-model-checked in Murphi before its RTL is written. One model covers the
-messages (NRDY, ERDY, credit grants and returns, map switches and resets),
-and one follows ``u_flow`` cycle by cycle with both clock crossings, its
+model-checked in Murphi. One model covers the messages between both hosts,
+both adapters and the core (NRDY, ERDY, credit grants and returns, map
+switches and resets) for one pipe each way and endpoint 15. The other
+follows ``u_flow`` cycle by cycle for one pipe with both clock crossings, its
 tables and only the stalls and bypasses stated here. They check that no
-credit is lost or duplicated, that every NRDY is answered by an ERDY, that
-packets of a pipe stay in order, and that nothing deadlocks. ``make model``
-runs them outside CI. Each counterexample becomes a testbench run.
+credit is lost or duplicated, that every credit is backed by a free page,
+that packets of a pipe arrive once and in order, that every NRDY on a mapped
+endpoint is answered by an ERDY, and that nothing deadlocks. A host waits at
+most 12 link cycles at an endpoint whose ready bit is 1, and the event FIFO
+needs 4 entries (it has 8). ``make model`` runs both outside CI, and the
+Protocol models note gives their sizes, what they leave out and their run
+figures.
+
+Writing the models fixed the following. A controller decides on the ready
+bit of the same cycle, because a switch drops the bits without an
+acceptance. The clear of a switch drops the adapters' counts at once, and
+the core withholds count events until the load, which replaces them. An
+NRDY that arrives during a switch marks under the old map and is issued with
+the old ERDYs or replaced by the load's marks. A link reset during a switch
+counts as having applied both clears. The two counterexamples (a stale ready
+bit at a switch, and a load too soon after the clear) are exercised by
+``+test=switch``, which raises requests from 0 to 60 cycles after a
+``MAP_SELECT`` and switches under traffic.
 
 Configuration and port ownership
 --------------------------------

@@ -1,14 +1,13 @@
--- Pipe 0 runs from phone OUT 1 to head-unit IN 1 (map A) or IN 2 (map B).
--- Pipe 1 runs from head-unit OUT 1 to phone IN 1. Head-unit endpoint 15 is u_cfg's.
-
 const
-  CREDITS: 2;                           -- burst + 1
-  SEQS: 5;                              -- packets between a sender and its receiver
-  EVENTS: 1;                            -- event FIFO entries, each adapter
-  PATH: 2;                              -- entries in a request or receive path
-  ANSWERS: 1;                           -- entries in a transmit path
-  ASKS: 1;                              -- IN requests a host keeps open on one endpoint
+  PAGES: 3;
+  EVENTS: 1;                            -- event FIFO entries, each side
+  PACKETS: 1;                           -- receive path entries, each side
+  REQUESTS: 1;                          -- request path entries, each side
+  ANSWERS: 1;                           -- transmit path entries, each side
+  SEQS: 4;
   RESETS: 1;                            -- resets of either domain in one run
+  COMMANDS: 2;                          -- MAP_SELECT writes in one run
+  RETURNS: 1;                           -- packets on pipe 1 in one run
 
   CFG: 2;
   NOWHERE: 3;
@@ -18,16 +17,14 @@ type
   pipe_t: 0..1;
   where_t: 0..3;                        -- pipe 0, pipe 1, CFG or NOWHERE
   seq_t: 0..SEQS-1;
-  count_t: 0..CREDITS;
+  count_t: 0..2;
   endpoint_t: enum { PH_OUT1, PH_IN1, HU_OUT1, HU_IN1, HU_IN2, HU_OUT15, HU_IN15 };
   map_t: enum { NONE, MAP_A, MAP_B };
 
-  event_kind_t: enum { EV_CREDIT, EV_QUEUED, EV_ERDY, EV_SWITCH };
+  event_kind_t: enum { EV_ADD, EV_CLEAR, EV_ERDY };
   event_t: record
     kind: event_kind_t;
-    target: where_t;                    -- EV_CREDIT, EV_QUEUED
-    endpoint: endpoint_t;               -- EV_ERDY
-    map: map_t;                         -- EV_SWITCH
+    endpoint: endpoint_t;               -- EV_ADD, EV_ERDY
   end;
   event_fifo_t: record
     count: 0..EVENTS;
@@ -38,30 +35,25 @@ type
   request_t: record
     kind: request_kind_t;
     endpoint: endpoint_t;
-    target: where_t;                    -- RQ_IN, resolved by the adapter
   end;
   request_path_t: record
-    count: 0..PATH;
-    entry: array [0..PATH-1] of request_t;
+    count: 0..REQUESTS;
+    entry: array [0..REQUESTS-1] of request_t;
   end;
 
   packet_t: record
-    target: where_t;                    -- resolved by the adapter at the first word
-    charged: boolean;                   -- the adapter took a credit for it
-    abort: boolean;
-    seq: seq_t;                         -- pipe data
-    command: map_t;                     -- configuration data
+    endpoint: endpoint_t;
+    seq: seq_t;                         -- pipe packets
+    command: map_t;                     -- HU_OUT15
   end;
   packet_path_t: record
-    count: 0..PATH;
-    entry: array [0..PATH-1] of packet_t;
+    count: 0..PACKETS;
+    entry: array [0..PACKETS-1] of packet_t;
   end;
 
   answer_t: record
     endpoint: endpoint_t;
-    target: where_t;
-    seq: seq_t;
-    command: map_t;
+    seq: seq_t;                         -- pipe packets
   end;
   answer_path_t: record
     count: 0..ANSWERS;
@@ -70,25 +62,25 @@ type
 
   queue_t: record
     count: count_t;
-    seq: array [0..CREDITS-1] of seq_t;
+    seq: array [0..1] of seq_t;
   end;
+
+  reset_t: enum { NO_RESET, CORE_RESET, LINK_RESET };
+  switch_t: enum { SW_IDLE, SW_CLOSE, SW_FLUSH };
+  cfg_t: enum { CFG_IDLE, CFG_BUSY, CFG_ANSWER };
 
 var
   -- HOSTS
   waiting: array [endpoint_t] of boolean;        -- saw NRDY, no ERDY since
-  requested: array [endpoint_t] of count_t;      -- IN requests not yet answered
-  next_seq: array [pipe_t] of seq_t;            -- packets sent and not yet received
-  commands: record                               -- commands not yet answered
-    count: 0..2;
-    entry: array [0..1] of map_t;
-  end;
+  requested: array [endpoint_t] of boolean;      -- IN request not yet answered
+  next_seq: array [pipe_t] of seq_t;            -- packets accepted and not yet received
+  asked: map_t;                                  -- MAP_SELECT sent, answer not yet read
+  selected: map_t;                               -- the map of the last answer read
+  commands_left: 0..COMMANDS;
+  returns_left: 0..RETURNS;
 
   -- ADAPTERS, LINK DOMAIN
-  link_map: array [side_t] of map_t;
-  link_credit: array [pipe_t] of count_t;        -- at the pipe's OUT endpoint
-  link_queued: array [pipe_t] of count_t;        -- at the pipe's IN endpoint
-  link_credit15: 0..1;
-  link_queued15: 0..1;
+  count: array [endpoint_t] of count_t;
 
   -- CROSSINGS
   events: array [side_t] of event_fifo_t;
@@ -96,26 +88,38 @@ var
   received: array [side_t] of packet_path_t;
   sent: array [side_t] of answer_path_t;
 
-  -- CORE
+  -- RESETS
+  reset: reset_t;
+  resets_left: 0..RESETS;
+
+  -- U_FLOW
   core_map: map_t;
   credits: array [pipe_t] of count_t;
   queue: array [pipe_t] of queue_t;
+  free_pages: 0..PAGES;
   owed_credit: array [pipe_t] of count_t;        -- not yet sent to the adapter
   owed_queued: array [pipe_t] of count_t;
   pending_out: array [pipe_t] of boolean;
   pending_in: array [pipe_t] of boolean;
-  flush: array [endpoint_t] of boolean;          -- ERDY owed under the old map
-  switch_owed: array [side_t] of boolean;
 
-  cfg_credit: 0..1;
-  cfg_owed_credit: 0..1;
-  cfg_answer: map_t;                             -- undefined while none waits
-  cfg_owed_answer: 0..1;
+  -- MAP SWITCH
+  switching: switch_t;
+  next_map: map_t;                               -- undefined while idle
+  close_owed: array [side_t] of boolean;
+  closed: array [side_t] of boolean;             -- the adapter has applied the clear
+  flush: array [endpoint_t] of boolean;          -- ERDY owed under the old map
+
+  -- U_CFG
+  cfg: cfg_t;
+  cfg_owed_credit: boolean;
+  cfg_owed_answer: boolean;
   pending15: array [endpoint_t] of boolean;      -- HU_OUT15 and HU_IN15 only
 
-  resets_left: 0..RESETS;
-
 -- BINDINGS
+-- Pipe 0 runs from phone OUT 1 to head-unit IN 1 under map A and to IN 2
+-- under map B. Pipe 1 runs from head-unit OUT 1 to phone IN 1. Head-unit
+-- endpoint 15 belongs to the configuration unit. Every packet takes one page,
+-- so both maps use the whole budget of PAGES.
 
 function side_of(e: endpoint_t): side_t;
 begin
@@ -140,20 +144,6 @@ begin
   return PH;
 end;
 
-function bound(m: map_t; e: endpoint_t): where_t;
-begin
-  if e = HU_OUT15 | e = HU_IN15 then return CFG; end;
-  if m = NONE then return NOWHERE; end;
-  switch e
-    case PH_OUT1: return 0;
-    case HU_IN1: if m = MAP_A then return 0; end; return NOWHERE;
-    case HU_IN2: if m = MAP_B then return 0; end; return NOWHERE;
-    case HU_OUT1: return 1;
-    case PH_IN1: return 1;
-  end;
-  return NOWHERE;
-end;
-
 function out_endpoint(p: pipe_t): endpoint_t;
 begin
   if p = 0 then return PH_OUT1; end;
@@ -163,163 +153,388 @@ end;
 function in_endpoint(m: map_t; p: pipe_t): endpoint_t;
 begin
   if p = 1 then return PH_IN1; end;
-  if m = MAP_A then return HU_IN1; end;
-  return HU_IN2;
+  if m = MAP_B then return HU_IN2; end;
+  return HU_IN1;
+end;
+
+function bound(m: map_t; e: endpoint_t): where_t;
+begin
+  if e = HU_OUT15 | e = HU_IN15 then return CFG; end;
+  if m = NONE then return NOWHERE; end;
+  switch e
+    case PH_OUT1: return 0;
+    case HU_IN1: if m != MAP_B then return 0; end; return NOWHERE;
+    case HU_IN2: if m = MAP_B then return 0; end; return NOWHERE;
+    case HU_OUT1: return 1;
+    case PH_IN1: return 1;
+  end;
+  return NOWHERE;
+end;
+
+-- burst + 1
+function burst(m: map_t; p: pipe_t): count_t;
+begin
+  switch m
+    case NONE: return 0;
+    case MAP_A: if p = 0 then return 2; end; return 1;
+    case MAP_B: if p = 0 then return 1; end; return 2;
+  end;
+  return 0;
+end;
+
+function pipe_endpoint(e: endpoint_t): boolean;
+begin
+  return e != HU_OUT15 & e != HU_IN15;
+end;
+
+-- STATE OF THE DOMAINS
+
+function core_up(): boolean;
+begin
+  return reset != CORE_RESET;
+end;
+
+function crossing_up(): boolean;
+begin
+  return reset = NO_RESET;
 end;
 
 -- CROSSING HELPERS
 
-procedure push_event(s: side_t; kind: event_kind_t; target: where_t; e: endpoint_t; m: map_t);
+procedure push_event(s: side_t; kind: event_kind_t; e: endpoint_t);
 var item: event_t;
 begin
   assert events[s].count < EVENTS "event FIFO overflow";
   undefine item;
   item.kind := kind;
-  switch kind
-    case EV_CREDIT, EV_QUEUED: item.target := target;
-    case EV_ERDY: item.endpoint := e;
-    case EV_SWITCH: item.map := m;
-  end;
+  if kind != EV_CLEAR then item.endpoint := e; end;
   events[s].entry[events[s].count] := item;
   events[s].count := events[s].count + 1;
 end;
 
 procedure pop_event(s: side_t);
 begin
-  if EVENTS > 1 then
-    for i: 0..EVENTS-2 do
+  for i: 0..EVENTS-1 do
+    if i + 1 < events[s].count then
       events[s].entry[i] := events[s].entry[i+1];
     end;
   end;
-  undefine events[s].entry[EVENTS-1];
   events[s].count := events[s].count - 1;
+  undefine events[s].entry[events[s].count];
 end;
 
-procedure push_request(s: side_t; kind: request_kind_t; e: endpoint_t; target: where_t);
-var item: request_t;
+procedure push_request(s: side_t; kind: request_kind_t; e: endpoint_t);
 begin
-  assert requests[s].count < PATH "request path overflow";
-  undefine item;
-  item.kind := kind;
-  item.endpoint := e;
-  if kind = RQ_IN then item.target := target; end;
-  requests[s].entry[requests[s].count] := item;
+  assert requests[s].count < REQUESTS "request path overflow";
+  requests[s].entry[requests[s].count].kind := kind;
+  requests[s].entry[requests[s].count].endpoint := e;
   requests[s].count := requests[s].count + 1;
 end;
 
 procedure pop_request(s: side_t);
 begin
-  for i: 0..PATH-2 do
-    requests[s].entry[i] := requests[s].entry[i+1];
+  for i: 0..REQUESTS-1 do
+    if i + 1 < requests[s].count then
+      requests[s].entry[i] := requests[s].entry[i+1];
+    end;
   end;
-  undefine requests[s].entry[PATH-1];
   requests[s].count := requests[s].count - 1;
+  undefine requests[s].entry[requests[s].count];
 end;
 
 procedure push_packet(s: side_t; item: packet_t);
 begin
-  assert received[s].count < PATH "receive path overflow";
+  assert received[s].count < PACKETS "receive path overflow";
   received[s].entry[received[s].count] := item;
   received[s].count := received[s].count + 1;
 end;
 
 procedure pop_packet(s: side_t);
 begin
-  for i: 0..PATH-2 do
-    received[s].entry[i] := received[s].entry[i+1];
-  end;
-  undefine received[s].entry[PATH-1];
-  received[s].count := received[s].count - 1;
-end;
-
-procedure push_answer(s: side_t; item: answer_t);
-begin
-  assert sent[s].count < ANSWERS "transmit path overflow";
-  sent[s].entry[sent[s].count] := item;
-  sent[s].count := sent[s].count + 1;
-end;
-
-procedure pop_answer(s: side_t);
-begin
-  if ANSWERS > 1 then
-    for i: 0..ANSWERS-2 do
-      sent[s].entry[i] := sent[s].entry[i+1];
+  for i: 0..PACKETS-1 do
+    if i + 1 < received[s].count then
+      received[s].entry[i] := received[s].entry[i+1];
     end;
   end;
-  undefine sent[s].entry[ANSWERS-1];
-  sent[s].count := sent[s].count - 1;
+  received[s].count := received[s].count - 1;
+  undefine received[s].entry[received[s].count];
 end;
 
--- Packets are numbered from the one that the receiver takes next, which
--- keeps equal states equal.
-procedure renumber(p: pipe_t; step: seq_t);
+procedure lose_command();
 begin
-  next_seq[p] := next_seq[p] - step;
-  for i: 0..CREDITS-1 do
+  undefine asked;
+  if commands_left < COMMANDS then commands_left := commands_left + 1; end;
+end;
+
+-- DATA ORDER
+-- Packets of a pipe are numbered from the one that the receiving host takes
+-- next, so equal states stay equal. A dropped packet closes its gap.
+
+procedure forget(p: pipe_t; k: seq_t);
+begin
+  assert next_seq[p] > k "dropped a packet that was never sent";
+  next_seq[p] := next_seq[p] - 1;
+  for i: 0..1 do
     if i < queue[p].count then
-      queue[p].seq[i] := queue[p].seq[i] - step;
+      if queue[p].seq[i] > k then queue[p].seq[i] := queue[p].seq[i] - 1; end;
     end;
   end;
   for s: side_t do
-    for i: 0..PATH-1 do
+    for i: 0..PACKETS-1 do
       if i < received[s].count then
-        if received[s].entry[i].charged & received[s].entry[i].target = p
-           & !received[s].entry[i].abort then
-          received[s].entry[i].seq := received[s].entry[i].seq - step;
+        if received[s].entry[i].endpoint = out_endpoint(p) then
+          if received[s].entry[i].seq > k then
+            received[s].entry[i].seq := received[s].entry[i].seq - 1;
+          end;
         end;
       end;
     end;
     for i: 0..ANSWERS-1 do
       if i < sent[s].count then
-        if sent[s].entry[i].target = p then
-          sent[s].entry[i].seq := sent[s].entry[i].seq - step;
+        if pipe_endpoint(sent[s].entry[i].endpoint) & sink(p) = s then
+          if sent[s].entry[i].seq > k then
+            sent[s].entry[i].seq := sent[s].entry[i].seq - 1;
+          end;
         end;
       end;
     end;
   end;
 end;
 
--- CORE HELPERS
-
--- A load flushes the old map's pending ERDYs, then marks every endpoint that
--- the new map binds afresh, so a host that saw NRDY there while it was unbound
--- is answered.
-procedure load_map(m: map_t);
-var old: map_t;
+procedure drop_queue(p: pipe_t);
+var k: seq_t;
 begin
-  old := core_map;
-  for p: pipe_t do
-    if pending_out[p] then flush[out_endpoint(p)] := true; end;
-    if pending_in[p] then flush[in_endpoint(old, p)] := true; end;
-    pending_out[p] := false;
-    pending_in[p] := false;
-  end;
-  core_map := m;
-
-  if old = NONE then
-    for p: pipe_t do
-      credits[p] := CREDITS;
-      owed_credit[p] := CREDITS;
-    end;
-  end;
-
-  for e: endpoint_t do
-    if bound(m, e) < CFG & bound(m, e) != bound(old, e) then
-      if is_in(e) then
-        pending_in[bound(m, e)] := true;
-      else
-        pending_out[bound(m, e)] := true;
-      end;
-    end;
-  end;
-
-  for s: side_t do
-    switch_owed[s] := true;
+  while queue[p].count > 0 do
+    k := queue[p].seq[queue[p].count - 1];
+    queue[p].count := queue[p].count - 1;
+    undefine queue[p].seq[queue[p].count];
+    free_pages := free_pages + 1;
+    forget(p, k);
   end;
 end;
 
-procedure clear_crossings();
+-- Every packet and answer still in the crossings is cut. The head unit
+-- notices a lost command or answer and sends it again.
+procedure cut_crossings();
+var k: seq_t;
 begin
+  for s: side_t do
+    while received[s].count > 0 do
+      if pipe_endpoint(received[s].entry[0].endpoint) then
+        k := received[s].entry[0].seq;
+        pop_packet(s);
+        forget(s = PH ? 0 : 1, k);
+      else
+        pop_packet(s);
+        lose_command();
+      end;
+    end;
+    if sent[s].count > 0 then
+      if pipe_endpoint(sent[s].entry[0].endpoint) then
+        k := sent[s].entry[0].seq;
+        forget(s = PH ? 1 : 0, k);
+      else
+        lose_command();
+      end;
+      sent[s].count := 0;
+      undefine sent[s].entry;
+    end;
+    events[s].count := 0;
+    undefine events[s].entry;
+    requests[s].count := 0;
+    undefine requests[s].entry;
+  end;
+  for e: endpoint_t do
+    requested[e] := false;
+  end;
+end;
+
+-- CORE HELPERS
+
+procedure clear_core();
+begin
+  core_map := NONE;
+  for p: pipe_t do
+    credits[p] := 0;
+    drop_queue(p);
+    owed_credit[p] := 0;
+    owed_queued[p] := 0;
+    pending_out[p] := false;
+    pending_in[p] := false;
+  end;
+  free_pages := PAGES;
+  switching := SW_IDLE;
+  undefine next_map;
+  for s: side_t do
+    close_owed[s] := false;
+    closed[s] := false;
+  end;
+  for e: endpoint_t do
+    flush[e] := false;
+    pending15[e] := false;
+  end;
+  cfg := CFG_IDLE;
+  cfg_owed_credit := false;
+  cfg_owed_answer := false;
+end;
+
+-- Every mapped endpoint gets an ERDY mark, none here is isochronous.
+procedure mark_mapped();
+begin
+  if core_map != NONE then
+    for p: pipe_t do
+      pending_out[p] := true;
+      pending_in[p] := true;
+    end;
+  end;
+end;
+
+-- STEP 3 AND 4 OF A SWITCH
+procedure load_map();
+begin
+  for p: pipe_t do
+    drop_queue(p);
+  end;
+  core_map := next_map;
+  undefine next_map;
+  for p: pipe_t do
+    credits[p] := burst(core_map, p);
+    owed_credit[p] := credits[p];
+    owed_queued[p] := 0;
+    pending_out[p] := false;
+    pending_in[p] := false;
+  end;
+  mark_mapped();
+  switching := SW_IDLE;
+  for s: side_t do
+    closed[s] := false;
+  end;
+  for e: endpoint_t do
+    flush[e] := false;
+  end;
+  cfg := CFG_ANSWER;
+  cfg_owed_answer := true;
+end;
+
+-- EVENTS OUT OF THE CORE
+-- The core writes whatever it owes as soon as the FIFO has room, in the
+-- order of u_flow: endpoint 15, the clear of a switch, old ERDYs, credits,
+-- queued packets, then ERDY. The crossing's own delay stands for the scan.
+-- Counts go out only while no switch runs, because the load replaces them.
+
+procedure push_next(s: side_t);
+begin
+  if s = HU & cfg_owed_credit then
+    push_event(HU, EV_ADD, HU_OUT15);
+    cfg_owed_credit := false;
+    return;
+  end;
+  if s = HU & cfg_owed_answer then
+    push_event(HU, EV_ADD, HU_IN15);
+    cfg_owed_answer := false;
+    return;
+  end;
+  if s = HU & pending15[HU_OUT15] & cfg = CFG_IDLE & !cfg_owed_credit then
+    push_event(HU, EV_ERDY, HU_OUT15);
+    pending15[HU_OUT15] := false;
+    return;
+  end;
+  if s = HU & pending15[HU_IN15] & cfg = CFG_ANSWER & !cfg_owed_answer then
+    push_event(HU, EV_ERDY, HU_IN15);
+    pending15[HU_IN15] := false;
+    return;
+  end;
+
+  if switching = SW_CLOSE & close_owed[s] then
+    push_event(s, EV_CLEAR, PH_OUT1);
+    close_owed[s] := false;
+    return;
+  end;
+  if switching = SW_FLUSH then
+    for e: endpoint_t do
+      if flush[e] & side_of(e) = s then
+        push_event(s, EV_ERDY, e);
+        flush[e] := false;
+        return;
+      end;
+    end;
+  end;
+  if switching != SW_IDLE then return; end;
+
+  for p: pipe_t do
+    if source(p) = s & owed_credit[p] > 0 then
+      push_event(s, EV_ADD, out_endpoint(p));
+      owed_credit[p] := owed_credit[p] - 1;
+      return;
+    end;
+    if sink(p) = s & owed_queued[p] > 0 then
+      push_event(s, EV_ADD, in_endpoint(core_map, p));
+      owed_queued[p] := owed_queued[p] - 1;
+      return;
+    end;
+  end;
+  for p: pipe_t do
+    if source(p) = s & pending_out[p] & credits[p] > 0 & owed_credit[p] = 0 then
+      push_event(s, EV_ERDY, out_endpoint(p));
+      pending_out[p] := false;
+      return;
+    end;
+    if sink(p) = s & pending_in[p] & queue[p].count > 0 & owed_queued[p] = 0 then
+      push_event(s, EV_ERDY, in_endpoint(core_map, p));
+      pending_in[p] := false;
+      return;
+    end;
+  end;
+end;
+
+function flushed(): boolean;
+begin
+  for e: endpoint_t do
+    if flush[e] then return false; end;
+  end;
+  return true;
+end;
+
+procedure core_events();
+begin
+  if core_up() & switching = SW_FLUSH & (flushed() | !crossing_up()) then
+    load_map();
+  end;
+  if crossing_up() then
+    for s: side_t do
+      for n: 0..EVENTS-1 do
+        if events[s].count < EVENTS then push_next(s); end;
+      end;
+    end;
+    if switching = SW_FLUSH & flushed() then
+      load_map();
+      for s: side_t do
+        for n: 0..EVENTS-1 do
+          if events[s].count < EVENTS then push_next(s); end;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- START
+
+startstate "power-up"
+begin
+  for e: endpoint_t do
+    waiting[e] := false;
+    requested[e] := false;
+    count[e] := 0;
+  end;
+  undefine asked;
+  selected := NONE;
+  commands_left := COMMANDS;
+  returns_left := RETURNS;
+  for p: pipe_t do
+    next_seq[p] := 0;
+    queue[p].count := 0;
+    undefine queue[p].seq;
+  end;
   for s: side_t do
     events[s].count := 0;
     undefine events[s].entry;
@@ -330,214 +545,142 @@ begin
     sent[s].count := 0;
     undefine sent[s].entry;
   end;
-  for p: pipe_t do
-    link_credit[p] := 0;
-    link_queued[p] := 0;
-  end;
-  link_credit15 := 0;
-  link_queued15 := 0;
-  for s: side_t do
-    link_map[s] := NONE;
-  end;
-  for e: endpoint_t do
-    requested[e] := 0;
-  end;
-end;
-
-procedure core_reset();
-begin
-  clear_crossings();
-  core_map := NONE;
-  for p: pipe_t do
-    credits[p] := 0;
-    queue[p].count := 0;
-    undefine queue[p].seq;
-    owed_credit[p] := 0;
-    owed_queued[p] := 0;
-    pending_out[p] := false;
-    pending_in[p] := false;
-    next_seq[p] := 0;
-  end;
-  for e: endpoint_t do
-    flush[e] := false;
-    pending15[e] := false;
-  end;
-  commands.count := 0;
-  undefine commands.entry;
-  for s: side_t do
-    switch_owed[s] := false;
-  end;
-
-  -- Endpoint 15 has no map entry, so no load marks it. Mark both here, or a
-  -- head unit that saw NRDY on OUT 15 before the reset can never configure.
-  cfg_credit := 1;
-  cfg_owed_credit := 1;
-  undefine cfg_answer;
-  cfg_owed_answer := 0;
+  reset := NO_RESET;
+  resets_left := RESETS;
+  clear_core();
+  cfg_owed_credit := true;
   pending15[HU_OUT15] := true;
   pending15[HU_IN15] := true;
+  core_events();
 end;
 
--- START
+-- HOSTS AND CONTROLLERS
 
-startstate "power-up"
-begin
-  for e: endpoint_t do
-    waiting[e] := false;
-  end;
-  for p: pipe_t do
-    next_seq[p] := 0;
-  end;
-  resets_left := RESETS;
-  core_reset();
-end;
-
--- HOSTS AND CONTROLLERS, LINK SIDE OF THE ADAPTERS
-
-ruleset e: endpoint_t; abort: boolean do
+-- A host that finds no count gets NRDY. The report is lost while the
+-- crossings are down. Pipe 1's hosts act only on a ready bit, so NRDY and
+-- ERDY run on pipe 0 and endpoint 15.
+ruleset e: endpoint_t do
   rule "host sends a packet"
-    (e = PH_OUT1 | e = HU_OUT1 & !abort) & !waiting[e]
-    & received[side_of(e)].count < PATH & requests[side_of(e)].count < PATH
+    (e = PH_OUT1 | e = HU_OUT1 & returns_left > 0 & count[e] > 0 & crossing_up())
+    & !waiting[e]
+    & received[side_of(e)].count < PACKETS & requests[side_of(e)].count < REQUESTS
   ==>
-  var p: where_t; item: packet_t;
+  var item: packet_t; p: pipe_t;
   begin
-    p := bound(link_map[side_of(e)], e);
-    if p != NOWHERE & link_credit[p] > 0 then
-      link_credit[p] := link_credit[p] - 1;
+    p := e = PH_OUT1 ? 0 : 1;
+    if crossing_up() & count[e] > 0 then
+      count[e] := count[e] - 1;
       undefine item;
-      item.target := p;
-      item.charged := true;
-      item.abort := abort;
-      if !abort then
-        item.seq := next_seq[p];
-        next_seq[p] := next_seq[p] + 1;
-      end;
+      item.endpoint := e;
+      item.seq := next_seq[p];
+      next_seq[p] := next_seq[p] + 1;
       push_packet(side_of(e), item);
+      if p = 1 then returns_left := returns_left - 1; end;
     else
       waiting[e] := true;
-      push_request(side_of(e), RQ_NRDY, e, NOWHERE);
+      if crossing_up() then push_request(side_of(e), RQ_NRDY, e); end;
     end;
   end;
 end;
 
--- A controller that passes on a packet although the flag was low.
-ruleset e: endpoint_t do
-  rule "controller passes a packet without credit"
-    e = PH_OUT1 & received[side_of(e)].count < PATH
-    & (bound(link_map[side_of(e)], e) = NOWHERE
-       | link_credit[bound(link_map[side_of(e)], e)] = 0)
-  ==>
-  var item: packet_t;
-  begin
+-- The head unit alternates between maps A and B, and sends the same write
+-- again when a reset loses it.
+rule "head unit sends MAP_SELECT"
+  commands_left > 0 & isundefined(asked) & !waiting[HU_OUT15]
+  & received[HU].count < PACKETS & requests[HU].count < REQUESTS
+==>
+var item: packet_t;
+begin
+  if crossing_up() & count[HU_OUT15] > 0 then
+    count[HU_OUT15] := 0;
     undefine item;
-    item.target := bound(link_map[side_of(e)], e);
-    item.charged := false;
-    item.abort := false;
-    push_packet(side_of(e), item);
+    item.endpoint := HU_OUT15;
+    item.command := selected = MAP_A ? MAP_B : MAP_A;
+    push_packet(HU, item);
+    asked := item.command;
+    commands_left := commands_left - 1;
+  else
+    waiting[HU_OUT15] := true;
+    if crossing_up() then push_request(HU, RQ_NRDY, HU_OUT15); end;
   end;
 end;
 
-ruleset m: map_t do
-  rule "head unit sends a command"
-    m != NONE & !waiting[HU_OUT15] & commands.count < 2
-    & received[HU].count < PATH & requests[HU].count < PATH
-  ==>
-  var item: packet_t;
-  begin
-    if link_credit15 > 0 then
-      link_credit15 := 0;
-      undefine item;
-      item.target := CFG;
-      item.charged := true;
-      item.abort := false;
-      item.command := m;
-      push_packet(HU, item);
-      commands.entry[commands.count] := m;
-      commands.count := commands.count + 1;
-    else
-      waiting[HU_OUT15] := true;
-      push_request(HU, RQ_NRDY, HU_OUT15, NOWHERE);
-    end;
+-- A host asks only where it expects data: the head unit on the endpoint that
+-- its map pairs with pipe 0 and for the answer to its command, the phone on
+-- a ready bit.
+function expects(e: endpoint_t): boolean;
+begin
+  switch e
+    case HU_IN1: return selected = MAP_A;
+    case HU_IN2: return selected = MAP_B;
+    case HU_IN15: return !isundefined(asked);
+    case PH_IN1: return count[e] > 0 & crossing_up();
   end;
+  return false;
 end;
 
 ruleset e: endpoint_t do
   rule "host asks for a packet"
-    is_in(e) & !waiting[e] & requested[e] < ASKS & requests[side_of(e)].count < PATH
+    expects(e) & !waiting[e] & !requested[e] & requests[side_of(e)].count < REQUESTS
   ==>
-  var w: where_t;
   begin
-    w := bound(link_map[side_of(e)], e);
-    if w = CFG & link_queued15 > 0 then
-      link_queued15 := 0;
-      requested[e] := requested[e] + 1;
-      push_request(side_of(e), RQ_IN, e, w);
-    elsif w < CFG & link_queued[w] > 0 then
-      link_queued[w] := link_queued[w] - 1;
-      requested[e] := requested[e] + 1;
-      push_request(side_of(e), RQ_IN, e, w);
+    if crossing_up() & count[e] > 0 then
+      count[e] := count[e] - 1;
+      requested[e] := true;
+      push_request(side_of(e), RQ_IN, e);
     else
       waiting[e] := true;
-      push_request(side_of(e), RQ_NRDY, e, NOWHERE);
+      if crossing_up() then push_request(side_of(e), RQ_NRDY, e); end;
     end;
   end;
 end;
 
+-- ADAPTERS, LINK DOMAIN
+
 ruleset s: side_t do
   rule "adapter applies an event"
-    events[s].count > 0
+    crossing_up() & events[s].count > 0
   ==>
   var item: event_t;
   begin
     item := events[s].entry[0];
     pop_event(s);
     switch item.kind
-      case EV_CREDIT:
-        if item.target = CFG then
-          assert link_credit15 = 0 "OUT 15 credit granted twice";
-          link_credit15 := 1;
+      case EV_ADD:
+        if pipe_endpoint(item.endpoint) then
+          assert count[item.endpoint] < 2 "count above the burst";
         else
-          assert link_credit[item.target] < CREDITS "credit above the limit";
-          link_credit[item.target] := link_credit[item.target] + 1;
+          assert count[item.endpoint] = 0 "second count on endpoint 15";
         end;
-      case EV_QUEUED:
-        if item.target = CFG then
-          assert link_queued15 = 0 "second answer on IN 15";
-          link_queued15 := 1;
-        else
-          assert link_queued[item.target] < CREDITS "queued count above the limit";
-          link_queued[item.target] := link_queued[item.target] + 1;
+        count[item.endpoint] := count[item.endpoint] + 1;
+      case EV_CLEAR:
+        for e: endpoint_t do
+          if side_of(e) = s & pipe_endpoint(e) then count[e] := 0; end;
         end;
+        closed[s] := true;
       case EV_ERDY:
         waiting[item.endpoint] := false;
-      case EV_SWITCH:
-        link_map[s] := item.map;
     end;
+    core_events();
   end;
-end;
 
-ruleset s: side_t do
   rule "adapter sends a packet to the host"
-    sent[s].count > 0
+    crossing_up() & sent[s].count > 0
   ==>
-  var item: answer_t;
+  var item: answer_t; p: pipe_t;
   begin
     item := sent[s].entry[0];
-    pop_answer(s);
-    assert requested[item.endpoint] > 0 "packet without an IN request";
-    requested[item.endpoint] := requested[item.endpoint] - 1;
-    if item.target = CFG then
-      assert commands.count > 0 & item.command = commands.entry[0] "answer to another command";
-      if commands.count > 1 then
-        commands.entry[0] := commands.entry[1];
-      else
-        undefine commands.entry[0];
-      end;
-      undefine commands.entry[1];
-      commands.count := commands.count - 1;
-    else
+    sent[s].count := 0;
+    undefine sent[s].entry;
+    assert requested[item.endpoint] "packet without an IN request";
+    requested[item.endpoint] := false;
+    if pipe_endpoint(item.endpoint) then
+      p := s = HU ? 0 : 1;
       assert item.seq = 0 "packet lost, repeated or out of order";
-      renumber(item.target, 1);
+      forget(p, 0);
+    else
+      selected := asked;
+      undefine asked;
     end;
   end;
 end;
@@ -546,74 +689,67 @@ end;
 
 ruleset s: side_t do
   rule "core takes a received packet"
-    received[s].count > 0
+    crossing_up() & received[s].count > 0
   ==>
-  var item: packet_t; p: pipe_t;
+  var item: packet_t; w: where_t; p: pipe_t;
   begin
     item := received[s].entry[0];
     pop_packet(s);
-    if !item.charged then
-      -- Dropped, and no credit comes back, because none was taken.
-    elsif item.target = CFG then
-      assert cfg_credit = 1 "command without credit";
-      cfg_credit := 0;
-      load_map(item.command);
-      cfg_answer := item.command;
-      cfg_owed_answer := 1;
-    else
-      p := item.target;
-      assert credits[p] > 0 "credit consumed twice";
-      credits[p] := credits[p] - 1;
-      if item.abort then
-        credits[p] := credits[p] + 1;
-        owed_credit[p] := owed_credit[p] + 1;
-      else
-        assert queue[p].count < CREDITS "pipe holds more packets than credits";
-        queue[p].seq[queue[p].count] := item.seq;
-        queue[p].count := queue[p].count + 1;
-        owed_queued[p] := owed_queued[p] + 1;
+    w := bound(core_map, item.endpoint);
+    if w = CFG then
+      assert cfg = CFG_IDLE "command without credit";
+      cfg := CFG_BUSY;
+      switching := SW_CLOSE;
+      next_map := item.command;
+      for t: side_t do
+        close_owed[t] := true;
       end;
+    else
+      assert w != NOWHERE "packet charged on an unmapped endpoint";
+      p := w;
+      assert credits[p] > 0 "credit consumed twice";
+      assert free_pages > 0 "no page for a credited packet";
+      credits[p] := credits[p] - 1;
+      free_pages := free_pages - 1;
+      queue[p].seq[queue[p].count] := item.seq;
+      queue[p].count := queue[p].count + 1;
+      owed_queued[p] := owed_queued[p] + 1;
     end;
+    core_events();
   end;
-end;
 
-ruleset s: side_t do
   rule "core takes a request"
-    requests[s].count > 0 & sent[s].count < ANSWERS
+    crossing_up() & requests[s].count > 0 & sent[s].count < ANSWERS
   ==>
-  var item: request_t; answer: answer_t; w: where_t; p: pipe_t;
+  var item: request_t; w: where_t; p: pipe_t;
   begin
     item := requests[s].entry[0];
     pop_request(s);
-    undefine answer;
+    w := bound(core_map, item.endpoint);
     if item.kind = RQ_IN then
-      answer.endpoint := item.endpoint;
-      answer.target := item.target;
-      if item.target = CFG then
-        assert !isundefined(cfg_answer) "IN 15 request finds no answer";
-        answer.command := cfg_answer;
-        undefine cfg_answer;
-        cfg_credit := 1;
-        cfg_owed_credit := 1;
+      sent[s].count := 1;
+      sent[s].entry[0].endpoint := item.endpoint;
+      if w = CFG then
+        assert cfg = CFG_ANSWER "IN 15 request finds no answer";
+        cfg := CFG_IDLE;
+        cfg_owed_credit := true;
       else
-        p := item.target;
+        assert w != NOWHERE "IN request on an unmapped endpoint";
+        p := w;
         assert queue[p].count > 0 "IN request finds no packet";
-        answer.seq := queue[p].seq[0];
-        for i: 0..CREDITS-2 do
-          if i + 1 < queue[p].count then
-            queue[p].seq[i] := queue[p].seq[i+1];
-          else
-            undefine queue[p].seq[i];
-          end;
+        sent[s].entry[0].seq := queue[p].seq[0];
+        if queue[p].count > 1 then
+          queue[p].seq[0] := queue[p].seq[1];
+        else
+          undefine queue[p].seq[0];
         end;
-        undefine queue[p].seq[CREDITS-1];
+        undefine queue[p].seq[1];
         queue[p].count := queue[p].count - 1;
+        free_pages := free_pages + 1;
         credits[p] := credits[p] + 1;
         owed_credit[p] := owed_credit[p] + 1;
       end;
-      push_answer(s, answer);
     else
-      w := bound(core_map, item.endpoint);
       if w = CFG then
         pending15[item.endpoint] := true;
       elsif w != NOWHERE then
@@ -624,206 +760,156 @@ ruleset s: side_t do
         end;
       end;
     end;
+    core_events();
   end;
 end;
 
--- Any order that the sequencer may pick, within two rules: a flush goes ahead
--- of the switch, and nothing else goes to a side whose switch is owed.
-ruleset e: endpoint_t do
-  rule "core flushes an old ERDY"
-    flush[e] & events[side_of(e)].count < EVENTS
-  ==>
-  begin
-    push_event(side_of(e), EV_ERDY, NOWHERE, e, NONE);
-    flush[e] := false;
-  end;
-end;
+-- MAP SWITCH
 
-ruleset s: side_t do
-  rule "core sends the switch"
-    switch_owed[s] & events[s].count < EVENTS
-    & !exists e: endpoint_t do flush[e] & side_of(e) = s endexists
-  ==>
-  begin
-    push_event(s, EV_SWITCH, NOWHERE, PH_OUT1, core_map);
-    switch_owed[s] := false;
-  end;
-end;
-
-ruleset p: pipe_t do
-  rule "core grants a credit"
-    owed_credit[p] > 0 & !switch_owed[source(p)] & events[source(p)].count < EVENTS
-  ==>
-  begin
-    push_event(source(p), EV_CREDIT, p, PH_OUT1, NONE);
-    owed_credit[p] := owed_credit[p] - 1;
-  end;
-
-  rule "core grants a queued packet"
-    owed_queued[p] > 0 & !switch_owed[sink(p)] & events[sink(p)].count < EVENTS
-  ==>
-  begin
-    push_event(sink(p), EV_QUEUED, p, PH_OUT1, NONE);
-    owed_queued[p] := owed_queued[p] - 1;
-  end;
-
-  rule "core sends ERDY on the OUT endpoint"
-    pending_out[p] & credits[p] > 0 & owed_credit[p] = 0
-    & !switch_owed[source(p)] & events[source(p)].count < EVENTS
-  ==>
-  begin
-    push_event(source(p), EV_ERDY, NOWHERE, out_endpoint(p), NONE);
-    pending_out[p] := false;
-  end;
-
-  rule "core sends ERDY on the IN endpoint"
-    pending_in[p] & queue[p].count > 0 & owed_queued[p] = 0
-    & !switch_owed[sink(p)] & events[sink(p)].count < EVENTS
-  ==>
-  begin
-    push_event(sink(p), EV_ERDY, NOWHERE, in_endpoint(core_map, p), NONE);
-    pending_in[p] := false;
-  end;
-end;
-
-rule "configuration unit grants OUT 15"
-  cfg_owed_credit > 0 & events[HU].count < EVENTS
-==>
+-- Stands for the drain wait: both adapters have applied the clear, and
+-- every packet and request that they took before it has reached the core.
+function drained(): boolean;
 begin
-  push_event(HU, EV_CREDIT, CFG, PH_OUT1, NONE);
-  cfg_owed_credit := 0;
-end;
-
-rule "configuration unit offers its answer"
-  cfg_owed_answer > 0 & events[HU].count < EVENTS
-==>
-begin
-  push_event(HU, EV_QUEUED, CFG, PH_OUT1, NONE);
-  cfg_owed_answer := 0;
-end;
-
-rule "configuration unit sends ERDY on OUT 15"
-  pending15[HU_OUT15] & cfg_credit > 0 & cfg_owed_credit = 0 & events[HU].count < EVENTS
-==>
-begin
-  push_event(HU, EV_ERDY, NOWHERE, HU_OUT15, NONE);
-  pending15[HU_OUT15] := false;
-end;
-
-rule "configuration unit sends ERDY on IN 15"
-  pending15[HU_IN15] & !isundefined(cfg_answer) & cfg_owed_answer = 0 & events[HU].count < EVENTS
-==>
-begin
-  push_event(HU, EV_ERDY, NOWHERE, HU_IN15, NONE);
-  pending15[HU_IN15] := false;
-end;
-
--- RESETS
-
-rule "core reset"
-  resets_left > 0
-==>
-begin
-  resets_left := resets_left - 1;
-  core_reset();
-end;
-
--- The core keeps its packets and counts, so it grants the adapters all of
--- them again, with the map, and marks an ERDY pending on every endpoint that
--- the map binds, because the crossing lost any ERDY on its way.
-rule "link reset"
-  resets_left > 0
-==>
-var rewound: array [pipe_t] of boolean;
-begin
-  resets_left := resets_left - 1;
-
-  -- packets lost in a crossing count as never sent
-  for p: pipe_t do
-    rewound[p] := false;
-  end;
   for s: side_t do
-    for i: 0..PATH-1 do
+    if !closed[s] then return false; end;
+    for i: 0..PACKETS-1 do
       if i < received[s].count then
-        if received[s].entry[i].charged & received[s].entry[i].target < CFG
-           & !received[s].entry[i].abort then
-          if !rewound[received[s].entry[i].target] then
-            next_seq[received[s].entry[i].target] := received[s].entry[i].seq;
-            rewound[received[s].entry[i].target] := true;
-          end;
+        if pipe_endpoint(received[s].entry[i].endpoint) then return false; end;
+      end;
+    end;
+    for i: 0..REQUESTS-1 do
+      if i < requests[s].count then
+        if requests[s].entry[i].kind = RQ_IN & pipe_endpoint(requests[s].entry[i].endpoint) then
+          return false;
         end;
       end;
     end;
   end;
-  clear_crossings();
+  return true;
+end;
+
+rule "core finds both sides drained"
+  core_up() & switching = SW_CLOSE & drained()
+==>
+begin
   for p: pipe_t do
-    if queue[p].count > 0 then
-      renumber(p, queue[p].seq[0]);
-    else
-      renumber(p, next_seq[p]);
-    end;
-    owed_credit[p] := credits[p];
-    owed_queued[p] := queue[p].count;
-    if core_map != NONE then
-      pending_out[p] := true;
-      pending_in[p] := true;
+    if pending_out[p] then flush[out_endpoint(p)] := true; end;
+    if pending_in[p] then flush[in_endpoint(core_map, p)] := true; end;
+    pending_out[p] := false;
+    pending_in[p] := false;
+  end;
+  switching := SW_FLUSH;
+  core_events();
+end;
+
+-- RESETS
+-- The other domain sees a reset within three of its cycles. Whatever it does
+-- in them it could as well have done just before the reset, so the model
+-- clears its half of the crossings in the same step. Both halves restart
+-- together after the handshake.
+
+procedure cut_by_reset();
+begin
+  cut_crossings();
+  for e: endpoint_t do
+    count[e] := 0;
+  end;
+  if switching = SW_CLOSE then
+    for s: side_t do
+      close_owed[s] := false;
+      closed[s] := true;
     end;
   end;
-  for s: side_t do
-    switch_owed[s] := core_map != NONE;
-  end;
-  cfg_owed_credit := cfg_credit;
-  undefine commands.entry;
-  if isundefined(cfg_answer) then
-    cfg_owed_answer := 0;
-    commands.count := 0;
+end;
+
+rule "core reset"
+  reset = NO_RESET & resets_left > 0
+==>
+begin
+  resets_left := resets_left - 1;
+  reset := CORE_RESET;
+  clear_core();
+  cut_by_reset();
+
+  -- the head unit loads a map again
+  undefine asked;
+  if commands_left < COMMANDS then commands_left := commands_left + 1; end;
+end;
+
+rule "link reset"
+  reset = NO_RESET & resets_left > 0
+==>
+begin
+  resets_left := resets_left - 1;
+  reset := LINK_RESET;
+  cut_by_reset();
+  core_events();
+end;
+
+rule "both halves restart"
+  reset != NO_RESET
+==>
+begin
+  if reset = CORE_RESET then
+    cfg_owed_credit := true;
   else
-    cfg_owed_answer := 1;
-    commands.count := 1;
-    commands.entry[0] := cfg_answer;
+    for p: pipe_t do
+      if core_map != NONE then
+        owed_credit[p] := credits[p];
+        owed_queued[p] := queue[p].count;
+      end;
+    end;
+    mark_mapped();
+    cfg_owed_credit := cfg = CFG_IDLE;
+    cfg_owed_answer := cfg = CFG_ANSWER;
   end;
   pending15[HU_OUT15] := true;
   pending15[HU_IN15] := true;
+  reset := NO_RESET;
+  core_events();
 end;
 
 -- OWNERSHIP
 
-function credits_at_link(p: pipe_t): 0..8;
-var n: 0..8;
+function steady(): boolean;
 begin
-  n := link_credit[p] + owed_credit[p];
+  return reset = NO_RESET & switching = SW_IDLE;
+end;
+
+function adds_for(e: endpoint_t): 0..EVENTS;
+var n: 0..EVENTS;
+begin
+  n := 0;
   for i: 0..EVENTS-1 do
-    if i < events[source(p)].count then
-      if events[source(p)].entry[i].kind = EV_CREDIT then
-        if events[source(p)].entry[i].target = p then n := n + 1; end;
-      end;
-    end;
-  end;
-  for i: 0..PATH-1 do
-    if i < received[source(p)].count then
-      if received[source(p)].entry[i].charged then
-        if received[source(p)].entry[i].target = p then n := n + 1; end;
+    if i < events[side_of(e)].count then
+      if events[side_of(e)].entry[i].kind = EV_ADD then
+        if events[side_of(e)].entry[i].endpoint = e then n := n + 1; end;
       end;
     end;
   end;
   return n;
 end;
 
-function queued_at_link(p: pipe_t): 0..8;
-var n: 0..8;
+function taken_out(e: endpoint_t): 0..PACKETS;
+var n: 0..PACKETS;
 begin
-  n := link_queued[p] + owed_queued[p];
-  for i: 0..EVENTS-1 do
-    if i < events[sink(p)].count then
-      if events[sink(p)].entry[i].kind = EV_QUEUED then
-        if events[sink(p)].entry[i].target = p then n := n + 1; end;
-      end;
+  n := 0;
+  for i: 0..PACKETS-1 do
+    if i < received[side_of(e)].count then
+      if received[side_of(e)].entry[i].endpoint = e then n := n + 1; end;
     end;
   end;
-  for i: 0..PATH-1 do
-    if i < requests[sink(p)].count then
-      if requests[sink(p)].entry[i].kind = RQ_IN then
-        if requests[sink(p)].entry[i].target = p then n := n + 1; end;
+  return n;
+end;
+
+function taken_in(e: endpoint_t): 0..REQUESTS;
+var n: 0..REQUESTS;
+begin
+  n := 0;
+  for i: 0..REQUESTS-1 do
+    if i < requests[side_of(e)].count then
+      if requests[side_of(e)].entry[i].kind = RQ_IN then
+        if requests[side_of(e)].entry[i].endpoint = e then n := n + 1; end;
       end;
     end;
   end;
@@ -831,27 +917,50 @@ begin
 end;
 
 invariant "every credit is held once"
-  forall p: pipe_t do credits_at_link(p) = credits[p] endforall;
+  steady() ->
+  forall p: pipe_t do
+    core_map = NONE
+    | count[out_endpoint(p)] + adds_for(out_endpoint(p)) + owed_credit[p]
+      + taken_out(out_endpoint(p)) = credits[p]
+  endforall;
 
 invariant "every queued packet is offered once"
-  forall p: pipe_t do queued_at_link(p) = queue[p].count endforall;
+  steady() ->
+  forall p: pipe_t do
+    core_map = NONE
+    | count[in_endpoint(core_map, p)] + adds_for(in_endpoint(core_map, p)) + owed_queued[p]
+      + taken_in(in_endpoint(core_map, p)) = queue[p].count
+  endforall;
+
+invariant "an unmapped endpoint has no count"
+  steady() ->
+  forall e: endpoint_t do
+    bound(core_map, e) != NOWHERE
+    | count[e] + adds_for(e) + taken_out(e) + taken_in(e) = 0
+  endforall;
+
+invariant "endpoint 15 holds one credit while idle"
+  steady() ->
+  (cfg = CFG_IDLE ? 1 : 0) = count[HU_OUT15] + adds_for(HU_OUT15)
+    + (cfg_owed_credit ? 1 : 0) + taken_out(HU_OUT15);
+
+invariant "endpoint 15 offers one answer"
+  steady() ->
+  (cfg = CFG_ANSWER ? 1 : 0) = count[HU_IN15] + adds_for(HU_IN15)
+    + (cfg_owed_answer ? 1 : 0) + taken_in(HU_IN15);
 
 invariant "a pipe holds its burst exactly"
-  forall p: pipe_t do
-    core_map = NONE | credits[p] + queue[p].count = CREDITS
-  endforall;
+  core_up() ->
+  forall p: pipe_t do credits[p] + queue[p].count = burst(core_map, p) endforall;
 
-invariant "link counts never exceed the core's"
-  forall p: pipe_t do
-    link_credit[p] <= credits[p] & link_queued[p] <= queue[p].count
-  endforall;
+invariant "every credit is backed by a free page"
+  core_up() -> credits[0] + credits[1] <= free_pages;
 
--- DEADLOCK
+-- READINESS
 
 function erdy_coming(e: endpoint_t): boolean;
 var w: where_t;
 begin
-  if flush[e] then return true; end;
   for i: 0..EVENTS-1 do
     if i < events[side_of(e)].count then
       if events[side_of(e)].entry[i].kind = EV_ERDY then
@@ -859,7 +968,7 @@ begin
       end;
     end;
   end;
-  for i: 0..PATH-1 do
+  for i: 0..REQUESTS-1 do
     if i < requests[side_of(e)].count then
       if requests[side_of(e)].entry[i].kind = RQ_NRDY then
         if requests[side_of(e)].entry[i].endpoint = e then return true; end;
@@ -873,19 +982,18 @@ begin
   return pending_out[w];
 end;
 
--- An endpoint that the core's map leaves unbound is never ready, so a host
--- may wait there.
+-- A host may wait for good on an endpoint that the map leaves unbound.
 invariant "a host that saw NRDY gets ERDY"
+  steady() ->
   forall e: endpoint_t do
     !waiting[e] | erdy_coming(e) | bound(core_map, e) = NOWHERE
   endforall;
 
-liveness "phone OUT 1 is served" !waiting[PH_OUT1];
-liveness "phone IN 1 is served" !waiting[PH_IN1];
-liveness "head-unit OUT 1 is served" !waiting[HU_OUT1];
-liveness "head-unit OUT 15 is served" !waiting[HU_OUT15];
-liveness "head-unit IN 15 is served" !waiting[HU_IN15];
-liveness "pipe 0 drains"
-  core_map = NONE | (queue[0].count = 0 & link_credit[0] = CREDITS);
-liveness "pipe 1 drains"
-  core_map = NONE | (queue[1].count = 0 & link_credit[1] = CREDITS);
+-- The core writes an ERDY as soon as its endpoint is ready and the FIFO has
+-- room, so a mark on a ready endpoint waits only behind a full FIFO.
+invariant "a ready endpoint's ERDY is not held back"
+  steady() ->
+  forall p: pipe_t do
+    (!pending_out[p] | credits[p] = 0 | owed_credit[p] > 0 | events[source(p)].count = EVENTS)
+    & (!pending_in[p] | queue[p].count = 0 | owed_queued[p] > 0 | events[sink(p)].count = EVENTS)
+  endforall;

@@ -1,490 +1,617 @@
--- Pipe 0 runs from the phone adapter to the head-unit adapter, pipe 1 back.
-
 const
-  CREDITS: 2;                           -- burst + 1
-  EVENTS: 2;                            -- event FIFO entries, each adapter
-  REQUESTS: 2;                          -- request path entries, each adapter
-  SPACING: 4;                           -- link cycles between a host's packets
+  BURST: 2;                             -- burst + 1 of the pipe
+  EVENTS: 4;                            -- event FIFO entries the model allows
+  SPACING: 4;                           -- link cycles between two starts on one stream
+  RX_LATE: 7;                           -- last age at which a first line reaches the engine
+  DRAIN: 10;                            -- core cycles a switch waits after its clears
+  LATE: 12;                             -- link cycles a host may wait at a ready endpoint
+  DISTURBANCES: 2;                      -- resets and switches in one run
 
 type
-  pipe_t: 0..1;
+  -- PH holds the pipe's OUT endpoint, HU its IN endpoint
   side_t: enum { PH, HU };
-  count_t: 0..CREDITS;
+  count_t: 0..BURST;
   turn_t: enum { LINK_EDGE, CORE_EDGE };
 
-  event_kind_t: enum { EV_CREDIT, EV_QUEUED, EV_ERDY_OUT, EV_ERDY_IN };
+  event_kind_t: enum { EV_ADD, EV_CLEAR, EV_ERDY };
   event_t: record
     kind: event_kind_t;
-    age: 0..2;                          -- link edges since the write
+    age: 0..3;                          -- link edges since the write
   end;
   event_fifo_t: record
     count: 0..EVENTS;
     entry: array [0..EVENTS-1] of event_t;
-    freeing: array [0..1] of boolean;   -- read, not yet seen by the core
   end;
 
-  nrdy_t: enum { NR_NONE, NR_OUT, NR_IN };
+  request_kind_t: enum { RQ_IN, RQ_NRDY };
   request_t: record
-    in_request: boolean;
-    nrdy: nrdy_t;
+    kind: request_kind_t;
     age: 0..3;                          -- core edges since the write
   end;
-  request_path_t: record
-    count: 0..REQUESTS;
-    entry: array [0..REQUESTS-1] of request_t;
+
+  rx_path_t: record
+    count: 0..BURST;
+    age: array [0..BURST-1] of 0..RX_LATE;
+  end;
+  read_queue_t: record
+    count: 0..BURST;
+    age: array [0..BURST-1] of 0..3;
   end;
 
-  host_t: enum { H_IDLE, H_OUT, H_IN };       -- what a host tries in one link cycle
-  write_op_t: enum { W_NONE, W_PACKET, W_DROP }; -- one-line packets, queued or dropped
+  link_t: enum { LINK_UP, LINK_RESET, LINK_SEEN };
+  core_t: enum { CORE_UP, CORE_RESET, CORE_SEEN, CORE_EMPTY };
+  switch_t: enum { SW_IDLE, SW_CLOSE, SW_DRAIN, SW_FLUSH };
 
 var
   turn: turn_t;
+  disturbances_left: 0..DISTURBANCES;
 
-  -- U_FLOW TABLE
-  credits: array [pipe_t] of count_t;
-  queued: array [pipe_t] of count_t;
-  owed_credit: array [pipe_t] of count_t;        -- not yet written to the event FIFO
-  owed_queued: array [pipe_t] of count_t;
-  pending_out: array [pipe_t] of boolean;
-  pending_in: array [pipe_t] of boolean;
-
-  -- ENGINES
-  crossing: array [pipe_t] of count_t;           -- accepted, line not yet in the core
-  reading: array [pipe_t] of count_t;            -- IN requests granted, pages not yet freed
-
-  -- ADAPTERS, LINK DOMAIN
-  link_credit: array [pipe_t] of count_t;
-  link_queued: array [pipe_t] of count_t;
-  waiting_out: array [pipe_t] of boolean;        -- host saw NRDY, no ERDY since
-  waiting_in: array [pipe_t] of boolean;
-  quiet: array [side_t] of 0..SPACING-1;         -- cycles before the host may send again
+  -- HOSTS AND LINK HALVES
+  count: array [side_t] of count_t;              -- credits at PH, queued packets at HU
+  waiting: array [side_t] of boolean;            -- saw NRDY, no ERDY since
+  quiet: array [side_t] of 0..SPACING-1;
+  late: array [side_t] of 0..LATE;               -- link cycles waiting at a ready endpoint
 
   -- CROSSINGS
   events: array [side_t] of event_fifo_t;
-  requests: array [side_t] of request_path_t;
-
-function sourced(s: side_t): pipe_t;
-begin
-  if s = PH then return 0; end;
-  return 1;
-end;
-
-function sunk(s: side_t): pipe_t;
-begin
-  if s = PH then return 1; end;
-  return 0;
-end;
-
-function host_allowed(s: side_t; out_pipe: pipe_t; in_pipe: pipe_t; h: host_t): boolean;
-begin
-  if h != H_IDLE & quiet[s] > 0 then return false; end;
-  switch h
-    case H_IDLE: return true;
-    case H_OUT: return !waiting_out[out_pipe];
-    case H_IN: return !waiting_in[in_pipe];
+  requests: array [side_t] of record
+    valid: boolean;
+    item: request_t;
   end;
-  return false;
+  received: rx_path_t;                           -- first lines on their way to the engine
+
+  -- U_FLOW
+  credits: count_t;
+  queued: count_t;
+  owed: array [side_t] of count_t;               -- counts not yet written to the FIFO
+  pending: array [side_t] of boolean;            -- ERDY marks, OUT and IN
+  clear_owed: array [side_t] of boolean;
+
+  -- ENGINE
+  writing: boolean;                              -- started, last line not yet written
+  write_age: 0..3;
+  reading: read_queue_t;                         -- dequeued, last line not yet read
+
+  -- RESETS AND SWITCH
+  link: link_t;
+  core: core_t;
+  see_age: 0..3;                                 -- cycles since the other domain's reset
+  switching: switch_t;
+  drain_left: 0..DRAIN;
+
+-- STATE OF THE DOMAINS
+
+function mapped(): boolean;
+begin
+  return core = CORE_UP;
 end;
 
--- An entry may be taken at its first visible edge and must be taken at the
--- next, which gives the two or three cycles of a two-flop synchronizer.
-function pop_allowed(visible: 0..3; present: boolean; age: 0..3; pop: boolean): boolean;
+function link_running(): boolean;
 begin
-  if !present then return !pop; end;
-  if age < visible then return !pop; end;
-  if age > visible then return pop; end;
+  return link = LINK_UP & (core = CORE_UP | core = CORE_RESET | core = CORE_EMPTY);
+end;
+
+function crossing_up(): boolean;
+begin
+  return link = LINK_UP & (core = CORE_UP | core = CORE_EMPTY);
+end;
+
+function steady(): boolean;
+begin
+  return link = LINK_UP & core = CORE_UP & switching = SW_IDLE;
+end;
+
+-- CROSSING HELPERS
+
+procedure clear_crossings();
+begin
+  for s: side_t do
+    events[s].count := 0;
+    undefine events[s].entry;
+    requests[s].valid := false;
+    undefine requests[s].item;
+  end;
+  received.count := 0;
+  undefine received.age;
+end;
+
+procedure push_event(s: side_t; kind: event_kind_t);
+begin
+  assert events[s].count < EVENTS "event FIFO overflow";
+  events[s].entry[events[s].count].kind := kind;
+  events[s].entry[events[s].count].age := 0;
+  events[s].count := events[s].count + 1;
+end;
+
+procedure pop_event(s: side_t);
+begin
+  for i: 0..EVENTS-1 do
+    if i + 1 < events[s].count then
+      events[s].entry[i] := events[s].entry[i+1];
+    end;
+  end;
+  events[s].count := events[s].count - 1;
+  undefine events[s].entry[events[s].count];
+end;
+
+procedure push_request(s: side_t; kind: request_kind_t);
+begin
+  assert !requests[s].valid "request path overflow";
+  requests[s].valid := true;
+  requests[s].item.kind := kind;
+  requests[s].item.age := 0;
+end;
+
+-- A synchronized entry may be taken at its first visible edge and must be
+-- taken at the next one, so both phases of a two-flop synchronizer are seen.
+function take_allowed(present: boolean; age: 0..7; first: 0..7; last: 0..7; take: boolean): boolean;
+begin
+  if !present | age < first then return !take; end;
+  if age >= last then return take; end;
   return true;
 end;
 
-function event_head_age(s: side_t): 0..2;
+function event_head_age(s: side_t): 0..3;
 begin
   if events[s].count = 0 then return 0; end;
   return events[s].entry[0].age;
 end;
 
-function request_head_age(s: side_t): 0..3;
+function request_age(s: side_t): 0..3;
 begin
-  if requests[s].count = 0 then return 0; end;
-  return requests[s].entry[0].age;
+  if !requests[s].valid then return 0; end;
+  return requests[s].item.age;
 end;
 
-function event_room(s: side_t): boolean;
-var used: 0..EVENTS+2;
+function rx_head_age(): 0..RX_LATE;
 begin
-  used := events[s].count;
-  for i: 0..1 do
-    if events[s].freeing[i] then used := used + 1; end;
-  end;
-  return used < EVENTS;
+  if received.count = 0 then return 0; end;
+  return received.age[0];
 end;
 
-procedure pop_event(s: side_t);
+function read_head_age(): 0..3;
 begin
-  for i: 0..EVENTS-2 do
-    if i + 1 < events[s].count then
-      events[s].entry[i] := events[s].entry[i+1];
-    else
-      undefine events[s].entry[i];
-    end;
-  end;
-  undefine events[s].entry[EVENTS-1];
-  events[s].count := events[s].count - 1;
-end;
-
-procedure pop_request(s: side_t);
-begin
-  for i: 0..REQUESTS-2 do
-    if i + 1 < requests[s].count then
-      requests[s].entry[i] := requests[s].entry[i+1];
-    else
-      undefine requests[s].entry[i];
-    end;
-  end;
-  undefine requests[s].entry[REQUESTS-1];
-  requests[s].count := requests[s].count - 1;
+  if reading.count = 0 then return 0; end;
+  return reading.age[0];
 end;
 
 -- START, JUST AFTER THE FIRST MAP LOAD
 
+procedure load_map();
+begin
+  credits := BURST;
+  queued := 0;
+  owed[PH] := BURST;
+  owed[HU] := 0;
+  pending[PH] := true;
+  pending[HU] := true;
+end;
+
 startstate "map loaded"
 begin
   turn := LINK_EDGE;
-  for p: pipe_t do
-    credits[p] := CREDITS;
-    queued[p] := 0;
-    owed_credit[p] := CREDITS;
-    owed_queued[p] := 0;
-    pending_out[p] := true;
-    pending_in[p] := true;
-    crossing[p] := 0;
-    reading[p] := 0;
-    link_credit[p] := 0;
-    link_queued[p] := 0;
-    waiting_out[p] := false;
-    waiting_in[p] := false;
-  end;
+  disturbances_left := DISTURBANCES;
   for s: side_t do
-    events[s].count := 0;
-    undefine events[s].entry;
-    events[s].freeing[0] := false;
-    events[s].freeing[1] := false;
-    requests[s].count := 0;
-    undefine requests[s].entry;
+    count[s] := 0;
+    waiting[s] := false;
     quiet[s] := 0;
+    late[s] := 0;
+    clear_owed[s] := false;
   end;
+  clear_crossings();
+  load_map();
+  writing := false;
+  undefine write_age;
+  reading.count := 0;
+  undefine reading.age;
+  link := LINK_UP;
+  core := CORE_UP;
+  undefine see_age;
+  switching := SW_IDLE;
+  undefine drain_left;
 end;
 
 -- LINK EDGE
+-- The phone's controller tries the OUT endpoint, the head unit's the IN
+-- endpoint. The flag that a controller sees is the count after the last edge,
+-- so a try at this edge is judged on the count before this edge's event.
 
-ruleset ph_host: host_t; hu_host: host_t; ph_pop: boolean; hu_pop: boolean do
+ruleset ph_try: boolean; hu_try: boolean; ph_pop: boolean; hu_pop: boolean do
   rule "link edge"
-    turn = LINK_EDGE
-    & host_allowed(PH, 0, 1, ph_host) & host_allowed(HU, 1, 0, hu_host)
-    & pop_allowed(1, events[PH].count > 0, event_head_age(PH), ph_pop)
-    & pop_allowed(1, events[HU].count > 0, event_head_age(HU), hu_pop)
+    turn = LINK_EDGE & !(core = CORE_RESET & see_age = 3)
+    & (!ph_try | quiet[PH] = 0 & !waiting[PH])
+    & (!hu_try | quiet[HU] = 0 & !waiting[HU])
+    & take_allowed(events[PH].count > 0, event_head_age(PH), 2, 3, ph_pop)
+    & take_allowed(events[HU].count > 0, event_head_age(HU), 2, 3, hu_pop)
   ==>
   var
-    try_out: array [side_t] of boolean;
-    try_in: array [side_t] of boolean;
+    try: array [side_t] of boolean;
     pop: array [side_t] of boolean;
-    add_credit: array [pipe_t] of 0..1;
-    add_queued: array [pipe_t] of 0..1;
-    item: request_t;
-    p: pipe_t;
-    q: pipe_t;
+    taken: boolean;
+    kind: event_kind_t;
   begin
-    try_out[PH] := ph_host = H_OUT;
-    try_in[PH] := ph_host = H_IN;
-    try_out[HU] := hu_host = H_OUT;
-    try_in[HU] := hu_host = H_IN;
-    pop[PH] := ph_pop;
-    pop[HU] := hu_pop;
-    for p: pipe_t do
-      add_credit[p] := 0;
-      add_queued[p] := 0;
-    end;
+    try[PH] := ph_try;
+    try[HU] := hu_try;
+    pop[PH] := ph_pop & link_running();
+    pop[HU] := hu_pop & link_running();
 
     for s: side_t do
-      p := sourced(s);
-      q := sunk(s);
-
-      -- event FIFO read
-      if pop[s] then
-        switch events[s].entry[0].kind
-          case EV_CREDIT: add_credit[p] := 1;
-          case EV_QUEUED: add_queued[q] := 1;
-          case EV_ERDY_OUT: waiting_out[p] := false;
-          case EV_ERDY_IN: waiting_in[q] := false;
-        end;
-        pop_event(s);
-        events[s].freeing[1] := true;
+      -- try
+      if try[s] then
+        quiet[s] := SPACING - 1;
+      elsif quiet[s] > 0 then
+        quiet[s] := quiet[s] - 1;
       end;
+      taken := false;
+      if try[s] then
+        if link_running() & count[s] > 0 then
+          taken := true;
+          if s = PH then
+            assert received.count < BURST "receive path overflow";
+            received.age[received.count] := 0;
+            received.count := received.count + 1;
+          else
+            push_request(HU, RQ_IN);
+          end;
+        else
+          waiting[s] := true;
+          if link_running() then push_request(s, RQ_NRDY); end;
+        end;
+      end;
+
+      -- event read, applied with the take of the same edge
       for i: 0..EVENTS-1 do
         if i < events[s].count then
-          if events[s].entry[i].age < 2 then
+          if events[s].entry[i].age < 3 then
             events[s].entry[i].age := events[s].entry[i].age + 1;
           end;
         end;
       end;
+      if pop[s] then
+        kind := events[s].entry[0].kind;
+        pop_event(s);
+        switch kind
+          case EV_ADD:
+            assert count[s] < BURST "count above the burst";
+            if !taken then count[s] := count[s] + 1; end;
+          case EV_CLEAR:
+            count[s] := 0;
+          case EV_ERDY:
+            if taken then count[s] := count[s] - 1; end;
+            waiting[s] := false;
+        end;
+      elsif taken then
+        count[s] := count[s] - 1;
+      end;
 
-      -- acceptance, counted in this cycle
-      if quiet[s] > 0 then
-        quiet[s] := quiet[s] - 1;
-      end;
-      if try_out[s] | try_in[s] then
-        quiet[s] := SPACING - 1;
-      end;
-      undefine item;
-      item.in_request := false;
-      item.nrdy := NR_NONE;
-      item.age := 0;
-      if try_out[s] then
-        if link_credit[p] > 0 then
-          link_credit[p] := link_credit[p] - 1;
-          crossing[p] := crossing[p] + 1;
-        else
-          waiting_out[p] := true;
-          item.nrdy := NR_OUT;
-        end;
-      end;
-      if try_in[s] then
-        if link_queued[q] > 0 then
-          link_queued[q] := link_queued[q] - 1;
-          item.in_request := true;
-        else
-          waiting_in[q] := true;
-          item.nrdy := NR_IN;
-        end;
-      end;
-      if item.in_request | item.nrdy != NR_NONE then
-        assert requests[s].count < REQUESTS "request path overflow";
-        requests[s].entry[requests[s].count] := item;
-        requests[s].count := requests[s].count + 1;
+      -- response bound
+      if waiting[s] & count[s] > 0 then
+        assert late[s] < LATE "host waits at a ready endpoint";
+        late[s] := late[s] + 1;
+      else
+        late[s] := 0;
       end;
     end;
 
-    for p: pipe_t do
-      link_credit[p] := link_credit[p] + add_credit[p];
-      link_queued[p] := link_queued[p] + add_queued[p];
+    -- a core reset reaches the link half within three link cycles
+    if core = CORE_RESET then
+      see_age := see_age + 1;
     end;
     turn := CORE_EDGE;
   end;
 end;
 
 -- CORE EDGE
--- Both engines' write and read sides, and whatever the request paths
--- deliver, update u_flow in the same cycle.
+-- u_flow reads the table as it stands at the start of the cycle, applies
+-- every update of the pipe together and writes at most one event a side.
 
-ruleset write0: write_op_t; write1: write_op_t; done0: boolean; done1: boolean;
+ruleset start: boolean; done: boolean; drop: boolean; sent: boolean;
         ph_pop: boolean; hu_pop: boolean do
   rule "core edge"
-    turn = CORE_EDGE
-    & (write0 = W_NONE | crossing[0] > 0) & (write1 = W_NONE | crossing[1] > 0)
-    & (!done0 | reading[0] > 0) & (!done1 | reading[1] > 0)
-    & pop_allowed(2, requests[PH].count > 0, request_head_age(PH), ph_pop)
-    & pop_allowed(2, requests[HU].count > 0, request_head_age(HU), hu_pop)
+    turn = CORE_EDGE & !(link = LINK_RESET & see_age = 3)
+    & (!drop | done)
+    & take_allowed(writing, writing ? write_age : 0, 1, 3, done)
+    & take_allowed(reading.count > 0, read_head_age(), 1, 3, sent)
+    & take_allowed(crossing_up() & received.count > 0 & !(writing & !done),
+                   rx_head_age(), 2, RX_LATE, start)
+    & take_allowed(crossing_up() & requests[PH].valid, request_age(PH), 2, 3, ph_pop)
+    & take_allowed(crossing_up() & requests[HU].valid, request_age(HU), 2, 3, hu_pop)
   ==>
   var
-    write: array [pipe_t] of write_op_t;
-    done: array [pipe_t] of boolean;
-    pop: array [side_t] of boolean;
-    in_request: array [pipe_t] of boolean;
-    nrdy_out: array [pipe_t] of boolean;
-    nrdy_in: array [pipe_t] of boolean;
-    send: array [side_t] of event_kind_t;
-    sending: array [side_t] of boolean;
-    returned: 0..2;
-    p: pipe_t;
-    q: pipe_t;
+    event: array [side_t] of boolean;
+    kind: array [side_t] of event_kind_t;
+    nrdy: array [side_t] of boolean;
+    dequeue: boolean;
+    credit_back: 0..2;
   begin
-    write[0] := write0;
-    write[1] := write1;
-    done[0] := done0;
-    done[1] := done1;
-    pop[PH] := ph_pop;
-    pop[HU] := hu_pop;
-
     -- requests from the adapters
-    for p: pipe_t do
-      in_request[p] := false;
-      nrdy_out[p] := false;
-      nrdy_in[p] := false;
-    end;
     for s: side_t do
-      if pop[s] then
-        if requests[s].entry[0].in_request then
-          in_request[sunk(s)] := true;
-        end;
-        switch requests[s].entry[0].nrdy
-          case NR_OUT: nrdy_out[sourced(s)] := true;
-          case NR_IN: nrdy_in[sunk(s)] := true;
-          case NR_NONE:
-        end;
-        pop_request(s);
-      end;
-      for i: 0..REQUESTS-1 do
-        if i < requests[s].count then
-          if requests[s].entry[i].age < 3 then
-            requests[s].entry[i].age := requests[s].entry[i].age + 1;
-          end;
-        end;
-      end;
+      nrdy[s] := false;
     end;
-
-    -- events, chosen from the table as it stands at the start of the cycle
-    for s: side_t do
-      p := sourced(s);
-      q := sunk(s);
-      sending[s] := event_room(s);
-      if !sending[s] then
-      elsif owed_credit[p] > 0 then
-        send[s] := EV_CREDIT;
-      elsif owed_queued[q] > 0 then
-        send[s] := EV_QUEUED;
-      elsif pending_out[p] & credits[p] > 0 & owed_credit[p] = 0 then
-        send[s] := EV_ERDY_OUT;
-      elsif pending_in[q] & queued[q] > 0 & owed_queued[q] = 0 then
-        send[s] := EV_ERDY_IN;
+    dequeue := false;
+    if ph_pop then
+      nrdy[PH] := true;
+      requests[PH].valid := false;
+      undefine requests[PH].item;
+    end;
+    if hu_pop then
+      if requests[HU].item.kind = RQ_IN then
+        dequeue := true;
       else
-        sending[s] := false;
+        nrdy[HU] := true;
+      end;
+      requests[HU].valid := false;
+      undefine requests[HU].item;
+    end;
+    for s: side_t do
+      if requests[s].valid & requests[s].item.age < 3 then
+        requests[s].item.age := requests[s].item.age + 1;
       end;
     end;
 
-    -- merge every update of a pipe
-    for p: pipe_t do
-      assert write[p] = W_NONE | credits[p] > 0 "first line without a credit in the core";
-      assert !in_request[p] | queued[p] > 0 "IN request without a queued packet";
+    -- first lines
+    if start then
+      for i: 0..BURST-1 do
+        if i + 1 < received.count then received.age[i] := received.age[i+1]; end;
+      end;
+      received.count := received.count - 1;
+      undefine received.age[received.count];
+    end;
+    for i: 0..BURST-1 do
+      if i < received.count then
+        if received.age[i] < RX_LATE then received.age[i] := received.age[i] + 1; end;
+      end;
+    end;
 
-      returned := 0;
-      if write[p] = W_DROP then returned := returned + 1; end;
-      if done[p] then returned := returned + 1; end;
+    -- events, chosen from the table at the start of the cycle
+    for s: side_t do
+      event[s] := false;
+      if !crossing_up() then
+      elsif clear_owed[s] then
+        event[s] := true;
+        kind[s] := EV_CLEAR;
+      elsif switching = SW_FLUSH then
+        if pending[s] then
+          event[s] := true;
+          kind[s] := EV_ERDY;
+        end;
+      elsif switching != SW_IDLE | !mapped() then
+      elsif owed[s] > 0 then
+        event[s] := true;
+        kind[s] := EV_ADD;
+      elsif pending[s] & (s = PH ? credits > 0 : queued > 0) then
+        event[s] := true;
+        kind[s] := EV_ERDY;
+      end;
+    end;
 
-      if write[p] != W_NONE then
-        credits[p] := credits[p] - 1;
-        crossing[p] := crossing[p] - 1;
-      end;
-      credits[p] := credits[p] + returned;
-      owed_credit[p] := owed_credit[p] + returned;
+    -- the pipe's updates, merged
+    assert !start | credits > 0 "first line without a credit in the core";
+    assert !dequeue | queued > 0 "IN request without a queued packet";
+    credit_back := 0;
+    if done & drop then credit_back := credit_back + 1; end;
+    if sent then credit_back := credit_back + 1; end;
+    credits := credits - (start ? 1 : 0) + credit_back;
+    queued := queued + (done & !drop ? 1 : 0) - (dequeue ? 1 : 0);
+    owed[PH] := owed[PH] + credit_back;
+    owed[HU] := owed[HU] + (done & !drop ? 1 : 0);
 
-      if write[p] = W_PACKET then
-        queued[p] := queued[p] + 1;
-        owed_queued[p] := owed_queued[p] + 1;
+    if done then
+      writing := false;
+      undefine write_age;
+    elsif writing & write_age < 3 then
+      write_age := write_age + 1;
+    end;
+    if start then
+      writing := true;
+      write_age := 0;
+    end;
+    if sent then
+      for i: 0..BURST-1 do
+        if i + 1 < reading.count then reading.age[i] := reading.age[i+1]; end;
       end;
-      if in_request[p] then
-        queued[p] := queued[p] - 1;
-        reading[p] := reading[p] + 1;
+      reading.count := reading.count - 1;
+      undefine reading.age[reading.count];
+    end;
+    for i: 0..BURST-1 do
+      if i < reading.count then
+        if reading.age[i] < 3 then reading.age[i] := reading.age[i] + 1; end;
       end;
-      if done[p] then
-        reading[p] := reading[p] - 1;
-      end;
+    end;
+    if dequeue then
+      assert reading.count < BURST "read queue overflow";
+      reading.age[reading.count] := 0;
+      reading.count := reading.count + 1;
     end;
 
     for s: side_t do
-      p := sourced(s);
-      q := sunk(s);
-      if sending[s] then
-        switch send[s]
-          case EV_CREDIT: owed_credit[p] := owed_credit[p] - 1;
-          case EV_QUEUED: owed_queued[q] := owed_queued[q] - 1;
-          case EV_ERDY_OUT: pending_out[p] := false;
-          case EV_ERDY_IN: pending_in[q] := false;
+      if event[s] then
+        push_event(s, kind[s]);
+        switch kind[s]
+          case EV_ADD: owed[s] := owed[s] - 1;
+          case EV_CLEAR: clear_owed[s] := false;
+          case EV_ERDY: pending[s] := false;
         end;
-        events[s].entry[events[s].count].kind := send[s];
-        events[s].entry[events[s].count].age := 0;
-        events[s].count := events[s].count + 1;
       end;
-      events[s].freeing[0] := events[s].freeing[1];
-      events[s].freeing[1] := false;
+      -- an NRDY marks the endpoint after an ERDY of the same cycle
+      if nrdy[s] & mapped() then pending[s] := true; end;
     end;
 
-    -- an NRDY marks the pipe after any ERDY sent in the same cycle
-    for p: pipe_t do
-      if nrdy_out[p] then pending_out[p] := true; end;
-      if nrdy_in[p] then pending_in[p] := true; end;
+    if link = LINK_RESET then
+      see_age := see_age + 1;
     end;
+
+    -- SWITCH
+    switch switching
+      case SW_CLOSE:
+        if !clear_owed[PH] & !clear_owed[HU] then
+          switching := SW_DRAIN;
+          drain_left := DRAIN;
+        end;
+      case SW_DRAIN:
+        if drain_left > 0 then
+          drain_left := drain_left - 1;
+        elsif !writing & reading.count = 0 then
+          switching := SW_FLUSH;
+          undefine drain_left;
+        end;
+      case SW_FLUSH:
+        if !pending[PH] & !pending[HU] then
+          switching := SW_IDLE;
+          load_map();
+        end;
+      case SW_IDLE:
+    end;
+
     turn := LINK_EDGE;
   end;
 end;
 
--- CHECKS
+-- DISTURBANCES
 
-function in_events(s: side_t; kind: event_kind_t): 0..EVENTS;
+rule "map switch"
+  turn = LINK_EDGE & steady() & disturbances_left > 0
+==>
+begin
+  disturbances_left := disturbances_left - 1;
+  switching := SW_CLOSE;
+  clear_owed[PH] := true;
+  clear_owed[HU] := true;
+end;
+
+-- The link half loses its counts and both directions of the crossings.
+rule "link reset"
+  turn = LINK_EDGE & link = LINK_UP & core = CORE_UP & disturbances_left > 0
+==>
+begin
+  disturbances_left := disturbances_left - 1;
+  link := LINK_RESET;
+  see_age := 0;
+  count[PH] := 0;
+  count[HU] := 0;
+  clear_crossings();
+end;
+
+-- The engine drops a packet whose last line it has not seen.
+rule "core sees the link reset"
+  turn = CORE_EDGE & link = LINK_RESET & see_age >= 1
+==>
+begin
+  link := LINK_SEEN;
+  undefine see_age;
+  if writing then
+    writing := false;
+    undefine write_age;
+    credits := credits + 1;
+    owed[PH] := owed[PH] + 1;
+  end;
+end;
+
+-- Once both halves are released they restart through a handshake, and the
+-- core sends every count again and marks an ERDY on both endpoints.
+rule "link halves restart"
+  turn = LINK_EDGE & link = LINK_SEEN
+==>
+begin
+  link := LINK_UP;
+  owed[PH] := credits;
+  owed[HU] := queued;
+  pending[PH] := true;
+  pending[HU] := true;
+end;
+
+rule "core reset"
+  turn = LINK_EDGE & link = LINK_UP & core = CORE_UP & disturbances_left > 0
+==>
+begin
+  disturbances_left := disturbances_left - 1;
+  core := CORE_RESET;
+  see_age := 0;
+  credits := 0;
+  queued := 0;
+  owed[PH] := 0;
+  owed[HU] := 0;
+  pending[PH] := false;
+  pending[HU] := false;
+  writing := false;
+  undefine write_age;
+  reading.count := 0;
+  undefine reading.age;
+  switching := SW_IDLE;
+  undefine drain_left;
+  clear_owed[PH] := false;
+  clear_owed[HU] := false;
+  clear_crossings();
+end;
+
+rule "link sees the core reset"
+  turn = LINK_EDGE & core = CORE_RESET & see_age >= 1
+==>
+begin
+  core := CORE_SEEN;
+  undefine see_age;
+  count[PH] := 0;
+  count[HU] := 0;
+  clear_crossings();
+end;
+
+rule "core halves restart"
+  turn = LINK_EDGE & core = CORE_SEEN
+==>
+begin
+  core := CORE_EMPTY;
+end;
+
+rule "head unit loads the map"
+  turn = LINK_EDGE & core = CORE_EMPTY
+==>
+begin
+  core := CORE_UP;
+  load_map();
+end;
+
+-- OWNERSHIP
+
+function adds(s: side_t): 0..EVENTS;
 var n: 0..EVENTS;
 begin
   n := 0;
   for i: 0..EVENTS-1 do
     if i < events[s].count then
-      if events[s].entry[i].kind = kind then n := n + 1; end;
+      if events[s].entry[i].kind = EV_ADD then n := n + 1; end;
     end;
   end;
   return n;
 end;
 
-function in_requests(s: side_t): 0..REQUESTS;
-var n: 0..REQUESTS;
+function erdy_coming(s: side_t): boolean;
 begin
-  n := 0;
-  for i: 0..REQUESTS-1 do
-    if i < requests[s].count then
-      if requests[s].entry[i].in_request then n := n + 1; end;
-    end;
+  if pending[s] then return true; end;
+  if requests[s].valid then
+    if requests[s].item.kind = RQ_NRDY then return true; end;
   end;
-  return n;
-end;
-
-function nrdy_in_path(s: side_t; kind: nrdy_t): boolean;
-begin
-  for i: 0..REQUESTS-1 do
-    if i < requests[s].count then
-      if requests[s].entry[i].nrdy = kind then return true; end;
+  for i: 0..EVENTS-1 do
+    if i < events[s].count then
+      if events[s].entry[i].kind = EV_ERDY then return true; end;
     end;
   end;
   return false;
 end;
 
-function source(p: pipe_t): side_t;
-begin
-  if p = 0 then return PH; end;
-  return HU;
-end;
-
-function sink(p: pipe_t): side_t;
-begin
-  if p = 0 then return HU; end;
-  return PH;
-end;
-
 invariant "a ready flag never promises more than the core holds"
-  forall p: pipe_t do
-    link_credit[p] <= credits[p] & link_queued[p] <= queued[p]
-  endforall;
+  link_running() & core = CORE_UP -> count[PH] <= credits & count[HU] <= queued;
 
 invariant "every credit is held once"
-  forall p: pipe_t do
-    credits[p] = link_credit[p] + in_events(source(p), EV_CREDIT) + owed_credit[p] + crossing[p]
-  endforall;
+  steady() ->
+  credits = count[PH] + adds(PH) + owed[PH] + received.count;
 
 invariant "every queued packet is offered once"
-  forall p: pipe_t do
-    queued[p] = link_queued[p] + in_events(sink(p), EV_QUEUED) + owed_queued[p] + in_requests(sink(p))
-  endforall;
+  steady() ->
+  queued = count[HU] + adds(HU) + owed[HU]
+           + (requests[HU].valid ? (requests[HU].item.kind = RQ_IN ? 1 : 0) : 0);
 
-invariant "a pipe holds its burst exactly"
-  forall p: pipe_t do
-    credits[p] + queued[p] + reading[p] = CREDITS
-  endforall;
+invariant "the pipe holds its burst exactly"
+  mapped() -> credits + queued + (writing ? 1 : 0) + reading.count = BURST;
 
 invariant "a host that saw NRDY gets ERDY"
-  forall p: pipe_t do
-    (!waiting_out[p] | pending_out[p] | nrdy_in_path(source(p), NR_OUT)
-       | in_events(source(p), EV_ERDY_OUT) > 0)
-    & (!waiting_in[p] | pending_in[p] | nrdy_in_path(sink(p), NR_IN)
-       | in_events(sink(p), EV_ERDY_IN) > 0)
-  endforall;
-
-liveness "phone OUT is served" !waiting_out[0];
-liveness "head-unit OUT is served" !waiting_out[1];
-liveness "head-unit IN is served" !waiting_in[0];
-liveness "phone IN is served" !waiting_in[1];
-liveness "pipe 0 drains" queued[0] = 0 & link_credit[0] = CREDITS;
-liveness "pipe 1 drains" queued[1] = 0 & link_credit[1] = CREDITS;
+  steady() -> forall s: side_t do !waiting[s] | erdy_coming(s) endforall;

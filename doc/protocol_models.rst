@@ -1,0 +1,273 @@
+Protocol models
+===============
+
+Credit and ERDY handling is the ordering job of the block, so we check it in
+Murphi before and beside the RTL. Two models cover it. ``credit_messages.m``
+follows the messages between both hosts, both adapters and the core, with map
+switches and resets. ``flow_cycle.m`` follows ``u_flow`` cycle by cycle, with
+both clock crossings and the tables on either side of them. Both are checked
+with rumur from ``make model``, which builds in ``build/model`` with four checker
+threads and fails a model that reports an error or runs past five minutes.
+The target is not part of CI.
+
+Message model
+-------------
+
+The model holds two pipes, one each way, and the head unit's endpoint 15.
+Pipe 0 runs from phone OUT 1 to head-unit IN 1 under map A and to head-unit
+IN 2 under map B, so a switch moves its IN side. Pipe 1 runs from head-unit
+OUT 1 to phone IN 1. Each adapter keeps a count per endpoint. Events from the
+core name an endpoint, and the core resolves the endpoint of every packet and
+request through its active map.
+
+============================  =============================================
+item                          size
+============================  =============================================
+pipe 0, burst + 1             2 under map A, 1 under map B
+pipe 1, burst + 1             1 under map A, 2 under map B
+pages                         3, one a packet, so both maps fill the budget
+event FIFO, each side         1 message
+receive path, each side       1 packet
+request path, each side       1 IN request or NRDY report
+transmit path, each side      1 packet
+resets                        1 of either domain
+``MAP_SELECT`` writes         2, one more after a core reset
+packets on pipe 1             1
+============================  =============================================
+
+Hosts send, ask and get NRDY as the Interface note describes. A host that got
+NRDY tries that endpoint again only after an ERDY. The head unit alternates
+between maps A and B, reads the answer of each write before the next one, and
+asks on the IN endpoint of pipe 0 that its last answered map uses. The hosts
+of pipe 1 act only on a ready bit, so NRDY and ERDY run on pipe 0 and on
+endpoint 15.
+
+A switch follows the four steps of the Interface note, Map entries. The core
+sends a clear to each adapter, which drops the side's pipe counts. It waits
+until both adapters have applied the clear and nothing taken before it is
+still in a crossing. It then issues every ERDY pending under the old map,
+drops the queued packets and loads the new map with its credits and an ERDY
+mark on every endpoint it maps. A reset clears its own domain and the other
+domain's half of every crossing. Both halves restart together, and after a
+link reset the core sends every count again and marks an ERDY on every mapped
+endpoint. After a reset of either domain the configuration unit marks OUT 15
+and IN 15.
+
+==========================================  ========================================================
+check                                       kind
+==========================================  ========================================================
+every credit is held once                   invariant, between switches and resets
+every queued packet is offered once         invariant, between switches and resets
+an unmapped endpoint has no count           invariant, between switches and resets
+endpoint 15 holds one credit while idle     invariant, between switches and resets
+endpoint 15 offers one answer               invariant, between switches and resets
+a pipe holds its burst exactly              invariant, whenever the core is out of reset
+every credit is backed by a free page       invariant, whenever the core is out of reset
+a host that saw NRDY gets ERDY              invariant, mapped endpoints between switches and resets
+a ready endpoint's ERDY is not held back    invariant, between switches and resets
+packet lost, repeated or out of order       assertion at the receiving host
+a message that its receiver cannot expect   assertion (credit twice, no packet, no page, and so on)
+deadlock                                    rumur, a state with no move that changes it
+==========================================  ========================================================
+
+The two NRDY checks together bound the response. Once a host waits on a
+mapped endpoint, an ERDY is pending or on its way, and the core writes it as
+soon as the endpoint's count is above zero and nothing else owed to the
+endpoint is ahead of it.
+
+Cycle model
+-----------
+
+The cycle model holds one pipe of burst + 1 = 2, from the phone's OUT
+endpoint to the head unit's IN endpoint, with every requester of ``u_flow``:
+both adapters and both sides of the engine. Link and core edges alternate.
+An entry that crosses is taken in the third or fourth cycle of the receiving
+clock after its write, which covers a two-flop synchronizer in either phase,
+and the choice is left open for every entry. Each controller starts at most
+one packet, IN request or NRDY in four link cycles.
+
+============================  =============================================
+item                          size
+============================  =============================================
+pipe, burst + 1               2
+packets                       one line each
+first line to the engine      3 to 8 core cycles after the first word
+last line written or read     2 to 4 core cycles after the first
+event FIFO, each side         4 entries
+switch wait after the clears  10 core cycles, then both engine sides idle
+disturbances                  2 in one run, each a link reset, core reset or switch
+============================  =============================================
+
+In every core cycle ``u_flow`` applies all the updates of the pipe together
+(a credit taken, credits returned, a packet queued or dequeued, NRDY marks)
+and writes at most one event a side, chosen from the table as it stood at the
+start of the cycle. The order is a clear, an old ERDY during a switch, a
+count, then ERDY. An adapter applies an event and a take of the same edge
+together, and a clear wins over a take, but the packet or request taken
+still counts as accepted. A link reset drops the packet that the engine is
+writing and returns its credit. A core reset leaves the link half running for
+up to three link cycles before it clears, and the map load follows the
+restart at any later cycle.
+
+The cycle model has the pipe invariants of the message model, a check that no
+ready bit promises more than the core holds, and a bound on the response. A
+host may wait at most 12 link cycles at an endpoint
+whose ready bit is 1. Overflow of any FIFO or path is an error, so the sizes
+above are what the traffic needs, not limits that stall it.
+
+Decisions
+---------
+
+These are the choices we made where the Interface note and the specification
+leave room.
+
+- A controller decides on the ready bit of the current cycle, that is the
+  count after the previous edge. The Interface note only says that it has
+  seen the bit at 1. Finding 1 shows why this needs saying.
+- The clear of a switch drops the adapter's counts at once. The Interface
+  note clears them in step 3, but the ready bits are 0 from step 1, so no
+  port can tell the two apart.
+- The core withholds count events from the clear until the load, and the load
+  replaces what it owes. NRDY reports that arrive during a switch mark under
+  the old map and are issued with the old ERDYs or replaced by the load's
+  marks.
+- The wait before the load is a condition in the message model (both clears
+  applied and the crossings empty of older traffic) and a count of core cycles
+  in the cycle model. The count must be at least 10. ``u_flow`` waits 32.
+- What the other domain does in the three cycles before it sees a reset it
+  could equally have done just before the reset, so the message model takes
+  both in one step. The cycle model keeps the three cycles.
+- A link reset during a switch counts as having applied both clears. The
+  restart's counts are withheld like any other and replaced by the load.
+- After a core reset the head unit loads a map again. A write or answer that
+  a reset cuts is sent again.
+- The core writes an owed event as soon as its FIFO has room. The delay of a
+  crossing already allows any later arrival, so the model does not choose
+  when the core writes.
+
+What the models found
+---------------------
+
+Finding 1, stale ready bit at a switch. Read literally, the Interface note
+lets a controller offer on a ready bit that it saw at 1 some cycles earlier.
+In steady traffic this is safe, because a bit falls only by the controller's
+own acceptance and a controller starts at most one transfer in four cycles. A
+switch's clear drops the bit without an acceptance. We let the controllers of
+the cycle model decide on the bit of the previous cycle, with resets turned
+off, and the checker found an offer on an endpoint whose count was
+already 0 on both sides.
+
+=========  ==============================================================================
+side       trace
+=========  ==============================================================================
+head unit  The phone sends two packets. The first ends with ``rx_abort``, the second is
+           queued and the head-unit adapter's count for IN 1 reaches 1. A ``MAP_SELECT``
+           starts the switch, and the clear reaches the adapter behind that count and its
+           ERDY, so IN 1 falls from 1 to 0. In the next link cycle the controller asks on
+           IN 1 with the bit it saw before the clear. The adapter takes the request on a
+           count of 0 and ignores it, so the controller waits for a packet that never
+           comes (42 steps, 38,671 states).
+phone      The clear reaches the phone adapter while OUT 1 has two credits. In the next
+           link cycle the controller starts a packet on OUT 1. The adapter drops it as a
+           packet without a credit, and the data is lost although the controller kept the
+           rule (716 states).
+=========  ==============================================================================
+
+Both models then assume that a controller offers a first word or an IN
+request only in a cycle in which it sees the endpoint's bit at 1, and the
+Interface note now states this rule.
+
+Finding 2, the switch's wait. With a wait of 9 core cycles the cycle model
+fails. The clear waits behind an ERDY in the event FIFO and reaches the phone
+adapter in the same link cycle in which the controller starts a packet on the
+count before the clear. The first line reaches the engine in the eighth core
+cycle after that, which is the cycle of the load. The load grants the full
+burst again while the engine takes a credit for the old packet, and the pipe
+holds 3 for a burst of 2. A wait of 10 passes. The specification now gives
+the wait as a lower bound of 10 core cycles, and ``u_flow`` waits 32.
+
+The testbench's ``+test=switch`` raises IN requests from 0 to 60 cycles
+after a ``MAP_SELECT`` and switches under traffic, with a controller that
+keeps the rule above, so both cases are run there. A run that offers in
+exactly the last cycle before the bits fall and in the first cycle after has
+not been written yet, and is listed as open in the README.
+
+We also noted the following without a counterexample.
+
+- The response bound is tight. With a bound of 11 link cycles the cycle model
+  fails. In the worst case the controller's NRDY meets a count event in the
+  same edge, and a core reset then clears the ERDY in the three cycles before
+  the link sees it.
+- The event FIFO needs 4 entries at one event a core cycle. With 3 the model
+  overflows. The RTL has 8.
+- An NRDY that meets an ERDY of its endpoint in one core cycle needs no new
+  mark. That ERDY reaches the link after the NRDY left it, so it answers the
+  NRDY. With the mark dropped the cycle model still passes. The rule in the
+  Interface note, Requests that meet, costs one extra ERDY and is kept.
+- The Interface note, NRDY and ERDY, marks every mapped endpoint that is not
+  isochronous after a link reset, while Resets, Link reset alone, says every
+  mapped endpoint. The models have no isochronous endpoint and cannot tell.
+
+What the models leave out
+-------------------------
+
+The message model ran past five minutes and its liveness proof did not end,
+so we cut it down to the sizes above. Its liveness properties gave way to the
+two NRDY invariants and rumur's deadlock check. The cycle model's liveness
+proof did not end either, and its bound on the response takes its place. In
+the message model each crossing holds one message, and a sender waits while
+its crossing is full. Pipe 1 carries one packet in a run and never sees NRDY.
+The head unit does not choose its maps freely. It writes two, and one more
+after a core reset.
+
+==========================================================  ==========================
+left out                                                    model
+==========================================================  ==========================
+isochronous endpoints and their missed intervals            both
+a ``MAP_SELECT`` over the page budget (status 4)            both
+``rx_abort`` and over-length drops (a credit returned)      message
+the MBIST test lock                                         both
+both domains reset together                                 both
+packets of more than one line, and the TX ending word       both
+a reset during another reset                                both
+a second reset in one run                                   message
+a second pipe competing for an event slot                   cycle
+endpoint 15 and the configuration unit                      cycle
+data contents and order                                     cycle
+``X_in_req_ready`` held at 0 during a switch                both
+the per-endpoint clear sweep of ``u_flow``                  cycle (one clear a side)
+NRDY reports kept by endpoint while no map is loaded        cycle (dropped)
+the late view of FIFO room through the synchronizer         cycle (never full)
+cycle timing                                                message
+==========================================================  ==========================
+
+Run figures
+-----------
+
+This is the run we made with the models as committed, four checker threads,
+rumur 2025.02.02.
+
+===================  ===========  ============  ========  ======
+model                states       rules fired   seconds   result
+===================  ===========  ============  ========  ======
+``credit_messages``  9,576,792    42,070,518    111       pass
+``flow_cycle``       1,417,307    3,405,534     13        pass
+===================  ===========  ============  ========  ======
+
+To show that the models can fail, we seeded one fault at a time by a
+temporary edit, saw the checker report it and restored the model. The figures
+are those at the first error. With four threads they vary a little from run
+to run.
+
+===================  ==========================================  =====================================  =========  ===========
+model                fault                                       reported                               states     rules fired
+===================  ==========================================  =====================================  =========  ===========
+``credit_messages``  no ERDY marks when the link halves restart  a host that saw NRDY gets ERDY         366        866
+``credit_messages``  an IN request takes the newest packet       packet lost, repeated or out of order  30,086     80,565
+``credit_messages``  the load keeps the queued packets           a pipe holds its burst exactly         44,528     128,340
+``flow_cycle``       no ERDY marks when the link halves restart  a host that saw NRDY gets ERDY         22,317     34,780
+``flow_cycle``       switch wait of 9 core cycles                the pipe holds its burst exactly       39,642     70,520
+``flow_cycle``       response bound of 11 link cycles            host waits at a ready endpoint         499,377    1,066,141
+``flow_cycle``       event FIFO of 3 entries                     event FIFO overflow                    688        879
+``flow_cycle``       a same-cycle ERDY clears a new NRDY mark    nothing, the model passes              1,393,760  3,353,808
+===================  ==========================================  =====================================  =========  ===========
