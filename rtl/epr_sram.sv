@@ -157,10 +157,15 @@ module epr_sram #(
     dout <= macro_dout;
 
   // COMPARATOR
-  // A read issued in cycle k is in dout in cycle k + 2, where bist_cmp marks it.
-  logic read_in_range;
-  logic compare_in_range;
-  logic mismatch;
+  // A read issued in cycle k is in dout in cycle k + 2, where bist_cmp marks it. The captured word spreads
+  // along the macro's whole pin edge, so the compare takes two cycles: a flag for each byte in cycle k + 2,
+  // joined in cycle k + 3, which the flush after each March run leaves room for.
+  localparam int BYTES = WIDTH / 8;
+
+  logic              read_in_range;
+  logic              compare_in_range;
+  logic              compare_valid;
+  logic [BYTES-1:0]  byte_mismatch;
 
   always_ff @(posedge clk) begin
     read_in_range <= bist_in_range;
@@ -168,12 +173,17 @@ module epr_sram #(
   end
 
   // Solid backgrounds let a reduction tree replace a bitwise compare.
-  assign mismatch = bist_exp ? !(&dout) : (|dout);
+  always_ff @(posedge clk) begin
+    compare_valid <= bist_cmp && compare_in_range;
+    for (int index = 0; index < BYTES; index++) begin
+      byte_mismatch[index] <= bist_exp ? !(&dout[8 * index +: 8]) : (|dout[8 * index +: 8]);
+    end
+  end
 
   always_ff @(posedge clk)
     if (bist_clear)
       bist_fail <= 1'b0;
-    else if (bist_cmp && compare_in_range && mismatch)
+    else if (compare_valid && (|byte_mismatch))
       bist_fail <= 1'b1;
 
 endmodule
