@@ -185,7 +185,6 @@ module chert_epr_tb;
   int          tx_stall [2];          // percent of cycles with tx_ready low
   int          erdy_stall [2];
   bit          rx_tail [2];           // the job in progress is the tail of a packet cut by a reset
-  bit          rx_tail_core [2];
   bit          rx_paused [2];
   int          tails_done [2];
   int          tail_words [2];
@@ -239,6 +238,28 @@ module chert_epr_tb;
   logic [31:0] nrdy_repeat [2];       // {in, ep}: NRDY again after each ERDY
   bit          scan_watch;
   real         last_tck_rise;
+
+  // OFFERS AT A READY FALL
+  // Watched endpoints, index 2 * dir + side: phone OUT 1, head OUT 1, phone
+  // IN 1, head IN 1. Cycles are link cycles, -1 for none yet.
+  bit          fall_armed;            // the next command packet is a MAP_SELECT write
+  bit          fall_watch;
+  bit          fall_log;              // keep the packets sent on IN 1
+  longint      select_cycle;          // cycle that took the write's last word
+  longint      fall_cycle [4];        // first cycle after it with the bit at 0
+  int          fall_offset [4];       // fall_cycle - select_cycle at the calibration
+  int          fall_step;             // offers this many cycles from the expected fall
+  longint      fall_target [4];
+  longint      fall_offered [4];
+  longint      fall_taken [4];
+  bit          fall_taken_ready [4];  // the bit as the block took the packet or request
+  rx_job_c     fall_job [2];
+  int          timed_ep [2];          // IN endpoint of a request held to timed_from, -1 none
+  longint      timed_from [2];
+  bit          timed_live [2];        // that request is offered and not yet taken
+  packet_c     fall_delivered [2][$];
+  bit          fall_hit_last [4];     // an offer went in the last cycle before the fall
+  bit          fall_hit_first [4];    // an offer meant for the first cycle after it waited
 
   // FIGURES
   int          worst_rx_to_ready;
@@ -380,6 +401,12 @@ module chert_epr_tb;
     if (checks_on && !in_reset() && !model.locked && !lock_expected)
       check_readiness();
 
+    // READY FALL AT A SWITCH
+    if (fall_watch)
+      for (int k = 0; k < 4; k++)
+        if (fall_cycle[k] < 0 && !fall_bit(k))
+          fall_cycle[k] = link_cycle;
+
     // DRIVERS
     for (int s = 0; s < 2; s++) begin
       drive_rx(s);
@@ -432,6 +459,11 @@ module chert_epr_tb;
         if (trace_on)
           $display("%0.1f %s request IN %0d, in_ready %0b", $realtime, side_name(s), in_req_ep[s], in_ready[s][in_req_ep[s]]);
         model.in_request(s, in_req_ep[s], in_ready[s][in_req_ep[s]]);
+        if (timed_live[s]) begin
+          timed_live[s] = 0;
+          fall_taken[2 + s] = link_cycle;
+          fall_taken_ready[2 + s] = in_ready[s][in_req_ep[s]];
+        end
         requests_taken[s]++;
         request_cycle[s] = link_cycle;
         request_moved[s] = 1;
@@ -539,13 +571,15 @@ module chert_epr_tb;
     if (rx_job[s] == null && rx_jobs[s].size() > 0) begin
       rx_job_c job = rx_jobs[s][0];
       bit waiting = 0;
-      if (in_reset() || job.delay > 0 || link_cycle < rx_start_cycle[s] + 4)
+      if (in_reset() || job.delay > 0 || link_cycle < rx_start_cycle[s] + 4 || link_cycle < job.not_before)
         waiting = 1;
       else if (job.nrdy_sent && erdy_count[s][OUT][job.ep] == job.erdy_mark)
         waiting = 1;
       else if (job.force_start || out_ready[s][job.ep]) begin
         rx_job[s] = rx_jobs[s].pop_front();
         rx_word[s] = 0;
+        if (job == fall_job[s])
+          fall_offered[s] = link_cycle;
       end else begin
         waiting = 1;
         credit_wait_cycles[s]++;
@@ -576,10 +610,7 @@ module chert_epr_tb;
 
     // a first word ends the tail of a cut packet, or an open packet as cut
     if (rx_first[s] && rx_tail[s]) begin
-      if (rx_tail_core[s])
-        model.dropped_slack++;
       rx_tail[s] = 0;
-      rx_tail_core[s] = 0;
       tails_done[s]++;
     end
     if (rx_first[s] && mon_rx_active[s]) begin
@@ -594,15 +625,16 @@ module chert_epr_tb;
       if (rx_last[s]) begin
         if (trace_on)
           $display("%0.1f %s RX tail of a cut packet ends, %0d words after the reset", $realtime, side_name(s), tail_words[s]);
-        if (rx_tail_core[s])
-          model.dropped_slack++;
         rx_tail[s] = 0;
-        rx_tail_core[s] = 0;
         tails_done[s]++;
       end
       return;
     end
     if (!mon_rx_active[s]) begin
+      if (rx_job[s] == fall_job[s]) begin
+        fall_taken[s] = link_cycle;
+        fall_taken_ready[s] = out_ready[s][rx_ep[s]];
+      end
       mon_rx_context[s] = model.rx_start(s, rx_ep[s], out_ready[s][rx_ep[s]]);
       if (trace_on)
         $display("%0.1f %s RX start OUT %0d, out_ready %0b, rx_first %b", $realtime, side_name(s), rx_ep[s], out_ready[s][rx_ep[s]], rx_first[s]);
@@ -621,6 +653,8 @@ module chert_epr_tb;
       if (trace_on)
         $display("%0.1f %s RX end OUT %0d, %0d bytes, abort %0b", $realtime, side_name(s), mon_rx_context[s].ep, packet.size(), rx_abort[s]);
       model.rx_end(mon_rx_context[s], packet, rx_abort[s]);
+      if (fall_armed && mon_rx_context[s].is_config)
+        arm_fall_offers();
       mon_rx_active[s] = 0;
       rx_done[s]++;
       rx_last_cycle[s] = link_cycle;
@@ -632,6 +666,13 @@ module chert_epr_tb;
     if (request_moved[s] || in_reset()) begin
       request_moved[s] = 0;
       in_req_valid[s] = 0;
+    end
+    if (!in_req_valid[s] && !in_reset() && timed_ep[s] >= 0 && link_cycle >= timed_from[s] && in_ready[s][timed_ep[s]]) begin
+      in_req_valid[s] = 1;
+      in_req_ep[s] = timed_ep[s][3:0];
+      timed_ep[s] = -1;
+      timed_live[s] = 1;
+      fall_offered[2 + s] = link_cycle;
     end
     if (!in_req_valid[s] && !in_reset()) begin
       if (request_jobs[s].size() > 0) begin
@@ -739,6 +780,11 @@ module chert_epr_tb;
         $display("%0.1f %s TX IN %0d, %0d bytes, abort %0b", $realtime, side_name(s), mon_tx_ep[s], packet.size(), tx_abort[s]);
       mon_tx_active[s] = 0;
       tx_done[s]++;
+      if (fall_log && mon_tx_ep[s] == 1) begin
+        packet_c delivered = new();
+        delivered.data = packet;
+        fall_delivered[s].push_back(delivered);
+      end
       if (iso_watch && !tx_abort[s]) begin
         map_entry_t entry;
         if (model.lookup(s, IN, mon_tx_ep[s], entry))
@@ -1042,7 +1088,6 @@ module chert_epr_tb;
         model.rx_cut(mon_rx_context[s]);
       if (mon_rx_active[s] || rx_tail[s]) begin
         rx_tail[s] = 1;
-        rx_tail_core[s] |= core;
         tail_words[s] = 0;
       end else begin
         rx_job[s] = null;
@@ -1145,7 +1190,7 @@ module chert_epr_tb;
   function automatic bit link_idle();
     for (int s = 0; s < 2; s++)
       if (rx_jobs[s].size() > 0 || rx_job[s] != null || mon_rx_active[s] || mon_tx_active[s] ||
-          request_jobs[s].size() > 0 || in_req_valid[s] || model.requests[s].size() > 0 || tx_valid[s])
+          request_jobs[s].size() > 0 || in_req_valid[s] || timed_ep[s] >= 0 || model.requests[s].size() > 0 || tx_valid[s])
         return 0;
     return !model.cfg_busy;
   endfunction
@@ -1299,8 +1344,16 @@ module chert_epr_tb;
       end
   endtask
 
+  bit          align_loads;           // a load starts at interval phase 60
+  longint      load_early;            // core edges around the last MAP_SELECT write
+  longint      load_late;
+
   task automatic load_map(int map);
+    if (align_loads)
+      wait_interval_phase(60);
+    load_early = core_edges;
     write_register(REG_MAP_SELECT, map);
+    load_late = core_edges;
     live_hold = 300;
   endtask
 
@@ -1385,7 +1438,6 @@ module chert_epr_tb;
       rx_moved[s] = 0;
       rx_start_cycle[s] = -8;
       rx_tail[s] = 0;
-      rx_tail_core[s] = 0;
       rx_paused[s] = 0;
       tails_done[s] = 0;
       tail_words[s] = 0;
@@ -1451,6 +1503,19 @@ module chert_epr_tb;
     for (int p = 0; p < PIPE_SLOTS; p++)
       iso_finish[p].delete();
     iso_watch = 0;
+    align_loads = 0;
+    fall_armed = 0;
+    fall_watch = 0;
+    fall_log = 0;
+    for (int k = 0; k < 4; k++) begin
+      fall_hit_last[k] = 0;
+      fall_hit_first[k] = 0;
+    end
+    for (int s = 0; s < 2; s++) begin
+      fall_job[s] = null;
+      timed_ep[s] = -1;
+      timed_live[s] = 0;
+    end
     scan_watch = 0;
     claim_ph_want = 0;
     claim_hu_want = 0;
@@ -1525,10 +1590,7 @@ module chert_epr_tb;
     reset_bookkeeping(core);
     for (int s = 0; s < 2; s++)
       if (give_up_tails && rx_tail[s]) begin
-        if (core)
-          model.dropped_slack++;
         rx_tail[s] = 0;
-        rx_tail_core[s] = 0;
         rx_job[s] = null;
         tails_done[s]++;
       end else if (pause_tails)
@@ -1615,9 +1677,12 @@ module chert_epr_tb;
     read_register(REG_PIPE_STATUS + pipe, value, 0);
   endtask
 
-  // DROPPED may lag the model by the drops it could not be sure of.
-  task automatic check_dropped(string when);
+  // DROPPED may lag the model by the drops it could not be sure of. Where
+  // exact is set, the model must know the count.
+  task automatic check_dropped(string when, bit exact = 0);
     logic [31:0] value;
+    if (exact && model.dropped_slack != 0)
+      report($sformatf("bench: DROPPED %s is not known exactly (%0d uncertain drops)", when, model.dropped_slack));
     read_register(REG_DROPPED, value, 0);
     $display("DROPPED reads %0d %s (model %0d to %0d)", value, when, model.dropped, model.dropped + model.dropped_slack);
     if (value < model.dropped || value > model.dropped + model.dropped_slack)
@@ -1635,7 +1700,7 @@ module chert_epr_tb;
 
   // After a link reset or a switch under traffic the model learns what
   // survived from a drained block.
-  task automatic resync(string when);
+  task automatic resync(string when, bit exact = 0);
     command_t list [$];
     int pipes [$];
     drain(20000);
@@ -1670,7 +1735,7 @@ module chert_epr_tb;
         model.uncertain[p] = 0;
       end
     end
-    check_dropped(when);
+    check_dropped(when, exact);
     model.erdy_loose = 0;
   endtask
 
@@ -1679,8 +1744,8 @@ module chert_epr_tb;
   // also take every page on a map that fills the budget. With nrdy_all,
   // every mapped endpoint then reports NRDY, so the IN endpoints get ERDY at
   // once and the OUT endpoints as their credits come back. Then the block is
-  // drained.
-  task automatic credit_sweep(string when, int length = 0, bit nrdy_all = 0);
+  // drained. A sweep can be kept to some pipes.
+  task automatic credit_sweep(string when, int length = 0, bit nrdy_all = 0, logic [PIPE_SLOTS-1:0] pipes = '1);
     bit auto_saved [2];
     int waited;
     for (int s = 0; s < 2; s++) begin
@@ -1691,7 +1756,7 @@ module chert_epr_tb;
     for (int s = 0; s < 2; s++)
       for (int e = 0; e < 16; e++) begin
         map_entry_t entry;
-        if (model.lookup(s, OUT, e, entry))
+        if (model.lookup(s, OUT, e, entry) && pipes[entry.pipe])
           for (int k = 0; k <= int'(entry.burst); k++)
             send(s, e, length > 0 ? length : int'(entry.max_packet));
       end
@@ -1706,9 +1771,9 @@ module chert_epr_tb;
     for (int s = 0; s < 2; s++)
       for (int e = 0; e < 16; e++) begin
         map_entry_t entry;
-        if (model.lookup(s, OUT, e, entry) && out_ready[s][e])
+        if (model.lookup(s, OUT, e, entry) && pipes[entry.pipe] && out_ready[s][e])
           report($sformatf("%s out_ready[%0d] still 1 after burst + 1 packets %s", side_name(s), e, when));
-        if (model.lookup(s, IN, e, entry) && !in_ready[s][e])
+        if (model.lookup(s, IN, e, entry) && pipes[entry.pipe] && !in_ready[s][e])
           report($sformatf("%s in_ready[%0d] 0 with packets queued %s", side_name(s), e, when));
       end
     expect_free_pages(model.free_pages(), {"with every credit taken ", when});
@@ -2092,9 +2157,9 @@ module chert_epr_tb;
     request_mask[HU][1] = 1;
     if (!give_up)
       send(PH, 1, 64);
-    resync(when);
-    if (!core && model.dropped != 1)
-      report($sformatf("DROPPED reads %0d %s, expected 1", model.dropped, when));
+    resync(when, core);
+    if (model.dropped != (core ? 0 : 1))
+      report($sformatf("DROPPED reads %0d %s, expected %0d", model.dropped, when, core ? 0 : 1));
   endtask
 
   task automatic test_resets();
@@ -2134,7 +2199,7 @@ module chert_epr_tb;
         report($sformatf("the packet offered at the core reset release was not dropped (model count %0d)", model.dropped));
       if (i == 0 && (po_owner_hu !== 4'hF || po_settled !== 4'hF))
         report($sformatf("ports %b, settled %b after a core reset", po_owner_hu, po_settled));
-      check_dropped(when);
+      check_dropped(when, 1);
       check_after_reset(when, i == 0 ? 0 : 64);
     end
     cut_at_word_100(1, 3.3, 0);
@@ -2386,7 +2451,7 @@ module chert_epr_tb;
     if (in_ready[HU][6])
       report("hu in_ready[6] is 1 after a switch that should have dropped the packets queued on its pipe");
     expect_free_pages(256, "after a switch dropped four queued packets");
-    check_dropped("after a switch dropped four queued packets");
+    check_dropped("after a switch dropped four queued packets", 1);
     send(PH, 6, 100);
     send(PH, 7, 100);
     drain(4000);
@@ -2591,7 +2656,7 @@ module chert_epr_tb;
       load_map(map);
       wait_out_ready(400);
       credit_sweep(when, 16, 1);
-      check_dropped(when);
+      check_dropped(when, 1);
     end
   endtask
 
@@ -2613,6 +2678,145 @@ module chert_epr_tb;
       route(HU, 4, 3, 4, 1024, 1);
     end
   endfunction
+
+  // OFFERS AT THE READY FALL
+  function automatic bit fall_bit(int k);
+    return k < 2 ? out_ready[k][1] : in_ready[k - 2][1];
+  endfunction
+
+  function automatic string fall_name(int k);
+    if (k < 2)
+      return {side_name(k % 2), " OUT 1"};
+    return {side_name(k % 2), " IN 1"};
+  endfunction
+
+  // Called at the edge that takes the MAP_SELECT write. Packets and
+  // requests wait for their cycles and then keep the Interface rule, so one
+  // whose cycle comes after the fall waits for the new map.
+  function automatic void arm_fall_offers();
+    fall_armed = 0;
+    fall_watch = 1;
+    select_cycle = link_cycle;
+    for (int k = 0; k < 4; k++)
+      fall_target[k] = select_cycle + fall_offset[k] + fall_step;
+    for (int s = 0; s < 2; s++)
+      if (fall_job[s] != null) begin
+        fall_job[s].not_before = fall_target[s];
+        rx_jobs[s].push_back(fall_job[s]);
+        timed_ep[s] = 1;
+        timed_from[s] = fall_target[2 + s];
+      end
+  endfunction
+
+  function automatic bit same_data(byte unsigned got[$], byte unsigned wanted[$]);
+    if (got.size() != wanted.size())
+      return 0;
+    foreach (got[i])
+      if (got[i] != wanted[i])
+        return 0;
+    return 1;
+  endfunction
+
+  // A request ahead of its fall takes the first packet queued before the
+  // switch, and a packet ahead of its fall is dropped with the rest. After
+  // the fall both wait for the new map, and the request takes the packet.
+  function automatic void check_fall_offers(rx_job_c queued [2], string when);
+    for (int k = 0; k < 4; k++) begin
+      string what = k < 2 ? "packet" : "request";
+      if (fall_target[k] == fall_cycle[k] - 1 && fall_offered[k] == fall_target[k])
+        fall_hit_last[k] = 1;
+      if (fall_target[k] == fall_cycle[k] && fall_offered[k] > fall_cycle[k])
+        fall_hit_first[k] = 1;
+      if (fall_target[k] < fall_cycle[k] && fall_offered[k] != fall_target[k])
+        report($sformatf("bench: %s %s meant for cycle %0d, before the fall in %0d, offered in %0d",
+                         fall_name(k), what, fall_target[k], fall_cycle[k], fall_offered[k]));
+      if (fall_taken[k] < 0)
+        report($sformatf("%s: %s offered in cycle %0d never taken %s", fall_name(k), what, fall_offered[k], when));
+      else if (!fall_taken_ready[k])
+        report($sformatf("%s: %s offered with the ready bit at 1 in cycle %0d, %0d before the fall, was taken in cycle %0d with the bit at 0 and lost",
+                         fall_name(k), what, fall_offered[k], fall_cycle[k] - fall_offered[k], fall_taken[k]));
+    end
+
+    for (int s = 0; s < 2; s++) begin
+      int source = 1 - s;
+      byte unsigned wanted [$];
+      if (!fall_taken_ready[2 + s])
+        continue;
+      if (fall_target[2 + s] < fall_cycle[2 + s])
+        wanted = queued[source].data;
+      else if (fall_target[source] >= fall_cycle[source])
+        wanted = fall_job[source].data;
+      else begin
+        report($sformatf("bench: the %s OUT 1 packet went ahead of its fall and the %s IN 1 request after it",
+                         side_name(source), side_name(s)));
+        continue;
+      end
+      if (fall_delivered[s].size() != 1)
+        report($sformatf("%s IN 1 sent %0d packets %s, expected one", side_name(s), fall_delivered[s].size(), when));
+      else if (!same_data(fall_delivered[s][0].data, wanted))
+        report($sformatf("%s IN 1 sent a packet of %0d bytes %s, expected the %0d-byte packet %s", side_name(s),
+                         fall_delivered[s][0].data.size(), when, wanted.size(),
+                         fall_target[2 + s] < fall_cycle[2 + s] ? "queued first before the switch" : "sent after it"));
+    end
+  endfunction
+
+  // One switch to the other map, with two packets queued on each IN 1 and
+  // two credits left on each OUT 1. With offers, each side offers a packet
+  // on OUT 1 and a request on IN 1, step cycles from the falls that the
+  // calibration found. The pipes of OUT 1 and IN 1 are the same in both maps.
+  task automatic fall_switch(int step, bit offers);
+    string when = offers ? $sformatf("after a switch with offers %0d cycles from the ready fall", step) :
+                           "after the calibration switch";
+    rx_job_c queued [2];
+    wait_idle(4000);
+    for (int s = 0; s < 2; s++) begin
+      queued[s] = make_job(1, 64 + 32 * s);
+      rx_jobs[s].push_back(queued[s]);
+      send(s, 1, 200);
+    end
+    wait_idle(4000);
+    for (int k = 0; k < 4; k++)
+      if (!fall_bit(k))
+        report($sformatf("bench: %s not ready before the switch", fall_name(k)));
+
+    fall_step = step;
+    for (int k = 0; k < 4; k++) begin
+      fall_cycle[k] = -1;
+      fall_offered[k] = -1;
+      fall_taken[k] = -1;
+      fall_taken_ready[k] = 0;
+    end
+    for (int s = 0; s < 2; s++) begin
+      fall_job[s] = offers ? make_job(1, (step + s) % 2 != 0 ? 1024 : 40) : null;
+      fall_delivered[s].delete();
+    end
+    fall_log = 1;
+    fall_armed = 1;
+    load_map(1 - model.active_map);
+    wait_idle(6000);
+    fall_watch = 0;
+    fall_log = 0;
+    for (int k = 0; k < 4; k++)
+      if (fall_cycle[k] < 0)
+        report($sformatf("bench: %s never fell at the switch", fall_name(k)));
+    $display("%s: falls %0d, %0d, %0d and %0d cycles after the MAP_SELECT write", when, fall_cycle[0] - select_cycle,
+             fall_cycle[1] - select_cycle, fall_cycle[2] - select_cycle, fall_cycle[3] - select_cycle);
+    if (offers)
+      check_fall_offers(queued, when);
+    else
+      for (int k = 0; k < 4; k++)
+        fall_offset[k] = int'(fall_cycle[k] - select_cycle);
+    for (int s = 0; s < 2; s++) begin
+      fall_job[s] = null;
+      if (in_ready[s][1])
+        report($sformatf("%s in_ready[1] is 1 %s, with nothing left to send", side_name(s), when));
+    end
+
+    // no credit lost or doubled, no page kept, no drop counted
+    expect_free_pages(256, when);
+    resync(when, 1);
+    credit_sweep(when, 16, 0, 32'h11);
+  endtask
 
   int  request_delay;
   bit  request_offered;
@@ -2653,7 +2857,7 @@ module chert_epr_tb;
     wait_mapped_erdy("after a map switch");
     wait_idle(4000);
     expect_free_pages(256, "after a switch dropped six queued packets");
-    check_dropped("after a switch dropped six queued packets");
+    check_dropped("after a switch dropped six queued packets", 1);
     list = '{command(OP_READ_REG, REG_PIPE_STATUS + 3), command(OP_READ_REG, REG_PIPE_STATUS + 5),
              command(OP_READ_REG, REG_PIPE_STATUS + 7), command(OP_READ_REG, REG_PIPE_STATUS + 0)};
     configure(list, 1);
@@ -2726,6 +2930,18 @@ module chert_epr_tb;
     load_map(0);
     resync("after a switch under traffic");
     credit_sweep("after a switch under traffic");
+
+    // offers in the last cycle before each ready bit falls, in the first
+    // after it, and around both
+    request_auto[PH] = 0;
+    request_auto[HU] = 0;
+    note("map switches with offers at the ready fall");
+    fall_switch(0, 0);
+    for (int step = -3; step <= 2; step++)
+      fall_switch(step, 1);
+    for (int k = 0; k < 4; k++)
+      if (!fall_hit_last[k] || !fall_hit_first[k])
+        report($sformatf("bench: the sweep on %s missed the last cycle before the fall or the first after it", fall_name(k)));
     final_checks();
   endtask
 
@@ -2965,16 +3181,23 @@ module chert_epr_tb;
       @(posedge core_clk);
   endtask
 
+  // The core sees a packet end a few cycles away from the edge at which the
+  // bench sees its last word, so an end this close to an interval end may
+  // count on either side of it.
+  localparam int FINISH_MARGIN = 16;
+
   // Interval ends in (from_edge, to_edge] in which no packet of the pipe
-  // finished cleanly.
-  function automatic int missed_between(int pipe, int interval, longint from_edge, longint to_edge);
+  // finished cleanly. For the upper count a packet end near an interval end
+  // serves neither interval, for the lower count both.
+  function automatic int missed_between(int pipe, int interval, longint from_edge, longint to_edge, bit upper);
     longint length = longint'(1024) << interval;
     longint start = interval_start();
+    longint margin = upper ? -FINISH_MARGIN : FINISH_MARGIN;
     int count = 0;
     for (longint boundary = start + ((from_edge - start) / length + 1) * length; boundary <= to_edge; boundary += length) begin
       bit served = 0;
       foreach (iso_finish[pipe][k])
-        if (iso_finish[pipe][k] > boundary - length && iso_finish[pipe][k] <= boundary)
+        if (iso_finish[pipe][k] > boundary - length - margin && iso_finish[pipe][k] <= boundary + margin)
           served = 1;
       if (!served)
         count++;
@@ -2982,16 +3205,80 @@ module chert_epr_tb;
     return count;
   endfunction
 
+  function automatic int iso_interval(int pipe);
+    int side;
+    int ep;
+    map_entry_t entry;
+    if (model.pipe_endpoint(pipe, OUT, side, ep, entry) && entry.kind == KIND_ISO)
+      return int'(entry.interval);
+    return -1;
+  endfunction
+
+  // COUNT TRACKING
+  // A count is known from its last read, or from 0 at the load that first
+  // made the pipe isochronous. A load that keeps the pipe isochronous splits
+  // the window, and the old interval applies up to the load. Loads wait for
+  // an interval phase of 60, so no interval ends inside one.
+  localparam int COUNT_NONE = 0, COUNT_KNOWN = 1, COUNT_LOST = 2;
+  int         missed_state [PIPE_SLOTS];
+  int         missed_interval [PIPE_SLOTS];
+  int         missed_base [PIPE_SLOTS];
+  longint     window_early [PIPE_SLOTS];      // the window opened between these edges
+  longint     window_late [PIPE_SLOTS];
+  int         carried_interval [PIPE_SLOTS];  // interval before a load in the window, or -1
+  longint     carried_early [PIPE_SLOTS];
+  longint     carried_late [PIPE_SLOTS];
+
+  function automatic void clear_tracking();
+    for (int p = 0; p < PIPE_SLOTS; p++) begin
+      missed_state[p] = COUNT_NONE;
+      carried_interval[p] = -1;
+    end
+  endfunction
+
+  function automatic void track_load();
+    longint start = interval_start();
+    if ((load_late - start) / 1024 != (load_early - start) / 1024)
+      report("bench: an interval ended during a map load");
+    for (int p = 0; p < PIPE_SLOTS; p++) begin
+      int interval = iso_interval(p);
+      if (interval < 0) begin
+        if (missed_state[p] == COUNT_KNOWN)
+          missed_state[p] = COUNT_LOST;
+        continue;
+      end
+      if (missed_state[p] == COUNT_NONE) begin
+        missed_state[p] = COUNT_KNOWN;
+        missed_base[p] = 0;
+        window_early[p] = load_early;
+        window_late[p] = load_late;
+      end else if (missed_state[p] == COUNT_KNOWN) begin
+        if (carried_interval[p] >= 0)
+          report($sformatf("bench: pipe %0d saw two map loads without a read", p));
+        carried_interval[p] = missed_interval[p];
+        carried_early[p] = window_early[p];
+        carried_late[p] = window_late[p];
+        window_early[p] = load_early;
+        window_late[p] = load_late;
+      end
+      missed_interval[p] = interval;
+    end
+  endfunction
+
   logic [7:0] missed_read [PIPE_SLOTS];
   longint     missed_from [PIPE_SLOTS];
   longint     missed_to [PIPE_SLOTS];
 
   // Each value is taken at some edge between the start of the command
-  // packet and the end of its answer.
-  task automatic read_missed(int pipes [$]);
+  // packet and the end of its answer, and a group of reads that could
+  // straddle an interval end waits for the next one.
+  task automatic read_missed(int pipes [$], string when);
     for (int first = 0; first < pipes.size(); first += 4) begin
       command_t list [$];
-      longint from_edge = core_edges;
+      longint from_edge;
+      if (interval_phase() > 700)
+        wait_interval_phase(60);
+      from_edge = core_edges;
       for (int k = first; k < first + 4 && k < pipes.size(); k++)
         list.push_back(command(OP_READ_REG, REG_PIPE_STATUS + pipes[k]));
       configure(list, 1);
@@ -3000,6 +3287,33 @@ module chert_epr_tb;
         missed_from[pipes[k]] = from_edge;
         missed_to[pipes[k]] = core_edges;
       end
+    end
+
+    foreach (pipes[k]) begin
+      int p = pipes[k];
+      if (missed_state[p] == COUNT_KNOWN) begin
+        int least = missed_base[p];
+        int most = missed_base[p];
+        if (carried_interval[p] >= 0) begin
+          least += missed_between(p, carried_interval[p], carried_late[p], window_early[p], 0);
+          most += missed_between(p, carried_interval[p], carried_early[p], window_late[p], 1);
+        end
+        least += missed_between(p, missed_interval[p], window_late[p], missed_from[p], 0);
+        most += missed_between(p, missed_interval[p], window_early[p], missed_to[p], 1);
+        if (least > 255)
+          least = 255;
+        if (most > 255)
+          most = 255;
+        if (trace_on)
+          $display("pipe %0d: missed %0d %s, expected %0d to %0d", p, missed_read[p], when, least, most);
+        if (missed_read[p] < least || missed_read[p] > most)
+          report($sformatf("pipe %0d: missed count %0d %s, expected %0d%s", p, missed_read[p], when,
+                           least, most != least ? $sformatf(" to %0d", most) : ""));
+      end
+      missed_base[p] = missed_read[p];
+      window_early[p] = missed_from[p];
+      window_late[p] = missed_to[p];
+      carried_interval[p] = -1;
     end
   endtask
 
@@ -3017,54 +3331,29 @@ module chert_epr_tb;
     endcase
   endfunction
 
-  // A pipe that was never isochronous starts at 0 when the map is loaded,
-  // so its first read is checked as well as the growth to the second.
+  // A pipe that was isochronous under the old map keeps its count over the
+  // load, and one that was never isochronous starts at 0.
   task automatic missed_sweep(int layout);
     int pipes [$];
-    bit fresh [PIPE_SLOTS];
-    logic [7:0] first_value [PIPE_SLOTS];
-    longint first_from [PIPE_SLOTS];
-    longint first_to [PIPE_SLOTS];
-    longint load_from;
-    longint load_to;
+    longint rounds_start;
     int map = 1 - model.active_map;
-    for (int p = 0; p < PIPE_SLOTS; p++)
-      fresh[p] = !model.ever_iso[p];
     wide_plan(layout, 1);
     write_map(map);
     note($sformatf("map switch to isochronous layout %0d", layout));
-    load_from = core_edges;
     load_map(map);
-    load_to = core_edges;
+    track_load();
     wait_out_ready(400);
-    for (int p = 0; p < PIPE_SLOTS; p++) begin
-      int side;
-      int ep;
-      map_entry_t entry;
-      if (model.pipe_endpoint(p, OUT, side, ep, entry))
+    for (int p = 0; p < PIPE_SLOTS; p++)
+      if (iso_interval(p) >= 0)
         pipes.push_back(p);
-      iso_finish[p].delete();
-    end
 
     // every pipe misses at least one interval before the first read
     wait_idle(2000);
     wait_core(2100);
     wait_interval_phase(60);
-    read_missed(pipes);
-    foreach (pipes[k]) begin
-      int p = pipes[k];
-      int interval = p % 4 == 3 ? 1 : 0;
-      int least = missed_between(p, interval, load_to, missed_from[p]);
-      int most = missed_between(p, interval, load_from, missed_to[p]);
-      first_value[p] = missed_read[p];
-      first_from[p] = missed_from[p];
-      first_to[p] = missed_to[p];
-      if (fresh[p] && (missed_read[p] < least || missed_read[p] > most))
-        report($sformatf("pipe %0d: missed count %0d after the first map that made it isochronous, expected %0d%s",
-                         p, missed_read[p], least, most != least ? $sformatf(" to %0d", most) : ""));
-    end
+    read_missed(pipes, $sformatf("after the switch to isochronous layout %0d", layout));
 
-    iso_watch = 1;
+    rounds_start = core_edges;
     for (int round = 0; round < 4; round++) begin
       wait_interval_phase(300);
       foreach (pipes[k]) begin
@@ -3080,56 +3369,47 @@ module chert_epr_tb;
       wait_idle(2000);
       wait_core(100);
     end
-    iso_watch = 0;
     wait_interval_phase(60);
-    read_missed(pipes);
-
-    foreach (pipes[k]) begin
-      int p = pipes[k];
-      int interval = p % 4 == 3 ? 1 : 0;
-      int least = int'(first_value[p]) + missed_between(p, interval, first_to[p], missed_from[p]);
-      int most = int'(first_value[p]) + missed_between(p, interval, first_from[p], missed_to[p]);
-      foreach (iso_finish[p][n])
-        if ((iso_finish[p][n] - interval_start()) % 1024 < 60 || (iso_finish[p][n] - interval_start()) % 1024 > 1024 - 60)
-          report($sformatf("bench: a packet of pipe %0d finished within 60 cycles of an interval end", p));
-      if (least > 255)
-        least = 255;
-      if (most > 255)
-        most = 255;
-      if (trace_on)
-        $display("pipe %0d: missed %0d then %0d, expected %0d to %0d, %0d packets", p, first_value[p], missed_read[p], least, most, iso_finish[p].size());
-      if (missed_read[p] < least || missed_read[p] > most)
-        report($sformatf("pipe %0d: missed count went from %0d to %0d over four intervals, expected %0d%s",
-                         p, first_value[p], missed_read[p], least, most != least ? $sformatf(" to %0d", most) : ""));
-    end
+    foreach (pipes[k])
+      foreach (iso_finish[pipes[k]][n])
+        if (iso_finish[pipes[k]][n] > rounds_start &&
+            ((iso_finish[pipes[k]][n] - interval_start()) % 1024 < 60 || (iso_finish[pipes[k]][n] - interval_start()) % 1024 > 1024 - 60))
+          report($sformatf("bench: a packet of pipe %0d finished within 60 cycles of an interval end", pipes[k]));
+    read_missed(pipes, $sformatf("over four intervals of isochronous layout %0d", layout));
   endtask
 
   task automatic test_iso();
-    logic [31:0] first [2];
-    logic [31:0] second [2];
-    logic [31:0] third [2];
-    logic [31:0] value;
+    int pair [$] = '{0, 1};
+    logic [7:0] first [2];
+    logic [7:0] second [2];
+    logic [7:0] third [2];
     longint started;
     standard_plan();
     plan[PH][OUT * 16 + 1] = make_entry(0, KIND_ISO, 1024, 3, 0);
     plan[HU][IN * 16 + 1] = make_entry(0, KIND_ISO, 1024, 3, 0);
     plan[PH][OUT * 16 + 2] = make_entry(1, KIND_ISO, 1024, 3, 1);
     plan[HU][IN * 16 + 2] = make_entry(1, KIND_ISO, 1024, 3, 1);
+    clear_tracking();
+    align_loads = 1;
+    iso_watch = 1;
     start_block();
+    track_load();
     request_auto[PH] = 1;
     request_auto[HU] = 1;
     wait_idle(2000);
 
     // idle: every interval is missed
-    for (int p = 0; p < 2; p++)
-      read_register(REG_PIPE_STATUS + p, first[p]);
+    wait_interval_phase(60);
+    read_missed(pair, "after the first map load");
+    first = '{missed_read[0], missed_read[1]};
     wait_core(8192);
-    for (int p = 0; p < 2; p++)
-      read_register(REG_PIPE_STATUS + p, second[p]);
-    if (second[0][23:16] - first[0][23:16] < 7 || second[0][23:16] - first[0][23:16] > 9)
-      report($sformatf("pipe 0 missed %0d intervals of 1024 cycles in 8192 idle cycles", second[0][23:16] - first[0][23:16]));
-    if (second[1][23:16] - first[1][23:16] < 3 || second[1][23:16] - first[1][23:16] > 5)
-      report($sformatf("pipe 1 missed %0d intervals of 2048 cycles in 8192 idle cycles", second[1][23:16] - first[1][23:16]));
+    wait_interval_phase(60);
+    read_missed(pair, "over 8192 idle cycles");
+    second = '{missed_read[0], missed_read[1]};
+    if (second[0] - first[0] < 7 || second[0] - first[0] > 9)
+      report($sformatf("pipe 0 missed %0d intervals of 1024 cycles in 8192 idle cycles", second[0] - first[0]));
+    if (second[1] - first[1] < 3 || second[1] - first[1] > 5)
+      report($sformatf("pipe 1 missed %0d intervals of 2048 cycles in 8192 idle cycles", second[1] - first[1]));
 
     // pipe 0 served about twice an interval; pipe 1 gets only packets
     // ending with tx_abort, which do not count
@@ -3142,21 +3422,23 @@ module chert_epr_tb;
       wait_idle(2000);
       wait_core(200);
     end
-    for (int p = 0; p < 2; p++)
-      read_register(REG_PIPE_STATUS + p, third[p]);
+    wait_interval_phase(60);
+    read_missed(pair, "with pipe 0 served and pipe 1 sent aborted packets only");
+    third = '{missed_read[0], missed_read[1]};
     $display("iso: pipe 0 missed %0d then %0d, pipe 1 missed %0d then %0d",
-             second[0][23:16] - first[0][23:16], third[0][23:16] - second[0][23:16],
-             second[1][23:16] - first[1][23:16], third[1][23:16] - second[1][23:16]);
-    if (third[0][23:16] - second[0][23:16] > 1)
-      report($sformatf("pipe 0 missed %0d intervals while served", third[0][23:16] - second[0][23:16]));
-    if (third[1][23:16] - second[1][23:16] < 3 || third[1][23:16] - second[1][23:16] > 6)
-      report($sformatf("pipe 1 missed %0d intervals with only aborted packets", third[1][23:16] - second[1][23:16]));
+             second[0] - first[0], third[0] - second[0], second[1] - first[1], third[1] - second[1]);
+    if (third[0] - second[0] > 1)
+      report($sformatf("pipe 0 missed %0d intervals while served", third[0] - second[0]));
+    if (third[1] - second[1] < 3 || third[1] - second[1] > 6)
+      report($sformatf("pipe 1 missed %0d intervals with only aborted packets", third[1] - second[1]));
 
     // every pipe isochronous, over two layouts
     request_mask[PH] = 16'hFFFF;
     request_mask[HU] = 16'h7FFF;
     missed_sweep(0);
     missed_sweep(1);
+    align_loads = 0;
+    iso_watch = 0;
     final_checks();
   endtask
 

@@ -142,6 +142,7 @@ package epr_model_pkg;
     int erdy_mark;               // ERDYs seen on the endpoint when the NRDY went
     int stop_after;              // words sent before the packet is given up, 0 for all
     int delay;                   // idle cycles before the first word
+    longint not_before;          // link cycle of the earliest first word
   endclass
 
   function automatic rx_job_c command_job(command_t commands [$]);
@@ -665,6 +666,7 @@ package epr_model_pkg;
 
     // Called with the answer, once the load has finished. Old packets stay
     // only where a request took them, and those hold no credit of the new map.
+    // The others are dropped without a count in DROPPED.
     function void finish_switch();
       for (int p = 0; p < PIPE_SLOTS; p++) begin
         packet_c kept[$];
@@ -680,8 +682,7 @@ package epr_model_pkg;
               packet.optional = 0;
               packet.holds_credit = 0;
               kept.push_back(packet);
-            end else
-              dropped_slack++;
+            end
           end else begin
             kept.push_back(packet);
             if (packet.holds_credit)
