@@ -195,6 +195,10 @@ A switch runs in this order:
 
 #. Every ``X_out_ready`` and ``X_in_ready`` bit of both sides falls to 0 and
    ``X_in_req_ready`` is held at 0, except for the head unit's endpoint 15.
+   The ``X_in_ready`` bits of a side fall at the same edge as its
+   ``X_in_req_ready``, so a request offered in a cycle in which its bit is 1
+   and ``X_in_req_ready`` is 1 is taken on its count and answered under the
+   old map.
 #. A packet whose first word or request was accepted before that is finished
    under the old map, and every ERDY still pending under the old map is
    issued.

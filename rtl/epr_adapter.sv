@@ -156,11 +156,14 @@ module epr_adapter (
   logic        event_empty;
   logic [6:0]  event_entry;
 
+  logic request_hold_next;  // IN requests held through a map switch
+
   epr_link_counts u_counts (
     .clk            (link_clk_tree),
     .rst_n          (link_rst_n),
     .up             (link_side_up),
     .open           (link_open),
+    .in_hold        (request_hold_next),
     .event_valid    (~event_empty & link_side_up),
     .event_op       (event_entry[6:5]),
     .event_ep       (event_entry[4:1]),
@@ -297,7 +300,6 @@ module epr_adapter (
   logic [$clog2(SMALL_DEPTH):0] in_req_used;
   logic       in_req_empty;
   logic       request_hold;
-  logic       request_hold_next;
 
   assign take_in_valid = link_in_req_valid & link_in_req_ready;
 

@@ -4,6 +4,7 @@ module epr_link_counts (
   input  logic        rst_n,          // link reset
   input  logic        up,             // crossing up, and low clears every count and pending ERDY
   input  logic        open,           // crossing up and the core open
+  input  logic        in_hold,        // requests held through a map switch, from the next edge
   input  logic        event_valid,
   input  logic [1:0]  event_op,       // 0 add one, 1 clear, 2 send ERDY, 3 left to the adapter
   input  logic [3:0]  event_ep,
@@ -85,14 +86,16 @@ module epr_link_counts (
 
   // FLAGS
   // Taken from the next counts, so a flag falls at the edge that accepts the
-  // packet or request using the last count.
+  // packet or request using the last count. The IN flags fall at the edge that
+  // holds the requests, so a controller never sees a flag at 1 while its
+  // request can no longer be taken on that count.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_ready <= '0;
       in_ready  <= '0;
     end else begin
       out_ready <= open ? nonzero_next[15:0] : '0;
-      in_ready  <= open ? nonzero_next[31:16] : '0;
+      in_ready  <= (open && !in_hold) ? nonzero_next[31:16] : '0;
     end
   end
 
