@@ -12,6 +12,10 @@ set test_mux_selects [get_pins -of_objects [get_cells u_clkrst/* -filter "ref_na
 if {[llength $test_mux_selects] != 2} { error "expected the two test clock muxes in u_clkrst, found [llength $test_mux_selects]" }
 set_case_analysis 0 $test_mux_selects
 
+# The same bit bypasses the reset synchronizers in scan, so it is also held at its register, which makes the
+# functional modes see every reset through its synchronizer.
+set_case_analysis 0 [get_pins -of_objects [get_cells u_tap/test_mode*] -filter "direction == output"]
+
 source $constraints/environment.sdc
 
 # LOADS

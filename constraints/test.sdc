@@ -10,6 +10,9 @@ set test_mux_selects [get_pins -of_objects [get_cells u_clkrst/* -filter "ref_na
 if {[llength $test_mux_selects] != 2} { error "expected the two test clock muxes in u_clkrst, found [llength $test_mux_selects]" }
 set_case_analysis 1 $test_mux_selects
 
+# The same bit bypasses the reset synchronizers, so core_rst_n resets both domains directly.
+set_case_analysis 1 [get_pins -of_objects [get_cells u_tap/test_mode*] -filter "direction == output"]
+
 source $constraints/environment.sdc
 
 # LOADS

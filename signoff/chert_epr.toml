@@ -64,3 +64,25 @@ scheme = "other"
 from = ["core_rst_n", "link_rst_n", "trst_n"]
 modes = ["shift", "capture"]
 reason = "in scan modes the test-mode bit bypasses the reset synchronizers and the tester drives the resets on tck"
+
+[[crossing]]
+scheme = "static"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func", "mbist"]
+reason = "the scan outputs carry data only in the scan modes, where both trees run on tck; in the functional modes nothing reads them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_*_adapter.u_*_fifo.write_gray", "u_*_adapter.u_*_fifo.read_gray", "u_*_adapter.core_live", "u_*_adapter.core_ack", "u_*_adapter.core_open_held", "u_*_adapter.link_live", "u_*_adapter.link_ack", "u_bank*.u_*.bist_fail", "u_bufmgr.u_*.bist_fail", "u_*_map.u_table.bist_fail", "u_mbist.busy", "u_mbist.done", "u_tap.mbist_start_toggle"]
+reason = "Gray pointers of the adapters' FIFOs, the flags of the crossing handshake, the MBIST start toggle and the MBIST status; each bit enters a two-flop synchronizer of its own, and the fail flags are static once done is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_*_adapter.u_*_fifo.memory"]
+reason = "FIFO words, read only at addresses that the synchronized write pointer shows as written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.mbist_groups"]
+reason = "the group enables are held while the start toggle, written after them, passes its synchronizer"
