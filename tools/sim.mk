@@ -28,3 +28,7 @@ xcheck:
 	$(POPPY) sim $(POPPY_FLAGS) $(POPPY_MODELS) $(RTL) tb/chert_epr_xcheck_tb.sv --top chert_epr_xcheck_tb \
 		> $(POPPY_DIR)/xcheck.log 2>&1 || { tail -5 $(POPPY_DIR)/xcheck.log; exit 1; }
 	@grep 'XCHECK PASS' $(POPPY_DIR)/xcheck.log
+
+# The Makefile's name for the four-state bench runs.
+.PHONY: bench-four-state
+bench-four-state: sim-poppy
