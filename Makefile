@@ -11,18 +11,20 @@ FINAL := build/$(TOP)
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 MODES := func mbist shift capture
-FLOW_COMMON = flow/kit.tcl flow/settings.tcl flow/open.tcl $(SDC_FILES) $(PNR_SETUP)
+FLOW_COMMON = flow/kit.tcl flow/settings.tcl flow/open.tcl flow/clock_report.tcl $(SDC_FILES) $(PNR_SETUP)
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 include tools/tools.mk
 -include tb/bench.mk
 -include tools/sim.mk
 -include models/model.mk
+-include scripts/checks.mk
 
-export TOP PIPES THREADS RESULTS REPORTS
+export TOP PIPES THREADS RESULTS REPORTS FINAL
 export SDC := constraints/functional.sdc
 export NETLIST := $(RESULTS)/synth.v
 
-.PHONY: all synth floorplan place cts route gds views signoff ci-flow check-layout pictures clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views signoff ci-flow ci-gate check-layout pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -97,8 +99,13 @@ $(REPORTS)/place_%.rpt: $(STAMPS)/place_report
 check-layout: $(RESULTS)/6_placed.odb
 	python3 scripts/check_layout.py --def $(RESULTS)/6_placed.def --settings flow/settings.tcl
 
-pictures: $(RESULTS)/6_placed.odb
-	DEF=$(RESULTS)/6_placed.def IMAGE=$(REPORTS)/placed.png RESOLUTION=2 $(DRAW) scripts/layout_picture.tcl
+pictures: $(REPORTS)/placed.png $(REPORTS)/routed.png
+
+$(REPORTS)/placed.png: $(RESULTS)/6_placed.odb scripts/layout_picture.tcl
+	$(call run,DEF=$(RESULTS)/6_placed.def IMAGE=$@ WIDTH=800 $(DRAW) scripts/layout_picture.tcl,picture_placed)
+
+$(REPORTS)/routed.png: $(RESULTS)/11_routed.odb scripts/layout_picture.tcl
+	$(call run,DEF=$(RESULTS)/11_routed.def ROUTED=1 IMAGE=$@ WIDTH=800 $(DRAW) scripts/layout_picture.tcl,picture_routed)
 
 # CLOCK TREES AND REPAIR
 cts: $(RESULTS)/9_shift_hold.odb $(foreach mode,$(MODES),$(REPORTS)/cts_$(mode).rpt)
@@ -127,18 +134,107 @@ $(STAMPS)/cts_report: FORCE | $(RESULTS)/9_shift_hold.odb
 $(REPORTS)/cts_%.rpt: $(STAMPS)/cts_report
 	$(call run,STAGE=9_shift_hold MODE=$* REPORT=$@ $(PNR) flow/report_timing.tcl,cts_report_$*)
 
-# LATER STAGES
-route gds views:
-	@echo "$@: not in the flow yet; the flow ends at the repaired clock trees"; exit 1
+# ROUTING
+route: $(RESULTS)/11_routed.odb $(foreach mode,$(MODES),$(REPORTS)/route_$(mode).rpt)
+
+$(STAMPS)/global_route: FORCE | $(RESULTS)/9_shift_hold.odb
+	$(call stamp,$(RESULTS)/9_shift_hold.odb flow/global_route.tcl $(FLOW_COMMON))
+
+$(RESULTS)/10_global_route.odb: $(STAMPS)/global_route
+	$(call run,$(PNR) flow/global_route.tcl,global_route)
+
+$(STAMPS)/detail_route: FORCE | $(RESULTS)/10_global_route.odb
+	$(call stamp,$(RESULTS)/10_global_route.odb flow/detail_route.tcl flow/route_checks.tcl $(FLOW_COMMON))
+
+$(RESULTS)/11_routed.odb: $(STAMPS)/detail_route
+	$(call run,$(PNR) flow/detail_route.tcl,detail_route)
+
+$(STAMPS)/route_report: FORCE | $(RESULTS)/11_routed.odb
+	$(call stamp,$(RESULTS)/11_routed.odb flow/report_timing.tcl $(FLOW_COMMON))
+
+$(REPORTS)/route_%.rpt: $(STAMPS)/route_report
+	$(call run,STAGE=11_routed MODE=$* PARASITICS=extracted REPORT=$@ $(PNR) flow/report_timing.tcl,route_report_$*)
+
+# ECO ON THE ROUTED LAYOUT
+eco: $(RESULTS)/12_eco.odb $(foreach mode,$(MODES),$(REPORTS)/eco_$(mode).rpt)
+
+$(STAMPS)/eco: FORCE | $(RESULTS)/11_routed.odb
+	$(call stamp,$(RESULTS)/11_routed.odb flow/eco.tcl flow/route_checks.tcl $(FLOW_COMMON))
+
+$(RESULTS)/12_eco.odb: $(STAMPS)/eco
+	$(call run,$(PNR) flow/eco.tcl,eco)
+
+$(STAMPS)/eco_report: FORCE | $(RESULTS)/12_eco.odb
+	$(call stamp,$(RESULTS)/12_eco.odb flow/report_timing.tcl $(FLOW_COMMON))
+
+$(REPORTS)/eco_%.rpt: $(STAMPS)/eco_report
+	$(call run,STAGE=12_eco MODE=$* PARASITICS=extracted REPORT=$@ $(PNR) flow/report_timing.tcl,eco_report_$*)
+
+# FINAL LAYOUT, GDS AND VIEWS
+final: $(FINAL)/final.def
+
+$(STAMPS)/final: FORCE | $(RESULTS)/12_eco.odb
+	$(call stamp,$(RESULTS)/12_eco.odb flow/final.tcl $(FLOW_COMMON))
+
+$(FINAL)/final.def: $(STAMPS)/final
+	@mkdir -p $(FINAL)
+	$(call run,$(PNR) flow/final.tcl,final)
+
+gds: $(FINAL)/final.gds
+
+$(FINAL)/final.gds: $(FINAL)/final.def flow/merge_gds.py
+	$(call run,$(KLAYOUT_PYTHON) flow/merge_gds.py --settings flow/settings.tcl --def $< --top $(TOP) --out $@,gds)
+
+VIEWS := $(FINAL)/$(TOP).lef $(FINAL)/$(TOP)_chains.txt $(FINAL)/$(TOP)_slow.lib $(FINAL)/$(TOP)_fast.lib \
+	$(foreach mode,$(MODES),$(FINAL)/$(TOP)_$(mode).sdc)
+views: $(VIEWS) $(FINAL)/final.gds
+
+$(FINAL)/$(TOP).lef: $(FINAL)/final.def flow/views.tcl
+	$(call run,VIEW=abstract $(PNR) flow/views.tcl,view_abstract)
+
+$(FINAL)/$(TOP)_chains.txt: $(FINAL)/$(TOP).lef
+
+$(FINAL)/$(TOP)_%.lib: $(FINAL)/final.def flow/views.tcl
+	$(call run,VIEW=liberty CORNER=$* $(PNR) flow/views.tcl,view_$*)
+
+$(FINAL)/$(TOP)_%.sdc: $(FINAL)/final.def flow/views.tcl
+	$(call run,VIEW=sdc MODE=$* $(PNR) flow/views.tcl,view_$*)
 
 # SIGN-OFF AND CI
-ci-flow: place cts
-	signoff run signoff/$(TOP).toml --early $(RESULTS)/6_placed.def
+# The CI's share of the flow: the layout through detailed routing and the ECO on it, held to its checks and to
+# the slack that signoff/pending leaves open, then the early sign-off and the layout check.
+ci-flow:
+	@status=0; \
+	$(MAKE) --no-print-directory route eco || exit 1; \
+	$(MAKE) --no-print-directory ci-gate || status=1; \
+	signoff run signoff/$(TOP).toml --early $(RESULTS)/6_placed.def --out build/signoff-early || status=1; \
+	python3 scripts/check_layout.py --def $(RESULTS)/12_eco.def --settings flow/settings.tcl || status=1; \
+	exit $$status
+
+ci-gate:
+	GATE_STAGE=eco MODES="$(MODES)" LOGS=$(LOGS) tclsh flow/ci_gate.tcl
 
 signoff: clean
 	$(MAKE) gds views
-	signoff run signoff/$(TOP).toml
-	python3 scripts/check_layout.py --def $(FINAL)/final.def --settings flow/settings.tcl
+	@status=0; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	python3 scripts/check_layout.py --def $(FINAL)/final.def --settings flow/settings.tcl || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW)/results $(FLOW)/reports $(FLOW)/logs $(FLOW)/stamps
+
+# CONTINUOUS INTEGRATION
+# The test command. Every step runs even when an earlier one failed, and the last line counts them.
+CI_STEPS := ci-function ci-flow equivalence
+
+.PHONY: ci ci-function
+ci:
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "CI $$step: passed"; \
+		else failed=$$((failed + 1)); echo "CI $$step: FAILED"; fi; \
+	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/function

@@ -4,68 +4,119 @@ source [file dirname [info script]]/open.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_routing_layers -signal [join $signal_layers -]
+proc dbu {microns} { expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])} }
 
 # MACRO CLOCK PINS
-# The macros leave the core tree while it is built and join it afterwards at a net some levels above the
-# registers, so their clock arrives ahead of the read capture flops and the data inputs keep their hold.
-set macro_clock_pins {}
+# The macros stay out of the core tree while it is built and get a branch of their own afterwards.
+set macros {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    foreach pin {A_CLK A_BIST_CLK} {
-        set iterm [$inst findITerm $pin]
-        lappend macro_clock_pins [list $iterm [$iterm getNet]]
-        $iterm disconnect
-    }
+    lappend macros $inst
+    foreach pin $macro_clock_pins { [$inst findITerm $pin] disconnect }
 }
-puts "macro clock pins held apart: [llength $macro_clock_pins]"
+puts "macros held out of the tree: [llength $macros]"
 
 # TREES
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size {*}$cts_options
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size \
+    {*}$cts_options
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # MACRO BRANCH
-# Each macro joins the tree at the buffer whose output lies the chosen number of levels above the registers
-# nearest to it, found by walking up from the capture flop at its first A_DOUT pin.
-proc capture_flop {net macro} {
-    for {set step 0} {$step < 8 && $net ne "NULL"} {incr step} {
-        set next "NULL"
-        foreach load [$net getITerms] {
-            set inst [$load getInst]
-            if {$inst eq $macro || ![$load isInputSignal]} continue
-            if {[$inst findITerm CLK] ne "NULL"} { return $inst }
-            foreach output [$inst getITerms] { if {[$output isOutputSignal]} { set next [$output getNet] } }
-        }
-        set net $next
-    }
-    return ""
-}
-proc driver_inst {net} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return "" }
-    return [$driver getInst]
-}
-foreach entry $macro_clock_pins {
-    lassign $entry iterm old_net
-    set macro [$iterm getInst]
-    set capture ""
+# Each macro gets a buffer at its clock pins, fed from the tree net above its read capture flops that puts
+# the macro nearest to macro_lead ahead of them. A net that already drives eight pins is passed over.
+proc capture_flops {macro} {
+    set flops {}
     foreach dout [$macro getITerms] {
         if {![string match A_DOUT* [[$dout getMTerm] getName]]} continue
-        set capture [capture_flop [$dout getNet] $macro]
-        if {$capture ne ""} break
+        set net [$dout getNet]
+        for {set step 0} {$step < 8 && $net ne "NULL"} {incr step} {
+            set next "NULL"
+            foreach load [$net getITerms] {
+                if {[$load getInst] eq $macro || ![$load isInputSignal]} continue
+                set inst [$load getInst]
+                if {[$inst findITerm CLK] ne "NULL"} {
+                    lappend flops $inst
+                    set next "NULL"
+                    break
+                }
+                foreach output [$inst getITerms] { if {[$output isOutputSignal]} { set next [$output getNet] } }
+            }
+            set net $next
+        }
     }
-    set net [[$capture findITerm CLK] getNet]
-    for {set level 0} {$level < $macro_lead_levels} {incr level} {
-        set buffer [driver_inst $net]
-        if {$buffer eq "" || [[$buffer getMaster] getName] ni [concat $cts_buffers $cts_root_buffer]} break
-        foreach input [$buffer getITerms] { if {[$input isInputSignal]} { set net [$input getNet] } }
+    return $flops
+}
+proc arrival {iterm} { get_property [sta::db_to_sta_pin $iterm] arrival_max_rise }
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr count } }
+    return $count
+}
+proc tree_parents {net} {
+    global cts_buffers cts_root_buffer
+    set parents [list $net]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] ni [concat $cts_buffers $cts_root_buffer]} break
+        set net [[$inst findITerm A] getNet]
+        lappend parents $net
     }
-    $iterm connect $net
+    return $parents
+}
+
+set buffer_master [$db findMaster $macro_clock_buffer]
+set index 0
+foreach macro $macros {
+    set flops [capture_flops $macro]
+    if {![llength $flops]} { error "[$macro getName]: no read capture flop found" }
+    set capture_time [expr {[tcl::mathop::+ {*}[lmap flop $flops { arrival [$flop findITerm CLK] }]] / [llength $flops]}]
+
+    set name macro_clock_$index
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    [$buffer findITerm X] connect $branch
+    foreach pin $macro_clock_pins { [$macro findITerm $pin] connect $branch }
+    set pin_box [[$macro findITerm A_CLK] getBBox]
+    set macro_box [$macro getBBox]
+    set x [expr {[$pin_box xMin] - [$buffer_master getWidth] / 2}]
+    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+        set y [expr {[$macro_box yMin] - [dbu [lindex $macro_halo 1]] - [$buffer_master getHeight]}]
+    } else {
+        set y [expr {[$macro_box yMax] + [dbu [lindex $macro_halo 1]]}]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+
+    set input [$buffer findITerm A]
+    set best {}
+    foreach net [tree_parents [[[lindex $flops 0] findITerm CLK] getNet]] {
+        if {[load_count $net] >= $cts_cluster_size} continue
+        $input connect $net
+        estimate_parasitics -placement
+        set lead [expr {$capture_time - [arrival [$macro findITerm A_CLK]]}]
+        $input disconnect
+        if {![llength $best] || abs($lead - $macro_lead) < abs([lindex $best 1] - $macro_lead)} { set best [list $net $lead] }
+        if {$lead > $macro_lead} break
+    }
+    if {![llength $best]} { error "[$macro getName]: no tree net with room for the macro branch" }
+    lassign $best net lead
+    $input connect $net
+    puts [format "macro %s: branch from %s, %.3f ns ahead of %d capture flops" [$macro getName] [$net getName] $lead [llength $flops]]
+    incr index
 }
 estimate_parasitics -placement
-report_clock_skew -digits 3
-report_clock_latency
 
+# LEGAL PLACEMENT
 detailed_placement
 check_placement
+
+report_clock_skew -digits 3
+report_clock_latency -digits 3
+source [file dirname [info script]]/clock_report.tcl
+report_clock_figures stdout
 write_db $::env(RESULTS)/7_clock_tree.odb
 write_def $::env(RESULTS)/7_clock_tree.def

@@ -4,6 +4,18 @@ read_verilog $::env(NETLIST)
 link_design $::env(TOP)
 read_sdc $::env(SDC)
 
+# TEST CLOCK MUXES
+# The muxes that the RTL instantiates stay as they are. The tree builder resized one to sg13g2_mux2_1, which the
+# constraints and the scan scripts know only as sg13g2_mux2_2.
+set test_muxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $test_mux_master && [string match {u_clkrst\\/*} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend test_muxes [$inst getName]
+    }
+}
+if {[llength $test_muxes] != 2} { error "expected two test clock muxes, found: $test_muxes" }
+
 # DIE, ROWS AND TRACKS
 initialize_floorplan -die_area $die_area -core_area $core_area -site $site
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -74,6 +86,20 @@ set band_east [expr {$bank_x + 2 * [microns [[[find_macro u_bank0/u_data_lo] get
                      [microns [[[find_macro u_bank0/u_check] getMaster] getWidth]]}]
 set x [expr {($band_west + $band_east - 2 * $queue_width - $links_width) / 2}]
 set x [expr {floor($x / $site_width) * $site_width}]
+
+# A seam between two of these macros under a TopMetal1 strap would get overlapping via arrays from both macros'
+# grids, so the row moves by whole sites until its seams clear the straps by twice the macro grid's halo.
+proc under_strap {x} {
+    global core_llx strap_offset strap_pitch strap_width
+    set phase [expr {fmod($x - $core_llx - $strap_offset + $strap_pitch, $strap_pitch / 2.0)}]
+    set reach [expr {$strap_width / 2 + 4.0}]
+    expr {$phase < $reach || $phase > $strap_pitch / 2.0 - $reach}
+}
+for {set step 0} {$step < $strap_pitch / $site_width} {incr step} {
+    set start [expr {$x + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site_width}]
+    if {![under_strap [expr {$start + $queue_width}]] && ![under_strap [expr {$start + $queue_width + $links_width}]]} break
+}
+set x $start
 foreach part {u_queue_p2h u_links u_queue_h2p} {
     place_macro_at u_bufmgr/$part $x $core_lly MX
     set x [expr {$x + [microns [[[find_macro u_bufmgr/$part] getMaster] getWidth]]}]
@@ -88,6 +114,12 @@ foreach layer [$tech getLayers] {
         odb::dbObstruction_create $block $layer [dbu $keep_llx] [dbu $keep_lly] [dbu $keep_urx] [dbu $keep_ury]
     }
 }
+
+# MOUTH OF THE BOTTOM BAND
+# The W column meets the bottom band only between the keep-out and bank 3, and the wires between them turn round
+# the keep-out's corner. A soft blockage keeps the placer's cells out of that mouth, so the wires have room.
+set mouth [odb::dbBlockage_create $block [dbu [expr {$bank_x - $mouth_width}]] [dbu $keep_ury] [dbu $bank_x] [dbu $bank3_y]]
+$mouth setSoft
 
 # ROWS
 lassign $macro_halo halo_x halo_y

@@ -13,6 +13,9 @@ set tech_lef [kit_file lef sg13g2_tech.lef]
 set cell_lef [kit_file lef sg13g2_stdcell.lef]
 set macro_masters [lmap size {512x64 512x16 64x64 256x32 256x16} { format RM_IHPSG13_1P_%s_c2_bm_bist $size }]
 set macro_lefs [lmap master $macro_masters { kit_file lef $master.lef }]
+set cell_gds [kit_file gds sg13g2_stdcell.gds]
+set macro_gds [lmap master $macro_masters { kit_file gds $master.gds }]
+set layer_map $platform_dir/sg13g2.map
 set corner_libs [dict create \
     slow [list [kit_file lib sg13g2_stdcell_slow_1p08V_125C.lib] {*}[lmap master $macro_masters { kit_file lib ${master}_slow_1p08V_125C.lib }]] \
     fast [list [kit_file lib sg13g2_stdcell_fast_1p32V_m40C.lib] {*}[lmap master $macro_masters { kit_file lib ${master}_fast_1p32V_m55C.lib }]] \

@@ -19,7 +19,9 @@ add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_
 set west_straps [expr {2 * int($west_column / $strap_pitch)}]
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch \
     -offset [expr {$strap_offset + $strap_pitch / 4}] -number_of_straps $west_straps
-add_pdn_connect -grid core -layers [list Metal1 $strap_layer]
+# Rail-to-strap stacks keep to a few cuts, since each carries only its row segment's current. Stacks across the
+# full strap width would close Metal2 to Metal5 under every strap, a fifth of the vertical tracks.
+add_pdn_connect -grid core -layers [list Metal1 $strap_layer] -max_columns $stack_columns
 
 # MACRO GRID
 define_pdn_grid -name macros -macro -cells {RM_IHPSG13_.*} -halo 2.0 -voltage_domains CORE
@@ -31,11 +33,12 @@ pdngen
 
 # BARS AND TAPS
 # TopMetal1 bars in the die margin join every strap to the taps, VDD inside and VSS outside. The keep-out stops
-# the south bars at its east side. A VSS strap passes under the VDD bar on a Metal5 jumper with TopVia1 arrays
-# at both ends. The block's supply pins are three taps on each bar.
+# the south bars at its east side. A VSS strap passes under the VDD bar on a Metal5 jumper with TopVia1 cuts at
+# both ends. The block's supply pins are three taps on each bar.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 proc dbu {microns} { expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])} }
+proc microns {dbu} { expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]} }
 set metal5 [$tech findLayer Metal5]
 set top_metal [$tech findLayer $strap_layer]
 set top_via [$tech findLayer TopVia1]
@@ -68,25 +71,49 @@ proc via_array {name width height} {
     return $via
 }
 
+# The bars keep TopMetal1 spacing from the ends of the straps, which reach a little past the core.
+set straps [dict create VDD {} VSS {}]
+set north_end $core_ury
+set south_end $core_lly
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $strap_layer} continue
+            dict lappend straps $net_name [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+            set north_end [expr {max($north_end, [microns [$box yMax]])}]
+            set south_end [expr {min($south_end, [microns [$box yMin]])}]
+        }
+    }
+}
+set top_spacing [microns [$top_metal getSpacing]]
 set bars [dict create \
-    north [dict create VDD [list [expr {$core_ury + 1.72}] [expr {$core_ury + 1.72 + $bar_width}]] \
+    north [dict create VDD [list [expr {$north_end + $top_spacing}] [expr {$north_end + $top_spacing + $bar_width}]] \
                        VSS [list [expr {$die_ury - 2.0 - $bar_width}] [expr {$die_ury - 2.0}]] \
                        from $core_llx to $core_urx edge $core_ury] \
-    south [dict create VDD [list [expr {$core_lly - 1.72 - $bar_width}] [expr {$core_lly - 1.72}]] \
+    south [dict create VDD [list [expr {$south_end - $top_spacing - $bar_width}] [expr {$south_end - $top_spacing}]] \
                        VSS [list [expr {$die_lly + 2.0}] [expr {$die_lly + 2.0 + $bar_width}]] \
                        from [expr {$keep_urx + 2.0}] to $core_urx edge $core_lly]]
+
+# A jumper's TopVia1 cuts go in rows between the vias that the strap already has there, the rails' stacks and
+# the macro grid's, so that no two cut arrays overlap.
 set jumper_reach 8.0
-set jumper_via [via_array jumper_via $strap_width $jumper_reach]
+set cut_pitch [dbu [expr {$cut_size + $cut_space}]]
+set jumper_via [via_array jumper_via $strap_width [expr {$cut_size + 2 * 0.42}]]
 set bar_via [via_array bar_via $strap_width [expr {$bar_width - 2.0}]]
+proc strap_vias {net x_centre} {
+    set spans {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL" || ![string match via5_6* [[$box getBlockVia] getName]]} continue
+            if {([$box xMin] + [$box xMax]) / 2 != $x_centre} continue
+            lappend spans [list [$box yMin] [$box yMax]]
+        }
+    }
+    return $spans
+}
 
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
-    set straps {}
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq $strap_layer} { lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] }
-        }
-    }
     set swire [odb::dbSWire_create $net ROUTED]
     dict for {side bar} $bars {
         lassign [dict get $bar $net_name] bar_low bar_high
@@ -94,7 +121,7 @@ foreach net_name {VDD VSS} {
         set to [dict get $bar to]
         set edge [dict get $bar edge]
         odb::dbSBox_create $swire $top_metal [dbu $from] [dbu $bar_low] [dbu $to] [dbu $bar_high] STRIPE
-        foreach strap $straps {
+        foreach strap [dict get $straps $net_name] {
             lassign $strap x_low x_high y_low y_high
             if {$x_low < [dbu $from] || $x_high > [dbu $to]} continue
             if {$side eq "north" && $y_high < [dbu [expr {$edge - 20.0}]]} continue
@@ -109,17 +136,33 @@ foreach net_name {VDD VSS} {
                 }
                 continue
             }
-            if {$side eq "north"} {
-                set jumper_low [expr {$strap_end - [dbu $jumper_reach]}]
-                set jumper_high [dbu [expr {$bar_high - 1.0}]]
-                set via_y [expr {$strap_end - [dbu $jumper_reach] / 2}]
-            } else {
-                set jumper_low [dbu [expr {$bar_low + 1.0}]]
-                set jumper_high [expr {$strap_end + [dbu $jumper_reach]}]
-                set via_y [expr {$strap_end + [dbu $jumper_reach] / 2}]
+            set inward [expr {$side eq "north" ? -1 : 1}]
+            set taken [strap_vias $net $x_centre]
+            set rows {}
+            for {set y [expr {$strap_end + $inward * [dbu 0.63]}]} {abs($y - $strap_end) <= [dbu $jumper_reach]} {incr y [expr {$inward * $cut_pitch}]} {
+                set clear 1
+                foreach span $taken {
+                    lassign $span span_low span_high
+                    if {$y > $span_low - [dbu 0.21] && $y < $span_high + [dbu 0.21]} { set clear 0 }
+                }
+                if {$clear} { lappend rows $y }
             }
-            odb::dbSBox_create $swire $metal5 $x_low $jumper_low $x_high $jumper_high STRIPE
-            odb::dbSBox_create $swire $jumper_via $x_centre $via_y STRIPE
+            if {[llength $rows] < 3} { error "$net_name strap at [microns $x_centre]: room for [llength $rows] rows of jumper cuts" }
+            # The jumper is wide, so it merges into a Metal5 pad that would otherwise stand closer than 0.6 um.
+            set reach [expr {[lindex $rows end] + $inward * [dbu 0.31]}]
+            foreach span $taken {
+                set pad_centre [expr {([lindex $span 0] + [lindex $span 1]) / 2}]
+                set near [expr {$pad_centre - $inward * [dbu 0.31]}]
+                if {($near - $reach) * $inward >= 0 && ($near - $reach) * $inward < [dbu 0.6]} {
+                    set reach [expr {$pad_centre + $inward * [dbu 0.31]}]
+                }
+            }
+            if {$side eq "north"} {
+                odb::dbSBox_create $swire $metal5 $x_low $reach $x_high [dbu [expr {$bar_high - 1.0}]] STRIPE
+            } else {
+                odb::dbSBox_create $swire $metal5 $x_low [dbu [expr {$bar_low + 1.0}]] $x_high $reach STRIPE
+            }
+            foreach y $rows { odb::dbSBox_create $swire $jumper_via $x_centre $y STRIPE }
             odb::dbSBox_create $swire $bar_via $x_centre [dbu [expr {($bar_low + $bar_high) / 2}]] STRIPE
         }
     }

@@ -145,4 +145,102 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 puts "lockup latches: $latches"
 
+# SCAN ENABLE TREE
+# The enable gets a buffer tree of its own. The pins' box is cut along its longer side, in proportion to the
+# groups of eight that each part needs, until each group has at most eight pins, and a buffer at the group's
+# centre drives it. The buffers are grouped the same way level by level. The tree is dont_touch, because repair,
+# seeing slack to spare on the enable, resizes its buffers down and strings them into chains some forty deep.
+proc split_group {pins} {
+    global scan_enable_fanout
+    set groups [expr {([llength $pins] + $scan_enable_fanout - 1) / $scan_enable_fanout}]
+    if {$groups == 1} { return [list $pins] }
+    set xs [lsort -real [lmap pin $pins { lindex $pin 1 }]]
+    set ys [lsort -real [lmap pin $pins { lindex $pin 2 }]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set pins [lsort -real -index $axis $pins]
+    set cut [expr {round(double([llength $pins]) * ($groups / 2) / $groups)}]
+    return [concat [split_group [lrange $pins 0 $cut-1]] [split_group [lrange $pins $cut end]]]
+}
+
+# Placement has already buffered the enable for slew, with buffers and pairs of inverters. Those go, and their
+# loads return to the port. A load that saw the enable inverted gets an inverter of its own.
+set enable_net [[$block findBTerm scan_en] getNet]
+set pins {}
+set inverted {}
+set todo [list $enable_net 0]
+set removed 0
+while {[llength $todo]} {
+    set todo [lassign $todo net parity]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            lappend todo [[$inst findITerm X] getNet] $parity
+            continue
+        }
+        if {[string match sg13g2_inv_* $master]} {
+            lappend todo [[$inst findITerm Y] getNet] [expr {1 - $parity}]
+            continue
+        }
+        if {$parity} {
+            lappend inverted $iterm
+            continue
+        }
+        if {$net ne $enable_net} {
+            $iterm disconnect
+            $iterm connect $enable_net
+        }
+        set box [$inst getBBox]
+        lappend pins [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {$net ne $enable_net} {
+        odb::dbInst_destroy [[$net getFirstOutput] getInst]
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+if {[llength $inverted]} {
+    set inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_4] scan_en_inverted]
+    set net [odb::dbNet_create $block scan_en_inverted_out]
+    [$inverter findITerm Y] connect $net
+    foreach iterm $inverted { $iterm connect $net }
+    set box [[[lindex $inverted 0] getInst] getBBox]
+    $inverter setLocation [$box xMin] [$box yMin]
+    $inverter setPlacementStatus PLACED
+    lappend pins [list [$inverter findITerm A] [$box xMin] [$box yMin]]
+}
+puts "scan enable: $removed placement buffers and inverters removed, [llength $pins] loads, [llength $inverted] inverted"
+set level 0
+set buffers 0
+set tree {}
+while {[llength $pins] > $scan_enable_fanout} {
+    set master [$db findMaster [lindex $scan_enable_buffers [expr {min($level, [llength $scan_enable_buffers] - 1)}]]]
+    set next {}
+    foreach group [split_group $pins] {
+        set name scan_en_tree_${level}_[llength $next]
+        set buffer [odb::dbInst_create $block $master $name]
+        # Nets take their own names, because a netlist reader may refuse a cell and a net of one name.
+        set net [odb::dbNet_create $block ${name}_out]
+        [$buffer findITerm X] connect $net
+        foreach pin $group {
+            set iterm [lindex $pin 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$buffer findITerm A] connect $enable_net
+        set x [expr {round([tcl::mathop::+ {*}[lmap pin $group { lindex $pin 1 }]] / [llength $group])}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap pin $group { lindex $pin 2 }]] / [llength $group])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend tree $buffer $net
+        lappend next [list [$buffer findITerm A] $x $y]
+    }
+    incr buffers [llength $next]
+    set pins $next
+    incr level
+}
+foreach object $tree { $object setDoNotTouch 1 }
+puts "scan enable tree: $buffers buffers on $level levels"
+
 write_db $::env(RESULTS)/5_scan_chains.odb

@@ -1,6 +1,10 @@
 source [file dirname [info script]]/kit.tcl
 
 set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+# Extracted capacitance at each corner, as sign-off reads the extraction: about 11% from nominal.
+set corner_capacitance {slow 1.12 fast 0.88 typical 1.0}
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
@@ -13,6 +17,7 @@ set west_column 430.08
 set bottom_band_rows 133
 set middle_band_rows 118
 set macro_halo {4.8 3.78}
+set mouth_width 100.0
 set signal_layers {Metal1 Metal5}
 
 # PINS
@@ -25,6 +30,7 @@ set rail_width 0.44
 set strap_layer TopMetal1
 set strap_width 10.0
 set strap_offset 25.0
+set stack_columns 4
 set strap_pitch 100.0
 set west_strap_pitch 50.0
 set bar_width 12.0
@@ -39,14 +45,29 @@ set tap_length 30.0
 set place_density 0.68
 set capture_gap 8.0
 set scan_chains 16
+set scan_enable_fanout 8
+set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # CLOCK TREE
+set test_mux_master sg13g2_mux2_2
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
+# No -max_skew: any bound gave a deeper core tree with 0.33 ns more latency at the same spread.
 set cts_options {}
-set macro_lead_levels 1
+set macro_clock_pins {A_CLK A_BIST_CLK}
+set macro_clock_buffer sg13g2_buf_4
+set macro_lead 0.3
 
 # REPAIR
 set setup_margin 0.0
 set hold_margin 0.1
+# The ECO aims past zero and keeps limits in hand, since its own reroute moves the wires again.
+set eco_setup_margin 0.05
+set eco_limit_margin 5
+
+# ROUTING
+set route_adjustments {Metal1 0.3 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

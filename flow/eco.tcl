@@ -1,0 +1,102 @@
+set stage_input $::env(RESULTS)/11_routed.odb
+set corners {slow fast}
+set tree_built 1
+source [file dirname [info script]]/open.tcl
+
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -]
+
+# MODES
+# Only the shift constraints time the scan inputs' long wires to their first flops, so the ECO times the shift
+# mode beside the flow's own, at both corners. The first named mode takes over the constraints read so far.
+set_mode flow
+read_constraints $::env(SDC)
+set_mode shift
+read_constraints constraints/shift.sdc
+set_mode flow
+read_routed_parasitics $::env(RESULTS)/rc_eco.spef
+foreach corner $corners {
+    define_scene shift_$corner -mode shift -liberty [lmap lib [dict get $corner_libs $corner] { file rootname [file tail $lib] }] \
+        -spef rc_$corner
+}
+set scenes [concat $corners [lmap corner $corners { list shift_$corner }]]
+
+# LAST VIOLATIONS
+# Hold is held to the flow's margin, since the routed wires can take back what the margin bought at placement.
+proc report_scenes {} {
+    global scenes
+    foreach scene $scenes {
+        puts [format "%-12s setup %7.3f  hold %7.3f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+    }
+}
+report_scenes
+report_check_types -max_slew -max_fanout -violators
+set mend [expr {[sta::max_slew_violation_count] > 0 || [sta::max_fanout_violation_count] > 0}]
+
+# The macros' A_DOUT pins are left out of the capacitance count, since two of the kit's views give them a limit
+# of 6.4e-14 pF that nothing meets.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set capacitance [lsearch -all -inline -regexp [split [sta::redirect_string_end] \n] {VIOLATED}]
+if {[llength [lsearch -all -inline -not $capacitance *A_DOUT*]]} { set mend 1 }
+foreach scene $scenes {
+    if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < $hold_margin} { set mend 1 }
+}
+set drc_file $::env(REPORTS)/eco_drc.rpt
+file delete $drc_file
+
+if {$mend} {
+    # CELLS AND PINS BEFORE
+    # Each net whose pins change, or whose cells move or change size, loses its wires and is routed again.
+    proc net_state {net} {
+        lsort [lmap iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+        }]
+    }
+    array set before {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} { set before([$net getName]) [net_state $net] }
+    }
+
+    # REPAIR
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement
+
+    # TOUCHED NETS
+    set touched 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[info exists before($name)] && $before($name) eq [net_state $net]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr touched
+        }
+    }
+    puts "eco: wires of $touched nets taken up"
+    global_route -end_incremental
+
+    # ROUTE AND FILL
+    detailed_route -output_drc $drc_file -bottom_routing_layer [lindex $signal_layers 0] \
+        -top_routing_layer [lindex $signal_layers 1] -verbose 1
+    if {[llength [info procs finish_routes]]} { finish_routes }
+    filler_placement $fill_cells
+    global_connect
+} else {
+    puts "eco: nothing to mend"
+}
+
+write_db $::env(RESULTS)/12_eco.odb
+write_def $::env(RESULTS)/12_eco.def
+
+# CHECKS
+source [file dirname [info script]]/route_checks.tcl
+report_route_checks $::env(REPORTS)/eco_checks.rpt $drc_file
+file delete {*}[glob $::env(RESULTS)/rc_eco*.spef]
