@@ -5,10 +5,15 @@ Runs
 names its record. Slacks are in ns at the slow corner, with the mode's
 constraints, OCV derates and uncertainty. Before the clock tree they use
 ideal clocks and placement parasitics. ``place_overflow`` is global
-placement's final overflow, ``route_overflow`` and ``drc`` stay empty until
-the flow routes. ``utilization`` is cell area over the free core (core less
-macros and keep-out), as ``scripts/check_layout.py`` measures it, and
-``cell_area_um2`` leaves the macros out.
+placement's final overflow. ``route_overflow`` is the tracks that global
+routing puts over its adjusted capacity (GRT-9010); the records also give the
+share of the die above what detailed routing can fill (GRT-9011), which must
+be nil before a detailed route. ``drc`` is the count of violations that the
+router leaves. From run 006 on, the hold slack after the tree is the worst of
+all modes at the slow and fast corners, and routed stages use extracted
+parasitics. ``utilization`` is cell area over the free core (core less macros
+and keep-out), as ``scripts/check_layout.py`` measures it, and
+``cell_area_um2`` leaves the macros and fill out.
 
-The figures of a run come from ``build/flow/reports/place_MODE.rpt`` and the
-detailed placement log of that run.
+The figures of a run come from ``build/flow/reports/STAGE_MODE.rpt`` and the
+logs of that run.

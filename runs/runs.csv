@@ -6,3 +6,15 @@ run,record,netlist,pipes,synth_cells,stage,func_wns_ns,func_tns_ns,mbist_wns_ns,
 004a,004-capture-flops.rst,rtl,32,79916,placed,-0.878,-41.1,-0.878,3.258,3.258,-0.719,0.100,,,,
 004b,004-capture-flops.rst,rtl,32,79916,placed,-1.454,-126.3,-1.454,3.263,3.263,-0.689,0.100,,,1720182,0.525
 005,005-read-path.rst,rtl,32,85257,placed,-0.339,-0.625,-0.339,3.241,3.241,-0.689,0.098,,,1750416,0.545
+006,006-clock-trees.rst,rtl,32,87443,trees,0.087,0.000,0.087,2.461,2.461,0.100,,,,1873041,0.572
+007,007-grid-stacks.rst,rtl,32,87443,routed,0.076,0.000,,,,0.020,0.100,12283,3501,1893947,0.578
+008,008-bar-cuts.rst,rtl,32,87443,routed,,,,,,,0.100,11684,109,,
+009,008-bar-cuts.rst,rtl,32,87443,routed,,,,,,,,11171,0,,
+010,010-legalization-and-scan-enable.rst,rtl,32,87443,routed,-0.430,-6.293,-0.430,3.076,3.076,0.021,0.099,10969,0,1873096,0.572
+011,011-eco-and-views.rst,rtl,32,87443,eco,0.045,0.000,0.045,3.072,3.072,0.045,0.099,10969,0,1872624,0.572
+012,012-new-rtl-ci.rst,rtl,32,96678,eco,0.549,0.000,0.549,2.047,2.047,0.039,0.099,12296,0,2077724,0.634
+013,013-mouth-and-shift-hold.rst,rtl,32,96678,eco,0.401,0.000,0.401,3.103,3.103,0.024,0.099,11806,0,2017516,0.616
+014,013-mouth-and-shift-hold.rst,rtl,32,96678,eco,0.403,0.000,0.403,3.102,3.102,0.112,0.099,11806,0,,
+015,013-mouth-and-shift-hold.rst,rtl,32,96678,eco,0.403,0.000,0.403,3.102,3.102,0.112,0.099,11806,0,,
+016,016-signoff-parasitics.rst,rtl,32,97030,eco,0.069,0.000,0.069,1.592,1.592,0.110,0.100,8315,0,2036245,0.622
+017,017-test-muxes.rst,rtl,32,97030,eco,0.050,0.000,0.050,2.988,2.988,0.082,0.099,7522,0,2043876,0.624
