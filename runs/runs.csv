@@ -18,3 +18,4 @@ run,record,netlist,pipes,synth_cells,stage,func_wns_ns,func_tns_ns,mbist_wns_ns,
 015,013-mouth-and-shift-hold.rst,rtl,32,96678,eco,0.403,0.000,0.403,3.102,3.102,0.112,0.099,11806,0,,
 016,016-signoff-parasitics.rst,rtl,32,97030,eco,0.069,0.000,0.069,1.592,1.592,0.110,0.100,8315,0,2036245,0.622
 017,017-test-muxes.rst,rtl,32,97030,eco,0.050,0.000,0.050,2.988,2.988,0.082,0.099,7522,0,2043876,0.624
+018,018-freeze-candidate.rst,rtl,32,96838,eco,0.021,0.000,0.021,3.071,3.071,0.107,0.100,14459,0,,0.625
