@@ -142,10 +142,10 @@ commit 7da6719, and the layout rows R3 and R9 in run 005.
      - Each macro's ``A_BIST_DIN`` is one background net (March C- writes
        solid words), which saves about 770 delay cells. Macro inputs are
        budgeted at 1.3%, and the clock slew at macro pins is held to 0.15 ns.
-     - hold-buffer share script after the clock tree (0.63% of cell
-       area); clock slew at the macro pins from the tree report (0.061
-       ns); both to be repeated on the routed design
-     - open
+     - hold-buffer share script on the routed run 018 (1.03% of cell
+       area); clock slew at the macro pins in sign-off's clocks check
+       (run S2)
+     - passed
    * - R11
      - moderate
      - MBIST entry was not ordered against traffic. RX engines could still
@@ -165,8 +165,9 @@ commit 7da6719, and the layout rows R3 and R9 in run 005.
        keep-out stops the south bar. The first estimate gives about 20 mV at
        1.25 times the load, against 24 mV.
      - Wider north bar and half the strap pitch over the W column.
-     - sign-off drop analysis and the second-load drop script, after
-       routing
+     - sign-off drop analysis (passed in run S2) and the second-load
+       drop script (run 018: VSS 2.10% at 1.25 times under MBIST group A,
+       against 2%, just north of the keep-out)
      - open
    * - R13
      - serious
