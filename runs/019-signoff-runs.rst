@@ -70,5 +70,5 @@ figure                 S1            S2            S3
 =====================  ============  ============  ============
 synthesized cells      89,628        89,913        90,131
 setup WNS, func slow   -0.292        -0.187        met
-checks failed          10            7             2 so far
+checks failed          10            7             2 (of 24 reported)
 =====================  ============  ============  ============
