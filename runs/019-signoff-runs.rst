@@ -62,8 +62,10 @@ The crossings check still reads ``core_rst_n`` as reaching the adapters'
 crossing flops, which take the OR of both raw resets through a synchronizer
 of each domain, and the cause is not yet found. Four scan-enable leaf pins
 miss the slew limit (3.12 ns against 2.507), and 43 inputs reach logic with
-no buffer. DRC was left out of S3 to finish in time, and the checks after
-corners had not reported when this record was written.
+no buffer. Gate-level simulation, mutants (26 of 30 and 19 of 20), power,
+drop, exceptions, constraints and clocks passed as well. DRC was left out of
+S3 to finish in time, and routing, rtl, lvs and goals had not reported when
+this record was written.
 
 =====================  ============  ============  ============
 figure                 S1            S2            S3
