@@ -199,7 +199,7 @@ begin
   return reset = NO_RESET;
 end;
 
--- CROSSING HELPERS
+-- CROSSING PROCEDURES
 
 procedure push_event(s: side_t; kind: event_kind_t; e: endpoint_t);
 var item: event_t;
@@ -349,7 +349,7 @@ begin
   end;
 end;
 
--- CORE HELPERS
+-- CORE PROCEDURES
 
 procedure clear_core();
 begin

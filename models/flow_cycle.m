@@ -101,7 +101,7 @@ begin
   return link = LINK_UP & core = CORE_UP & switching = SW_IDLE;
 end;
 
--- CROSSING HELPERS
+-- CROSSING PROCEDURES
 
 procedure clear_crossings();
 begin

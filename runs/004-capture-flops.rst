@@ -46,7 +46,7 @@ All start at the crossbar's read capture registers or in the engines' request
 logic, and each runs the ECC decode or a request lookup and a wire across
 the die in one core cycle. The plan gives the return to the column and the
 decode a cycle each. These paths go to the RTL owners, and the placement
-milestone (-0.4 ns) waits for them.
+target (-0.4 ns) waits for them.
 
 Hold before the clock tree is -0.69 ns, from ideal clocks at the macros'
 data inputs. It is repaired after the tree is built.

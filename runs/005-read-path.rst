@@ -27,7 +27,7 @@ capture  3.241        0.000        -0.689      005
 func     -1.454       -126.3       -0.689      004b
 =======  ===========  ===========  ==========  ==========
 
-Every mode is now within the placement milestone of -0.4 ns. The worst ends
+Every mode is now within the placement target of -0.4 ns. The worst ends
 are five registers in the engines' request logic::
 
     u_h2p/read_meta[2]       7.36  7.70  -0.34 (VIOLATED)

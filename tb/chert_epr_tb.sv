@@ -319,7 +319,7 @@ module chert_epr_tb;
     if (scan_watch && core_rst_n && $realtime != last_tck_rise)
       report($sformatf("scan mode: a link port changed at %0.1f ns, away from a rising edge of tck", $realtime));
 
-  // HELPERS
+  // UTILITIES
   function automatic bit in_reset();
     return !core_rst_n || !link_rst_n;
   endfunction
