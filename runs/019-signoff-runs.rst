@@ -64,13 +64,14 @@ of each domain, and the cause is not yet found. Four scan-enable leaf pins
 miss the slew limit (3.12 ns against 2.507), and 43 inputs reach logic with
 no buffer. Gate-level simulation, mutants (26 of 30 and 19 of 20), power,
 drop, exceptions, constraints and clocks passed as well. DRC was left out of
-S3 to finish in time; routing passed, and rtl, lvs and goals had not reported when
-this record was written.
+S3 to finish in time. Routing, LVS, rtl and goals passed, and S3 ended::
+
+    SIGNOFF FAIL chert_epr (not signed off): 26 passed; failed: crossings, electrical; not run: frozen, drc, rebuilt, levels, faults, record
 
 =====================  ============  ============  ============
 figure                 S1            S2            S3
 =====================  ============  ============  ============
 synthesized cells      89,628        89,913        90,131
 setup WNS, func slow   -0.292        -0.187        met
-checks failed          10            7             2 (of 25 reported)
+checks failed          10            7             2 (26 passed)
 =====================  ============  ============  ============
