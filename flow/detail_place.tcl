@@ -3,6 +3,10 @@ source [file dirname [info script]]/open.tcl
 
 set_routing_layers -signal [join $signal_layers -]
 
+# PORT BUFFERS
+# Every input gets a buffer at its pin, so that no port drives logic across the die.
+buffer_ports -inputs
+
 # REPAIR
 # The resets and the BIST background nets fan out over the die and get their buffer trees here. The scan enable
 # has its own tree from the scan stage.

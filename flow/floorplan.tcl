@@ -159,9 +159,9 @@ place_pin -pin_name core_clk -layer $edge_pin_layer -location [list $die_centre 
 place_pin -pin_name link_clk -layer $edge_pin_layer -location [list [expr {$keep_urx + 40}] $die_lly] -force_to_die_boundary
 place_pin -pin_name tck -layer $edge_pin_layer -location [list [expr {$keep_urx + 60}] $die_lly] -force_to_die_boundary
 
+# The controller pins stop short of the maps in the north corners, which close Metal1 to Metal4 beside them.
 set column_low [expr {$keep_ury + 40}]
-set column_high [expr {$core_ury - 40}]
-set third [expr {($column_high - $column_low) / 3}]
+set column_high [expr {$core_ury - $map_height - 20}]
 foreach side {ph hu} edge {left right} low [list $column_low [expr {$core_lly + 40}]] {
     set step [expr {($column_high - $low) / 3}]
     set groups [list \

@@ -33,6 +33,11 @@ if {[info exists stage_input]} {
     if {[info exists ::env(PNR_SETUP)]} { source $::env(PNR_SETUP) }
 }
 source $rc_script
+# Estimates take the technology LEF's via resistances, as the extraction does, in place of the RC script's
+# tenth of them. With the lower values the core tree's spread doubled once it was routed.
+foreach {layer ohms} $via_resistance {
+    if {[string match *Via* $layer]} { set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] }
+}
 set_dont_use $dont_use
 
 # ROUTED PARASITICS

@@ -65,7 +65,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # CHAIN ENDS
 # A chain never ends on a synchronizer's first stage, whose output must reach only the next stage. The last flop
-# must drive some logic besides flops, so the nearest such flop is swapped to the end.
+# must drive some logic besides flops, so the nearest such flop of the last flop's clock domain is swapped to the
+# end, and of the other domain only where the last domain has none.
 proc drives_logic {inst} {
     set q [[$inst findITerm Q] getNet]
     if {$q eq "NULL"} { return 0 }
@@ -77,8 +78,14 @@ proc drives_logic {inst} {
 }
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set order [lindex $chains $chain]
-    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-        if {[drives_logic [lindex $order $index 0]]} break
+    set last_root [lindex $order end 1]
+    set index -1
+    foreach same_domain {1 0} {
+        for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+            if {$same_domain && [lindex $order $index 1] ne $last_root} continue
+            if {[drives_logic [lindex $order $index 0]]} break
+        }
+        if {$index >= 0} break
     }
     if {$index < 0} { error "chain $chain: no flop may end it" }
     set end [lindex $order $index]
@@ -108,10 +115,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous_net [$scan_in getNet]
     set previous_root ""
     set previous_inst ""
+    set changes 0
     foreach flop [lindex $chains $chain] {
         lassign $flop inst root
         if {$previous_root ne "" && $root ne $previous_root} {
-            set name "scan_lockup_$chain"
+            set name "scan_lockup_${chain}_$changes"
+            incr changes
             set latch [odb::dbInst_create $block $latch_master $name]
             set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
             set tie_net [odb::dbNet_create $block "${name}_reset_n"]
@@ -211,13 +220,36 @@ if {[llength $inverted]} {
     lappend pins [list [$inverter findITerm A] [$box xMin] [$box yMin]]
 }
 puts "scan enable: $removed placement buffers and inverters removed, [llength $pins] loads, [llength $inverted] inverted"
+# A leaf group stays on one side of every macro above or below it, since a net across a macro row detours round
+# its end. Pins are sorted by the side of each macro whose span holds them, and each side is split alone.
+set macro_spans {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_spans [list [$box xMin] [$box xMax] [$box yMin]]
+    }
+}
+set sides [dict create]
+foreach pin $pins {
+    lassign $pin iterm x y
+    set side [lmap span $macro_spans {
+        lassign $span low high bottom
+        expr {$x >= $low && $x <= $high ? ($y > $bottom) : "-"}
+    }]
+    dict lappend sides $side $pin
+}
 set level 0
 set buffers 0
 set tree {}
 while {[llength $pins] > $scan_enable_fanout} {
     set master [$db findMaster [lindex $scan_enable_buffers [expr {min($level, [llength $scan_enable_buffers] - 1)}]]]
     set next {}
-    foreach group [split_group $pins] {
+    if {$level == 0} {
+        set groups [concat {*}[lmap side [dict keys $sides] { split_group [dict get $sides $side] }]]
+    } else {
+        set groups [split_group $pins]
+    }
+    foreach group $groups {
         set name scan_en_tree_${level}_[llength $next]
         set buffer [odb::dbInst_create $block $master $name]
         # Nets take their own names, because a netlist reader may refuse a cell and a net of one name.
