@@ -19,3 +19,6 @@ run,record,netlist,pipes,synth_cells,stage,func_wns_ns,func_tns_ns,mbist_wns_ns,
 016,016-signoff-parasitics.rst,rtl,32,97030,eco,0.069,0.000,0.069,1.592,1.592,0.110,0.100,8315,0,2036245,0.622
 017,017-test-muxes.rst,rtl,32,97030,eco,0.050,0.000,0.050,2.988,2.988,0.082,0.099,7522,0,2043876,0.624
 018,018-freeze-candidate.rst,rtl,32,96838,eco,0.021,0.000,0.021,3.071,3.071,0.107,0.100,14459,0,,0.625
+020,020-east-margin-and-skew.rst,rtl,32,96838,eco,0.052,0.000,0.052,3.107,3.107,0.113,0.099,19337,0,2052123,0.627
+021,020-east-margin-and-skew.rst,rtl,32,96838,eco,0.063,0.000,0.063,2.937,2.937,0.110,0.100,17876,0,2039213,0.623
+022,020-east-margin-and-skew.rst,rtl,32,96838,eco,0.096,0.000,0.096,3.125,3.125,0.110,0.100,16935,0,2032827,0.621
