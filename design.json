@@ -21,6 +21,7 @@
     "rtl/epr_march.sv",
     "rtl/epr_mbist.sv",
     "rtl/epr_owner.sv",
+    "rtl/epr_reset_mux.sv",
     "rtl/epr_sram.sv",
     "rtl/epr_sync.sv",
     "rtl/epr_tap.sv",

@@ -46,6 +46,7 @@ module                 ports                                             cell
 =====================  ================================================  ===========================
 ``epr_clock_gate``     ``clk``, ``enable``, ``test_enable``, ``gclk``    ``sg13g2_slgcp_1``
 ``epr_clock_mux``      ``clk0``, ``clk1``, ``select``, ``clk``           ``sg13g2_mux2_2``
+``epr_reset_mux``      ``reset0``, ``reset1``, ``select``, ``reset``     ``sg13g2_mux2_1``
 ``epr_sync``           ``clk``, ``rst_n``, ``d``, ``q``, ``WIDTH``       two flops per bit
 =====================  ================================================  ===========================
 

@@ -73,9 +73,34 @@ module epr_clkrst (
   // TEST MODE BYPASS
   // In scan mode the tester drives every reset from core_rst_n, so the
   // synchronizer flops can sit on the chains without gating the resets.
-  assign core_rst_sync_n  = test_mode ? core_rst_n : core_released;
-  assign link_rst_sync_n  = test_mode ? core_rst_n : link_released;
-  assign cross_core_rst_n = test_mode ? core_rst_n : cross_core_released;
-  assign cross_link_rst_n = test_mode ? core_rst_n : cross_link_released;
+  // Each bypass is one kit mux: a mux that synthesis builds from gates can
+  // keep core_rst_n on a path that test_mode = 0 does not cut.
+  epr_reset_mux u_core_rst_mux (
+    .reset0 (core_released),
+    .reset1 (core_rst_n),
+    .select (test_mode),
+    .reset  (core_rst_sync_n)
+  );
+
+  epr_reset_mux u_link_rst_mux (
+    .reset0 (link_released),
+    .reset1 (core_rst_n),
+    .select (test_mode),
+    .reset  (link_rst_sync_n)
+  );
+
+  epr_reset_mux u_cross_core_rst_mux (
+    .reset0 (cross_core_released),
+    .reset1 (core_rst_n),
+    .select (test_mode),
+    .reset  (cross_core_rst_n)
+  );
+
+  epr_reset_mux u_cross_link_rst_mux (
+    .reset0 (cross_link_released),
+    .reset1 (core_rst_n),
+    .select (test_mode),
+    .reset  (cross_link_rst_n)
+  );
 
 endmodule
