@@ -15,6 +15,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 if {[llength $test_muxes] != 2} { error "expected two test clock muxes, found: $test_muxes" }
+# The test reset muxes stay kit muxes too: with their select held at 0 they cut the raw reset off, which the
+# crossing check reads from the netlist's structure.
+set reset_muxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $reset_mux_master && [string match {u_clkrst\\/u_*_rst_mux*} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend reset_muxes [$inst getName]
+    }
+}
+if {[llength $reset_muxes] != 4} { error "expected four test reset muxes, found: $reset_muxes" }
 
 # DIE, ROWS AND TRACKS
 initialize_floorplan -die_area $die_area -core_area $core_area -site $site
@@ -124,9 +134,12 @@ $mouth setSoft
 # ROWS
 lassign $macro_halo halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 20
+# The row just above the keep-out is cut back too: the grid's straps over the W column stop short of the
+# keep-out by the spacing its obstruction asks, so that row's lower rail meets no strap west of the keep-out's
+# east side, and a cell there would be fed along 400 um of Metal1 rail.
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMin] < [dbu $keep_urx] && [$box yMin] < [dbu $keep_ury]} {
+    if {[$box xMin] < [dbu $keep_urx] && [$box yMin] < [dbu [expr {$keep_ury + $row_height}]]} {
         set name [$row getName]
         set row_start [expr {$core_llx + ceil(($keep_urx - $core_llx) / $site_width) * $site_width}]
         set site_count [expr {([$box xMax] - [dbu $row_start]) / [dbu $site_width]}]

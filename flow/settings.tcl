@@ -10,12 +10,14 @@ set row_height 3.78
 set site_width 0.48
 
 # FLOORPLAN
-set die_area {0 0 2625.0 2019.0}
-set core_area {30.24 30.24 2594.88 1988.28}
+# The outline gives 62% starting utilization at the RTL freeze figures: a W column of 410.88 um, the banks'
+# 1,805.76 um, an E column of 290.4 um, and 499 rows.
+set die_area {0 0 2567.52 1946.70}
+set core_area {30.24 30.24 2537.28 1916.46}
 set keepout_area {0 0 400.0 400.0}
-set west_column 430.08
-set bottom_band_rows 133
-set middle_band_rows 118
+set west_column 410.88
+set bottom_band_rows 125
+set middle_band_rows 112
 set macro_halo {4.8 3.78}
 set mouth_width 100.0
 set signal_layers {Metal1 Metal5}
@@ -50,6 +52,7 @@ set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # CLOCK TREE
 set test_mux_master sg13g2_mux2_2
+set reset_mux_master sg13g2_mux2_1
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
