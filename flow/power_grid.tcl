@@ -100,12 +100,14 @@ set jumper_reach 8.0
 set cut_pitch [dbu [expr {$cut_size + $cut_space}]]
 set jumper_via [via_array jumper_via $strap_width [expr {$cut_size + 2 * 0.42}]]
 set bar_via [via_array bar_via $strap_width [expr {$bar_width - 2.0}]]
-proc strap_vias {net x_centre} {
+# A macro grid's via where a strap crosses the macro's edge is cut short and off the strap's centre, so any via
+# that overlaps the strap counts.
+proc strap_vias {net x_low x_high} {
     set spans {}
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {![$box isVia] || [$box getBlockVia] eq "NULL" || ![string match via5_6* [[$box getBlockVia] getName]]} continue
-            if {([$box xMin] + [$box xMax]) / 2 != $x_centre} continue
+            if {[$box xMax] <= $x_low || [$box xMin] >= $x_high} continue
             lappend spans [list [$box yMin] [$box yMax]]
         }
     }
@@ -137,7 +139,7 @@ foreach net_name {VDD VSS} {
                 continue
             }
             set inward [expr {$side eq "north" ? -1 : 1}]
-            set taken [strap_vias $net $x_centre]
+            set taken [strap_vias $net $x_low $x_high]
             set rows {}
             for {set y [expr {$strap_end + $inward * [dbu 0.63]}]} {abs($y - $strap_end) <= [dbu $jumper_reach]} {incr y [expr {$inward * $cut_pitch}]} {
                 set clear 1
