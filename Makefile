@@ -208,7 +208,8 @@ ci-flow:
 	$(MAKE) --no-print-directory route eco || exit 1; \
 	$(MAKE) --no-print-directory ci-gate || status=1; \
 	signoff run signoff/$(TOP).toml --early $(RESULTS)/6_placed.def --out build/signoff-early || status=1; \
-	python3 scripts/check_layout.py --def $(RESULTS)/12_eco.def --settings flow/settings.tcl || status=1; \
+	python3 scripts/check_layout.py --def $(RESULTS)/6_placed.def --settings flow/settings.tcl || status=1; \
+	python3 scripts/check_layout.py --def $(RESULTS)/12_eco.def --settings flow/settings.tcl --stage routed || status=1; \
 	exit $$status
 
 ci-gate:
@@ -219,7 +220,8 @@ signoff: clean
 	@status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	python3 scripts/check_layout.py --def $(FINAL)/final.def --settings flow/settings.tcl || status=1; \
+	python3 scripts/check_layout.py --def $(RESULTS)/6_placed.def --settings flow/settings.tcl || status=1; \
+	python3 scripts/check_layout.py --def $(FINAL)/final.def --settings flow/settings.tcl --stage routed || status=1; \
 	exit $$status
 
 clean:

@@ -163,6 +163,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--json", help="write the figures here")
+    parser.add_argument("--stage", choices=["placed", "routed"], default="placed",
+                        help="the density limits hold for the placed design, where utilization starts; on a routed "
+                             "one, with the tree and repairs in, densities are printed as figures only")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -244,12 +247,19 @@ def main():
                        - overlap(rect, keepout) for rect in rects)
             density = cell_area[region] / free
             figures["density_%s" % region.replace(" ", "_")] = round(density, 3)
-            check.expect(density <= MAX_DENSITY, "%s holds cells at %.1f%% of its free area (at most %.0f%%)"
-                         % (region, 100 * density, 100 * MAX_DENSITY))
+            if args.stage == "placed":
+                check.expect(density <= MAX_DENSITY, "%s holds cells at %.1f%% of its free area (at most %.0f%%)"
+                             % (region, 100 * density, 100 * MAX_DENSITY))
+            else:
+                print("NOTE  %s holds cells at %.1f%% of its free area (the limit holds at placement)"
+                      % (region, 100 * density))
         core_free = (core[2] - core[0]) * (core[3] - core[1]) - sum(overlap(core, macro) for macro in macro_boxes) \
             - overlap(core, keepout)
         figures["utilization"] = round(total_cells / core_free, 3)
-        check.expect(total_cells / core_free <= MAX_DENSITY, "cells fill %.1f%% of the free core" % (100 * total_cells / core_free))
+        if args.stage == "placed":
+            check.expect(total_cells / core_free <= MAX_DENSITY, "cells fill %.1f%% of the free core" % (100 * total_cells / core_free))
+        else:
+            print("NOTE  cells fill %.1f%% of the free core (the limit holds at placement)" % (100 * total_cells / core_free))
 
     # KEEP-OUT
     unplaced = [name for name, value in components.items() if value[1] is None]
