@@ -469,7 +469,12 @@ Link reset alone
 TAP reset alone
   The TAP goes to Test-Logic-Reset, with ``IDCODE`` selected and
   ``TEST_MODE`` cleared and ``MBIST_CTRL`` at its reset value 0xE (every
-  group enabled, no start). A running MBIST stops, and the
+  group enabled, no start). Its release passes a two-flop synchronizer on
+  ``tck``, so the TAP stays in Test-Logic-Reset through the first two rising
+  edges of ``tck`` after ``trst_n`` rises, whatever ``tms`` is, and follows
+  ``tms`` from the third. A tester must hold ``tms`` at 1 for the first three
+  rising edges after ``trst_n`` rises, since the edge at which the release
+  takes effect depends on where ``trst_n`` rises within the ``tck`` cycle. A running MBIST stops, and the
   test lock stays set until a core reset. Functional traffic is not affected
   otherwise.
 

@@ -21,6 +21,18 @@ module epr_tap #(
   localparam logic [3:0] INSTR_MBIST_STATUS = 4'h5;
   localparam logic [3:0] INSTR_TEST_MODE    = 4'h6;
 
+  // RESET
+  // trst_n clears the TAP at once and is released on tck through a
+  // synchronizer, so no TAP flop leaves reset close to a tck edge.
+  logic tap_rst_n;
+
+  epr_sync u_trst_sync (
+    .clk   (tck),
+    .rst_n (trst_n),
+    .d     (1'b1),
+    .q     (tap_rst_n)
+  );
+
   // CONTROLLER
   logic test_logic_reset;
   logic capture_dr;
@@ -32,7 +44,7 @@ module epr_tap #(
 
   epr_tap_controller u_controller (
     .tck              (tck),
-    .trst_n           (trst_n),
+    .trst_n           (tap_rst_n),
     .tms              (tms),
     .test_logic_reset (test_logic_reset),
     .capture_dr       (capture_dr),
@@ -47,16 +59,16 @@ module epr_tap #(
   logic [3:0] ir_shift;
   logic [3:0] instruction;
 
-  always_ff @(posedge tck or negedge trst_n)
-    if (!trst_n)
+  always_ff @(posedge tck or negedge tap_rst_n)
+    if (!tap_rst_n)
       ir_shift <= 4'd0;
     else if (capture_ir)
       ir_shift <= 4'b0001;
     else if (shift_ir)
       ir_shift <= {tdi, ir_shift[3:1]};
 
-  always_ff @(posedge tck or negedge trst_n)
-    if (!trst_n)
+  always_ff @(posedge tck or negedge tap_rst_n)
+    if (!tap_rst_n)
       instruction <= INSTR_IDCODE;
     else if (test_logic_reset)
       instruction <= INSTR_IDCODE;
@@ -71,7 +83,7 @@ module epr_tap #(
     .WIDTH (19)
   ) u_status_sync (
     .clk   (tck),
-    .rst_n (trst_n),
+    .rst_n (tap_rst_n),
     .d     ({mbist_fail, mbist_done, mbist_busy}),
     .q     (status)
   );
@@ -113,8 +125,8 @@ module epr_tap #(
     dr_shifted[dr_top] = tdi;
   end
 
-  always_ff @(posedge tck or negedge trst_n)
-    if (!trst_n)
+  always_ff @(posedge tck or negedge tap_rst_n)
+    if (!tap_rst_n)
       dr_shift <= 32'd0;
     else if (capture_dr)
       dr_shift <= dr_capture;
@@ -122,16 +134,17 @@ module epr_tap #(
       dr_shift <= dr_shifted;
 
   // MBIST CONTROL
-  // The start toggle is cleared only by trst_n. The MBIST controller ignores
-  // the toggle while trst_n holds it, and Test-Logic-Reset leaves it alone.
-  always_ff @(posedge tck or negedge trst_n)
-    if (!trst_n)
+  // The start toggle is cleared only by the TAP reset. The MBIST controller
+  // ignores the toggle while trst_n holds it, and Test-Logic-Reset leaves it
+  // alone.
+  always_ff @(posedge tck or negedge tap_rst_n)
+    if (!tap_rst_n)
       mbist_start_toggle <= 1'b0;
     else if (update_dr && instruction == INSTR_MBIST_CTRL && dr_shift[0])
       mbist_start_toggle <= !mbist_start_toggle;
 
-  always_ff @(posedge tck or negedge trst_n)
-    if (!trst_n)
+  always_ff @(posedge tck or negedge tap_rst_n)
+    if (!tap_rst_n)
       mbist_groups <= 3'b111;
     else if (test_logic_reset)
       mbist_groups <= 3'b111;
@@ -139,8 +152,8 @@ module epr_tap #(
       mbist_groups <= dr_shift[3:1];
 
   // TEST MODE
-  always_ff @(posedge tck or negedge trst_n)
-    if (!trst_n)
+  always_ff @(posedge tck or negedge tap_rst_n)
+    if (!tap_rst_n)
       test_mode <= 1'b0;
     else if (test_logic_reset)
       test_mode <= 1'b0;
@@ -148,8 +161,8 @@ module epr_tap #(
       test_mode <= dr_shift[0];
 
   // TDO
-  always_ff @(negedge tck or negedge trst_n)
-    if (!trst_n)
+  always_ff @(negedge tck or negedge tap_rst_n)
+    if (!tap_rst_n)
       tdo <= 1'b0;
     else if (shift_ir)
       tdo <= ir_shift[0];
