@@ -11,9 +11,9 @@ the Interface note and budgets in the specification.
 Outline and keep-out
 --------------------
 
-- The outline is 2,625 x 2,019 um, wider east to west, with its origin at the
-  southwest corner. The block is placed unrotated (R0), so the pin sides below
-  hold on the chip.
+- The outline is 2,567.52 x 1,946.70 um, wider east to west, with its
+  origin at the southwest corner. The block is placed unrotated (R0), so the
+  pin sides below hold on the chip.
 - The 400 x 400 um square at the southwest corner, inside the outline, is
   kept free for the SuperSpeed PLL. The block has no cells, wires or grid
   there, and the LEF has no obstruction in it. The PLL therefore overlaps the
@@ -163,7 +163,8 @@ IR      register          length  use
 Identification
 ~~~~~~~~~~~~~~
 
-Reset the TAP (``trst_n`` low, or five ``tck`` cycles with ``tms`` at 1),
+Reset the TAP (``trst_n`` low, then three ``tck`` cycles with ``tms`` at 1,
+or five ``tck`` cycles with ``tms`` at 1),
 go to Shift-DR and shift out 32 bits. ``IDCODE`` is selected after reset.
 
 Memory BIST

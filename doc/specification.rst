@@ -11,8 +11,8 @@ test (a TAP, sixteen scan chains and memory BIST).
 
 It is one hard macro of the hub chip on IHP SG13G2, built with the kit's
 single-port SRAM macros and timed at 125 MHz on both the core and the link
-clock. It holds about 100,000 cells and 17 SRAM macros in a 2,625 x 2,019 um
-outline. We keep it as one flat level, ``chert_epr``. At this size one
+clock. It holds about 100,000 cells and 17 SRAM macros in a 2,567.52 x
+1,946.70 um outline, fixed at RTL freeze (Floorplan, Outline at RTL freeze). We keep it as one flat level, ``chert_epr``. At this size one
 sign-off run covers it, and the two link adapters are too small to repay a
 partition's boundary budgets.
 
@@ -566,8 +566,10 @@ Test
 Floorplan
 ---------
 
-The die is 2,625 x 2,019 um (5.30 mm2, 2,625 / 2,019 = 1.30), wider east to
-west, with the core inset about 30 um. The SuperSpeed PLL keep-out covers
+The die was planned at 2,625 x 2,019 um (5.30 mm2, 2,625 / 2,019 = 1.30),
+wider east to west, with the core inset about 30 um. The figures below are
+that plan's; at RTL freeze the outline shrank to the cells that synthesis
+gave (Outline at RTL freeze, below). The SuperSpeed PLL keep-out covers
 400 x 400 um from the die's southwest corner. It carries placement and
 routing blockages on every layer and no grid.
 
@@ -653,6 +655,31 @@ E column  adapter, two engine halves  16,000  0.57 mm2  54%
 
 ``u_cfg`` in the E column would bring it to 24,000 cells and 80%, which is why
 it sits in the bottom band.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+At RTL freeze synthesis gave 1,849,850 um2 of cells with the scan flops, less
+than the estimate, which the planned die filled to 56.5%. The outline is
+fixed so that those cells fill 62% of the core less macros and keep-out:
+1,849,850 / 0.62 + 1,610,139 (macros) + 136,722 (keep-out) = 4,730,490 um2.
+
+================================  ==============================================
+item                              at freeze
+================================  ==============================================
+die                               2,567.52 x 1,946.70 um (5.00 mm2, 1.32 to 1)
+core                              30.24 um inset, 2,507.04 x 1,886.22 um, 499 rows
+W column                          410.88 um
+E column                          290.40 um (410.88 + 1,805.76 + 290.40 = 2,507.04)
+bottom band                       125 rows, 472.50 um, to 502.74 um above the
+                                  die's south edge, so it borders the W column
+                                  over 102.7 um above the keep-out
+middle band                       426.24 um (112 rows, and the spine's start
+                                  rounded up to a row)
+top band                          222.12 um
+space between the maps            938.08 um
+starting utilization              62.0% at the freeze figures
+================================  ==============================================
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -810,7 +837,10 @@ fed from the north only, 1,589 um above the keep-out     4.2 mA x 3.3 ohm / 2 = 
 
 With Metal5, the vias and the Metal1 rails added, we estimate about 10 mV on
 straps fed from both ends and about 20 mV over the W column, against 24 mV. The W column is the weak spot, so its straps get a wider north bar and
-half the pitch, which halves each strap's current.
+half the pitch, which halves each strap's current. The straps stop short of
+the keep-out by the spacing that its obstruction asks, so the first row above
+the keep-out has a lower rail that no W column strap reaches; that row starts
+at the keep-out's east side.
 
 Sign-off
 --------
