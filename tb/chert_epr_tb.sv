@@ -914,6 +914,7 @@ module chert_epr_tb;
 
   // TAP
   int          tap_state;             // IEEE 1149.1 state number, 0 Test-Logic-Reset
+  int          tap_release_edges;     // rising edges of tck since trst_n rose, up to 3
   real         last_tck_fall;
   real         last_trst_change;
   real         capture_time;
@@ -944,15 +945,24 @@ module chert_epr_tb;
     endcase
   endfunction
 
+  // The TAP leaves reset through a two-flop synchronizer on tck, so it stays
+  // in Test-Logic-Reset for two rising edges after trst_n rises and follows
+  // tms from the third. The tester holds tms at 1 through the third edge.
   always @(posedge tck or negedge trst_n) begin
-    if (!trst_n)
+    if (!trst_n) begin
       tap_state <= TLR;
-    else begin
+      tap_release_edges <= 0;
+    end else begin
       if (tap_checks_on && tap_state != SHIFT_DR && tap_state != SHIFT_IR && tdo !== 1'b0)
         report($sformatf("tdo is %b outside Shift-DR and Shift-IR", tdo));
+      if (tap_release_edges < 3 && tms !== 1'b1)
+        report($sformatf("tms is %b at rising edge %0d of tck after trst_n rose", tms, tap_release_edges + 1));
       if (tap_state == CAP_DR)
         capture_time = $realtime;
-      tap_state <= tap_next(tap_state, tms);
+      if (tap_release_edges >= 2)
+        tap_state <= tap_next(tap_state, tms);
+      if (tap_release_edges < 3)
+        tap_release_edges <= tap_release_edges + 1;
     end
   end
 
@@ -1004,6 +1014,10 @@ module chert_epr_tb;
         length = tap_length.pop_front();
         data = tap_data.pop_front();
         tap_result = '0;
+        // The count read just after a rising edge does not yet include that
+        // edge, so 2 here means the third edge has passed.
+        while (tap_state == TLR && tap_release_edges < 2)
+          tap_cycle(1, 0, value);
         if (tap_state == TLR)
           tap_cycle(0, 0, value);
         case (kind)
@@ -1530,6 +1544,7 @@ module chert_epr_tb;
     link_rst_n = 0;
     trst_n = 0;
     tap_state = TLR;
+    tap_release_edges = 0;
     last_tck_fall = 0.0;
     last_trst_change = 0.0;
 
@@ -2234,6 +2249,7 @@ module chert_epr_tb;
     $display("TAP reset at %0.1f ns", $realtime);
     @(posedge tck);
     #1 trst_n = 0;
+    tms = 1;
     tap_checks_on = 0;
     repeat (3) @(posedge tck);
     #1 trst_n = 1;
@@ -3637,6 +3653,7 @@ module chert_epr_tb;
     wait_core(3000);
     @(posedge tck);
     #1 trst_n = 0;
+    tms = 1;
     tap_checks_on = 0;
     repeat (2) @(posedge tck);
     #1 trst_n = 1;

@@ -135,6 +135,15 @@ module chert_epr_netlist_tb;
     tap_step(0, 0, value);
   endtask
 
+  // The TAP stays in Test-Logic-Reset for two rising edges of tck after trst_n
+  // rises. tms is held at 1 through the third edge as well, because where
+  // trst_n rises within the cycle can move the release by one edge.
+  task automatic tap_release();
+    tms = 1;
+    trst_n = 1;
+    repeat (3) @(posedge tck);
+  endtask
+
   // SCAN SHIFT
   // Every cycle a fresh random bit enters each chain, and scan_out is sampled before the next rising edge,
   // so a chain of length L gives back the bit applied L cycles earlier. The checking script finds L.
@@ -154,7 +163,7 @@ module chert_epr_netlist_tb;
     seen = new[cycles];
 
     repeat (4) @(negedge tck);
-    trst_n = 1;
+    tap_release();
     tap_idle();
     tap_instruction(INSTR_TEST_MODE);
     tap_scan(0, 1, 32'h1, captured);
@@ -214,10 +223,12 @@ module chert_epr_netlist_tb;
 
     functional_clocks = 1;
     repeat (8) @(negedge core_clk);
-    trst_n = 1;
     core_rst_n = 1;
     link_rst_n = 1;
-    repeat (40) @(negedge core_clk);
+    fork
+      tap_release();
+      repeat (40) @(negedge core_clk);
+    join
     tap_idle();
 
     tap_instruction(INSTR_MBIST_CTRL);
