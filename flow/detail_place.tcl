@@ -4,8 +4,19 @@ source [file dirname [info script]]/open.tcl
 set_routing_layers -signal [join $signal_layers -]
 
 # PORT BUFFERS
-# Every input gets a buffer at its pin, so that no port drives logic across the die.
-buffer_ports -inputs
+# Every signal port gets a buffer at its pin, so that no port meets logic across the die. Timing repair after
+# the tree took some of them out again and left trst_n and two outputs on logic, so the buffers and the port
+# nets are held. The clock ports are left to the tree builder.
+buffer_ports -inputs -outputs
+set held_ports 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk link_clk tck}} continue
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] { [$iterm getInst] setDoNotTouch 1 }
+    incr held_ports
+}
+puts "port buffers held: $held_ports ports"
 
 # REPAIR
 # The resets and the BIST background nets fan out over the die and get their buffer trees here. The scan enable

@@ -42,6 +42,25 @@ puts "scan flops by clock root: $roots"
 # The die is cut into as many vertical strips as chains, each with the same number of flops. Within a strip the
 # flops of one domain follow each other, so a chain changes domain at most once, and each domain runs up the
 # strip's west half and back down its east half, so the chain starts and ends near the south edge.
+# A half strip is walked in bands of scan_band_height, across each band and back across the next, since a walk
+# by height alone crosses the half strip's width between most pairs of flops.
+proc serpentine {flops upward} {
+    global scan_band_height
+    if {![llength $flops]} { return {} }
+    set low [tcl::mathfunc::min {*}[lmap flop $flops { lindex $flop 3 }]]
+    set bands [dict create]
+    foreach flop $flops {
+        dict lappend bands [expr {int(([lindex $flop 3] - $low) / $scan_band_height)}] $flop
+    }
+    set order {}
+    set eastward 1
+    foreach band [lsort -integer [expr {$upward ? "-increasing" : "-decreasing"}] [dict keys $bands]] {
+        lappend order {*}[lsort -real [expr {$eastward ? "-increasing" : "-decreasing"}] -index 2 [dict get $bands $band]]
+        set eastward [expr {!$eastward}]
+    }
+    return $order
+}
+
 set flops [lsort -real -index 2 $flops]
 set total [llength $flops]
 set chains {}
@@ -58,7 +77,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             if {[lindex $flop 1] ne $root} continue
             if {[lindex $flop 2] < $middle} { lappend up $flop } else { lappend down $flop }
         }
-        lappend order {*}[lsort -real -index 3 $up] {*}[lsort -real -decreasing -index 3 $down]
+        lappend order {*}[serpentine $up 1] {*}[serpentine $down 0]
     }
     lappend chains $order
 }

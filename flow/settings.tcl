@@ -47,6 +47,7 @@ set tap_length 30.0
 set place_density 0.68
 set capture_gap 8.0
 set scan_chains 16
+set scan_band_height 28.0
 set scan_enable_fanout 8
 set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
