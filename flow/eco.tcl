@@ -63,6 +63,9 @@ if {$mend} {
     remove_fillers
     global_route -start_incremental
     repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+    # The last setup misses are few, so the repair may spend area on them: at the default price it stopped at
+    # -0.010 ns on run 026 with 42% of the core still free.
+    set_opt_config -area_per_period 20
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
