@@ -7,7 +7,16 @@ set_routing_layers -signal [join $signal_layers -]
 # Every signal port gets a buffer at its pin, so that no port meets logic across the die. Timing repair after
 # the tree took some of them out again and left trst_n and two outputs on logic, so the buffers and the port
 # nets are held. The clock ports are left to the tree builder.
+# The held test reset muxes on core_rst_n would stop its buffer, so they are let go for this step.
+set released {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] && [string match {u_clkrst\\/u_*_rst_mux*} [$inst getName]]} {
+        $inst setDoNotTouch 0
+        lappend released $inst
+    }
+}
 buffer_ports -inputs -outputs
+foreach inst $released { $inst setDoNotTouch 1 }
 set held_ports 0
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
