@@ -61,6 +61,8 @@ proc place_macro_at {path x y orientation} {
     return [microns [[$inst getMaster] getHeight]]
 }
 
+# Neighbouring macros stand macro_gap apart: abutted, their edge shapes broke the Metal1 and Metal2 spacing rules
+# at every seam (sign-off run S4's DRC, run 024).
 # Bank rows run east from the west column, data_lo, check, data_hi, so the 144 bits of a bank stay together.
 # Rows pair back to back in two spines. MX turns the pins up, R0 leaves them down, and each row faces the band
 # that holds its registers: bank 3 the bottom band, banks 2 and 1 the middle band, bank 0 the top band.
@@ -68,17 +70,17 @@ set bank_x [expr {$core_llx + $west_column}]
 set bank3_y [expr {$core_lly + $bottom_band_rows * $row_height}]
 set spine_rows [dict create u_bank3 [list $bank3_y R0]]
 set row_height_um [microns [[[find_macro u_bank3/u_data_lo] getMaster] getHeight]]
-dict set spine_rows u_bank2 [list [expr {$bank3_y + $row_height_um}] MX]
-set bank1_y [expr {$bank3_y + 2 * $row_height_um + $middle_band_rows * $row_height}]
+dict set spine_rows u_bank2 [list [expr {$bank3_y + $row_height_um + $macro_gap}] MX]
+set bank1_y [expr {$bank3_y + 2 * $row_height_um + $macro_gap + $middle_band_rows * $row_height}]
 set bank1_y [expr {$core_lly + ceil(($bank1_y - $core_lly) / $row_height) * $row_height}]
 dict set spine_rows u_bank1 [list $bank1_y R0]
-dict set spine_rows u_bank0 [list [expr {$bank1_y + $row_height_um}] MX]
+dict set spine_rows u_bank0 [list [expr {$bank1_y + $row_height_um + $macro_gap}] MX]
 dict for {bank place} $spine_rows {
     lassign $place y orientation
     set x $bank_x
     foreach part {u_data_lo u_check u_data_hi} {
         place_macro_at $bank/$part $x $y $orientation
-        set x [expr {$x + [microns [[[find_macro $bank/$part] getMaster] getWidth]]}]
+        set x [expr {$x + [microns [[[find_macro $bank/$part] getMaster] getWidth]] + $macro_gap}]
     }
 }
 
@@ -93,8 +95,8 @@ set queue_width [microns [[[find_macro u_bufmgr/u_queue_p2h] getMaster] getWidth
 set links_width [microns [[[find_macro u_bufmgr/u_links] getMaster] getWidth]]
 set band_west [lindex $keepout_area 2]
 set band_east [expr {$bank_x + 2 * [microns [[[find_macro u_bank0/u_data_lo] getMaster] getWidth]] + \
-                     [microns [[[find_macro u_bank0/u_check] getMaster] getWidth]]}]
-set x [expr {($band_west + $band_east - 2 * $queue_width - $links_width) / 2}]
+                     [microns [[[find_macro u_bank0/u_check] getMaster] getWidth]] + 2 * $macro_gap}]
+set x [expr {($band_west + $band_east - 2 * $queue_width - $links_width - 2 * $macro_gap) / 2}]
 set x [expr {floor($x / $site_width) * $site_width}]
 
 # A seam between two of these macros under a TopMetal1 strap would get overlapping via arrays from both macros'
@@ -107,12 +109,13 @@ proc under_strap {x} {
 }
 for {set step 0} {$step < $strap_pitch / $site_width} {incr step} {
     set start [expr {$x + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site_width}]
-    if {![under_strap [expr {$start + $queue_width}]] && ![under_strap [expr {$start + $queue_width + $links_width}]]} break
+    if {![under_strap [expr {$start + $queue_width + $macro_gap / 2}]] && \
+        ![under_strap [expr {$start + $queue_width + $links_width + 1.5 * $macro_gap}]]} break
 }
 set x $start
 foreach part {u_queue_p2h u_links u_queue_h2p} {
     place_macro_at u_bufmgr/$part $x $core_lly MX
-    set x [expr {$x + [microns [[[find_macro u_bufmgr/$part] getMaster] getWidth]]}]
+    set x [expr {$x + [microns [[[find_macro u_bufmgr/$part] getMaster] getWidth]] + $macro_gap}]
 }
 
 # PLL KEEP-OUT

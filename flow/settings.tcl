@@ -19,6 +19,7 @@ set west_column 410.88
 set bottom_band_rows 125
 set middle_band_rows 112
 set macro_halo {4.8 3.78}
+set macro_gap 1.44
 set mouth_width 100.0
 set signal_layers {Metal1 Metal5}
 
