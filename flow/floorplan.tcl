@@ -100,7 +100,9 @@ set x [expr {($band_west + $band_east - 2 * $queue_width - $links_width - 2 * $m
 set x [expr {floor($x / $site_width) * $site_width}]
 
 # A seam between two of these macros under a TopMetal1 strap would get overlapping via arrays from both macros'
-# grids, so the row moves by whole sites until its seams clear the straps by twice the macro grid's halo.
+# grids, so the row moves by whole sites until its seams clear the straps by twice the macro grid's halo. Its
+# ends must clear them too: a strap over an end reaches the rows beside it, whose rail stacks then overlap the
+# macro grid's via arrays on that strap (run 028, x = 1,857 um).
 proc under_strap {x} {
     global core_llx strap_offset strap_pitch strap_width
     set phase [expr {fmod($x - $core_llx - $strap_offset + $strap_pitch, $strap_pitch / 2.0)}]
@@ -109,8 +111,9 @@ proc under_strap {x} {
 }
 for {set step 0} {$step < $strap_pitch / $site_width} {incr step} {
     set start [expr {$x + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site_width}]
-    if {![under_strap [expr {$start + $queue_width + $macro_gap / 2}]] && \
-        ![under_strap [expr {$start + $queue_width + $links_width + 1.5 * $macro_gap}]]} break
+    set row_end [expr {$start + 2 * $queue_width + $links_width + 2 * $macro_gap}]
+    if {![under_strap $start] && ![under_strap [expr {$start + $queue_width + $macro_gap / 2}]] && \
+        ![under_strap [expr {$start + $queue_width + $links_width + 1.5 * $macro_gap}]] && ![under_strap $row_end]} break
 }
 set x $start
 foreach part {u_queue_p2h u_links u_queue_h2p} {
