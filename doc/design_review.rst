@@ -164,11 +164,13 @@ commit 7da6719, and the layout rows R3 and R9 in run 005.
      - Straps over the W column are fed from the north alone, because the
        keep-out stops the south bar. The first estimate gives about 20 mV at
        1.25 times the load, against 24 mV.
-     - Wider north bar and half the strap pitch over the W column.
-     - sign-off drop analysis (passed in run S2) and the second-load
+     - Wider north bar and half the strap pitch over the W column. The row
+       just above the keep-out, whose lower rail no W column strap reached,
+       starts at the keep-out's east side.
+     - sign-off drop analysis (passed in runs S2 and S4) and the second-load
        drop script (run 018: VSS 2.10% at 1.25 times under MBIST group A,
-       against 2%, just north of the keep-out)
-     - open
+       worst in that row; run 026: VSS 1.60%, VDD 1.34%, against 2%)
+     - passed
    * - R13
      - serious
      - Each reset was asserted asynchronously into both halves of every

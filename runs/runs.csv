@@ -22,3 +22,7 @@ run,record,netlist,pipes,synth_cells,stage,func_wns_ns,func_tns_ns,mbist_wns_ns,
 020,020-east-margin-and-skew.rst,rtl,32,96838,eco,0.052,0.000,0.052,3.107,3.107,0.113,0.099,19337,0,2052123,0.627
 021,020-east-margin-and-skew.rst,rtl,32,96838,eco,0.063,0.000,0.063,2.937,2.937,0.110,0.100,17876,0,2039213,0.623
 022,020-east-margin-and-skew.rst,rtl,32,96838,eco,0.096,0.000,0.096,3.125,3.125,0.110,0.100,16935,0,2032827,0.621
+023,021-outline-at-freeze.rst,rtl,32,97213,eco,0.082,0.000,0.082,3.055,3.055,0.111,0.0992,22622,9,2058304,0.690
+024,021-outline-at-freeze.rst,rtl,32,97213,eco,0.066,0.000,0.066,3.000,3.000,0.111,0.0992,23602,0,2053870,0.689
+025,021-outline-at-freeze.rst,rtl,32,97101,eco,0.338,0.000,0.338,3.163,3.163,0.095,,,0,,
+026,021-outline-at-freeze.rst,rtl,32,97101,eco,0.028,0.000,0.028,3.018,3.018,0.109,0.0998,10623,0,2049200,0.687
