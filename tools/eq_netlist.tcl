@@ -43,6 +43,8 @@ if {$unstitched > 0} { error "$unstitched scan flops have no scan input: check a
 if {$scan_flops > 0} {
     foreach bterm [$block getBTerms] {
         if {[string match {scan_out*} [$bterm getName]]} {
+            # The layout holds its port nets against repair; this copy may change them.
+            if {[$bterm getNet] ne "NULL"} { [$bterm getNet] setDoNotTouch 0 }
             $bterm disconnect
             odb::dbBTerm_destroy $bterm
         }
