@@ -6,7 +6,8 @@ set_routing_layers -signal [join $signal_layers -]
 # PORT BUFFERS
 # Every signal port gets a buffer at its pin, so that no port meets logic across the die. Timing repair after
 # the tree took some of them out again and left trst_n and two outputs on logic, so the buffers and the port
-# nets are held. The clock ports are left to the tree builder.
+# nets are held. The clock ports are left to the tree builder, and scan_en to repair: it drives its own tree's
+# top buffers across the die, and held it reached 5.6 ns of slew there (sign-off run S5, run 029).
 # The held test reset muxes on core_rst_n would stop its buffer, so they are let go for this step.
 set released {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -20,7 +21,7 @@ foreach inst $released { $inst setDoNotTouch 1 }
 set held_ports 0
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk link_clk tck}} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk link_clk tck scan_en}} continue
     $net setDoNotTouch 1
     foreach iterm [$net getITerms] { [$iterm getInst] setDoNotTouch 1 }
     incr held_ports

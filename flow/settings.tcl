@@ -69,7 +69,8 @@ set setup_margin 0.0
 set hold_margin 0.1
 # The ECO aims past zero and keeps limits in hand, since its own reroute moves the wires again.
 set eco_setup_margin 0.05
-set eco_limit_margin 5
+# Sign-off read 310 fF on a net that the ECO had left under 300 less 5% (run 029).
+set eco_limit_margin 10
 
 # ROUTING
 set route_adjustments {Metal1 0.3 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
