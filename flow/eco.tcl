@@ -67,7 +67,7 @@ if {$mend} {
     # -0.010 ns on run 026 with 42% of the core still free.
     set_opt_config -area_per_period 20
     repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement
     check_placement
 

@@ -69,6 +69,9 @@ set setup_margin 0.0
 set hold_margin 0.1
 # The ECO aims past zero and keeps limits in hand, since its own reroute moves the wires again.
 set eco_setup_margin 0.05
+# An SRAM data input that the ECO left at +0.109 ns on its estimates read -0.008 ns at the fast corner once
+# extracted (run 030), so the ECO's hold repair aims further.
+set eco_hold_margin 0.15
 # Sign-off read 310 fF on a net that the ECO had left under 300 less 5% (run 029).
 set eco_limit_margin 10
 
