@@ -62,7 +62,7 @@ proc place_macro_at {path x y orientation} {
 }
 
 # Neighbouring macros stand macro_gap apart: abutted, their edge shapes broke the Metal1 and Metal2 spacing rules
-# at every seam (sign-off run S4's DRC, run 024).
+# at every seam (sign-off run S4's DRC, run 024), and 1.44 um left too little PWell between their wells (S5).
 # Bank rows run east from the west column, data_lo, check, data_hi, so the 144 bits of a bank stay together.
 # Rows pair back to back in two spines. MX turns the pins up, R0 leaves them down, and each row faces the band
 # that holds its registers: bank 3 the bottom band, banks 2 and 1 the middle band, bank 0 the top band.

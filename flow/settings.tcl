@@ -19,7 +19,9 @@ set west_column 410.88
 set bottom_band_rows 125
 set middle_band_rows 112
 set macro_halo {4.8 3.78}
-set macro_gap 1.44
+# Neighbouring macros' edge wells are of different supplies, so the gap must hold the 1.8 um of PWell that
+# NW.b1 asks between them.
+set macro_gap 1.92
 set mouth_width 100.0
 set signal_layers {Metal1 Metal5}
 
