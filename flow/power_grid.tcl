@@ -31,6 +31,39 @@ add_pdn_connect -grid macros -layers [list Metal5 $strap_layer]
 
 pdngen
 
+# RAIL STACKS UNDER MACRO-GRID VIAS
+# Where a strap passes over a macro's end, the macro grid's straps run out to it and put via arrays on it, and a
+# rail stack in the rows beside the macro can land its top cuts inside such an array (runs 028 and 032). The
+# stack's own top via then goes: its Metal5 lies on the macro grid's strap of the same net, whose via array
+# carries it up.
+set stacks_cut 0
+foreach net_name {VDD VSS} {
+    set arrays {}
+    set tops {}
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+            set via_name [[$box getBlockVia] getName]
+            if {![string match via5_6* $via_name]} continue
+            if {[$box yMax] - [$box yMin] > [expr {round(2.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]} {
+                lappend arrays $box
+            } else {
+                lappend tops $box
+            }
+        }
+    }
+    foreach top $tops {
+        foreach array $arrays {
+            if {[$top xMin] < [$array xMax] && [$top xMax] > [$array xMin] && [$top yMin] < [$array yMax] && [$top yMax] > [$array yMin]} {
+                odb::dbSBox_destroy $top
+                incr stacks_cut
+                break
+            }
+        }
+    }
+}
+puts "rail stack top vias removed under macro-grid via arrays: $stacks_cut"
+
 # BARS AND TAPS
 # TopMetal1 bars in the die margin join every strap to the taps, VDD inside and VSS outside. The keep-out stops
 # the south bars at its east side. A VSS strap passes under the VDD bar on a Metal5 jumper with TopVia1 cuts at
