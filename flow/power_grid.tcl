@@ -33,9 +33,9 @@ pdngen
 
 # RAIL STACKS UNDER MACRO-GRID VIAS
 # Where a strap passes over a macro's end, the macro grid's straps run out to it and put via arrays on it, and a
-# rail stack in the rows beside the macro can land its top cuts inside such an array (runs 028 and 032). The
-# stack's own top via then goes: its Metal5 lies on the macro grid's strap of the same net, whose via array
-# carries it up.
+# rail stack in the rows beside the macro can land its top cuts inside such an array (runs 028 and 032). Such a
+# stack is left out whole, since a stack without its top via can leave a Metal5 stub too close to the macro
+# grid's strap (run 033); the rail is fed by its other stacks.
 set stacks_cut 0
 foreach net_name {VDD VSS} {
     set arrays {}
@@ -52,17 +52,32 @@ foreach net_name {VDD VSS} {
             }
         }
     }
+    set doomed {}
     foreach top $tops {
         foreach array $arrays {
             if {[$top xMin] < [$array xMax] && [$top xMax] > [$array xMin] && [$top yMin] < [$array yMax] && [$top yMax] > [$array yMin]} {
-                odb::dbSBox_destroy $top
+                lappend doomed [list [$top xMin] [$top xMax] [expr {([$top yMin] + [$top yMax]) / 2}]]
                 incr stacks_cut
                 break
             }
         }
     }
+    set reach [expr {round(0.5 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box yMax] - [$box yMin] > 4 * $reach} continue
+            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach stack $doomed {
+                lassign $stack low high middle
+                if {[$box xMin] < $high && [$box xMax] > $low && abs($centre - $middle) < $reach} {
+                    odb::dbSBox_destroy $box
+                    break
+                }
+            }
+        }
+    }
 }
-puts "rail stack top vias removed under macro-grid via arrays: $stacks_cut"
+puts "rail stacks left out under macro-grid via arrays: $stacks_cut"
 
 # BARS AND TAPS
 # TopMetal1 bars in the die margin join every strap to the taps, VDD inside and VSS outside. The keep-out stops
