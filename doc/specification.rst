@@ -600,7 +600,9 @@ pair back to back in two spines (banks 0 and 1, banks 2 and 3), and each row's
 pins face a logic band. The macros' pins lie on one long edge, at the bottom in
 R0, so rows with pins down are in R0 and rows with pins up in MX. Macros stay
 in R0 and MX. The twelve bank macros block Metal1 to Metal4, and no bus has to
-cross them, since only Metal5 passes above.
+cross them, since only Metal5 passes above. Neighbouring macros stand 1.44 um
+apart, in a row and across a spine, because abutted macros break the kit's
+Metal1, Metal2 and well spacing rules at their seams.
 
 Heights, bottom to top, fill the core:
 
@@ -670,13 +672,15 @@ item                              at freeze
 die                               2,567.52 x 1,946.70 um (5.00 mm2, 1.32 to 1)
 core                              30.24 um inset, 2,507.04 x 1,886.22 um, 499 rows
 W column                          410.88 um
-E column                          290.40 um (410.88 + 1,805.76 + 290.40 = 2,507.04)
+E column                          287.52 um (410.88 + 1,808.64 + 287.52 = 2,507.04)
 bottom band                       125 rows, 472.50 um, to 502.74 um above the
                                   die's south edge, so it borders the W column
                                   over 102.7 um above the keep-out
-middle band                       426.24 um (112 rows, and the spine's start
+middle band                       424.80 um (112 rows, and the spine's start
                                   rounded up to a row)
-top band                          222.12 um
+top band                          220.68 um
+macro gaps                        1.44 um between neighbouring macros, so a
+                                  bank row is 1,808.64 um long
 space between the maps            938.08 um
 starting utilization              62.0% at the freeze figures
 ================================  ==============================================

@@ -14,7 +14,14 @@ run    change                                      setup    hold      DRC     st
 024    jumper cuts clear of off-centre macro vias  +0.066   +0.111    0       S4
 025    trst_n synchronized in the TAP              +0.338   +0.095    0       stopped
 026    port buffers held, chains walked in bands   +0.028   +0.109    0       P6
-028    core_rst_n buffered, macros 1.44 um apart   see S5
+028    core_rst_n buffered, macros 1.44 um apart   +0.080   +0.078    30      stopped
+029    buffer manager's row ends clear the straps  +0.073   +0.076    0       S5
+030    scan_en not held, ECO limit margin 10%      +0.025   +0.003    0       P7
+031    ECO hold margin 0.15 ns                     +0.025   +0.066    0       P8
+032    macros 1.92 um apart                        stopped at the grid
+033    rail stack tops under macro-grid arrays     +0.029   +0.043    2       stopped
+       removed
+034    such rail stacks removed whole              +0.062   +0.066    0       P9
 =====  ==========================================  =======  ========  ======  =====
 
 Setup and hold are the flow's worst slack at the slow corner in any mode
@@ -104,6 +111,104 @@ S4's DRC found 7,628 spacing violations, all where macros abut:
 
 Abutted, the macros' edge shapes stand 0.05 um (Metal2) and 0.12 um (Metal1)
 apart. From run 028 neighbouring macros stand 1.44 um apart.
+
+Run 028's router left 30 TopVia1 cut violations at x = 1,857 um, y = 45 to
+91 um: with the gaps the buffer manager's row had moved, and a VSS strap
+over the east end of ``u_queue_h2p`` reached the rows beside it, whose rail
+stacks overlapped the via arrays of the macro grid's straps. The row now
+moves until its ends clear the straps as well as its seams (run 029).
+
+Sign-off runs
+-------------
+
+=====  ======  =========  ====================================  =======================================
+run    layout  commit     scope                                 verdict and misses
+=====  ======  =========  ====================================  =======================================
+S4     024     26fa458    whole; stopped in DRC after 2 h       electrical (3 port buffers), crossings
+                                                                (trst_n), DRC (7,628 at macro seams,
+                                                                1,168 NW.b1); 25 other checks passed,
+                                                                and levels, goals and faults did not
+                                                                run
+P6     026     d72008a    crossings, electrical, slack          port buffer of core_rst_n; setup
+                                                                +0.126 ns, hold +0.109 ns
+S5     029     f0dea69    whole, 2 h 39 min                     SIGNOFF FAIL, 27 passed; electrical
+                                                                (scan_en tree 5.6 ns, one pin 310 fF),
+                                                                DRC (1,196 NW.b1 in the macro gaps)
+P7     030     5d49995    crossings, electrical, slack          one hold miss, -0.008 ns at the fast
+                                                                corner into u_hu_map's A_DIN[48];
+                                                                setup +0.098 ns; electrical passes
+P8     031     fb88376    crossings, electrical, slack          pass; setup +0.078 ns, hold +0.083 ns
+P9     034     66b8c05    crossings, electrical, slack          pass; setup +0.080 ns, hold +0.064 ns
+=====  ======  =========  ====================================  =======================================
+
+S4's DRC ran the kit deck's extra rule sets for over an hour each; the
+FEOL tables and two extra sets ended clean. Its BEOL and well tables gave:
+
+::
+
+    M2.b   5,814  Metal2 space, where the bank rows meet back to back (y = 694.05, 1,502.97 um)
+    M1.b   1,814  Metal1 space, at the seams within each bank row and the buffer manager's row
+    NW.b1  1,168  PWell width between NWells of different nets, 1.66 um strips across the two spines
+                  and two buffer manager seams
+
+Each of these lies on a seam between two abutted macros, which is why the
+macros now stand 1.44 um apart. S4 was stopped to let S5 run alone.
+
+S5 on run 029 failed electrical: the ``scan_en`` port net, held with the
+other port nets, drove its tree's five top buffers over 6.8 mm of wire at
+5.6 ns of slew, and one repair buffer drove 310 fF against 300 after the ECO
+had aimed 5% under the limit. Run 030 leaves ``scan_en`` to repair and
+keeps 10% from the limits; P7 passed electrical on it. The project's skew
+check read 0.633 ns for ``core_clk`` on run 029 (limit 0.6), from the
+buffer manager's BIST clock at 2.460 ns to a ``u_cfg`` register at 3.093 ns;
+run 030 reads 0.564 ns.
+
+S5's DRC
+--------
+
+S5's DRC took 2 h 39 min. Its front-end, back-end and extra rule sets ended
+clean on run 029, so the gaps cured S4's M1.b and M2.b. It failed on one
+rule::
+
+    fail rule/NW.b1: 1196 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um'
+         at (1464.56, 865.45), (1226.32, 865.45), (1797.07, 1503.72) and 1193 more
+
+All 1,196 lie in the 1.44 um gaps between neighbouring macros, across the
+spines and at the row seams: the macros' edge wells belong to different
+supplies. The well table's marker file also holds 2,328 strips wholly inside
+the twelve bank macros, which the command does not count, since it reads the
+kit's macros as black boxes. The gaps are 1.92 um from run 032 on.
+
+Grid at the wider gaps
+----------------------
+
+With 1.92 um gaps the bank rows end under a VSS strap, and 20 rail stacks in
+the rows beside them landed their top cuts inside the macro grid's via
+arrays on that strap (run 032's grid, found by listing overlapping via
+arrays before routing; the run was stopped there). Run 033 removed those
+stacks' top vias, and its router then found two Metal5 spacing violations,
+where a stub of such a stack stood 0.16 um from the macro grid's strap. From
+run 034 such a stack is left out whole; the rail is fed by its other stacks.
+
+Project checks
+--------------
+
+``make checks`` on the final layouts (all nine pass unless marked):
+
+=====  =============  ===========  ==========  ============  ===================
+run    core skew      utilization  hold cells  scan wiring   drop, MBIST group A
+=====  =============  ===========  ==========  ============  ===================
+024    0.494 ns       62.1%        1.08%       5.21% (miss)  VSS 1.50%
+026    0.528 ns       62.2%        0.98%       4.01%         VSS 1.60%
+029    0.633 (miss)   62.2%        0.94%       4.04%         VSS 1.59%
+030    0.564 ns       62.2%        0.95%       3.98%         VSS 1.50%
+031    0.586 ns       62.2%        1.59%       4.09%         VSS 1.50%
+034    0.564 ns       62.2%        1.56%       4.16%         VSS 1.67%
+=====  =============  ===========  ==========  ============  ===================
+
+The ECO's hold repair on run 030 had reached +0.109 ns on its global-route
+estimates for the path that P7 read at -0.008 ns; from run 031 it aims at
+0.15 ns, and hold-repair cells rose from 0.95% to 1.59% of the cell area.
 
 Run 025
 -------

@@ -17,3 +17,6 @@ and keep-out), as ``scripts/check_layout.py`` measures it, and
 
 The figures of a run come from ``build/flow/reports/STAGE_MODE.rpt`` and the
 logs of that run.
+
+``signoff.csv`` is written by ``signoff run --record``; it holds the figures
+of sign-off run S5 (record 021).

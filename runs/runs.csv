@@ -26,3 +26,10 @@ run,record,netlist,pipes,synth_cells,stage,func_wns_ns,func_tns_ns,mbist_wns_ns,
 024,021-outline-at-freeze.rst,rtl,32,97213,eco,0.066,0.000,0.066,3.000,3.000,0.111,0.0992,23602,0,2053870,0.689
 025,021-outline-at-freeze.rst,rtl,32,97101,eco,0.338,0.000,0.338,3.163,3.163,0.095,,,0,,
 026,021-outline-at-freeze.rst,rtl,32,97101,eco,0.028,0.000,0.028,3.018,3.018,0.109,0.0998,10623,0,2049200,0.687
+028,021-outline-at-freeze.rst,rtl,32,97101,eco,0.080,0.000,0.080,3.084,3.084,0.078,0.0994,18237,30,2033981,0.682
+029,021-outline-at-freeze.rst,rtl,32,97101,eco,0.073,0.000,0.073,2.941,2.941,0.076,0.0996,20801,0,2040870,0.684
+030,021-outline-at-freeze.rst,rtl,32,97101,eco,0.025,0.000,0.025,3.091,3.091,0.003,0.0996,13826,0,2041242,0.685
+031,021-outline-at-freeze.rst,rtl,32,97101,eco,0.025,0.000,0.025,3.088,3.088,0.066,0.0996,13826,0,2055064,0.689
+032,021-outline-at-freeze.rst,rtl,32,97101,cts,,,,,,,,,,,
+033,021-outline-at-freeze.rst,rtl,32,97101,eco,0.029,0.000,0.029,2.981,2.981,0.043,,13457,2,,
+034,021-outline-at-freeze.rst,rtl,32,97101,eco,0.062,0.000,0.062,3.026,3.026,0.066,0.0983,12948,0,2060728,0.691
