@@ -24,7 +24,7 @@ export TOP PIPES THREADS RESULTS REPORTS FINAL
 export SDC := constraints/functional.sdc
 export NETLIST := $(RESULTS)/synth.v
 
-.PHONY: all synth floorplan place cts route eco final gds views signoff ci-flow ci-gate check-layout pictures clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views signoff ci-flow ci-gate check-layout pictures doc-picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -106,6 +106,10 @@ $(REPORTS)/placed.png: $(RESULTS)/6_placed.odb scripts/layout_picture.tcl
 
 $(REPORTS)/routed.png: $(RESULTS)/11_routed.odb scripts/layout_picture.tcl
 	$(call run,DEF=$(RESULTS)/11_routed.def ROUTED=1 IMAGE=$@ WIDTH=800 $(DRAW) scripts/layout_picture.tcl,picture_routed)
+
+# The README's picture is the final layout at the README's width, and is committed.
+doc-picture: $(RESULTS)/12_eco.odb scripts/layout_picture.tcl
+	$(call run,DEF=$(RESULTS)/12_eco.def ROUTED=1 IMAGE=doc/layout.png WIDTH=560 $(DRAW) scripts/layout_picture.tcl,picture_doc)
 
 # CLOCK TREES AND REPAIR
 cts: $(RESULTS)/9_shift_hold.odb $(foreach mode,$(MODES),$(REPORTS)/cts_$(mode).rpt)
