@@ -167,9 +167,9 @@ commit 7da6719, and the layout rows R3 and R9 in run 005.
      - Wider north bar and half the strap pitch over the W column. The row
        just above the keep-out, whose lower rail no W column strap reached,
        starts at the keep-out's east side.
-     - sign-off drop analysis (passed in runs S2 and S4) and the second-load
-       drop script (run 018: VSS 2.10% at 1.25 times under MBIST group A,
-       worst in that row; run 026: VSS 1.60%, VDD 1.34%, against 2%)
+     - sign-off drop analysis (passed in runs S2, S4 and S6) and the
+       second-load drop script (run 018: VSS 2.10% at 1.25 times under MBIST
+       group A, worst in that row; run 034: VSS 1.67%, VDD 1.36%, against 2%)
      - passed
    * - R13
      - serious

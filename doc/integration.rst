@@ -52,11 +52,12 @@ join all of that rail's straps. The south taps lie east of the keep-out. The
 chip's TopMetal2 straps along the north and south edges must land on every
 tap with a full via array. Tap positions are in the LEF.
 
-At 1.25 times the larger load a rail draws about 135 mA, some 23 mA a tap,
-from a first estimate of 130 mW for the four-stream workload at 1.2 V. The
-block's static drop is held to 2% of the supply at that load, counted from its
-taps. The chip's own drop down to the taps adds to it and is the chip's share
-of the budget.
+The four-stream workload draws 150 mW at 1.2 V on run 034's layout (typical
+corner, sign-off run S6), and each MBIST group about 143 mW by the project's
+drop check on the same layout. At 1.25 times the larger load a rail carries
+about 156 mA, some 26 mA a tap. The block's static drop is held to 2% of the
+supply at that load, counted from its taps. The chip's own drop down to the
+taps adds to it and is the chip's share of the budget.
 
 Clocks
 ------
@@ -128,20 +129,27 @@ view            contents
 GDS             the routed layout, merged with the kit's cells and SRAMs
 LEF             the abstract: outline, keep-out cut-out, pins, supply taps,
                 obstructions on Metal1 to TopMetal1
-Liberty         timing views at the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
-                fast (1.32 V, -40 C) corners, for the ``func`` mode
+Liberty         timing views at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
+                corners, for the ``func`` mode
 netlist         the final Verilog netlist, with the scan chains stitched
 SPEF            parasitics of the routed block, at the slow and fast corners
 SDC             one file for each mode, as above
 chains          each chain's scan-in and scan-out bit, length and ordered flops, with
                 the lockup latches
-BIST            groups, macros in each group, fail-flag numbering and cycle count
+BIST            groups, fail-flag numbering and cycle count, in Memory BIST below
 ==============  ======================================================================
 
-``make handoff`` builds every view from a clean checkout. It runs the flow to
+``make views`` builds every view from a clean checkout. It runs the flow to
 the routed layout where that is not yet built, then writes the views into
-``build/handoff/``. Figures in the views that rest on the SRAMs' abstract
+``build/chert_epr/``. Figures in the views that rest on the SRAMs' abstract
 views are estimates.
+
+Fill and density
+----------------
+
+The GDS carries no metal or active fill, and the kit's density rules were
+not checked on the block. The chip's fill must cover the block's area, with
+the keep-out left to the PLL.
 
 Test program
 ------------

@@ -19,4 +19,4 @@ The figures of a run come from ``build/flow/reports/STAGE_MODE.rpt`` and the
 logs of that run.
 
 ``signoff.csv`` is written by ``signoff run --record``; it holds the figures
-of sign-off run S5 (record 021).
+of sign-off run S6 (record 022).
