@@ -243,4 +243,7 @@ ci:
 	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	@status=0; \
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function || status=1; \
+	$(MAKE) --no-print-directory bench-faults || status=1; \
+	exit $$status

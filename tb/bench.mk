@@ -15,16 +15,17 @@ KIT_MODELS := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
 
 BENCH_RUNS = $(shell python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | tr ' ' '%')
 
-.PHONY: bench bench-build
+.PHONY: bench bench-build bench-faults
 
 bench-build: $(BENCH_DIR)/obj/$(BENCH_TOP)
 
+BENCH_BUILD = verilator --binary --timing -j $(BENCH_THREADS) --top-module $(BENCH_TOP) --timescale 1ns/1ps \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD -Wno-SYMRSVDWORD \
+	-DFUNCTIONAL -DUNIT_DELAY= --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1" $(KIT_MODELS) $(RTL)
+
 $(BENCH_DIR)/obj/$(BENCH_TOP): $(RTL) $(BENCH_FILES) design.json
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j $(BENCH_THREADS) --top-module $(BENCH_TOP) --timescale 1ns/1ps \
-		-Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD -Wno-SYMRSVDWORD \
-		-DFUNCTIONAL -DUNIT_DELAY= --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1" \
-		--Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) $(KIT_MODELS) $(RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	$(BENCH_BUILD) $(BENCH_FILES) --Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) > $(BENCH_DIR)/build.log 2>&1 \
 		|| { grep %Error $(BENCH_DIR)/build.log | head; exit 1; }
 
 bench: bench-build
@@ -35,3 +36,22 @@ bench: bench-build
 		echo "$$name: $${verdict:-no verdict} $$(grep '^FIGURE' $(BENCH_DIR)/$$name.log | tr '\n' ' ')"; \
 		case "$$verdict" in "BENCH PASS") ;; *) failed=1 ;; esac; \
 	done; exit $$failed
+
+# MBIST WITH MEMORY FAULTS
+# The mbist run again, with stuck-at probes bound into the macros' read data. Sign-off's bench may not reach
+# inside the design, so this build stands beside it. It passes on BENCH PASS with all four faults reported.
+FAULT_DIR := build/bench-faults
+FAULT_FILES := tb/epr_model_pkg.sv tb/epr_sram_fault.sv tb/chert_epr_tb.sv
+FAULT_RUNS := 4
+
+$(FAULT_DIR)/obj/$(BENCH_TOP): $(RTL) $(FAULT_FILES)
+	@mkdir -p $(FAULT_DIR)
+	$(BENCH_BUILD) -DEPR_SRAM_FAULTS $(FAULT_FILES) --Mdir $(FAULT_DIR)/obj -o $(BENCH_TOP) > $(FAULT_DIR)/build.log 2>&1 \
+		|| { grep %Error $(FAULT_DIR)/build.log | head; exit 1; }
+
+bench-faults: $(FAULT_DIR)/obj/$(BENCH_TOP)
+	@$(FAULT_DIR)/obj/$(BENCH_TOP) +test=mbist +period_ns=$(CORE_PERIOD_NS) > $(FAULT_DIR)/mbist.log 2>&1; \
+	grep -E '^MBIST with|^BENCH (PASS|FAIL)' $(FAULT_DIR)/mbist.log; \
+	test "$$(grep -c '^MBIST with' $(FAULT_DIR)/mbist.log)" -eq $(FAULT_RUNS) \
+		|| { echo "bench-faults: $(FAULT_RUNS) fault runs expected"; exit 1; }; \
+	test "$$(grep -E '^BENCH (PASS|FAIL)' $(FAULT_DIR)/mbist.log | tail -1)" = "BENCH PASS"

@@ -1159,6 +1159,10 @@ module chert_epr_tb;
     wait (clocks_ready);
     if (!$value$plusargs("watchdog_us=%f", watchdog_us))
       watchdog_us = test_name == "resets" ? 3000.0 : test_name inside {"switch", "budget", "erdy", "config", "iso"} ? 1000.0 : 400.0;
+`ifdef EPR_SRAM_FAULTS
+    if (test_name == "mbist")
+      watchdog_us += 200.0;
+`endif
     #(watchdog_us * 1000.0);
     if (!finished)
       fail_now($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
@@ -3499,6 +3503,28 @@ module chert_epr_tb;
       report($sformatf("MBIST of %s took %0d cycles, expected %0d to %0d", what, cycles, operations, operations + overhead + 50));
   endtask
 
+`ifdef EPR_SRAM_FAULTS
+  // One group with a stuck-at bit in one macro's read data. The status must
+  // show done and the macro's own fail flag only. The fault probes are bound
+  // into the macros, so these runs stay out of the sign-off bench.
+  task automatic mbist_fault(string unit, logic level, logic [3:0] control, int flag, int operations);
+    logic [18:0] status;
+    logic [18:0] expected;
+    real started;
+    int cycles;
+    epr_sram_fault_pkg::inject(unit, level);
+    mbist_start(started, control);
+    mbist_poll(operations + 1000, started, status, cycles);
+    epr_sram_fault_pkg::clear();
+    expected = 19'b10 | (19'b1 << (2 + flag));
+    if (status !== expected)
+      report($sformatf("MBIST with %s stuck at %b ended with status %05h, expected %05h",
+                       unit, level, status, expected));
+    $display("MBIST with %s stuck at %b: status %05h after %0d cycles", unit, level, status, cycles);
+    check_mbist_cycles(cycles, 1, operations, $sformatf("%s stuck at %b", unit, level));
+  endtask
+`endif
+
   // done rises once and stays, and busy stays low
   task automatic check_mbist_done(string what);
     logic [63:0] value;
@@ -3667,6 +3693,15 @@ module chert_epr_tb;
     tap_scan(SCAN_DR, 4, 64'h0, value);
     if (value[3:0] !== 4'hE)
       report($sformatf("MBIST_CTRL captured %h after a TAP reset, expected E", value[3:0]));
+
+`ifdef EPR_SRAM_FAULTS
+    // injected faults, one macro a run
+    mbist_fault("u_bank2.u_data_lo", 1'b0, 4'h3, 6, 5120);
+    mbist_fault("u_bank2.u_data_lo", 1'b1, 4'h3, 6, 5120);
+    mbist_fault("u_bank3.u_check", 1'b1, 4'h5, 10, 5120);
+    mbist_fault("u_ph_map.u_table", 1'b1, 4'h9, 12, 2560);
+`endif
+
     wait_link(500);
     mbist_close();
     start_block();
