@@ -50,5 +50,20 @@ unchanged, and its draw still counts 26 of 30.
 The check was seen to fail on a bad input: with the first fault's expected
 flag set to 7 in a scratch copy, the run ended ``BENCH FAIL: 1 errors, first:
 MBIST with u_bank2.u_data_lo stuck at 0 ended with status 00102, expected
-00202``. The runs also passed in the four-state simulator. They are RTL
-only, and the final netlist's MBIST check injects no fault.
+00202``. The runs also passed in the four-state simulator.
+
+Final netlist
+-------------
+
+``make checks`` gained ``check-mbist-fault``, which runs group A on the final
+netlist with the same probe file, bank 2 data_lo's bit 50 stuck at 0, and
+expects fail flag 6 alone. On the final netlist of the clean build that
+``make signoff`` made from commit 546d21a it gave::
+
+    PASS  a fault was injected (u_bank2.u_data_lo stuck at 0)
+    PASS  TAP scans (0 errors)
+    PASS  MBIST done after 5330 core cycles (busy 0, done 1)
+    PASS  fail flags 00040, expected 00040 (flag 6 alone)
+
+Its bad input, the same netlist with the data input of that macro's fail flop
+tied to 0, gave ``FAIL  fail flags 00000, expected 00040 (flag 6 alone)``.

@@ -231,6 +231,29 @@ def check_mbist(args):
     return verdict
 
 
+def check_mbist_fault(args):
+    verdict = Verdict()
+    status = None
+    fault = None
+    for line in open(args.log):
+        words = line.split()
+        if words[:1] == ["MBIST_STATUS"]:
+            status = dict(zip(words[1::2], words[2::2]))
+        elif words[:1] == ["FAULT"]:
+            fault = " ".join(words[1:])
+    verdict.judge(fault is not None, "a fault was injected (%s)" % (fault or "no FAULT line"))
+    if status is None:
+        verdict.judge(False, "the simulation ran to its end (no MBIST_STATUS line in %s)" % args.log)
+        return verdict
+    wanted = "%05x" % (1 << args.fault_flag)
+    verdict.judge(int(status["tap_errors"]) == 0, "TAP scans (%s errors)" % status["tap_errors"])
+    verdict.judge(status["done"] == "1" and status["busy"] == "0",
+                  "MBIST done after %s core cycles (busy %s, done %s)" % (status["cycles"], status["busy"], status["done"]))
+    verdict.judge(status["fail"].lower() == wanted, "fail flags %s, expected %s (flag %d alone)"
+                  % (status["fail"], wanted, args.fault_flag))
+    return verdict
+
+
 def shift_cycles(args):
     """Cycles for the scan run: the longest chain and twice the matching window."""
     instances, aliases = read_netlist(args.netlist, args.top)
@@ -241,22 +264,24 @@ def shift_cycles(args):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("check", choices=["scan", "mbist", "cycles"])
+    parser.add_argument("check", choices=["scan", "mbist", "mbist-fault", "cycles"])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--log")
     parser.add_argument("--top", default="chert_epr")
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--window", type=int, default=64, help="cycles that a shifted pattern must match")
     parser.add_argument("--macros", type=int, default=17)
+    parser.add_argument("--fault-flag", type=int, default=6, help="the fail flag that the injected fault must raise")
     args = parser.parse_args()
     if args.check == "cycles":
         return shift_cycles(args)
     try:
-        verdict = check_scan(args) if args.check == "scan" else check_mbist(args)
+        verdict = {"scan": check_scan, "mbist": check_mbist, "mbist-fault": check_mbist_fault}[args.check](args)
     except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
         print("FAIL  %s check could not read its inputs: %s" % (args.check, error))
         return 1
-    print("%s: %s" % ({"scan": "scan shift", "mbist": "MBIST"}[args.check], "FAIL" if verdict.failed else "PASS"))
+    names = {"scan": "scan shift", "mbist": "MBIST", "mbist-fault": "MBIST with a fault"}
+    print("%s: %s" % (names[args.check], "FAIL" if verdict.failed else "PASS"))
     return 1 if verdict.failed else 0
 
 

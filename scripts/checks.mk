@@ -27,7 +27,7 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach size,512x64 512x16 64x64 256x32 256x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
 NETLIST_BENCH := tests/chert_epr_netlist_tb.sv
-NETLIST_RUN = $(CHECK_SIM) $(KIT_MODELS) $(CHECK_NETLIST) $(NETLIST_BENCH) --top chert_epr_netlist_tb
+NETLIST_RUN = $(CHECK_SIM) $(KIT_MODELS) $(CHECK_NETLIST) tb/epr_sram_fault.sv $(NETLIST_BENCH) --top chert_epr_netlist_tb
 
 # LIMITS
 MACROS := 17
@@ -42,7 +42,7 @@ DROP_LOAD_SCALE := 1.25
 DROP_LIMIT_PCT := 2
 DROP_GROUPS ?= A B
 
-CHECK_TARGETS := check-scan-shift check-mbist check-skew check-utilization check-hold-share check-chain-balance \
+CHECK_TARGETS := check-scan-shift check-mbist check-mbist-fault check-skew check-utilization check-hold-share check-chain-balance \
 	check-scan-wiring check-drop-mbist
 
 .PHONY: checks checks-selftest $(CHECK_TARGETS) check-netlist check-activity check-floorplan-def
@@ -126,6 +126,20 @@ check-mbist: check-netlist
 	test $$status -eq 0 || { echo "FAIL  the simulation ended with status $$status"; tail -5 $(CHECK_OUT)/mbist.log; }; \
 	test $$status -eq 0 -a $$judged -eq 0
 
+# Group A again with one read bit of bank 2's data_lo stuck at 0, which must raise fail flag 6 alone.
+FAULT_SITE ?= u_bank2.u_data_lo
+FAULT_FLAG ?= 6
+FAULT_GROUPS ?= 1
+
+check-mbist-fault: check-netlist
+	@mkdir -p $(CHECK_OUT)
+	@$(NETLIST_RUN) +test=mbist +groups=$(FAULT_GROUPS) +limit=7000 +fault=$(FAULT_SITE) +fault_level=0 \
+		> $(CHECK_OUT)/mbist_fault.log 2>&1; status=$$?; \
+	python3 scripts/check_netlist_sim.py mbist-fault --netlist $(CHECK_NETLIST) --log $(CHECK_OUT)/mbist_fault.log \
+		--fault-flag $(FAULT_FLAG); judged=$$?; \
+	test $$status -eq 0 || { echo "FAIL  the simulation ended with status $$status"; tail -5 $(CHECK_OUT)/mbist_fault.log; }; \
+	test $$status -eq 0 -a $$judged -eq 0
+
 # CLOCK SKEW
 check-skew:
 	@$(call need,$(CHECK_DB))
@@ -181,7 +195,7 @@ check-drop-mbist: check-activity
 # SELF-TEST
 # Each check runs on a bad input made from the current inputs and must fail on it. A case passes only
 # when its input was made and the check printed a FAIL line and ended in failure.
-SELFTEST_CASES := scan-shift mbist skew utilization hold-share chain-balance scan-wiring drop-mbist
+SELFTEST_CASES := scan-shift mbist mbist-fault skew utilization hold-share chain-balance scan-wiring drop-mbist
 
 .PHONY: $(foreach case,$(SELFTEST_CASES),case-input-$(case))
 
@@ -192,6 +206,10 @@ case-input-scan-shift: check-netlist
 case-input-mbist: check-netlist
 	@mkdir -p $(CASES)
 	python3 tests/cases/netlist_edit.py macro-bist-off $(CHECK_NETLIST) $(CASES)/macro_bist_off.v
+
+case-input-mbist-fault: check-netlist
+	@mkdir -p $(CASES)
+	python3 tests/cases/netlist_edit.py fail-flag-stuck $(CHECK_NETLIST) $(CASES)/fail_flag_stuck.v
 
 case-input-skew:
 	@$(call need,$(CHECK_DB))
@@ -217,6 +235,7 @@ case_edit.scan-wiring := chain-far-links
 
 case_check.scan-shift := check-scan-shift CHECK_NETLIST=$(CASES)/scan_enable_stuck.v CHECK_OUT=$(CASES)/scan_enable_stuck
 case_check.mbist := check-mbist CHECK_NETLIST=$(CASES)/macro_bist_off.v CHECK_OUT=$(CASES)/macro_bist_off
+case_check.mbist-fault := check-mbist-fault CHECK_NETLIST=$(CASES)/fail_flag_stuck.v CHECK_OUT=$(CASES)/fail_flag_stuck
 case_check.skew := check-skew CHECK_DB=$(CASES)/skew_early_flop.odb CHECK_SPEF= CHECK_OUT=$(CASES)/skew_early_flop
 case_check.utilization := check-utilization UTILIZATION_DEF=$(RESULTS)/1_floorplan.def
 case_check.hold-share := check-hold-share CHECK_DEF=$(CASES)/hold_renamed.def

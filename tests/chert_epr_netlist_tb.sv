@@ -202,7 +202,8 @@ module chert_epr_netlist_tb;
 
   // MBIST
   // Status bit 0 is busy, bit 1 done and bits 18:2 the fail flags. The groups plusarg takes MBIST_CTRL
-  // bits 3:1 (C, B, A).
+  // bits 3:1 (C, B, A). The fault plusarg names a macro's unit, whose read data then has one bit stuck
+  // at fault_level through the bench's fault probes.
   // A run with a VCD file ends with the dump window, whose activity is the load of a power analysis.
   event report_macros;
   string vcd_file;
@@ -216,10 +217,18 @@ module chert_epr_netlist_tb;
     real started;
     logic [31:0] captured;
     logic [31:0] status;
+    string fault_site;
+    int fault_level;
     if (!$value$plusargs("groups=%h", groups))
       groups = 3'b111;
     if (!$value$plusargs("limit=%d", limit))
       limit = 20000;
+    if ($value$plusargs("fault=%s", fault_site)) begin
+      if (!$value$plusargs("fault_level=%d", fault_level))
+        fault_level = 0;
+      epr_sram_fault_pkg::inject(fault_site, 1'(fault_level));
+      $display("FAULT %s stuck at %0d", fault_site, fault_level);
+    end
 
     functional_clocks = 1;
     repeat (8) @(negedge core_clk);

@@ -25,7 +25,7 @@ def tie_pin(text, instance, pin, value):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("edit", choices=["scan-enable-stuck", "macro-bist-off"])
+    parser.add_argument("edit", choices=["scan-enable-stuck", "macro-bist-off", "fail-flag-stuck"])
     parser.add_argument("netlist")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -37,10 +37,18 @@ def main():
         flops = trace_chains(instances, aliases, 16)[5][0]
         victim = flops[len(flops) // 2]
         text = tie_pin(text, victim, "SCE", "1'b0")
-    else:
+    elif args.edit == "macro-bist-off":
         # One check-bit macro never enters BIST mode.
         victim = "u_bank2/u_check/g_macro.u_macro"
         text = tie_pin(text, victim, "A_BIST_EN", "1'b0")
+    else:
+        # Bank 2 data_lo's fail flag never sets.
+        instances, aliases = read_netlist(args.netlist, "chert_epr")
+        found = [name for name, (master, pins) in instances.items() if pins.get("Q") == "u_bank2/u_data_lo/bist_fail"]
+        if len(found) != 1:
+            raise ValueError("%d flops drive u_bank2/u_data_lo/bist_fail" % len(found))
+        victim = found[0]
+        text = tie_pin(text, victim, "D", "1'b0")
 
     open(args.output, "w").write(text)
     print("%s: %s in %s" % (args.edit, victim, args.output))
