@@ -236,7 +236,7 @@ case_edit.scan-wiring := chain-far-links
 case_check.scan-shift := check-scan-shift CHECK_NETLIST=$(CASES)/scan_enable_stuck.v CHECK_OUT=$(CASES)/scan_enable_stuck
 case_check.mbist := check-mbist CHECK_NETLIST=$(CASES)/macro_bist_off.v CHECK_OUT=$(CASES)/macro_bist_off
 case_check.mbist-fault := check-mbist-fault CHECK_NETLIST=$(CASES)/fail_flag_stuck.v CHECK_OUT=$(CASES)/fail_flag_stuck
-case_check.skew := check-skew CHECK_DB=$(CASES)/skew_early_flop.odb CHECK_SPEF= CHECK_OUT=$(CASES)/skew_early_flop
+case_check.skew := check-skew CHECK_DB=$(CASES)/skew_early_flop.odb CHECK_SPEF=$(CHECK_SPEF) CHECK_OUT=$(CASES)/skew_early_flop
 case_check.utilization := check-utilization UTILIZATION_DEF=$(RESULTS)/1_floorplan.def
 case_check.hold-share := check-hold-share CHECK_DEF=$(CASES)/hold_renamed.def
 case_check.chain-balance := check-chain-balance CHECK_DEF=$(CASES)/chain_tail_moved.def
