@@ -19,4 +19,5 @@ The figures of a run come from ``build/flow/reports/STAGE_MODE.rpt`` and the
 logs of that run.
 
 ``signoff.csv`` is written by ``signoff run --record``; it holds the figures
-of sign-off run S6 (record 022).
+of sign-off run S6 (record 022). ``make signoff`` (S7, record 024) gave the
+same figures, which its record check compared.
