@@ -52,7 +52,8 @@ CI and the checks at later commits
 
 ``.ci/run`` from a fresh checkout of commit 1c6ffab (the MBIST fault runs
 added) passed its three steps in 30 minutes, and its ``12_eco.def`` is byte
-for byte S7's. In the same checkout at commit 5a3c7b5, ``make final`` and
+for byte S7's. So is that of ``.ci/run`` at commit 28d80f9, which passed in
+24 minutes. In the 1c6ffab checkout at commit 5a3c7b5, ``make final`` and
 ``make checks`` passed all ten checks, the new ``check-mbist-fault`` among
 them, with the figures of S6's rebuild (core skew 0.564 ns, utilization
 62.2%, hold cells 1.56%, scan wiring 4.16%, drop under group A or B VDD 1.36%
