@@ -51,8 +51,15 @@ proc write_chains {path} {
     global scan_chains
     set block [ord::get_db_block]
     set file [open $path w]
-    puts $file "# chain INDEX in PORT out PORT flops COUNT, then the flops from scan_in to scan_out and the lockup"
-    puts $file "# latches; a flop marked inverted holds the complement of the bit shifted in."
+    puts $file "# Scan chains of [$block getName], each listed in shift order from scan_in to scan_out."
+    puts $file "# chain INDEX in PORT out PORT flops COUNT \[inverted\]"
+    puts $file "#   starts a chain. Marked inverted, scan_out gives the complement of the bit shifted in."
+    puts $file "# POSITION NAME \[inverted\]"
+    puts $file "#   is a scan flop, position 0 nearest scan_in. Marked inverted, it holds the complement of"
+    puts $file "#   the bit shifted in."
+    puts $file "# lockup NAME \[inverted\]"
+    puts $file "#   is a lockup latch behind the flop above it. It is open while its clock is low and adds no"
+    puts $file "#   shift cycle, so scan_out gives back the bit at scan_in COUNT rising edges of tck earlier."
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         set elements {}
