@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -254,6 +255,107 @@ def check_mbist_fault(args):
     return verdict
 
 
+def svf_program(items):
+    """Files of the program with the TDO compares that each holds."""
+    files = []
+    for item in items:
+        if item == "core_reset":
+            continue
+        text = re.sub(r"(!|//).*", "", open(item).read())
+        compares = sum(1 for statement in text.split(";") if re.match(r"\s*S[ID]R\b.*\bTDO\b", statement, re.S))
+        files.append((item, compares))
+    return files
+
+
+def read_svf_log(path):
+    played = {}
+    mismatches = []
+    done = None
+    fault = None
+    for line in open(path):
+        words = line.split()
+        if words[:1] == ["SVF_FILE"]:
+            played[words[1]] = dict(zip(words[2::2], (int(word) for word in words[3::2])))
+        elif words[:1] == ["SVF_MISMATCH"]:
+            mismatches.append(line.strip())
+        elif words[:1] == ["SVF_ERROR"]:
+            print("      " + line.strip())
+        elif words[:1] == ["SVF_DONE"]:
+            done = dict(zip(words[1::2], (int(word) for word in words[2::2])))
+        elif words[:1] == ["FAULT"]:
+            fault = " ".join(words[1:])
+    return played, mismatches, done, fault
+
+
+def judge_played(verdict, files, played, done, log):
+    if done is None:
+        verdict.judge(False, "the simulation ran to its end (no SVF_DONE line in %s)" % log)
+        return False
+    for path, compares in files:
+        figures = played.get(path)
+        if figures is None:
+            verdict.judge(False, "%s: not played" % path)
+            continue
+        verdict.judge(figures["compares"] == compares and figures["errors"] == 0,
+                      "%s: %d of %d TDO compares played, %d statements not played"
+                      % (path, figures["compares"], compares, figures["errors"]))
+    verdict.judge(done["files"] == len(files) and done["errors"] == 0,
+                  "%d of %d files played, %d errors" % (done["files"], len(files), done["errors"]))
+    return True
+
+
+def check_generated(verdict, files, generated):
+    if not generated:
+        return
+    for path, compares in files:
+        fresh = os.path.join(generated, os.path.basename(path))
+        same = os.path.exists(fresh) and open(fresh).read() == open(path).read()
+        verdict.judge(same, "%s is the generator's output" % path)
+
+
+def check_svf(args):
+    verdict = Verdict()
+    files = svf_program(args.program)
+    check_generated(verdict, files, args.generated)
+    played, mismatches, done, fault = read_svf_log(args.log)
+    verdict.judge(fault is None, "no fault injected (%s)" % (fault or "none"))
+    if judge_played(verdict, files, played, done, args.log):
+        for line in mismatches:
+            print("      " + line)
+        verdict.judge(not mismatches, "%d of %d TDO compares match" % (done["compares"] - len(mismatches), done["compares"]))
+    return verdict
+
+
+def check_svf_fault(args):
+    verdict = Verdict()
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    import write_svf
+    tap = write_svf.read_tap(args.tap)
+    flags = write_svf.read_flags(args.units)
+    files = svf_program(args.program)
+    played, mismatches, done, fault = read_svf_log(args.log)
+    verdict.judge(fault is not None, "a fault was injected (%s)" % (fault or "no FAULT line"))
+    if not judge_played(verdict, files, played, done, args.log):
+        return verdict
+    for line in mismatches:
+        print("      " + line)
+    verdict.judge(len(mismatches) == 1, "exactly one TDO mismatch (%d)" % len(mismatches))
+    length = tap["lengths"]["MBIST_STATUS"]
+    bit = tap["status"]["fail"][0] + args.fault_flag
+    for line in mismatches:
+        found = re.search(r"SVF_MISMATCH (\S+): SDR (\d+) expected (\w+) got (\w+) mask (\w+)", line)
+        if not found or int(found.group(2)) != length or "X" in found.group(4).upper():
+            verdict.judge(False, "a mismatch on the %d-bit status read: %s" % (length, line))
+            continue
+        where, expected, got, mask = found.group(1), *(int(found.group(index), 16) for index in (3, 4, 5))
+        differing = [index for index in range(length) if ((expected ^ got) & mask) >> index & 1]
+        verdict.judge(differing == [bit],
+                      "%s: the status read differs in bit %s, where bit %d alone was expected, fail flag %d (%s)"
+                      % (where, ", ".join(str(index) for index in differing) or "none", bit, args.fault_flag,
+                         flags.get(args.fault_flag, "unnamed")))
+    return verdict
+
+
 def shift_cycles(args):
     """Cycles for the scan run: the longest chain and twice the matching window."""
     instances, aliases = read_netlist(args.netlist, args.top)
@@ -264,9 +366,13 @@ def shift_cycles(args):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("check", choices=["scan", "mbist", "mbist-fault", "cycles"])
-    parser.add_argument("--netlist", required=True)
+    parser.add_argument("check", choices=["scan", "mbist", "mbist-fault", "svf", "svf-fault", "cycles"])
+    parser.add_argument("--netlist")
     parser.add_argument("--log")
+    parser.add_argument("--program", nargs="*", default=[], help="SVF files and core_reset, in the order played")
+    parser.add_argument("--generated", help="folder of the generator's fresh SVF files")
+    parser.add_argument("--tap", default="rtl/epr_tap.sv")
+    parser.add_argument("--units", default="doc/units.rst")
     parser.add_argument("--top", default="chert_epr")
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--window", type=int, default=64, help="cycles that a shifted pattern must match")
@@ -276,11 +382,13 @@ def main():
     if args.check == "cycles":
         return shift_cycles(args)
     try:
-        verdict = {"scan": check_scan, "mbist": check_mbist, "mbist-fault": check_mbist_fault}[args.check](args)
+        verdict = {"scan": check_scan, "mbist": check_mbist, "mbist-fault": check_mbist_fault, "svf": check_svf,
+                   "svf-fault": check_svf_fault}[args.check](args)
     except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
         print("FAIL  %s check could not read its inputs: %s" % (args.check, error))
         return 1
-    names = {"scan": "scan shift", "mbist": "MBIST", "mbist-fault": "MBIST with a fault"}
+    names = {"scan": "scan shift", "mbist": "MBIST", "mbist-fault": "MBIST with a fault", "svf": "SVF program",
+             "svf-fault": "SVF program with a fault"}
     print("%s: %s" % (names[args.check], "FAIL" if verdict.failed else "PASS"))
     return 1 if verdict.failed else 0
 

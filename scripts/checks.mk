@@ -42,10 +42,10 @@ DROP_LOAD_SCALE := 1.25
 DROP_LIMIT_PCT := 2
 DROP_GROUPS ?= A B
 
-CHECK_TARGETS := check-scan-shift check-mbist check-mbist-fault check-skew check-utilization check-hold-share check-chain-balance \
-	check-scan-wiring check-drop-mbist
+CHECK_TARGETS := check-scan-shift check-mbist check-mbist-fault check-svf check-svf-fault check-skew check-utilization \
+	check-hold-share check-chain-balance check-scan-wiring check-drop-mbist
 
-.PHONY: checks checks-selftest $(CHECK_TARGETS) check-netlist check-activity check-floorplan-def
+.PHONY: checks checks-selftest $(CHECK_TARGETS) check-netlist check-activity check-floorplan-def svf
 
 # Inputs are never prerequisites, because the flow's own rules would rebuild them. Each step tests that its
 # input is there, and a view is written again when the file it comes from is another one or has changed.
@@ -140,6 +140,38 @@ check-mbist-fault: check-netlist
 	test $$status -eq 0 || { echo "FAIL  the simulation ended with status $$status"; tail -5 $(CHECK_OUT)/mbist_fault.log; }; \
 	test $$status -eq 0 -a $$judged -eq 0
 
+# SVF PROGRAM
+# The test program's SVF files are played on the netlist in a tester's order, with the core resets that
+# their comments ask for, and every TDO compare must match. The committed files must be what the generator
+# writes from the current RTL and notes. The fault run plays the same program and must miss the final
+# MBIST status read in the fault's flag alone.
+SVF_PROGRAM := scripts/$(TOP)_idcode.svf scripts/$(TOP)_mbist.svf scripts/$(TOP)_scan_entry.svf core_reset \
+	scripts/$(TOP)_scan_exit.svf core_reset
+comma := ,
+svf_list := $(subst $() ,$(comma),$(strip $(SVF_PROGRAM)))
+
+svf:
+	python3 scripts/write_svf.py --out scripts --top $(TOP)
+
+check-svf: check-netlist
+	@mkdir -p $(CHECK_OUT)/svf
+	@python3 scripts/write_svf.py --out $(CHECK_OUT)/svf --top $(TOP) > /dev/null \
+		|| { echo "FAIL  the SVF generator ended in error"; exit 1; }; \
+	$(NETLIST_RUN) +test=svf +svf=$(svf_list) > $(CHECK_OUT)/svf.log 2>&1; status=$$?; \
+	python3 scripts/check_netlist_sim.py svf --log $(CHECK_OUT)/svf.log --program $(SVF_PROGRAM) \
+		--generated $(CHECK_OUT)/svf; judged=$$?; \
+	test $$status -eq 0 || { echo "FAIL  the simulation ended with status $$status"; tail -5 $(CHECK_OUT)/svf.log; }; \
+	test $$status -eq 0 -a $$judged -eq 0
+
+check-svf-fault: check-netlist
+	@mkdir -p $(CHECK_OUT)
+	@$(NETLIST_RUN) +test=svf +svf=$(svf_list) +fault=$(FAULT_SITE) +fault_level=0 > $(CHECK_OUT)/svf_fault.log 2>&1; \
+	status=$$?; \
+	python3 scripts/check_netlist_sim.py svf-fault --log $(CHECK_OUT)/svf_fault.log --program $(SVF_PROGRAM) \
+		--fault-flag $(FAULT_FLAG); judged=$$?; \
+	test $$status -eq 0 || { echo "FAIL  the simulation ended with status $$status"; tail -5 $(CHECK_OUT)/svf_fault.log; }; \
+	test $$status -eq 0 -a $$judged -eq 0
+
 # CLOCK SKEW
 check-skew:
 	@$(call need,$(CHECK_DB))
@@ -195,7 +227,8 @@ check-drop-mbist: check-activity
 # SELF-TEST
 # Each check runs on a bad input made from the current inputs and must fail on it. A case passes only
 # when its input was made and the check printed a FAIL line and ended in failure.
-SELFTEST_CASES := scan-shift mbist mbist-fault skew utilization hold-share chain-balance scan-wiring drop-mbist
+SELFTEST_CASES := scan-shift mbist mbist-fault svf svf-fault skew utilization hold-share chain-balance scan-wiring \
+	drop-mbist
 
 .PHONY: $(foreach case,$(SELFTEST_CASES),case-input-$(case))
 
@@ -210,6 +243,12 @@ case-input-mbist: check-netlist
 case-input-mbist-fault: check-netlist
 	@mkdir -p $(CASES)
 	python3 tests/cases/netlist_edit.py fail-flag-stuck $(CHECK_NETLIST) $(CASES)/fail_flag_stuck.v
+
+case-input-svf: check-netlist
+	@mkdir -p $(CASES)
+	python3 tests/cases/netlist_edit.py test-mode-stuck $(CHECK_NETLIST) $(CASES)/test_mode_stuck.v
+
+case-input-svf-fault: case-input-mbist-fault
 
 case-input-skew:
 	@$(call need,$(CHECK_DB))
@@ -236,6 +275,8 @@ case_edit.scan-wiring := chain-far-links
 case_check.scan-shift := check-scan-shift CHECK_NETLIST=$(CASES)/scan_enable_stuck.v CHECK_OUT=$(CASES)/scan_enable_stuck
 case_check.mbist := check-mbist CHECK_NETLIST=$(CASES)/macro_bist_off.v CHECK_OUT=$(CASES)/macro_bist_off
 case_check.mbist-fault := check-mbist-fault CHECK_NETLIST=$(CASES)/fail_flag_stuck.v CHECK_OUT=$(CASES)/fail_flag_stuck
+case_check.svf := check-svf CHECK_NETLIST=$(CASES)/test_mode_stuck.v CHECK_OUT=$(CASES)/test_mode_stuck
+case_check.svf-fault := check-svf-fault CHECK_NETLIST=$(CASES)/fail_flag_stuck.v CHECK_OUT=$(CASES)/fail_flag_stuck
 case_check.skew := check-skew CHECK_DB=$(CASES)/skew_early_flop.odb CHECK_SPEF=$(CHECK_SPEF) CHECK_OUT=$(CASES)/skew_early_flop
 case_check.utilization := check-utilization UTILIZATION_DEF=$(RESULTS)/1_floorplan.def
 case_check.hold-share := check-hold-share CHECK_DEF=$(CASES)/hold_renamed.def

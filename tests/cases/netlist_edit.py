@@ -25,7 +25,7 @@ def tie_pin(text, instance, pin, value):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("edit", choices=["scan-enable-stuck", "macro-bist-off", "fail-flag-stuck"])
+    parser.add_argument("edit", choices=["scan-enable-stuck", "macro-bist-off", "fail-flag-stuck", "test-mode-stuck"])
     parser.add_argument("netlist")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -42,11 +42,12 @@ def main():
         victim = "u_bank2/u_check/g_macro.u_macro"
         text = tie_pin(text, victim, "A_BIST_EN", "1'b0")
     else:
-        # Bank 2 data_lo's fail flag never sets.
+        # Bank 2 data_lo's fail flag never sets, or the TAP's TEST_MODE bit never sets.
+        net = "u_bank2/u_data_lo/bist_fail" if args.edit == "fail-flag-stuck" else "u_tap/test_mode"
         instances, aliases = read_netlist(args.netlist, "chert_epr")
-        found = [name for name, (master, pins) in instances.items() if pins.get("Q") == "u_bank2/u_data_lo/bist_fail"]
+        found = [name for name, (master, pins) in instances.items() if pins.get("Q") == net]
         if len(found) != 1:
-            raise ValueError("%d flops drive u_bank2/u_data_lo/bist_fail" % len(found))
+            raise ValueError("%d flops drive %s" % (len(found), net))
         victim = found[0]
         text = tie_pin(text, victim, "D", "1'b0")
 
