@@ -146,54 +146,149 @@ def trace_chains(instances, aliases, chains):
     return results
 
 
-def shift_length(applied, seen, inverted, window):
-    """The delay at which scan_out repeats scan_in over at least the window, or None."""
-    if inverted:
-        applied = applied.translate(str.maketrans("01", "10"))
-    for delay in range(1, len(applied) - window + 1):
-        if seen[delay:] == applied[:len(applied) - delay]:
-            return delay
-    return None
+CHAIN_LINE = re.compile(r"chain (\d+) in (\S+) out (\S+) flops (\d+)( inverted)?$")
+ELEMENT_LINE = re.compile(r"(\d+|lockup) (\S+)( inverted)?$")
+
+
+def read_chains(path):
+    """The chain description: per chain its ports, flop count, port inversion and elements in shift order.
+    Each element is (name, flop position or None for a lockup latch, inverted)."""
+    chains = []
+    lines = open(path).read().splitlines()
+    if not lines or not lines[0].startswith("#"):
+        raise ValueError("%s: no header stating the format" % path)
+    for number, line in enumerate(lines, 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        chain = CHAIN_LINE.match(line)
+        element = ELEMENT_LINE.match(line)
+        if chain:
+            if int(chain.group(1)) != len(chains):
+                raise ValueError("%s:%d: chain %s out of order" % (path, number, chain.group(1)))
+            chains.append({"in": chain.group(2), "out": chain.group(3), "flops": int(chain.group(4)),
+                           "inverted": chain.group(5) is not None, "elements": []})
+        elif element and chains:
+            elements = chains[-1]["elements"]
+            position = None if element.group(1) == "lockup" else int(element.group(1))
+            if position is not None and position != sum(1 for item in elements if item[1] is not None):
+                raise ValueError("%s:%d: flop %d out of order" % (path, number, position))
+            elements.append((element.group(2), position, element.group(3) is not None))
+        else:
+            raise ValueError("%s:%d: not a line of the format: %s" % (path, number, line[:60]))
+    for index, chain in enumerate(chains):
+        counted = sum(1 for item in chain["elements"] if item[1] is not None)
+        if counted != chain["flops"]:
+            raise ValueError("%s: chain %d lists %d flops, its line says %d" % (path, index, counted, chain["flops"]))
+    return chains
+
+
+def shift_plan(chains):
+    """Fill, load and total pattern cycles: the fill and the load each cover the longest chain, and the
+    unload gives back every chain's whole load."""
+    longest = max(chain["flops"] for chain in chains)
+    return longest + 8, longest, 2 * longest + 16
+
+
+def predicted_stream(applied, length, inverted):
+    """scan_out before each rising edge: the fill (0) for the first length cycles, then the pattern
+    delayed by the chain's length."""
+    flip = "1" if inverted else "0"
+    stream = [flip] * min(length, len(applied))
+    stream += ["1" if bit != flip else "0" for bit in applied[:max(0, len(applied) - length)]]
+    return "".join(stream)
+
+
+def predicted_contents(applied, load, chain):
+    """Each element after load pattern cycles. A lockup latch is open while tck is low, so it shows the
+    flop ahead of it."""
+    values = []
+    position = 0
+    for name, flop, inverted in chain["elements"]:
+        if flop is not None:
+            position = flop
+        bit = applied[load - 1 - position]
+        values.append(str(int(bit) ^ int(inverted)))
+    return "".join(values)
+
+
+def escaped(name):
+    return "\\%s " % name
+
+
+def write_watch(args):
+    chains = read_chains(args.chains_file)
+    lines = ["// Written from %s." % args.chains_file, "module epr_chain_watch;", ""]
+    for index, chain in enumerate(chains):
+        lines.append("  logic [0:%d] chain_%d;" % (len(chain["elements"]) - 1, index))
+    lines += ["", "  always @(chert_epr_netlist_tb.chains_loaded) begin"]
+    for index, chain in enumerate(chains):
+        for slot, (name, flop, inverted) in enumerate(chain["elements"]):
+            lines.append("    chain_%d[%d] = chert_epr_netlist_tb.dut.%s.Q;" % (index, slot, escaped(name)))
+        lines.append('    $display("WATCH %d %%b", chain_%d);' % (index, index))
+    lines += ["  end", "", "endmodule", "", "bind chert_epr_netlist_tb epr_chain_watch u_chain_watch ();", ""]
+    open(args.out, "w").write("\n".join(lines))
+    return 0
+
+
+def first_differences(seen, wanted, limit=3):
+    return [index for index, (got, expected) in enumerate(zip(seen, wanted)) if got != expected][:limit]
 
 
 def check_scan(args):
     verdict = Verdict()
+    chains = read_chains(args.chains_file)
+    verdict.judge(len(chains) == args.chains, "%d chains in the description, %d planned" % (len(chains), args.chains))
     instances, aliases = read_netlist(args.netlist, args.top)
-    traced = trace_chains(instances, aliases, args.chains)
     scan_flops = sum(1 for master, pins in instances.values() if SCAN_FLOP.match(master))
+    described = sum(chain["flops"] for chain in chains)
+    verdict.judge(described == scan_flops, "%s of %s scan flops of the netlist are in the description"
+                  % (format(described, ","), format(scan_flops, ",")))
+    latches = sum(1 for master, pins in instances.values() if master == LOCKUP_LATCH)
+    lockups = sum(1 for chain in chains for item in chain["elements"] if item[1] is None)
+    verdict.judge(lockups == latches, "%d of %d lockup latches of the netlist are in the description" % (lockups, latches))
+
     streams = {}
+    watched = {}
     done = None
     for line in open(args.log):
         words = line.split()
         if len(words) == 3 and words[0] in ("SCAN_IN", "SCAN_OUT"):
             streams[(words[0], int(words[1]))] = words[2]
+        elif len(words) == 3 and words[0] == "WATCH":
+            watched[int(words[1])] = words[2]
         elif words[:1] == ["SCAN_DONE"]:
             done = dict(zip(words[1::2], words[2::2]))
     if done is None:
         verdict.judge(False, "the simulation ran to its end (no SCAN_DONE line in %s)" % args.log)
         return verdict
     verdict.judge(int(done["tap_errors"]) == 0, "TAP set TEST_MODE (%s TAP errors)" % done["tap_errors"])
-    cycles = int(done["cycles"])
-    on_chains = 0
-    for chain, (flops, inverted, problem) in enumerate(traced):
-        applied = streams.get(("SCAN_IN", chain))
-        seen = streams.get(("SCAN_OUT", chain))
+    fill, load, cycles = (int(done[key]) for key in ("fill", "load", "cycles"))
+    verdict.judge((fill, load, cycles) == shift_plan(chains),
+                  "fill %d, load %d and %d pattern cycles, as the description asks" % (fill, load, cycles))
+
+    for index, chain in enumerate(chains):
+        applied = streams.get(("SCAN_IN", index))
+        seen = streams.get(("SCAN_OUT", index))
         if applied is None or seen is None or len(applied) != cycles or len(seen) != cycles:
-            verdict.judge(False, "chain %d: streams of %d cycles in the log" % (chain, cycles))
+            verdict.judge(False, "chain %d: streams of %d cycles in the log" % (index, cycles))
             continue
-        if problem:
-            verdict.judge(False, "chain %d: traced in the netlist (%s)" % (chain, problem))
+        wanted = predicted_stream(applied, chain["flops"], chain["inverted"])
+        wrong = first_differences(seen, wanted)
+        count = sum(1 for got, expected in zip(seen, wanted) if got != expected)
+        verdict.judge(count == 0, "chain %d: %d of %d unloaded bits as the description predicts (%d flops%s%s)"
+                      % (index, cycles - count, cycles, chain["flops"], ", inverted" if chain["inverted"] else "",
+                         ", first differences at cycles %s" % ", ".join(map(str, wrong)) if wrong else ""))
+        contents = watched.get(index)
+        wanted = predicted_contents(applied, load, chain)
+        if contents is None or len(contents) != len(wanted):
+            verdict.judge(False, "chain %d: the watch reported %s elements, the description lists %d"
+                          % (index, "no" if contents is None else len(contents), len(wanted)))
             continue
-        on_chains += len(flops)
-        length = shift_length(applied, seen, inverted, args.window)
-        if length is None:
-            unknown = sum(1 for bit in seen[-args.window:] if bit not in "01")
-            verdict.judge(False, "chain %d: scan_out never repeats scan_in over %d cycles (%d of the last %d samples unknown)"
-                          % (chain, cycles, unknown, args.window))
-        else:
-            verdict.judge(length == len(flops), "chain %d: a pattern shifts through in %d cycles, %d flops in the netlist"
-                          % (chain, length, len(flops)))
-    verdict.judge(on_chains == scan_flops, "%d of %d scan flops lie on the %d chains" % (on_chains, scan_flops, args.chains))
+        wrong = first_differences(contents, wanted)
+        lockups = sum(1 for item in chain["elements"] if item[1] is None)
+        verdict.judge(not wrong, "chain %d: %d flops and %d lockup latch%s hold the loaded pattern in the described order%s"
+                      % (index, chain["flops"], lockups, "" if lockups == 1 else "es",
+                         "" if not wrong else "; not so at %s" % ", ".join(chain["elements"][slot][0] for slot in wrong)))
     return verdict
 
 
@@ -253,6 +348,11 @@ def check_mbist_fault(args):
     verdict.judge(status["fail"].lower() == wanted, "fail flags %s, expected %s (flag %d alone)"
                   % (status["fail"], wanted, args.fault_flag))
     return verdict
+
+
+def shift_cycles(args):
+    print(*shift_plan(read_chains(args.chains_file)))
+    return 0
 
 
 def svf_program(items):
@@ -356,34 +456,30 @@ def check_svf_fault(args):
     return verdict
 
 
-def shift_cycles(args):
-    """Cycles for the scan run: the longest chain and twice the matching window."""
-    instances, aliases = read_netlist(args.netlist, args.top)
-    longest = max(len(flops) for flops, inverted, problem in trace_chains(instances, aliases, args.chains))
-    print(longest + 2 * args.window)
-    return 0
-
-
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("check", choices=["scan", "mbist", "mbist-fault", "svf", "svf-fault", "cycles"])
+    parser.add_argument("check", choices=["scan", "mbist", "mbist-fault", "svf", "svf-fault", "cycles", "watch"])
     parser.add_argument("--netlist")
     parser.add_argument("--log")
+    parser.add_argument("--chains-file", help="the chain description")
+    parser.add_argument("--out", help="the chain watch to write")
     parser.add_argument("--program", nargs="*", default=[], help="SVF files and core_reset, in the order played")
     parser.add_argument("--generated", help="folder of the generator's fresh SVF files")
     parser.add_argument("--tap", default="rtl/epr_tap.sv")
     parser.add_argument("--units", default="doc/units.rst")
     parser.add_argument("--top", default="chert_epr")
     parser.add_argument("--chains", type=int, default=16)
-    parser.add_argument("--window", type=int, default=64, help="cycles that a shifted pattern must match")
     parser.add_argument("--macros", type=int, default=17)
     parser.add_argument("--fault-flag", type=int, default=6, help="the fail flag that the injected fault must raise")
     args = parser.parse_args()
-    if args.check == "cycles":
-        return shift_cycles(args)
+    checks = {"scan": check_scan, "mbist": check_mbist, "mbist-fault": check_mbist_fault, "svf": check_svf,
+              "svf-fault": check_svf_fault}
     try:
-        verdict = {"scan": check_scan, "mbist": check_mbist, "mbist-fault": check_mbist_fault, "svf": check_svf,
-                   "svf-fault": check_svf_fault}[args.check](args)
+        if args.check == "cycles":
+            return shift_cycles(args)
+        if args.check == "watch":
+            return write_watch(args)
+        verdict = checks[args.check](args)
     except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
         print("FAIL  %s check could not read its inputs: %s" % (args.check, error))
         return 1

@@ -27,7 +27,9 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach size,512x64 512x16 64x64 256x32 256x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
 NETLIST_BENCH := tests/chert_epr_netlist_tb.sv
-NETLIST_RUN = $(CHECK_SIM) $(KIT_MODELS) $(CHECK_NETLIST) tb/epr_sram_fault.sv $(NETLIST_BENCH) --top chert_epr_netlist_tb
+NETLIST_RUN = $(CHECK_SIM) $(KIT_MODELS) $(CHECK_NETLIST) tb/epr_sram_fault.sv $(NETLIST_BENCH) $(NETLIST_EXTRA) \
+	--top chert_epr_netlist_tb
+CHECK_CHAINS ?= $(FINAL)/$(TOP)_chains.txt
 
 # LIMITS
 MACROS := 17
@@ -107,13 +109,20 @@ else
 endif
 
 # SCAN SHIFT
-# The bench shifts a random pattern through all chains in scan mode; the script finds each chain's length
-# in the output stream and holds it to the netlist's.
+# The chains are filled with 0, then the flush pattern is loaded and unloaded, all at the lengths of the
+# chain description. The script predicts the unloaded stream and every element's loaded bit from the
+# description alone, and the chain watch reads those elements by the names it lists.
+check-scan-shift: NETLIST_EXTRA = $(CHECK_OUT)/chain_watch.sv
 check-scan-shift: check-netlist
+	@$(call need,$(CHECK_CHAINS))
 	@mkdir -p $(CHECK_OUT)
-	@cycles=$$(python3 scripts/check_netlist_sim.py cycles --netlist $(CHECK_NETLIST)) || exit 1; \
-	$(NETLIST_RUN) +test=scan_shift +shift_cycles=$$cycles > $(CHECK_OUT)/scan_shift.log 2>&1; status=$$?; \
-	python3 scripts/check_netlist_sim.py scan --netlist $(CHECK_NETLIST) --log $(CHECK_OUT)/scan_shift.log; judged=$$?; \
+	@plan=$$(python3 scripts/check_netlist_sim.py cycles --chains-file $(CHECK_CHAINS)) || { echo "$$plan"; exit 1; }; \
+	python3 scripts/check_netlist_sim.py watch --chains-file $(CHECK_CHAINS) --out $(CHECK_OUT)/chain_watch.sv || exit 1; \
+	set -- $$plan; \
+	$(NETLIST_RUN) +test=scan_shift +fill_cycles=$$1 +load_cycles=$$2 +shift_cycles=$$3 > $(CHECK_OUT)/scan_shift.log 2>&1; \
+	status=$$?; \
+	python3 scripts/check_netlist_sim.py scan --netlist $(CHECK_NETLIST) --chains-file $(CHECK_CHAINS) \
+		--log $(CHECK_OUT)/scan_shift.log; judged=$$?; \
 	test $$status -eq 0 || { echo "FAIL  the simulation ended with status $$status"; tail -5 $(CHECK_OUT)/scan_shift.log; }; \
 	test $$status -eq 0 -a $$judged -eq 0
 
@@ -227,14 +236,19 @@ check-drop-mbist: check-activity
 # SELF-TEST
 # Each check runs on a bad input made from the current inputs and must fail on it. A case passes only
 # when its input was made and the check printed a FAIL line and ended in failure.
-SELFTEST_CASES := scan-shift mbist mbist-fault svf svf-fault skew utilization hold-share chain-balance scan-wiring \
-	drop-mbist
+SELFTEST_CASES := scan-shift scan-description mbist mbist-fault svf svf-fault skew utilization hold-share chain-balance \
+	scan-wiring drop-mbist
 
 .PHONY: $(foreach case,$(SELFTEST_CASES),case-input-$(case))
 
 case-input-scan-shift: check-netlist
 	@mkdir -p $(CASES)
 	python3 tests/cases/netlist_edit.py scan-enable-stuck $(CHECK_NETLIST) $(CASES)/scan_enable_stuck.v
+
+case-input-scan-description:
+	@$(call need,$(CHECK_CHAINS))
+	@mkdir -p $(CASES)
+	python3 tests/cases/chains_edit.py flops-swapped $(CHECK_CHAINS) $(CASES)/flops_swapped.txt
 
 case-input-mbist: check-netlist
 	@mkdir -p $(CASES)
@@ -273,6 +287,8 @@ case_edit.chain-balance := chain-tail-moved
 case_edit.scan-wiring := chain-far-links
 
 case_check.scan-shift := check-scan-shift CHECK_NETLIST=$(CASES)/scan_enable_stuck.v CHECK_OUT=$(CASES)/scan_enable_stuck
+case_check.scan-description := check-scan-shift CHECK_CHAINS=$(CASES)/flops_swapped.txt CHECK_NETLIST=$(CHECK_NETLIST) \
+	CHECK_OUT=$(CASES)/flops_swapped
 case_check.mbist := check-mbist CHECK_NETLIST=$(CASES)/macro_bist_off.v CHECK_OUT=$(CASES)/macro_bist_off
 case_check.mbist-fault := check-mbist-fault CHECK_NETLIST=$(CASES)/fail_flag_stuck.v CHECK_OUT=$(CASES)/fail_flag_stuck
 case_check.svf := check-svf CHECK_NETLIST=$(CASES)/test_mode_stuck.v CHECK_OUT=$(CASES)/test_mode_stuck

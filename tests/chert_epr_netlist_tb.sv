@@ -147,20 +147,29 @@ module chert_epr_netlist_tb;
   endtask
 
   // SCAN SHIFT
-  // Every cycle a fresh random bit enters each chain, and scan_out is sampled before the next rising edge,
-  // so a chain of length L gives back the bit applied L cycles earlier. The checking script finds L.
+  // The chains are filled with 0 for fill_cycles, then the flush pattern enters every chain for
+  // shift_cycles, with scan_out sampled before each rising edge. After load_cycles of the pattern the
+  // chain watch reports every element, which is the pattern as loaded. The script predicts both from the
+  // chain description.
+  event chains_loaded;
+
   task automatic run_scan_shift();
+    int fill_cycles;
+    int load_cycles;
     int cycles;
-    int seed;
+    string pattern;
     logic [31:0] captured;
     logic [15:0] applied [];
     logic [15:0] seen [];
     string line;
+    if (!$value$plusargs("fill_cycles=%d", fill_cycles))
+      fill_cycles = 1200;
+    if (!$value$plusargs("load_cycles=%d", load_cycles))
+      load_cycles = 1200;
     if (!$value$plusargs("shift_cycles=%d", cycles))
-      cycles = 1200;
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    void'($urandom(seed));
+      cycles = 2400;
+    if (!$value$plusargs("pattern=%s", pattern))
+      pattern = "0011";
     applied = new[cycles];
     seen = new[cycles];
 
@@ -180,10 +189,18 @@ module chert_epr_netlist_tb;
     repeat (2) @(negedge tck);
 
     scan_en = 1;
+    scan_in = '0;
+    repeat (fill_cycles) @(negedge tck);
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge tck);
       seen[cycle] = scan_out;
-      applied[cycle] = 16'($urandom);
+      // The watch reads latches that open on this edge, so it waits for them to settle.
+      if (cycle == load_cycles) begin
+        #1;
+        -> chains_loaded;
+        #1;
+      end
+      applied[cycle] = {16{pattern[cycle % pattern.len()] == "1"}};
       scan_in = applied[cycle];
     end
     @(negedge tck);
@@ -199,7 +216,7 @@ module chert_epr_netlist_tb;
         line = {line, $sformatf("%b", seen[cycle][chain])};
       $display("SCAN_OUT %0d %s", chain, line);
     end
-    $display("SCAN_DONE cycles %0d tap_errors %0d", cycles, errors);
+    $display("SCAN_DONE fill %0d load %0d cycles %0d tap_errors %0d", fill_cycles, load_cycles, cycles, errors);
   endtask
 
   // MBIST
