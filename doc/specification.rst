@@ -408,15 +408,15 @@ therefore not be missed. The flag synchronizers are not cleared by a reset of
 one domain, so their reset value never stands in for an ack that was not
 given. Until its ack is set a half discards whatever is left in the FIFOs it
 reads. The ack of the half that stayed up falls one edge after its last write
-and the other half's ack rises no earlier than a cycle after its live, so at
-equal clock rates the last write pointer has crossed before the FIFO is
-judged empty.
+(in the TX line FIFO that is the edge that shows it), and the other
+half's ack rises no earlier than a cycle after its live, so at equal clock
+rates the last write pointer has crossed before the FIFO is judged empty.
 
 We keep the pointers over a one-domain reset rather than adding a stage to
 each pointer synchronizer (so that the reader would see the other side go
 down no later than a cleared pointer). Both are safe, but the deeper
 synchronizer adds a cycle to each crossing, which would take
-``rx_to_ready_cycles`` from 14 to 16 and ``in_to_data_cycles`` from 15 to 17
+``rx_to_ready_cycles`` from 14 to 16 and ``in_to_data_cycles`` from 16 to 18
 against the limit of 16. Each pointer is held in Gray code only, with the
 binary value decoded from it, so a reset that lands on an edge moving a
 pointer leaves either the old or the new value.
@@ -428,13 +428,22 @@ link reset this can include a whole packet whose last word was accepted in
 the last few cycles before the reset. The Interface names only cut packets
 as lost, so we propose that its Resets section say this too.
 
-One case is left open. A FIFO entry written at the very edge at which its
-writer's reset asserts may carry flags of half-cleared flops, and the reader
-can take it before its synchronizer shows the reset. The Gray pointer stays
-consistent, and the entry belongs to a packet that the reset cuts, but a TX
-line that reaches the port in those two cycles could end a packet without
-``tx_abort``. We accept this for a reset that falls inside the setup window
-of that one edge.
+A FIFO entry written at the edge at which its writer's reset asserts takes
+its data and enable from flops that are being cleared, so its flags can mix
+two lines. The write pointer survives the reset, and the reader sees the new
+pointer and the other half's fallen live flag through separate
+synchronizers, so it can take such an entry one cycle before it sees the
+reset. In the TX line FIFO that could end a cut packet at the port with
+``last`` and without ``tx_abort``. The TX line FIFO therefore shows each
+line to the link half one core cycle after writing it, and only while the
+core half is out of reset. A line not yet shown when the core reset asserts
+is taken back, so the link half only ever reads lines written before that
+edge. This adds one cycle to ``in_to_data_cycles``.
+
+The other four FIFOs still show each entry at the edge that writes it. A
+link reset that asserts at the edge of an RX line or IN request write can
+therefore still hand the core half one mixed entry in the cycle before it
+sees the reset.
 
 Memories and MBIST
 ------------------
@@ -773,13 +782,14 @@ bank write, or bank address to the bank's input register           1     1
 descriptor and flow-state update, or bank read and capture         1     1
 return to the column                                                     1
 ECC decode and line FIFO write                                           1
+line shown to the link half one cycle after its write                    1
 clock crossing back                                                3     3
 count update, or unpacking, and output register                    1     1
-total (limit 16)                                                   12    13
+total (limit 16)                                                   12    14
 =================================================================  ====  ====
 
 The SRAM endpoint map is on neither path, because each adapter keeps a flop
-copy of its endpoint-to-pipe binding. The two paths leave 4 and 3 cycles of
+copy of its endpoint-to-pipe binding. The two paths leave 4 and 2 cycles of
 margin. The testbench measures them as ``rx_to_ready_cycles`` and
 ``in_to_data_cycles``.
 

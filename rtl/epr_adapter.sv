@@ -189,6 +189,7 @@ module epr_adapter (
   epr_async_fifo #(.WIDTH(7), .DEPTH(SMALL_DEPTH)) u_event_fifo (
     .write_clk   (core_clk_tree),
     .write_rst_n (cross_core_rst_n),
+    .write_domain_rst_n (core_rst_n),
     .write_en    (event_valid & event_ready),
     .write_data  ({event_op, event_ep, event_in}),
     .write_full  (event_full),
@@ -232,6 +233,7 @@ module epr_adapter (
   epr_async_fifo #(.WIDTH(140), .DEPTH(RX_DEPTH)) u_rx_fifo (
     .write_clk   (link_clk_tree),
     .write_rst_n (cross_link_rst_n),
+    .write_domain_rst_n (link_rst_n),
     .write_en    (rx_line_write),
     .write_data  (rx_line_entry),
     .write_full  (),
@@ -255,9 +257,10 @@ module epr_adapter (
 
   assign tx_line_ready = link_up & ~tx_line_full;
 
-  epr_async_fifo #(.WIDTH(140), .DEPTH(TX_DEPTH)) u_tx_fifo (
+  epr_async_fifo #(.WIDTH(140), .DEPTH(TX_DEPTH), .CONFIRM_WRITES(1'b1)) u_tx_fifo (
     .write_clk   (core_clk_tree),
     .write_rst_n (cross_core_rst_n),
+    .write_domain_rst_n (core_rst_n),
     .write_en    (tx_line_valid & tx_line_ready),
     .write_data  ({tx_line_abort, tx_line_bytes, tx_line_last, tx_line_first, tx_line_ep, tx_line_data}),
     .write_full  (tx_line_full),
@@ -332,6 +335,7 @@ module epr_adapter (
   epr_async_fifo #(.WIDTH(4), .DEPTH(SMALL_DEPTH)) u_in_req_fifo (
     .write_clk   (link_clk_tree),
     .write_rst_n (cross_link_rst_n),
+    .write_domain_rst_n (link_rst_n),
     .write_en    (in_req_port_valid & link_side_up),
     .write_data  (in_req_port_ep),
     .write_full  (),
@@ -371,6 +375,7 @@ module epr_adapter (
   epr_async_fifo #(.WIDTH(5), .DEPTH(SMALL_DEPTH)) u_nrdy_fifo (
     .write_clk   (link_clk_tree),
     .write_rst_n (cross_link_rst_n),
+    .write_domain_rst_n (link_rst_n),
     .write_en    (nrdy_port_valid & link_side_up & ~nrdy_full),
     .write_data  ({nrdy_port_ep, nrdy_port_in}),
     .write_full  (nrdy_full),

@@ -1,10 +1,12 @@
 // Flop FIFO between two clock domains, with Gray-coded pointers.
 module epr_async_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 8  // power of two
+  parameter int DEPTH = 8,            // power of two
+  parameter bit CONFIRM_WRITES = 1'b0  // show a write to the reader one edge late
 ) (
   input  logic                   write_clk,
   input  logic                   write_rst_n,  // low only while both domains are in reset
+  input  logic                   write_domain_rst_n,  // the writer's own reset
   input  logic                   write_en,
   input  logic [WIDTH-1:0]       write_data,
   output logic                   write_full,
@@ -38,7 +40,8 @@ module epr_async_fifo #(
   // is held in Gray code alone, because a reset that lands on an edge moving
   // it then leaves the old or the new value and never a third.
   logic [WIDTH-1:0] memory [DEPTH];
-  logic [ABITS:0]   write_gray;
+  logic [ABITS:0]   write_gray;   // shown to the reader
+  logic [ABITS:0]   write_head;   // next entry to write
   logic [ABITS:0]   read_gray;
 
   // WRITE SIDE
@@ -53,23 +56,57 @@ module epr_async_fifo #(
     .q     (read_gray_sync)
   );
 
-  assign write_bin  = from_gray(write_gray);
+  assign write_bin  = from_gray(write_head);
   assign write_used = write_bin - from_gray(read_gray_sync);
   assign write_full = write_used[ABITS];
   assign write_push = write_en & ~write_full;
-
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      write_gray <= '0;
-    end else if (write_push) begin
-      write_gray <= to_gray(write_bin + (ABITS + 1)'(1));
-    end
-  end
 
   always_ff @(posedge write_clk) begin
     if (write_push) begin
       memory[write_bin[ABITS-1:0]] <= write_data;
     end
+  end
+
+  if (CONFIRM_WRITES) begin : g_confirm
+    // WRITE CONFIRMATION
+    // An entry written at the edge at which the writer's own reset asserts
+    // takes its data and enable from flops that are being cleared, so it can
+    // hold a mix of two lines. Each entry is therefore shown to the reader
+    // one edge after it is written, and only while the writer is out of
+    // reset. An entry not yet shown when that reset asserts is taken back.
+    logic write_live;  // low from the assertion of the writer's own reset
+
+    always_ff @(posedge write_clk or negedge write_domain_rst_n) begin
+      if (!write_domain_rst_n) begin
+        write_live <= 1'b0;
+      end else begin
+        write_live <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge write_clk or negedge write_rst_n) begin
+      if (!write_rst_n) begin
+        write_head <= '0;
+        write_gray <= '0;
+      end else if (!write_live) begin
+        write_head <= write_gray;
+      end else begin
+        write_gray <= write_head;
+        if (write_push) begin
+          write_head <= to_gray(write_bin + (ABITS + 1)'(1));
+        end
+      end
+    end
+  end else begin : g_direct
+    always_ff @(posedge write_clk or negedge write_rst_n) begin
+      if (!write_rst_n) begin
+        write_gray <= '0;
+      end else if (write_push) begin
+        write_gray <= to_gray(write_bin + (ABITS + 1)'(1));
+      end
+    end
+
+    assign write_head = write_gray;
   end
 
   // A write into a full FIFO is a fault of the writer's flow control.
