@@ -116,6 +116,7 @@ module epr_cfg #(
   logic              map_loaded;
   logic [1:0]        send_line;
   logic [1:0]        send_lines;
+  logic [1:0]        send_row;           // send_line, held inside the table
   logic [5:0]        answer_bytes;
   logic              own_tx;
   logic [15:0]       corrected_count;
@@ -570,11 +571,15 @@ module epr_cfg #(
     end
   end
 
+  // send_line passes the answer's last line only as own_tx falls, so row 3
+  // is never sent. It reads row 2, and no index leaves the 12-word table.
+  assign send_row = send_line[1] ? 2'd2 : send_line;
+
   always_comb begin
     if (own_tx) begin
       adapter_tx_valid = 1'b1;
       for (int word = 0; word < 4; word++) begin
-        adapter_tx_data[32 * word +: 32] = words[{send_line, 2'd0} + 4'(word)];
+        adapter_tx_data[32 * word +: 32] = words[{send_row, 2'd0} + 4'(word)];
       end
       adapter_tx_ep = 4'd15;
       adapter_tx_first = (send_line == 2'd0);
