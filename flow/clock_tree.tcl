@@ -3,7 +3,7 @@ source [file dirname [info script]]/open.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set_routing_layers -signal [join $signal_layers -]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 proc dbu {microns} { expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])} }
 
 # MACRO CLOCK PINS
@@ -17,9 +17,22 @@ foreach inst [$block getInsts] {
 puts "macros held out of the tree: [llength $macros]"
 
 # TREES
+# The builder's own rule is left off, since the trunk rule below covers every level above the leaves.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size \
-    {*}$cts_options
+    -apply_ndr none {*}$cts_options
 set_propagated_clock [all_clocks]
+
+# TRUNK RULE
+create_ndr -name clock_trunk -width $clock_rule -spacing $clock_rule
+set trunks 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK GATE_N}} }]
+    if {1 in $sinks} continue
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunks
+}
+puts "clock nets on the trunk rule: $trunks"
 estimate_parasitics -placement
 
 # MACRO BRANCH

@@ -3,7 +3,7 @@ set corners {slow fast}
 set tree_built 1
 source [file dirname [info script]]/open.tcl
 
-set_routing_layers -signal [join $signal_layers -]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # FILLER CELLS
 # Fill goes in ahead of the router, so that the wires respect the fill cells. Decap cells break Metal1 spacing.

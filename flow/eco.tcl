@@ -4,7 +4,7 @@ set tree_built 1
 source [file dirname [info script]]/open.tcl
 
 set block [ord::get_db_block]
-set_routing_layers -signal [join $signal_layers -]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # MODES
 # Only the shift constraints time the scan inputs' long wires to their first flops, so the ECO times the shift

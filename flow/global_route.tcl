@@ -4,7 +4,7 @@ set tree_built 1
 source [file dirname [info script]]/open.tcl
 
 # LAYERS
-set_routing_layers -signal [join $signal_layers -]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -62,6 +62,10 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 # No -max_skew: any bound gave a deeper core tree with 0.33 ns more latency at the same spread.
 set cts_options {}
+# Nets above the leaves go on Metal4 and Metal5 at twice the width and spacing. On the default rule the router
+# put them on Metal2 and Metal3 among signal wires, where coupling gave some twice their estimated capacitance.
+set clock_layers {Metal4 Metal5}
+set clock_rule {Metal1:Metal3 *1 Metal4:Metal5 *2}
 set macro_clock_pins {A_CLK A_BIST_CLK}
 set macro_clock_buffer sg13g2_buf_4
 set macro_lead 0.3
