@@ -4,6 +4,9 @@ source [file dirname [info script]]/open.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer resistance capacitance} $clock_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
 proc dbu {microns} { expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])} }
 
 # MACRO CLOCK PINS
