@@ -83,7 +83,8 @@ proc tree_parents {net} {
     return $parents
 }
 
-set buffer_master [$db findMaster $macro_clock_buffer]
+set buffer_master [$db findMaster [lindex $macro_buffer_sizes 0]]
+set tap_master [$db findMaster [lindex $macro_tap_sizes 0]]
 set index 0
 foreach macro $macros {
     set flops [capture_flops $macro]
@@ -107,21 +108,48 @@ foreach macro $macros {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 
-    set input [$buffer findITerm A]
+    # The branch hangs on the tree net through a tap buffer beside that net's driver, so the long wire to the
+    # macro loads the tap alone. Hung on the tree net directly, it made the registers below up to 0.11 ns later
+    # (run 046).
+    set tap [odb::dbInst_create $block $tap_master macro_tap_$index]
+    set feed [odb::dbNet_create $block macro_tap_${index}_net]
+    $feed setSigType CLOCK
+    [$tap findITerm X] connect $feed
+    [$buffer findITerm A] connect $feed
+    assign_ndr -ndr clock_trunk -net [$feed getName]
+    $tap setPlacementStatus PLACED
+
+    # Tree levels lie about 0.15 ns apart, so the sizes of both buffers are chosen with the net.
+    set input [$tap findITerm A]
     set best {}
     foreach net [tree_parents [[[lindex $flops 0] findITerm CLK] getNet]] {
         if {[load_count $net] >= $cts_cluster_size} continue
+        $tap setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
         $input connect $net
-        estimate_parasitics -placement
-        set lead [expr {$capture_time - [arrival [$macro findITerm A_CLK]]}]
+        set least {}
+        foreach tap_size $macro_tap_sizes {
+            $tap swapMaster [$db findMaster $tap_size]
+            foreach buffer_size $macro_buffer_sizes {
+                $buffer swapMaster [$db findMaster $buffer_size]
+                estimate_parasitics -placement
+                set lead [expr {$capture_time - [arrival [$macro findITerm A_CLK]]}]
+                if {![llength $best] || abs($lead - $macro_lead) < abs([lindex $best 1] - $macro_lead)} {
+                    set best [list $net $lead $tap_size $buffer_size]
+                }
+                if {![llength $least] || $lead < $least} { set least $lead }
+            }
+        }
         $input disconnect
-        if {![llength $best] || abs($lead - $macro_lead) < abs([lindex $best 1] - $macro_lead)} { set best [list $net $lead] }
-        if {$lead > $macro_lead} break
+        if {$least > $macro_lead} break
     }
     if {![llength $best]} { error "[$macro getName]: no tree net with room for the macro branch" }
-    lassign $best net lead
+    lassign $best net lead tap_size buffer_size
+    $tap swapMaster [$db findMaster $tap_size]
+    $buffer swapMaster [$db findMaster $buffer_size]
+    $tap setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
     $input connect $net
-    puts [format "macro %s: branch from %s, %.3f ns ahead of %d capture flops" [$macro getName] [$net getName] $lead [llength $flops]]
+    puts [format "macro %s: branch from %s through %s and %s, %.3f ns ahead of %d capture flops" [$macro getName] \
+        [$net getName] $tap_size $buffer_size $lead [llength $flops]]
     incr index
 }
 estimate_parasitics -placement

@@ -70,7 +70,8 @@ set clock_rule {Metal1:Metal3 *1 Metal4:Metal5 *2}
 # stage alone. The platform's values put a Metal5 trunk at half its extracted capacitance.
 set clock_layer_rc {Metal4 2.9e-4 1.66e-4 Metal5 3.85e-4 1.54e-4}
 set macro_clock_pins {A_CLK A_BIST_CLK}
-set macro_clock_buffer sg13g2_buf_4
+set macro_buffer_sizes {sg13g2_buf_4 sg13g2_buf_8}
+set macro_tap_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # The SRAM inputs keep at least 0.066 ns of hold at the fast corner with a lead of 0.3 (run 034), and 0.05 ns
 # less lead costs them about 0.02 ns there.
 set macro_lead 0.25
