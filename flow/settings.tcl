@@ -60,8 +60,10 @@ set reset_mux_master sg13g2_mux2_1
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
-# No -max_skew: any bound gave a deeper core tree with 0.33 ns more latency at the same spread.
-set cts_options {}
+# No -max_skew: any bound gave a deeper core tree with 0.33 ns more latency at the same spread. Trunks over
+# 1.5 mm made most of the routed spread that the estimates missed (run 047), so no tree net may span more than
+# 600 um.
+set cts_options {-distance_between_buffers 600}
 # Nets above the leaves go on Metal4 and Metal5 at twice the width and spacing. On the default rule the router
 # put them on Metal2 and Metal3 among signal wires, where coupling gave some twice their estimated capacitance.
 set clock_layers {Metal4 Metal5}
@@ -79,8 +81,9 @@ set macro_lead 0.25
 # REPAIR
 set setup_margin 0.0
 set hold_margin 0.1
-# The ECO aims past zero and keeps limits in hand, since its own reroute moves the wires again.
-set eco_setup_margin 0.05
+# The ECO aims past zero and keeps limits in hand, since its own reroute moves the wires again. Sign-off asks
+# +0.05 ns, and at 0.05 here run 047 ended at +0.056.
+set eco_setup_margin 0.1
 # An SRAM data input that the ECO left at +0.109 ns on its estimates read -0.008 ns at the fast corner once
 # extracted (run 030), so the ECO's hold repair aims further.
 set eco_hold_margin 0.15
