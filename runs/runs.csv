@@ -33,3 +33,7 @@ run,record,netlist,pipes,synth_cells,stage,func_wns_ns,func_tns_ns,mbist_wns_ns,
 032,021-outline-at-freeze.rst,rtl,32,97101,cts,,,,,,,,,,,
 033,021-outline-at-freeze.rst,rtl,32,97101,eco,0.029,0.000,0.029,2.981,2.981,0.043,,13457,2,,
 034,021-outline-at-freeze.rst,rtl,32,97101,eco,0.062,0.000,0.062,3.026,3.026,0.066,0.0983,12948,0,2060728,0.691
+045,027-core-skew.rst,rtl,32,97101,eco,0.373,0.000,0.373,3.145,3.145,0.084,0.0983,11944,0,2063626,0.692
+046,027-core-skew.rst,rtl,32,97101,route,-0.241,-0.815,-0.241,2.976,2.976,0.023,0.0983,13245,0,,
+047,027-core-skew.rst,rtl,32,97101,eco,0.056,0.000,0.056,2.837,2.837,0.079,0.0983,13072,0,2072772,0.695
+048,027-core-skew.rst,rtl,32,97101,eco,0.100,0.000,0.100,2.697,2.697,0.125,0.0983,22642,0,2071439,0.695
