@@ -10,6 +10,7 @@ DRAW_TOOL := openroad
 SYNTH = $(PIN) $(SYNTH_TOOL) tools/synth.tcl
 PNR = $(PIN) $(PNR_TOOL) -exit
 DRAW = QT_QPA_PLATFORM=offscreen $(DRAW_TOOL) -exit -no_init
+TIMER = $(PIN) $(DRAW_TOOL) -exit -no_init
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(DRAW_TOOL) -version
 
