@@ -24,7 +24,7 @@ export TOP PIPES THREADS RESULTS REPORTS FINAL
 export SDC := constraints/functional.sdc
 export NETLIST := $(RESULTS)/synth.v
 
-.PHONY: all synth floorplan place cts route eco final gds views signoff ci-flow ci-gate check-layout pictures doc-picture clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views views-readback signoff ci-flow ci-gate check-layout pictures doc-picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -107,9 +107,11 @@ $(REPORTS)/placed.png: $(RESULTS)/6_placed.odb scripts/layout_picture.tcl
 $(REPORTS)/routed.png: $(RESULTS)/11_routed.odb scripts/layout_picture.tcl
 	$(call run,DEF=$(RESULTS)/11_routed.def ROUTED=1 IMAGE=$@ WIDTH=800 $(DRAW) scripts/layout_picture.tcl,picture_routed)
 
-# The README's picture is the final layout at the README's width, and is committed.
+# The README's pictures are the final layout at the README's width, the units and the wires, and are
+# committed. The legend is written with ImageMagick.
 doc-picture: $(RESULTS)/12_eco.odb scripts/layout_picture.tcl
-	$(call run,DEF=$(RESULTS)/12_eco.def ROUTED=1 IMAGE=doc/layout.png WIDTH=560 $(DRAW) scripts/layout_picture.tcl,picture_doc)
+	$(call run,DEF=$(RESULTS)/12_eco.def IMAGE=doc/layout.png WIDTH=560 $(DRAW) scripts/layout_picture.tcl,picture_doc)
+	$(call run,DEF=$(RESULTS)/12_eco.def ROUTED=1 IMAGE=doc/layout_routed.png WIDTH=560 $(DRAW) scripts/layout_picture.tcl,picture_doc_routed)
 
 # CLOCK TREES AND REPAIR
 cts: $(RESULTS)/9_shift_hold.odb $(foreach mode,$(MODES),$(REPORTS)/cts_$(mode).rpt)
@@ -189,20 +191,82 @@ gds: $(FINAL)/final.gds
 $(FINAL)/final.gds: $(FINAL)/final.def flow/merge_gds.py
 	$(call run,$(KLAYOUT_PYTHON) flow/merge_gds.py --settings flow/settings.tcl --def $< --top $(TOP) --out $@,gds)
 
-VIEWS := $(FINAL)/$(TOP).lef $(FINAL)/$(TOP)_chains.txt $(FINAL)/$(TOP)_slow.lib $(FINAL)/$(TOP)_fast.lib \
-	$(foreach mode,$(MODES),$(FINAL)/$(TOP)_$(mode).sdc)
+# One timing view for each mode and corner. The mbist constraints equal func's, so the func view serves both.
+VIEW_MODES := func shift capture
+VIEW_CORNERS := slow fast
+LIBERTY_VIEWS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(TOP)_$(mode)_$(corner).lib))
+VIEWS := $(FINAL)/$(TOP).lef $(FINAL)/$(TOP)_chains.txt $(LIBERTY_VIEWS) $(foreach mode,$(MODES),$(FINAL)/$(TOP)_$(mode).sdc) \
+	$(FINAL)/final.v $(foreach corner,$(VIEW_CORNERS),$(FINAL)/final_$(corner).spef)
 views: $(VIEWS) $(FINAL)/final.gds
+	@ls -l $^
 
-$(FINAL)/$(TOP).lef: $(FINAL)/final.def flow/views.tcl
+$(FINAL)/final.v $(foreach corner,$(VIEW_CORNERS),$(FINAL)/final_$(corner).spef): $(FINAL)/final.def
+
+$(FINAL)/$(TOP).lef: $(FINAL)/final.def flow/views.tcl flow/abstract_lef.py
 	$(call run,VIEW=abstract $(PNR) flow/views.tcl,view_abstract)
+	python3 flow/abstract_lef.py --raw $(RESULTS)/abstract.lef --ports $(RESULTS)/abstract_ports.txt \
+		--settings flow/settings.tcl --out $@
 
 $(FINAL)/$(TOP)_chains.txt: $(FINAL)/$(TOP).lef
 
-$(FINAL)/$(TOP)_%.lib: $(FINAL)/final.def flow/views.tcl
-	$(call run,VIEW=liberty CORNER=$* $(PNR) flow/views.tcl,view_$*)
+# The functional view leaves out two exceptions that the writer misreads or drops. The resets are
+# asynchronous there, and their only bound is the block's own, which leaves the clock latency out: the
+# writer made it setup checks from the clock pin, 2.9 ns looser than the bound. The scan outputs are false
+# from core_clk and link_clk, an exception with -to, which the writer leaves out.
+VIEW_DROPS.func := --drop 'core_rst_n,link_rst_n,trst_n:*' --drop 'scan_out*:core_clk,link_clk'
+
+$(LIBERTY_VIEWS): $(FINAL)/$(TOP)_%.lib: $(FINAL)/final.def flow/views.tcl flow/liberty_view.py
+	$(call run,VIEW=liberty MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(PNR) flow/views.tcl,view_$*)
+	python3 flow/liberty_view.py --raw $(RESULTS)/$(TOP)_$*.lib --derates constraints/environment.sdc \
+		--checks $(RESULTS)/$(TOP)_$*_checks.txt $(VIEW_DROPS.$(word 1,$(subst _, ,$*))) --out $@
 
 $(FINAL)/$(TOP)_%.sdc: $(FINAL)/final.def flow/views.tcl
 	$(call run,VIEW=sdc MODE=$* $(PNR) flow/views.tcl,view_$*)
+
+# VIEW READ-BACK
+# Each timing view is read as the top reads it, in a stand-in top at its corner, and its port arcs are held
+# to the block's own timing of the same ports on the final netlist and SPEF, in the same mode. An arc
+# differs when the two are apart by more than the larger of 10 ps and 2%, or when only one side has it.
+# READBACK_VIEWS names another folder of Liberty views, for a bad input.
+READBACK ?= build/readback
+READBACK_VIEWS ?= $(FINAL)
+READBACK_MODES ?= func mbist shift capture
+READBACK_CORNERS ?= $(VIEW_CORNERS)
+readback_view = $(if $(filter mbist,$(1)),func,$(1))
+readback_runs = $(foreach mode,$(READBACK_MODES),$(foreach corner,$(READBACK_CORNERS),$(mode)_$(corner)))
+
+.PHONY: views-readback views-readback-selftest $(foreach run,$(readback_runs),readback-$(run))
+# A run that stops leaves no arcs, which the comparison counts as a fault, so the verdict is always printed.
+views-readback:
+	@status=0; $(MAKE) --no-print-directory -k $(foreach run,$(readback_runs),readback-$(run)) || status=1; \
+	python3 scripts/readback_compare.py $(foreach run,$(readback_runs),--run $(subst _,:,$(run)):$(READBACK)/$(run)) \
+		--limit-ps 10 --limit-pct 2 --table $(READBACK)/arcs.tsv || status=1; \
+	exit $$status
+
+$(foreach run,$(readback_runs),readback-$(run)): readback-%:
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); out=$(READBACK)/$*; mkdir -p $$out; \
+	lib=$(READBACK_VIEWS)/$(TOP)_$(call readback_view,$(word 1,$(subst _, ,$*)))_$$corner.lib; \
+	for input in $$lib $(FINAL)/$(TOP).lef $(FINAL)/$(TOP)_$$mode.sdc $(FINAL)/final.v $(FINAL)/final_$$corner.spef; do \
+		test -f $$input || { echo "FAIL  missing input $$input"; exit 1; }; done; \
+	rm -f $$out/top_arcs.txt $$out/block_arcs.txt; \
+	BLOCK_LEF=$(FINAL)/$(TOP).lef BLOCK_LIB=$$lib MODE_SDC=$(FINAL)/$(TOP)_$$mode.sdc CORNER=$$corner OUT_DIR=$$out \
+		$(TIMER) scripts/readback_top.tcl > $$out/top.log 2>&1 || { echo "FAIL  $*: the top's reading stopped"; tail -5 $$out/top.log; exit 1; }; \
+	MODE=$$mode CORNER=$$corner OUT_DIR=$$out $(PNR) scripts/readback_block.tcl > $$out/block.log 2>&1 \
+		|| { echo "FAIL  $*: the block's timing stopped"; tail -5 $$out/block.log; exit 1; }; \
+	echo "$*: $$(tail -1 $$out/top.log), $$(tail -1 $$out/block.log)"
+
+# The read-back must fail on a slow functional view whose clock-to-output tables on hu_erdy_in are 50 ps late.
+views-readback-selftest:
+	@mkdir -p build/readback_case/views
+	@python3 tests/cases/liberty_edit.py --pin hu_erdy_in --add-ns 0.05 $(FINAL)/$(TOP)_func_slow.lib \
+		build/readback_case/views/$(TOP)_func_slow.lib
+	@if $(MAKE) --no-print-directory views-readback READBACK=build/readback_case READBACK_VIEWS=build/readback_case/views \
+		READBACK_MODES=func READBACK_CORNERS=slow > build/readback_case/readback.log 2>&1; then \
+		echo "views-readback-selftest: FAIL, the read-back passed its bad input"; exit 1; fi; \
+	if grep -q '^views-readback: FAIL' build/readback_case/readback.log; then \
+		grep '^FAIL  ' build/readback_case/readback.log | head -5; \
+		echo "views-readback-selftest: PASS, the read-back failed on its bad input"; \
+	else echo "views-readback-selftest: FAIL, the read-back stopped without its verdict"; tail -5 build/readback_case/readback.log; exit 1; fi
 
 # SIGN-OFF AND CI
 # The CI's share of the flow: the layout through detailed routing and the ECO on it, held to its checks and to

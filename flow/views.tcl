@@ -6,6 +6,7 @@ switch $view {
         # Each corner's view comes from a session of its own, since with two corners loaded the fast view takes
         # the slow clock to output. The view leaves the inputs' driver to the top level, which would otherwise
         # see it twice in every arc.
+        set ::env(SDC) constraints/$::env(MODE).sdc
         set corners $::env(CORNER)
         set tree_built 1
         rename set_driving_cell {}
@@ -81,14 +82,89 @@ proc write_chains {path} {
     close $file
 }
 
+# PORT CELLS
+# The cell pins on each signal port's net, for the abstract's antenna figures: the gates that an input
+# reaches and the driver of an output.
+proc write_port_cells {path} {
+    set file [open $path w]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL"} continue
+        set pins {}
+        foreach iterm [[$bterm getNet] getITerms] {
+            lappend pins "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]/[$iterm getIoType]"
+        }
+        puts $file "[$bterm getName] [$bterm getIoType] [join $pins]"
+    }
+    close $file
+}
+
+# HEAVY INPUTS
+# The writer's check tables leave out most of the slew lost along an input's net. On tdi, whose net carries
+# 0.46 pF to its buffer, setup came out 54 ps looser than the block's own timing at a 0.64 ns slew and
+# 165 ps at 1.25 ns. The check tables of every input over 0.1 pF are therefore measured again at each of
+# their indices, with the input at 0 against its clock and no uncertainty, as the writer takes them.
+proc measure_heavy_inputs {library path} {
+    set file [open $library]
+    set text [read $file]
+    close $file
+    set templates [dict create]
+    foreach {- name first second} [regexp -all -inline \
+        {lu_table_template\((\w+)\) \{\s*variable_1 : related_pin_transition;\s*variable_2 : constrained_pin_transition;\s*index_1\("([^"]+)"\);\s*index_2\("([^"]+)"\);} $text] {
+        dict set templates $name [list [split $first ,] [split $second ,]]
+    }
+    set_clock_uncertainty 0 [all_clocks]
+    set counts {-group_path_count 8 -endpoint_path_count 8}
+    set out [open $path w]
+    foreach {- pin capacitance} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : input;\s*capacitance : ([\d.]+);} $text] {
+        if {$capacitance <= 0.1} continue
+        set start [string first "pin(\"$pin\")" $text]
+        set end [string first "\n    pin(" $text [expr {$start + 1}]]
+        if {$end < 0} { set end [string length $text] }
+        set groups [regexp -all -inline {related_pin : "(\w+)";\s*timing_type : (setup|hold)_rising;\s*rise_constraint\((\w+)\)} \
+            [string range $text $start $end]]
+        foreach {- clock check template} $groups {
+            lassign [dict get $templates $template] clock_slews data_slews
+            set clock_port [get_ports [get_property [get_clocks $clock] sources]]
+            set port [get_ports $pin]
+            unset_input_delay -clock $clock $port
+            set_input_delay 0 -clock $clock $port
+            set delay [expr {$check eq "setup" ? "max" : "min"}]
+            foreach edge {rise fall} { set table($edge) {} }
+            foreach clock_slew $clock_slews {
+                set_input_transition $clock_slew $clock_port
+                foreach edge {rise fall} { set row($edge) {} }
+                foreach data_slew $data_slews {
+                    set_input_transition $data_slew $port
+                    foreach edge {rise fall} {
+                        set values {}
+                        foreach path_end [find_timing_paths -${edge}_from $port -to [get_clocks $clock] -path_delay $delay {*}$counts] {
+                            set slack [expr {[$path_end slack] * 1e9}]
+                            set edge_time [expr {[$path_end target_clk_time] * 1e9}]
+                            lappend values [expr {$check eq "setup" ? $edge_time - $slack : -$slack - $edge_time}]
+                        }
+                        if {![llength $values]} { error "$pin: no $check path from $edge at slews $clock_slew, $data_slew" }
+                        lappend row($edge) [format %.5f [tcl::mathfunc::max {*}$values]]
+                    }
+                }
+                foreach edge {rise fall} { lappend table($edge) [join $row($edge) ,] }
+            }
+            foreach edge {rise fall} { puts $out "$pin $clock $check $edge [join $table($edge) { }]" }
+        }
+    }
+    close $out
+}
+
 switch $view {
     abstract {
-        write_abstract_lef -bloat_occupied_layers $final/$::env(TOP).lef
+        write_abstract_lef -bloat_occupied_layers $::env(RESULTS)/abstract.lef
+        write_port_cells $::env(RESULTS)/abstract_ports.txt
         write_chains $final/$::env(TOP)_chains.txt
     }
     liberty {
         read_spef $final/final_$::env(CORNER).spef
-        write_timing_model -library_name $::env(TOP)_$::env(CORNER) -cell_name $::env(TOP) $final/$::env(TOP)_$::env(CORNER).lib
+        set view $::env(TOP)_$::env(MODE)_$::env(CORNER)
+        write_timing_model -library_name $view -cell_name $::env(TOP) $::env(RESULTS)/$view.lib
+        measure_heavy_inputs $::env(RESULTS)/$view.lib $::env(RESULTS)/${view}_checks.txt
     }
     sdc {
         write_sdc -map_hpins $final/$::env(TOP)_$::env(MODE).sdc
