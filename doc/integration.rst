@@ -20,7 +20,8 @@ Outline and keep-out
   block's rectangle by design, and the chip's placement must allow that
   overlap at this corner alone.
 - The block routes its signals on Metal1 to Metal5 and its grid on Metal5 and
-  TopMetal1. TopMetal2 is free over the whole block for the chip's straps.
+  TopMetal1. The LEF obstructs Metal1 to TopMetal1 over the outline less the
+  keep-out, so TopMetal2 is free over the whole block for the chip's straps.
   Apart from the PLL and its wiring in the keep-out, nothing else of the chip
   may enter the outline below TopMetal2.
 
@@ -39,8 +40,29 @@ south   ``link_clk``, ``link_rst_n``, ``tck``, ``tms``,         40     Metal4  j
         ``scan_in[15:0]``, ``scan_out[15:0]``
 ======  ======================================================  =====  ======  ===================================
 
-Exact pin positions are in the LEF. The controllers' pins should follow the
-same order, so that the nets run straight across the abutment.
+On the west and east edges the pins are 0.2 um wide on Metal3, at a 2.1 um
+pitch, in three groups. Within a group the signals follow in name order from
+south to north, and each bus rises from bit 0 at its south end:
+
+==========  ==============================================================  ===================  ===================
+group       pins, south to north (``ph_`` or ``hu_`` before each)           west, y (um)         east, y (um)
+==========  ==============================================================  ===================  ===================
+RX          ``rx_abort``, ``rx_bytes[2:0]``, ``rx_data[31:0]``,             631.68 to 721.98     484.68 to 574.98
+            ``rx_ep[3:0]``, ``rx_first``, ``rx_last``, ``rx_ready``,
+            ``rx_valid``
+endpoints   ``erdy_ep[3:0]``, ``erdy_in``, ``erdy_ready``, ``erdy_valid``,  1,167.18 to          658.98 to 763.98
+            ``in_ready[15:0]``, ``in_req_ep[3:0]``, ``in_req_ready``,       1,272.18
+            ``in_req_valid``, ``nrdy_ep[3:0]``, ``nrdy_in``,
+            ``nrdy_valid``, ``out_ready[15:0]``
+TX          ``tx_abort``, ``tx_bytes[2:0]``, ``tx_data[31:0]``,             1,545.18 to          1,526.28 to
+            ``tx_ep[3:0]``, ``tx_first``, ``tx_last``, ``tx_ready``,        1,635.48             1,616.58
+            ``tx_valid``
+==========  ==============================================================  ===================  ===================
+
+The figures are pin centres. The controllers' pins must follow the same order
+at the same pitch, so that the nets run straight across the abutment. The
+north and south pins are not in name order (the scan pins are spread around
+``link_clk`` and ``tck``). Their exact positions are in the LEF.
 
 Supply
 ------
@@ -50,14 +72,28 @@ inside the block, so the chip sees no third rail. Each rail has six taps,
 three on the north edge and three on the south edge, on TopMetal1 bars that
 join all of that rail's straps. The south taps lie east of the keep-out. The
 chip's TopMetal2 straps along the north and south edges must land on every
-tap with a full via array. Tap positions are in the LEF.
+tap with a full via array. Every tap is 30 x 12 um:
+
+=====  =====  ========================================  ================
+rail   edge   west edges of the three taps (um)         y (um)
+=====  =====  ========================================  ================
+VDD    north  433.08, 1,268.76, 2,104.44                1,918.73 to 1,930.73
+VSS    north  433.08, 1,268.76, 2,104.44                1,932.70 to 1,944.70
+VDD    south  742.88, 1,454.64, 2,166.40                15.97 to 27.97
+VSS    south  742.88, 1,454.64, 2,166.40                2.00 to 14.00
+=====  =====  ========================================  ================
 
 The four-stream workload draws 150 mW at 1.2 V on run 034's layout (typical
 corner, sign-off run S6), and each MBIST group about 143 mW by the project's
 drop check on the same layout. At 1.25 times the larger load a rail carries
-about 156 mA, some 26 mA a tap. The block's static drop is held to 2% of the
-supply at that load, counted from its taps. The chip's own drop down to the
-taps adds to it and is the chip's share of the budget.
+about 156 mA, some 26 mA a tap.
+
+The block's share of the static drop is 1.6% of the supply at each load's own
+power, counted from its taps, which is 2% at 1.25 times the load (19.2 mV
+and 24 mV at 1.2 V). Against 2% at 1.25 times, run 034 has VDD 0.53% and VSS
+0.62% under the workload (sign-off run S6), and 1.36% and 1.67% under MBIST
+group A (the project's drop check). The chip's own drop down to the taps
+comes on top of the block's share.
 
 Clocks
 ------
@@ -74,13 +110,23 @@ The three clocks are asynchronous to each other, and every crossing is
 synchronized inside the block. The block builds its own trees. Their
 insertion delays are carried in the Liberty views, and port budgets count
 from the mean arrival at the port registers, so the controllers, which share
-``link_clk``, must be timed against those views.
+``link_clk``, must be timed against those views. ``tdo`` changes on the
+falling edge of ``tck``.
 
 The resets ``core_rst_n``, ``link_rst_n`` and ``trst_n`` are active low and may
 be asserted and released at any time. The block synchronizes their release
-itself. At power-up all three must be asserted together. ``core_rst_n`` must
-be pulsed after MBIST and after the block leaves scan mode, before functional
-use.
+itself, and bounds their path to the first flops to 8 ns inside. The
+functional views therefore give the resets no arc, and the chip need not
+time them against a clock. In ``shift`` and ``capture`` the tester drives
+them on ``tck`` like any other input, and the test views time them so.
+
+The reset sequence is:
+
+#. At power-up, assert all three resets together.
+#. Release them in any order. Each domain leaves reset through its own
+   synchronizer, and the two halves of every crossing restart together.
+#. Pulse ``core_rst_n`` after MBIST and after the block leaves scan mode,
+   before functional use.
 
 Boundary conditions
 -------------------
@@ -120,29 +166,83 @@ mode         contents
 Every timing exception in these files carries its reason beside it. There is
 no false path across a whole clock group.
 
+Each mode is timed at the chip with these files:
+
+===========  =========================  ================================================
+mode         SDC                        Liberty, slow and fast
+===========  =========================  ================================================
+``func``     ``chert_epr_func.sdc``     ``chert_epr_func_slow.lib``, ``_func_fast.lib``
+``mbist``    ``chert_epr_mbist.sdc``    the ``func`` views, since both modes have the
+                                        same constraints
+``shift``    ``chert_epr_shift.sdc``    ``chert_epr_shift_slow.lib``, ``_shift_fast.lib``
+``capture``  ``chert_epr_capture.sdc``  ``chert_epr_capture_slow.lib``,
+                                        ``_capture_fast.lib``
+===========  =========================  ================================================
+
+The views hold the block's own 5% derates in every arc and no uncertainty.
+The chip adds its uncertainty as usual, but must not derate the block's
+arcs again (a derate of 1.0 on the block's instance). The views were written
+without a driving cell, so the chip's own drivers set the input slews. In
+the ``func`` view the scan outputs have no arc, since they carry no data
+outside scan. The ``shift`` and ``capture`` views time every port on ``tck``.
+
 Hand-off views
 --------------
 
-==============  ======================================================================
-view            contents
-==============  ======================================================================
-GDS             the routed layout, merged with the kit's cells and SRAMs
-LEF             the abstract: outline, keep-out cut-out, pins, supply taps,
-                obstructions on Metal1 to TopMetal1
-Liberty         timing views at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
-                corners, for the ``func`` mode
-netlist         the final Verilog netlist, with the scan chains stitched
-SPEF            parasitics of the routed block, at the slow and fast corners
-SDC             one file for each mode, as above
-chains          each chain's scan-in and scan-out bit, length and ordered flops, with
-                the lockup latches
-BIST            groups, fail-flag numbering and cycle count, in Memory BIST below
-==============  ======================================================================
+=======  ==============================  ==================================================
+view     file                            contents
+=======  ==============================  ==================================================
+GDS      ``final.gds``                   the routed layout, merged with the kit's cells and
+                                         SRAMs
+LEF      ``chert_epr.lef``               the abstract: outline, pins, supply taps,
+                                         obstructions on Metal1 to TopMetal1 with the
+                                         keep-out cut out, antenna figures on every
+                                         signal pin
+Liberty  ``chert_epr_MODE_CORNER.lib``   timing views of ``func``, ``shift`` and
+                                         ``capture`` at the slow (1.08 V, 125 C) and fast
+                                         (1.32 V, -40 C) corners
+netlist  ``final.v``                     the final Verilog netlist, with the scan chains
+                                         stitched
+SPEF     ``final_slow.spef``,            parasitics of the routed block at each corner
+         ``final_fast.spef``
+SDC      ``chert_epr_MODE.sdc``          one file for each of the four modes, as above
+chains   ``chert_epr_chains.txt``        each chain's scan-in and scan-out bit, length and
+                                         flops in shift order, with the lockup latches
+=======  ==============================  ==================================================
 
 ``make views`` builds every view from a clean checkout. It runs the flow to
-the routed layout where that is not yet built, then writes the views into
-``build/chert_epr/``. Figures in the views that rest on the SRAMs' abstract
-views are estimates.
+the routed layout where that is not yet built, writes the views into
+``build/chert_epr/`` and lists them. ``make views-readback`` reads each
+timing view as the chip would, in a stand-in top of kit buffers at its
+corner, and compares its setup, hold and clock-to-output arcs with the
+block's own timing of the same ports on the final netlist and SPEF. Figures
+in the views that rest on the SRAMs' abstract views are estimates.
+
+Antenna data
+------------
+
+Each signal pin in the LEF carries the antenna figure of the cell behind
+it, taken from the kit's cell LEF: an input the gate area of its port
+buffer's input (``ANTENNAMODEL OXIDE1``, ``ANTENNAGATEAREA``), and an output
+the diffusion area of the buffer that drives it (``ANTENNADIFFAREA``). With
+these the chip can check the antenna rule on every net that crosses the
+block's edge.
+
+==================================================  ======================  =============
+pins                                                cell behind the pin     area (um2)
+==================================================  ======================  =============
+every output (195)                                  ``sg13g2_buf_1``, X     0.7086 diff.
+data and control inputs (143, with ``tdi``,         ``sg13g2_buf_1``, A     0.1807 gate
+``tms`` and ``core_rst_n``)
+``core_clk``, ``link_clk``, ``tck``                 ``sg13g2_buf_16``, A    1.4508 gate
+``trst_n``                                          ``sg13g2_buf_8``, A     0.7254 gate
+``link_rst_n``                                      ``sg13g2_buf_2``, A     0.3146 gate
+``scan_en`` (also an antenna diode)                 ``sg13g2_buf_4``, A     0.2132 gate
+==================================================  ======================  =============
+
+The LEF gives no metal area of the block's own wiring on these nets, so the
+chip's check counts its own metal alone. The block's side of every net
+passed the kit's antenna deck in sign-off run S6.
 
 Fill and density
 ----------------
@@ -157,6 +257,10 @@ Test program
 The test program reaches the block through its own TAP and scan pins. The TAP
 follows IEEE 1149.1, with a 4-bit IR that captures 0001. Registers shift least
 significant bit first.
+
+The hand-off's chain description (``chert_epr_chains.txt``) gives each
+chain's ports, length and flops in shift order. The MBIST and TAP sequences
+are given below as steps. The hand-off holds no SVF file of them yet.
 
 ======  ================  ======  ==========================================================
 IR      register          length  use
