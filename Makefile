@@ -226,7 +226,8 @@ $(FINAL)/$(TOP)_%.sdc: $(FINAL)/final.def flow/views.tcl
 # VIEW READ-BACK
 # Each timing view is read as the top reads it, in a stand-in top at its corner, and its port arcs are held
 # to the block's own timing of the same ports on the final netlist and SPEF, in the same mode. An arc
-# differs when the two are apart by more than the larger of 10 ps and 2%, or when only one side has it.
+# differs when the two are apart by more than 10 ps or 2%, or when only one side has it. The 2% limit is
+# held at 1 ps at least, which setup margins within a few ps of zero need.
 # READBACK_VIEWS names another folder of Liberty views, for a bad input.
 READBACK ?= build/readback
 READBACK_VIEWS ?= $(FINAL)
@@ -240,7 +241,7 @@ readback_runs = $(foreach mode,$(READBACK_MODES),$(foreach corner,$(READBACK_COR
 views-readback:
 	@status=0; $(MAKE) --no-print-directory -k $(foreach run,$(readback_runs),readback-$(run)) || status=1; \
 	python3 scripts/readback_compare.py $(foreach run,$(readback_runs),--run $(subst _,:,$(run)):$(READBACK)/$(run)) \
-		--limit-ps 10 --limit-pct 2 --table $(READBACK)/arcs.tsv || status=1; \
+		--limit-ps 10 --limit-pct 2 --floor-ps 1 --table $(READBACK)/arcs.tsv || status=1; \
 	exit $$status
 
 $(foreach run,$(readback_runs),readback-$(run)): readback-%:

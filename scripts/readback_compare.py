@@ -22,12 +22,14 @@ def main():
     parser.add_argument("--run", action="append", required=True, metavar="MODE:CORNER:DIR")
     parser.add_argument("--limit-ps", type=float, default=10.0)
     parser.add_argument("--limit-pct", type=float, default=2.0)
+    parser.add_argument("--floor-ps", type=float, default=1.0)
     parser.add_argument("--table", required=True)
     args = parser.parse_args()
 
-    # An arc differs when view and block are apart by more than the larger of the two limits, or when one
-    # side has an arc that the other lacks. An input whose only bound is the block's own maximum delay, which
-    # leaves the clock latency out, has no port arc to compare, and the view must give it none.
+    # An arc differs when view and block are apart by more than either limit, or when one side has an arc
+    # that the other lacks. Two per cent of a margin near zero is less than the two timers agree to, so the
+    # relative limit never goes below the floor. An input whose only bound is the block's own maximum delay,
+    # which leaves the clock latency out, has no port arc to compare, and the view must give it none.
     rows, faults = [], []
     with open(args.table, "w") as table:
         table.write("mode\tcorner\tkind\tport\tclock\tedge\tblock_ns\tview_ns\tdifference_ps\tverdict\n")
@@ -56,7 +58,7 @@ def main():
                     difference = None
                 else:
                     difference = (theirs - ours) * 1000.0
-                    limit = max(args.limit_ps, abs(ours) * args.limit_pct * 10.0)
+                    limit = min(args.limit_ps, max(abs(ours) * args.limit_pct * 10.0, args.floor_ps))
                     verdict = "over" if abs(difference) > limit else "ok"
                 entry = summary[kind]
                 entry[0] += 1
