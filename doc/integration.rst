@@ -215,8 +215,13 @@ the routed layout where that is not yet built, writes the views into
 ``build/chert_epr/`` and lists them. ``make views-readback`` reads each
 timing view as the chip would, in a stand-in top of kit buffers at its
 corner, and compares its setup, hold and clock-to-output arcs with the
-block's own timing of the same ports on the final netlist and SPEF. Figures
-in the views that rest on the SRAMs' abstract views are estimates.
+block's own timing of the same ports on the final netlist and SPEF. On run
+034 every arc agrees within 10 ps or 2% in all four modes at both corners.
+Figures in the views that rest on the SRAMs' abstract views are estimates.
+
+``tdi`` presents 0.46 pF, far more than any other input, because its buffer
+stands about 0.9 mm north of the pin. An ``sg13g2_buf_4`` gives it a 0.74 ns slew at the
+slow corner, which its setup and hold tables cover.
 
 Antenna data
 ------------
