@@ -63,8 +63,9 @@ Four faults lay behind them.
   false from ``core_clk`` and ``link_clk`` in the functional modes, had 16
   clock-to-output arcs in the ``func`` view that the block does not time. The
   ``func`` view now leaves them out.
-- ``tdi`` carries 0.46 pF from its pin to its buffer, far more than any other
-  input (the next is ``link_clk`` at 0.074 pF). With ``sg13g2_buf_4`` driving
+- ``tdi`` carries 0.46 pF from its pin to its buffer, a repair buffer about
+  0.9 mm north of the pin, far more than any other input (the next is
+  ``link_clk`` at 0.074 pF). With ``sg13g2_buf_4`` driving
   it, the pin sees a 0.74 ns slew, and the writer's setup tables undercount
   the slew lost along that net. Setup read 72 ps looser than the block's own
   timing at the slow corner and 11 ps at the fast one. Measured at the table's
