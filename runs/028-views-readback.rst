@@ -139,7 +139,7 @@ Sizes and SHA-256 of the views in ``build/chert_epr/`` after the last ``make vie
 ==============================  ===========  ================================================================
 file                            bytes        SHA-256
 ==============================  ===========  ================================================================
-``final.gds``                   162,992,248  0a6e960fe111aa0df6c008d6e7a87146bc5153fe3fdeed2fb334b708783a80b6
+``final.gds``                   162,992,248  d82e86cd804ce15a07907f10586af816a26f00a9340bf909e6df3edbd68bc762
 ``chert_epr.lef``                    70,639  04c82feff6009a7e4bbcbf0499a19e0c90cd315a4c7302824385f8e4f96b9bd6
 ``chert_epr_func_slow.lib``       1,017,198  a44bcc581c2060d1df87a1f55d7de33d9157de6135f5eda0123e95514d06fa7e
 ``chert_epr_func_fast.lib``       1,017,306  6284cd346b450e3b895a385f230070786759f41404b78af74fe403fbe62fa9fd
@@ -159,8 +159,14 @@ file                            bytes        SHA-256
 
 The netlist and both SPEF files are those of run 034's final stage,
 untouched, and the chain description came out byte for byte as before. The
-``func`` and ``mbist`` SDC files are equal. The GDS was merged again from the
-same DEF, since the checkout's merge script is newer than the earlier copy.
+``func`` and ``mbist`` SDC files are equal.
+
+``make views`` was then run again from a clean export of commit f72d41e,
+with its ``build/`` linked to the same build. No flow stage ran, since every
+stamp matched, and every view came out byte for byte as in the table, the
+GDS aside. The GDS is merged afresh whenever the checkout is newer, and
+carries its write time: both merges gave 162,992,248 bytes, and the digest
+above is the second one's. Neither was compared with S6's copy.
 
 What failed or went unchecked
 -----------------------------
@@ -185,8 +191,8 @@ What failed or went unchecked
 - ``tdi``'s 0.46 pF input net is left as it is. It meets its limits in
   sign-off, but a buffer at the pin would make the view less sensitive to the
   chip's driver.
-- The GDS was merged again from the same DEF and has the same size. It was
-  not compared with S6's copy.
+- The GDS was merged again from the same DEF, twice, with the same size. No
+  layout comparison (XOR) was run between the merges or against S6's copy.
 - No sign-off check was run on the new views, and ``make checks`` was not
   run again, since the layout did not change.
 - The picture's units come from the cell names, and cells without one from
