@@ -263,9 +263,31 @@ The test program reaches the block through its own TAP and scan pins. The TAP
 follows IEEE 1149.1, with a 4-bit IR that captures 0001. Registers shift least
 significant bit first.
 
-The hand-off's chain description (``chert_epr_chains.txt``) gives each
-chain's ports, length and flops in shift order. The MBIST and TAP sequences
-are given below as steps. The hand-off holds no SVF file of them yet.
+The hand-off's chain description (``chert_epr_chains.txt``) lists each
+chain from ``scan_in`` to ``scan_out`` with its flop count, then every scan
+flop by position (0 nearest ``scan_in``) and every lockup latch. Its header
+gives the format. A lockup latch adds no shift cycle, so a chain of COUNT
+flops gives back at ``scan_out`` the bit applied COUNT ``tck`` cycles earlier.
+Run 034 has no inverted chain or flop.
+
+The MBIST and TAP sequences below are also given as four SVF files in
+``scripts/``, written from the RTL by ``make svf`` and never edited by hand:
+
+- ``chert_epr_idcode.svf``: TAP reset, ``IDCODE`` and ``BYPASS``.
+- ``chert_epr_mbist.svf``: start of all three groups, a wait of 3,000
+  ``tck`` cycles at 25 MHz (at least 120 us), then the status read, which
+  expects ``done`` alone.
+- ``chert_epr_scan_entry.svf`` and ``chert_epr_scan_exit.svf``: played
+  before and after the scan patterns.
+
+The files drive ``trst_n`` and assume the block is the only TAP in the chain
+(HDR, HIR, TDR and TIR are 0), so the chip's test program must set those
+lengths. It must also pulse ``core_rst_n`` where the files' comments say
+(after scan entry, after scan exit and after MBIST), and ``core_clk`` must run
+with ``core_rst_n`` released before the MBIST file starts. With a faulty
+macro the final status read misses in that macro's flag. ``make checks``
+plays every file on the final netlist, and once more with a stuck-at read bit
+in bank 2's data-low macro, where only flag 6 may miss.
 
 ======  ================  ======  ==========================================================
 IR      register          length  use
