@@ -193,20 +193,42 @@ inactive map and then switches with one write of ``MAP_SELECT``.
 
 A switch runs in this order:
 
-#. Every ``X_out_ready`` and ``X_in_ready`` bit of both sides falls to 0 and
-   ``X_in_req_ready`` is held at 0, except for the head unit's endpoint 15.
-   The ``X_in_ready`` bits of a side fall at the same edge as its
-   ``X_in_req_ready``, so a request offered in a cycle in which its bit is 1
-   and ``X_in_req_ready`` is 1 is taken on its count and answered under the
-   old map.
-#. A packet whose first word or request was accepted before that is finished
-   under the old map, and every ERDY still pending under the old map is
-   issued.
-#. Every packet still queued in a pipe is dropped and its pages are freed,
-   and every count of both adapters is cleared.
+#. Each side is closed. At the close edge every ``X_out_ready`` and
+   ``X_in_ready`` bit of the side falls to 0 and ``X_in_req_ready`` is held
+   at 0, except for the head unit's endpoint 15, and every count of the side
+   is cleared soon after. A request offered in a cycle in which its bit is 1
+   and ``X_in_req_ready`` is 1 is taken on its count at that edge, as at any
+   other edge.
+#. A request that is still waiting at the close edge, and whose endpoint's
+   ``X_in_ready`` bit was 1 in the cycle in which the request was raised, is
+   taken on its count at the close edge as well. ``X_in_req_ready`` is then
+   1 in the one cycle after the close edge and 0 again after it, so the
+   transfer happens at the next edge. A request raised while its bit was 0
+   keeps waiting. It is taken after the switch, on a count of 0, and
+   ignored.
+#. Every packet whose first word was accepted before the close, and every
+   request taken before or at the close, is finished under the old map, and
+   every ERDY still pending under the old map is issued. A request is
+   finished once the block has passed its packet to the TX stream, or has
+   found its pipe empty. The step has no time limit. A controller that
+   pauses inside such a packet, for any length of time, delays the switch
+   until the packet's last word is accepted or the side's link resets.
+#. Every packet still queued in a pipe is dropped and its pages are freed.
 #. The selected map is loaded. Each mapped OUT endpoint gets ``burst + 1``
    credits, each mapped IN endpoint has a count of 0, and an ERDY is marked
    pending on every mapped endpoint that is not isochronous.
+
+Step 4 starts only when step 3 has ended on both sides. A packet answered in
+step 3 can still be on the TX stream after the load, ahead of every packet of
+the new map. A controller that waits for the answer to its ``MAP_SELECT``
+write thus waits for every packet that was open at the close.
+
+A link reset during steps 1 to 3 cuts the side's open packet and the requests
+in its crossing, as under Resets, and the side then counts as finished.
+After the restart its ready bits stay 0 until the new map's counts arrive. A
+waiting request that was taken at the close, but not yet transferred at the
+pins, is withdrawn by the link reset and is not answered. A core reset ends
+the switch without a load, as under Resets.
 
 Queued packets are dropped because their pipes' sizes and pairings belong to
 the old map, and the page budget below holds only for packets of one map.
@@ -561,8 +583,10 @@ acceptance and a count returned on one endpoint in one    both apply, so the cou
 link cycle
 configuration write of a map entry and a lookup of the    the write goes to the table only and a write into the active map is
 same entry                                                refused, so the lookup sees the active copy unchanged
-``MAP_SELECT`` write and packets in flight                the load waits until no packet is between its first and last word on
-                                                          either side; see Map entries
+``MAP_SELECT`` write and packets in flight                the load waits until every packet and request accepted before the close
+                                                          has finished, or its side's link has reset; see Map entries
+the close of a switch and a request waiting for           taken at the close under the old map if its ``X_in_ready`` bit was 1
+``X_in_req_ready``                                        when it was raised, otherwise ignored after the switch; see Map entries
 a page freed and a page allocated in one cycle            the freed page can be allocated from the next cycle, not in the same one
 both engines scanning the free bitmap in one cycle        the phone engine takes the lowest free page and the head-unit engine the
                                                           highest; when only one page is left the phone engine takes it and the

@@ -208,11 +208,43 @@ a pipe's sizes and pairing belong to its map. The switch closes both sides
 old map's pending ERDYs, drops every queued packet and frees its pages,
 clears the adapters' counts and then loads the new map with fresh credits.
 
-The load of a switch waits at least 10 core cycles after the last clear is
-written, so that a first word taken in the cycle in which the clear reaches
-the adapter has reached the engine. The wait covers the clear's time in the
-event FIFO and its synchronizer and up to four link cycles of line packing.
-``u_flow`` waits 32.
+The close of a side is one event that holds ``X_in_req_ready`` at 0, and it
+is followed by the clears of the side's counts. A request that waits at the
+pins when the close is applied was offered on a ready bit and cannot be
+withdrawn, so the adapter takes it on its count at that edge into a holding
+slot of one entry, raises ``X_in_req_ready`` for the next cycle to complete
+the transfer, and passes it into the crossing as soon as there is room. A
+controller has at most one request waiting, so one entry is enough. To tell a
+legal offer from one made on a bit at 0, the adapter keeps the endpoint's
+``X_in_ready`` bit of the cycle in which the request was raised.
+
+The drain ends on reports, not after a fixed time. After the last clear of a
+side ``u_flow`` sends a drain mark through the same event FIFO. The adapter
+applies it after every clear, so from then on no packet or request can take
+a count of the old map. Its link side then waits until no packet that took a
+credit is open, no word waits to be packed into a line, the holding slot is
+empty and the core side has read every RX line written (the write side sees
+the read pointer equal to its own). It then writes a mark into the IN
+request FIFO behind every request. The core side of the adapter reads the
+mark, tells ``u_flow`` that the side is drained and never passes the mark on.
+A side whose link is down, or has gone down since the close, counts as
+drained. ``u_flow`` leaves the drain when both sides are drained and both
+engines are idle, where an engine with a line that took a credit waiting in
+its input register is not idle. Nothing can then reach an engine under the
+old map, so the ERDY flush and the drop follow as before.
+
+A controller that pauses inside a packet thus holds the switch for as long as
+it pauses, and the answer to the ``MAP_SELECT`` write waits with it. We
+accept this, because any fixed wait would let a long pause finish a packet of
+the old map under the new one. A link reset ends the wait.
+
+The switch once waited at least 10 core cycles after the last clear was
+written, so that a first word taken in the cycle in which the clear reached
+the adapter had reached the engine before the load. ``u_flow`` waited 32. The
+drain mark covers that case, since it is applied after the clear and the
+report waits for the packet, and the fixed wait is gone. What stays is the
+order: the mark is written after the side's last clear, and the drop waits 4
+core cycles for the last page frees and queue reads to land.
 
 Credit and ERDY handling is a link-protocol ordering job, so it is
 model-checked in Murphi. One model covers the messages between both hosts,
@@ -234,7 +266,7 @@ acceptance. The clear of a switch drops the adapters' counts at once, and
 the core withholds count events until the load, which replaces them. An
 NRDY that arrives during a switch marks under the old map and is issued with
 the old ERDYs or replaced by the load's marks. A link reset during a switch
-counts as having applied both clears. The two counterexamples (a stale ready
+counts as having applied both clears, and its side as drained. The two counterexamples (a stale ready
 bit at a switch, and a load too soon after the clear) are exercised by
 ``+test=switch``, which raises requests from 0 to 60 cycles after a
 ``MAP_SELECT`` and switches under traffic.
@@ -276,7 +308,8 @@ TAP directly and both muxes. The mux select comes from the TAP's
 The crossings are:
 
 - the adapters' RX and TX line FIFOs, their IN request and NRDY channels into
-  the core, and the count and ERDY event channel out of it,
+  the core (the IN request channel also carries the drain mark of a map
+  switch), and the count and ERDY event channel out of it,
 - the MBIST start (a toggle), busy, done and fail flags between ``u_tap`` and
   ``u_mbist`` (fail flags are static once ``done`` is seen),
 - the reset synchronizers.

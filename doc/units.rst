@@ -110,16 +110,18 @@ signal             dir  width  meaning
 ``in_req_valid``   out  1      an accepted IN request, held until taken
 ``in_req_ready``   in   1      the core takes the request
 ``in_req_ep``      out  4
+``drained``        out  1      the side has answered the drain mark of a map switch (see below)
 ``nrdy_valid``     out  1      the controller sent NRDY, one cycle; the core takes every one
 ``nrdy_ep``        out  4
 ``nrdy_in``        out  1
 ``event_valid``    in   1      count and ERDY events into the link domain, in order
 ``event_ready``    out  1
-``event_op``       in   2      0 add one to a count, 1 clear a count, 2 send ERDY, 3 hold or
-                               release ``X_in_req_ready``
-``event_ep``       in   4
-``event_in``       in   1      0 OUT endpoint (credit), 1 IN endpoint (queued packet); with op 3,
-                               1 holds and 0 releases
+``event_op``       in   2      0 add one to a count, 1 clear a count, 2 send ERDY, 3 switch
+                               control (below)
+``event_ep``       in   4      endpoint; with op 3, 0 for the hold or release and 1 for the
+                               drain mark
+``event_in``       in   1      0 OUT endpoint (credit), 1 IN endpoint (queued packet); with op 3
+                               and ``event_ep`` 0, 1 holds and 0 releases
 ``core_open``      in   1      core initialised and not test-locked; readies stay 0 until it is 1
 ``link_up``        out  1      the crossings of this side are open (handshake done)
 =================  ===  =====  ====================================================================
@@ -131,8 +133,23 @@ cycle in which it accepts an IN request. ``X_out_ready[n]`` and
 the handshake. ``rx_abort`` counts only on the last word. An ERDY event is
 issued on ``X_erdy_*`` after every event ahead of it has been applied. An
 op 3 hold takes ``X_in_req_ready`` to 0 from the cycle after the edge that
-applies it, so a request taken at that edge is ahead of the hold. A crossing
-that goes down clears the hold.
+applies it (the close edge), so a request taken at that edge is ahead of the
+hold. A crossing that goes down clears the hold.
+
+A request that still waits at the pins at the close edge, and whose
+endpoint's ``X_in_ready`` bit was 1 in the cycle in which it was raised, is
+taken on its count at the close edge into a one-entry holding slot.
+``X_in_req_ready`` is 1 in the next cycle for its transfer, and the slot
+enters the IN request FIFO once the FIFO has room, ahead of the drain mark.
+
+An op 3 drain mark (``event_ep`` 1) follows the last clear of the side. Once
+it has been applied, the link side waits until it holds no open packet that
+took a credit, no RX word waiting to be packed and no request in the holding
+slot, and until its RX line FIFO reads as empty from the write side. It then
+writes a mark entry into the IN request FIFO (bit 4 of the entry set). The
+core side drops the mark from the FIFO without showing it on
+``in_req_valid`` and sets ``drained``. ``drained`` falls when the core side
+writes the next op 3 hold or release, or when ``link_up`` falls.
 
 The RX lines of a packet take these shapes:
 
@@ -214,18 +231,21 @@ signal                 from                    meaning
 ``map_load_start``     ``u_flow``              pulse, each map loads the selected map into its active copy
 ``rx_hold``            ``u_flow``              the engines start no RX packet
 ``tx_hold``            ``u_flow``              the engines start no TX packet and take no request forward
-``engine_idle``        engines                 no packet and no request is in progress
+``engine_idle``        engines                 no packet and no request is in progress, and no line that took a
+                                               credit waits in the input register
+``drained``            adapters                the side has answered the drain mark, one bit a side
 ``drop_queued``        ``u_flow``              pulse, every queued packet is forgotten and every page freed
 =====================  ======================  ===========================================================
 
 ``u_flow`` first sums the budget over the OUT entries that the maps read
 back, and refuses the switch if it is over 256 pages. Otherwise it holds the
-IN requests of both adapters (event op 3 with ``event_in`` 1) and clears every
-count but those of the head unit's endpoint 15 (op 1). It waits 32 cycles for
-what the adapters took before the clear to reach the engines, sends the ERDYs
-still pending, and waits for both engines to be idle. It then holds them,
-pulses ``drop_queued`` once the last page frees have landed, loads the new
-map, gives every mapped OUT endpoint its credits and releases the IN
+IN requests of both adapters (event op 3 with ``event_in`` 1), clears every
+count but those of the head unit's endpoint 15 (op 1) and sends each side its
+drain mark. It waits until each side is drained or its ``link_up`` has been
+low since the close, and both engines are idle. It then sends the ERDYs
+still pending, waits for both engines to be idle with ``rx_hold`` set, holds
+them, pulses ``drop_queued`` once the last page frees have landed, loads the
+new map, gives every mapped OUT endpoint its credits and releases the IN
 requests (op 3 with ``event_in`` 0) ahead of every count of the new map.
 ``drop_queued`` may free every page at once, because with both engines idle
 every page in use belongs to a queued packet.
