@@ -201,10 +201,11 @@ A switch runs in this order:
    other edge.
 #. A request that is still waiting at the close edge, and whose endpoint's
    ``X_in_ready`` bit was 1 in the cycle in which the request was raised, is
-   taken on its count at the close edge as well. ``X_in_req_ready`` is then
-   1 in the one cycle after the close edge and 0 again after it, so the
-   transfer happens at the next edge. A request raised while its bit was 0
-   keeps waiting. It is taken after the switch, on a count of 0, and
+   taken on its count at the first edge after the close edge, before any
+   count of the side is cleared. ``X_in_req_ready`` is 1 in the one cycle
+   that follows that edge and 0 again after it, so the transfer happens at
+   the second edge after the close edge. A request raised while its bit was
+   0 keeps waiting. It is taken after the switch, on a count of 0, and
    ignored.
 #. Every packet whose first word was accepted before the close, and every
    request taken before or at the close, is finished under the old map, and

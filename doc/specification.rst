@@ -211,9 +211,12 @@ clears the adapters' counts and then loads the new map with fresh credits.
 The close of a side is one event that holds ``X_in_req_ready`` at 0, and it
 is followed by the clears of the side's counts. A request that waits at the
 pins when the close is applied was offered on a ready bit and cannot be
-withdrawn, so the adapter takes it on its count at that edge into a holding
-slot of one entry, raises ``X_in_req_ready`` for the next cycle to complete
-the transfer, and passes it into the crossing as soon as there is room. A
+withdrawn, so the adapter takes it on its count at the next edge into a
+holding slot of one entry, raises ``X_in_req_ready`` for the cycle after to
+complete the transfer, and passes it into the crossing as soon as there is
+room. The take waits that one edge so that it starts from registered copies
+of the request and no pin reaches the counts, and no clear can be applied
+before it, because the clears follow the hold in the event FIFO. A
 controller has at most one request waiting, so one entry is enough. To tell a
 legal offer from one made on a bit at 0, the adapter keeps the endpoint's
 ``X_in_ready`` bit of the cycle in which the request was raised.

@@ -138,7 +138,9 @@ hold. A crossing that goes down clears the hold.
 
 A request that still waits at the pins at the close edge, and whose
 endpoint's ``X_in_ready`` bit was 1 in the cycle in which it was raised, is
-taken on its count at the close edge into a one-entry holding slot.
+taken on its count into a one-entry holding slot at the edge after the close
+edge, which is the earliest edge at which a clear can follow the hold. The
+take uses registered copies of the request, so no pin reaches the counts.
 ``X_in_req_ready`` is 1 in the next cycle for its transfer, and the slot
 enters the IN request FIFO once the FIFO has room, ahead of the drain mark.
 
