@@ -7,7 +7,7 @@ follows the messages between both hosts, both adapters and the core, with map
 switches and resets. ``flow_cycle.m`` follows ``u_flow`` cycle by cycle, with
 both clock crossings and the tables on either side of them. Both are checked
 with rumur from ``make model``, which builds in ``build/model`` with four checker
-threads and fails a model that reports an error or runs past five minutes.
+threads and fails a model that reports an error or runs past forty minutes.
 The target is not part of CI.
 
 Message model
@@ -28,8 +28,11 @@ pipe 1, burst + 1             1 under map A, 2 under map B
 pages                         3, one a packet, so both maps fill the budget
 event FIFO, each side         1 message
 receive path, each side       1 packet
-request path, each side       1 IN request or NRDY report
+request path, each side       1 IN request, NRDY report or drain mark
 transmit path, each side      1 packet
+open packet, phone side       1, only while a ``MAP_SELECT`` write is out
+waiting request, each side    1, only while the request path is full
+holding slot, each side       1 request
 resets                        1 of either domain
 ``MAP_SELECT`` writes         2, one more after a core reset
 packets on pipe 1             1
@@ -42,12 +45,26 @@ asks on the IN endpoint of pipe 0 that its last answered map uses. The hosts
 of pipe 1 act only on a ready bit, so NRDY and ERDY run on pipe 0 and on
 endpoint 15.
 
-A switch follows the four steps of the Interface note, Map entries. The core
-sends a clear to each adapter, which drops the side's pipe counts. It waits
-until both adapters have applied the clear and nothing taken before it is
-still in a crossing. It then issues every ERDY pending under the old map,
-drops the queued packets and loads the new map with its credits and an ERDY
-mark on every endpoint it maps. A reset clears its own domain and the other
+A packet takes its credit with its first word. While a ``MAP_SELECT`` write
+is out, the phone may pause for any number of steps before the last word of
+a pipe 0 packet, which then enters the receive path. Other packets go in one
+step, since a pause matters only to a switch, and a packet open at the close
+behaves the same whether it started before or after the write. A request
+raised on a ready bit is taken at once while the request path has room. When
+the path is full it waits, and the adapter takes it on its count once there
+is room. A request taken on a count of 0 is ignored.
+
+A switch follows the steps of the Interface note, Map entries. The core
+sends a clear to each adapter, which stands for the close, the clears and
+the drain mark of the RTL. The adapter drops the side's pipe counts, and a
+request that waits on a ready bit is taken on its count into the holding
+slot, from which it enters the request path when there is room. Once no
+packet is open, the slot is empty and the receive path is empty, the adapter
+writes its drain mark into the request path, behind every request. The core
+waits for both marks, however long the phone pauses. It then issues every
+ERDY pending under the old map, drops the queued packets and loads the new
+map with its credits and an ERDY mark on every endpoint it maps. Every
+packet and request carries the core's map at the time it was taken. A reset clears its own domain and the other
 domain's half of every crossing. Both halves restart together, and after a
 link reset the core sends every count again and marks an ERDY on every mapped
 endpoint. After a reset of either domain the configuration unit marks OUT 15
@@ -65,7 +82,11 @@ a pipe holds its burst exactly              invariant, whenever the core is out 
 every credit is backed by a free page       invariant, whenever the core is out of reset
 a host that saw NRDY gets ERDY              invariant, mapped endpoints between switches and resets
 a ready endpoint's ERDY is not held back    invariant, between switches and resets
+an accepted request is answered once        invariant, always (holding slot, request and answer paths)
+no packet of the old map outlives a switch  invariant, always (open packet and receive path)
+a switch always has a move                  invariant, while a switch runs
 packet lost, repeated or out of order       assertion at the receiving host
+packet or request under another map         assertion at the core, when it is counted or answered
 a message that its receiver cannot expect   assertion (credit twice, no packet, no page, and so on)
 deadlock                                    rumur, a state with no move that changes it
 ==========================================  ========================================================
@@ -74,6 +95,15 @@ The two NRDY checks together bound the response. Once a host waits on a
 mapped endpoint, an ERDY is pending or on its way, and the core writes it as
 soon as the endpoint's count is above zero and nothing else owed to the
 endpoint is ahead of it.
+
+rumur's deadlock check cannot see a stuck switch, because the hosts can
+always act. The switch check therefore asks, in every state of a switch, for
+a move that needs nothing new from a host: an adapter or the core with work
+in hand, the phone ending its open packet, or a restart. A switch that
+waited for something that never comes fails it. The check follows the
+guards of the rules, so it was not seen to fail on its own. With the drain
+mark never written, rumur's deadlock check stopped the run at 520 states
+(1,314 rules fired, 12 steps), once every host was waiting.
 
 Cycle model
 -----------
@@ -95,6 +125,8 @@ first line to the engine      3 to 8 core cycles after the first word
 last line written or read     2 to 4 core cycles after the first
 event FIFO, each side         4 entries
 switch wait after the clears  10 core cycles, then both engine sides idle
+                              (the fixed wait that the RTL had before the
+                              drain mark)
 disturbances                  2 in one run, each a link reset, core reset or switch
 ============================  =============================================
 
@@ -125,20 +157,27 @@ leave room.
   count after the previous edge. The Interface note only says that it has
   seen the bit at 1. Finding 1 shows why this needs saying.
 - The clear of a switch drops the adapter's counts at once. The Interface
-  note clears them in step 3, but the ready bits are 0 from step 1, so no
-  port can tell the two apart.
+  note clears them soon after the close, and the ready bits are 0 from the
+  close, so no port can tell the two apart.
 - The core withholds count events from the clear until the load, and the load
   replaces what it owes. NRDY reports that arrive during a switch mark under
   the old map and are issued with the old ERDYs or replaced by the load's
   marks.
-- The wait before the load is a condition in the message model (both clears
-  applied and the crossings empty of older traffic) and a count of core cycles
-  in the cycle model. The count must be at least 10. ``u_flow`` waits 32.
+- The wait before the load is the pair of drain marks in the message model,
+  as in the RTL. The cycle model still counts 10 core cycles after the clears
+  and has no packet longer than a line, so it cannot pause inside one. It
+  showed that a fixed wait must be at least 10 cycles (Finding 2), and
+  Finding 3 shows that no fixed wait is enough.
+- The message model lets the close take the waiting request in the same
+  step as the clear. The RTL takes it one link cycle after the close, before
+  the first clear, which the message model cannot tell apart.
 - What the other domain does in the three cycles before it sees a reset it
   could equally have done just before the reset, so the message model takes
   both in one step. The cycle model keeps the three cycles.
-- A link reset during a switch counts as having applied both clears. The
-  restart's counts are withheld like any other and replaced by the load.
+- A link reset during a switch counts as having applied both clears and
+  written both drain marks. It cuts the open packet and the held request
+  with the crossings. The restart's counts are withheld like any other and
+  replaced by the load.
 - After a core reset the head unit loads a map again. A write or answer that
   a reset cuts is sent again.
 - The core writes an owed event as soon as its FIFO has room. The delay of a
@@ -192,6 +231,28 @@ keeps the rule above, so both cases are run there. A run that offers in
 exactly the last cycle before the bits fall and in the first cycle after has
 not been written yet, and is listed as open in the README.
 
+Finding 3, a packet paused across the switch. The RTL waited a fixed 32
+core cycles after the clears. To see what any fixed wait misses, we let the
+adapter write its drain mark while the phone's packet is still open (as a
+wait that covers the crossings but not the packing of a line), by a
+temporary edit that was not kept. The checker failed the invariant that
+every credit is held once in 27 steps (292,358 states, 918,125 rules fired,
+one thread). The phone starts a packet on OUT 1 under map A, the marks come
+back, the core loads map B and grants its credits, and the open packet is
+then counted against map B's credits. With that invariant turned off, the
+invariant that no packet of the old map outlives the switch fails in the same
+state. With the mark written only once no packet is open the model passes.
+
+Finding 4, a request waiting at the close. With the close leaving the
+waiting request alone, again by a temporary edit, the checker failed the
+invariant that an accepted request is answered once in 25 steps (135,419
+states, 409,834 rules fired, one thread). The head unit's request path holds
+an NRDY report for IN 15, so its request on IN 1, raised on a ready bit,
+waits. The clear drops IN 1's count, and the adapter then takes the request
+on a count of 0 and ignores it, so the head unit waits for a packet that
+never comes. With the close taking it into the holding slot, the request is
+answered under map A before the queued packets are dropped.
+
 We also noted the following without a counterexample.
 
 - The response bound is tight. With a bound of 11 link cycles the cycle model
@@ -234,7 +295,10 @@ a second reset in one run                                   message
 a second pipe competing for an event slot                   cycle
 endpoint 15 and the configuration unit                      cycle
 data contents and order                                     cycle
-``X_in_req_ready`` held at 0 during a switch                both
+``X_in_req_ready`` held at 0 during a switch (the close      both
+takes a waiting request, and a later one finds no count)
+the drain mark and the holding slot                         cycle (fixed wait of 10)
+a pause inside a packet of pipe 1, or outside a switch      message
 the per-endpoint clear sweep of ``u_flow``                  cycle (one clear a side)
 NRDY reports kept by endpoint while no map is loaded        cycle (dropped)
 the late view of FIFO room through the synchronizer         cycle (never full)
@@ -244,20 +308,25 @@ cycle timing                                                message
 Run figures
 -----------
 
-This is the run we made with the models as committed, four checker threads,
-rumur 2025.02.02.
+This is the run we made with the models as committed (``make model`` with
+three checker threads, pinned to three cores of a shared machine), rumur
+2025.02.02. The message model grew from 9,576,792 states (111 seconds on
+four threads) with the drain marks, the paused packet and the holding slot,
+so ``make model`` now allows forty minutes a model. The cycle model is
+unchanged.
 
 ===================  ===========  ============  ========  ======
 model                states       rules fired   seconds   result
 ===================  ===========  ============  ========  ======
-``credit_messages``  9,576,792    42,070,518    111       pass
-``flow_cycle``       1,417,307    3,405,534     13        pass
+``credit_messages``  18,153,431   82,138,843    1,646     pass
+``flow_cycle``       1,417,307    3,405,534     28        pass
 ===================  ===========  ============  ========  ======
 
 To show that the models can fail, we seeded one fault at a time by a
 temporary edit, saw the checker report it and restored the model. The figures
 are those at the first error. With four threads they vary a little from run
-to run.
+to run. The two faults of Findings 3 and 4 and the missing drain mark ran
+with one thread.
 
 ===================  ==========================================  =====================================  =========  ===========
 model                fault                                       reported                               states     rules fired
@@ -265,6 +334,9 @@ model                fault                                       reported       
 ``credit_messages``  no ERDY marks when the link halves restart  a host that saw NRDY gets ERDY         366        866
 ``credit_messages``  an IN request takes the newest packet       packet lost, repeated or out of order  30,086     80,565
 ``credit_messages``  the load keeps the queued packets           a pipe holds its burst exactly         44,528     128,340
+``credit_messages``  drain mark written while a packet is open   every credit is held once              292,358    918,125
+``credit_messages``  the close leaves a waiting request alone    an accepted request is answered once   135,419    409,834
+``credit_messages``  no drain mark is ever written               deadlock                               520        1,314
 ``flow_cycle``       no ERDY marks when the link halves restart  a host that saw NRDY gets ERDY         22,317     34,780
 ``flow_cycle``       switch wait of 9 core cycles                the pipe holds its burst exactly       39,642     70,520
 ``flow_cycle``       response bound of 11 link cycles            host waits at a ready endpoint         499,377    1,066,141

@@ -257,11 +257,15 @@ follows ``u_flow`` cycle by cycle for one pipe with both clock crossings, its
 tables and only the stalls and bypasses stated here. They check that no
 credit is lost or duplicated, that every credit is backed by a free page,
 that packets of a pipe arrive once and in order, that every NRDY on a mapped
-endpoint is answered by an ERDY, and that nothing deadlocks. A host waits at
-most 12 link cycles at an endpoint whose ready bit is 1, and the event FIFO
-needs 4 entries (it has 8). ``make model`` runs both outside CI, and the
-Protocol models note gives their sizes, what they leave out and their run
-figures.
+endpoint is answered by an ERDY, and that nothing deadlocks. The message
+model also carries the close of a switch, a request waiting at it, a packet
+paused across it and the drain marks, and checks that every accepted request
+is answered once under the map it was taken under, that no packet of the old
+map is counted under the new one and that a switch always has a move. A host
+waits at most 12 link cycles at an endpoint whose ready bit is 1, and the
+event FIFO needs 4 entries (it has 8). ``make model`` runs both outside CI,
+and the Protocol models note gives their sizes, what they leave out and
+their run figures.
 
 Writing the models fixed the following. A controller decides on the ready
 bit of the same cycle, because a switch drops the bits without an

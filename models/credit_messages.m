@@ -31,10 +31,11 @@ type
     entry: array [0..EVENTS-1] of event_t;
   end;
 
-  request_kind_t: enum { RQ_IN, RQ_NRDY };
+  request_kind_t: enum { RQ_IN, RQ_NRDY, RQ_MARK };
   request_t: record
     kind: request_kind_t;
-    endpoint: endpoint_t;
+    endpoint: endpoint_t;               -- RQ_IN, RQ_NRDY
+    taken: map_t;                       -- RQ_IN, the core's map when it was taken
   end;
   request_path_t: record
     count: 0..REQUESTS;
@@ -44,6 +45,7 @@ type
   packet_t: record
     endpoint: endpoint_t;
     seq: seq_t;                         -- pipe packets
+    taken: map_t;                       -- pipe packets, the core's map at the first word
     command: map_t;                     -- HU_OUT15
   end;
   packet_path_t: record
@@ -81,6 +83,13 @@ var
 
   -- ADAPTERS, LINK DOMAIN
   count: array [endpoint_t] of count_t;
+  opened: array [side_t] of boolean;             -- first word taken, last word not yet
+  open: array [side_t] of packet_t;
+  offering: array [side_t] of boolean;           -- IN request raised on a ready bit, not yet taken
+  offer: array [side_t] of endpoint_t;
+  holding: array [side_t] of boolean;            -- request taken at the close, not yet in the crossing
+  held: array [side_t] of request_t;
+  mark_owed: array [side_t] of boolean;          -- close applied, drain mark not yet written
 
   -- CROSSINGS
   events: array [side_t] of event_fifo_t;
@@ -106,7 +115,7 @@ var
   switching: switch_t;
   next_map: map_t;                               -- undefined while idle
   close_owed: array [side_t] of boolean;
-  closed: array [side_t] of boolean;             -- the adapter has applied the clear
+  reported: array [side_t] of boolean;           -- the side's drain mark has reached the core
   flush: array [endpoint_t] of boolean;          -- ERDY owed under the old map
 
   -- U_CFG
@@ -223,12 +232,21 @@ begin
   undefine events[s].entry[events[s].count];
 end;
 
-procedure push_request(s: side_t; kind: request_kind_t; e: endpoint_t);
+procedure push_item(s: side_t; item: request_t);
 begin
   assert requests[s].count < REQUESTS "request path overflow";
-  requests[s].entry[requests[s].count].kind := kind;
-  requests[s].entry[requests[s].count].endpoint := e;
+  requests[s].entry[requests[s].count] := item;
   requests[s].count := requests[s].count + 1;
+end;
+
+procedure push_request(s: side_t; kind: request_kind_t; e: endpoint_t);
+var item: request_t;
+begin
+  undefine item;
+  item.kind := kind;
+  if kind != RQ_MARK then item.endpoint := e; end;
+  if kind = RQ_IN then item.taken := core_map; end;
+  push_item(s, item);
 end;
 
 procedure pop_request(s: side_t);
@@ -280,6 +298,11 @@ begin
     end;
   end;
   for s: side_t do
+    if opened[s] then
+      if open[s].endpoint = out_endpoint(p) then
+        if open[s].seq > k then open[s].seq := open[s].seq - 1; end;
+      end;
+    end;
     for i: 0..PACKETS-1 do
       if i < received[s].count then
         if received[s].entry[i].endpoint = out_endpoint(p) then
@@ -319,6 +342,17 @@ procedure cut_crossings();
 var k: seq_t;
 begin
   for s: side_t do
+    if opened[s] then
+      k := open[s].seq;
+      opened[s] := false;
+      undefine open[s];
+      forget(s = PH ? 0 : 1, k);
+    end;
+    offering[s] := false;
+    undefine offer[s];
+    holding[s] := false;
+    undefine held[s];
+    mark_owed[s] := false;
     while received[s].count > 0 do
       if pipe_endpoint(received[s].entry[0].endpoint) then
         k := received[s].entry[0].seq;
@@ -367,7 +401,7 @@ begin
   undefine next_map;
   for s: side_t do
     close_owed[s] := false;
-    closed[s] := false;
+    reported[s] := false;
   end;
   for e: endpoint_t do
     flush[e] := false;
@@ -389,7 +423,7 @@ begin
   end;
 end;
 
--- STEP 3 AND 4 OF A SWITCH
+-- STEPS 4 AND 5 OF A SWITCH
 procedure load_map();
 begin
   for p: pipe_t do
@@ -407,7 +441,7 @@ begin
   mark_mapped();
   switching := SW_IDLE;
   for s: side_t do
-    closed[s] := false;
+    reported[s] := false;
   end;
   for e: endpoint_t do
     flush[e] := false;
@@ -526,6 +560,15 @@ begin
     requested[e] := false;
     count[e] := 0;
   end;
+  for s: side_t do
+    opened[s] := false;
+    undefine open[s];
+    offering[s] := false;
+    undefine offer[s];
+    holding[s] := false;
+    undefine held[s];
+    mark_owed[s] := false;
+  end;
   undefine asked;
   selected := NONE;
   commands_left := COMMANDS;
@@ -558,12 +601,15 @@ end;
 
 -- A host that finds no count gets NRDY. The report is lost while the
 -- crossings are down. Pipe 1's hosts act only on a ready bit, so NRDY and
--- ERDY run on pipe 0 and endpoint 15.
+-- ERDY run on pipe 0 and endpoint 15. A packet takes its credit with its
+-- first word. While a MAP_SELECT write is out, the phone may pause for any
+-- time before its last word, which puts the packet into the receive path.
+-- Other packets go in one step, since a pause matters only to a switch.
 ruleset e: endpoint_t do
-  rule "host sends a packet"
+  rule "host starts a packet"
     (e = PH_OUT1 | e = HU_OUT1 & returns_left > 0 & count[e] > 0 & crossing_up())
-    & !waiting[e]
-    & received[side_of(e)].count < PACKETS & requests[side_of(e)].count < REQUESTS
+    & (received[side_of(e)].count < PACKETS | e = PH_OUT1 & !isundefined(asked))
+    & !waiting[e] & !opened[side_of(e)] & requests[side_of(e)].count < REQUESTS
   ==>
   var item: packet_t; p: pipe_t;
   begin
@@ -573,9 +619,15 @@ ruleset e: endpoint_t do
       undefine item;
       item.endpoint := e;
       item.seq := next_seq[p];
+      item.taken := core_map;
       next_seq[p] := next_seq[p] + 1;
-      push_packet(side_of(e), item);
-      if p = 1 then returns_left := returns_left - 1; end;
+      if p = 0 & !isundefined(asked) then
+        open[PH] := item;
+        opened[PH] := true;
+      else
+        push_packet(side_of(e), item);
+        if p = 1 then returns_left := returns_left - 1; end;
+      end;
     else
       waiting[e] := true;
       if crossing_up() then push_request(side_of(e), RQ_NRDY, e); end;
@@ -583,10 +635,21 @@ ruleset e: endpoint_t do
   end;
 end;
 
+ruleset s: side_t do
+  rule "host ends its packet"
+    opened[s] & received[s].count < PACKETS
+  ==>
+  begin
+    push_packet(s, open[s]);
+    opened[s] := false;
+    undefine open[s];
+  end;
+end;
+
 -- The head unit alternates between maps A and B, and sends the same write
 -- again when a reset loses it.
 rule "head unit sends MAP_SELECT"
-  commands_left > 0 & isundefined(asked) & !waiting[HU_OUT15]
+  commands_left > 0 & isundefined(asked) & !waiting[HU_OUT15] & !opened[HU]
   & received[HU].count < PACKETS & requests[HU].count < REQUESTS
 ==>
 var item: packet_t;
@@ -619,15 +682,24 @@ begin
   return false;
 end;
 
+-- A request raised on a ready bit is taken at once while the request path
+-- has room, and otherwise waits until the adapter takes it. A controller has
+-- one request waiting at most.
 ruleset e: endpoint_t do
   rule "host asks for a packet"
-    expects(e) & !waiting[e] & !requested[e] & requests[side_of(e)].count < REQUESTS
+    expects(e) & !waiting[e] & !requested[e] & !offering[side_of(e)]
+    & (crossing_up() & count[e] > 0 | requests[side_of(e)].count < REQUESTS)
   ==>
   begin
     if crossing_up() & count[e] > 0 then
-      count[e] := count[e] - 1;
-      requested[e] := true;
-      push_request(side_of(e), RQ_IN, e);
+      if requests[side_of(e)].count < REQUESTS then
+        count[e] := count[e] - 1;
+        requested[e] := true;
+        push_request(side_of(e), RQ_IN, e);
+      else
+        offering[side_of(e)] := true;
+        offer[side_of(e)] := e;
+      end;
     else
       waiting[e] := true;
       if crossing_up() then push_request(side_of(e), RQ_NRDY, e); end;
@@ -654,14 +726,65 @@ ruleset s: side_t do
         end;
         count[item.endpoint] := count[item.endpoint] + 1;
       case EV_CLEAR:
+        -- the close takes a request that waits on a ready bit, under the
+        -- old map, and the drain mark follows the clear
+        if offering[s] then
+          assert count[offer[s]] > 0 "waiting request without a count";
+          count[offer[s]] := count[offer[s]] - 1;
+          requested[offer[s]] := true;
+          undefine held[s];
+          held[s].kind := RQ_IN;
+          held[s].endpoint := offer[s];
+          held[s].taken := core_map;
+          holding[s] := true;
+          offering[s] := false;
+          undefine offer[s];
+        end;
         for e: endpoint_t do
           if side_of(e) = s & pipe_endpoint(e) then count[e] := 0; end;
         end;
-        closed[s] := true;
+        mark_owed[s] := true;
       case EV_ERDY:
         waiting[item.endpoint] := false;
     end;
     core_events();
+  end;
+
+  -- A request taken on a count of 0 is ignored, and its host waits for
+  -- good.
+  rule "adapter takes a request"
+    crossing_up() & offering[s] & requests[s].count < REQUESTS
+  ==>
+  var e: endpoint_t;
+  begin
+    e := offer[s];
+    offering[s] := false;
+    undefine offer[s];
+    requested[e] := true;
+    if count[e] > 0 then
+      count[e] := count[e] - 1;
+      push_request(s, RQ_IN, e);
+    end;
+  end;
+
+  rule "adapter passes the held request"
+    crossing_up() & holding[s] & requests[s].count < REQUESTS
+  ==>
+  begin
+    push_item(s, held[s]);
+    holding[s] := false;
+    undefine held[s];
+  end;
+
+  -- The mark goes behind every request, once no packet is open, the slot is
+  -- empty and the core has read every received packet.
+  rule "adapter writes its drain mark"
+    crossing_up() & mark_owed[s] & !opened[s] & !holding[s]
+    & received[s].count = 0 & requests[s].count < REQUESTS
+  ==>
+  begin
+    push_request(s, RQ_MARK, PH_IN1);
+    mark_owed[s] := false;
   end;
 
   rule "adapter sends a packet to the host"
@@ -706,6 +829,7 @@ ruleset s: side_t do
       end;
     else
       assert w != NOWHERE "packet charged on an unmapped endpoint";
+      assert item.taken = core_map "packet of the old map counted under the new map";
       p := w;
       assert credits[p] > 0 "credit consumed twice";
       assert free_pages > 0 "no page for a credited packet";
@@ -725,38 +849,44 @@ ruleset s: side_t do
   begin
     item := requests[s].entry[0];
     pop_request(s);
-    w := bound(core_map, item.endpoint);
-    if item.kind = RQ_IN then
-      sent[s].count := 1;
-      sent[s].entry[0].endpoint := item.endpoint;
-      if w = CFG then
-        assert cfg = CFG_ANSWER "IN 15 request finds no answer";
-        cfg := CFG_IDLE;
-        cfg_owed_credit := true;
-      else
-        assert w != NOWHERE "IN request on an unmapped endpoint";
-        p := w;
-        assert queue[p].count > 0 "IN request finds no packet";
-        sent[s].entry[0].seq := queue[p].seq[0];
-        if queue[p].count > 1 then
-          queue[p].seq[0] := queue[p].seq[1];
-        else
-          undefine queue[p].seq[0];
-        end;
-        undefine queue[p].seq[1];
-        queue[p].count := queue[p].count - 1;
-        free_pages := free_pages + 1;
-        credits[p] := credits[p] + 1;
-        owed_credit[p] := owed_credit[p] + 1;
-      end;
+    if item.kind = RQ_MARK then
+      assert switching = SW_CLOSE "drain mark outside a switch";
+      reported[s] := true;
     else
-      if w = CFG then
-        pending15[item.endpoint] := true;
-      elsif w != NOWHERE then
-        if is_in(item.endpoint) then
-          pending_in[w] := true;
+      w := bound(core_map, item.endpoint);
+      if item.kind = RQ_IN then
+        sent[s].count := 1;
+        sent[s].entry[0].endpoint := item.endpoint;
+        if w = CFG then
+          assert cfg = CFG_ANSWER "IN 15 request finds no answer";
+          cfg := CFG_IDLE;
+          cfg_owed_credit := true;
         else
-          pending_out[w] := true;
+          assert w != NOWHERE "IN request on an unmapped endpoint";
+          assert item.taken = core_map "request answered under another map";
+          p := w;
+          assert queue[p].count > 0 "IN request finds no packet";
+          sent[s].entry[0].seq := queue[p].seq[0];
+          if queue[p].count > 1 then
+            queue[p].seq[0] := queue[p].seq[1];
+          else
+            undefine queue[p].seq[0];
+          end;
+          undefine queue[p].seq[1];
+          queue[p].count := queue[p].count - 1;
+          free_pages := free_pages + 1;
+          credits[p] := credits[p] + 1;
+          owed_credit[p] := owed_credit[p] + 1;
+        end;
+      else
+        if w = CFG then
+          pending15[item.endpoint] := true;
+        elsif w != NOWHERE then
+          if is_in(item.endpoint) then
+            pending_in[w] := true;
+          else
+            pending_out[w] := true;
+          end;
         end;
       end;
     end;
@@ -766,30 +896,9 @@ end;
 
 -- MAP SWITCH
 
--- Stands for the drain wait: both adapters have applied the clear, and
--- every packet and request that they took before it has reached the core.
-function drained(): boolean;
-begin
-  for s: side_t do
-    if !closed[s] then return false; end;
-    for i: 0..PACKETS-1 do
-      if i < received[s].count then
-        if pipe_endpoint(received[s].entry[i].endpoint) then return false; end;
-      end;
-    end;
-    for i: 0..REQUESTS-1 do
-      if i < requests[s].count then
-        if requests[s].entry[i].kind = RQ_IN & pipe_endpoint(requests[s].entry[i].endpoint) then
-          return false;
-        end;
-      end;
-    end;
-  end;
-  return true;
-end;
-
+-- The drain ends on both marks, however long a host pauses in a packet.
 rule "core finds both sides drained"
-  core_up() & switching = SW_CLOSE & drained()
+  core_up() & switching = SW_CLOSE & reported[PH] & reported[HU]
 ==>
 begin
   for p: pipe_t do
@@ -817,7 +926,7 @@ begin
   if switching = SW_CLOSE then
     for s: side_t do
       close_owed[s] := false;
-      closed[s] := true;
+      reported[s] := true;
     end;
   end;
 end;
@@ -890,10 +999,13 @@ begin
   return n;
 end;
 
-function taken_out(e: endpoint_t): 0..PACKETS;
-var n: 0..PACKETS;
+function taken_out(e: endpoint_t): 0..PACKETS+1;
+var n: 0..PACKETS+1;
 begin
   n := 0;
+  if opened[side_of(e)] then
+    if open[side_of(e)].endpoint = e then n := n + 1; end;
+  end;
   for i: 0..PACKETS-1 do
     if i < received[side_of(e)].count then
       if received[side_of(e)].entry[i].endpoint = e then n := n + 1; end;
@@ -902,10 +1014,13 @@ begin
   return n;
 end;
 
-function taken_in(e: endpoint_t): 0..REQUESTS;
-var n: 0..REQUESTS;
+function taken_in(e: endpoint_t): 0..REQUESTS+1;
+var n: 0..REQUESTS+1;
 begin
   n := 0;
+  if holding[side_of(e)] then
+    if held[side_of(e)].endpoint = e then n := n + 1; end;
+  end;
   for i: 0..REQUESTS-1 do
     if i < requests[side_of(e)].count then
       if requests[side_of(e)].entry[i].kind = RQ_IN then
@@ -997,3 +1112,80 @@ invariant "a ready endpoint's ERDY is not held back"
     (!pending_out[p] | credits[p] = 0 | owed_credit[p] > 0 | events[source(p)].count = EVENTS)
     & (!pending_in[p] | queue[p].count = 0 | owed_queued[p] > 0 | events[sink(p)].count = EVENTS)
   endforall;
+
+-- SWITCH CHECKS
+
+-- Every request that an adapter took, on a count or at the close, is in the
+-- holding slot, the request path or the answer path until its host has its
+-- packet, and in one of them only.
+function copies(e: endpoint_t): 0..3;
+var n: 0..3;
+begin
+  n := 0;
+  if holding[side_of(e)] then
+    if held[side_of(e)].endpoint = e then n := n + 1; end;
+  end;
+  for i: 0..REQUESTS-1 do
+    if i < requests[side_of(e)].count then
+      if requests[side_of(e)].entry[i].kind = RQ_IN then
+        if requests[side_of(e)].entry[i].endpoint = e then n := n + 1; end;
+      end;
+    end;
+  end;
+  for i: 0..ANSWERS-1 do
+    if i < sent[side_of(e)].count then
+      if sent[side_of(e)].entry[i].endpoint = e then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+invariant "an accepted request is answered exactly once"
+  forall e: endpoint_t do
+    copies(e) = (requested[e] ? 1 : 0)
+  endforall;
+
+-- The core's map changes only at a load, so a packet taken under another
+-- map that is still on its way after the load would be counted under the
+-- new one.
+function old_packet(s: side_t): boolean;
+begin
+  if opened[s] then
+    if pipe_endpoint(open[s].endpoint) then
+      if open[s].taken != core_map then return true; end;
+    end;
+  end;
+  for i: 0..PACKETS-1 do
+    if i < received[s].count then
+      if pipe_endpoint(received[s].entry[i].endpoint) then
+        if received[s].entry[i].taken != core_map then return true; end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+invariant "no packet of the old map outlives the switch"
+  forall s: side_t do !old_packet(s) endforall;
+
+-- While a switch runs, some move must be open that needs no new packet or
+-- request from a host: an adapter or the core with work in hand, a host
+-- ending the packet it has started, or a restart.
+function switch_can_move(): boolean;
+begin
+  if !crossing_up() then return true; end;
+  for s: side_t do
+    if events[s].count > 0 | received[s].count > 0 | sent[s].count > 0 | opened[s] then
+      return true;
+    end;
+    if requests[s].count > 0 & sent[s].count < ANSWERS then return true; end;
+    if holding[s] & requests[s].count < REQUESTS then return true; end;
+    if mark_owed[s] & !holding[s] & received[s].count = 0 & requests[s].count < REQUESTS then
+      return true;
+    end;
+  end;
+  return switching = SW_CLOSE & reported[PH] & reported[HU];
+end;
+
+invariant "a switch always has a move"
+  core_up() & switching != SW_IDLE -> switch_can_move();

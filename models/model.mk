@@ -5,7 +5,8 @@
 MODEL_DIR := build/model
 MODELS := credit_messages flow_cycle
 MODEL_THREADS ?= 4
-MODEL_TIME_LIMIT ?= 300
+# The message model with the switch drain ran 27 minutes on three shared threads.
+MODEL_TIME_LIMIT ?= 2400
 
 .PHONY: model
 .SECONDARY: $(MODELS:%=$(MODEL_DIR)/%.c)
