@@ -160,6 +160,7 @@ module chert_epr #(
   logic [1:0]          event_in;
   logic                core_open;
   logic [1:0]          link_up;
+  logic [1:0]          drained;
 
   // HEAD SIDE OF U_H2P AND U_P2H, BEHIND THE CONFIGURATION UNIT
   logic                head_rx_valid;
@@ -421,7 +422,8 @@ module chert_epr #(
     .event_ep          (event_ep[0]),
     .event_in          (event_in[0]),
     .core_open         (core_open),
-    .link_up           (link_up[0])
+    .link_up           (link_up[0]),
+    .drained           (drained[0])
   );
 
   epr_adapter u_hu_adapter (
@@ -487,7 +489,8 @@ module chert_epr #(
     .event_ep          (event_ep[1]),
     .event_in          (event_in[1]),
     .core_open         (core_open),
-    .link_up           (link_up[1])
+    .link_up           (link_up[1]),
+    .drained           (drained[1])
   );
 
   // ===================================================================
@@ -605,6 +608,7 @@ module chert_epr #(
     .sent_pipes        (sent_pipes),
     .sent_clean        (sent_clean),
     .link_up           (link_up),
+    .drained           (drained),
     .nrdy_valid        (nrdy_valid),
     .nrdy_ep           (nrdy_ep),
     .nrdy_in           (nrdy_in),

@@ -59,6 +59,7 @@ module epr_adapter (
   output logic         in_req_valid,
   input  logic         in_req_ready,
   output logic [3:0]   in_req_ep,
+  output logic         drained,           // the drain mark of a map switch has come back
   output logic         nrdy_valid,
   output logic [3:0]   nrdy_ep,
   output logic         nrdy_in,
@@ -202,6 +203,7 @@ module epr_adapter (
   );
 
   // RECEIVE
+  logic         rx_busy;
   logic         rx_line_write;
   logic [139:0] rx_line_entry;
   logic [139:0] rx_line_head;
@@ -224,6 +226,7 @@ module epr_adapter (
     .out_credit (out_credit),
     .take_valid (take_out_valid),
     .take_ep    (take_out_ep),
+    .busy       (rx_busy),
     .line_used  (rx_line_used),
     .line_write (rx_line_write),
     .line_entry (rx_line_entry)
@@ -292,59 +295,157 @@ module epr_adapter (
   // A request is taken whenever the port is ready, and it takes from its
   // count at the accepting edge, so in_ready is current in the next cycle and
   // requests can follow back to back. One on an endpoint with no queued
-  // packet is dropped here and never reaches the core. Event op 3 closes the
-  // port through a map switch (event_in 1) and opens it again (event_in 0).
-  // A request taken at the edge that applies the hold is ahead of it.
-  localparam logic [1:0] OP_HOLD = 2'd3;
+  // packet is dropped here and never reaches the core. Event op 3 with
+  // endpoint 0 closes the port through a map switch (event_in 1) and opens it
+  // again (event_in 0). A request taken at the edge that applies the hold is
+  // ahead of it.
+  //
+  // A request still waiting at the close was offered on an in_ready bit of 1
+  // if that bit was 1 in the cycle it was raised, and it cannot be withdrawn.
+  // It is taken on its count into the holding slot at the edge after the
+  // close, from flops alone, which keeps the pins off the count path, and the
+  // port opens for the next cycle alone so that the transfer completes. The
+  // first clear is applied no earlier than that edge, so the count is still
+  // the old map's. The slot enters the FIFO once there is room.
+  localparam logic [1:0] OP_SWITCH = 2'd3;
 
   logic [$clog2(SMALL_DEPTH):0] in_req_used;
   logic       in_req_empty;
+  logic       in_req_room;
   logic       request_hold;
+  logic       switch_event;
+  logic       hold_event;
+  logic       mark_event;
+  logic       pin_take;
+  logic       offer_waiting;    // the request on the pins was raised in an earlier cycle
+  logic       offer_legal;      // its in_ready bit was 1 in the cycle it was raised
+  logic       offer_legal_now;
+  logic       closing;          // the hold was applied at the last edge
+  logic       close_take;
+  logic       held_valid;       // taken at the close, not yet in the FIFO
+  logic       held_moved;       // its transfer at the pins is done
+  logic [3:0] held_ep;
+  logic       held_push;
+  logic       mark_owed;
+  logic       mark_push;
+  logic       in_req_port_mark;
+  logic       in_req_mark;
 
-  assign take_in_valid = link_in_req_valid & link_in_req_ready;
+  assign switch_event = link_side_up & ~event_empty & (event_entry[6:5] == OP_SWITCH);
+  assign hold_event   = switch_event & (event_entry[4:1] == 4'd0);
+  assign mark_event   = switch_event & (event_entry[4:1] == 4'd1);
+  assign pin_take     = link_in_req_valid & link_in_req_ready;
+  assign in_req_room  = ~in_req_port_valid & (in_req_used != ($clog2(SMALL_DEPTH) + 1)'(SMALL_DEPTH));
 
   always_comb begin
     request_hold_next = request_hold;
     if (!link_side_up) begin
       request_hold_next = 1'b0;
-    end else if (!event_empty && (event_entry[6:5] == OP_HOLD)) begin
+    end else if (hold_event) begin
       request_hold_next = event_entry[0];
     end
   end
 
+  assign offer_legal_now = offer_waiting ? offer_legal : in_ready[link_in_req_ep];
+  assign close_take = closing & request_hold & link_open & ~held_valid
+                    & offer_waiting & offer_legal & in_credit[in_req_port_ep];
+
+  // The held request took its count when it entered the slot, so its transfer
+  // takes none.
+  assign take_in_valid = (pin_take & ~held_valid) | close_take;
+  assign held_push     = held_valid & (held_moved | pin_take) & in_req_room;
+
   always_ff @(posedge link_clk_tree or negedge link_rst_n) begin
     if (!link_rst_n) begin
       in_req_port_valid <= 1'b0;
+      in_req_port_mark  <= 1'b0;
       link_in_req_ready <= 1'b0;
       request_hold      <= 1'b0;
+      offer_waiting     <= 1'b0;
+      offer_legal       <= 1'b0;
+      closing           <= 1'b0;
+      held_valid        <= 1'b0;
+      held_moved        <= 1'b0;
     end else begin
-      in_req_port_valid <= take_in_valid & in_credit[link_in_req_ep] & link_side_up;
-      link_in_req_ready <= link_open & ~request_hold_next
-                         & (in_req_used <= ($clog2(SMALL_DEPTH) + 1)'(SMALL_DEPTH - 3));
+      in_req_port_valid <= link_side_up & ((pin_take & ~held_valid & in_credit[link_in_req_ep])
+                                           | held_push | mark_push);
+      in_req_port_mark  <= mark_push;
+      link_in_req_ready <= link_open & (close_take | (~request_hold_next
+                         & (in_req_used <= ($clog2(SMALL_DEPTH) + 1)'(SMALL_DEPTH - 3))));
       request_hold      <= request_hold_next;
+      offer_waiting     <= link_in_req_valid & ~pin_take;
+      offer_legal       <= offer_legal_now;
+      closing           <= hold_event & event_entry[0] & ~request_hold;
+      if (!link_open || held_push) begin
+        held_valid <= 1'b0;
+        held_moved <= 1'b0;
+      end else if (close_take) begin
+        held_valid <= 1'b1;
+      end else if (held_valid && pin_take) begin
+        held_moved <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge link_clk_tree) begin
-    in_req_port_ep <= link_in_req_ep;
+    in_req_port_ep <= held_push ? held_ep : link_in_req_ep;
+    if (close_take) begin
+      held_ep <= in_req_port_ep;
+    end
   end
 
-  epr_async_fifo #(.WIDTH(4), .DEPTH(SMALL_DEPTH)) u_in_req_fifo (
+  // DRAIN MARK
+  // Op 3 with endpoint 1 follows the last clear of a switch, so no packet or
+  // request can take a count of the old map once it is applied. The mark goes
+  // into the request FIFO behind every request once no packet that took a
+  // credit is open, the slot is empty and the core has read every RX line,
+  // which the write side sees as an empty FIFO. The hold or release of the
+  // next switch step withdraws a mark not yet written.
+  assign mark_push = mark_owed & ~rx_busy & (rx_line_used == '0) & ~held_valid & ~pin_take
+                   & in_req_room;
+
+  always_ff @(posedge link_clk_tree or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      mark_owed <= 1'b0;
+    end else if (!link_side_up || hold_event || mark_push) begin
+      mark_owed <= 1'b0;
+    end else if (mark_event) begin
+      mark_owed <= 1'b1;
+    end
+  end
+
+  epr_async_fifo #(.WIDTH(5), .DEPTH(SMALL_DEPTH)) u_in_req_fifo (
     .write_clk   (link_clk_tree),
     .write_rst_n (cross_link_rst_n),
     .write_en    (in_req_port_valid & link_side_up),
-    .write_data  (in_req_port_ep),
+    .write_data  ({in_req_port_mark, in_req_port_ep}),
     .write_full  (),
     .write_used  (in_req_used),
     .read_clk    (core_clk_tree),
     .read_rst_n  (cross_core_rst_n),
-    .read_en     (in_req_ready & link_up),
+    .read_en     ((in_req_ready | in_req_mark) & link_up),
     .read_drain  (~core_ack),
     .read_empty  (in_req_empty),
-    .read_data   (in_req_ep)
+    .read_data   ({in_req_mark, in_req_ep})
   );
 
-  assign in_req_valid = ~in_req_empty & link_up;
+  assign in_req_valid = ~in_req_empty & ~in_req_mark & link_up;
+
+  // The core side takes the mark off the FIFO itself. A hold or release that
+  // it writes starts a new step of the switch, which clears the report.
+  logic hold_written;
+
+  assign hold_written = event_valid & event_ready & (event_op == OP_SWITCH) & (event_ep == 4'd0);
+
+  always_ff @(posedge core_clk_tree or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      drained <= 1'b0;
+    end else if (!link_up || hold_written) begin
+      drained <= 1'b0;
+    end else if (!in_req_empty && in_req_mark) begin
+      drained <= 1'b1;
+    end
+  end
 
   // NRDY REPORTS
   // NRDY has no ready. A report that finds the FIFO full, or the crossings

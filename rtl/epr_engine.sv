@@ -1234,9 +1234,12 @@ module epr_engine #(
 
   // IDLE BETWEEN PACKETS
   // Waiting requests count as busy, because the map switch serves them
-  // under the old map before it loads the new one.
+  // under the old map before it loads the new one. So does a first line
+  // that took a credit and waits in the input register, which rx_hold would
+  // otherwise keep there until the new map is loaded.
   assign idle = !rx_in_packet && (write_count == 2'd0) && !done_q && !walk_active
               && !tx_active && !read_q && (reserved == 3'd0) && !zlp_pending
-              && (request_count == 5'd0) && !front_valid;
+              && (request_count == 5'd0) && !front_valid
+              && !(in_valid && (in_bytes != NO_CREDIT_BYTES));
 
 endmodule

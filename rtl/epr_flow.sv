@@ -44,6 +44,7 @@ module epr_flow #(
 
   // ADAPTERS (0 PHONE, 1 HEAD)
   input  logic [1:0]              link_up,
+  input  logic [1:0]              drained,          // the side's drain mark has come back
   input  logic [1:0]              nrdy_valid,
   input  logic [1:0][3:0]         nrdy_ep,
   input  logic [1:0]              nrdy_in,
@@ -67,7 +68,7 @@ module epr_flow #(
   localparam logic [1:0] OP_ADD = 2'd0;
   localparam logic [1:0] OP_CLEAR = 2'd1;
   localparam logic [1:0] OP_ERDY = 2'd2;
-  localparam logic [1:0] OP_HOLD = 2'd3;          // event_in 1 holds IN requests, 0 lets them in
+  localparam logic [1:0] OP_SWITCH = 2'd3;        // endpoint 0 hold or release, 1 drain mark
   localparam int PAGE_BUDGET = 256;
 
   typedef enum logic [3:0] {
@@ -357,7 +358,7 @@ module epr_flow #(
         end
         if (hold_load[side]) begin
           event_valid[side] <= 1'b1;
-          event_op[side] <= OP_HOLD;
+          event_op[side] <= OP_SWITCH;
           event_ep[side] <= 4'd0;
           event_in[side] <= closed;
           hold_sent[side] <= closed;
@@ -367,10 +368,11 @@ module epr_flow #(
           event_ep[side] <= 4'd15;
           event_in[side] <= cfg_event_in;
         end else if (clear_load[side]) begin
+          // index 32 ends the sweep with the drain mark
           event_valid[side] <= 1'b1;
-          event_op[side] <= OP_CLEAR;
-          event_ep[side] <= clear_index[side][3:0];
-          event_in[side] <= clear_index[side][4];
+          event_op[side] <= clear_index[side][5] ? OP_SWITCH : OP_CLEAR;
+          event_ep[side] <= clear_index[side][5] ? 4'd1 : clear_index[side][3:0];
+          event_in[side] <= clear_index[side][5] | clear_index[side][4];
         end else if (scan_load[side]) begin
           event_valid[side] <= 1'b1;
           event_op[side] <= (kind_pick[side][2] || kind_pick[side][3]) ? OP_ERDY : OP_ADD;
@@ -398,7 +400,7 @@ module epr_flow #(
 
   always_comb begin
     for (int side = 0; side < 2; side++) begin
-      clear_done[side] = clear_index[side][5];
+      clear_done[side] = clear_index[side][5] & clear_index[side][0];
     end
   end
 
@@ -440,16 +442,31 @@ module epr_flow #(
   // MAP SWITCH
   // A switch is first checked against the page budget and refused when over
   // it. Otherwise IN requests are held and every count in the adapters is
-  // cleared, which closes both sides, except the head unit's endpoint 15.
-  // Whatever was taken before the clear is left to finish under the old map,
-  // and the ERDYs pending under it are sent. Then every queued packet is
-  // dropped, the new map loaded, and its counts announced.
-  localparam int DRAIN_CYCLES = 32;       // a crossing and back, with margin
+  // cleared, which closes both sides, except the head unit's endpoint 15,
+  // and each side gets its drain mark. Whatever was taken before the clear is
+  // left to finish under the old map, however long its controller pauses, and
+  // the ERDYs pending under it are sent. Then every queued packet is dropped,
+  // the new map loaded, and its counts announced.
   localparam int DROP_CYCLES = 4;         // last page frees and queue reads land
 
   logic any_erdy;
-  logic [5:0] wait_count;
+  logic [2:0] wait_count;
   logic [1:0] checks_now;
+  logic [1:0] drained_seen;
+
+  // A side whose crossing goes down after the close loses its open packet
+  // and requests with it, so it counts as drained for the rest of the switch.
+  // The adapter's report is cleared by the hold written at the close, so a
+  // report seen here belongs to this switch.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drained_seen <= 2'b00;
+    end else if ((phase == CLOSE) || (phase == DRAIN)) begin
+      drained_seen <= drained_seen | drained | ~link_up;
+    end else begin
+      drained_seen <= 2'b00;
+    end
+  end
 
   // A side whose crossing is down cannot take its ERDYs, and its link reset
   // marks new ones when it comes back, so it does not hold up the flush.
@@ -481,7 +498,7 @@ module epr_flow #(
         end
       end
       DRAIN: begin
-        if (wait_count == 6'd0) begin
+        if ((&drained_seen) && (&engine_idle)) begin
           phase_next = FLUSH;
         end
       end
@@ -496,7 +513,7 @@ module epr_flow #(
         end
       end
       DROP: begin
-        if (wait_count == 6'd0) begin
+        if (wait_count == 3'd0) begin
           phase_next = LOAD;
         end
       end
@@ -528,7 +545,7 @@ module epr_flow #(
       drop_queued <= 1'b0;
       switch_done <= 1'b0;
       switch_refused <= 1'b0;
-      wait_count <= 6'd0;
+      wait_count <= 3'd0;
     end else begin
       phase <= phase_next;
       running <= (phase_next == RUN);
@@ -556,12 +573,10 @@ module epr_flow #(
       end else begin
         loads_seen <= loads_seen | load_done;
       end
-      if ((phase_next == DRAIN) && (phase != DRAIN)) begin
-        wait_count <= 6'(DRAIN_CYCLES);
-      end else if ((phase_next == DROP) && (phase != DROP)) begin
-        wait_count <= 6'(DROP_CYCLES);
-      end else if (wait_count != 6'd0) begin
-        wait_count <= wait_count - 6'd1;
+      if ((phase_next == DROP) && (phase != DROP)) begin
+        wait_count <= 3'(DROP_CYCLES);
+      end else if (wait_count != 3'd0) begin
+        wait_count <= wait_count - 3'd1;
       end
     end
   end

@@ -17,6 +17,7 @@ module epr_link_rx #(
   input  logic [15:0]  out_credit,        // OUT counts above zero
   output logic         take_valid,        // first word accepted, taken at this edge
   output logic [3:0]   take_ep,
+  output logic         busy,              // a packet that took a credit is open or has a word to pack
   input  logic [$clog2(LINE_DEPTH):0] line_used,  // line FIFO entries in use
   output logic         line_write,
   output logic [139:0] line_entry         // {abort, bytes, last, first, ep, data}
@@ -219,6 +220,7 @@ module epr_link_rx #(
 
   // LINE WRITE
   assign line_write = up & (cut | word_write | deferred_valid);
+  assign busy       = accept | (packing & ~dropping) | deferred_valid;
 
   always_comb begin
     if (cut) begin
