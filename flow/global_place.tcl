@@ -34,46 +34,6 @@ foreach macro [$block getInsts] {
 }
 puts "capture flops moved to their macro pins: $moved"
 
-# COMMAND BUFFER
-# u_cfg's command words take the head-unit adapter's received lines and give it the answers through wide muxes.
-# Packed at the placer's density under and beside the head-unit map they were the densest wiring of the die (run
-# 034), and held in a region of their own they overflowed it even at 43% (runs 039 and 042). Their cells are
-# padded instead, so that they spread where the placer puts them. The netlist is flat, so the buffer is taken as
-# its registers and the logic cones that feed them alone.
-set members [dict create]
-foreach inst [$block getInsts] {
-    if {[string match {u_cfg\\/words*} [$inst getName]] && [$inst findITerm SCD] ne "NULL"} { dict set members $inst 1 }
-}
-set registers [dict size $members]
-set grown 1
-while {$grown} {
-    set grown 0
-    foreach inst [dict keys $members] {
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} continue
-            set cell [$driver getInst]
-            if {[dict exists $members $cell] || [[$cell getMaster] isBlock] || [$cell findITerm CLK] ne "NULL"} continue
-            set alone 1
-            foreach output [$cell getITerms] {
-                if {![$output isOutputSignal] || [set out_net [$output getNet]] eq "NULL"} continue
-                if {[llength [$out_net getBTerms]]} { set alone 0 }
-                foreach load [$out_net getITerms] {
-                    if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} { set alone 0 }
-                }
-            }
-            if {$alone} {
-                dict set members $cell 1
-                set grown 1
-            }
-        }
-    }
-}
-set_placement_padding -instances [get_cells [lmap inst [dict keys $members] { $inst getName }]] \
-    -left $command_word_padding -right $command_word_padding
-puts "u_cfg words padded: $registers registers and [expr {[dict size $members] - $registers}] cells of their cones"
-
 # GLOBAL PLACEMENT
 set_routing_layers -signal [join $signal_layers -]
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1

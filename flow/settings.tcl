@@ -49,7 +49,6 @@ set tap_length 30.0
 # PLACEMENT
 set place_density 0.68
 set capture_gap 8.0
-set command_word_padding 4                    ;# sites each side
 set scan_chains 16
 set scan_band_height 28.0
 set scan_enable_fanout 8
