@@ -33,3 +33,13 @@ run,record,netlist,pipes,synth_cells,stage,func_wns_ns,func_tns_ns,mbist_wns_ns,
 032,021-outline-at-freeze.rst,rtl,32,97101,cts,,,,,,,,,,,
 033,021-outline-at-freeze.rst,rtl,32,97101,eco,0.029,0.000,0.029,2.981,2.981,0.043,,13457,2,,
 034,021-outline-at-freeze.rst,rtl,32,97101,eco,0.062,0.000,0.062,3.026,3.026,0.066,0.0983,12948,0,2060728,0.691
+035,026-global-route-overflow.rst,rtl,32,97101,global_route,-3.52,-78.89,,,,-0.23,0.0987,21160,,,
+036,026-global-route-overflow.rst,rtl,32,97101,global_route,-1.74,-9.53,,,,-0.11,0.0982,30311,,,
+037,026-global-route-overflow.rst,rtl,32,97101,global_route,-1.13,-4.93,,,,-0.05,0.0976,26419,,,
+038,026-global-route-overflow.rst,rtl,32,97101,global_route,-6.82,-27.95,,,,-0.17,0.0998,15988,,,
+039,026-global-route-overflow.rst,rtl,32,97101,global_route,,,,,,,0.0986,17803,,,
+040,026-global-route-overflow.rst,rtl,32,97101,global_route,-2.90,-23.38,,,,-0.41,0.0993,19098,,,
+041,026-global-route-overflow.rst,rtl,32,97101,global_route,-3.52,-78.89,,,,-0.23,0.0987,21160,,,
+042,026-global-route-overflow.rst,rtl,32,97101,global_route,-0.88,-15.28,,,,-0.18,0.0960,16719,,,
+043,026-global-route-overflow.rst,rtl,32,97101,eco,0.102,0.000,0.102,3.176,3.176,0.089,0.0986,12182,0,2054363,0.689
+044,026-global-route-overflow.rst,rtl,32,97101,global_route,-0.11,-0.11,,,,-0.12,0.0992,16157,,,
