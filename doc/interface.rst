@@ -195,25 +195,28 @@ A switch runs in this order:
 
 #. Each side is closed. At the close edge every ``X_out_ready`` and
    ``X_in_ready`` bit of the side falls to 0 and ``X_in_req_ready`` is held
-   at 0, except for the head unit's endpoint 15, and every count of the side
-   is cleared soon after. A request offered in a cycle in which its bit is 1
-   and ``X_in_req_ready`` is 1 is taken on its count at that edge, as at any
-   other edge.
+   at 0, and every count of the side is cleared soon after. The head unit's
+   endpoint 15 is exempt: its counts are never cleared, and ``X_out_ready[15]``
+   stays up. IN 15 requests wait with the others, because
+   ``X_in_req_ready`` is one bit, and ``X_in_ready[15]`` returns at the
+   release with its count. A packet or request offered in a cycle in which
+   its bit is 1 (and ``X_rx_ready`` or ``X_in_req_ready`` is 1) is taken on
+   its count at that edge, as at any other edge. A first word accepted after
+   the close edge takes no count, and its packet is dropped as one on an
+   endpoint with no credit.
 #. A request that is still waiting at the close edge, and whose endpoint's
    ``X_in_ready`` bit was 1 in the cycle in which the request was raised, is
-   taken on its count at the first edge after the close edge, before any
-   count of the side is cleared. ``X_in_req_ready`` is 1 in the one cycle
-   that follows that edge and 0 again after it, so the transfer happens at
-   the second edge after the close edge. A request raised while its bit was
-   0 keeps waiting. It is taken after the switch, on a count of 0, and
-   ignored.
-#. Every packet whose first word was accepted before the close, and every
-   request taken before or at the close, is finished under the old map, and
-   every ERDY still pending under the old map is issued. A request is
-   finished once the block has passed its packet to the TX stream, or has
-   found its pipe empty. The step has no time limit. A controller that
-   pauses inside such a packet, for any length of time, delays the switch
-   until the packet's last word is accepted or the side's link resets.
+   taken on its count into a holding slot at the first edge after the close
+   edge, before any count of the side is cleared. ``X_in_req_ready`` is 1 in
+   the one cycle that follows that edge and 0 again after it, so the transfer
+   happens at the second edge after the close edge. A request raised while
+   its bit was 0 keeps waiting. It is taken after the switch, on a count of
+   0, and ignored.
+#. Every packet whose first word was accepted before or at the close edge,
+   and every request accepted before or at the close edge or taken into the
+   holding slot, is finished under the old map, and every ERDY still pending
+   under the old map is issued. A request is finished once the block has
+   passed its packet to the TX stream, or has found its pipe empty.
 #. Every packet still queued in a pipe is dropped and its pages are freed.
 #. The selected map is loaded. Each mapped OUT endpoint gets ``burst + 1``
    credits, each mapped IN endpoint has a count of 0, and an ERDY is marked
@@ -221,15 +224,43 @@ A switch runs in this order:
 
 Step 4 starts only when step 3 has ended on both sides. A packet answered in
 step 3 can still be on the TX stream after the load, ahead of every packet of
-the new map. A controller that waits for the answer to its ``MAP_SELECT``
-write thus waits for every packet that was open at the close.
+the new map. Its credit, and for an isochronous pipe its finish, are returned
+when the block writes the packet's last line toward the TX stream, which is
+before step 3 ends. Nothing of the old map is thus returned after the load.
 
-A link reset during steps 1 to 3 cuts the side's open packet and the requests
-in its crossing, as under Resets, and the side then counts as finished.
-After the restart its ready bits stay 0 until the new map's counts arrive. A
-waiting request that was taken at the close, but not yet transferred at the
-pins, is withdrawn by the link reset and is not answered. A core reset ends
-the switch without a load, as under Resets.
+Step 3 has no time limit, and the answer to the ``MAP_SELECT`` write waits
+for it. It is delayed by:
+
+- a controller that pauses inside a packet accepted before or at the close
+  edge, until the packet's last word is accepted,
+- a TX stall (``X_tx_ready`` at 0) on either side while a packet answered
+  under the old map is being passed to the TX stream, until the block has
+  written its last line toward the stream (up to four lines wait in the
+  adapter).
+
+An ERDY stall (``X_erdy_ready`` at 0) does not delay the switch. The old
+map's ERDYs then wait in the adapter and may be issued after the load, where
+they only make a host retry. Only ``link_rst_n`` ends a wait that the
+controllers do not end. It is one pin for both adapters, so it cuts the open
+packets and requests of both sides.
+
+The outcome of a reset depends on the step it meets:
+
+- A link reset during steps 1 to 3 cuts each side's open packet and the
+  requests in its crossings, as under Resets, and each side then counts as
+  finished. A request in the holding slot is withdrawn and not answered.
+  After the restart the ready bits stay 0 until the new map's counts arrive.
+- A link reset during the ERDY flush of step 3, the drop or the load loses
+  no count and grants none twice. The block sends no count event from the
+  close to the end of the load, and the adapters' counts were already
+  cleared. The restart's own counts and ERDYs are replaced by the load's,
+  and the load's credits are granted once the link is back.
+- A link reset after the load has started to grant credits clears the
+  adapters' counts, and the restart grants every outstanding credit again,
+  as under Resets, so no credit is granted twice.
+- A core reset ends the switch without a load, as under Resets. It also
+  empties the holding slot, as does the test lock, and a request in the slot
+  is then not answered.
 
 Queued packets are dropped because their pipes' sizes and pairings belong to
 the old map, and the page budget below holds only for packets of one map.
@@ -278,6 +309,10 @@ missed-interval counts. An interval in which no packet of the pipe
 finishes on the IN side adds one to the pipe's missed-interval count
 (8 bits, saturating), which ``PIPE_STATUS`` reports. A packet that ends with
 ``tx_abort`` does not count as finished.
+
+A map load forgets a finish of the current interval, which then belongs to
+the old map. A pipe of the new map thus counts a miss for the interval in
+which it is loaded, unless one of its own packets finishes in it.
 
 NRDY and ERDY
 -------------

@@ -164,8 +164,9 @@ leave room.
   the old map and are issued with the old ERDYs or replaced by the load's
   marks.
 - The wait before the load is the pair of drain marks in the message model,
-  as in the RTL. The cycle model still counts 10 core cycles after the clears
-  and has no packet longer than a line, so it cannot pause inside one. It
+  as in the RTL. The cycle model still counts 10 core cycles after the clears,
+  has no drain mark and no holding slot, and has no packet longer than a
+  line, so it cannot pause inside one. It
   showed that a fixed wait must be at least 10 cycles (Finding 2), and
   Finding 3 shows that no fixed wait is enough.
 - The message model lets the close take the waiting request in the same

@@ -204,12 +204,17 @@ and an extra ERDY only makes it retry.
 
 A map switch must not leave counts or packets of the old map behind, because
 a pipe's sizes and pairing belong to its map. The switch closes both sides
-(endpoint 15 aside), lets accepted packets and requests finish, issues the
-old map's pending ERDYs, drops every queued packet and frees its pages,
-clears the adapters' counts and then loads the new map with fresh credits.
+and clears the adapters' counts (endpoint 15 of the head unit aside), lets
+the packets and requests accepted before or at the close edge finish, issues
+the old map's pending ERDYs, drops every queued packet and frees its pages,
+and then loads the new map with fresh credits.
 
-The close of a side is one event that holds ``X_in_req_ready`` at 0, and it
-is followed by the clears of the side's counts. A request that waits at the
+The close of a side is one event that holds ``X_in_req_ready`` at 0 and
+takes every ready bit of the side to 0 at the same edge, the head unit's
+``X_out_ready[15]`` aside. It is followed by the clears of the side's counts,
+which take some 30 link cycles, so the adapter also stops OUT takes at the
+close edge. A first word accepted after it takes no count and its packet is
+dropped, even while its count has not been cleared yet. A request that waits at the
 pins when the close is applied was offered on a ready bit and cannot be
 withdrawn, so the adapter takes it on its count at the next edge into a
 holding slot of one entry, raises ``X_in_req_ready`` for the cycle after to
@@ -236,10 +241,14 @@ engines are idle, where an engine with a line that took a credit waiting in
 its input register is not idle. Nothing can then reach an engine under the
 old map, so the ERDY flush and the drop follow as before.
 
-A controller that pauses inside a packet thus holds the switch for as long as
-it pauses, and the answer to the ``MAP_SELECT`` write waits with it. We
-accept this, because any fixed wait would let a long pause finish a packet of
-the old map under the new one. A link reset ends the wait.
+A controller that pauses inside a packet, or stalls the TX stream while a
+packet of the old map is sent, thus holds the switch for as long as it
+pauses, and the answer to the ``MAP_SELECT`` write waits with it. We accept
+this, because any fixed wait would let a long pause finish a packet of the
+old map under the new one. Only a link reset ends the wait, and
+``link_rst_n`` resets both sides. The engines return a packet's credit when
+they write its last line toward the adapter, before they count as idle, so
+no credit of the old map can arrive after the load.
 
 The switch once waited at least 10 core cycles after the last clear was
 written, so that a first word taken in the cycle in which the clear reached

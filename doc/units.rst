@@ -88,53 +88,59 @@ crossing resets go to the parts named above. Its core side is listed here.
 A line is 128 bits, word 0 in bits 31:0. Bytes within a word are little
 endian.
 
-=================  ===  =====  ====================================================================
-signal             dir  width  meaning
-=================  ===  =====  ====================================================================
-``rx_line_valid``  out  1      RX line handshake
-``rx_line_ready``  in   1
-``rx_line_data``   out  128
-``rx_line_ep``     out  4      endpoint
-``rx_line_first``  out  1      first line of a packet
-``rx_line_last``   out  1      last line of a packet
-``rx_line_bytes``  out  5      valid bytes in this line, 0 to 16, or 31 (see below)
-``rx_line_abort``  out  1      with last: drop the packet
-``tx_line_valid``  in   1      TX line handshake
-``tx_line_ready``  out  1
-``tx_line_data``   in   128
-``tx_line_ep``     in   4
-``tx_line_first``  in   1      first line of a packet
-``tx_line_last``   in   1
-``tx_line_bytes``  in   5
-``tx_line_abort``  in   1      with last: end the packet with ``tx_abort``
-``in_req_valid``   out  1      an accepted IN request, held until taken
-``in_req_ready``   in   1      the core takes the request
-``in_req_ep``      out  4
-``drained``        out  1      the side has answered the drain mark of a map switch (see below)
-``nrdy_valid``     out  1      the controller sent NRDY, one cycle; the core takes every one
-``nrdy_ep``        out  4
-``nrdy_in``        out  1
-``event_valid``    in   1      count and ERDY events into the link domain, in order
-``event_ready``    out  1
-``event_op``       in   2      0 add one to a count, 1 clear a count, 2 send ERDY, 3 switch
-                               control (below)
-``event_ep``       in   4      endpoint; with op 3, 0 for the hold or release and 1 for the
-                               drain mark
-``event_in``       in   1      0 OUT endpoint (credit), 1 IN endpoint (queued packet); with op 3
-                               and ``event_ep`` 0, 1 holds and 0 releases
-``core_open``      in   1      core initialised and not test-locked; readies stay 0 until it is 1
-``link_up``        out  1      the crossings of this side are open (handshake done)
-=================  ===  =====  ====================================================================
+====================  ===  =====  ====================================================================
+signal                dir  width  meaning
+====================  ===  =====  ====================================================================
+``rx_line_valid``     out  1      RX line handshake
+``rx_line_ready``     in   1
+``rx_line_data``      out  128
+``rx_line_ep``        out  4      endpoint
+``rx_line_first``     out  1      first line of a packet
+``rx_line_last``      out  1      last line of a packet
+``rx_line_bytes``     out  5      valid bytes in this line, 0 to 16, or 31 (see below)
+``rx_line_abort``     out  1      with last: drop the packet
+``tx_line_valid``     in   1      TX line handshake
+``tx_line_ready``     out  1
+``tx_line_data``      in   128
+``tx_line_ep``        in   4
+``tx_line_first``     in   1      first line of a packet
+``tx_line_last``      in   1
+``tx_line_bytes``     in   5
+``tx_line_abort``     in   1      with last: end the packet with ``tx_abort``
+``in_req_valid``      out  1      an accepted IN request, held until taken
+``in_req_ready``      in   1      the core takes the request
+``in_req_ep``         out  4
+``drained``           out  1      the side has answered the drain mark of a map switch (see below)
+``nrdy_valid``        out  1      the controller sent NRDY, one cycle; the core takes every one
+``nrdy_ep``           out  4
+``nrdy_in``           out  1
+``event_valid``       in   1      count and ERDY events into the link domain, in order
+``event_ready``       out  1
+``event_op``          in   2      0 add one to a count, 1 clear a count, 2 send ERDY, 3 switch
+                                  control (below)
+``event_ep``          in   4      endpoint; with op 3, 0 for the hold or release and 1 for the
+                                  drain mark
+``event_in``          in   1      0 OUT endpoint (credit), 1 IN endpoint (queued packet); with op 3
+                                  and ``event_ep`` 0, 1 holds and 0 releases
+``core_open``         in   1      core initialised and not test-locked; readies stay 0 until it is 1
+``keep_endpoint_15``  in   1      tied: OUT 15 stays open through a map switch (head unit)
+``link_up``           out  1      the crossings of this side are open (handshake done)
+====================  ===  =====  ====================================================================
 
 The adapter takes one from an OUT endpoint's count in the link cycle in which
 it accepts a packet's first word, and one from an IN endpoint's count in the
 cycle in which it accepts an IN request. ``X_out_ready[n]`` and
-``X_in_ready[n]`` are those counts above zero, gated by ``core_open`` and
-the handshake. ``rx_abort`` counts only on the last word. An ERDY event is
-issued on ``X_erdy_*`` after every event ahead of it has been applied. An
-op 3 hold takes ``X_in_req_ready`` to 0 from the cycle after the edge that
-applies it (the close edge), so a request taken at that edge is ahead of the
-hold. A crossing that goes down clears the hold.
+``X_in_ready[n]`` are those counts above zero, gated by ``core_open``, the
+handshake and the hold. ``rx_abort`` counts only on the last word. An ERDY
+event is issued on ``X_erdy_*`` after every event ahead of it has been
+applied. An op 3 hold takes ``X_in_req_ready`` and every ``X_out_ready`` and
+``X_in_ready`` bit to 0 from the cycle after the edge that applies it (the
+close edge), so a packet or request taken at that edge is ahead of the hold.
+From the cycle after the close edge a first word takes no OUT count and goes
+to the drop, whatever the count. ``keep_endpoint_15`` exempts OUT endpoint 15
+from both, and is tied to 1 on the head unit's adapter alone. The IN counts
+stay usable for the holding slot, and ``X_in_req_ready`` keeps every other
+request out. A crossing that goes down clears the hold.
 
 A request that still waits at the pins at the close edge, and whose
 endpoint's ``X_in_ready`` bit was 1 in the cycle in which it was raised, is
@@ -143,6 +149,10 @@ edge, which is the earliest edge at which a clear can follow the hold. The
 take uses registered copies of the request, so no pin reaches the counts.
 ``X_in_req_ready`` is 1 in the next cycle for its transfer, and the slot
 enters the IN request FIFO once the FIFO has room, ahead of the drain mark.
+Both the take and the transfer need ``core_open`` as seen in the link domain.
+The slot is emptied without entering the FIFO when the link side closes,
+which a link reset, a core reset and the test lock all cause, and its
+request is then not answered.
 
 An op 3 drain mark (``event_ep`` 1) follows the last clear of the side. Once
 it has been applied, the link side waits until it holds no open packet that
@@ -244,7 +254,9 @@ back, and refuses the switch if it is over 256 pages. Otherwise it holds the
 IN requests of both adapters (event op 3 with ``event_in`` 1), clears every
 count but those of the head unit's endpoint 15 (op 1) and sends each side its
 drain mark. It waits until each side is drained or its ``link_up`` has been
-low since the close, and both engines are idle. It then sends the ERDYs
+low in some cycle since the close began, and both engines are idle. Events
+for a side whose ``link_up`` is 0 are not written, and a restart during the
+switch owes counts that the load replaces. It then sends the ERDYs
 still pending, waits for both engines to be idle with ``rx_hold`` set, holds
 them, pulses ``drop_queued`` once the last page frees have landed, loads the
 new map, gives every mapped OUT endpoint its credits and releases the IN

@@ -422,6 +422,7 @@ module chert_epr #(
     .event_ep          (event_ep[0]),
     .event_in          (event_in[0]),
     .core_open         (core_open),
+    .keep_endpoint_15  (1'b0),
     .link_up           (link_up[0]),
     .drained           (drained[0])
   );
@@ -489,6 +490,7 @@ module chert_epr #(
     .event_ep          (event_ep[1]),
     .event_in          (event_in[1]),
     .core_open         (core_open),
+    .keep_endpoint_15  (1'b1),
     .link_up           (link_up[1]),
     .drained           (drained[1])
   );

@@ -69,6 +69,7 @@ module epr_adapter (
   input  logic [3:0]   event_ep,
   input  logic         event_in,
   input  logic         core_open,
+  input  logic         keep_endpoint_15,  // OUT 15 stays open through a map switch (head unit)
   output logic         link_up
 );
 
@@ -157,7 +158,8 @@ module epr_adapter (
   logic        event_empty;
   logic [6:0]  event_entry;
 
-  logic request_hold_next;  // IN requests held through a map switch
+  logic request_hold_next;  // side closed through a map switch
+  logic request_hold;
 
   epr_link_counts u_counts (
     .clk            (link_clk_tree),
@@ -165,6 +167,8 @@ module epr_adapter (
     .up             (link_side_up),
     .open           (link_open),
     .in_hold        (request_hold_next),
+    .held           (request_hold),
+    .hold_exempt    ({keep_endpoint_15, 15'd0}),
     .event_valid    (~event_empty & link_side_up),
     .event_op       (event_entry[6:5]),
     .event_ep       (event_entry[4:1]),
@@ -315,7 +319,6 @@ module epr_adapter (
   logic [$clog2(SMALL_DEPTH):0] in_req_used;
   logic       in_req_empty;
   logic       in_req_room;
-  logic       request_hold;
   logic       switch_event;
   logic       hold_event;
   logic       mark_event;
@@ -356,7 +359,7 @@ module epr_adapter (
   // The held request took its count when it entered the slot, so its transfer
   // takes none.
   assign take_in_valid = (pin_take & ~held_valid) | close_take;
-  assign held_push     = held_valid & (held_moved | pin_take) & in_req_room;
+  assign held_push     = held_valid & link_open & (held_moved | pin_take) & in_req_room;
 
   always_ff @(posedge link_clk_tree or negedge link_rst_n) begin
     if (!link_rst_n) begin

@@ -769,9 +769,12 @@ module epr_flow #(
           iso_done[pipe] <= 1'b1;
         end
 
-        // every load starts the pipes empty and owes an ERDY on each endpoint
-        // it maps that is not isochronous
+        // Every load starts the pipes empty and owes an ERDY on each endpoint
+        // it maps that is not isochronous. It also forgets a finish of the old
+        // map in the current interval, so that the finish cannot excuse a miss
+        // of the pipe under the new map.
         if (initialising) begin
+          iso_done[pipe] <= 1'b0;
           credits[pipe] <= out_valid[pipe] ? fill[pipe] : 5'd0;
           credit_owed[pipe] <= out_valid[pipe] ? fill[pipe] : 5'd0;
           queued[pipe] <= 5'd0;

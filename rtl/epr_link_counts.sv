@@ -4,7 +4,9 @@ module epr_link_counts (
   input  logic        rst_n,          // link reset
   input  logic        up,             // crossing up, and low clears every count and pending ERDY
   input  logic        open,           // crossing up and the core open
-  input  logic        in_hold,        // requests held through a map switch, from the next edge
+  input  logic        in_hold,        // side closed through a map switch, from the next edge
+  input  logic        held,           // side closed, from this edge
+  input  logic [15:0] hold_exempt,    // OUT endpoints the close leaves open
   input  logic        event_valid,
   input  logic [1:0]  event_op,       // 0 add one, 1 clear, 2 send ERDY, 3 left to the adapter
   input  logic [3:0]  event_ep,
@@ -13,7 +15,7 @@ module epr_link_counts (
   input  logic [3:0]  take_out_ep,
   input  logic        take_in_valid,  // IN request accepted at the pin, queued packet or not
   input  logic [3:0]  take_in_ep,
-  output logic [15:0] out_credit,     // OUT counts above zero
+  output logic [15:0] out_credit,     // OUT counts above zero, and not closed
   output logic [15:0] in_credit,      // IN counts above zero
   output logic [15:0] out_ready,
   output logic [15:0] in_ready,
@@ -50,8 +52,13 @@ module epr_link_counts (
 
       // Takes come straight from the pins and are not checked against the
       // count, so a take on a count of 0 is void here. An add at the top
-      // saturates, so neither can wrap.
-      take = take && (count[n] != 5'd0);
+      // saturates, so neither can wrap. A first word accepted after the close
+      // edge takes nothing, even before the clear of its count arrives.
+      if (n < 16) begin
+        take = take && out_credit[n];
+      end else begin
+        take = take && (count[n] != 5'd0);
+      end
       if (!up || clear) begin
         count_next[n] = 5'd0;
       end else if (add && !take) begin
@@ -77,24 +84,27 @@ module epr_link_counts (
     end
   end
 
+  // The IN credits stay ungated, because the holding slot takes its request
+  // on its count in the cycle after the close.
   always_comb begin
     for (int n = 0; n < 16; n++) begin
-      out_credit[n] = (count[n] != 5'd0);
+      out_credit[n] = (count[n] != 5'd0) && (!held || hold_exempt[n]);
       in_credit[n]  = (count[n+16] != 5'd0);
     end
   end
 
   // FLAGS
   // Taken from the next counts, so a flag falls at the edge that accepts the
-  // packet or request using the last count. The IN flags fall at the edge that
-  // holds the requests, so a controller never sees a flag at 1 while its
-  // request can no longer be taken on that count.
+  // packet or request using the last count. Every flag of the side but the
+  // exempt OUT endpoints falls at the close edge, so a controller never sees
+  // a flag at 1 while its packet or request can no longer be taken on that
+  // count. The clears arrive later and must not be what closes the side.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_ready <= '0;
       in_ready  <= '0;
     end else begin
-      out_ready <= open ? nonzero_next[15:0] : '0;
+      out_ready <= open ? (nonzero_next[15:0] & (in_hold ? hold_exempt : 16'hffff)) : '0;
       in_ready  <= (open && !in_hold) ? nonzero_next[31:16] : '0;
     end
   end
