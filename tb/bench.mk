@@ -55,3 +55,26 @@ bench-faults: $(FAULT_DIR)/obj/$(BENCH_TOP)
 	test "$$(grep -c '^MBIST with' $(FAULT_DIR)/mbist.log)" -eq $(FAULT_RUNS) \
 		|| { echo "bench-faults: $(FAULT_RUNS) fault runs expected"; exit 1; }; \
 	test "$$(grep -E '^BENCH (PASS|FAIL)' $(FAULT_DIR)/mbist.log | tail -1)" = "BENCH PASS"
+
+# DIRECTED RUNS WITH PROBES
+# Runs that must see or steer state inside the design build on their own as
+# well. tx_reset_edge runs here and in four states, cfg_table in four states
+# only, since it looks for unknown bits.
+PROBE_DIR := build/bench-probes
+PROBE_FILES := tb/epr_model_pkg.sv tb/epr_probes.sv tb/chert_epr_tb.sv
+PROBE_RUNS := tx_reset_edge
+
+.PHONY: bench-probes
+
+$(PROBE_DIR)/obj/$(BENCH_TOP): $(RTL) $(PROBE_FILES)
+	@mkdir -p $(PROBE_DIR)
+	$(BENCH_BUILD) -DEPR_PROBES $(PROBE_FILES) --Mdir $(PROBE_DIR)/obj -o $(BENCH_TOP) > $(PROBE_DIR)/build.log 2>&1 \
+		|| { grep %Error $(PROBE_DIR)/build.log | head; exit 1; }
+
+bench-probes: $(PROBE_DIR)/obj/$(BENCH_TOP)
+	@failed=0; for name in $(PROBE_RUNS); do \
+		$(PROBE_DIR)/obj/$(BENCH_TOP) +test=$$name +period_ns=$(CORE_PERIOD_NS) > $(PROBE_DIR)/$$name.log 2>&1; \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(PROBE_DIR)/$$name.log | tail -1); \
+		echo "test=$$name: $${verdict:-no verdict}"; \
+		case "$$verdict" in "BENCH PASS") ;; *) failed=1 ;; esac; \
+	done; exit $$failed

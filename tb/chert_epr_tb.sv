@@ -261,6 +261,22 @@ module chert_epr_tb;
   bit          fall_hit_last [4];     // an offer went in the last cycle before the fall
   bit          fall_hit_first [4];    // an offer meant for the first cycle after it waited
 
+  // REQUESTS AND PACKETS AROUND A SWITCH
+  bit          offer_ready [2];       // in_ready bit of the request on in_req_* when it was raised
+  longint      offer_cycle [2];
+  bit          offer_waiting [2];     // that bit was still 1 in the last cycle the request waited
+  longint      offer_fall [2];        // cycle in which it fell while the request waited
+  bit          slot_taken [2];        // the last request taken was the one held at a close
+  int          taken_on [2][16];      // requests taken on each IN endpoint
+  bit          tx_logging;
+  packet_c     tx_log [2][16][$];     // TX packets by endpoint while logging, abort in optional
+
+  // TX PACKETS IN FLIGHT AT A CORE RESET
+  bit          cut_watch;
+  packet_c     cut_expected [2][$];   // packets of the requests taken before the reset, in order
+  int          cut_clean [2];         // packets that ended without tx_abort after the reset
+  int          cut_aborted [2];
+
   // FIGURES
   int          worst_rx_to_ready;
   int          worst_in_to_data;
@@ -456,20 +472,33 @@ module chert_epr_tb;
       if (rx_transfer[s])
         monitor_rx(s);
       if (request_transfer[s]) begin
+        bit counted = in_ready[s][in_req_ep[s]];
+
+        // A request still waiting at the close of a switch, raised on a bit
+        // at 1, is taken on its count at the close edge. Its transfer comes at
+        // the next edge, when the bit has already fallen.
+        slot_taken[s] = !counted && offer_ready[s] && offer_waiting[s] && model.switching;
+        if (slot_taken[s])
+          counted = 1;
         if (trace_on)
-          $display("%0.1f %s request IN %0d, in_ready %0b", $realtime, side_name(s), in_req_ep[s], in_ready[s][in_req_ep[s]]);
-        model.in_request(s, in_req_ep[s], in_ready[s][in_req_ep[s]]);
+          $display("%0.1f %s request IN %0d, in_ready %0b%s", $realtime, side_name(s), in_req_ep[s], in_ready[s][in_req_ep[s]],
+                   slot_taken[s] ? ", held at the close" : "");
+        model.in_request(s, in_req_ep[s], counted);
         if (timed_live[s]) begin
           timed_live[s] = 0;
           fall_taken[2 + s] = link_cycle;
           fall_taken_ready[2 + s] = in_ready[s][in_req_ep[s]];
         end
         requests_taken[s]++;
+        taken_on[s][in_req_ep[s]]++;
         request_cycle[s] = link_cycle;
         request_moved[s] = 1;
       end
       if (tx_transfer[s])
         monitor_tx(s);
+      if (in_req_valid[s] && !request_transfer[s] && offer_waiting[s] && !in_ready[s][in_req_ep[s]])
+        offer_fall[s] = link_cycle;
+      offer_waiting[s] = in_req_valid[s] && !request_transfer[s] && in_ready[s][in_req_ep[s]];
     end
 
     // LATENCY WATCH
@@ -670,6 +699,8 @@ module chert_epr_tb;
     if (!in_req_valid[s] && !in_reset() && timed_ep[s] >= 0 && link_cycle >= timed_from[s] && in_ready[s][timed_ep[s]]) begin
       in_req_valid[s] = 1;
       in_req_ep[s] = timed_ep[s][3:0];
+      offer_ready[s] = 1;
+      offer_cycle[s] = link_cycle;
       timed_ep[s] = -1;
       timed_live[s] = 1;
       fall_offered[2 + s] = link_cycle;
@@ -681,6 +712,8 @@ module chert_epr_tb;
           void'(request_jobs[s].pop_front());
           in_req_valid[s] = 1;
           in_req_ep[s] = job[3:0];
+          offer_ready[s] = in_ready[s][job[3:0]];
+          offer_cycle[s] = link_cycle;
         end
       end
       if (!in_req_valid[s] && request_auto[s])
@@ -689,6 +722,8 @@ module chert_epr_tb;
           if (in_ready[s][e] && request_mask[s][e]) begin
             in_req_valid[s] = 1;
             in_req_ep[s] = e[3:0];
+            offer_ready[s] = 1;
+            offer_cycle[s] = link_cycle;
             request_next[s] = (e + 1) % 16;
             break;
           end
@@ -697,6 +732,34 @@ module chert_epr_tb;
   endfunction
 
   // TX MONITOR
+  function automatic void keep_word(int s, int bytes);
+    for (int b = 0; b < bytes && b < 4; b++)
+      mon_tx_data[s].push_back(tx_data[s][8*b +: 8]);
+  endfunction
+
+  // A packet in flight at a core reset must end with tx_abort, or arrive
+  // whole as the request asked for it.
+  function automatic void cut_end(int s);
+    packet_c wanted;
+    keep_word(s, int'(tx_bytes[s]));
+    if (tx_abort[s]) begin
+      cut_aborted[s]++;
+      if (cut_expected[s].size() > 0)
+        void'(cut_expected[s].pop_front());
+      return;
+    end
+    cut_clean[s]++;
+    if (cut_expected[s].size() == 0) begin
+      report($sformatf("%s TX packet of %0d bytes on IN %0d ended without tx_abort after a core reset, with no request left for it",
+                       side_name(s), mon_tx_data[s].size(), mon_tx_ep[s]));
+      return;
+    end
+    wanted = cut_expected[s].pop_front();
+    if (!same_data(mon_tx_data[s], wanted.data))
+      report($sformatf("%s TX packet on IN %0d in flight at a core reset ended without tx_abort with %0d bytes, expected the whole %0d-byte packet or tx_abort",
+                       side_name(s), mon_tx_ep[s], mon_tx_data[s].size(), wanted.data.size()));
+  endfunction
+
   function automatic void first_flag(int s, bit expected, string where);
     if (tx_first[s] !== expected)
       report($sformatf("%s tx_first is %b on %s", side_name(s), tx_first[s], where));
@@ -710,12 +773,21 @@ module chert_epr_tb;
       if (!tx_last[s]) begin
         if (!in_reset())
           report($sformatf("%s: TX data word after a reset cut the packet", side_name(s)));
+        else if (cut_watch)
+          keep_word(s, 4);
         return;
       end
       if (window && !(tx_abort[s] && tx_bytes[s] == 0)) begin
+        if (cut_watch)
+          cut_end(s);
         mon_tx_active[s] = 0;
         tx_cut[s] = 0;
         return;
+      end
+      if (cut_watch) begin
+        cut_aborted[s]++;
+        if (cut_expected[s].size() > 0)
+          void'(cut_expected[s].pop_front());
       end
       if (!tx_abort[s] || tx_bytes[s] != 0)
         report($sformatf("%s: TX packet cut by a reset did not end with one word of last, tx_abort and bytes 0", side_name(s)));
@@ -737,11 +809,15 @@ module chert_epr_tb;
     // a packet that starts before the link half sees a core reset is cut
     if (!mon_tx_active[s] && window) begin
       first_flag(s, 1, "the first word of a packet");
+      mon_tx_data[s].delete();
+      mon_tx_ep[s] = tx_ep[s];
       if (!tx_last[s]) begin
         mon_tx_active[s] = 1;
-        mon_tx_ep[s] = tx_ep[s];
         tx_cut[s] = 1;
-      end
+        if (cut_watch)
+          keep_word(s, 4);
+      end else if (cut_watch)
+        cut_end(s);
       return;
     end
     first_flag(s, !mon_tx_active[s], mon_tx_active[s] ? "a word inside a packet" : "the first word of a packet");
@@ -780,6 +856,12 @@ module chert_epr_tb;
         $display("%0.1f %s TX IN %0d, %0d bytes, abort %0b", $realtime, side_name(s), mon_tx_ep[s], packet.size(), tx_abort[s]);
       mon_tx_active[s] = 0;
       tx_done[s]++;
+      if (tx_logging) begin
+        packet_c logged = new();
+        logged.data = packet;
+        logged.optional = tx_abort[s];
+        tx_log[s][mon_tx_ep[s]].push_back(logged);
+      end
       if (fall_log && mon_tx_ep[s] == 1) begin
         packet_c delivered = new();
         delivered.data = packet;
@@ -1113,6 +1195,20 @@ module chert_epr_tb;
       nrdy_jobs[s].delete();
     end
     reset_reported = 0;
+    if (core && cut_watch)
+      for (int s = 0; s < 2; s++) begin
+        int used [PIPE_SLOTS];
+        cut_expected[s].delete();
+        foreach (used[p])
+          used[p] = 0;
+        foreach (model.requests[s][r])
+          if (model.requests[s][r].has_packet && model.requests[s][r].pipe >= 0) begin
+            int p = model.requests[s][r].pipe;
+            if (used[p] < model.pipe_queue[p].size())
+              cut_expected[s].push_back(model.pipe_queue[p][used[p]]);
+            used[p]++;
+          end
+      end
     if (core) begin
       core_fall_edge = link_edges;
       model.core_reset();
@@ -1533,6 +1629,22 @@ module chert_epr_tb;
       fall_job[s] = null;
       timed_ep[s] = -1;
       timed_live[s] = 0;
+      offer_ready[s] = 0;
+      offer_cycle[s] = -1;
+      offer_waiting[s] = 0;
+      offer_fall[s] = -1;
+      slot_taken[s] = 0;
+      for (int e = 0; e < 16; e++) begin
+        taken_on[s][e] = 0;
+        tx_log[s][e].delete();
+      end
+    end
+    tx_logging = 0;
+    cut_watch = 0;
+    for (int s = 0; s < 2; s++) begin
+      cut_expected[s].delete();
+      cut_clean[s] = 0;
+      cut_aborted[s] = 0;
     end
     scan_watch = 0;
     claim_ph_want = 0;
@@ -2838,6 +2950,258 @@ module chert_epr_tb;
     credit_sweep(when, 16, 0, 32'h11);
   endtask
 
+  // PACKET PAUSED ACROSS A SWITCH
+  // A phone packet on OUT 1 stops after its first word and resumes 200 link
+  // cycles after the MAP_SELECT write, far beyond the switch's drain time.
+  // The switch must wait for it, and the packet is dropped with the old map's
+  // queued packets, so pipe 0 starts the new map with burst + 1 credits and
+  // nothing queued. Pipe 0 joins phone OUT 1 and head IN 1 in both maps.
+  task automatic paused_packet_switch();
+    string when = "after a switch that a packet paused in its first line spanned";
+    rx_job_c job;
+    logic [31:0] value;
+    int waited;
+    bit loaded;
+    bit fell;
+    bit reported;
+    map_entry_t entry;
+    wait_idle(4000);
+    for (int e = 0; e < 16; e++)
+      tx_log[HU][e].delete();
+    tx_logging = 1;
+    job = make_job(1, 200);
+    rx_jobs[PH].push_back(job);
+    waited = 0;
+    while (!mon_rx_active[PH] && waited < 400) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    rx_paused[PH] = 1;
+    note("map switch with a phone packet paused after its first word");
+
+    loaded = 0;
+    fork
+      begin
+        load_map(1 - model.active_map);
+        loaded = 1;
+      end
+    join_none
+    waited = 0;
+    while (!model.switching && waited < 400) begin
+      @(posedge link_clk);
+      waited++;
+    end
+
+    // the switch closes the side and then waits for the packet
+    fell = 0;
+    reported = 0;
+    for (int k = 0; k < 200; k++) begin
+      @(posedge link_clk);
+      if (!out_ready[PH][1])
+        fell = 1;
+      if (!reported && (loaded || (fell && out_ready[PH][1]))) begin
+        report($sformatf("map switch completed %0d link cycles after the MAP_SELECT write while the ph OUT 1 packet taken before it was paused in its first line",
+                         k + 1));
+        reported = 1;
+      end
+    end
+    if (!fell)
+      report("bench: ph out_ready[1] never fell at the switch with a paused packet");
+    rx_paused[PH] = 0;
+    wait_until_sent(PH, 2000);
+    waited = 0;
+    while (!loaded && waited < 6000) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    if (!loaded)
+      fail_now("MAP_SELECT not answered after the paused packet ended");
+
+    // nothing queued under the new map, and every credit of it still there
+    wait_link(200);
+    if (in_ready[HU][1])
+      report($sformatf("hu in_ready[1] is 1 %s: the packet was queued under the new map", when));
+    void'(model.lookup(PH, OUT, 1, entry));
+    read_status_loose(0, value);
+    if (value[4:0] != 5'(int'(entry.burst) + 1) || value[12:8] != 0)
+      report($sformatf("pipe 0 has %0d credits and %0d queued packets %s, expected %0d and 0",
+                       value[4:0], value[12:8], when, int'(entry.burst) + 1));
+    request_jobs[HU].push_back(16 + 1);
+    wait_idle(4000);
+    foreach (tx_log[HU][1][k])
+      if (same_data(tx_log[HU][1][k].data, job.data))
+        report($sformatf("hu IN 1 sent the packet paused across the switch under the new map"));
+    tx_logging = 0;
+    resync(when);
+    credit_sweep(when, 16, 0, 32'h1);
+  endtask
+
+  // REQUEST WAITING AT A SWITCH
+  // Layout 0 feeds phone IN 2 and IN 3 from head OUT 2 and OUT 3 through
+  // pipes 5 and 6, sixteen packets of up to 64 bytes each. Layout 1 moves both IN
+  // endpoints to the empty pipes 8 and 9, and pipes 5 and 6 to phone IN 5
+  // and IN 6. Pipes 0 and 4 are as in switch_plan.
+  function automatic void waiting_plan(int layout);
+    clear_plan();
+    route(PH, 1, 0, 1, 1024, 3);
+    route(HU, 1, 4, 1, 1024, 3);
+    if (layout == 0) begin
+      route(HU, 2, 5, 2, 64, 15);
+      route(HU, 3, 6, 3, 64, 15);
+    end else begin
+      route(HU, 2, 5, 5, 64, 15);
+      route(HU, 3, 6, 6, 64, 15);
+      route(HU, 4, 8, 2, 64, 3);
+      route(HU, 5, 9, 3, 64, 3);
+    end
+  endfunction
+
+  // With phone TX stalled, phone requests on IN 2 and IN 3 fill the request
+  // queues until in_req_ready holds one back. That request was raised with
+  // its in_ready bit at 1 and still waits when the switch closes the side,
+  // so it is taken at the close edge, with in_req_ready at 1 for the one
+  // cycle after it, and gets exactly one packet, the next one of its old
+  // pipe. The old pipes send nothing after it.
+  task automatic waiting_request_switch();
+    string when = "after a switch with a request waiting on in_req_ready";
+    rx_job_c sent [2][$];
+    rx_job_c fresh [2];
+    int waited;
+    int ep;
+    int ahead;
+    int expected;
+    int taken_before;
+    int reopened;
+    bit loaded;
+    waiting_plan(0);
+    write_map(1 - model.active_map);
+    load_map(1 - model.active_map);
+    wait_out_ready(400);
+    waiting_plan(1);
+    write_map(1 - model.active_map);
+    wait_idle(4000);
+
+    tx_stall[PH] = 100;
+    for (int k = 0; k < 16; k++)
+      for (int i = 0; i < 2; i++) begin
+        rx_job_c job = make_job(2 + i, 49 + k);
+        sent[i].push_back(job);
+        rx_jobs[HU].push_back(job);
+      end
+    wait_until_sent(HU, 4000);
+    wait_link(100);
+    for (int e = 0; e < 16; e++) begin
+      taken_on[PH][e] = 0;
+      tx_log[PH][e].delete();
+    end
+    tx_logging = 1;
+    for (int k = 0; k < 16; k++) begin
+      request_jobs[PH].push_back(2);
+      request_jobs[PH].push_back(3);
+    end
+
+    // the first request that in_req_ready holds back for 40 cycles
+    waited = 0;
+    for (int calm = 0; calm < 40 && waited < 4000; waited++) begin
+      @(posedge link_clk);
+      calm = in_req_valid[PH] && !in_req_ready[PH] ? calm + 1 : 0;
+    end
+    if (waited >= 4000) begin
+      report("bench: in_req_ready never held a phone request back with phone TX stalled");
+      tx_stall[PH] = 0;
+      tx_logging = 0;
+      request_jobs[PH].delete();
+      resync(when);
+      return;
+    end
+    request_jobs[PH].delete();
+    ep = in_req_ep[PH];
+    ahead = taken_on[PH][ep];
+    taken_before = requests_taken[PH];
+    $display("%0.1f ns: ph request on IN %0d held back by in_req_ready after %0d requests, %0d of them on IN %0d",
+             $realtime, ep, taken_on[PH][2] + taken_on[PH][3], ahead, ep);
+    if (!offer_ready[PH] || !in_ready[PH][ep])
+      report($sformatf("bench: the held-back request on ph IN %0d was not offered with its in_ready bit at 1", ep));
+
+    // switch while it waits, and let phone TX go once the side has closed
+    note("map switch with a phone request waiting on in_req_ready");
+    loaded = 0;
+    fork
+      begin
+        load_map(1 - model.active_map);
+        loaded = 1;
+      end
+    join_none
+    waited = 0;
+    while (!(model.switching && in_ready[PH][2] == 0 && in_ready[PH][3] == 0) && waited < 2000) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    if (waited >= 2000)
+      report("bench: ph in_ready[2] and [3] never fell at the switch");
+
+    // in_req_ready is 1 only in the cycle after the close edge
+    reopened = 0;
+    for (int k = 0; k < 20; k++) begin
+      @(negedge link_clk);
+      if (in_req_ready[PH])
+        reopened++;
+    end
+    if (reopened > 0)
+      report($sformatf("ph in_req_ready is 1 in %0d of the 20 cycles that follow the cycle after the close edge", reopened));
+    tx_stall[PH] = 0;
+    waited = 0;
+    while (!loaded && waited < 8000) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    if (!loaded)
+      fail_now("MAP_SELECT not answered after phone TX was released");
+    wait_idle(8000);
+    if (requests_taken[PH] == taken_before)
+      report($sformatf("ph IN %0d: the request held back by in_req_ready was never taken", ep));
+    else if (!slot_taken[PH])
+      report($sformatf("ph IN %0d: the request held back by in_req_ready was taken %0d link cycles after the close of the switch, on a count of 0, instead of at the close edge",
+                       ep, request_cycle[PH] - offer_fall[PH]));
+
+    // one packet for each request taken, the held one included
+    for (int e = 2; e <= 3; e++) begin
+      packet_c got [$] = tx_log[PH][e];
+      if (e == ep)
+        expected = ahead + 1;
+      else
+        expected = taken_on[PH][e];
+      if (e == ep && got.size() == ahead)
+        report($sformatf("ph IN %0d: the request offered in cycle %0d with in_ready 1 and held back by in_req_ready until the switch got no packet, expected packet %0d of pipe %0d under the old map (%0d bytes)",
+                         e, offer_cycle[PH], ahead + 1, e + 3, sent[e - 2][ahead].data.size()));
+      else if (got.size() != expected)
+        report($sformatf("ph IN %0d sent %0d packets %s, expected %0d", e, got.size(), when, expected));
+      foreach (got[k])
+        if (k < sent[e - 2].size() && !same_data(got[k].data, sent[e - 2][k].data))
+          report($sformatf("ph IN %0d: packet %0d %s is %0d bytes, expected packet %0d of pipe %0d (%0d bytes)",
+                           e, k + 1, when, got[k].data.size(), k + 1, e + 3, sent[e - 2][k].data.size()));
+      if (in_ready[PH][e])
+        report($sformatf("ph in_ready[%0d] is 1 %s, on an empty pipe of the new map", e, when));
+    end
+
+    // the new pipes of IN 2 and IN 3 send only their own packets
+    for (int i = 0; i < 2; i++) begin
+      tx_log[PH][2 + i].delete();
+      fresh[i] = make_job(4 + i, 60 + i);
+      rx_jobs[HU].push_back(fresh[i]);
+      request_jobs[PH].push_back(2 + i);
+    end
+    wait_until_sent(HU, 4000);
+    wait_idle(4000);
+    for (int i = 0; i < 2; i++)
+      if (tx_log[PH][2 + i].size() != 1 || !same_data(tx_log[PH][2 + i][0].data, fresh[i].data))
+        report($sformatf("ph IN %0d sent %0d packets for one request under the new map, expected the new %0d-byte packet of pipe %0d",
+                         2 + i, tx_log[PH][2 + i].size(), fresh[i].data.size(), 8 + i));
+    tx_logging = 0;
+    resync(when);
+    expect_free_pages(256, when);
+  endtask
+
   int  request_delay;
   bit  request_offered;
   bit  request_done;
@@ -2962,6 +3326,10 @@ module chert_epr_tb;
     for (int k = 0; k < 4; k++)
       if (!fall_hit_last[k] || !fall_hit_first[k])
         report($sformatf("bench: the sweep on %s missed the last cycle before the fall or the first after it", fall_name(k)));
+
+    // a packet paused across the switch, and a request held back at it
+    paused_packet_switch();
+    waiting_request_switch();
     final_checks();
   endtask
 
@@ -3777,8 +4145,12 @@ module chert_epr_tb;
     $display("test %s, core_clk %0.4f ns, link_clk %0.6f ns, seed %0d", test_name, core_period, link_period, seed);
     power_on();
     started = 1;
-    if (!(test_name inside {"workload", "latency", "short", "resets", "erdy", "config", "ecc", "iso", "mbist", "lock", "switch", "budget"}))
+    if (!(test_name inside {"workload", "latency", "short", "resets", "erdy", "config", "ecc", "iso", "mbist", "lock", "switch", "budget"})) begin
+`ifdef EPR_PROBES
+      if (!(test_name inside {"tx_reset_edge", "cfg_table"}))
+`endif
       fail_now($sformatf("unknown test %s", test_name));
+    end
   end
 
   // Each test has its own process, which keeps each one's code apart.
@@ -3878,5 +4250,161 @@ module chert_epr_tb;
       finish_run();
     end
   end
+
+`ifdef EPR_PROBES
+  // DIRECTED RUNS WITH PROBES
+  epr_probes probes ();
+
+  // A core reset falls at a rising edge of core_clk at which one side's core
+  // writes a TX line into its adapter, or at an offset from that edge. The
+  // kind of line alternates between a packet's last line and an inner one.
+  // Every TX packet in flight must then end with tx_abort or arrive whole.
+  task automatic test_tx_reset_edge();
+    real offsets [$] = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0, -0.001, 0.001, -0.1, 0.1, -1.0, 1.0};
+    int hits = 0;
+    standard_plan(256, 3);
+    start_block();
+    request_auto[PH] = 1;
+    request_auto[HU] = 1;
+    cut_watch = 1;
+    foreach (offsets[i]) begin
+      bit want_last = i % 2;
+      int side = -1;
+      int slot;
+      int waited = 0;
+      logic [2:0] pointer;
+      logic [139:0] entry;
+      logic [139:0] written;
+      realtime write_time;
+      realtime fall;
+      random_traffic(PH, 30, 17, 256);
+      random_traffic(HU, 30, 17, 256);
+      wait_mid_traffic(20000);
+
+      // a falling edge of core_clk ahead of a write of the wanted kind
+      while (side < 0 && waited < 20000) begin
+        @(negedge core_clk);
+        waited++;
+        for (int s = 0; s < 2; s++)
+          if (side < 0 && probes.write_due[s] && probes.write_entry[s][133] == want_last &&
+              mon_tx_active[s])
+            side = s;
+      end
+      if (side < 0) begin
+        report($sformatf("bench: no TX line write of the wanted kind (last %0b) found", want_last));
+        continue;
+      end
+      slot = probes.write_slot[side];
+      pointer = probes.write_pointer[side];
+      entry = probes.write_entry[side];
+      write_time = $realtime + core_period / 2.0;
+      #(core_period / 2.0 + offsets[i]);
+      core_rst_n = 0;
+      fall = $realtime;
+      reset_bookkeeping(1);
+
+      // what the FIFO took at the edge, read back at the next falling edge
+      @(negedge core_clk);
+      written = probes.stored(side, slot);
+      $display("core reset at %0.3f ns, %0.3f ns from the %s TX line write at %0.3f ns (%s): pointer %0s, synchronized reset at %0.3f ns, entry %s",
+               fall, fall - write_time, side_name(side), write_time, probes.flags(entry),
+               probes.write_pointer[side] != pointer ? "moved" : "held", probes.core_reset_time,
+               probes.write_pointer[side] == pointer ? "not written" : written === entry ? "whole" : {"changed to ", probes.flags(written)});
+      if (offsets[i] == 0.0 && probes.write_pointer[side] != pointer)
+        hits++;
+
+      wait_link(20);
+      reset_rise(1);
+      wait_open(4000);
+      start_block();
+      request_auto[PH] = 1;
+      request_auto[HU] = 1;
+    end
+    $display("core resets on a TX line write: %0d of 6 landed on the writing edge; packets after the resets: ph %0d clean and %0d with tx_abort, hu %0d clean and %0d with tx_abort",
+             hits, cut_clean[PH], cut_aborted[PH], cut_clean[HU], cut_aborted[HU]);
+    if (hits == 0)
+      report("bench: no core reset landed on an edge that wrote a TX line");
+    cut_watch = 0;
+    final_checks();
+  endtask
+
+  // The configuration unit's answer waits at a full head-unit TX FIFO, and
+  // its line index is forced to 3, which no reachable state gives, for one
+  // cycle. The line offered to the adapter must still hold no unknown bit,
+  // so that no read leaves the 12-word command table.
+  task automatic test_cfg_table();
+    command_t list [$];
+    bit done = 0;
+    int waited = 0;
+    logic [127:0] offered;
+    logic [127:0] taken;
+    standard_plan();
+    start_block();
+    wait_idle(2000);
+
+    // a four-line packet fills the TX FIFO ahead of the answer
+    send(PH, 1, 64);
+    wait_until_sent(PH, 400);
+    while (!in_ready[HU][1] && waited < 400) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    tx_stall[HU] = 100;
+    request_jobs[HU].push_back(1);
+    list = '{command(OP_READ_REG, REG_ID), command(OP_READ_REG, REG_PIPES),
+             command(OP_READ_REG, REG_MAP_SELECT), command(OP_READ_REG, REG_ECC_INJECT)};
+    fork
+      begin
+        configure(list, 1);
+        done = 1;
+      end
+    join_none
+    waited = 0;
+    while (!(probes.cfg_sending && !probes.cfg_line_ready) && waited < 4000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= 4000)
+      report("bench: the answer never waited at a full head-unit TX FIFO");
+    else begin
+      @(negedge core_clk);
+      note($sformatf("send_line forced from %0d to 3 while the answer waits", probes.send_line()));
+      probes.force_send_line();
+      @(posedge core_clk);
+      #1;
+      offered = probes.cfg_line_data;
+      taken = probes.hu_line_data;
+      if ($isunknown(offered))
+        report($sformatf("u_cfg offers a TX line with unknown bits while send_line is 3: %h", offered));
+      if ($isunknown(taken))
+        report($sformatf("head-unit adapter sees a TX line with unknown bits while send_line is 3: %h", taken));
+      @(negedge core_clk);
+      probes.release_send_line();
+    end
+    tx_stall[HU] = 0;
+    waited = 0;
+    while (!done && waited < 4000) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    final_checks();
+  endtask
+
+  initial begin
+    wait (started);
+    if (test_name == "tx_reset_edge") begin
+      test_tx_reset_edge();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "cfg_table") begin
+      test_cfg_table();
+      finish_run();
+    end
+  end
+`endif
 
 endmodule

@@ -1,0 +1,77 @@
+`timescale 1ns/1ps
+
+// PROBES INSIDE THE DESIGN
+// The directed runs that must see or steer internal state use this module.
+// Sign-off's bench treats the design as a black box, so it is built only
+// with EPR_PROBES and never listed in the design description.
+module epr_probes;
+
+  // TX LINE WRITES, INDEXED BY SIDE
+  // A line is written into the side's TX FIFO at the rising edge of core_clk
+  // that follows a falling edge with write_push at 1.
+  logic [1:0]         write_due;
+  logic [1:0][1:0]    write_slot;
+  logic [1:0][2:0]    write_pointer;
+  logic [1:0][139:0]  write_entry;
+  logic [3:0][139:0]  ph_memory;
+  logic [3:0][139:0]  hu_memory;
+
+  assign write_due[0]     = chert_epr_tb.dut.u_ph_adapter.u_tx_fifo.write_push;
+  assign write_due[1]     = chert_epr_tb.dut.u_hu_adapter.u_tx_fifo.write_push;
+  assign write_slot[0]    = chert_epr_tb.dut.u_ph_adapter.u_tx_fifo.write_bin[1:0];
+  assign write_slot[1]    = chert_epr_tb.dut.u_hu_adapter.u_tx_fifo.write_bin[1:0];
+  assign write_pointer[0] = chert_epr_tb.dut.u_ph_adapter.u_tx_fifo.write_gray;
+  assign write_pointer[1] = chert_epr_tb.dut.u_hu_adapter.u_tx_fifo.write_gray;
+  assign write_entry[0]   = chert_epr_tb.dut.u_ph_adapter.u_tx_fifo.write_data;
+  assign write_entry[1]   = chert_epr_tb.dut.u_hu_adapter.u_tx_fifo.write_data;
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_memory
+    assign ph_memory[slot] = chert_epr_tb.dut.u_ph_adapter.u_tx_fifo.memory[slot];
+    assign hu_memory[slot] = chert_epr_tb.dut.u_hu_adapter.u_tx_fifo.memory[slot];
+  end
+
+  function automatic logic [139:0] stored(int side, int slot);
+    return side == 0 ? ph_memory[slot] : hu_memory[slot];
+  endfunction
+
+  // Entry fields: {abort, bytes, last, first, ep, data}.
+  function automatic string flags(logic [139:0] entry);
+    return $sformatf("first %b last %b bytes %0d abort %b ep %0d", entry[132], entry[133], entry[138:134], entry[139],
+                     entry[131:128]);
+  endfunction
+
+  // Time at which the synchronized core reset reached the core.
+  realtime core_reset_time;
+
+  always @(negedge chert_epr_tb.dut.core_rst_sync_n)
+    core_reset_time = $realtime;
+
+  // CONFIGURATION UNIT
+  logic [1:0]   kept_line;
+  logic         cfg_sending;
+  logic         cfg_line_ready;
+  logic [127:0] cfg_line_data;
+  logic [127:0] hu_line_data;
+
+  assign cfg_sending    = chert_epr_tb.dut.u_cfg.own_tx;
+  assign cfg_line_ready = chert_epr_tb.dut.u_cfg.adapter_tx_ready;
+  assign cfg_line_data  = chert_epr_tb.dut.u_cfg.adapter_tx_data;
+  assign hu_line_data   = chert_epr_tb.dut.u_hu_adapter.tx_line_data;
+
+  function automatic logic [1:0] send_line();
+    return chert_epr_tb.dut.u_cfg.send_line;
+  endfunction
+
+  // The forced line index is set back before the release, because a
+  // released variable keeps the forced value until its next assignment.
+  task automatic force_send_line();
+    kept_line = chert_epr_tb.dut.u_cfg.send_line;
+    force chert_epr_tb.dut.u_cfg.send_line = 2'd3;
+  endtask
+
+  task automatic release_send_line();
+    force chert_epr_tb.dut.u_cfg.send_line = kept_line;
+    #0 release chert_epr_tb.dut.u_cfg.send_line;
+  endtask
+
+endmodule
