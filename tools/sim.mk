@@ -29,6 +29,22 @@ xcheck:
 		> $(POPPY_DIR)/xcheck.log 2>&1 || { tail -5 $(POPPY_DIR)/xcheck.log; exit 1; }
 	@grep 'XCHECK PASS' $(POPPY_DIR)/xcheck.log
 
+# Directed runs that see or steer state inside the design, with the probes
+# built in. cfg_table looks for unknown bits, so it runs here alone.
+POPPY_PROBE_RUNS := tx_reset_edge cfg_table
+
+.PHONY: sim-poppy-probes
+
+sim-poppy-probes:
+	@mkdir -p $(POPPY_DIR)
+	@failed=0; for name in $(POPPY_PROBE_RUNS); do \
+		$(POPPY) sim $(POPPY_FLAGS) -DEPR_PROBES $(POPPY_MODELS) $(RTL) tb/epr_model_pkg.sv tb/epr_probes.sv tb/chert_epr_tb.sv \
+			--top chert_epr_tb +test=$$name +period_ns=8.0 > $(POPPY_DIR)/$$name.log 2>&1; \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(POPPY_DIR)/$$name.log | tail -1); \
+		echo "test=$$name: $${verdict:-no verdict}"; \
+		case "$$verdict" in "BENCH PASS") ;; *) failed=1 ;; esac; \
+	done; exit $$failed
+
 # The Makefile's name for the four-state bench runs.
 .PHONY: bench-four-state
-bench-four-state: sim-poppy
+bench-four-state: sim-poppy sim-poppy-probes
