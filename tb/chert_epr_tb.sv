@@ -4259,6 +4259,9 @@ module chert_epr_tb;
   // writes a TX line into its adapter, or at an offset from that edge. The
   // kind of line alternates between a packet's last line and an inner one.
   // Every TX packet in flight must then end with tx_abort or arrive whole.
+  // A line written at the edge at which the reset asserts may mix the flags
+  // of two lines in silicon, which no zero-delay simulation shows, so the
+  // link half must never be shown such a line.
   task automatic test_tx_reset_edge();
     real offsets [$] = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0, -0.001, 0.001, -0.1, 0.1, -1.0, 1.0};
     int hits = 0;
@@ -4273,8 +4276,12 @@ module chert_epr_tb;
       int slot;
       int waited = 0;
       logic [2:0] pointer;
+      logic [2:0] index;
+      bit shown;
       logic [139:0] entry;
+      logic [139:0] previous;
       logic [139:0] written;
+      bit taken;
       realtime write_time;
       realtime fall;
       random_traffic(PH, 30, 17, 256);
@@ -4296,7 +4303,9 @@ module chert_epr_tb;
       end
       slot = probes.write_slot[side];
       pointer = probes.write_pointer[side];
+      index = probes.write_index[side];
       entry = probes.write_entry[side];
+      previous = probes.stored(side, slot);
       write_time = $realtime + core_period / 2.0;
       #(core_period / 2.0 + offsets[i]);
       core_rst_n = 0;
@@ -4306,12 +4315,25 @@ module chert_epr_tb;
       // what the FIFO took at the edge, read back at the next falling edge
       @(negedge core_clk);
       written = probes.stored(side, slot);
-      $display("core reset at %0.3f ns, %0.3f ns from the %s TX line write at %0.3f ns (%s): pointer %0s, synchronized reset at %0.3f ns, entry %s",
-               fall, fall - write_time, side_name(side), write_time, probes.flags(entry),
-               probes.write_pointer[side] != pointer ? "moved" : "held", probes.core_reset_time,
-               probes.write_pointer[side] == pointer ? "not written" : written === entry ? "whole" : {"changed to ", probes.flags(written)});
-      if (offsets[i] == 0.0 && probes.write_pointer[side] != pointer)
+      taken = written !== previous;
+      $display("core reset at %0.3f ns, %0.3f ns from the %s TX line write at %0.3f ns (%s): synchronized reset at %0.3f ns, entry %s, pointer to the reader %0s",
+               fall, fall - write_time, side_name(side), write_time, probes.flags(entry), probes.core_reset_time,
+               !taken ? "not written" : written === entry ? "written whole" : {"written as ", probes.flags(written)},
+               probes.write_pointer[side] != pointer ? "moved" : "held");
+      if (offsets[i] == 0.0 && taken)
         hits++;
+
+      // the line written at the reset edge stays hidden from the link half
+      shown = 0;
+      for (int k = 0; k < 3; k++) begin
+        if (probes.shown(side) == index + 3'd1)
+          shown = 1;
+        if (k < 2)
+          @(negedge core_clk);
+      end
+      if (offsets[i] == 0.0 && taken && shown)
+        report($sformatf("%s TX line FIFO shows the link half the line written at %0.3f ns, the edge at which the core reset asserted (%s)",
+                         side_name(side), write_time, probes.flags(entry)));
 
       wait_link(20);
       reset_rise(1);

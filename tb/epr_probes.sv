@@ -8,9 +8,11 @@ module epr_probes;
 
   // TX LINE WRITES, INDEXED BY SIDE
   // A line is written into the side's TX FIFO at the rising edge of core_clk
-  // that follows a falling edge with write_push at 1.
+  // that follows a falling edge with write_push at 1. The write index counts
+  // lines written, and the Gray pointer the lines shown to the link half.
   logic [1:0]         write_due;
   logic [1:0][1:0]    write_slot;
+  logic [1:0][2:0]    write_index;
   logic [1:0][2:0]    write_pointer;
   logic [1:0][139:0]  write_entry;
   logic [3:0][139:0]  ph_memory;
@@ -20,6 +22,8 @@ module epr_probes;
   assign write_due[1]     = chert_epr_tb.dut.u_hu_adapter.u_tx_fifo.write_push;
   assign write_slot[0]    = chert_epr_tb.dut.u_ph_adapter.u_tx_fifo.write_bin[1:0];
   assign write_slot[1]    = chert_epr_tb.dut.u_hu_adapter.u_tx_fifo.write_bin[1:0];
+  assign write_index[0]   = chert_epr_tb.dut.u_ph_adapter.u_tx_fifo.write_bin;
+  assign write_index[1]   = chert_epr_tb.dut.u_hu_adapter.u_tx_fifo.write_bin;
   assign write_pointer[0] = chert_epr_tb.dut.u_ph_adapter.u_tx_fifo.write_gray;
   assign write_pointer[1] = chert_epr_tb.dut.u_hu_adapter.u_tx_fifo.write_gray;
   assign write_entry[0]   = chert_epr_tb.dut.u_ph_adapter.u_tx_fifo.write_data;
@@ -29,6 +33,11 @@ module epr_probes;
     assign ph_memory[slot] = chert_epr_tb.dut.u_ph_adapter.u_tx_fifo.memory[slot];
     assign hu_memory[slot] = chert_epr_tb.dut.u_hu_adapter.u_tx_fifo.memory[slot];
   end
+
+  function automatic logic [2:0] shown(int side);
+    logic [2:0] gray = write_pointer[side];
+    return {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]};
+  endfunction
 
   function automatic logic [139:0] stored(int side, int slot);
     return side == 0 ? ph_memory[slot] : hu_memory[slot];
