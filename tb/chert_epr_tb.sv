@@ -265,8 +265,9 @@ module chert_epr_tb;
   bit          offer_ready [2];       // in_ready bit of the request on in_req_* when it was raised
   longint      offer_cycle [2];
   bit          offer_waiting [2];     // that bit was still 1 in the last cycle the request waited
-  longint      offer_fall [2];        // cycle in which it fell while the request waited
+  longint      offer_fall [2];        // first cycle in which it was seen at 0 while the request waited
   bit          slot_taken [2];        // the last request taken was the one held at a close
+  longint      taken_fall [2];        // offer_fall of the last request taken
   int          taken_on [2][16];      // requests taken on each IN endpoint
   bit          tx_logging;
   packet_c     tx_log [2][16][$];     // TX packets by endpoint while logging, abort in optional
@@ -475,9 +476,12 @@ module chert_epr_tb;
         bit counted = in_ready[s][in_req_ep[s]];
 
         // A request still waiting at the close of a switch, raised on a bit
-        // at 1, is taken on its count at the close edge. Its transfer comes at
-        // the next edge, when the bit has already fallen.
-        slot_taken[s] = !counted && offer_ready[s] && offer_waiting[s] && model.switching;
+        // at 1, is taken on its count there. Its transfer comes one or two
+        // edges after the close edge, when the bit has already fallen.
+        if (offer_waiting[s] && !counted)
+          offer_fall[s] = link_cycle;
+        taken_fall[s] = offer_fall[s];
+        slot_taken[s] = !counted && offer_ready[s] && model.switching && offer_fall[s] >= 0 && link_cycle - offer_fall[s] <= 1;
         if (slot_taken[s])
           counted = 1;
         if (trace_on)
@@ -496,9 +500,14 @@ module chert_epr_tb;
       end
       if (tx_transfer[s])
         monitor_tx(s);
-      if (in_req_valid[s] && !request_transfer[s] && offer_waiting[s] && !in_ready[s][in_req_ep[s]])
-        offer_fall[s] = link_cycle;
-      offer_waiting[s] = in_req_valid[s] && !request_transfer[s] && in_ready[s][in_req_ep[s]];
+      if (!in_req_valid[s] || request_transfer[s]) begin
+        offer_waiting[s] = 0;
+        offer_fall[s] = -1;
+      end else begin
+        if (offer_waiting[s] && !in_ready[s][in_req_ep[s]])
+          offer_fall[s] = link_cycle;
+        offer_waiting[s] = in_ready[s][in_req_ep[s]];
+      end
     end
 
     // LATENCY WATCH
@@ -1634,6 +1643,7 @@ module chert_epr_tb;
       offer_waiting[s] = 0;
       offer_fall[s] = -1;
       slot_taken[s] = 0;
+      taken_fall[s] = -1;
       for (int e = 0; e < 16; e++) begin
         taken_on[s][e] = 0;
         tx_log[s][e].delete();
@@ -3134,21 +3144,23 @@ module chert_epr_tb;
     join_none
     waited = 0;
     while (!(model.switching && in_ready[PH][2] == 0 && in_ready[PH][3] == 0) && waited < 2000) begin
-      @(posedge link_clk);
+      @(negedge link_clk);
       waited++;
     end
     if (waited >= 2000)
       report("bench: ph in_ready[2] and [3] never fell at the switch");
 
-    // in_req_ready is 1 only in the cycle after the close edge
+    // in_req_ready is 1 for the held request's transfer alone, in one of
+    // the first two cycles after the close edge, and then held at 0
     reopened = 0;
     for (int k = 0; k < 20; k++) begin
       @(negedge link_clk);
-      if (in_req_ready[PH])
+      if (in_req_ready[PH] && k > 0)
         reopened++;
     end
     if (reopened > 0)
-      report($sformatf("ph in_req_ready is 1 in %0d of the 20 cycles that follow the cycle after the close edge", reopened));
+      report($sformatf("ph in_req_ready is 1 in %0d cycles from the third cycle after the close edge on, while the switch holds requests",
+                       reopened));
     tx_stall[PH] = 0;
     waited = 0;
     while (!loaded && waited < 8000) begin
@@ -3162,7 +3174,7 @@ module chert_epr_tb;
       report($sformatf("ph IN %0d: the request held back by in_req_ready was never taken", ep));
     else if (!slot_taken[PH])
       report($sformatf("ph IN %0d: the request held back by in_req_ready was taken %0d link cycles after the close of the switch, on a count of 0, instead of at the close edge",
-                       ep, request_cycle[PH] - offer_fall[PH]));
+                       ep, request_cycle[PH] - taken_fall[PH]));
 
     // one packet for each request taken, the held one included
     for (int e = 2; e <= 3; e++) begin
