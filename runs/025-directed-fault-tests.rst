@@ -40,7 +40,8 @@ pause (no answer to the write, and OUT 1's ready bit does not rise again).
 After it, pipe 0 must hold ``burst + 1`` credits and no packet, head IN 1
 must stay not ready, and the paused packet must never appear on head IN 1.
 A credit sweep of pipe 0 then checks that no credit was lost or doubled. On
-the frozen RTL::
+the frozen RTL (Verilator; the four-state simulator gave the same 141
+errors)::
 
     ERROR at 268109.7 ns: map switch completed 152 link cycles after the MAP_SELECT write while the ph OUT 1 packet taken before it was paused in its first line
     ERROR at 268209.7 ns: map switch finished while ph OUT 1 had a packet under the old map in progress
