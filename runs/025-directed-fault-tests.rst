@@ -126,21 +126,33 @@ Verilator reads the missing words as 0, so the run is kept out of its list.
 Fixed RTL
 ---------
 
-The fixes of the FIFO and the table were run in a scratch worktree of commit
-9457d21 (after f38aa39 and b6cb173) with this bench copied in:
+Each fix was run in a scratch worktree of its commit with this bench copied
+in: 9457d21 holds the FIFO and table fixes (f38aa39 and b6cb173, branch
+``fifo``), and 444c46b the switch fix (branch ``sw``).
 
-==================================  ======================================================
-run                                 result at 9457d21
-==================================  ======================================================
-tx_reset_edge, Verilator            pass, every reset line reads "pointer to the reader held"
-tx_reset_edge, four states          pass
-cfg_table, four states              pass
-the twelve runs, Verilator          eleven pass, ``in_to_data_cycles`` 16; ``test=switch``
-                                    fails on the two switch cases, which that commit leaves
-==================================  ======================================================
+============================  ===================================  ==========================
+run                           9457d21                              444c46b
+============================  ===================================  ==========================
+tx_reset_edge, Verilator      pass, "pointer to the reader held"   not run
+                              after every reset at the edge
+tx_reset_edge, four states    pass                                 not run
+cfg_table, four states        pass                                 not run
+the twelve runs, Verilator    eleven pass, ``test=switch`` fails   all twelve pass
+                              on the two switch cases
+``in_to_data_cycles``         16                                   15
+============================  ===================================  ==========================
 
-No RTL commit of the switch fix existed while this record was written, so
-the two switch cases have not been run on a fix.
+On 444c46b the switch run printed::
+
+    263917.7 ns: map switch with a phone packet paused after its first word
+    266597.7 ns: MAP_SELECT answered 81 link cycles after the paused packet's last word
+    295293.7 ns: ph request on IN 3 held back by in_req_ready after 27 requests, 13 of them on IN 3
+    ph IN 3: the held request was taken at the close, its transfer 1 cycles after its in_ready bit was seen at 0
+    BENCH PASS
+
+So the switch waited through the whole pause, and the held request was
+transferred at the second edge after the close edge, as in commit b09f95a's
+order.
 
 Surviving mutants
 -----------------
@@ -177,9 +189,9 @@ this bench and random initial values. From all-ones and random starts
 What was not run
 ----------------
 
-- The switch cases on a switch fix, and ``tx_reset_edge`` with the link-side
-  check alone in a timed (gate-level) simulation, where the mixed flags could
-  show.
+- ``tx_reset_edge`` with the link-side check alone in a timed (gate-level)
+  simulation, where the mixed flags could show, and any run on both fixes
+  merged.
 - Sign-off's mutants check on the new bench. Its draw would count the
   switch run as failing for every mutant while the two switch faults are
   open.

@@ -3026,6 +3026,7 @@ module chert_epr_tb;
     end
     if (!loaded)
       fail_now("MAP_SELECT not answered after the paused packet ended");
+    $display("%0.1f ns: MAP_SELECT answered %0d link cycles after the paused packet's last word", $realtime, waited);
 
     // nothing queued under the new map, and every credit of it still there
     wait_link(200);
@@ -3175,6 +3176,9 @@ module chert_epr_tb;
     else if (!slot_taken[PH])
       report($sformatf("ph IN %0d: the request held back by in_req_ready was taken %0d link cycles after the close of the switch, on a count of 0, instead of at the close edge",
                        ep, request_cycle[PH] - taken_fall[PH]));
+    else
+      $display("ph IN %0d: the held request was taken at the close, its transfer %0d cycles after its in_ready bit was seen at 0",
+               ep, request_cycle[PH] - taken_fall[PH]);
 
     // one packet for each request taken, the held one included
     for (int e = 2; e <= 3; e++) begin
