@@ -84,15 +84,15 @@ With long packets on both TX streams, the test looks at each falling edge of
 rising edge, alternating between a packet's last line and an inner line. It
 then drives ``core_rst_n`` low at that rising edge (six times), 1 ps, 0.1 ns
 and 1 ns before it and after it. The probe reads the FIFO entry back at the
-next falling edge, and the bench prints the event order it saw:
+next falling edge, and the bench prints the event order it saw::
 
     core reset at 11540.000 ns, 0.000 ns from the ph TX line write at 11540.000 ns (first 0 last 0 bytes 16 abort 0 ep 2): synchronized reset at 11540.000 ns, entry written whole, pointer to the reader moved
 
 So the reset, its synchronized copy and the write fall in one time step, and
 the line is written. Before the edge nothing is written. Every TX packet in
 flight must then end with ``tx_abort`` or arrive whole. That check passes on
-the frozen RTL in Verilator and in four states: 21 to 22 packets ended with
-``tx_abort`` and the one that ended clean was whole. In a zero-delay
+the frozen RTL in Verilator and in four states: 21 packets ended with
+``tx_abort`` in each, and the one that ended clean (in Verilator) was whole. In a zero-delay
 simulation the synchronized reset reaches the engine's flops only through
 nonblocking updates after the edge, so the FIFO always stores a whole line.
 The mixed flags come from reset assertion inside the setup window of the
@@ -158,7 +158,7 @@ Surviving mutants
 -----------------
 
 Mutants 13 and 29 of sign-off's draw survive. Neither start value can reach
-a port, so neither gets a test.
+a port, so neither gets a test. Line numbers are those of commit 5ec0b49.
 
 ``u_flow.burst`` (mutant 29) is read in one place, ``fill = burst + 1``
 (``rtl/epr_flow.sv`` line 697), and ``fill`` only when ``initialising`` sets
@@ -174,10 +174,10 @@ picks the bank of a packet's first line (line 70), which the engine keeps in
 the descriptor (``rtl/epr_engine.sv`` lines 461 and 501) and reads back by
 bank number, and which port owns each bank's slot (line 85). A wrong start
 value shifts the rotation by a constant phase. Data and order are unchanged,
-and grants move by at most three core cycles. The design already meets every
-phase of the rotation, because traffic arrives on an asynchronous link
-clock, and the documents fix no cycle-exact timing, only the latency limits.
-A test at the pins cannot tell the two apart.
+and only the cycles in which ports are granted move. Every run already meets
+the rotation in all four phases, since packets and requests arrive at any
+core cycle, and the documents fix no cycle-exact timing, only the latency
+limits. A test at the pins cannot tell the two apart.
 
 Both were also built by hand in Verilator from a scratch copy of the RTL,
 one with the reset of ``slot`` removed and one without ``burst <= '0``, with
