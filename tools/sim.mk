@@ -48,3 +48,7 @@ sim-poppy-probes:
 # The Makefile's name for the four-state bench runs.
 .PHONY: bench-four-state
 bench-four-state: sim-poppy sim-poppy-probes
+
+# The Makefile's name for the four-state runs with probes, which CI runs.
+.PHONY: bench-probes-four-state
+bench-probes-four-state: sim-poppy-probes
