@@ -311,4 +311,6 @@ ci-function:
 	@status=0; \
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function || status=1; \
 	$(MAKE) --no-print-directory bench-faults || status=1; \
+	$(MAKE) --no-print-directory bench-probes || status=1; \
+	$(MAKE) --no-print-directory bench-probes-four-state || status=1; \
 	exit $$status
