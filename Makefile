@@ -284,11 +284,15 @@ ci-flow:
 ci-gate:
 	GATE_STAGE=eco MODES="$(MODES)" LOGS=$(LOGS) tclsh flow/ci_gate.tcl
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
+
 signoff: clean
 	$(MAKE) gds views
 	@status=0; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory views-readback || status=1; \
 	python3 scripts/check_layout.py --def $(RESULTS)/6_placed.def --settings flow/settings.tcl || status=1; \
 	python3 scripts/check_layout.py --def $(FINAL)/final.def --settings flow/settings.tcl --stage routed || status=1; \
 	exit $$status
