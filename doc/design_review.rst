@@ -13,6 +13,13 @@ Findings R13 to R18 come from a second review of the plan, made by reading
 the plan and the requirements. Each held for the plan as
 written and was fixed in the specification and the design.
 
+Findings R19 to R22 are weaknesses that the bench, the equivalence job and a
+reading of the RTL found after the RTL freeze. Each got a directed test that
+failed on the frozen RTL before its fix (run record "Directed fault tests").
+Findings R23 to R28 come from a review of the new map-switch order, made by
+reading only the requirements, the specification, the Interface note, the
+unit interfaces note and the change, before the switch RTL was merged.
+
 Bench runs are named by their plusargs. Flow runs are named by the stage and
 the check that reads them. A row's status is ``passed`` once the run that
 covers it has passed, ``open`` while it has not. The bench rows passed at
@@ -260,6 +267,122 @@ commit 7da6719, and the layout rows R3 and R9 in run 005.
        that it maps.
      - ``+test=erdy`` (only OUT 15 ready after a core reset, ERDY once a
        map loads), ``+test=iso``
+     - passed
+   * - R19
+     - serious
+     - A phone request on IN 3, raised while its ``in_ready`` bit was 1 and
+       ``X_in_req_ready`` was 0 (TX stalled, the request queue full), was
+       still waiting when a map switch closed the side. It was taken 438
+       link cycles after the close on a count of 0 and ignored, so the host
+       never got its packet.
+     - A request waiting at the close on a ready bit is taken one edge after
+       the close into a one-entry slot per side and answered under the old
+       map before queued packets are dropped. A request raised on a bit of 0
+       is still ignored.
+     - ``+test=switch`` (a request held back by ``in_req_ready`` at the
+       close gets exactly one packet, the next one of its old pipe); the
+       message model's check that an accepted request is answered once
+     - passed
+   * - R20
+     - serious
+     - A phone packet on OUT 1, paused 200 link cycles inside its first line
+       across a ``MAP_SELECT``, outlasted the fixed 32-cycle drain. The
+       switch completed while it was open, the packet was queued under the
+       new map and its pipe held 3 credits and a queued packet after the
+       load.
+     - The drain ends only when both adapters have answered a drain mark
+       (no credited packet open, nothing left to pack, the slot empty, every
+       RX line read) and both engines are idle, with a credited line in an
+       engine's input register counted as busy.
+     - ``+test=switch`` (the paused packet holds the switch, is dropped, and
+       its pipe ends with ``burst + 1`` credits); the message model's check
+       that no packet of the old map outlives a switch
+     - passed
+   * - R21
+     - moderate
+     - A core reset asserted at the core edge that writes a TX line could
+       leave an entry that mixes two lines, and the link half could send it
+       before it saw the reset, so a cut packet ended with ``last`` and
+       without ``tx_abort``.
+     - The TX line FIFO shows each line to the link half one core cycle
+       after its write, only while the core half is out of reset, and takes
+       back a line that the reset catches. IN latency goes from 15 to 16
+       link cycles, the specification's limit.
+     - ``make bench-probes`` and the four-state runs, ``+test=tx_reset_edge``
+       (resets at and around TX line writes; no line written at the reset
+       edge is shown to the link half)
+     - passed
+   * - R22
+     - minor
+     - The configuration unit read words 12 to 15 of its 12-word command
+       table when ``send_line`` was 3, a state that never occurs. The RTL
+       gave unknown bits there, so the equivalence job had to treat them as
+       don't-care.
+     - The row that is sent is held at 2 or below, and the equivalence job
+       no longer accepts unknown bits as don't-care.
+     - four-state ``+test=cfg_table`` (``send_line`` forced to 3, no unknown
+       bit reaches the adapter); ``make equivalence`` without don't-care
+     - passed
+   * - R23
+     - serious
+     - The close held ``X_in_req_ready`` and the ``X_in_ready`` bits, but each
+       ``X_out_ready`` bit fell only when its own clear arrived, about 30
+       link cycles later, so an OUT first word in that window took a credit
+       of the old map.
+     - The hold takes every ``X_out_ready`` and ``X_in_ready`` bit of the
+       side to 0 at the close edge (the head unit's OUT 15 exempt) and stops
+       OUT takes from that edge. The documents say "accepted before or at
+       the close edge".
+     - see the run record "Switch review tests"
+     - open
+   * - R24
+     - moderate
+     - A packet answered under the old map can still be on the TX stream
+       after the load. The documents did not say whether its credit, or an
+       isochronous finish, could reach the new map.
+     - The engine returns the credit when it writes the packet's last line,
+       before it counts as idle, and the load clears isochronous finishes of
+       the old map. The Interface note states the rule.
+     - see the run record "Switch review tests"
+     - open
+   * - R25
+     - moderate
+     - The drain has no time limit, and a TX stall holds the ``MAP_SELECT``
+       answer. The documents named only a paused RX packet.
+     - Documented: a paused packet or a TX stall delays the switch and its
+       answer, an ERDY stall does not, and ``link_rst_n``, one pin for both
+       sides, is the reset that ends the wait.
+     - see the run record "Switch review tests"
+     - open
+   * - R26
+     - moderate
+     - A link reset during the drop or the load had no stated outcome, and
+       credits might be granted twice (part of the load's grants, then the
+       restart's full resend).
+     - No RTL change: ``u_flow`` writes no events for a side while its link
+       is down and no count events from the close to the end of the load,
+       and a restart owes the full counts. The Interface note gives the
+       outcome of a link reset at each step.
+     - see the run record "Switch review tests"
+     - open
+   * - R27
+     - minor
+     - A request held in the slot when a core reset or the test lock came had
+       no stated outcome and could have entered the request FIFO after the
+       restart while the controller offered it again.
+     - The slot enters the request FIFO only while the side is open, and a
+       link reset, core reset or the lock empties it. Its request is then
+       not answered, as the Interface note states.
+     - see the run record "Switch review tests"
+     - open
+   * - R28
+     - minor
+     - The specification's summary still said counts are cleared after the
+       drop, and the Protocol models note did not say that the cycle model
+       keeps the fixed wait.
+     - Text reworded. The Protocol models note states that the cycle model
+       keeps the fixed 10-cycle wait and has no drain mark and no slot.
+     - reading of the changed documents
      - passed
 
 One proposal was not taken: two-port 256x32 macros for the descriptor queues
