@@ -272,6 +272,20 @@ module chert_epr_tb;
   bit          tx_logging;
   packet_c     tx_log [2][16][$];     // TX packets by endpoint while logging, abort in optional
 
+  // FORCED OFFERS AFTER THE CLOSE
+  // The side's ready bits seen at 1 before a switch, every one of them except
+  // head OUT 15 checked at 0 from the close on. Offsets are link cycles
+  // after the close edge, 1 for the first edge after it.
+  bit          close_watch;
+  logic [15:0] close_open_out [2];
+  logic [15:0] close_open_in [2];
+  longint      close_cycle [2];
+  int          close_leaks [2];       // cycles after the close with a ready bit at 1
+  rx_job_c     close_jobs [2][$];
+  int          close_offsets [2][$];
+  int          late_offset [2][$];    // first words taken after the close, by offset
+  bit          late_ready [2][$];     // out_ready bit as each was taken
+
   // TX PACKETS IN FLIGHT AT A CORE RESET
   bit          cut_watch;
   packet_c     cut_expected [2][$];   // packets of the requests taken before the reset, in order
@@ -423,6 +437,27 @@ module chert_epr_tb;
       for (int k = 0; k < 4; k++)
         if (fall_cycle[k] < 0 && !fall_bit(k))
           fall_cycle[k] = link_cycle;
+
+    // CLOSE OF A SWITCH
+    // The offers go out from here, so that the first one can meet the first
+    // edge after the close.
+    if (close_watch)
+      for (int s = 0; s < 2; s++) begin
+        logic [15:0] out_bits = out_ready[s] & (s == HU ? 16'h7FFF : 16'hFFFF);
+        if (close_cycle[s] < 0 && model.switching &&
+            ((out_ready[s] & close_open_out[s]) != close_open_out[s] || (in_ready[s] & close_open_in[s]) != close_open_in[s])) begin
+          close_cycle[s] = link_cycle;
+          if (out_bits != 0 || in_ready[s] != 0)
+            report($sformatf("%s ready bits did not all fall at the close edge of a switch: out_ready %04h in_ready %04h",
+                             side_name(s), out_ready[s], in_ready[s]));
+          while (close_jobs[s].size() > 0) begin
+            rx_job_c job = close_jobs[s].pop_front();
+            job.not_before = link_cycle + close_offsets[s].pop_front() - 1;
+            rx_jobs[s].push_back(job);
+          end
+        end else if (close_cycle[s] >= 0 && (out_bits != 0 || in_ready[s] != 0))
+          close_leaks[s]++;
+      end
 
     // DRIVERS
     for (int s = 0; s < 2; s++) begin
@@ -672,6 +707,10 @@ module chert_epr_tb;
       if (rx_job[s] == fall_job[s]) begin
         fall_taken[s] = link_cycle;
         fall_taken_ready[s] = out_ready[s][rx_ep[s]];
+      end
+      if (close_watch && close_cycle[s] >= 0) begin
+        late_offset[s].push_back(int'(link_cycle - close_cycle[s]) + 1);
+        late_ready[s].push_back(out_ready[s][rx_ep[s]]);
       end
       mon_rx_context[s] = model.rx_start(s, rx_ep[s], out_ready[s][rx_ep[s]]);
       if (trace_on)
@@ -1263,7 +1302,7 @@ module chert_epr_tb;
     real watchdog_us;
     wait (clocks_ready);
     if (!$value$plusargs("watchdog_us=%f", watchdog_us))
-      watchdog_us = test_name == "resets" ? 3000.0 : test_name inside {"switch", "budget", "erdy", "config", "iso"} ? 1000.0 : 400.0;
+      watchdog_us = test_name == "resets" ? 3000.0 : test_name inside {"switch", "switch_resets", "budget", "erdy", "config", "iso"} ? 1000.0 : 400.0;
 `ifdef EPR_SRAM_FAULTS
     if (test_name == "mbist")
       watchdog_us += 200.0;
@@ -3218,6 +3257,371 @@ module chert_epr_tb;
     expect_free_pages(256, when);
   endtask
 
+  // MAP_SELECT WITHOUT WAITING
+  // Used where a reset may come before the answer.
+  function automatic void select_map_now(int map);
+    command_t list [$];
+    rx_job_c job;
+    list.push_back(command(OP_WRITE_REG, REG_MAP_SELECT, map));
+    job = command_job(list);
+    job.ep = CFG_EP;
+    model.strict = 0;
+    rx_jobs[HU].push_front(job);
+    request_jobs[HU].push_back(CFG_EP);
+  endfunction
+
+  // OFFERS AFTER THE CLOSE
+  // A 1024-byte packet of the old map waits on phone TX with tx_ready at 0,
+  // which holds the switch in its drain for as long as the stall lasts. Each
+  // side forces 4-byte packets on OUT 1 from the given offset after its
+  // close edge up to offset 40, one every fourth cycle, as the RX driver
+  // spaces packets. None may take a credit or reach the other side, and the
+  // MAP_SELECT answer must wait for the stall.
+  bit late_hit [2][41];
+
+  task automatic late_offer_switch(int first);
+    string when = $sformatf("after a switch with packets forced from %0d link cycles after the close", first);
+    rx_job_c offered [2][$];
+    logic [31:0] value;
+    map_entry_t entry;
+    int waited;
+    bit loaded;
+    wait_idle(4000);
+    send(HU, 1, 1024);
+    wait_idle(4000);
+    tx_stall[PH] = 100;
+    request_jobs[PH].push_back(1);
+    wait_link(200);
+    for (int s = 0; s < 2; s++) begin
+      close_open_out[s] = out_ready[s] & (s == HU ? 16'h7FFF : 16'hFFFF);
+      close_open_in[s] = in_ready[s];
+      close_cycle[s] = -1;
+      close_leaks[s] = 0;
+      late_offset[s].delete();
+      late_ready[s].delete();
+      if (!out_ready[s][1])
+        report($sformatf("bench: %s out_ready[1] is 0 before the switch", side_name(s)));
+      for (int k = first; k <= 40; k += 4) begin
+        rx_job_c job = make_job(1, 4);
+        job.force_start = 1;
+        offered[s].push_back(job);
+        close_jobs[s].push_back(job);
+        close_offsets[s].push_back(k);
+      end
+      for (int e = 0; e < 16; e++)
+        tx_log[s][e].delete();
+    end
+    tx_logging = 1;
+    close_watch = 1;
+    loaded = 0;
+    fork
+      begin
+        load_map(1 - model.active_map);
+        loaded = 1;
+      end
+    join_none
+
+    // the stall lasts until both sides have had every offer
+    waited = 0;
+    while (!(close_cycle[PH] >= 0 && close_cycle[HU] >= 0 && link_cycle > close_cycle[PH] + 60 &&
+             link_cycle > close_cycle[HU] + 60) && waited < 2000) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    close_watch = 0;
+    for (int s = 0; s < 2; s++)
+      if (close_cycle[s] < 0) begin
+        report($sformatf("bench: %s never closed in the switch with packets forced after the close", side_name(s)));
+        close_jobs[s].delete();
+        close_offsets[s].delete();
+      end
+    if (loaded)
+      report("MAP_SELECT answered while a 1024-byte packet of the old map was stalled on phone TX");
+    tx_stall[PH] = 0;
+    waited = 0;
+    while (!loaded && waited < 6000) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    if (!loaded)
+      fail_now("MAP_SELECT not answered after phone TX was released");
+    wait_idle(4000);
+
+    for (int s = 0; s < 2; s++) begin
+      int pipe = s == PH ? 0 : 4;
+      if (close_leaks[s] > 0)
+        report($sformatf("%s: a ready bit other than head OUT 15 was 1 in %0d link cycles between the close edge and the end of the TX stall that held the switch",
+                         side_name(s), close_leaks[s]));
+      foreach (late_offset[s][i]) begin
+        if (late_ready[s][i])
+          report($sformatf("%s OUT 1: first word taken %0d link cycles after the close edge with out_ready[1] at 1", side_name(s), late_offset[s][i]));
+        if (late_offset[s][i] >= 1 && late_offset[s][i] <= 40)
+          late_hit[s][late_offset[s][i]] = 1;
+      end
+      if (late_offset[s].size() != offered[s].size())
+        report($sformatf("bench: %0d of the %0d packets forced on %s OUT 1 were taken before the release", late_offset[s].size(),
+                         offered[s].size(), side_name(s)));
+
+      // none reaches the other side, and the new map has every credit
+      foreach (tx_log[1 - s][1][k])
+        foreach (offered[s][i])
+          if (same_data(tx_log[1 - s][1][k].data, offered[s][i].data))
+            report($sformatf("%s IN 1 sent the %s OUT 1 packet forced %0d link cycles after the close", side_name(1 - s), side_name(s),
+                             first + 4 * i));
+      void'(model.lookup(s, OUT, 1, entry));
+      read_status_loose(pipe, value);
+      if (value[4:0] != 5'(int'(entry.burst) + 1) || value[12:8] != 0)
+        report($sformatf("pipe %0d has %0d credits and %0d queued packets %s, expected %0d and 0", pipe, value[4:0], value[12:8],
+                         when, int'(entry.burst) + 1));
+    end
+    tx_logging = 0;
+    resync(when, 1);
+  endtask
+
+  // OLD PACKET ON TX AFTER THE LOAD
+  // A 48-byte packet of pipe 4 fits in phone TX's adapter, so with tx_ready
+  // held at 0 the switch ends while the packet still waits on the stream.
+  // Its credit came back before the load and must not be added to the new
+  // map's burst + 1.
+  task automatic stalled_answer_switch();
+    string when = "after a switch with a packet of the old map still on phone TX";
+    rx_job_c job;
+    logic [31:0] value;
+    map_entry_t entry;
+    int waited;
+    bit loaded;
+    wait_idle(4000);
+    job = make_job(1, 48);
+    rx_jobs[HU].push_back(job);
+    wait_idle(4000);
+    for (int e = 0; e < 16; e++)
+      tx_log[PH][e].delete();
+    tx_logging = 1;
+    tx_stall[PH] = 100;
+    request_jobs[PH].push_back(1);
+    wait_link(100);
+    note("map switch with a packet of the old map held on phone TX");
+    loaded = 0;
+    fork
+      begin
+        load_map(1 - model.active_map);
+        loaded = 1;
+      end
+    join_none
+    waited = 0;
+    while (!loaded && waited < 3000) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    void'(model.lookup(HU, OUT, 1, entry));
+    if (!loaded)
+      report("MAP_SELECT not answered within 3000 link cycles while a 48-byte packet of the old map, which fits in the adapter, waited on phone TX");
+    else begin
+      if (!tx_valid[PH] || mon_tx_active[PH])
+        report("bench: the old packet was no longer waiting on phone TX when the switch ended");
+      wait_link(100);
+      read_status_loose(4, value);
+      if (value[4:0] != 5'(int'(entry.burst) + 1))
+        report($sformatf("pipe 4 has %0d credits after the load with its old packet still on phone TX, expected %0d", value[4:0],
+                         int'(entry.burst) + 1));
+    end
+    tx_stall[PH] = 0;
+    waited = 0;
+    while (!loaded && waited < 6000) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    if (!loaded)
+      fail_now("MAP_SELECT not answered after phone TX was released");
+    wait_idle(4000);
+    if (tx_log[PH][1].size() != 1 || !same_data(tx_log[PH][1][0].data, job.data))
+      report($sformatf("ph IN 1 sent %0d packets %s, expected the 48-byte packet of the old map", tx_log[PH][1].size(), when));
+    read_status_loose(4, value);
+    if (value[4:0] != 5'(int'(entry.burst) + 1))
+      report($sformatf("pipe 4 has %0d credits once the old packet has left phone TX, expected %0d, so its credit reached the new map",
+                       value[4:0], int'(entry.burst) + 1));
+    tx_logging = 0;
+    resync(when, 1);
+    credit_sweep(when, 16, 0, 32'h10);
+  endtask
+
+  // ERDY STALL AT A SWITCH
+  // NRDY on every mapped IN endpoint with nothing queued leaves ERDYs for the
+  // flush, and erdy_ready is held at 0 on both sides. The switch must end
+  // with them still waiting.
+  task automatic erdy_stall_switch();
+    int marked [$];
+    int waited;
+    bit loaded;
+    bit waiting;
+    wait_idle(4000);
+    erdy_stall[PH] = 100;
+    erdy_stall[HU] = 100;
+    for (int s = 0; s < 2; s++)
+      for (int e = 0; e < 16; e++) begin
+        map_entry_t entry;
+        if (model.lookup(s, IN, e, entry) && entry.kind != KIND_ISO && !in_ready[s][e]) begin
+          nrdy_jobs[s].push_back(16 + e);
+          marked.push_back(16 * s + e);
+        end
+      end
+    wait_link(50);
+    note("map switch with erdy_ready held at 0");
+    loaded = 0;
+    fork
+      begin
+        load_map(1 - model.active_map);
+        loaded = 1;
+      end
+    join_none
+    waited = 0;
+    waiting = 0;
+    while (!loaded && waited < 3000) begin
+      @(posedge link_clk);
+      waited++;
+      waiting |= erdy_valid[PH] || erdy_valid[HU];
+    end
+    if (!loaded)
+      report("MAP_SELECT not answered within 3000 link cycles with erdy_ready held at 0 on both sides");
+    else
+      $display("%0.1f ns: MAP_SELECT answered %0d link cycles after the write with erdy_ready held at 0", $realtime, waited);
+    if (!waiting)
+      report("bench: no ERDY waited on erdy_ready during the switch");
+    erdy_stall[PH] = 0;
+    erdy_stall[HU] = 0;
+    while (!loaded && waited < 8000) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    if (!loaded)
+      fail_now("MAP_SELECT not answered after erdy_ready was released");
+    // the new map marks its own ERDYs on these endpoints, which wait for a packet
+    waited = 0;
+    foreach (marked[i])
+      while (model.due[marked[i] / 16][IN][marked[i] % 16] && waited < 400) begin
+        @(posedge link_clk);
+        waited++;
+      end
+    if (waited >= 400)
+      report("an ERDY of the old map was not issued after erdy_ready was released");
+    wait_mapped_erdy("after a switch under an ERDY stall");
+    wait_idle(4000);
+  endtask
+
+  // HELD REQUEST AT A CORE RESET OR THE TEST LOCK
+  // As in waiting_request_switch, a phone request is held at the close while
+  // phone TX is stalled, which also keeps the switch in its drain. A core
+  // reset, or the test lock with the core reset that ends it, empties the
+  // holding slot, so the request is never answered, before or after the
+  // restart.
+  task automatic held_request_reset(bit lock);
+    string when = lock ? "after the test lock during a switch with a request held at the close" :
+                         "after a core reset during a switch with a request held at the close";
+    rx_job_c sent [2][$];
+    rx_job_c fresh [2];
+    logic [18:0] status;
+    real started;
+    int cycles;
+    int waited;
+    int ep;
+    int ahead;
+    int taken_before;
+    waiting_plan(0);
+    write_map(1 - model.active_map);
+    load_map(1 - model.active_map);
+    wait_out_ready(400);
+    waiting_plan(1);
+    write_map(1 - model.active_map);
+    wait_idle(4000);
+
+    tx_stall[PH] = 100;
+    for (int k = 0; k < 16; k++)
+      for (int i = 0; i < 2; i++) begin
+        rx_job_c job = make_job(2 + i, 49 + k);
+        sent[i].push_back(job);
+        rx_jobs[HU].push_back(job);
+      end
+    wait_until_sent(HU, 4000);
+    wait_link(100);
+    for (int e = 0; e < 16; e++) begin
+      taken_on[PH][e] = 0;
+      tx_log[PH][e].delete();
+    end
+    tx_logging = 1;
+    for (int k = 0; k < 16; k++) begin
+      request_jobs[PH].push_back(2);
+      request_jobs[PH].push_back(3);
+    end
+    waited = 0;
+    for (int calm = 0; calm < 40 && waited < 4000; waited++) begin
+      @(posedge link_clk);
+      calm = in_req_valid[PH] && !in_req_ready[PH] ? calm + 1 : 0;
+    end
+    request_jobs[PH].delete();
+    if (waited >= 4000) begin
+      report("bench: in_req_ready never held a phone request back with phone TX stalled");
+      tx_stall[PH] = 0;
+      tx_logging = 0;
+      resync(when);
+      return;
+    end
+    ep = in_req_ep[PH];
+    ahead = taken_on[PH][ep];
+    taken_before = requests_taken[PH];
+
+    note(lock ? "map switch with a phone request held at the close, then the test lock" :
+                "map switch with a phone request held at the close, then a core reset");
+    select_map_now(1 - model.active_map);
+    waited = 0;
+    while (!(model.switching && in_ready[PH][2] == 0 && in_ready[PH][3] == 0) && waited < 2000) begin
+      @(negedge link_clk);
+      waited++;
+    end
+    wait_link(40);
+    if (requests_taken[PH] == taken_before || !slot_taken[PH])
+      report($sformatf("bench: the request on ph IN %0d was not taken into the holding slot at the close", ep));
+
+    if (lock) begin
+      mbist_start(started, 4'h3);
+      tx_stall[PH] = 0;
+      wait_link(100);
+      lock_expected = 1;
+      mbist_poll(20000, started, status, cycles);
+      wait_link(200);
+      mbist_close();
+    end else begin
+      pulse_reset(1, 20, 0);
+      tx_stall[PH] = 0;
+    end
+    wait_link(100);
+    if (tx_log[PH][ep].size() > ahead)
+      report($sformatf("ph IN %0d sent %0d packets %s, at most the %0d asked for ahead of the held request", ep,
+                       tx_log[PH][ep].size(), when, ahead));
+
+    // after the restart nothing answers the held request
+    wait_open(4000);
+    start_block();
+    for (int i = 0; i < 2; i++) begin
+      fresh[i] = make_job(4 + i, 60 + i);
+      rx_jobs[HU].push_back(fresh[i]);
+    end
+    wait_until_sent(HU, 4000);
+    wait_link(300);
+    for (int i = 0; i < 2; i++)
+      if (!in_ready[PH][2 + i])
+        report($sformatf("ph in_ready[%0d] is 0 %s with one packet queued and no request made since the restart", 2 + i, when));
+    for (int e = 0; e < 16; e++)
+      foreach (tx_log[PH][e][k])
+        if (same_data(tx_log[PH][e][k].data, sent[ep - 2][ahead].data))
+          report($sformatf("ph IN %0d sent the packet of the request held at the close %s", e, when));
+    for (int i = 0; i < 2; i++)
+      request_jobs[PH].push_back(2 + i);
+    wait_idle(4000);
+    tx_logging = 0;
+    resync(when);
+    expect_free_pages(256, when);
+  endtask
+
   int  request_delay;
   bit  request_offered;
   bit  request_done;
@@ -3346,6 +3750,22 @@ module chert_epr_tb;
     // a packet paused across the switch, and a request held back at it
     paused_packet_switch();
     waiting_request_switch();
+
+    // packets forced after the close, whose offsets must cover 1 to 40
+    note("map switches with packets forced after the close");
+    for (int first = 1; first <= 4; first++)
+      late_offer_switch(first);
+    for (int s = 0; s < 2; s++)
+      for (int k = 1; k <= 40; k++)
+        if (!late_hit[s][k])
+          report($sformatf("bench: no packet forced on %s OUT 1 was taken %0d link cycles after the close", side_name(s), k));
+    credit_sweep("after the switches with packets forced after the close", 16, 0, 32'h11);
+
+    // an old packet on TX after the load, an ERDY stall, and resets of a held request
+    stalled_answer_switch();
+    erdy_stall_switch();
+    held_request_reset(0);
+    held_request_reset(1);
     final_checks();
   endtask
 
@@ -4163,7 +4583,7 @@ module chert_epr_tb;
     started = 1;
     if (!(test_name inside {"workload", "latency", "short", "resets", "erdy", "config", "ecc", "iso", "mbist", "lock", "switch", "budget"})) begin
 `ifdef EPR_PROBES
-      if (!(test_name inside {"tx_reset_edge", "cfg_table"}))
+      if (!(test_name inside {"tx_reset_edge", "cfg_table", "switch_resets"}))
 `endif
       fail_now($sformatf("unknown test %s", test_name));
     end
@@ -4278,6 +4698,94 @@ module chert_epr_tb;
   // A line written at the edge at which the reset asserts may mix the flags
   // of two lines in silicon, which no zero-delay simulation shows, so the
   // link half must never be shown such a line.
+  // LINK RESETS THROUGH A SWITCH
+  // A link reset falls as the core's switch enters each phase from the
+  // drain to the load, the drain held by a 1024-byte packet stalled on phone
+  // TX. Packets wait on every pipe and ERDYs on the empty IN endpoints. After
+  // the restart no ready bit but head OUT 15 may rise before the load, the
+  // MAP_SELECT answer must come, and every mapped OUT endpoint must have
+  // exactly burst + 1 credits.
+  localparam int PHASE_CLOSE = 2, PHASE_DRAIN = 3, PHASE_LOAD = 7;
+
+  task automatic test_switch_resets();
+    int targets [$] = '{3, 4, 5, 6, 7};
+    switch_plan(1);
+    start_block();
+    switch_plan(0);
+    write_map(0);
+    foreach (targets[i]) begin
+      string when = $sformatf("after a link reset at phase %0d of a switch", targets[i]);
+      int seen = model.answers_seen;
+      int waited;
+      int leaks = 0;
+      int met = -1;
+      bit asked = 0;
+      wait_idle(4000);
+      for (int s = 0; s < 2; s++)
+        for (int e = 0; e < 16; e++) begin
+          map_entry_t entry;
+          if (model.lookup(s, OUT, e, entry))
+            send(s, e, int'(entry.max_packet));
+        end
+      wait_idle(6000);
+      for (int s = 0; s < 2; s++)
+        for (int e = 0; e < 16; e++) begin
+          map_entry_t entry;
+          if (model.lookup(s, IN, e, entry) && !in_ready[s][e])
+            nrdy_jobs[s].push_back(16 + e);
+        end
+      if (targets[i] == PHASE_DRAIN) begin
+        tx_stall[PH] = 100;
+        request_jobs[PH].push_back(1);
+      end
+      wait_link(100);
+      select_map_now(1 - model.active_map);
+      waited = 0;
+      while (probes.flow_phase != targets[i] && waited < 20000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 20000) begin
+        report($sformatf("bench: the switch never reached phase %0d", targets[i]));
+        tx_stall[PH] = 0;
+        continue;
+      end
+      if (targets[i] == PHASE_DRAIN)
+        wait_core(50);
+      #0.5 link_rst_n = 0;
+      reset_bookkeeping(0);
+      while (probes.flow_link_up == 2'b11)
+        @(posedge core_clk);
+      met = probes.flow_phase;
+      wait_link(20);
+      reset_rise(0);
+      tx_stall[PH] = 0;
+
+      // no count before the load, then the answer
+      waited = 0;
+      while (model.answers_seen == seen && waited < 8000) begin
+        @(negedge link_clk);
+        waited++;
+        if (probes.flow_phase >= PHASE_CLOSE && probes.flow_phase <= PHASE_LOAD &&
+            ((out_ready[PH] | in_ready[PH] | (out_ready[HU] & 16'h7FFF) | (in_ready[HU] & 16'h7FFF)) != 0))
+          leaks++;
+        if (!asked && in_ready[HU][CFG_EP]) begin
+          request_jobs[HU].push_back(CFG_EP);
+          asked = 1;
+        end
+      end
+      $display("%0.1f ns: link reset fell at phase %0d and reached the core at phase %0d", $realtime, targets[i], met);
+      if (model.answers_seen == seen)
+        fail_now($sformatf("MAP_SELECT not answered %s", when));
+      if (leaks > 0)
+        report($sformatf("a ready bit other than head OUT 15 was 1 in %0d link cycles %s before the load", leaks, when));
+      live_hold = 600;
+      resync(when);
+      credit_sweep(when, 16);
+    end
+    final_checks();
+  endtask
+
   task automatic test_tx_reset_edge();
     real offsets [$] = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0, -0.001, 0.001, -0.1, 0.1, -1.0, 1.0};
     int hits = 0;
@@ -4427,6 +4935,14 @@ module chert_epr_tb;
     end
     final_checks();
   endtask
+
+  initial begin
+    wait (started);
+    if (test_name == "switch_resets") begin
+      test_switch_resets();
+      finish_run();
+    end
+  end
 
   initial begin
     wait (started);

@@ -55,6 +55,13 @@ module epr_probes;
   always @(negedge chert_epr_tb.dut.core_rst_sync_n)
     core_reset_time = $realtime;
 
+  // MAP SWITCH PHASE AND LINK STATE SEEN BY THE CORE
+  logic [3:0] flow_phase;
+  logic [1:0] flow_link_up;
+
+  assign flow_phase   = chert_epr_tb.dut.u_flow.phase;
+  assign flow_link_up = chert_epr_tb.dut.u_flow.link_up;
+
   // CONFIGURATION UNIT
   logic [1:0]   kept_line;
   logic         cfg_sending;
