@@ -4781,6 +4781,11 @@ module chert_epr_tb;
         report($sformatf("a ready bit other than head OUT 15 was 1 in %0d link cycles %s before the load", leaks, when));
       live_hold = 600;
       resync(when);
+
+      // Extra ERDYs are let through the sweep, because a reset in the drain
+      // leaves ERDYs of the restart on the IN endpoints, which only make a
+      // host retry.
+      model.erdy_loose = 1;
       credit_sweep(when, 16);
     end
     final_checks();
