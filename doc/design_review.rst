@@ -333,8 +333,11 @@ commit 7da6719, and the layout rows R3 and R9 in run 005.
        side to 0 at the close edge (the head unit's OUT 15 exempt) and stops
        OUT takes from that edge. The documents say "accepted before or at
        the close edge".
-     - see the run record "Switch review tests"
-     - open
+     - ``+test=switch`` (OUT first words forced 1 to 40 link cycles after
+       each side's close: every ready bit but head OUT 15 falls at the
+       close, no such packet is counted or delivered, and each endpoint ends
+       with ``burst + 1`` credits)
+     - passed
    * - R24
      - moderate
      - A packet answered under the old map can still be on the TX stream
@@ -343,7 +346,9 @@ commit 7da6719, and the layout rows R3 and R9 in run 005.
      - The engine returns the credit when it writes the packet's last line,
        before it counts as idle, and the load clears isochronous finishes of
        the old map. The Interface note states the rule.
-     - see the run record "Switch review tests"
+     - ``+test=switch`` (a 48-byte packet still on a stalled TX stream after
+       the load leaves its pipe at ``burst + 1`` credits). The isochronous
+       part has no test.
      - open
    * - R25
      - moderate
@@ -352,7 +357,9 @@ commit 7da6719, and the layout rows R3 and R9 in run 005.
      - Documented: a paused packet or a TX stall delays the switch and its
        answer, an ERDY stall does not, and ``link_rst_n``, one pin for both
        sides, is the reset that ends the wait.
-     - see the run record "Switch review tests"
+     - ``+test=switch`` (no ``MAP_SELECT`` answer during a TX stall, and a
+       switch that finishes while ERDYs are stalled). The TX-stall check was
+       not seen to fail on a bad input.
      - open
    * - R26
      - moderate
@@ -363,7 +370,11 @@ commit 7da6719, and the layout rows R3 and R9 in run 005.
        is down and no count events from the close to the end of the load,
        and a restart owes the full counts. The Interface note gives the
        outcome of a link reset at each step.
-     - see the run record "Switch review tests"
+     - ``make bench-probes``, ``+test=switch_resets`` (``link_rst_n`` at the
+       drain, flush, settle, drop and load: the answer comes, no ready bit
+       rises before the load, every OUT endpoint ends with ``burst + 1``
+       credits). Resets aimed at the flush and settle reached the core in
+       the drop, and the run was not seen to fail on a bad input.
      - open
    * - R27
      - minor
@@ -373,8 +384,10 @@ commit 7da6719, and the layout rows R3 and R9 in run 005.
      - The slot enters the request FIFO only while the side is open, and a
        link reset, core reset or the lock empties it. Its request is then
        not answered, as the Interface note states.
-     - see the run record "Switch review tests"
-     - open
+     - ``+test=switch`` (a held request, then a core reset, or an MBIST run
+       under the lock: its packet never appears after the restart). A link
+       reset with a request held is not tested.
+     - passed
    * - R28
      - minor
      - The specification's summary still said counts are cleared after the
