@@ -42,6 +42,24 @@ if {[llength [lsearch -all -inline -not $capacitance *A_DOUT*]]} { set mend 1 }
 foreach scene $scenes {
     if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < $hold_margin} { set mend 1 }
 }
+
+# SCAN ENABLE TREE
+# The enable's tree is held against repair, so a buffer whose loads see more than the tree's own slew bound is
+# sized up one step here. Run 050 read 2.56 ns at a leaf whose four scan flops had drifted apart, where the kit
+# allows 2.51.
+set scan_enable_max_slew 1.5
+set slow_enable {}
+foreach inst [$block getInsts] {
+    if {![string match scan_en_tree_* [$inst getName]]} continue
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [get_property [sta::db_to_sta_pin $iterm] slew_max] > $scan_enable_max_slew} {
+            lappend slow_enable $inst
+            break
+        }
+    }
+}
+if {[llength $slow_enable]} { set mend 1 }
+
 set drc_file $::env(REPORTS)/eco_drc.rpt
 file delete $drc_file
 
@@ -57,6 +75,19 @@ if {$mend} {
     array set before {}
     foreach net [$block getNets] {
         if {![$net isSpecial]} { set before([$net getName]) [net_state $net] }
+    }
+
+    foreach inst $slow_enable {
+        set step [lsearch $scan_enable_buffers [[$inst getMaster] getName]]
+        if {$step < 0 || $step == [llength $scan_enable_buffers] - 1} {
+            puts "eco: [$inst getName] is the largest enable buffer already"
+            continue
+        }
+        set master [lindex $scan_enable_buffers [expr {$step + 1}]]
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setDoNotTouch 1
+        puts "eco: [$inst getName] sized up to $master"
     }
 
     # REPAIR
