@@ -169,6 +169,10 @@ leave room.
   line, so it cannot pause inside one. It
   showed that a fixed wait must be at least 10 cycles (Finding 2), and
   Finding 3 shows that no fixed wait is enough.
+- The cycle model marks an NRDY's ERDY in the cycle in which the report is
+  picked. The RTL registers the picked report's map entry and marks a cycle
+  later, since sign-off run S8 found the pick, the lookup and the mark too
+  long for one cycle. The model was not run again with the extra cycle.
 - The message model lets the close take the waiting request in the same
   step as the clear. The RTL takes it one link cycle after the close, before
   the first clear, which the message model cannot tell apart.

@@ -152,11 +152,20 @@ module epr_flow #(
   // NRDY REPORTS
   // Reports are kept by endpoint until they can be applied through the
   // active map, which they cannot while a map switch clears and reloads it.
+  // The picked report's map entry is registered and marks its ERDY a cycle
+  // later, because the pick, the map lookup and the mark did not fit in one
+  // cycle once routed (sign-off run S8). A report picked in the last open
+  // cycle of a switch thus marks in the first cycle of the flush, under the
+  // old map, and is issued or replaced by the load's marks.
   logic [1:0][31:0] nrdy_seen;
   logic [1:0]       nrdy_found;
   logic [1:0][4:0]  nrdy_pick;
   logic [1:0]       nrdy_apply;
   logic [1:0][26:0] nrdy_entry;
+  logic [1:0]       nrdy_mark;                // a picked report, a cycle later
+  logic [1:0]       nrdy_mark_in;
+  logic [1:0]       nrdy_mark_valid;
+  logic [1:0][4:0]  nrdy_mark_pipe;
 
   for (genvar side = 0; side < 2; side++) begin : g_nrdy
     epr_find_first #(
@@ -170,6 +179,20 @@ module epr_flow #(
 
     assign nrdy_apply[side] = nrdy_open && nrdy_found[side];
     assign nrdy_entry[side] = map_entries[side][nrdy_pick[side]];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        nrdy_mark[side] <= 1'b0;
+        nrdy_mark_in[side] <= 1'b0;
+        nrdy_mark_valid[side] <= 1'b0;
+        nrdy_mark_pipe[side] <= 5'd0;
+      end else begin
+        nrdy_mark[side] <= nrdy_apply[side];
+        nrdy_mark_in[side] <= nrdy_pick[side][4];
+        nrdy_mark_valid[side] <= nrdy_entry[side][5];
+        nrdy_mark_pipe[side] <= nrdy_entry[side][4:0];
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -672,8 +695,8 @@ module epr_flow #(
         end
       end
       for (int side = 0; side < 2; side++) begin
-        if (nrdy_apply[side] && nrdy_entry[side][5] && (nrdy_entry[side][4:0] == 5'(pipe))) begin
-          if (nrdy_pick[side][4]) begin
+        if (nrdy_mark[side] && nrdy_mark_valid[side] && (nrdy_mark_pipe[side] == 5'(pipe))) begin
+          if (nrdy_mark_in[side]) begin
             nrdy_in_now[pipe] = 1'b1;
           end else begin
             nrdy_out_now[pipe] = 1'b1;
