@@ -47,3 +47,6 @@ run,record,netlist,pipes,synth_cells,stage,func_wns_ns,func_tns_ns,mbist_wns_ns,
 046,027-core-skew.rst,rtl,32,97101,route,-0.241,-0.815,-0.241,2.976,2.976,0.023,0.0983,13245,0,,
 047,027-core-skew.rst,rtl,32,97101,eco,0.056,0.000,0.056,2.837,2.837,0.079,0.0983,13072,0,2072772,0.695
 048,027-core-skew.rst,rtl,32,97101,eco,0.100,0.000,0.100,2.697,2.697,0.125,0.0983,22642,0,2071439,0.695
+049,031-closure-signoff.rst,rtl,32,97469,eco,0.062,0.000,0.062,2.840,2.840,0.138,0.0992,34185,0,2069675,0.694
+050,031-closure-signoff.rst,rtl,32,97017,eco,-0.062,-0.106,-0.062,2.934,2.934,0.139,0.0988,34826,0,2108148,0.707
+051,031-closure-signoff.rst,rtl,32,96903,eco,0.076,0.000,0.076,2.948,2.948,0.011,0.0984,7655,0,2067449,0.693
