@@ -127,6 +127,69 @@ if {$mend} {
     puts "eco: nothing to mend"
 }
 
+# MACRO DATA INPUTS
+# The repair's estimates overstate the routed hold at the macros' inputs by up to 0.15 ns (run 051: +0.164
+# estimated, +0.011 extracted, -0.054 in sign-off), so after the route each macro input still under
+# macro_hold_margin at either corner gets a delay cell in front of it, and its nets are routed again.
+set macro_hold_margin 0.2
+set macro_hold_cell sg13g2_dlygate4sd3_1
+proc wiring_state {} {
+    set state {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        dict set state [$net getName] [lsort [lmap iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]
+        }]]
+    }
+    return $state
+}
+read_routed_parasitics $::env(RESULTS)/rc_eco_macro.spef
+set short {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getMTerm] getName] in $macro_clock_pins} continue
+        set pin [sta::db_to_sta_pin $iterm]
+        set slack [get_property $pin slack_min]
+        if {$slack < $macro_hold_margin} { lappend short [list $pin $slack] }
+    }
+}
+puts "eco: [llength $short] macro inputs under $macro_hold_margin ns of hold"
+if {[llength $short]} {
+    set wiring_before [wiring_state]
+    remove_fillers
+    global_route -start_incremental
+    set index 0
+    foreach entry $short {
+        lassign $entry pin slack
+        insert_buffer -buffer_cell $macro_hold_cell -load_pins $pin -buffer_name macro_hold_$index \
+            -net_name macro_hold_net_$index
+        puts [format "eco: %s at %.3f ns gets a delay cell" [get_full_name $pin] $slack]
+        incr index
+    }
+    detailed_placement
+    check_placement
+    set wiring_after [wiring_state]
+    set touched 0
+    dict for {name pins} $wiring_after {
+        if {[dict exists $wiring_before $name] && [dict get $wiring_before $name] eq $pins} continue
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr touched
+        }
+    }
+    puts "eco: wires of $touched nets taken up for the macro inputs"
+    global_route -end_incremental
+    detailed_route -output_drc $drc_file -bottom_routing_layer [lindex $signal_layers 0] \
+        -top_routing_layer [lindex $signal_layers 1] -verbose 1
+    if {[llength [info procs finish_routes]]} { finish_routes }
+    filler_placement $fill_cells
+    global_connect
+}
+
 write_db $::env(RESULTS)/12_eco.odb
 write_def $::env(RESULTS)/12_eco.def
 
