@@ -75,9 +75,7 @@ had brought every endpoint to +0.164 ns on its global-route estimates. The
 path is ``u_xbar/din_q[2]``, a ``max_cap`` buffer and a ``sg13g2_buf_1``, and
 the macro's clock pin is reached 0.14 ns after the launching flop, so the
 macro lead does not cover these pins. Sign-off reads 0.065 ns less than the
-flow here, as it did on run 030. The fix we expect to make is a last round
-in the ECO stage that puts a delay cell at every macro data input whose
-extracted hold is under a margin larger than the repair's.
+flow here, as it did on run 030. Run 052 below tries the fix.
 
 When this record was first written, S9's later checks (gate-level bench,
 mutants, power, IR drop, routing, LVS, rtl and DRC) were still running.
@@ -106,6 +104,25 @@ core skew (project check)       0.564 ns        0.395 ns        0.528 ns
 The ECO reports of runs 050 and 051 were made after the runs by the flow's
 own ``flow/report_timing.tcl`` on their ECO databases, since ``make
 signoff`` does not write them.
+
+Run 052: a last ECO round for the macro inputs
+-----------------------------------------------
+
+The ECO stage now extracts the routed layout once more and puts a
+``sg13g2_dlygate4sd3_1`` in front of every macro input still under 0.2 ns of
+hold at either corner, then routes the changed nets again (commit dc90a06).
+Run 052 is that stage on a copy of run 051's routed database, with the rest
+of the flow unchanged. It placed 47 delay cells (SRAM data inputs in every
+bank, both queues and both maps, the worst at +0.011 ns), the router left no
+violation, and sign-off's slack and electrical checks on the result gave::
+
+    PASS  electrical   37 of 37 items passed, 541 s
+    PASS  slack        84 of 84 items passed, 543 s
+
+with setup +0.133 ns and hold +0.138 ns (bank 0 data_lo ``A_DIN[1]``, fast
+corner) as the worst items. Only these two checks were run on run 052, and
+the cell area is its utilization times run 051's free core. A whole
+sign-off of a clean build with this stage is the next step.
 
 Not run
 -------
