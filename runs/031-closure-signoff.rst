@@ -77,8 +77,16 @@ the macro's clock pin is reached 0.14 ns after the launching flop, so the
 macro lead does not cover these pins. Sign-off reads 0.065 ns less than the
 flow here, as it did on run 030. Run 052 below tries the fix.
 
-When this record was first written, S9's later checks (gate-level bench,
-mutants, power, IR drop, routing, LVS, rtl and DRC) were still running.
+The rest of S9 passed: gate-level bench 24 of 24, mutants with the same
+survivors as S8, power, IR drop, routing, LVS 14 of 14, and the rtl check
+with 492 of 57,230 points on random cycles. DRC passed with no marker (3 of 3 items in
+6,520 s, density not checked) and the drop under sign-off's load was
+0.63%. S9 ended::
+
+    SIGNOFF FAIL chert_epr (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+With ``--record`` it wrote its figures to the checkout's
+``runs/signoff.csv``, which was not committed, since S9 failed.
 
 The project checks on run 051 (``make checks``, run beside S9 on the same
 build) passed 12 of 12. Core skew was 0.528 ns (earliest a macro clock pin at
