@@ -88,8 +88,18 @@ with 492 of 57,230 points on random cycles. DRC passed with no marker (3 of 3 it
 With ``--record`` it wrote its figures to the checkout's
 ``runs/signoff.csv``, which was not committed, since S9 failed.
 
-The project checks on run 051 (``make checks``, run beside S9 on the same
-build) passed 12 of 12. Core skew was 0.528 ns (earliest a macro clock pin at
+After the sign-off, ``make signoff`` ran ``make checks`` (12 passed, 0
+failed), the views' read-back and both layout checks (178 and 172 passed),
+and exited with status 2. The read-back failed on four arcs::
+
+    FAIL  func slow over: setup tdi tck -
+    views-readback: FAIL, 4 arcs differ by more than 10 ps or 2% or stand on one side only
+
+``tdi``'s setup to ``tck`` at the slow corner reads 0.1025 ns in the Liberty
+view and 0.1046 ns in the block's timing, 2.1 ps or 2.0%, in all four modes.
+
+The same checks, run once more beside S9 on the same build, passed 12 of
+12. Core skew was 0.528 ns (earliest a macro clock pin at
 2.225 ns, latest a register at 2.753), above the aim of 0.5 that runs 048
 (0.432) and 050 (0.395) met with the same clock-tree flow. Hold-repair cells
 took 1.65% of the cell area, chains held 1,108 to 1,109 flops, scan wiring
