@@ -46,14 +46,15 @@ def replace_constraints(group, rows, counts):
         if match:
             block = match.group(1)
             out.append(line)
-            table = rows[block]
+            first, second, table = rows[block][0], rows[block][1], rows[block][2:]
+            if len(table) != len(first.split(",")) or any(len(row.split(",")) != len(second.split(",")) for row in table):
+                sys.exit("FAIL  measured table does not fit its own indices")
+            out.append(' index_1("%s");' % first)
+            out.append(' index_2("%s");' % second)
             out.append(" values(" + ",\\\n ".join('"%s"' % row for row in table) + ");")
             continue
         if block is not None:
             if "values(" in stripped or stripped.startswith('"'):
-                old = stripped
-                if old.count('"') and len(old.split('"')[1].split(",")) != len(rows[block][0].split(",")):
-                    sys.exit("FAIL  measured table does not fit the writer's template")
                 continue
             if stripped == "}":
                 block = None

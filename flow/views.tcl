@@ -110,6 +110,20 @@ proc write_port_cells {path} {
 # 0.46 pF to its buffer, setup came out 54 ps looser than the block's own timing at a 0.64 ns slew and
 # 165 ps at 1.25 ns. The check tables of every input over 0.1 pF are therefore measured again at each of
 # their indices, with the input at 0 against its clock and no uncertainty, as the writer takes them.
+# Between the template's data slews of 0.17 ns and more, the measured setup bends enough that a reader's
+# linear interpolation missed the block's own timing by 2.1 ps (2.0%) at tdi's 0.71 ns slew: each such
+# interval is cut in four, and the table carries its own index_2.
+proc fine_slews {slews} {
+    set fine [list [lindex $slews 0]]
+    foreach low [lrange $slews 0 end-1] high [lrange $slews 1 end] {
+        if {$low >= 0.17} {
+            foreach part {1 2 3} { lappend fine [format %.5f [expr {$low + ($high - $low) * $part / 4.0}]] }
+        }
+        lappend fine $high
+    }
+    return $fine
+}
+
 proc measure_heavy_inputs {library path} {
     set file [open $library]
     set text [read $file]
@@ -131,6 +145,7 @@ proc measure_heavy_inputs {library path} {
             [string range $text $start $end]]
         foreach {- clock check template} $groups {
             lassign [dict get $templates $template] clock_slews data_slews
+            set data_slews [fine_slews $data_slews]
             set clock_port [get_ports [get_property [get_clocks $clock] sources]]
             set port [get_ports $pin]
             unset_input_delay -clock $clock $port
@@ -155,7 +170,9 @@ proc measure_heavy_inputs {library path} {
                 }
                 foreach edge {rise fall} { lappend table($edge) [join $row($edge) ,] }
             }
-            foreach edge {rise fall} { puts $out "$pin $clock $check $edge [join $table($edge) { }]" }
+            foreach edge {rise fall} {
+                puts $out "$pin $clock $check $edge [join $clock_slews ,] [join $data_slews ,] [join $table($edge) { }]"
+            }
         }
     }
     close $out
