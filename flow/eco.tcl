@@ -30,15 +30,18 @@ proc report_scenes {} {
     }
 }
 report_scenes
-report_check_types -max_slew -max_fanout -violators
-set mend [expr {[sta::max_slew_violation_count] > 0 || [sta::max_fanout_violation_count] > 0}]
-
 # The macros' A_DOUT pins are left out of the capacitance count, since two of the kit's views give them a limit
 # of 6.4e-14 pF that nothing meets.
-sta::redirect_string_begin
-report_check_types -max_capacitance -violators
-set capacitance [lsearch -all -inline -regexp [split [sta::redirect_string_end] \n] {VIOLATED}]
-if {[llength [lsearch -all -inline -not $capacitance *A_DOUT*]]} { set mend 1 }
+proc limit_misses {} {
+    report_check_types -max_slew -max_fanout -violators
+    set misses [expr {[sta::max_slew_violation_count] + [sta::max_fanout_violation_count]}]
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set capacitance [lsearch -all -inline -regexp [split [sta::redirect_string_end] \n] {VIOLATED}]
+    incr misses [llength [lsearch -all -inline -not $capacitance *A_DOUT*]]
+    return $misses
+}
+set mend [expr {[limit_misses] > 0}]
 foreach scene $scenes {
     if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < $hold_margin} { set mend 1 }
 }
@@ -157,10 +160,15 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [llength $short] macro inputs under $macro_hold_margin ns of hold"
-if {[llength $short]} {
+# A limit that the first round's own route broke is mended in this round too: run 054 left a repair buffer
+# driving 316.8 fF of rerouted wire, where the kit allows 300.
+set limits [limit_misses]
+puts "eco: $limits pins over a slew, fanout or capacitance limit after the route"
+if {[llength $short] || $limits} {
     set wiring_before [wiring_state]
     remove_fillers
     global_route -start_incremental
+    if {$limits} { repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin }
     set index 0
     foreach entry $short {
         lassign $entry pin slack

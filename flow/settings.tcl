@@ -74,9 +74,11 @@ set clock_layer_rc {Metal4 2.9e-4 1.66e-4 Metal5 3.85e-4 1.54e-4}
 set macro_clock_pins {A_CLK A_BIST_CLK}
 set macro_buffer_sizes {sg13g2_buf_4 sg13g2_buf_8}
 set macro_tap_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-# The SRAM inputs keep at least 0.066 ns of hold at the fast corner with a lead of 0.3 (run 034), and 0.05 ns
-# less lead costs them about 0.02 ns there.
-set macro_lead 0.25
+# The lead buys the SRAM inputs hold, which the repairs and the ECO's delay cells now give them, and costs core
+# skew: at 0.25 the earliest macro came 0.528 ns ahead of the latest register once routed (run 053), where the
+# spec's limit is 0.6. At 0.1 the routed skew was 0.296 ns, the read paths kept their setup (0.59 ns at 0.25) and
+# the ECO put delay cells on 45 macro inputs (run 054).
+set macro_lead 0.1
 
 # REPAIR
 set setup_margin 0.0
