@@ -19,5 +19,5 @@ The figures of a run come from ``build/flow/reports/STAGE_MODE.rpt`` and the
 logs of that run.
 
 ``signoff.csv`` is written by ``signoff run --record``; it holds the figures
-of sign-off run S6 (record 022). ``make signoff`` (S7, record 024) gave the
-same figures, which its record check compared.
+of sign-off run S10 (run 053, commit 1a91d73, record 032), which passed.
+Earlier it held those of S6 (record 022), which S7 (record 024) compared.
