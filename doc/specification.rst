@@ -546,17 +546,21 @@ The data inputs need up to 1.11 ns of hold at the slow corner and 0.43 ns at
 the fast one. The Liberty tables give 1.09 ns at a clock slew of 0.15 ns and
 1.11 ns at about 0.2 ns, and the address needs 0.98 ns at 0.15 ns but 1.38 ns
 at 0.6 ns. We therefore hold the clock slew at the macro pins to 0.15 ns and
-clock the macros 0.25 ns before their input registers at the slow corner,
-which is about 0.11 ns at the fast one. One delay cell at each remaining input
-covers the rest, and hold repair adds a second where its load is light:
+clock the macros 0.1 ns before their input registers at the slow corner,
+which is about 0.04 ns at the fast one. The lead was 0.25 ns at first, but it
+adds to the core skew in full (see Clocks), so it was lowered to 0.1 ns once
+hold repair and the ECO's last round, which puts a delay cell in front of each
+macro input still under 0.2 ns of hold after the route, were seen to cover
+the inputs (runs 053 and 054). One delay cell at each remaining input covers
+the rest, and hold repair adds a second where its load is light:
 
 ============================================================  ==============  ===============
                                                               slow            fast
 ============================================================  ==============  ===============
 hold needed, plus 0.05 ns uncertainty                         1.16 ns         0.48 ns
-covered by the macro clock lead                               0.25 ns         0.11 ns
+covered by the macro clock lead                               0.10 ns         0.04 ns
 covered by the register's clock to output (least, less 5%)    0.28 ns         0.12 ns
-left to cover                                                 0.63 ns         0.25 ns
+left to cover                                                 0.78 ns         0.32 ns
 one ``sg13g2_dlygate4sd3_1``, light to typical load           0.54 to 1.0 ns  0.24 to 0.45 ns
 ============================================================  ==============  ===============
 
@@ -773,15 +777,20 @@ is about 2.2 mm away, so the link tree has a long trunk along the bottom band.
 The kit's fanout limit of 8 applies to the trees too.
 
 Skew within a domain, macros included, must stay within the specification's
-0.6 ns. The macros' branch is 0.25 ns early, so the flops' own spread and the
-macros' spread together must stay within 0.6 - 0.25 = 0.35 ns. We aim at 0.2 ns
-for the flops and 0.1 ns for the macros.
+0.6 ns. The macros' branch is 0.1 ns early, so the flops' own spread and the
+macros' spread together must stay within 0.6 - 0.1 = 0.5 ns. We aim at 0.25 ns
+for the flops and 0.1 ns for the macros, which leaves the core skew near
+0.45 ns.
 
 Routing widens the flops' spread unless the trunks are kept apart. Every clock
 net above the leaves is routed on Metal4 and Metal5 at twice the width and
 spacing, no tree net spans more than 600 um, and each macro branch hangs on
 the tree through a tap buffer beside the tree net's driver, so that its wire
-does not load the registers' branch.
+does not load the registers' branch. The macros block Metal1 to Metal4, and
+Metal4 is the only vertical layer open to the clock nets, so a trunk that
+crosses a macro row is routed round it: on run 051 one such trunk ran
+2,943 um for a bounding box of 904 um and made the flops' routed spread
+0.28 ns, which with the earlier 0.25 ns lead gave 0.528 ns of core skew.
 
 Timing budget
 -------------
