@@ -216,12 +216,18 @@ the routed layout where that is not yet built, writes the views into
 timing view as the chip would, in a stand-in top of kit buffers at its
 corner, and compares its setup, hold and clock-to-output arcs with the
 block's own timing of the same ports on the final netlist and SPEF. On run
-034 every arc agrees within 10 ps or 2% in all four modes at both corners.
+055, the layout of release 1.0, every arc agrees within 10 ps and 2% in all
+four modes at both corners; the largest difference is 9.2 ps, on
+``hu_tx_data[26]``'s late output in the test modes.
 Figures in the views that rest on the SRAMs' abstract views are estimates.
 
-``tdi`` presents 0.46 pF, far more than any other input, because its buffer
-stands about 0.9 mm north of the pin. An ``sg13g2_buf_4`` gives it a 0.74 ns slew at the
-slow corner, which its setup and hold tables cover.
+``tdi`` presents 0.43 pF on run 055 (0.46 pF on run 034), far more than any
+other input, because its buffer stands about 0.9 mm north of the pin. An
+``sg13g2_buf_4`` gives it a 0.68 ns slew at the slow corner, which its setup
+and hold tables cover. Those tables are measured from the block's own
+timing, with each of the template's data-slew intervals above 0.17 ns cut in
+four, and carry their own ``index_1`` and ``index_2``, so a reader must take
+a table's own indices before its template's.
 
 Antenna data
 ------------

@@ -53,3 +53,4 @@ run,record,netlist,pipes,synth_cells,stage,func_wns_ns,func_tns_ns,mbist_wns_ns,
 052,031-closure-signoff.rst,rtl,32,96903,eco,0.075,0.000,0.075,2.948,2.948,0.163,0.0984,7655,0,2070432,0.694
 053,032-release.rst,rtl,32,96903,eco,0.075,0.000,0.075,2.948,2.948,0.163,0.0984,7655,0,2068216,0.694
 054,032-release.rst,rtl,32,96903,eco,0.065,0.000,0.065,2.893,2.893,0.164,0.0984,18745,0,2066959,0.693
+055,032-release.rst,rtl,32,96903,eco,0.065,0.000,0.065,2.893,2.893,0.164,0.0984,18745,0,2066959,0.693
