@@ -83,16 +83,16 @@ VDD    south  742.88, 1,454.64, 2,166.40                15.97 to 27.97
 VSS    south  742.88, 1,454.64, 2,166.40                2.00 to 14.00
 =====  =====  ========================================  ================
 
-The four-stream workload draws 150 mW at 1.2 V on run 034's layout (typical
-corner, sign-off run S6), and each MBIST group about 143 mW by the project's
-drop check on the same layout. At 1.25 times the larger load a rail carries
+The four-stream workload draws 150 mW at 1.2 V on run 055's layout, the
+layout of release 1.0 (typical corner, sign-off run S11), and each MBIST
+group about 143 mW by the project's drop check on the same layout. At 1.25 times the larger load a rail carries
 about 156 mA, some 26 mA a tap.
 
 The block's share of the static drop is 1.6% of the supply at each load's own
 power, counted from its taps, which is 2% at 1.25 times the load (19.2 mV
-and 24 mV at 1.2 V). Against 2% at 1.25 times, run 034 has VDD 0.53% and VSS
-0.62% under the workload (sign-off run S6), and 1.36% and 1.67% under MBIST
-group A (the project's drop check). The chip's own drop down to the taps
+and 24 mV at 1.2 V). Against 2% at 1.25 times, run 055 has VDD 0.50% and VSS
+0.63% under the workload (sign-off run S11), and VDD 1.65% and VSS 1.67%
+under the MBIST groups (the project's drop check). The chip's own drop down to the taps
 comes on top of the block's share.
 
 Clocks
@@ -253,7 +253,8 @@ data and control inputs (143, with ``tdi``,         ``sg13g2_buf_1``, A     0.18
 
 The LEF gives no metal area of the block's own wiring on these nets, so the
 chip's check counts its own metal alone. The block's side of every net
-passed the kit's antenna deck in sign-off run S6.
+passed the kit's antenna deck in sign-off run S6 (run 034), and sign-off's
+antenna check and DRC deck in S11 (run 055).
 
 Fill and density
 ----------------

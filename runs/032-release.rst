@@ -108,7 +108,11 @@ The tree stage put each macro 0.066 to 0.138 ns ahead of its capture flops.
 Global routing left 18,745 tracks over capacity, 0.7% of the die above what
 detailed routing can fill (run 053: 7,655 tracks, 0.3%); detailed routing
 closed without a violation. The ECO inserted 2,651 hold buffers and 45
-delay cells at macro inputs.
+delay cells at macro inputs. The placement-stage hold repair put in 973
+buffers against run 053's 667, but no more of them northeast of x = 1,700
+and y = 1,690 um, where the tightest spots lie (105 against 100, counted in
+both runs' hold-repaired DEF), so the rise in overflow does not come from
+them; its cause was not found.
 
 Sign-off's slack, electrical and clocks checks on it (``--only``, its own
 ``--out``) passed slack with setup +0.108 ns and hold +0.158 ns, and clocks,
@@ -204,3 +208,16 @@ chains 1,108 to 1,109 flops; scan wiring 4.33%; drop of the second load VDD
 with ``tdi``'s slow setup arc at -0.0193 ns in the view against -0.0199 ns
 in the block's timing, and both layout checks (178 and 172 passed), and
 exited with status 0.
+
+CI at the release commit
+------------------------
+
+``.ci/run`` from a clean checkout of commit 3b35bbd, with an empty home,
+ran while S11's last checks were running and ended::
+
+    CI ci-function: passed
+    CI ci-flow: passed
+    CI equivalence: passed
+    3 passed, 0 failed
+
+in 30 minutes.
