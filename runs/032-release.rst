@@ -109,10 +109,14 @@ Global routing left 18,745 tracks over capacity, 0.7% of the die above what
 detailed routing can fill (run 053: 7,655 tracks, 0.3%); detailed routing
 closed without a violation. The ECO inserted 2,651 hold buffers and 45
 delay cells at macro inputs. The placement-stage hold repair put in 973
-buffers against run 053's 667, but no more of them northeast of x = 1,700
-and y = 1,690 um, where the tightest spots lie (105 against 100, counted in
-both runs' hold-repaired DEF), so the rise in overflow does not come from
-them; its cause was not found.
+buffers against run 053's 667. Counted in both runs' hold-repaired DEF,
+there are no more of them northeast of x = 1,700 and y = 1,690 um, where
+the tightest spots lie (105 against 100), but more along the macro rows of
+the middle band (106 against 45 between x = 500 and 1,000 um and y = 500
+and 1,000 um). Summed over 250 um squares from the congestion report, the
+overflow rose in both places: 964 to 1,377 tracks in the square at x =
+2,000 and y = 1,750 um, and 600 to 1,303 in the one at x = 500 and y =
+1,000 um. The rise is not explained in full.
 
 Sign-off's slack, electrical and clocks checks on it (``--only``, its own
 ``--out``) passed slack with setup +0.108 ns and hold +0.158 ns, and clocks,
