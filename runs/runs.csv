@@ -54,3 +54,12 @@ run,record,netlist,pipes,synth_cells,stage,func_wns_ns,func_tns_ns,mbist_wns_ns,
 053,032-release.rst,rtl,32,96903,eco,0.075,0.000,0.075,2.948,2.948,0.163,0.0984,7655,0,2068216,0.694
 054,032-release.rst,rtl,32,96903,eco,0.065,0.000,0.065,2.893,2.893,0.164,0.0984,18745,0,2066959,0.693
 055,032-release.rst,rtl,32,96903,eco,0.065,0.000,0.065,2.893,2.893,0.164,0.0984,18745,0,2066959,0.693
+056,033-spine-cut.rst,rtl,32,96903,global_route,-1.05,-36.35,,,,-0.30,0.0983,16960,,,
+057,033-spine-cut.rst,rtl,32,96903,global_route,-1.42,-3.25,,,,-0.46,0.0985,11628,,,
+058,033-spine-cut.rst,rtl,32,96903,global_route,-3.30,-562.93,,,,-0.40,0.0987,8916,,,
+059,033-spine-cut.rst,rtl,32,96903,global_route,-3.29,-654.41,,,,-0.43,0.1000,8453,,,
+060,033-spine-cut.rst,rtl,32,96903,global_route,-4.75,-1844.89,,,,-0.82,0.0994,22029,,,
+061,033-spine-cut.rst,rtl,32,96903,global_route,-3.19,-298.40,,,,-0.30,0.0995,11807,,,
+062,033-spine-cut.rst,rtl,32,96903,global_route,-1.90,-430.19,,,,-0.39,0.0998,17333,,,
+063,033-spine-cut.rst,rtl,32,96903,global_route,-4.34,-1441.98,,,,-0.38,0.0985,25171,,,
+064,033-spine-cut.rst,rtl,32,96903,global_route,-3.87,-694.90,,,,-0.45,0.0991,12695,,,
