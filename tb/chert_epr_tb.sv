@@ -4583,7 +4583,7 @@ module chert_epr_tb;
     started = 1;
     if (!(test_name inside {"workload", "latency", "short", "resets", "erdy", "config", "ecc", "iso", "mbist", "lock", "switch", "budget"})) begin
 `ifdef EPR_PROBES
-      if (!(test_name inside {"tx_reset_edge", "cfg_table", "switch_resets"}))
+      if (!(test_name inside {"tx_reset_edge", "rx_reset_edge", "cfg_table", "switch_resets"}))
 `endif
       fail_now($sformatf("unknown test %s", test_name));
     end
@@ -4879,6 +4879,93 @@ module chert_epr_tb;
     final_checks();
   endtask
 
+  // A link reset asserts at the rising edge of link_clk that writes an RX
+  // line, a last line in every other try, and a little after such an edge.
+  // The line written at the reset's own edge must never be shown to the core
+  // half. As everywhere in the bench, a link reset falls between a rising and
+  // a falling edge of link_clk, where the port monitors expect it.
+  task automatic test_rx_reset_edge();
+    real offsets [$] = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.001, 0.01, 0.1, 0.5, 1.0, 2.0};
+    int hits = 0;
+    standard_plan(256, 3);
+    start_block();
+    request_auto[PH] = 1;
+    request_auto[HU] = 1;
+    foreach (offsets[i]) begin
+      bit want_last = i % 2;
+      int side = -1;
+      int slot;
+      int waited = 0;
+      logic [3:0] pointer;
+      logic [3:0] index;
+      bit shown;
+      logic [139:0] entry;
+      logic [139:0] previous;
+      logic [139:0] written;
+      bit taken;
+      realtime write_time;
+      realtime fall;
+      random_traffic(PH, 30, 17, 256);
+      random_traffic(HU, 30, 17, 256);
+      wait_mid_traffic(20000);
+
+      // a falling edge of link_clk ahead of a write of the wanted kind
+      while (side < 0 && waited < 20000) begin
+        @(negedge link_clk);
+        waited++;
+        for (int s = 0; s < 2; s++)
+          if (side < 0 && probes.rx_write_due[s] && probes.rx_write_entry[s][133] == want_last)
+            side = s;
+      end
+      if (side < 0) begin
+        report($sformatf("bench: no RX line write of the wanted kind (last %0b) found", want_last));
+        continue;
+      end
+      slot = probes.rx_write_slot[side];
+      pointer = probes.rx_write_pointer[side];
+      index = probes.rx_write_index[side];
+      entry = probes.rx_write_entry[side];
+      previous = probes.rx_stored(side, slot);
+      write_time = $realtime + link_period / 2.0;
+      #(link_period / 2.0 + offsets[i]);
+      link_rst_n = 0;
+      fall = $realtime;
+      reset_bookkeeping(0);
+
+      // what the FIFO took at the edge, read back at the next falling edge
+      @(negedge link_clk);
+      written = probes.rx_stored(side, slot);
+      taken = written !== previous;
+      $display("link reset at %0.3f ns, %0.3f ns from the %s RX line write at %0.3f ns (%s): entry %s, pointer to the core half %0s",
+               fall, fall - write_time, side_name(side), write_time, probes.flags(entry),
+               !taken ? "not written" : written === entry ? "written whole" : {"written as ", probes.flags(written)},
+               probes.rx_write_pointer[side] != pointer ? "moved" : "held");
+      if (offsets[i] == 0.0 && taken)
+        hits++;
+
+      // the line written at the reset edge stays hidden from the core half
+      shown = 0;
+      for (int k = 0; k < 3; k++) begin
+        if (probes.rx_shown(side) == index + 4'd1)
+          shown = 1;
+        if (k < 2)
+          @(negedge link_clk);
+      end
+      if (offsets[i] == 0.0 && taken && shown)
+        report($sformatf("%s RX line FIFO shows the core half the line written at %0.3f ns, the edge at which the link reset asserted (%s)",
+                         side_name(side), write_time, probes.flags(entry)));
+
+      wait_link(20);
+      reset_rise(0);
+      wait_open(4000);
+      resync("after a link reset on an RX line write");
+    end
+    $display("link resets on an RX line write: %0d of 6 landed on the writing edge", hits);
+    if (hits == 0)
+      report("bench: no link reset landed on an edge that wrote an RX line");
+    final_checks();
+  endtask
+
   // The configuration unit's answer waits at a full head-unit TX FIFO, and
   // its line index is forced to 3, which no reachable state gives, for one
   // cycle. The line offered to the adapter must still hold no unknown bit,
@@ -4953,6 +5040,14 @@ module chert_epr_tb;
     wait (started);
     if (test_name == "tx_reset_edge") begin
       test_tx_reset_edge();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "rx_reset_edge") begin
+      test_rx_reset_edge();
       finish_run();
     end
   end

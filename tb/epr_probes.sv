@@ -49,6 +49,41 @@ module epr_probes;
                      entry[131:128]);
   endfunction
 
+  // RX LINE WRITES, INDEXED BY SIDE
+  // The same view of each side's RX line FIFO, whose writer is the link half.
+  logic [1:0]         rx_write_due;
+  logic [1:0][2:0]    rx_write_slot;
+  logic [1:0][3:0]    rx_write_index;
+  logic [1:0][3:0]    rx_write_pointer;
+  logic [1:0][139:0]  rx_write_entry;
+  logic [7:0][139:0]  ph_rx_memory;
+  logic [7:0][139:0]  hu_rx_memory;
+
+  assign rx_write_due[0]     = chert_epr_tb.dut.u_ph_adapter.u_rx_fifo.write_push;
+  assign rx_write_due[1]     = chert_epr_tb.dut.u_hu_adapter.u_rx_fifo.write_push;
+  assign rx_write_slot[0]    = chert_epr_tb.dut.u_ph_adapter.u_rx_fifo.write_bin[2:0];
+  assign rx_write_slot[1]    = chert_epr_tb.dut.u_hu_adapter.u_rx_fifo.write_bin[2:0];
+  assign rx_write_index[0]   = chert_epr_tb.dut.u_ph_adapter.u_rx_fifo.write_bin;
+  assign rx_write_index[1]   = chert_epr_tb.dut.u_hu_adapter.u_rx_fifo.write_bin;
+  assign rx_write_pointer[0] = chert_epr_tb.dut.u_ph_adapter.u_rx_fifo.write_gray;
+  assign rx_write_pointer[1] = chert_epr_tb.dut.u_hu_adapter.u_rx_fifo.write_gray;
+  assign rx_write_entry[0]   = chert_epr_tb.dut.u_ph_adapter.u_rx_fifo.write_data;
+  assign rx_write_entry[1]   = chert_epr_tb.dut.u_hu_adapter.u_rx_fifo.write_data;
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_rx_memory
+    assign ph_rx_memory[slot] = chert_epr_tb.dut.u_ph_adapter.u_rx_fifo.memory[slot];
+    assign hu_rx_memory[slot] = chert_epr_tb.dut.u_hu_adapter.u_rx_fifo.memory[slot];
+  end
+
+  function automatic logic [3:0] rx_shown(int side);
+    logic [3:0] gray = rx_write_pointer[side];
+    return {gray[3], gray[3] ^ gray[2], gray[3] ^ gray[2] ^ gray[1], gray[3] ^ gray[2] ^ gray[1] ^ gray[0]};
+  endfunction
+
+  function automatic logic [139:0] rx_stored(int side, int slot);
+    return side == 0 ? ph_rx_memory[slot] : hu_rx_memory[slot];
+  endfunction
+
   // Time at which the synchronized core reset reached the core.
   realtime core_reset_time;
 
