@@ -19,6 +19,8 @@ failed on the frozen RTL before its fix (run record "Directed fault tests").
 Findings R23 to R28 come from a review of the new map-switch order, made by
 reading only the requirements, the specification, the Interface note, the
 unit interfaces note and the change, before the switch RTL was merged.
+Finding R29 is R21's fault in the RX line FIFO, which a directed test showed
+after release 1.0 and which failed on the released RTL before its fix.
 
 Bench runs are named by their plusargs. Flow runs are named by the stage and
 the check that reads them. A row's status is ``passed`` once the run that
@@ -396,6 +398,20 @@ commit 7da6719, and the layout rows R3 and R9 in run 005.
      - Text reworded. The Protocol models note states that the cycle model
        keeps the fixed 10-cycle wait and has no drain mark and no slot.
      - reading of the changed documents
+     - passed
+   * - R29
+     - moderate
+     - A link reset asserted at the link edge that writes an RX line could
+       leave an entry that mixes two lines, and the core half could take it
+       in the cycle before it saw the reset.
+     - The RX line FIFO shows each line to the core half one link cycle
+       after its write, only while the link half is out of reset, and takes
+       back a line that the reset catches. ``rx_to_ready_cycles`` goes from
+       14 to 15. The IN request, NRDY and event FIFOs keep the fault, since
+       the IN path is at its 16-cycle limit.
+     - ``make bench-probes``, ``+test=rx_reset_edge`` (link resets at and
+       after RX line writes; no line written at the reset edge is shown to
+       the core half)
      - passed
 
 One proposal was not taken: two-port 256x32 macros for the descriptor queues

@@ -465,7 +465,7 @@ We keep the pointers over a one-domain reset rather than adding a stage to
 each pointer synchronizer (so that the reader would see the other side go
 down no later than a cleared pointer). Both are safe, but the deeper
 synchronizer adds a cycle to each crossing, which would take
-``rx_to_ready_cycles`` from 14 to 16 and ``in_to_data_cycles`` from 16 to 18
+``rx_to_ready_cycles`` from 15 to 17 and ``in_to_data_cycles`` from 16 to 18
 against the limit of 16. Each pointer is held in Gray code only, with the
 binary value decoded from it, so a reset that lands on an edge moving a
 pointer leaves either the old or the new value.
@@ -487,12 +487,16 @@ reset. In the TX line FIFO that could end a cut packet at the port with
 line to the link half one core cycle after writing it, and only while the
 core half is out of reset. A line not yet shown when the core reset asserts
 is taken back, so the link half only ever reads lines written before that
-edge. This adds one cycle to ``in_to_data_cycles``.
+edge. This adds one cycle to ``in_to_data_cycles``. The RX line FIFO does the
+same toward the core half under the link reset, which adds one cycle to
+``rx_to_ready_cycles``.
 
-The other four FIFOs still show each entry at the edge that writes it. A
-link reset that asserts at the edge of an RX line or IN request write can
-therefore still hand the core half one mixed entry in the cycle before it
-sees the reset.
+The IN request, NRDY and event FIFOs still show each entry at the edge that
+writes it. The IN request FIFO cannot take the extra cycle, because
+``in_to_data_cycles`` is already at its limit. A link reset that asserts at
+the edge of an IN request or NRDY write can therefore still hand the core
+half one mixed entry in the cycle before it sees the reset, and a core reset
+at an event write can do the same to the link half.
 
 Memories and MBIST
 ------------------
@@ -841,6 +845,7 @@ step                                                               RX    IN
 =================================================================  ====  ====
 port register (for IN: count taken, request forwarded)             1     1
 line packing and FIFO write                                        1
+line shown to the core half one cycle after its write              1
 clock crossing                                                     3     3
 ECC encode and bank address, or head descriptor and bank address   1     1
 bank write, or bank address to the bank's input register           1     1
@@ -850,11 +855,11 @@ ECC decode and line FIFO write                                           1
 line shown to the link half one cycle after its write                    1
 clock crossing back                                                3     3
 count update, or unpacking, and output register                    1     1
-total (limit 16)                                                   12    14
+total (limit 16)                                                   13    14
 =================================================================  ====  ====
 
 The SRAM endpoint map is on neither path, because each adapter keeps a flop
-copy of its endpoint-to-pipe binding. The two paths leave 4 and 2 cycles of
+copy of its endpoint-to-pipe binding. The two paths leave 3 and 2 cycles of
 margin. The testbench measures them as ``rx_to_ready_cycles`` and
 ``in_to_data_cycles``.
 

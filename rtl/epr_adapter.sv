@@ -237,7 +237,7 @@ module epr_adapter (
     .line_entry (rx_line_entry)
   );
 
-  epr_async_fifo #(.WIDTH(140), .DEPTH(RX_DEPTH)) u_rx_fifo (
+  epr_async_fifo #(.WIDTH(140), .DEPTH(RX_DEPTH), .CONFIRM_WRITES(1'b1)) u_rx_fifo (
     .write_clk   (link_clk_tree),
     .write_rst_n (cross_link_rst_n),
     .write_domain_rst_n (link_rst_n),
