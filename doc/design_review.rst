@@ -409,9 +409,9 @@ commit 7da6719, and the layout rows R3 and R9 in run 005.
        back a line that the reset catches. ``rx_to_ready_cycles`` goes from
        14 to 15. The IN request, NRDY and event FIFOs keep the fault, since
        the IN path is at its 16-cycle limit.
-     - ``make bench-probes``, ``+test=rx_reset_edge`` (link resets at and
-       after RX line writes; no line written at the reset edge is shown to
-       the core half)
+     - ``make bench-probes`` and the four-state runs, ``+test=rx_reset_edge``
+       (link resets at and after RX line writes; no line written at the reset
+       edge is shown to the core half)
      - passed
 
 One proposal was not taken: two-port 256x32 macros for the descriptor queues
