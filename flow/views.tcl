@@ -105,14 +105,17 @@ proc write_port_cells {path} {
     close $file
 }
 
-# HEAVY INPUTS
+# INPUT CHECKS
 # The writer's check tables leave out most of the slew lost along an input's net. On tdi, whose net carries
 # 0.46 pF to its buffer, setup came out 54 ps looser than the block's own timing at a 0.64 ns slew and
-# 165 ps at 1.25 ns. The check tables of every input over 0.1 pF are therefore measured again at each of
-# their indices, with the input at 0 against its clock and no uncertainty, as the writer takes them.
-# Between the template's data slews of 0.17 ns and more, the measured setup bends enough that a reader's
-# linear interpolation missed the block's own timing by 2.1 ps (2.0%) at tdi's 0.71 ns slew: each such
-# interval is cut in four, and the table carries its own index_2.
+# 165 ps at 1.25 ns. Light inputs are off too: on run 065 the writer's fall setup tables of
+# ph_in_req_ep[0] and three more inputs on tck stood 2.7 ps from the block's own timing. The check tables
+# of every input are therefore measured again at each of their indices, with the input at 0 against its
+# clock and no uncertainty, as the writer takes them, and with every other input's slew at 0: a slew left
+# on a neighbour reaches the shared gates and moves the measured margin. Between the template's data slews
+# of 0.17 ns and more, the measured setup bends enough that a reader's linear interpolation missed the
+# block's own timing by 2.1 ps (2.0%) at tdi's 0.71 ns slew: on inputs over 0.1 pF each such interval is cut
+# in four, and the table carries its own index_2.
 proc fine_slews {slews} {
     set fine [list [lindex $slews 0]]
     foreach low [lrange $slews 0 end-1] high [lrange $slews 1 end] {
@@ -124,7 +127,7 @@ proc fine_slews {slews} {
     return $fine
 }
 
-proc measure_heavy_inputs {library path} {
+proc measure_input_checks {library path} {
     set file [open $library]
     set text [read $file]
     close $file
@@ -135,9 +138,9 @@ proc measure_heavy_inputs {library path} {
     }
     set_clock_uncertainty 0 [all_clocks]
     set counts {-group_path_count 8 -endpoint_path_count 8}
+    set missing {}
     set out [open $path w]
     foreach {- pin capacitance} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : input;\s*capacitance : ([\d.]+);} $text] {
-        if {$capacitance <= 0.1} continue
         set start [string first "pin(\"$pin\")" $text]
         set end [string first "\n    pin(" $text [expr {$start + 1}]]
         if {$end < 0} { set end [string length $text] }
@@ -145,7 +148,7 @@ proc measure_heavy_inputs {library path} {
             [string range $text $start $end]]
         foreach {- clock check template} $groups {
             lassign [dict get $templates $template] clock_slews data_slews
-            set data_slews [fine_slews $data_slews]
+            if {$capacitance > 0.1} { set data_slews [fine_slews $data_slews] }
             set clock_port [get_ports [get_property [get_clocks $clock] sources]]
             set port [get_ports $pin]
             unset_input_delay -clock $clock $port
@@ -164,11 +167,25 @@ proc measure_heavy_inputs {library path} {
                             set edge_time [expr {[$path_end target_clk_time] * 1e9}]
                             lappend values [expr {$check eq "setup" ? $edge_time - $slack : -$slack - $edge_time}]
                         }
-                        if {![llength $values]} { error "$pin: no $check path from $edge at slews $clock_slew, $data_slew" }
+                        if {![llength $values]} {
+                            lappend missing "$pin $clock $check $edge"
+                            continue
+                        }
                         lappend row($edge) [format %.5f [tcl::mathfunc::max {*}$values]]
                     }
                 }
                 foreach edge {rise fall} { lappend table($edge) [join $row($edge) ,] }
+            }
+            set_input_transition 0 $port
+            set_input_transition 0 $clock_port
+
+            # A reset input has no path from the edge that asserts it, so it keeps the writer's tables. An input
+            # over 0.1 pF must be measured in full.
+            if {[llength $missing]} {
+                if {$capacitance > 0.1} { error "[lindex $missing 0]: no path at some slews" }
+                puts "writer's tables kept: [lsort -unique $missing]"
+                set missing {}
+                continue
             }
             foreach edge {rise fall} {
                 puts $out "$pin $clock $check $edge [join $clock_slews ,] [join $data_slews ,] [join $table($edge) { }]"
@@ -188,7 +205,7 @@ switch $view {
         read_spef $final/final_$::env(CORNER).spef
         set view $::env(TOP)_$::env(MODE)_$::env(CORNER)
         write_timing_model -library_name $view -cell_name $::env(TOP) $::env(RESULTS)/$view.lib
-        measure_heavy_inputs $::env(RESULTS)/$view.lib $::env(RESULTS)/${view}_checks.txt
+        measure_input_checks $::env(RESULTS)/$view.lib $::env(RESULTS)/${view}_checks.txt
     }
     sdc {
         write_sdc -map_hpins $final/$::env(TOP)_$::env(MODE).sdc
