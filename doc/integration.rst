@@ -227,7 +227,10 @@ other input, because its buffer stands about 0.9 mm north of the pin. An
 and hold tables cover. Those tables are measured from the block's own
 timing, with each of the template's data-slew intervals above 0.17 ns cut in
 four, and carry their own ``index_1`` and ``index_2``, so a reader must take
-a table's own indices before its template's.
+a table's own indices before its template's. From commit 6cf8e30 on, the
+views stage measures the check tables of every input in the same way, at
+the template's indices for inputs under 0.1 pF; views built before it, such
+as release 1.0's, hold the layout tool's own tables for those inputs.
 
 Antenna data
 ------------

@@ -133,19 +133,32 @@ their fall tables stood 2.7 ps lower; interpolated at the slews that the
 read-back's top gives, the measured table gave 0.0045 ns for
 ``ph_in_req_ep[0]``, where the block's timing gives 0.0044 and the view
 0.0073. The views stage was then changed to measure every input's tables
-(again in a scratch checkout of 4e48b95), which took the views from about
-20 seconds to 4 minutes each. That run measured the layout tool's tables
-back, 0.0073 ns for the same arc, and the read-back failed on 10 arcs, so
-the change was not kept. The two measurements differ in the slews left on
-the other inputs, which the measurement sets one input at a time and does
-not restore; which one the read-back's block timing matches, and why, was
-not settled. Release 1.0's views, which passed, stay the hand-off.
+(in the checkout of 4e48b95 that S12 built, with the layout unchanged).
+That first version measured the layout tool's tables back, 0.0073 ns for
+the same arc, and the read-back failed on 10 arcs. It left each measured
+input at its largest slew, 2.5 ns, and the later inputs' paths met that
+slew at the gates they share with it; in the scratch copy only three other
+inputs had been measured. Set back to 0 after each input (commit 6cf8e30),
+the measured fall table of ``ph_in_req_ep[0]`` stood 2.7 ps under the
+layout tool's, as in the scratch copy, and the read-back passed::
+
+    shift    slow  setup       145 arcs  largest    -1.8 ps (link_rst_n tck -)  0 over the limit
+    shift    fast  setup       145 arcs  largest    -1.3 ps (link_rst_n tck -)  0 over the limit
+    shift    slow  output_max  195 arcs  largest    +7.9 ps (scan_out[14] tck rise)  0 over the limit
+    views-readback: PASS, every arc within 10 ps or 2% in 8 mode and corner runs
+
+Every input arc now agrees within 1.8 ps; the largest difference, 7.9 ps,
+is on a late scan output. The three reset inputs keep the layout tool's
+table for the edge that asserts them, which has no path to measure. Each
+Liberty view now takes about 4 minutes instead of 20 seconds (13 minutes
+for the six, three at a time). ``make signoff`` was not run again after the
+change: the views are not an input of sign-off, and the layout is S12's.
 
 What was not run
 ----------------
 
-- ``make signoff --release`` was not run on commit 4e48b95, so no release
-  follows release 1.0.
+- ``make signoff --release`` was not run on commit 4e48b95 or later, so no
+  release follows release 1.0.
 - CI (``.ci/run``) ran on commit 7e3a316, which adds the four-state run of
   ``+test=rx_reset_edge`` to 4e48b95: 3 passed, 0 failed, in 39 minutes
   while S12's DRC ran beside it.
