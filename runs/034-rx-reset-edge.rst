@@ -161,5 +161,6 @@ What was not run
   release follows release 1.0.
 - CI (``.ci/run``) ran on commit 7e3a316, which adds the four-state run of
   ``+test=rx_reset_edge`` to 4e48b95: 3 passed, 0 failed, in 39 minutes
-  while S12's DRC ran beside it.
+  while S12's DRC ran beside it; and on commit 3d52a3a, after the views
+  change: 3 passed, 0 failed, in 35 minutes. CI builds no views.
 - The IN request, NRDY and event FIFOs got no directed test.
