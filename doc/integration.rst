@@ -83,15 +83,15 @@ VDD    south  742.88, 1,454.64, 2,166.40                15.97 to 27.97
 VSS    south  742.88, 1,454.64, 2,166.40                2.00 to 14.00
 =====  =====  ========================================  ================
 
-The four-stream workload draws 150 mW at 1.2 V on run 055's layout, the
-layout of release 1.0 (typical corner, sign-off run S11), and each MBIST
-group about 143 mW by the project's drop check on the same layout. At 1.25 times the larger load a rail carries
-about 156 mA, some 26 mA a tap.
+The four-stream workload draws 149 mW at 1.2 V on run 066's layout, the
+layout of release 1.1 (typical corner, sign-off run S13), and each MBIST
+group about 141 mW by the project's drop check on the same layout. At 1.25
+times the larger load a rail carries about 155 mA, some 26 mA a tap.
 
 The block's share of the static drop is 1.6% of the supply at each load's own
 power, counted from its taps, which is 2% at 1.25 times the load (19.2 mV
-and 24 mV at 1.2 V). Against 2% at 1.25 times, run 055 has VDD 0.50% and VSS
-0.63% under the workload (sign-off run S11), and VDD 1.65% and VSS 1.67%
+and 24 mV at 1.2 V). Against 2% at 1.25 times, run 066 has VDD 0.56% and VSS
+0.63% under the workload (sign-off run S13), and VDD 1.38% and VSS 1.68%
 under the MBIST groups (the project's drop check). The chip's own drop down to the taps
 comes on top of the block's share.
 
@@ -216,9 +216,9 @@ the routed layout where that is not yet built, writes the views into
 timing view as the chip would, in a stand-in top of kit buffers at its
 corner, and compares its setup, hold and clock-to-output arcs with the
 block's own timing of the same ports on the final netlist and SPEF. On run
-055, the layout of release 1.0, every arc agrees within 10 ps and 2% in all
-four modes at both corners; the largest difference is 9.2 ps, on
-``hu_tx_data[26]``'s late output in the test modes.
+066, the layout of release 1.1, every arc agrees within 10 ps and 2% in all
+four modes at both corners. The largest difference is 7.9 ps, on
+``scan_out[14]``'s late output in the shift mode.
 Figures in the views that rest on the SRAMs' abstract views are estimates.
 
 ``tdi`` presents 0.43 pF on run 055 (0.46 pF on run 034), far more than any
@@ -257,7 +257,7 @@ data and control inputs (143, with ``tdi``,         ``sg13g2_buf_1``, A     0.18
 The LEF gives no metal area of the block's own wiring on these nets, so the
 chip's check counts its own metal alone. The block's side of every net
 passed the kit's antenna deck in sign-off run S6 (run 034), and sign-off's
-antenna check and DRC deck in S11 (run 055).
+antenna check and DRC deck in S11 (run 055) and S13 (run 066).
 
 Fill and density
 ----------------
