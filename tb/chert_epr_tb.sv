@@ -1229,7 +1229,7 @@ module chert_epr_tb;
       tx_wait_previous[s] = 0;
       erdy_wait_previous[s] = 0;
       if (mon_rx_active[s] && !core)
-        model.rx_cut(mon_rx_context[s]);
+        model.rx_cut(mon_rx_context[s], 1);
       if (mon_rx_active[s] || rx_tail[s]) begin
         rx_tail[s] = 1;
         tail_words[s] = 0;

@@ -125,6 +125,7 @@ package epr_model_pkg;
     int max_packet;
     int epoch;                   // map loads ordered before its first word
     bit window;                  // started while a map switch was running
+    longint start;               // link cycle of its first word
   endclass
 
   class answer_c;
@@ -310,8 +311,10 @@ package epr_model_pkg;
     endfunction
 
     // A packet that a link reset cuts is dropped and counted. A cut command
-    // packet may or may not count.
-    function void rx_cut(rx_context_c rx);
+    // packet may or may not count, and so may a packet that a link reset cut
+    // in its first 16 link cycles, whose first line may still have been in
+    // the crossing.
+    function void rx_cut(rx_context_c rx, bit by_reset = 0);
       if (rx == null)
         return;
       open_rx[rx.side] = null;
@@ -323,7 +326,10 @@ package epr_model_pkg;
       end
       if (rx.credit)
         held[rx.pipe]--;
-      dropped++;
+      if (by_reset && now - rx.start < 16)
+        dropped_slack++;
+      else
+        dropped++;
     endfunction
 
     // MAP LOOKUP
@@ -433,6 +439,7 @@ package epr_model_pkg;
       rx.max_packet = entry.max_packet;
       rx.epoch = switch_epoch;
       rx.window = switching && rx.credit;
+      rx.start = now;
       if (rx.credit)
         held[rx.pipe]++;
       if (rx.window)
