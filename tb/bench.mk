@@ -58,12 +58,12 @@ bench-faults: $(FAULT_DIR)/obj/$(BENCH_TOP)
 
 # DIRECTED RUNS WITH PROBES
 # Runs that must see or steer state inside the design build on their own as
-# well. tx_reset_edge, rx_reset_edge and switch_resets run here, tx_reset_edge
-# also in four states, and cfg_table in four states only, since it looks for
-# unknown bits.
+# well. The four reset-edge runs and switch_resets run here, the reset-edge
+# runs also in four states, and cfg_table in four states only, since it looks
+# for unknown bits.
 PROBE_DIR := build/bench-probes
 PROBE_FILES := tb/epr_model_pkg.sv tb/epr_probes.sv tb/chert_epr_tb.sv
-PROBE_RUNS := tx_reset_edge rx_reset_edge switch_resets
+PROBE_RUNS := tx_reset_edge rx_reset_edge nrdy_reset_edge event_reset_edge switch_resets
 
 .PHONY: bench-probes
 

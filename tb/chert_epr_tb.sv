@@ -4583,7 +4583,8 @@ module chert_epr_tb;
     started = 1;
     if (!(test_name inside {"workload", "latency", "short", "resets", "erdy", "config", "ecc", "iso", "mbist", "lock", "switch", "budget"})) begin
 `ifdef EPR_PROBES
-      if (!(test_name inside {"tx_reset_edge", "rx_reset_edge", "cfg_table", "switch_resets"}))
+      if (!(test_name inside {"tx_reset_edge", "rx_reset_edge", "nrdy_reset_edge", "event_reset_edge", "cfg_table",
+                              "switch_resets"}))
 `endif
       fail_now($sformatf("unknown test %s", test_name));
     end
@@ -4966,6 +4967,323 @@ module chert_epr_tb;
     final_checks();
   endtask
 
+  // NRDY AND EVENT ENTRIES
+  // Each entry of the NRDY and event FIFOs as its writer presented it, by
+  // side and write index, with a mark on those presented at or after the
+  // assertion of the writer's reset. A reader must take exactly the entry
+  // that was written, and never a marked one, since in silicon such an entry
+  // can hold bits of two reports or events.
+  logic [4:0]  nrdy_log [2][16];
+  bit          nrdy_at_reset [2][16];
+  logic [6:0]  event_log [2][16];
+  bit          event_at_reset [2][16];
+  int          nrdy_feed [$];         // endpoints reported at random, 16 * in + ep
+  bit          iso_erdy_watch;
+
+  always @(negedge link_clk)
+    for (int s = 0; s < 2; s++) begin
+      if (probes.nrdy_write_due[s]) begin
+        nrdy_log[s][probes.nrdy_write_index[s]] = probes.nrdy_write_entry[s];
+        nrdy_at_reset[s][probes.nrdy_write_index[s]] = 0;
+      end
+      if (probes.event_taken[s]) begin
+        logic [3:0] index;
+        index = probes.event_read_index[s];
+        if (event_at_reset[s][index])
+          report($sformatf("%s link half applies event %0d (%s), written at the edge at which the core reset asserted",
+                           side_name(s), index, probes.event_name(probes.event_head[s])));
+        else if (probes.event_head[s] !== event_log[s][index])
+          report($sformatf("%s link half applies event %0d as %s, written as %s", side_name(s), index,
+                           probes.event_name(probes.event_head[s]), probes.event_name(event_log[s][index])));
+      end
+    end
+
+  always @(negedge core_clk)
+    for (int s = 0; s < 2; s++) begin
+      if (probes.event_write_due[s]) begin
+        event_log[s][probes.event_write_index[s]] = probes.event_write_entry[s];
+        event_at_reset[s][probes.event_write_index[s]] = 0;
+      end
+      if (probes.nrdy_taken[s]) begin
+        logic [3:0] index;
+        index = probes.nrdy_read_index[s];
+        if (nrdy_at_reset[s][index])
+          report($sformatf("%s core half takes NRDY report %0d (%s), written at the edge at which the link reset asserted",
+                           side_name(s), index, probes.nrdy_name(probes.nrdy_head[s])));
+        else if (probes.nrdy_head[s] !== nrdy_log[s][index])
+          report($sformatf("%s core half takes NRDY report %0d as %s, written as %s", side_name(s), index,
+                           probes.nrdy_name(probes.nrdy_head[s]), probes.nrdy_name(nrdy_log[s][index])));
+      end
+    end
+
+  // Reports come on each side every few link cycles, whatever the counts,
+  // so ERDYs already under way answer some of them twice. Such extra ERDYs
+  // are let through the model, and a missing one is still found.
+  always @(negedge link_clk)
+    if (!finished && nrdy_feed.size() > 0)
+      for (int s = 0; s < 2; s++)
+        if ($urandom_range(3) == 0)
+          nrdy_jobs[s].push_back(nrdy_feed[$urandom_range(nrdy_feed.size() - 1)]);
+
+  // No map load or restart marks an isochronous or unmapped endpoint, and no
+  // report is sent on one, so an ERDY there comes from a wrong report.
+  always @(negedge link_clk)
+    if (iso_erdy_watch)
+      for (int s = 0; s < 2; s++)
+        if (erdy_valid[s] === 1'b1 && !(s == HU && erdy_ep[s] == CFG_EP)) begin
+          map_entry_t entry;
+          if (!model.lookup(s, int'(erdy_in[s]), int'(erdy_ep[s]), entry) || entry.kind == KIND_ISO)
+            report($sformatf("%s ERDY on %s, which is isochronous or unmapped and saw no NRDY",
+                             side_name(s), probes.endpoint_name(erdy_in[s], erdy_ep[s])));
+        end
+
+  // A link reset asserts at the rising edge of link_clk that writes an NRDY
+  // report, for an IN endpoint in every other try, and a little after such
+  // an edge. The report written at the reset's own edge must never be shown
+  // to the core half. Endpoint 3 of each side is isochronous and gets no
+  // report, so a report on OUT or IN 1 and 2 with bits of the other would
+  // show there as an ERDY.
+  task automatic test_nrdy_reset_edge();
+    real offsets [$] = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.001, 0.01, 0.1, 0.5, 1.0, 2.0};
+    int hits = 0;
+    standard_plan(256, 3);
+    plan[PH][OUT * 16 + 3] = make_entry(2, KIND_ISO, 256, 3, 0);
+    plan[HU][IN * 16 + 3] = make_entry(2, KIND_ISO, 256, 3, 0);
+    plan[HU][OUT * 16 + 3] = make_entry(6, KIND_ISO, 256, 3, 0);
+    plan[PH][IN * 16 + 3] = make_entry(6, KIND_ISO, 256, 3, 0);
+    start_block();
+    model.erdy_loose = 1;
+    request_auto[PH] = 1;
+    request_auto[HU] = 1;
+    nrdy_feed = '{1, 2, 4, 16 + 1, 16 + 2, 16 + 4};
+    iso_erdy_watch = 1;
+    foreach (offsets[i]) begin
+      bit want_in = i % 2;
+      int side = -1;
+      int waited = 0;
+      bit due [2];
+      logic [3:0] at_edge [2];
+      logic [3:0] pointer;
+      logic [3:0] index;
+      logic [4:0] entry;
+      logic [4:0] written;
+      bit taken;
+      bit shown;
+      realtime write_time;
+      realtime fall;
+      random_traffic(PH, 30, 17, 256);
+      random_traffic(HU, 30, 17, 256);
+      wait_mid_traffic(20000);
+
+      // a falling edge of link_clk ahead of a report of the wanted kind
+      while (side < 0 && waited < 20000) begin
+        @(negedge link_clk);
+        waited++;
+        for (int s = 0; s < 2; s++)
+          if (side < 0 && probes.nrdy_write_due[s] && probes.nrdy_write_entry[s][0] == want_in)
+            side = s;
+      end
+      if (side < 0) begin
+        report($sformatf("bench: no NRDY write of the wanted kind (in %0b) found", want_in));
+        continue;
+      end
+      for (int s = 0; s < 2; s++) begin
+        due[s] = probes.nrdy_write_due[s];
+        at_edge[s] = probes.nrdy_write_index[s];
+      end
+      index = at_edge[side];
+      pointer = probes.nrdy_write_pointer[side];
+      entry = probes.nrdy_write_entry[side];
+      write_time = $realtime + link_period / 2.0;
+      #(link_period / 2.0 + offsets[i]);
+      link_rst_n = 0;
+      fall = $realtime;
+      reset_bookkeeping(0);
+      if (offsets[i] == 0.0)
+        for (int s = 0; s < 2; s++)
+          if (due[s])
+            nrdy_at_reset[s][at_edge[s]] = 1;
+
+      // what the FIFO took at the edge, read back at the next falling edge
+      @(negedge link_clk);
+      written = probes.nrdy_stored(side, index[2:0]);
+      taken = probes.nrdy_write_index[side] == index + 4'd1;
+      $display("link reset at %0.3f ns, %0.3f ns from the %s NRDY write at %0.3f ns (%s): entry %s, pointer to the core half %0s",
+               fall, fall - write_time, side_name(side), write_time, probes.nrdy_name(entry),
+               !taken ? "not written" : written === entry ? "written whole" : {"written as ", probes.nrdy_name(written)},
+               probes.nrdy_write_pointer[side] != pointer ? "moved" : "held");
+      if (offsets[i] == 0.0 && taken)
+        hits++;
+
+      // the report written at the reset edge stays hidden from the core half
+      shown = 0;
+      for (int k = 0; k < 3; k++) begin
+        if (probes.binary(probes.nrdy_write_pointer[side]) == index + 4'd1)
+          shown = 1;
+        if (k < 2)
+          @(negedge link_clk);
+      end
+      if (offsets[i] == 0.0 && taken && shown)
+        report($sformatf("%s NRDY FIFO shows the core half the report written at %0.3f ns, the edge at which the link reset asserted (%s)",
+                         side_name(side), write_time, probes.nrdy_name(entry)));
+
+      wait_link(20);
+      reset_rise(0);
+      wait_open(4000);
+      resync("after a link reset on an NRDY write");
+      model.erdy_loose = 1;
+    end
+    $display("link resets on an NRDY write: %0d of 6 landed on the writing edge", hits);
+    if (hits == 0)
+      report("bench: no link reset landed on an edge that wrote an NRDY report");
+    nrdy_feed.delete();
+    final_checks();
+    iso_erdy_watch = 0;
+  endtask
+
+  // A core reset asserts at the rising edge of core_clk that writes an event
+  // for a side, an ERDY in every other try and a count otherwise, or at an
+  // offset from that edge. The event written at the reset's own edge must
+  // never be shown to the link half. In the link cycles before the link half
+  // sees the reset, a ready bit may rise only for an add, and an ERDY may be
+  // offered only for an ERDY, that was written before that edge or was
+  // already in the link half.
+  localparam logic [1:0] EVENT_ADD = 2'd0, EVENT_ERDY = 2'd2;
+
+  task automatic test_event_reset_edge();
+    real offsets [$] = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0, -0.001, 0.001, -0.1, 0.1, -1.0, 1.0};
+    int hits = 0;
+    standard_plan(256, 3);
+    start_block();
+    model.erdy_loose = 1;
+    request_auto[PH] = 1;
+    request_auto[HU] = 1;
+    nrdy_feed = '{1, 2, 3, 4, 16 + 1, 16 + 2, 16 + 3, 16 + 4};
+    foreach (offsets[i]) begin
+      logic [1:0] wanted = i % 2 ? EVENT_ERDY : EVENT_ADD;
+      int side = -1;
+      int waited = 0;
+      bit due [2];
+      logic [3:0] at_edge [2];
+      logic [31:0] add_ok [2];
+      logic [31:0] erdy_ok [2];
+      logic [31:0] ready_before [2];
+      logic [3:0] pointer;
+      logic [3:0] index;
+      logic [6:0] entry;
+      logic [6:0] written;
+      bit taken;
+      bit shown;
+      realtime write_time;
+      realtime fall;
+      random_traffic(PH, 30, 17, 256);
+      random_traffic(HU, 30, 17, 256);
+      wait_mid_traffic(20000);
+
+      // a falling edge of core_clk ahead of an event of the wanted kind
+      while (side < 0 && waited < 20000) begin
+        @(negedge core_clk);
+        waited++;
+        for (int s = 0; s < 2; s++)
+          if (side < 0 && probes.event_write_due[s] && probes.event_write_entry[s][6:5] == wanted)
+            side = s;
+      end
+      if (side < 0) begin
+        report($sformatf("bench: no event write of the wanted kind (op %0d) found", wanted));
+        continue;
+      end
+
+      // what each link half may still apply, by {in, ep}: the events not yet
+      // read, and the one at the write edge only if the reset comes after it
+      for (int s = 0; s < 2; s++) begin
+        logic [3:0] next;
+        logic [3:0] last;
+        logic [6:0] unread;
+        due[s] = probes.event_write_due[s];
+        at_edge[s] = probes.event_write_index[s];
+        last = due[s] && offsets[i] > 0.0 ? at_edge[s] + 4'd1 : at_edge[s];
+        add_ok[s] = '0;
+        erdy_ok[s] = probes.erdy_pending[s];
+        if (erdy_valid[s])
+          erdy_ok[s][{erdy_in[s], erdy_ep[s]}] = 1'b1;
+        for (next = probes.event_read_index[s]; next != last; next++) begin
+          unread = next == at_edge[s] ? probes.event_write_entry[s] : event_log[s][next];
+          if (unread[6:5] == EVENT_ADD)
+            add_ok[s][{unread[0], unread[4:1]}] = 1'b1;
+          if (unread[6:5] == EVENT_ERDY)
+            erdy_ok[s][{unread[0], unread[4:1]}] = 1'b1;
+        end
+        ready_before[s] = {in_ready[s], out_ready[s]};
+      end
+      index = at_edge[side];
+      pointer = probes.event_write_pointer[side];
+      entry = probes.event_write_entry[side];
+      write_time = $realtime + core_period / 2.0;
+      #(core_period / 2.0 + offsets[i]);
+      core_rst_n = 0;
+      fall = $realtime;
+      reset_bookkeeping(1);
+      if (offsets[i] <= 0.0)
+        for (int s = 0; s < 2; s++)
+          if (due[s])
+            event_at_reset[s][at_edge[s]] = 1;
+
+      fork
+        // the link ports until the link half has closed
+        for (int k = 0; k < 6; k++) begin
+          @(negedge link_clk);
+          for (int s = 0; s < 2; s++) begin
+            logic [31:0] ready_now = {in_ready[s], out_ready[s]};
+            logic [31:0] risen = ready_now & ~ready_before[s] & ~add_ok[s];
+            if (risen != 0)
+              report($sformatf("%s ready bits %08h rose %0d link cycles after the core reset, with no add written before it",
+                               side_name(s), risen, k + 1));
+            ready_before[s] = ready_now;
+            if (erdy_valid[s] && !erdy_ok[s][{erdy_in[s], erdy_ep[s]}])
+              report($sformatf("%s ERDY on %s offered %0d link cycles after the core reset, with none written before it",
+                               side_name(s), probes.endpoint_name(erdy_in[s], erdy_ep[s]), k + 1));
+          end
+        end
+
+        // the event written at the reset edge stays hidden from the link half
+        begin
+          @(negedge core_clk);
+          written = probes.event_stored(side, index[2:0]);
+          taken = probes.event_write_index[side] == index + 4'd1;
+          $display("core reset at %0.3f ns, %0.3f ns from the %s event write at %0.3f ns (%s): entry %s, pointer to the link half %0s",
+                   fall, fall - write_time, side_name(side), write_time, probes.event_name(entry),
+                   !taken ? "not written" : written === entry ? "written whole" : {"written as ", probes.event_name(written)},
+                   probes.event_write_pointer[side] != pointer ? "moved" : "held");
+          if (offsets[i] == 0.0 && taken)
+            hits++;
+          shown = 0;
+          for (int k = 0; k < 3; k++) begin
+            if (probes.binary(probes.event_write_pointer[side]) == index + 4'd1)
+              shown = 1;
+            if (k < 2)
+              @(negedge core_clk);
+          end
+          if (offsets[i] == 0.0 && taken && shown)
+            report($sformatf("%s event FIFO shows the link half the event written at %0.3f ns, the edge at which the core reset asserted (%s)",
+                             side_name(side), write_time, probes.event_name(entry)));
+        end
+      join
+
+      wait_link(20);
+      reset_rise(1);
+      wait_open(4000);
+      start_block();
+      model.erdy_loose = 1;
+      request_auto[PH] = 1;
+      request_auto[HU] = 1;
+    end
+    $display("core resets on an event write: %0d of 6 landed on the writing edge", hits);
+    if (hits == 0)
+      report("bench: no core reset landed on an edge that wrote an event");
+    nrdy_feed.delete();
+    final_checks();
+  endtask
+
   // The configuration unit's answer waits at a full head-unit TX FIFO, and
   // its line index is forced to 3, which no reachable state gives, for one
   // cycle. The line offered to the adapter must still hold no unknown bit,
@@ -5048,6 +5366,22 @@ module chert_epr_tb;
     wait (started);
     if (test_name == "rx_reset_edge") begin
       test_rx_reset_edge();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "nrdy_reset_edge") begin
+      test_nrdy_reset_edge();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "event_reset_edge") begin
+      test_event_reset_edge();
       finish_run();
     end
   end

@@ -84,6 +84,100 @@ module epr_probes;
     return side == 0 ? ph_rx_memory[slot] : hu_rx_memory[slot];
   endfunction
 
+  // NRDY AND EVENT FIFOS, INDEXED BY SIDE
+  // The link half writes NRDY reports, {ep, in}, for the core half, and the
+  // core half writes events, {op, ep, in}, for the link half. Indices are the
+  // four-bit pointers in binary. A reader takes its head entry at the coming
+  // rising edge of its clock while its taken bit is 1.
+  logic [1:0]       nrdy_write_due;
+  logic [1:0][3:0]  nrdy_write_index;
+  logic [1:0][3:0]  nrdy_write_pointer;
+  logic [1:0][4:0]  nrdy_write_entry;
+  logic [1:0][3:0]  nrdy_read_index;
+  logic [1:0]       nrdy_taken;
+  logic [1:0][4:0]  nrdy_head;
+  logic [7:0][4:0]  ph_nrdy_memory;
+  logic [7:0][4:0]  hu_nrdy_memory;
+  logic [1:0]       event_write_due;
+  logic [1:0][3:0]  event_write_index;
+  logic [1:0][3:0]  event_write_pointer;
+  logic [1:0][6:0]  event_write_entry;
+  logic [1:0][3:0]  event_read_index;
+  logic [1:0]       event_taken;
+  logic [1:0][6:0]  event_head;
+  logic [7:0][6:0]  ph_event_memory;
+  logic [7:0][6:0]  hu_event_memory;
+  logic [1:0][31:0] erdy_pending;     // the link half's ERDY queue, bit {in, ep}
+  logic [1:0]       link_half_up;
+
+  assign nrdy_write_due[0]      = chert_epr_tb.dut.u_ph_adapter.u_nrdy_fifo.write_push;
+  assign nrdy_write_due[1]      = chert_epr_tb.dut.u_hu_adapter.u_nrdy_fifo.write_push;
+  assign nrdy_write_index[0]    = chert_epr_tb.dut.u_ph_adapter.u_nrdy_fifo.write_bin;
+  assign nrdy_write_index[1]    = chert_epr_tb.dut.u_hu_adapter.u_nrdy_fifo.write_bin;
+  assign nrdy_write_pointer[0]  = chert_epr_tb.dut.u_ph_adapter.u_nrdy_fifo.write_gray;
+  assign nrdy_write_pointer[1]  = chert_epr_tb.dut.u_hu_adapter.u_nrdy_fifo.write_gray;
+  assign nrdy_write_entry[0]    = chert_epr_tb.dut.u_ph_adapter.u_nrdy_fifo.write_data;
+  assign nrdy_write_entry[1]    = chert_epr_tb.dut.u_hu_adapter.u_nrdy_fifo.write_data;
+  assign nrdy_read_index[0]     = chert_epr_tb.dut.u_ph_adapter.u_nrdy_fifo.read_bin;
+  assign nrdy_read_index[1]     = chert_epr_tb.dut.u_hu_adapter.u_nrdy_fifo.read_bin;
+  assign nrdy_taken[0]          = chert_epr_tb.dut.u_ph_adapter.nrdy_valid;
+  assign nrdy_taken[1]          = chert_epr_tb.dut.u_hu_adapter.nrdy_valid;
+  assign nrdy_head[0]           = chert_epr_tb.dut.u_ph_adapter.u_nrdy_fifo.read_data;
+  assign nrdy_head[1]           = chert_epr_tb.dut.u_hu_adapter.u_nrdy_fifo.read_data;
+  assign event_write_due[0]     = chert_epr_tb.dut.u_ph_adapter.u_event_fifo.write_push;
+  assign event_write_due[1]     = chert_epr_tb.dut.u_hu_adapter.u_event_fifo.write_push;
+  assign event_write_index[0]   = chert_epr_tb.dut.u_ph_adapter.u_event_fifo.write_bin;
+  assign event_write_index[1]   = chert_epr_tb.dut.u_hu_adapter.u_event_fifo.write_bin;
+  assign event_write_pointer[0] = chert_epr_tb.dut.u_ph_adapter.u_event_fifo.write_gray;
+  assign event_write_pointer[1] = chert_epr_tb.dut.u_hu_adapter.u_event_fifo.write_gray;
+  assign event_write_entry[0]   = chert_epr_tb.dut.u_ph_adapter.u_event_fifo.write_data;
+  assign event_write_entry[1]   = chert_epr_tb.dut.u_hu_adapter.u_event_fifo.write_data;
+  assign event_read_index[0]    = chert_epr_tb.dut.u_ph_adapter.u_event_fifo.read_bin;
+  assign event_read_index[1]    = chert_epr_tb.dut.u_hu_adapter.u_event_fifo.read_bin;
+  assign event_taken[0]         = !chert_epr_tb.dut.u_ph_adapter.event_empty && chert_epr_tb.dut.u_ph_adapter.link_side_up;
+  assign event_taken[1]         = !chert_epr_tb.dut.u_hu_adapter.event_empty && chert_epr_tb.dut.u_hu_adapter.link_side_up;
+  assign event_head[0]          = chert_epr_tb.dut.u_ph_adapter.event_entry;
+  assign event_head[1]          = chert_epr_tb.dut.u_hu_adapter.event_entry;
+  assign erdy_pending[0]        = chert_epr_tb.dut.u_ph_adapter.u_counts.pending;
+  assign erdy_pending[1]        = chert_epr_tb.dut.u_hu_adapter.u_counts.pending;
+  assign link_half_up[0]        = chert_epr_tb.dut.u_ph_adapter.link_side_up;
+  assign link_half_up[1]        = chert_epr_tb.dut.u_hu_adapter.link_side_up;
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_small_memory
+    assign ph_nrdy_memory[slot]  = chert_epr_tb.dut.u_ph_adapter.u_nrdy_fifo.memory[slot];
+    assign hu_nrdy_memory[slot]  = chert_epr_tb.dut.u_hu_adapter.u_nrdy_fifo.memory[slot];
+    assign ph_event_memory[slot] = chert_epr_tb.dut.u_ph_adapter.u_event_fifo.memory[slot];
+    assign hu_event_memory[slot] = chert_epr_tb.dut.u_hu_adapter.u_event_fifo.memory[slot];
+  end
+
+  function automatic logic [3:0] binary(logic [3:0] gray);
+    return {gray[3], gray[3] ^ gray[2], gray[3] ^ gray[2] ^ gray[1], gray[3] ^ gray[2] ^ gray[1] ^ gray[0]};
+  endfunction
+
+  function automatic logic [4:0] nrdy_stored(int side, int slot);
+    return side == 0 ? ph_nrdy_memory[slot] : hu_nrdy_memory[slot];
+  endfunction
+
+  function automatic logic [6:0] event_stored(int side, int slot);
+    return side == 0 ? ph_event_memory[slot] : hu_event_memory[slot];
+  endfunction
+
+  function automatic string endpoint_name(logic in, logic [3:0] ep);
+    string direction = "OUT";
+    if (in)
+      direction = "IN";
+    return $sformatf("%s %0d", direction, ep);
+  endfunction
+
+  function automatic string nrdy_name(logic [4:0] entry);
+    return endpoint_name(entry[0], entry[4:1]);
+  endfunction
+
+  function automatic string event_name(logic [6:0] entry);
+    string ops [4] = '{"add", "clear", "ERDY", "switch"};
+    return {ops[entry[6:5]], " ", endpoint_name(entry[0], entry[4:1])};
+  endfunction
+
   // Time at which the synchronized core reset reached the core.
   realtime core_reset_time;
 
