@@ -31,7 +31,7 @@ xcheck:
 
 # Directed runs that see or steer state inside the design, with the probes
 # built in. cfg_table looks for unknown bits, so it runs here alone.
-POPPY_PROBE_RUNS := tx_reset_edge rx_reset_edge cfg_table
+POPPY_PROBE_RUNS := tx_reset_edge rx_reset_edge nrdy_reset_edge event_reset_edge cfg_table
 
 .PHONY: sim-poppy-probes
 
