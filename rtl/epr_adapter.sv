@@ -189,9 +189,12 @@ module epr_adapter (
 
   logic event_full;
 
+  // Each event is shown to the link half one core cycle after its write, as
+  // the line FIFOs show their lines, so an event written at the edge at which
+  // the core reset asserts is taken back and never applied.
   assign event_ready = link_up & ~event_full;
 
-  epr_async_fifo #(.WIDTH(7), .DEPTH(SMALL_DEPTH)) u_event_fifo (
+  epr_async_fifo #(.WIDTH(7), .DEPTH(SMALL_DEPTH), .CONFIRM_WRITES(1'b1)) u_event_fifo (
     .write_clk   (core_clk_tree),
     .write_rst_n (cross_core_rst_n),
     .write_domain_rst_n (core_rst_n),
@@ -420,6 +423,9 @@ module epr_adapter (
     end
   end
 
+  // This FIFO shows a request at the edge that writes it: a write
+  // confirmation would add a link cycle to an IN request's path, which is at
+  // its limit of 16 cycles.
   epr_async_fifo #(.WIDTH(5), .DEPTH(SMALL_DEPTH)) u_in_req_fifo (
     .write_clk   (link_clk_tree),
     .write_rst_n (cross_link_rst_n),
@@ -457,6 +463,8 @@ module epr_adapter (
   // NRDY REPORTS
   // NRDY has no ready. A report that finds the FIFO full, or the crossings
   // down, is lost, and the core answers a lost one when the link comes up.
+  // Each report is shown to the core half one link cycle after its write, so
+  // one written at the edge at which the link reset asserts is taken back.
   logic       nrdy_port_valid;
   logic [3:0] nrdy_port_ep;
   logic       nrdy_port_in;
@@ -476,7 +484,7 @@ module epr_adapter (
     nrdy_port_in <= link_nrdy_in;
   end
 
-  epr_async_fifo #(.WIDTH(5), .DEPTH(SMALL_DEPTH)) u_nrdy_fifo (
+  epr_async_fifo #(.WIDTH(5), .DEPTH(SMALL_DEPTH), .CONFIRM_WRITES(1'b1)) u_nrdy_fifo (
     .write_clk   (link_clk_tree),
     .write_rst_n (cross_link_rst_n),
     .write_domain_rst_n (link_rst_n),
