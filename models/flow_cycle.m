@@ -1,10 +1,11 @@
 const
   BURST: 2;                             -- burst + 1 of the pipe
-  EVENTS: 4;                            -- event FIFO entries the model allows
+  EVENTS: 5;                            -- event FIFO entries the model allows
+  REQUESTS: 2;                          -- request path entries the model allows
   SPACING: 4;                           -- link cycles between two starts on one stream
   RX_LATE: 7;                           -- last age at which a first line reaches the engine
-  DRAIN: 10;                            -- core cycles a switch waits after its clears
-  LATE: 12;                             -- link cycles a host may wait at a ready endpoint
+  DRAIN: 11;                            -- core cycles a switch waits after its clears
+  LATE: 14;                             -- link cycles a host may wait at a ready endpoint
   DISTURBANCES: 2;                      -- resets and switches in one run
 
 type
@@ -16,7 +17,7 @@ type
   event_kind_t: enum { EV_ADD, EV_CLEAR, EV_ERDY };
   event_t: record
     kind: event_kind_t;
-    age: 0..3;                          -- link edges since the write
+    age: 0..4;                          -- link edges since the write
   end;
   event_fifo_t: record
     count: 0..EVENTS;
@@ -26,7 +27,7 @@ type
   request_kind_t: enum { RQ_IN, RQ_NRDY };
   request_t: record
     kind: request_kind_t;
-    age: 0..3;                          -- core edges since the write
+    age: 0..4;                          -- core edges since the write
   end;
 
   rx_path_t: record
@@ -55,8 +56,8 @@ var
   -- CROSSINGS
   events: array [side_t] of event_fifo_t;
   requests: array [side_t] of record
-    valid: boolean;
-    item: request_t;
+    count: 0..REQUESTS;
+    entry: array [0..REQUESTS-1] of request_t;
   end;
   received: rx_path_t;                           -- first lines on their way to the engine
 
@@ -108,8 +109,8 @@ begin
   for s: side_t do
     events[s].count := 0;
     undefine events[s].entry;
-    requests[s].valid := false;
-    undefine requests[s].item;
+    requests[s].count := 0;
+    undefine requests[s].entry;
   end;
   received.count := 0;
   undefine received.age;
@@ -136,10 +137,21 @@ end;
 
 procedure push_request(s: side_t; kind: request_kind_t);
 begin
-  assert !requests[s].valid "request path overflow";
-  requests[s].valid := true;
-  requests[s].item.kind := kind;
-  requests[s].item.age := 0;
+  assert requests[s].count < REQUESTS "request path overflow";
+  requests[s].entry[requests[s].count].kind := kind;
+  requests[s].entry[requests[s].count].age := 0;
+  requests[s].count := requests[s].count + 1;
+end;
+
+procedure pop_request(s: side_t);
+begin
+  for i: 0..REQUESTS-1 do
+    if i + 1 < requests[s].count then
+      requests[s].entry[i] := requests[s].entry[i+1];
+    end;
+  end;
+  requests[s].count := requests[s].count - 1;
+  undefine requests[s].entry[requests[s].count];
 end;
 
 -- A synchronized entry may be taken at its first visible edge and must be
@@ -151,16 +163,26 @@ begin
   return true;
 end;
 
-function event_head_age(s: side_t): 0..3;
+function event_head_age(s: side_t): 0..4;
 begin
   if events[s].count = 0 then return 0; end;
   return events[s].entry[0].age;
 end;
 
-function request_age(s: side_t): 0..3;
+function request_age(s: side_t): 0..4;
 begin
-  if !requests[s].valid then return 0; end;
-  return requests[s].item.age;
+  if requests[s].count = 0 then return 0; end;
+  return requests[s].entry[0].age;
+end;
+
+-- The event and NRDY FIFOs show an entry one edge after its write, the IN
+-- request FIFO at its write.
+function request_first(s: side_t): 0..7;
+begin
+  if requests[s].count > 0 then
+    if requests[s].entry[0].kind = RQ_NRDY then return 3; end;
+  end;
+  return 2;
 end;
 
 function rx_head_age(): 0..RX_LATE;
@@ -221,8 +243,8 @@ ruleset ph_try: boolean; hu_try: boolean; ph_pop: boolean; hu_pop: boolean do
     turn = LINK_EDGE & !(core = CORE_RESET & see_age = 3)
     & (!ph_try | quiet[PH] = 0 & !waiting[PH])
     & (!hu_try | quiet[HU] = 0 & !waiting[HU])
-    & take_allowed(events[PH].count > 0, event_head_age(PH), 2, 3, ph_pop)
-    & take_allowed(events[HU].count > 0, event_head_age(HU), 2, 3, hu_pop)
+    & take_allowed(events[PH].count > 0, event_head_age(PH), 3, 4, ph_pop)
+    & take_allowed(events[HU].count > 0, event_head_age(HU), 3, 4, hu_pop)
   ==>
   var
     try: array [side_t] of boolean;
@@ -262,7 +284,7 @@ ruleset ph_try: boolean; hu_try: boolean; ph_pop: boolean; hu_pop: boolean do
       -- event read, applied with the take of the same edge
       for i: 0..EVENTS-1 do
         if i < events[s].count then
-          if events[s].entry[i].age < 3 then
+          if events[s].entry[i].age < 4 then
             events[s].entry[i].age := events[s].entry[i].age + 1;
           end;
         end;
@@ -314,8 +336,10 @@ ruleset start: boolean; done: boolean; drop: boolean; sent: boolean;
     & take_allowed(reading.count > 0, read_head_age(), 1, 3, sent)
     & take_allowed(crossing_up() & received.count > 0 & !(writing & !done),
                    rx_head_age(), 2, RX_LATE, start)
-    & take_allowed(crossing_up() & requests[PH].valid, request_age(PH), 2, 3, ph_pop)
-    & take_allowed(crossing_up() & requests[HU].valid, request_age(HU), 2, 3, hu_pop)
+    & take_allowed(crossing_up() & requests[PH].count > 0, request_age(PH),
+                   request_first(PH), request_first(PH) + 1, ph_pop)
+    & take_allowed(crossing_up() & requests[HU].count > 0, request_age(HU),
+                   request_first(HU), request_first(HU) + 1, hu_pop)
   ==>
   var
     event: array [side_t] of boolean;
@@ -331,21 +355,23 @@ ruleset start: boolean; done: boolean; drop: boolean; sent: boolean;
     dequeue := false;
     if ph_pop then
       nrdy[PH] := true;
-      requests[PH].valid := false;
-      undefine requests[PH].item;
+      pop_request(PH);
     end;
     if hu_pop then
-      if requests[HU].item.kind = RQ_IN then
+      if requests[HU].entry[0].kind = RQ_IN then
         dequeue := true;
       else
         nrdy[HU] := true;
       end;
-      requests[HU].valid := false;
-      undefine requests[HU].item;
+      pop_request(HU);
     end;
     for s: side_t do
-      if requests[s].valid & requests[s].item.age < 3 then
-        requests[s].item.age := requests[s].item.age + 1;
+      for i: 0..REQUESTS-1 do
+        if i < requests[s].count then
+          if requests[s].entry[i].age < 4 then
+            requests[s].entry[i].age := requests[s].entry[i].age + 1;
+          end;
+        end;
       end;
     end;
 
@@ -584,11 +610,25 @@ begin
   return n;
 end;
 
+function requests_in(s: side_t): 0..REQUESTS;
+var n: 0..REQUESTS;
+begin
+  n := 0;
+  for i: 0..REQUESTS-1 do
+    if i < requests[s].count then
+      if requests[s].entry[i].kind = RQ_IN then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
 function erdy_coming(s: side_t): boolean;
 begin
   if pending[s] then return true; end;
-  if requests[s].valid then
-    if requests[s].item.kind = RQ_NRDY then return true; end;
+  for i: 0..REQUESTS-1 do
+    if i < requests[s].count then
+      if requests[s].entry[i].kind = RQ_NRDY then return true; end;
+    end;
   end;
   for i: 0..EVENTS-1 do
     if i < events[s].count then
@@ -608,7 +648,7 @@ invariant "every credit is held once"
 invariant "every queued packet is offered once"
   steady() ->
   queued = count[HU] + adds(HU) + owed[HU]
-           + (requests[HU].valid ? (requests[HU].item.kind = RQ_IN ? 1 : 0) : 0);
+           + requests_in(HU);
 
 invariant "the pipe holds its burst exactly"
   mapped() -> credits + queued + (writing ? 1 : 0) + reading.count = BURST;
