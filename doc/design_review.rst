@@ -21,6 +21,10 @@ reading only the requirements, the specification, the Interface note, the
 unit interfaces note and the change, before the switch RTL was merged.
 Finding R29 is R21's fault in the RX line FIFO, which a directed test showed
 after release 1.0 and which failed on the released RTL before its fix.
+Findings R30 and R31 are the same fault in the NRDY and event FIFOs, which
+directed tests showed after release 1.1 and which failed on the released RTL
+before their fix (run record "NRDY and event FIFOs at a reset edge"). The IN
+request FIFO keeps the fault (R32), since its path is at its latency limit.
 
 Bench runs are named by their plusargs. Flow runs are named by the stage and
 the check that reads them. A row's status is ``passed`` once the run that
@@ -413,6 +417,50 @@ commit 7da6719, and the layout rows R3 and R9 in run 005.
        (link resets at and after RX line writes; no line written at the reset
        edge is shown to the core half)
      - passed
+   * - R30
+     - moderate
+     - A link reset asserted at the link edge that writes an NRDY report
+       could leave an entry with bits of two reports, and the core half
+       could take it in the cycle before it saw the reset and mark an ERDY
+       on an endpoint that had no NRDY.
+     - The NRDY FIFO shows each report to the core half one link cycle after
+       its write, only while the link half is out of reset, and takes back a
+       report that the reset catches. An NRDY's ERDY comes a link cycle
+       later; the cycle model's response bound goes from 12 to 14 link
+       cycles with R31.
+     - ``make bench-probes`` and the four-state runs,
+       ``+test=nrdy_reset_edge`` (link resets at and after NRDY writes, for
+       OUT and IN endpoints; no report written at the reset edge is shown to
+       the core half, and no ERDY at the pins lacks a report); the cycle
+       model with the later crossing
+     - passed
+   * - R31
+     - moderate
+     - A core reset asserted at the core edge that writes an event could
+       leave an entry with bits of two events, and the link half could apply
+       it in the cycles before it saw the reset, raising a ready bit with no
+       add behind it or offering an ERDY that was never written.
+     - The event FIFO shows each event to the link half one core cycle after
+       its write, only while the core half is out of reset, and takes back an
+       event that the reset catches. ``rx_to_ready_cycles`` goes from 15 to
+       16, the specification's limit; the cycle model needs 5 event entries
+       (the RTL has 8).
+     - ``make bench-probes`` and the four-state runs,
+       ``+test=event_reset_edge`` (core resets at, before and after event
+       writes, adds and ERDYs; no event written at the reset edge is shown to
+       the link half, and no ready bit or ERDY at the pins lacks an event);
+       ``+test=latency``; the cycle model with the later crossing
+     - passed
+   * - R32
+     - moderate
+     - The IN request FIFO has the same exposure: a link reset at the edge
+       that writes a request or a drain mark can hand the core half one
+       entry with bits of two, in the cycle before it sees the reset.
+     - Not mended. A write confirmation would add a link cycle to
+       ``in_to_data_cycles``, which the bench already reads at its limit of
+       16. No directed test for this FIFO has been written.
+     - none
+     - open
 
 One proposal was not taken: two-port 256x32 macros for the descriptor queues
 (R7). USB 3 framing keeps a controller to one packet start every four link

@@ -359,7 +359,7 @@ link cycles. The limits are the specification's.
 ==========================================  ===================================================================  =====  =======
 figure                                      from, to                                                             limit  planned
 ==========================================  ===================================================================  =====  =======
-``rx_to_ready_cycles``                      edge that accepts a packet's last RX word, to the first edge at      16     13
+``rx_to_ready_cycles``                      edge that accepts a packet's last RX word, to the first edge at      16     14
                                             which the paired ``in_ready`` bit on the other side is 1
 ``in_to_data_cycles``                       edge that accepts an IN request, to the first edge at which          16     14
                                             ``tx_valid`` is 1 for that packet's first word

@@ -113,7 +113,10 @@ endpoint to the head unit's IN endpoint, with every requester of ``u_flow``:
 both adapters and both sides of the engine. Link and core edges alternate.
 An entry that crosses is taken in the third or fourth cycle of the receiving
 clock after its write, which covers a two-flop synchronizer in either phase,
-and the choice is left open for every entry. Each controller starts at most
+and the choice is left open for every entry. Events and NRDY reports are
+taken a cycle later, in the fourth or fifth, since their FIFOs show an entry
+one edge after its write (Design review note, R30 and R31). IN requests and
+NRDY reports share one request path of two entries a side, read in order. Each controller starts at most
 one packet, IN request or NRDY in four link cycles.
 
 ============================  =============================================
@@ -123,10 +126,12 @@ pipe, burst + 1               2
 packets                       one line each
 first line to the engine      3 to 8 core cycles after the first word
 last line written or read     2 to 4 core cycles after the first
-event FIFO, each side         4 entries
-switch wait after the clears  10 core cycles, then both engine sides idle
+event FIFO, each side         5 entries
+request path, each side       2 entries
+switch wait after the clears  11 core cycles, then both engine sides idle
                               (the fixed wait that the RTL had before the
-                              drain mark)
+                              drain mark, one cycle longer for the event
+                              FIFO's later crossing)
 disturbances                  2 in one run, each a link reset, core reset or switch
 ============================  =============================================
 
@@ -143,7 +148,7 @@ restart at any later cycle.
 
 The cycle model has the pipe invariants of the message model, a check that no
 ready bit promises more than the core holds, and a bound on the response. A
-host may wait at most 12 link cycles at an endpoint
+host may wait at most 14 link cycles at an endpoint
 whose ready bit is 1. Overflow of any FIFO or path is an error, so the sizes
 above are what the traffic needs, not limits that stall it.
 
@@ -164,11 +169,12 @@ leave room.
   the old map and are issued with the old ERDYs or replaced by the load's
   marks.
 - The wait before the load is the pair of drain marks in the message model,
-  as in the RTL. The cycle model still counts 10 core cycles after the clears,
+  as in the RTL. The cycle model still counts 11 core cycles after the clears,
   has no drain mark and no holding slot, and has no packet longer than a
   line, so it cannot pause inside one. It
-  showed that a fixed wait must be at least 10 cycles (Finding 2), and
-  Finding 3 shows that no fixed wait is enough.
+  showed that a fixed wait must be at least 10 cycles (Finding 2), 11 since
+  events cross a cycle later, and Finding 3 shows that no fixed wait is
+  enough.
 - The cycle model marks an NRDY's ERDY in the cycle in which the report is
   picked. The RTL registers the picked report's map entry and marks a cycle
   later, since sign-off run S8 found the pick, the lookup and the mark too
@@ -260,12 +266,14 @@ answered under map A before the queued packets are dropped.
 
 We also noted the following without a counterexample.
 
-- The response bound is tight. With a bound of 11 link cycles the cycle model
-  fails. In the worst case the controller's NRDY meets a count event in the
+- The response bound is tight. With a bound of 13 link cycles the cycle model
+  fails (11 before events and NRDY reports crossed a cycle later, when the
+  bound was 12). In the worst case the controller's NRDY meets a count event in the
   same edge, and a core reset then clears the ERDY in the three cycles before
   the link sees it.
-- The event FIFO needs 4 entries at one event a core cycle. With 3 the model
-  overflows. The RTL has 8.
+- The event FIFO needs 5 entries at one event a core cycle, and the request
+  path 2. With 4 and 1 the model overflows (the event FIFO needed 4 before
+  events crossed a cycle later). The RTL has 8 of each.
 - An NRDY that meets an ERDY of its endpoint in one core cycle needs no new
   mark. That ERDY reaches the link after the NRDY left it, so it answers the
   NRDY. With the mark dropped the cycle model still passes. The rule in the
@@ -302,7 +310,9 @@ endpoint 15 and the configuration unit                      cycle
 data contents and order                                     cycle
 ``X_in_req_ready`` held at 0 during a switch (the close      both
 takes a waiting request, and a later one finds no count)
-the drain mark and the holding slot                         cycle (fixed wait of 10)
+the drain mark and the holding slot                         cycle (fixed wait of 11)
+the line FIFOs' write confirmation (R21, R29): the line     cycle
+paths keep the timing they had before it
 a pause inside a packet of pipe 1, or outside a switch      message
 the per-endpoint clear sweep of ``u_flow``                  cycle (one clear a side)
 NRDY reports kept by endpoint while no map is loaded        cycle (dropped)
@@ -317,21 +327,25 @@ This is the run we made with the models as committed (``make model`` with
 three checker threads, pinned to three cores of a shared machine), rumur
 2025.02.02. The message model grew from 9,576,792 states (111 seconds on
 four threads) with the drain marks, the paused packet and the holding slot,
-so ``make model`` now allows forty minutes a model. The cycle model is
-unchanged.
+so ``make model`` now allows forty minutes a model. The cycle model's row is
+a later run of its own checker alone, built as ``make model`` builds it,
+with four threads on an idle machine, after events and NRDY reports were
+made to cross a cycle later (commit b979425); the message model, which has
+no cycle timing, was not run again for that change.
 
 ===================  ===========  ============  ========  ======
 model                states       rules fired   seconds   result
 ===================  ===========  ============  ========  ======
 ``credit_messages``  18,153,431   82,138,843    1,646     pass
-``flow_cycle``       1,417,307    3,405,534     28        pass
+``flow_cycle``       2,748,009    6,380,291     31        pass
 ===================  ===========  ============  ========  ======
 
 To show that the models can fail, we seeded one fault at a time by a
 temporary edit, saw the checker report it and restored the model. The figures
 are those at the first error. With four threads they vary a little from run
 to run. The two faults of Findings 3 and 4 and the missing drain mark ran
-with one thread.
+with one thread. The cycle model's rows were run again on the model of
+commit b979425, four threads.
 
 ===================  ==========================================  =====================================  =========  ===========
 model                fault                                       reported                               states     rules fired
@@ -342,9 +356,10 @@ model                fault                                       reported       
 ``credit_messages``  drain mark written while a packet is open   every credit is held once              292,358    918,125
 ``credit_messages``  the close leaves a waiting request alone    an accepted request is answered once   135,419    409,834
 ``credit_messages``  no drain mark is ever written               deadlock                               520        1,314
-``flow_cycle``       no ERDY marks when the link halves restart  a host that saw NRDY gets ERDY         22,317     34,780
-``flow_cycle``       switch wait of 9 core cycles                the pipe holds its burst exactly       39,642     70,520
-``flow_cycle``       response bound of 11 link cycles            host waits at a ready endpoint         499,377    1,066,141
-``flow_cycle``       event FIFO of 3 entries                     event FIFO overflow                    688        879
-``flow_cycle``       a same-cycle ERDY clears a new NRDY mark    nothing, the model passes              1,393,760  3,353,808
+``flow_cycle``       no ERDY marks when the link halves restart  a host that saw NRDY gets ERDY         1,477      1,926
+``flow_cycle``       switch wait of 10 core cycles               the pipe holds its burst exactly       39,743     62,980
+``flow_cycle``       response bound of 13 link cycles            host waits at a ready endpoint         906,625    1,925,811
+``flow_cycle``       event FIFO of 4 entries                     event FIFO overflow                    12,068     18,181
+``flow_cycle``       request path of 1 entry                     request path overflow                  8,249      10,715
+``flow_cycle``       a same-cycle ERDY clears a new NRDY mark    nothing, the model passes              2,704,743  6,289,227
 ===================  ==========================================  =====================================  =========  ===========

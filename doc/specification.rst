@@ -271,8 +271,8 @@ model also carries the close of a switch, a request waiting at it, a packet
 paused across it and the drain marks, and checks that every accepted request
 is answered once under the map it was taken under, that no packet of the old
 map is counted under the new one and that a switch always has a move. A host
-waits at most 12 link cycles at an endpoint whose ready bit is 1, and the
-event FIFO needs 4 entries (it has 8). ``make model`` runs both outside CI,
+waits at most 14 link cycles at an endpoint whose ready bit is 1, and the
+event FIFO needs 5 entries (it has 8). ``make model`` runs both outside CI,
 and the Protocol models note gives their sizes, what they leave out and
 their run figures.
 
@@ -489,14 +489,16 @@ core half is out of reset. A line not yet shown when the core reset asserts
 is taken back, so the link half only ever reads lines written before that
 edge. This adds one cycle to ``in_to_data_cycles``. The RX line FIFO does the
 same toward the core half under the link reset, which adds one cycle to
-``rx_to_ready_cycles``.
+``rx_to_ready_cycles``. The NRDY FIFO does it toward the core half, and the
+event FIFO toward the link half, which adds one more cycle to
+``rx_to_ready_cycles`` (its count event crosses back through the event FIFO)
+and one link cycle each way to an NRDY's ERDY.
 
-The IN request, NRDY and event FIFOs still show each entry at the edge that
-writes it. The IN request FIFO cannot take the extra cycle, because
-``in_to_data_cycles`` is already at its limit. A link reset that asserts at
-the edge of an IN request or NRDY write can therefore still hand the core
-half one mixed entry in the cycle before it sees the reset, and a core reset
-at an event write can do the same to the link half.
+The IN request FIFO still shows each request at the edge that writes it. It
+cannot take the extra cycle, because ``in_to_data_cycles`` is already at its
+limit. A link reset that asserts at the edge of an IN request write can
+therefore still hand the core half one mixed request, or a drain mark turned
+into a request, in the cycle before it sees the reset.
 
 Memories and MBIST
 ------------------
@@ -853,15 +855,18 @@ descriptor and flow-state update, or bank read and capture         1     1
 return to the column                                                     1
 ECC decode and line FIFO write                                           1
 line shown to the link half one cycle after its write                    1
+count event shown to the link half one cycle after its write       1
 clock crossing back                                                3     3
 count update, or unpacking, and output register                    1     1
-total (limit 16)                                                   13    14
+total (limit 16)                                                   14    14
 =================================================================  ====  ====
 
 The SRAM endpoint map is on neither path, because each adapter keeps a flop
-copy of its endpoint-to-pipe binding. The two paths leave 3 and 2 cycles of
-margin. The testbench measures them as ``rx_to_ready_cycles`` and
-``in_to_data_cycles``.
+copy of its endpoint-to-pipe binding. The two paths leave 2 cycles of
+margin each on paper. The testbench measures them as ``rx_to_ready_cycles``
+and ``in_to_data_cycles``, and reads 16 for both, the limit itself: the
+table does not account for the two cycles between the plan and the
+measurement, so no further cycle may be added to either path.
 
 Throughput
 ----------
