@@ -323,21 +323,20 @@ cycle timing                                                message
 Run figures
 -----------
 
-This is the run we made with the models as committed (``make model`` with
-three checker threads, pinned to three cores of a shared machine), rumur
-2025.02.02. The message model grew from 9,576,792 states (111 seconds on
-four threads) with the drain marks, the paused packet and the holding slot,
-so ``make model`` now allows forty minutes a model. The cycle model's row is
-a later run of its own checker alone, built as ``make model`` builds it,
-with four threads on an idle machine, after events and NRDY reports were
-made to cross a cycle later (commit b979425); the message model, which has
-no cycle timing, was not run again for that change.
+This is the run we made with the models of commit b979425 (``make model``
+with four checker threads, pinned to four cores of a machine that ran a
+flow on eight others), rumur 2025.02.02. The message model grew from
+9,576,792 states (111 seconds on four threads) with the drain marks, the
+paused packet and the holding slot, so ``make model`` allows forty minutes a
+model; an earlier run of it on three shared cores took 1,646 seconds for the
+same states. The cycle model grew from 1,417,307 states when events and NRDY
+reports were made to cross a cycle later.
 
 ===================  ===========  ============  ========  ======
 model                states       rules fired   seconds   result
 ===================  ===========  ============  ========  ======
-``credit_messages``  18,153,431   82,138,843    1,646     pass
-``flow_cycle``       2,748,009    6,380,291     31        pass
+``credit_messages``  18,153,431   82,138,843    386       pass
+``flow_cycle``       2,748,009    6,380,291     30        pass
 ===================  ===========  ============  ========  ======
 
 To show that the models can fail, we seeded one fault at a time by a
