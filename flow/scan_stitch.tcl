@@ -85,15 +85,32 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # CHAIN ENDS
 # A chain never ends on a synchronizer's first stage, whose output must reach only the next stage. The last flop
 # must drive some logic besides flops, so the nearest such flop of the last flop's clock domain is swapped to the
-# end, and of the other domain only where the last domain has none.
-proc drives_logic {inst} {
-    set q [[$inst findITerm Q] getNet]
-    if {$q eq "NULL"} { return 0 }
-    foreach load [$q getITerms] {
+# end, and of the other domain only where the last domain has none. Placement's repair may already have put
+# buffers on a flop's output, so a cell with one signal input and one output is looked through.
+proc passes_through {inst} {
+    set inputs 0
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { incr inputs }
+        if {[$iterm isOutputSignal]} { incr outputs }
+    }
+    return [expr {$inputs == 1 && $outputs == 1}]
+}
+proc net_drives_logic {net depth} {
+    if {$net eq "NULL" || $depth > 8} { return 0 }
+    foreach load [$net getITerms] {
         if {![$load isInputSignal]} continue
-        if {[[$load getInst] findITerm SCD] eq "NULL"} { return 1 }
+        set cell [$load getInst]
+        if {[$cell findITerm SCD] ne "NULL"} continue
+        if {![passes_through $cell]} { return 1 }
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isOutputSignal] && [net_drives_logic [$iterm getNet] [expr {$depth + 1}]]} { return 1 }
+        }
     }
     return 0
+}
+proc drives_logic {inst} {
+    return [net_drives_logic [[$inst findITerm Q] getNet] 0]
 }
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set order [lindex $chains $chain]
