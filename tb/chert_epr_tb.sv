@@ -4522,10 +4522,49 @@ module chert_epr_tb;
     logic [31:0] value;
     real started;
     int cycles;
+    int waited;
     standard_plan();
     start_block();
     request_auto[PH] = 1;
     request_auto[HU] = 1;
+
+    // A packet open at each engine's output when the lock lands, on IN 2 of
+    // each side, so that bit 0 of its endpoint is 0. With both TX streams
+    // stalled the first lines fill the TX line FIFOs and each engine holds
+    // its packet open. Once the stalls end, the closing line with abort must
+    // carry the packet's own endpoint, which the TX monitor checks on every
+    // word.
+    note("test lock with a 600-byte packet open at each engine's output, on IN 2");
+    tx_stall[PH] = 100;
+    tx_stall[HU] = 100;
+    send(HU, 2, 600);
+    send(PH, 2, 600);
+    waited = 0;
+    while (!(tx_valid[PH] && tx_valid[HU]) && waited < 4000) begin
+      @(negedge link_clk);
+      waited++;
+    end
+    if (waited >= 4000)
+      report("bench: no TX packet offered on both sides with both TX streams stalled");
+    else if (tx_ep[PH] != 4'd2 || tx_ep[HU] != 4'd2 || !tx_first[PH] || !tx_first[HU])
+      report($sformatf("bench: the stalled TX words are ph IN %0d (first %0b) and hu IN %0d (first %0b), not the first words on IN 2",
+                       tx_ep[PH], tx_first[PH], tx_ep[HU], tx_first[HU]));
+    wait_link(40);
+    mbist_start(started, 4'h3);
+    wait_link(40);
+    tx_stall[PH] = 0;
+    tx_stall[HU] = 0;
+    wait_link(100);
+    if (mon_tx_active[PH] || mon_tx_active[HU])
+      report("TX packet on IN 2 still open 100 cycles after the stalls ended under the test lock");
+    lock_expected = 1;
+    mbist_poll(20000, started, status, cycles);
+    wait_link(200);
+    mbist_close();
+    start_block();
+    request_auto[PH] = 1;
+    request_auto[HU] = 1;
+
     random_traffic(PH, 40, 100, 1024);
     random_traffic(HU, 40, 100, 1024);
     wait_mid_traffic(20000);
