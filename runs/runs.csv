@@ -65,3 +65,5 @@ run,record,netlist,pipes,synth_cells,stage,func_wns_ns,func_tns_ns,mbist_wns_ns,
 064,033-spine-cut.rst,rtl,32,96903,global_route,-3.87,-694.90,,,,-0.45,0.0991,12695,,,
 065,034-rx-reset-edge.rst,rtl,32,97261,eco,0.091,0.000,0.091,2.804,2.804,0.137,0.0997,10914,0,2069430,0.694
 066,037-release-1.1.rst,rtl,32,97261,eco,,,,,,,0.0997,10914,0,2069430,0.694
+067,038-nrdy-event-reset-edge.rst,rtl,32,97245,global_route,,,,,,,,10791,,,
+068,038-nrdy-event-reset-edge.rst,rtl,32,97245,eco,,,,,,,0.0989,7515,0,2068383,
