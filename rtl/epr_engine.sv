@@ -194,6 +194,8 @@ module epr_engine #(
   logic [7:0]   now_check_low;
   logic [7:0]   now_check_high;
   logic         rx_cut;
+  logic         rx_cut_due;
+  logic         rx_cut_owed;
 
   // WRITE QUEUE
   write_entry_t [1:0] write_queue;
@@ -219,10 +221,17 @@ module epr_engine #(
   logic         done_taken;
 
   // DROP WALK
+  localparam int WALKS = 4;             // dropped packets waiting for their walk
+
   logic         walk_active;
   logic         walk_wait;
   logic [7:0]   walk_page;
   logic [3:0]   walk_left;
+  logic [WALKS-1:0][11:0] walk_queue;   // first page, pages
+  logic [2:0]   walk_count;
+  logic         walk_push;
+  logic         walk_start;
+  logic         done_walks;             // the completion in done_q will queue a walk
 
   // LINK REQUESTS
   logic         link_q;
@@ -252,8 +261,8 @@ module epr_engine #(
                           && (rx_credit_pending || rx_credit_ok) && (rx_room != 12'd0));
   assign page_wanted = rx_line_valid || (in_valid && rx_page_need);
   assign rx_can_take = (write_count != 2'd2) && (page_valid || !rx_page_need) && !link_q
-                     && !(rx_hold && !rx_in_packet);
-  assign rx_line_ready = rx_link_up && (!in_valid || rx_can_take);
+                     && !(rx_hold && !rx_in_packet) && !rx_cut_owed;
+  assign rx_line_ready = rx_link_up && !rx_cut_owed && (!in_valid || rx_can_take);
   assign rx_accept = in_valid && rx_can_take && rx_link_up;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -332,7 +341,10 @@ module epr_engine #(
   // Every line may need a page and a link write, so both must be on hand
   // before any line moves on.
   assign page_take = rx_accept & now_needs_page;
-  assign rx_cut = rx_in_packet && !rx_link_up && (write_count != 2'd2);
+  // A cut is owed from the cycle the link goes down until it is written, and
+  // no line is taken before it, however long the write queue stays full.
+  assign rx_cut_due = rx_in_packet && (!rx_link_up || rx_cut_owed);
+  assign rx_cut = rx_cut_due && (write_count != 2'd2);
 
   always_comb begin
     write_in = '0;
@@ -385,9 +397,11 @@ module epr_engine #(
       rx_pages <= 4'd0;
       rx_credit_pending <= 1'b0;
       rx_credit_ok <= 1'b0;
+      rx_cut_owed <= 1'b0;
       start_q <= 1'b0;
       start_pipes_q <= '0;
     end else begin
+      rx_cut_owed <= rx_cut_due && !rx_cut;
       start_q <= rx_accept && rx_starts && now_credited;
       if (rx_accept) begin
         start_pipes_q <= pipe_bit(now_pipe);
@@ -424,10 +438,12 @@ module epr_engine #(
   assign head = write_queue[write_head];
   assign head_credit = head.credit_pending ? start_ok : head.credit_ok;
   assign head_keep = head.keep_map && head_credit;
-  // A completion that starts a drop walk blocks the next one for a cycle,
-  // so the walk never loses its packet.
-  assign completion_free = !walk_active && !(done_q && !done_taken)
-                         && !(done_q && !done_keep && (done_pages != 4'd0));
+  // Dropped packets wait for their walks in a queue, so that later packets
+  // complete while a long drop is freed. A completion waits only when the
+  // queue could not take it behind the one in done_q.
+  assign done_walks = done_q && !done_keep && (done_pages != 4'd0);
+  assign completion_free = !(done_q && !done_taken)
+                         && ((walk_count + 3'(done_walks)) < 3'(WALKS));
 
   always_comb begin
     write_valid = 1'b0;
@@ -516,6 +532,26 @@ module epr_engine #(
   // Pages of a dropped packet are freed along their links, each one after its
   // link has been read, so a reused page can never overwrite a link before
   // the walk gets it.
+  assign walk_push = done_walks && done_taken;
+  assign walk_start = !walk_active && (walk_count != 3'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_queue <= '0;
+      walk_count <= 3'd0;
+    end else begin
+      walk_count <= walk_count + 3'(walk_push) - 3'(walk_start);
+      if (walk_start) begin
+        for (int index = 0; index < WALKS - 1; index++) begin
+          walk_queue[index] <= walk_queue[index + 1];
+        end
+      end
+      if (walk_push) begin
+        walk_queue[2'(walk_count - 3'(walk_start))] <= {done_desc[7:0], done_pages};
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_active <= 1'b0;
@@ -526,10 +562,10 @@ module epr_engine #(
       rx_free_page <= 8'd0;
     end else begin
       rx_free_valid <= 1'b0;
-      if (done_q && done_taken && !done_keep && (done_pages != 4'd0)) begin
+      if (walk_start) begin
         walk_active <= 1'b1;
-        walk_page <= done_desc[7:0];
-        walk_left <= done_pages;
+        walk_page <= walk_queue[0][11:4];
+        walk_left <= walk_queue[0][3:0];
       end else if (walk_active) begin
         if (walk_left == 4'd1) begin
           rx_free_valid <= 1'b1;
@@ -1237,7 +1273,7 @@ module epr_engine #(
   // under the old map before it loads the new one. So does a first line
   // that took a credit and waits in the input register, which rx_hold would
   // otherwise keep there until the new map is loaded.
-  assign idle = !rx_in_packet && (write_count == 2'd0) && !done_q && !walk_active
+  assign idle = !rx_in_packet && (write_count == 2'd0) && !done_q && !walk_active && (walk_count == 3'd0)
               && !tx_active && !read_q && (reserved == 3'd0) && !zlp_pending
               && (request_count == 5'd0) && !front_valid
               && !(in_valid && (in_bytes != NO_CREDIT_BYTES));
