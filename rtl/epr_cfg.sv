@@ -128,7 +128,6 @@ module epr_cfg #(
   // Endpoint 15 readiness: a credit, an answer, and ERDYs owed on each.
   logic              owe_credit;
   logic              owe_answer;
-  logic              credit_given;
   logic              answer_given;
   logic              erdy_out;
   logic              erdy_in;
@@ -218,7 +217,6 @@ module epr_cfg #(
       own_drop <= 1'b0;
       owe_credit <= 1'b0;
       owe_answer <= 1'b0;
-      credit_given <= 1'b0;
       answer_given <= 1'b0;
       erdy_out <= 1'b0;
       erdy_in <= 1'b0;
@@ -238,7 +236,6 @@ module epr_cfg #(
           receive_length <= {6'd0, adapter_rx_bytes};
           if ((state == IDLE) && !rx_no_credit) begin
             words[3:0] <= adapter_rx_data;
-            credit_given <= 1'b0;
           end
         end else begin
           receiving <= !adapter_rx_last;
@@ -451,7 +448,6 @@ module epr_cfg #(
             answer_given <= 1'b1;
           end else begin
             owe_credit <= 1'b0;
-            credit_given <= 1'b1;
           end
         end else if (event_in) begin
           erdy_in <= 1'b0;
@@ -504,7 +500,6 @@ module epr_cfg #(
         receiving <= 1'b0;
         owe_credit <= 1'b0;
         owe_answer <= 1'b0;
-        credit_given <= 1'b0;
         answer_given <= 1'b0;
         erdy_out <= 1'b0;
         erdy_in <= 1'b0;
@@ -525,7 +520,8 @@ module epr_cfg #(
   assign inject = inject_q;
 
   // EVENTS
-  // Each ERDY follows the count that makes its endpoint ready.
+  // The adapter holds an ERDY until its endpoint's count is above zero, so
+  // each goes out as soon as it is marked.
   always_comb begin
     event_valid = 1'b0;
     event_op = OP_ADD;
@@ -535,10 +531,10 @@ module epr_cfg #(
     end else if (owe_answer) begin
       event_valid = 1'b1;
       event_in = 1'b1;
-    end else if (erdy_out && credit_given) begin
+    end else if (erdy_out) begin
       event_valid = 1'b1;
       event_op = OP_ERDY;
-    end else if (erdy_in && answer_given) begin
+    end else if (erdy_in) begin
       event_valid = 1'b1;
       event_op = OP_ERDY;
       event_in = 1'b1;

@@ -3,7 +3,7 @@ module epr_link_counts (
   input  logic        clk,
   input  logic        rst_n,          // link reset
   input  logic        up,             // crossing up, and low clears every count and pending ERDY
-  input  logic        open,           // crossing up and the core open
+  input  logic        open,           // crossing up and the core open, low under the test lock
   input  logic        in_hold,        // side closed through a map switch, from the next edge
   input  logic        held,           // side closed, from this edge
   input  logic [15:0] hold_exempt,    // OUT endpoints the close leaves open
@@ -113,24 +113,49 @@ module epr_link_counts (
   // One pending bit per endpoint. An ERDY event sets its bit in the cycle it
   // is applied, so every earlier event has reached the counts before the
   // ERDY shows. Bits are issued round robin, from the one after the last issued.
+  //
+  // The core marks ERDYs on its own counts, which still hold the packets and
+  // credits that this side has taken and the core has not yet seen, so a bit
+  // waits here until the count it will issue on is above zero. A bit that
+  // is pending while a map switch holds the side goes out whatever its
+  // count, even after the release, as the switch flushes the old map's ERDYs
+  // after clearing the counts. Under the test lock nothing is issued.
   logic [31:0] pending;
+  logic [31:0] pending_next;
+  logic [31:0] forced;
   logic [31:0] pending_set;
   logic [31:0] pending_clear;
+  logic [31:0] nonzero;
+  logic [31:0] issuable;
   logic [31:0] upper;
   logic [4:0]  last_issued;
   logic [4:0]  pick;
   logic        pick_valid;
+  logic        issue;
   logic        erdy_free;
+
+  // The pick is made on the counts as registered and the add applied in
+  // this cycle, which keeps the pins off it, so an ERDY can show at the edge
+  // that raises its ready bit. A take at the pins in the same cycle can still
+  // end the picked count, so the pick is issued only if its next count is
+  // above zero.
+  always_comb begin
+    for (int n = 0; n < 32; n++) begin
+      nonzero[n] = (count[n] != 5'd0)
+                || (event_valid && (event_op == OP_ADD) && ({event_in, event_ep} == 5'(n)));
+    end
+  end
 
   assign pending_set = (event_valid && event_op == OP_ERDY) ? (32'd1 << {event_in, event_ep}) : '0;
   assign erdy_free   = ~erdy_valid | erdy_ready;
-  assign upper       = pending & ~((32'd2 << last_issued) - 32'd1);
+  assign issuable    = pending & (forced | nonzero);
+  assign upper       = issuable & ~((32'd2 << last_issued) - 32'd1);
 
   always_comb begin
     pick       = 5'd0;
     pick_valid = 1'b0;
     for (int n = 31; n >= 0; n--) begin
-      if (pending[n]) begin
+      if (issuable[n]) begin
         pick       = 5'(n);
         pick_valid = 1'b1;
       end
@@ -142,23 +167,28 @@ module epr_link_counts (
     end
   end
 
-  assign pending_clear = (erdy_free && pick_valid) ? (32'd1 << pick) : '0;
+  assign issue         = pick_valid && (forced[pick] || nonzero_next[pick]);
+  assign pending_clear = (erdy_free && issue) ? (32'd1 << pick) : '0;
+  assign pending_next  = (pending & ~pending_clear) | pending_set;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending     <= '0;
+      forced      <= '0;
       last_issued <= 5'd31;
       erdy_valid  <= 1'b0;
       erdy_ep     <= '0;
       erdy_in     <= 1'b0;
-    end else if (!up) begin
+    end else if (!open) begin
       pending    <= '0;
+      forced     <= '0;
       erdy_valid <= 1'b0;
     end else begin
-      pending <= (pending & ~pending_clear) | pending_set;
+      pending <= pending_next;
+      forced  <= (forced | {32{held}}) & pending_next;
       if (erdy_free) begin
-        erdy_valid <= pick_valid;
-        if (pick_valid) begin
+        erdy_valid <= issue;
+        if (issue) begin
           erdy_ep     <= pick[3:0];
           erdy_in     <= pick[4];
           last_issued <= pick;

@@ -753,11 +753,15 @@ package epr_model_pkg;
         return;
       value[4:0] = 5'(int'(out_entry.burst) + 1 - held[pipe]);
       value[12:8] = 5'(pipe_queue[pipe].size());
-      value[24] = pending[out_side][OUT][out_ep];
-      value[25] = has_in ? pending[in_side][IN][in_ep] : 1'b0;
+      value[24] = 1'b0;
+      value[25] = 1'b0;
       mask[4:0] = '1;
       mask[12:8] = '1;
-      mask[25:24] = '1;
+      // The bits show marks the core still holds. A mark already passed to
+      // the adapter, where it waits for the endpoint's count, reads 0, so a
+      // pending mark may read either way and only a bit without one is an error.
+      mask[24] = !pending[out_side][OUT][out_ep];
+      mask[25] = !(has_in && pending[in_side][IN][in_ep]);
     endfunction
 
     function void read_register(logic [15:0] address, output logic [7:0] status, output logic [31:0] value, output logic [31:0] mask);
