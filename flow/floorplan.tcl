@@ -24,7 +24,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend reset_muxes [$inst getName]
     }
 }
-if {[llength $reset_muxes] != 4} { error "expected four test reset muxes, found: $reset_muxes" }
+if {[llength $reset_muxes] != 5} { error "expected five test reset muxes, found: $reset_muxes" }
 
 # DIE, ROWS AND TRACKS
 initialize_floorplan -die_area $die_area -core_area $core_area -site $site

@@ -36,6 +36,18 @@ module epr_clkrst (
 
   assign both_rst_n = core_rst_n | link_rst_n;
 
+  // The tester may leave link_rst_n low in scan mode, so the link
+  // synchronizer's own flops are cleared from core_rst_n there, through a
+  // kit mux like the bypasses below.
+  logic link_sync_rst_n;
+
+  epr_reset_mux u_link_sync_rst_mux (
+    .reset0 (link_rst_n),
+    .reset1 (core_rst_n),
+    .select (test_mode),
+    .reset  (link_sync_rst_n)
+  );
+
   // SYNCHRONIZERS
   logic core_released;
   logic link_released;
@@ -51,7 +63,7 @@ module epr_clkrst (
 
   epr_sync u_link_rst_sync (
     .clk   (link_clk_tree),
-    .rst_n (link_rst_n),
+    .rst_n (link_sync_rst_n),
     .d     (1'b1),
     .q     (link_released)
   );
