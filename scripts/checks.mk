@@ -111,7 +111,8 @@ endif
 # SCAN SHIFT
 # The chains are filled with 0, then the flush pattern is loaded and unloaded, all at the lengths of the
 # chain description. The script predicts the unloaded stream and every element's loaded bit from the
-# description alone, and the chain watch reads those elements by the names it lists.
+# description alone, and the chain watch reads those elements by the names it lists. link_rst_n is held low
+# throughout, which the Integration note's Scan section allows the tester.
 check-scan-shift: NETLIST_EXTRA = $(CHECK_OUT)/chain_watch.sv
 check-scan-shift: check-netlist
 	@$(call need,$(CHECK_CHAINS))

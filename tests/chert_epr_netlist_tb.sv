@@ -183,9 +183,10 @@ module chert_epr_netlist_tb;
       $display("TAP: TEST_MODE reads %b after the write", captured[0]);
       errors++;
     end
+    // The tester may hold link_rst_n low through the shift, which scan mode must ignore.
     repeat (2) @(negedge tck);
     core_rst_n = 1;
-    link_rst_n = 1;
+    link_rst_n = 0;
     repeat (2) @(negedge tck);
 
     scan_en = 1;
