@@ -16,7 +16,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="layout after hold repair")
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--pattern", required=True, help="regular expression for the names that hold repair gives its cells")
+    parser.add_argument("--pattern", action="append", required=True,
+                        help="regular expression for the names of cells placed for hold, once for each source of them")
     parser.add_argument("--limit", type=float, default=2.0, help="percent of the cell area")
     args = parser.parse_args()
 
@@ -24,7 +25,7 @@ def main():
         settings = read_settings(args.settings)
         sizes, pins, classes = read_lef([settings["tech_lef"], settings["cell_lef"]] + settings["macro_lefs"])
         die, components, ports, nets, blockages, special = read_def(args.def_file)
-        pattern = re.compile(args.pattern)
+        patterns = [re.compile(pattern) for pattern in args.pattern]
     except (OSError, KeyError, ValueError, AttributeError, re.error) as error:
         print("FAIL  hold share could not read its inputs: %s" % error)
         return 1
@@ -34,6 +35,7 @@ def main():
     total = 0.0
     hold = 0.0
     hold_masters = Counter()
+    named = Counter()
     unknown = set()
     for name, (master, x, y, orient, status) in components.items():
         if master not in sizes:
@@ -43,9 +45,11 @@ def main():
             continue
         area = sizes[master][0] * sizes[master][1]
         total += area
-        if pattern.fullmatch(name):
+        source = next((pattern.pattern for pattern in patterns if pattern.fullmatch(name)), None)
+        if source is not None:
             hold += area
             hold_masters[master] += 1
+            named[source] += 1
 
     failed = 0
     if unknown:
@@ -56,6 +60,8 @@ def main():
         return 1
     for master, count in sorted(hold_masters.items()):
         print("%6d  %s" % (count, master))
+    for pattern in patterns:
+        print("%6d  named %s" % (named[pattern.pattern], pattern.pattern))
     share = 100.0 * hold / total
     print("%s  hold-repair cells take %.0f of %.0f um2, %.2f%% of the cell area (limit %.1f%%), %d cells"
           % ("PASS" if share < args.limit else "FAIL", hold, total, share, args.limit, sum(hold_masters.values())))

@@ -196,10 +196,13 @@ check-utilization: check-floorplan-def
 		--target $(UTILIZATION_TARGET_PCT) --tolerance $(UTILIZATION_TOLERANCE_PCT)
 
 # HOLD-BUFFER SHARE
+# Hold repair's own cells and the ECO's delay cells before the macro inputs both count.
+ECO_HOLD_CELL_PATTERN := macro_hold_[0-9]+
+
 check-hold-share:
 	@$(call need,$(CHECK_DEF))
 	@python3 scripts/check_hold_share.py --def $(CHECK_DEF) --settings flow/settings.tcl \
-		--pattern '$(HOLD_CELL_PATTERN)' --limit $(HOLD_SHARE_LIMIT_PCT)
+		--pattern '$(HOLD_CELL_PATTERN)' --pattern '$(ECO_HOLD_CELL_PATTERN)' --limit $(HOLD_SHARE_LIMIT_PCT)
 
 # CHAIN BALANCE AND SCAN WIRING
 check-chain-balance:
@@ -237,8 +240,8 @@ check-drop-mbist: check-activity
 # SELF-TEST
 # Each check runs on a bad input made from the current inputs and must fail on it. A case passes only
 # when its input was made and the check printed a FAIL line and ended in failure.
-SELFTEST_CASES := scan-shift scan-description mbist mbist-fault svf svf-fault skew utilization hold-share chain-balance \
-	scan-wiring drop-mbist
+SELFTEST_CASES := scan-shift scan-description mbist mbist-fault svf svf-fault skew utilization hold-share hold-share-eco \
+	chain-balance scan-wiring drop-mbist
 
 .PHONY: $(foreach case,$(SELFTEST_CASES),case-input-$(case))
 
@@ -273,7 +276,7 @@ case-input-skew:
 case-input-utilization:
 	@$(call need,$(RESULTS)/1_floorplan.def)
 
-case-input-hold-share case-input-chain-balance case-input-scan-wiring:
+case-input-hold-share case-input-hold-share-eco case-input-chain-balance case-input-scan-wiring:
 	@$(call need,$(CHECK_DEF))
 	@mkdir -p $(CASES)
 	python3 tests/cases/def_edit.py $(case_edit.$(@:case-input-%=%)) $(CHECK_DEF) $(CASES)/$(subst -,_,$(case_edit.$(@:case-input-%=%))).def
@@ -284,6 +287,7 @@ case-input-drop-mbist: check-activity
 	DB=$(CHECK_DB) OUT=$(CASES)/grid_straps_narrowed.odb $(CHECK_PNR) tests/cases/grid_straps_narrowed.tcl
 
 case_edit.hold-share := hold-renamed
+case_edit.hold-share-eco := macro-hold-renamed
 case_edit.chain-balance := chain-tail-moved
 case_edit.scan-wiring := chain-far-links
 
@@ -297,6 +301,7 @@ case_check.svf-fault := check-svf-fault CHECK_NETLIST=$(CASES)/fail_flag_stuck.v
 case_check.skew := check-skew CHECK_DB=$(CASES)/skew_early_flop.odb CHECK_SPEF=$(CHECK_SPEF) CHECK_OUT=$(CASES)/skew_early_flop
 case_check.utilization := check-utilization UTILIZATION_DEF=$(RESULTS)/1_floorplan.def
 case_check.hold-share := check-hold-share CHECK_DEF=$(CASES)/hold_renamed.def
+case_check.hold-share-eco := check-hold-share CHECK_DEF=$(CASES)/macro_hold_renamed.def
 case_check.chain-balance := check-chain-balance CHECK_DEF=$(CASES)/chain_tail_moved.def
 case_check.scan-wiring := check-scan-wiring CHECK_DEF=$(CASES)/chain_far_links.def CHECK_OUT=$(CASES)/chain_far_links
 case_check.drop-mbist := check-drop-mbist CHECK_DB=$(CASES)/grid_straps_narrowed.odb CHECK_SPEF= DROP_GROUPS=A \

@@ -113,17 +113,19 @@ def chain_links(design, chains):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("edit", choices=["hold-renamed", "chain-tail-moved", "chain-far-links"])
+    parser.add_argument("edit", choices=["hold-renamed", "macro-hold-renamed", "chain-tail-moved", "chain-far-links"])
     parser.add_argument("def_file")
     parser.add_argument("output")
     args = parser.parse_args()
 
-    if args.edit == "hold-renamed":
-        # Every buffer that timing repair added takes a hold-repair name, as if hold repair had put it in.
+    # Every buffer that timing repair added takes a hold-repair name, or the name of the ECO's delay cells
+    # before the macro inputs. The leading 0 keeps the new names apart from those already in the layout.
+    renames = {"hold-renamed": r"hold0\1", "macro-hold-renamed": r"macro_hold_0\1"}
+    if args.edit in renames:
         text = open(args.def_file).read()
-        text, count = re.subn(r"\brebuffer(\d+)\b", r"hold0\1", text)
+        text, count = re.subn(r"\brebuffer(\d+)\b", renames[args.edit], text)
         open(args.output, "w").write(text)
-        print("hold-renamed: %d names changed in %s" % (count, args.output))
+        print("%s: %d names changed in %s" % (args.edit, count, args.output))
         return 0
 
     design = Def(args.def_file)
