@@ -284,6 +284,25 @@ ci-flow:
 ci-gate:
 	GATE_STAGE=eco MODES="$(MODES)" LOGS=$(LOGS) tclsh flow/ci_gate.tcl
 
+# The gate must pass a clean routed stage whose router DRC report is empty, and fail the same stage when
+# that report is missing.
+GATE_CASE := build/gate_case
+gate_case = GATE_STAGE=case MODES=func REPORTS=$(GATE_CASE)/$(1)/reports LOGS=$(GATE_CASE)/$(1)/logs \
+	tclsh flow/ci_gate.tcl > $(GATE_CASE)/$(1).log 2>&1
+
+.PHONY: ci-gate-selftest
+ci-gate-selftest:
+	@rm -rf $(GATE_CASE); mkdir -p $(GATE_CASE); : > $(GATE_CASE)/empty_drc.rpt
+	@tclsh tests/cases/gate_case.tcl $(GATE_CASE)/clean $(GATE_CASE)/empty_drc.rpt
+	@tclsh tests/cases/gate_case.tcl $(GATE_CASE)/missing $(GATE_CASE)/missing_drc.rpt
+	@if ! $(call gate_case,clean); then \
+		echo "ci-gate-selftest: FAIL, the gate failed the clean stage"; grep '^FAIL  ' $(GATE_CASE)/clean.log; exit 1; fi
+	@if $(call gate_case,missing); then \
+		echo "ci-gate-selftest: FAIL, the gate passed a stage without its DRC report"; exit 1; fi; \
+	if grep '^FAIL  router DRC violations' $(GATE_CASE)/missing.log; then \
+		echo "ci-gate-selftest: PASS, the gate failed on the missing DRC report"; \
+	else echo "ci-gate-selftest: FAIL, the gate stopped without a router DRC line"; tail -5 $(GATE_CASE)/missing.log; exit 1; fi
+
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 

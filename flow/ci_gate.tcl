@@ -68,6 +68,10 @@ foreach {key what} {
         continue
     }
     set count [dict get $checks $key]
+    if {![string is integer -strict $count]} {
+        expect 0 "$what: no count in ${stage}_checks.rpt ($count)"
+        continue
+    }
     expect [expr {$count == 0}] "$what: $count"
 }
 

@@ -65,6 +65,7 @@ if {[llength $slow_enable]} { set mend 1 }
 
 set drc_file $::env(REPORTS)/eco_drc.rpt
 file delete $drc_file
+set routed 0
 
 if {$mend} {
     # CELLS AND PINS BEFORE
@@ -123,6 +124,7 @@ if {$mend} {
     # ROUTE AND FILL
     detailed_route -output_drc $drc_file -bottom_routing_layer [lindex $signal_layers 0] \
         -top_routing_layer [lindex $signal_layers 1] -verbose 1
+    set routed 1
     if {[llength [info procs finish_routes]]} { finish_routes }
     filler_placement $fill_cells
     global_connect
@@ -193,6 +195,7 @@ if {[llength $short] || $limits} {
     global_route -end_incremental
     detailed_route -output_drc $drc_file -bottom_routing_layer [lindex $signal_layers 0] \
         -top_routing_layer [lindex $signal_layers 1] -verbose 1
+    set routed 1
     if {[llength [info procs finish_routes]]} { finish_routes }
     filler_placement $fill_cells
     global_connect
@@ -202,6 +205,8 @@ write_db $::env(RESULTS)/12_eco.odb
 write_def $::env(RESULTS)/12_eco.def
 
 # CHECKS
+# An ECO that routes nothing keeps detailed routing's wires, and with them that route's violations.
+if {!$routed} { set drc_file $::env(REPORTS)/route_drc.rpt }
 source [file dirname [info script]]/route_checks.tcl
 report_route_checks $::env(REPORTS)/eco_checks.rpt $drc_file
 file delete {*}[glob $::env(RESULTS)/rc_eco*.spef]

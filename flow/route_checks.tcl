@@ -1,18 +1,22 @@
 # ROUTE CHECKS
 # Counts of what a routed database must not hold, one line each, for the CI gate.
+# The router writes its report even when it finds no violation, so a missing report means a route that was
+# never checked. Its count reads "missing", which the gate fails.
+proc drc_count {drc_file} {
+    if {![file exists $drc_file]} { return missing }
+    set channel [open $drc_file]
+    set count [llength [regexp -all -inline {violation type:} [read $channel]]]
+    close $channel
+    return $count
+}
+
 proc report_route_checks {path drc_file} {
     global core_area keepout_area
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set report [open $path w]
 
-    set drc 0
-    if {[file exists $drc_file]} {
-        set channel [open $drc_file]
-        set drc [llength [regexp -all -inline {violation type:} [read $channel]]]
-        close $channel
-    }
-    puts $report "drc_violations $drc"
+    puts $report "drc_violations [drc_count $drc_file]"
 
     # Signal nets with two or more pins and no wire.
     set unrouted {}
