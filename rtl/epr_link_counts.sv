@@ -131,18 +131,22 @@ module epr_link_counts (
   logic [4:0]  last_issued;
   logic [4:0]  pick;
   logic        pick_valid;
+  logic        pick_issue;
+  logic [4:0]  add_index;
+  logic        add_issue;
   logic        issue;
+  logic [4:0]  issue_index;
   logic        erdy_free;
 
-  // The pick is made on the counts as registered and the add applied in
-  // this cycle, which keeps the pins off it, so an ERDY can show at the edge
-  // that raises its ready bit. A take at the pins in the same cycle can still
-  // end the picked count, so the pick is issued only if its next count is
-  // above zero.
+  // The pick is made on registered state alone, which keeps the pins and the
+  // event FIFO's read data off it. A take at the pins in the same cycle can
+  // still end the picked count, so the pick is issued only if its next count
+  // is above zero. With nothing picked, an add that raises a pending
+  // endpoint's count issues its ERDY at once, so the ERDY shows at the edge
+  // that raises the ready bit, ahead of any request on it.
   always_comb begin
     for (int n = 0; n < 32; n++) begin
-      nonzero[n] = (count[n] != 5'd0)
-                || (event_valid && (event_op == OP_ADD) && ({event_in, event_ep} == 5'(n)));
+      nonzero[n] = (count[n] != 5'd0);
     end
   end
 
@@ -167,8 +171,12 @@ module epr_link_counts (
     end
   end
 
-  assign issue         = pick_valid && (forced[pick] || nonzero_next[pick]);
-  assign pending_clear = (erdy_free && issue) ? (32'd1 << pick) : '0;
+  assign pick_issue    = pick_valid && (forced[pick] || nonzero_next[pick]);
+  assign add_index     = {event_in, event_ep};
+  assign add_issue     = event_valid && (event_op == OP_ADD) && pending[add_index];
+  assign issue         = pick_issue || add_issue;
+  assign issue_index   = pick_issue ? pick : add_index;
+  assign pending_clear = (erdy_free && issue) ? (32'd1 << issue_index) : '0;
   assign pending_next  = (pending & ~pending_clear) | pending_set;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -189,9 +197,9 @@ module epr_link_counts (
       if (erdy_free) begin
         erdy_valid <= issue;
         if (issue) begin
-          erdy_ep     <= pick[3:0];
-          erdy_in     <= pick[4];
-          last_issued <= pick;
+          erdy_ep     <= issue_index[3:0];
+          erdy_in     <= issue_index[4];
+          last_issued <= issue_index;
         end
       end
     end
