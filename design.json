@@ -85,7 +85,11 @@
       "+test=mbist",
       "+test=lock",
       "+test=switch",
-      "+test=budget"
+      "+test=budget",
+      "+test=rx_drop_walk",
+      "+test=cut_full_queue",
+      "+test=erdy_count_zero",
+      "+test=erdy_lock"
     ],
     "timescale": "1ns/1ps"
   },

@@ -15,7 +15,7 @@ KIT_MODELS := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
 
 BENCH_RUNS = $(shell python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | tr ' ' '%')
 
-.PHONY: bench bench-build bench-faults
+.PHONY: bench bench-build bench-faults bench-8 bench-8-build
 
 bench-build: $(BENCH_DIR)/obj/$(BENCH_TOP)
 
@@ -28,12 +28,26 @@ $(BENCH_DIR)/obj/$(BENCH_TOP): $(RTL) $(BENCH_FILES) design.json
 	$(BENCH_BUILD) $(BENCH_FILES) --Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) > $(BENCH_DIR)/build.log 2>&1 \
 		|| { grep %Error $(BENCH_DIR)/build.log | head; exit 1; }
 
+# The eight-pipe runs use the same list and their own build folder.
+BENCH8_DIR := build/bench-8
+
+bench-8-build: $(BENCH8_DIR)/obj/$(BENCH_TOP)
+
+$(BENCH8_DIR)/obj/$(BENCH_TOP): $(RTL) $(BENCH_FILES) design.json
+	@mkdir -p $(BENCH8_DIR)
+	$(BENCH_BUILD) -GPIPES=8 $(BENCH_FILES) --Mdir $(BENCH8_DIR)/obj -o $(BENCH_TOP) > $(BENCH8_DIR)/build.log 2>&1 \
+		|| { grep %Error $(BENCH8_DIR)/build.log | head; exit 1; }
+
+bench: RUN_DIR := $(BENCH_DIR)
+bench-8: RUN_DIR := $(BENCH8_DIR)
 bench: bench-build
+bench-8: bench-8-build
+bench bench-8:
 	@failed=0; for run in $(BENCH_RUNS); do \
 		args=$$(echo $$run | tr '%' ' '); name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
-		$(BENCH_DIR)/obj/$(BENCH_TOP) $$args +period_ns=$(CORE_PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
-		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$name.log | tail -1); \
-		echo "$$name: $${verdict:-no verdict} $$(grep '^FIGURE' $(BENCH_DIR)/$$name.log | tr '\n' ' ')"; \
+		$(RUN_DIR)/obj/$(BENCH_TOP) $$args +period_ns=$(CORE_PERIOD_NS) > $(RUN_DIR)/$$name.log 2>&1; \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(RUN_DIR)/$$name.log | tail -1); \
+		echo "$$name: $${verdict:-no verdict} $$(grep '^FIGURE' $(RUN_DIR)/$$name.log | tr '\n' ' ')"; \
 		case "$$verdict" in "BENCH PASS") ;; *) failed=1 ;; esac; \
 	done; exit $$failed
 

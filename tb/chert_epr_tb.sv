@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module chert_epr_tb;
+module chert_epr_tb #(
+  parameter int PIPES = 32
+);
   import epr_model_pkg::*;
 
   // CLOCKS AND RESETS
@@ -72,7 +74,9 @@ module chert_epr_tb;
   assign tx_first[PH] = ph_tx_first;
   assign tx_first[HU] = hu_tx_first;
 
-  chert_epr dut (
+  chert_epr #(
+    .PIPES (PIPES)
+  ) dut (
     .*,
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
@@ -292,6 +296,31 @@ module chert_epr_tb;
   int          cut_clean [2];         // packets that ended without tx_abort after the reset
   int          cut_aborted [2];
 
+  // NRDY TIMED TO A FIRST WORD
+  int          first_nrdy_ep [2];     // OUT endpoint, -1 for none
+  int          first_nrdy_skip [2];   // first words on it that pass before the one that counts
+  int          first_nrdy_delay [2];  // edges from the edge that takes that first word to the NRDY
+  int          first_nrdy_left [2];
+
+  // PACKETS AROUND A LINK RESET, BY IN ENDPOINT
+  bit          restart_watch;
+  string       restart_when;
+  string       restart_from [2][16];
+  packet_c     restart_before [2][16][$];   // complete before the reset, may be lost
+  packet_c     restart_after [2][16][$];    // first word taken after the release
+  byte unsigned restart_cut [2][16][$];     // the packet that the reset cut
+  int          restart_next [2][16];
+
+  // ERDY UNDER THE TEST LOCK
+  bit          lock_close_armed;      // the next cycle with every ready bit at 0 is the close
+  longint      lock_close_cycle;
+  real         lock_close_time;
+  bit          lock_erdy_watch;
+  int          lock_erdy_cycles [2];  // cycles with erdy_valid at 1 since the close
+  int          lock_erdy_taken [2];
+  real         lock_erdy_time [2];
+  logic [4:0]  lock_erdy_fields [2];  // {in, ep} of the first
+
   // FIGURES
   int          worst_rx_to_ready;
   int          worst_in_to_data;
@@ -412,6 +441,20 @@ module chert_epr_tb;
         assert (!(rx_ready[s] || in_req_ready[s] || out_ready[s] != 0 || in_ready[s] != 0 || tx_valid[s]))
         else report($sformatf("%s port not closed under the MBIST test lock", side_name(s)));
 
+    // ERDY UNDER THE TEST LOCK
+    if (lock_close_armed && !in_reset()) begin
+      bit closed = 1;
+      for (int s = 0; s < 2; s++)
+        if (rx_ready[s] || in_req_ready[s] || out_ready[s] != 0 || in_ready[s] != 0)
+          closed = 0;
+      if (closed) begin
+        lock_close_armed = 0;
+        lock_close_cycle = link_cycle;
+        lock_close_time = $realtime;
+        lock_erdy_watch = 1;
+      end
+    end
+
     if (distinct_errors >= error_limit && !finished) begin
       finished = 1;
       $display("BENCH FAIL: stopped after %0d errors, first: %s", error_count, first_error);
@@ -463,6 +506,7 @@ module chert_epr_tb;
     for (int s = 0; s < 2; s++) begin
       drive_rx(s);
       drive_request(s);
+      time_first_nrdy(s);
       nrdy_valid[s] = 0;
       if (nrdy_jobs[s].size() > 0) begin
         int job = nrdy_jobs[s].pop_front();
@@ -476,6 +520,19 @@ module chert_epr_tb;
       else
         erdy_ready[s] = erdy_stall[s] == 0 || $urandom_range(99) >= erdy_stall[s];
     end
+
+    // ERDY OFFERED UNDER THE TEST LOCK
+    if (lock_erdy_watch)
+      for (int s = 0; s < 2; s++)
+        if (erdy_valid[s]) begin
+          if (lock_erdy_cycles[s] == 0) begin
+            lock_erdy_time[s] = $realtime;
+            lock_erdy_fields[s] = {erdy_in[s], erdy_ep[s]};
+          end
+          lock_erdy_cycles[s]++;
+          if (erdy_ready[s])
+            lock_erdy_taken[s]++;
+        end
 
     // TRANSFERS AT THE COMING EDGE
     for (int s = 0; s < 2; s++) begin
@@ -631,6 +688,7 @@ module chert_epr_tb;
   // A host that saw NRDY waits for ERDY before it sends on the endpoint. A
   // job may report NRDY while the ports are closed by a reset.
   function automatic void drive_rx(int s);
+    bit hold;
     if (rx_moved[s]) begin
       rx_moved[s] = 0;
       if (rx_last[s] || rx_job[s] == null)
@@ -665,7 +723,12 @@ module chert_epr_tb;
         job.erdy_mark = erdy_count[s][OUT][job.ep];
       end
     end
-    if (rx_job[s] != null && !rx_paused[s])
+
+    // a pause inside the packet, once its first pause_word words are taken
+    hold = rx_job[s] != null && rx_word[s] > 0 && rx_word[s] == rx_job[s].pause_word && rx_job[s].pause_cycles > 0;
+    if (hold)
+      rx_job[s].pause_cycles--;
+    if (rx_job[s] != null && !rx_paused[s] && !hold)
       present_rx(s);
     else begin
       rx_valid[s] = 0;
@@ -736,6 +799,24 @@ module chert_epr_tb;
       rx_done[s]++;
       rx_last_cycle[s] = link_cycle;
     end
+  endfunction
+
+  // NRDY at a set number of edges after the edge that takes a first word,
+  // 0 for that same edge.
+  function automatic void time_first_nrdy(int s);
+    if (first_nrdy_ep[s] >= 0 && first_nrdy_left[s] < 0 && transfers_on && rx_valid[s] && rx_ready[s] && rx_first[s] &&
+        rx_ep[s] == first_nrdy_ep[s]) begin
+      if (first_nrdy_skip[s] > 0)
+        first_nrdy_skip[s]--;
+      else
+        first_nrdy_left[s] = first_nrdy_delay[s];
+    end
+    if (first_nrdy_left[s] == 0) begin
+      nrdy_jobs[s].push_front(first_nrdy_ep[s]);
+      first_nrdy_ep[s] = -1;
+      first_nrdy_left[s] = -1;
+    end else if (first_nrdy_left[s] > 0)
+      first_nrdy_left[s]--;
   endfunction
 
   // IN REQUEST DRIVER
@@ -920,9 +1001,55 @@ module chert_epr_tb;
         if (model.lookup(s, IN, mon_tx_ep[s], entry))
           iso_finish[entry.pipe].push_back(core_edges);
       end
+      if (restart_watch)
+        check_restart_packet(s, mon_tx_ep[s], packet, tx_abort[s]);
       if (!model.locked)
         model.tx_end(s, mon_tx_ep[s], packet, tx_abort[s]);
     end
+  endfunction
+
+  function automatic bit same_start(byte unsigned got[$], byte unsigned wanted[$], int length);
+    if (got.size() < length || wanted.size() < length)
+      return 0;
+    for (int i = 0; i < length; i++)
+      if (got[i] != wanted[i])
+        return 0;
+    return 1;
+  endfunction
+
+  // After a link reset the packets received after the release must come
+  // whole and in order, packets complete before it may come or be lost, and
+  // the packet it cut must never come. A packet that ends with tx_abort is
+  // itself a cut one.
+  function automatic void check_restart_packet(int s, int ep, byte unsigned data[$], bit abort);
+    string where = $sformatf("%s IN %0d", side_name(s), ep);
+    int next = restart_next[s][ep];
+    int later = -1;
+    int line = restart_cut[s][ep].size() < 16 ? restart_cut[s][ep].size() : 16;
+    if (abort || restart_from[s][ep] == "")
+      return;
+    if (next < restart_after[s][ep].size() && same_data(data, restart_after[s][ep][next].data)) begin
+      restart_next[s][ep]++;
+      return;
+    end
+    foreach (restart_before[s][ep][k])
+      if (same_data(data, restart_before[s][ep][k].data)) begin
+        restart_before[s][ep].delete(k);
+        return;
+      end
+    for (int k = next + 1; k < restart_after[s][ep].size() && later < 0; k++)
+      if (same_data(data, restart_after[s][ep][k].data))
+        later = k;
+    if (line >= 8 && same_start(data, restart_cut[s][ep], line))
+      report($sformatf("%s sent a %0d-byte packet without tx_abort that begins with the first %0d bytes of the %0d-byte packet cut on %s %s; a cut packet must be dropped and never offered, and its tail never taken as a packet",
+                       where, data.size(), line, restart_cut[s][ep].size(), restart_from[s][ep], restart_when));
+    else if (later >= 0) begin
+      report($sformatf("%s sent packet %0d of those received on %s %s in place of packet %0d (%0d bytes), which was lost; every packet received after a link reset must be delivered intact and in order",
+                       where, later + 1, restart_from[s][ep], restart_when, next + 1, restart_after[s][ep][next].data.size()));
+      restart_next[s][ep] = later + 1;
+    end else
+      report($sformatf("%s sent a %0d-byte packet that %s never sent as one packet, %s; a new packet must never be taken as the tail of a packet cut by a link reset",
+                       where, data.size(), restart_from[s][ep], restart_when));
   endfunction
 
   // CORE DOMAIN: PORT OWNERSHIP
@@ -1554,8 +1681,8 @@ module chert_epr_tb;
     read_register(REG_ID, value);
     if (model.pipes_param == 0) begin
       read_register(REG_PIPES, value);
-      if (value < 8 || value > 32)
-        report($sformatf("PIPES reads %0d", value));
+      if (value != PIPES)
+        report($sformatf("PIPES reads %0d, expected %0d", value, PIPES));
       model.pipes_param = value;
     end
     if (check_registers) begin
@@ -1690,6 +1817,20 @@ module chert_epr_tb;
     end
     tx_logging = 0;
     cut_watch = 0;
+    restart_watch = 0;
+    lock_close_armed = 0;
+    lock_close_cycle = -1;
+    lock_erdy_watch = 0;
+    for (int s = 0; s < 2; s++) begin
+      lock_erdy_cycles[s] = 0;
+      lock_erdy_taken[s] = 0;
+    end
+    for (int s = 0; s < 2; s++) begin
+      first_nrdy_ep[s] = -1;
+      first_nrdy_skip[s] = 0;
+      first_nrdy_delay[s] = 0;
+      first_nrdy_left[s] = -1;
+    end
     for (int s = 0; s < 2; s++) begin
       cut_expected[s].delete();
       cut_clean[s] = 0;
@@ -4599,6 +4740,332 @@ module chert_epr_tb;
     final_checks();
   endtask
 
+  // DROPS AT THE MINIMUM SPACING
+  // Phone OUT 0 takes up to eight pages of a packet that is then dropped,
+  // for its length or for rx_abort, and forty short packets follow at one
+  // first word every four cycles on OUT 1 to 4.
+  task automatic test_rx_drop_walk();
+    clear_plan();
+    route(PH, 0, 0, 0, 1023, 7);
+    for (int e = 1; e <= 4; e++)
+      route(PH, e, e, e, 16, 15);
+    start_block();
+    wait_idle(2000);
+    request_auto[HU] = 1;
+    for (int t = 0; t < 6; t++) begin
+      bit oversize = t % 2 == 0;
+      int length = oversize ? $urandom_range(1223, 1024) : $urandom_range(1023, 900);
+      string kind = oversize ? "oversize" : "aborted";
+      rx_job_c dropped = make_job(0, length);
+      int base = rx_done[PH];
+      int waited = 0;
+      int low = 0;
+      longint first_low = -1;
+      longint last_word = -1;
+      dropped.abort = !oversize;
+      rx_jobs[PH].push_back(dropped);
+      for (int k = 0; k < 40; k++)
+        send(PH, 1 + k % 4, $urandom_range(16, 1));
+
+      // rx_ready from the dropped packet's first word to the last short packet
+      while (rx_done[PH] < base + 41 && waited < 4000) begin
+        @(negedge link_clk);
+        waited++;
+        if (last_word < 0 && rx_done[PH] > base)
+          last_word = rx_last_cycle[PH];
+        if (!rx_ready[PH] && (mon_rx_active[PH] || rx_done[PH] > base)) begin
+          if (first_low < 0)
+            first_low = link_cycle;
+          low++;
+        end
+      end
+      if (waited >= 4000)
+        report($sformatf("bench: the %0d-byte %s packet and the 40 short packets after it not sent in 4000 cycles", length, kind));
+      if (low > 0)
+        report($sformatf("ph_rx_ready was 0 in %0d link cycles from %0d cycles after the last word of a dropped %0d-byte %s packet on OUT 0, with 1- to 16-byte packets at the minimum spacing on OUT 1 to 4; rx_ready must stay 1 while the side is open",
+                         low, first_low - last_word, length, kind));
+      note($sformatf("%0d-byte %s packet dropped on OUT 0: ph_rx_ready 0 in %0d cycles", length, kind, low));
+      drain(6000);
+    end
+    final_checks();
+  endtask
+
+  // LINK RESET IN A QUEUED PACKET
+  // Head OUT 3 drops an oversize packet and then sends 512 bytes with a
+  // short pause near the start, which a link reset of 2 to 20 ns cuts at one
+  // of eight offsets from the oversize packet's last word. The phone sends
+  // on OUT 2 meanwhile. Both controllers finish their cut packets after the
+  // release and send three more each. A cut can only be missed while the
+  // head engine's write queue is full behind the oversize packet's drop
+  // walk, so the offsets past the walk check the ordinary cut.
+  function automatic void restart_endpoints();
+    for (int s = 0; s < 2; s++)
+      for (int e = 0; e < 16; e++) begin
+        restart_from[s][e] = "";
+        restart_before[s][e].delete();
+        restart_after[s][e].delete();
+        restart_cut[s][e].delete();
+        restart_next[s][e] = 0;
+      end
+    restart_from[PH][8] = "hu OUT 3";
+    restart_from[PH][9] = "hu OUT 4";
+    restart_from[HU][2] = "ph OUT 2";
+  endfunction
+
+  // the IN endpoint that a job's packet goes to, as side * 16 + endpoint
+  function automatic int paired_in(int side, int ep);
+    map_entry_t entry;
+    int in_side;
+    int in_ep;
+    void'(model.lookup(side, OUT, ep, entry));
+    void'(model.pipe_endpoint(entry.pipe, IN, in_side, in_ep, entry));
+    return 16 * in_side + in_ep;
+  endfunction
+
+  function automatic void restart_send(int side, rx_job_c job, bit after);
+    int target = paired_in(side, job.ep);
+    packet_c packet = new();
+    packet.data = job.data;
+    if (after)
+      restart_after[target / 16][target % 16].push_back(packet);
+    else
+      restart_before[target / 16][target % 16].push_back(packet);
+    rx_jobs[side].push_back(job);
+  endfunction
+
+  function automatic void restart_finish(string when);
+    for (int s = 0; s < 2; s++)
+      for (int e = 0; e < 16; e++)
+        if (restart_from[s][e] != "" && restart_next[s][e] < restart_after[s][e].size())
+          report($sformatf("%s IN %0d delivered %0d of the %0d packets received on %s %s (packet %0d, %0d bytes, missing); every packet received after a link reset must be delivered intact and in order",
+                           side_name(s), e, restart_next[s][e], restart_after[s][e].size(), restart_from[s][e], when,
+                           restart_next[s][e] + 1, restart_after[s][e][restart_next[s][e]].data.size()));
+  endfunction
+
+  task automatic test_cut_full_queue();
+    int offsets [8] = '{5, 12, 20, 27, 35, 42, 50, 59};
+    real widths [8] = '{2.0, 13.0, 6.5, 20.0, 4.0, 17.5, 9.5, 15.0};
+    clear_plan();
+    route(HU, 3, 0, 8, 1023, 7);
+    route(HU, 4, 1, 9, 512, 7);
+    route(PH, 2, 2, 2, 512, 7);
+    start_block();
+    request_auto[PH] = 1;
+    request_auto[HU] = 1;
+    foreach (offsets[i]) begin
+      string when = $sformatf("after a %0.1f ns link reset %0d cycles after an oversize packet's last word", widths[i], offsets[i]);
+      rx_job_c oversize = make_job(3, $urandom_range(1173, 1024));
+      rx_job_c queued = make_job(3, 512);
+      int base;
+      int waited = 0;
+      longint oversize_end;
+      bit cut_queued;
+
+      wait_idle(6000);
+      restart_endpoints();
+      restart_watch = 1;
+      restart_when = when;
+      queued.pause_word = $urandom_range(12, 5);
+      queued.pause_cycles = $urandom_range(8, 1);
+      rx_jobs[HU].push_back(oversize);
+      restart_send(HU, make_job(4, $urandom_range(16, 1)), 0);
+      restart_send(HU, queued, 0);
+      for (int k = 0; k < 3; k++)
+        restart_send(HU, make_job(4, $urandom_range(512, 1)), 0);
+      for (int k = 0; k < 8; k++)
+        restart_send(PH, make_job(2, $urandom_range(512, 1)), 0);
+      base = rx_done[HU];
+      while (rx_done[HU] == base && waited < 4000) begin
+        @(posedge link_clk);
+        waited++;
+      end
+      oversize_end = rx_last_cycle[HU];
+      wait_link(offsets[i]);
+
+      // a short link reset, and the packets it cut kept apart
+      reset_fall(0);
+      for (int s = 0; s < 2; s++)
+        if (rx_tail[s] && rx_job[s] != null) begin
+          int target = paired_in(s, rx_job[s].ep);
+          restart_cut[target / 16][target % 16] = rx_job[s].data;
+          foreach (restart_before[target / 16][target % 16][k])
+            if (same_data(restart_before[target / 16][target % 16][k].data, rx_job[s].data)) begin
+              restart_before[target / 16][target % 16].delete(k);
+              break;
+            end
+        end
+      cut_queued = rx_tail[HU] && rx_job[HU] == queued;
+      note($sformatf("link reset of %0.1f ns, %0d cycles after the oversize packet's last word, %s", widths[i],
+                     int'(link_cycle - oversize_end),
+                     cut_queued ? $sformatf("at word %0d of the 512-byte packet", rx_word[HU]) : "outside the 512-byte packet"));
+      if (!cut_queued)
+        report($sformatf("bench: the link reset %s missed the 512-byte packet on hu OUT 3", when));
+      #(widths[i]);
+      link_rst_n = 1;
+      live_hold = 600;
+      first_cycle_check = 1;
+
+      restart_send(HU, make_job(3, 512), 1);
+      restart_send(HU, make_job(4, $urandom_range(512, 1)), 1);
+      restart_send(HU, make_job(3, 512), 1);
+      for (int k = 0; k < 3; k++)
+        restart_send(PH, make_job(2, $urandom_range(512, 1)), 1);
+      resync(when);
+      restart_finish(when);
+      restart_watch = 0;
+    end
+    final_checks();
+  endtask
+
+  // ERDY ON AN EMPTY COUNT
+  // Two packets wait on head IN 0 and both are requested while head TX is
+  // stalled, so the count is 0 when the NRDY comes. On the OUT side the NRDY
+  // comes 0 to 2 edges after the first word that takes the last credit.
+  task automatic watch_erdy(int side, int dir, int ep, int cycles, output int seen, output int first);
+    int start = erdy_count[side][dir][ep];
+    first = -1;
+    for (int k = 1; k <= cycles; k++) begin
+      @(negedge link_clk);
+      if (first < 0 && erdy_count[side][dir][ep] != start)
+        first = k;
+    end
+    seen = erdy_count[side][dir][ep] - start;
+  endtask
+
+  task automatic test_erdy_count_zero();
+    int base;
+    int waited;
+    int seen;
+    int first;
+    clear_plan();
+    route(PH, 0, 0, 0, 1024, 3);
+    start_block();
+    wait_erdy(PH, OUT, 0, 400, "after the map load");
+
+    // IN 0: both queued packets requested, then NRDY
+    tx_stall[HU] = 100;
+    send(PH, 0, 1024);
+    send(PH, 0, 1024);
+    wait_until_sent(PH, 4000);
+    waited = 0;
+    while (model.in_bound(HU, 0) < 2 && waited < 400) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    wait_erdy(HU, IN, 0, 400, "once a packet was queued after the map load");
+    base = requests_taken[HU];
+    request_jobs[HU].push_back(0);
+    request_jobs[HU].push_back(0);
+    waited = 0;
+    while (requests_taken[HU] < base + 2 && waited < 400) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    wait_link(4);
+    if (requests_taken[HU] < base + 2 || in_ready[HU][0])
+      report($sformatf("bench: %0d of two requests taken on hu IN 0, in_ready[0] %0b", requests_taken[HU] - base, in_ready[HU][0]));
+    wait_link(50);
+    nrdy_jobs[HU].push_back(16 + 0);
+    watch_erdy(HU, IN, 0, 200, seen, first);
+    if (seen > 0)
+      report($sformatf("hu ERDY on IN 0 %0d link cycles after an NRDY, with both queued packets requested and in_ready[0] at 0; ERDY must wait until the endpoint's count is above zero",
+                       first));
+
+    // a new packet makes the count 1, and the NRDY's mark is answered once
+    tx_stall[HU] = 0;
+    wait_idle(4000);
+    send(PH, 0, 100);
+    watch_erdy(HU, IN, 0, 200, seen, first);
+    if (seen != 1)
+      report($sformatf("%0d ERDYs on hu IN 0 after a new packet raised its count from 0 to 1 following an NRDY, expected exactly one", seen));
+    drain(4000);
+
+    // OUT 0: the last credit taken by a first word, NRDY 0 to 2 edges later
+    for (int delay = 0; delay <= 2; delay++) begin
+      wait_idle(4000);
+      first_nrdy_ep[PH] = 0;
+      first_nrdy_skip[PH] = 3;
+      first_nrdy_delay[PH] = delay;
+      for (int k = 0; k < 4; k++)
+        send(PH, 0, 64);
+      waited = 0;
+      while (first_nrdy_ep[PH] >= 0 && waited < 2000) begin
+        @(negedge link_clk);
+        waited++;
+      end
+      if (first_nrdy_ep[PH] >= 0) begin
+        report("bench: no NRDY sent after the fourth first word on ph OUT 0");
+        first_nrdy_ep[PH] = -1;
+      end
+      @(posedge link_clk);
+      @(negedge link_clk);
+      if (out_ready[PH][0])
+        report("bench: ph out_ready[0] still 1 after the fourth first word took its last credit");
+      watch_erdy(PH, OUT, 0, 200, seen, first);
+      if (seen > 0)
+        report($sformatf("ph ERDY on OUT 0 %0d link cycles after an NRDY sent %0d edges after the first word that took its last credit, with no credit free (four packets queued, none requested); ERDY must wait until a credit is free",
+                         first, delay));
+      request_jobs[HU].push_back(0);
+      watch_erdy(PH, OUT, 0, 200, seen, first);
+      if (seen != 1)
+        report($sformatf("%0d ERDYs on ph OUT 0 after a request freed a credit following an NRDY sent %0d edges after the first word that took its last credit, expected exactly one",
+                         seen, delay));
+      request_auto[HU] = 1;
+      drain(4000);
+      request_auto[HU] = 0;
+    end
+    final_checks();
+  endtask
+
+  // ERDY UNDER THE TEST LOCK
+  // A packet waits on head IN 0 when MBIST starts. NRDYs on head IN 0 and
+  // OUT 15 and on phone OUT 0 come 100 cycles after Update-DR. The lock is
+  // watched for 600 cycles after Update-DR and then ended by a core reset,
+  // without waiting for the run to finish.
+  task automatic test_erdy_lock();
+    real started;
+    int waited = 0;
+    clear_plan();
+    route(PH, 0, 0, 0, 64, 3);
+    start_block();
+    wait_erdy(PH, OUT, 0, 400, "after the map load");
+    send(PH, 0, 10);
+    while (!in_ready[HU][0] && waited < 400) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    wait_erdy(HU, IN, 0, 400, "once the packet was queued");
+    wait_link(100);
+
+    lock_close_armed = 1;
+    mbist_start(started);
+    wait_link(100 - int'(($realtime - started) / link_period));
+    if (lock_close_cycle < 0)
+      report("MBIST test lock: ports not closed 100 link cycles after Update-DR");
+    else
+      lock_expected = 1;
+    nrdy_jobs[HU].push_back(16 + 0);
+    nrdy_jobs[HU].push_back(CFG_EP);
+    nrdy_jobs[PH].push_back(0);
+    wait_link(500);
+    lock_erdy_watch = 0;
+    lock_close_armed = 0;
+    for (int s = 0; s < 2; s++)
+      if (lock_erdy_cycles[s] > 0)
+        report($sformatf("%s_erdy_valid was 1 in %0d link cycles under the MBIST test lock, first %0d link cycles after Update-DR with an ERDY on %s %0d, and %0d ERDYs were taken; while the lock holds every port is held as in reset, where erdy_valid is 0",
+                         side_name(s), lock_erdy_cycles[s], int'((lock_erdy_time[s] - started) / link_period),
+                         lock_erdy_fields[s][4] ? "IN" : "OUT", lock_erdy_fields[s][3:0], lock_erdy_taken[s]));
+    note($sformatf("ports closed %0d link cycles after Update-DR; erdy_valid at 1 in %0d and %0d cycles of the lock",
+                   int'((lock_close_time - started) / link_period), lock_erdy_cycles[PH], lock_erdy_cycles[HU]));
+
+    // a core reset ends the run and the lock
+    mbist_close();
+    start_block();
+    request_auto[HU] = 1;
+    send(PH, 0, 64);
+    final_checks();
+  endtask
+
   initial begin
     string value;
     if (!$value$plusargs("test=%s", test_name))
@@ -4617,10 +5084,11 @@ module chert_epr_tb;
     tck_period = 40.0;
     link_shift = 0.0;
     clocks_ready = 1;
-    $display("test %s, core_clk %0.4f ns, link_clk %0.6f ns, seed %0d", test_name, core_period, link_period, seed);
+    $display("test %s, %0d pipes, core_clk %0.4f ns, link_clk %0.6f ns, seed %0d", test_name, PIPES, core_period, link_period, seed);
     power_on();
     started = 1;
-    if (!(test_name inside {"workload", "latency", "short", "resets", "erdy", "config", "ecc", "iso", "mbist", "lock", "switch", "budget"})) begin
+    if (!(test_name inside {"workload", "latency", "short", "resets", "erdy", "config", "ecc", "iso", "mbist", "lock", "switch", "budget",
+                            "rx_drop_walk", "cut_full_queue", "erdy_count_zero", "erdy_lock"})) begin
 `ifdef EPR_PROBES
       if (!(test_name inside {"tx_reset_edge", "rx_reset_edge", "nrdy_reset_edge", "event_reset_edge", "cfg_table",
                               "switch_resets"}))
@@ -4723,6 +5191,38 @@ module chert_epr_tb;
     wait (started);
     if (test_name == "budget") begin
       test_budget();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "rx_drop_walk") begin
+      test_rx_drop_walk();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "cut_full_queue") begin
+      test_cut_full_queue();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "erdy_count_zero") begin
+      test_erdy_count_zero();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "erdy_lock") begin
+      test_erdy_lock();
       finish_run();
     end
   end

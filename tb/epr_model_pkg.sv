@@ -143,6 +143,8 @@ package epr_model_pkg;
     int erdy_mark;               // ERDYs seen on the endpoint when the NRDY went
     int stop_after;              // words sent before the packet is given up, 0 for all
     int delay;                   // idle cycles before the first word
+    int pause_word;              // words sent before a pause inside the packet
+    int pause_cycles;
     longint not_before;          // link cycle of the earliest first word
   endclass
 
