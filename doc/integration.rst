@@ -322,8 +322,10 @@ Memory BIST
 #. Load IR 0x4, shift in 1111 (start, all three groups) and pass Update-DR.
 #. Stay in Run-Test/Idle for at least 15,000 core cycles (120 us, 3,000
    ``tck`` cycles), or poll.
-#. Load IR 0x5 and shift out 19 bits. The run has passed when ``busy`` is 0,
-   ``done`` is 1 and every fail flag is 0.
+#. Load IR 0x5 and shift out 19 bits. ``busy`` and ``done`` cross to ``tck``
+   separately, so a read at the end of a run can show both at 1. The run has
+   ended once ``busy`` reads 0 with ``done`` at 1, and it has passed when
+   every fail flag is then 0.
 #. Pulse ``core_rst_n`` before functional use, because MBIST overwrites the
    memories and leaves the block locked.
 

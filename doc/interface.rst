@@ -114,11 +114,12 @@ long. A zero-length packet is one word with ``last`` set and ``bytes`` 0, whose
 data is ignored. ``bytes`` 0 on the last word of a longer packet is not
 allowed.
 
-A controller starts at most one packet every four link cycles on a stream, so
-two first words on one stream are at least four cycles apart. USB 3 framing
+A controller starts at most one RX packet every four link cycles, so two
+first words on one RX stream are at least four cycles apart. USB 3 framing
 adds at least 20 bytes to every packet on the link, so a controller cannot
-deliver packets closer than that. A packet of fewer than four words is
-therefore followed by idle cycles on its stream.
+deliver packets closer than that, and an RX packet of fewer than four words
+is followed by idle cycles. The block may start TX packets at any spacing
+that ``X_tx_ready`` allows.
 
 RX packets
 ~~~~~~~~~~
@@ -188,8 +189,9 @@ After a core reset no endpoint is mapped. The table's contents are kept over
 a core reset and are undefined after power-up. A write of ``MAP_SELECT`` loads
 the selected map from the table into the active copy, between packets.
 Writes of map entries go to the table only, and a write into the active map is
-refused, so a lookup never sees a half-written entry. The head unit writes the
-inactive map and then switches with one write of ``MAP_SELECT``.
+refused, so a lookup never sees a half-written entry. While no map is loaded
+(``MAP_SELECT`` bit 1 at 0), writes to either map are taken. The head unit
+writes the inactive map and then switches with one write of ``MAP_SELECT``.
 
 A switch runs in this order:
 
@@ -286,16 +288,21 @@ endpoint's count is the number of complete packets queued for it.
 adapter takes one from the count in the link cycle in which it accepts a
 packet's first word or an IN request, so a ready bit never lags an acceptance:
 the ready bit that the controller sees in the cycle after the accepting edge
-already counts the acceptance. A credit given back reaches ``X_out_ready``
-through the clock crossing a few cycles later.
+already counts the acceptance. A credit given back or a packet completed
+reaches the ready bits through the clock crossing as one count event. A side
+passes at most one count event a core cycle, and one pipe at most one every
+three core cycles, so under load a count waits behind the other counts of its
+side. After a map load the credits of a side arrive over up to three core
+cycles for each credit that the load grants on that side.
 
 A received packet is dropped, and its credit returned, when it ends with
 ``rx_abort``, when it is longer than the endpoint's ``max_packet``, or when a
 link reset cuts it. A packet that arrives on an endpoint with no credit or no
 mapping is dropped too, and takes and returns no credit. Each drop counts in
-``DROPPED``. A dropped packet is never offered on the other side. Packets
-dropped at a map switch are not counted, and neither is a packet cut by a
-core reset, since the reset clears the counter.
+``DROPPED``, but packets dropped at a map switch are not counted, and neither
+is a packet cut by a core reset, since the reset clears the counter. Whether a
+packet that a link reset cuts, or loses in the crossing after its last word,
+counts is free. A dropped packet is never offered on the other side.
 
 Isochronous pipes
 -----------------
@@ -318,22 +325,30 @@ NRDY and ERDY
 -------------
 
 When a controller reports NRDY on an endpoint, an ERDY is marked pending for
-it. Once the endpoint's count is above zero the adapter issues ERDY on
-``X_erdy_*`` and the mark is cleared. If the count is already above zero, the
-ERDY follows at once. A second NRDY on an endpoint that already has a mark
-adds nothing, so it is answered by one ERDY.
+it. Once the endpoint's count in the adapter is above zero, the adapter issues
+ERDY on ``X_erdy_*`` and the mark is cleared, so no ERDY goes out on an
+endpoint whose count is 0. If the count is already above zero, the ERDY
+follows at once. A second NRDY on an endpoint that already has a mark adds
+nothing, so it is answered by one ERDY. As in USB 3, a controller reports no
+NRDY on an isochronous endpoint. One that is reported anyway is marked and
+answered like any other.
 
 Every map load, the first after a core reset included, marks an ERDY
 pending on every non-isochronous endpoint it maps. A link reset marks one
 pending on every mapped non-isochronous endpoint of both sides, because the
 controllers may have lost an NRDY in it. A map switch first issues ERDY on
-every endpoint that has one pending under the old map. A host that saw NRDY
-waits for ERDY, and an extra ERDY only makes it retry.
+every endpoint that has one pending under the old map, whatever its count.
+A host that saw NRDY waits for ERDY, and an extra ERDY only makes it retry.
+
+The adapter holds one pending mark for each endpoint, and marks that wait
+there together are issued as one ERDY. An old map's ERDY still waiting after
+the load and the load's mark on the same endpoint, or a restart's mark and a
+flush, can thus give one ERDY or two.
 
 The head unit's endpoint 15 has no pipe. The configuration unit keeps its
-counts and its pending ERDYs under the same rules. After a reset of one
-domain alone it marks an ERDY pending on OUT 15 and on IN 15, so a command refused
-with NRDY during the reset is retried.
+counts and its pending ERDYs under the same rules. After every core or link
+reset, power-up included, it marks an ERDY pending on OUT 15 and on IN 15, so
+a command refused with NRDY during the reset is retried.
 
 Data integrity
 --------------
@@ -348,22 +363,25 @@ unnoticed or be miscorrected.
 
 ``ECC_INJECT`` flips bits of the stored copy of the next line written by
 either buffer engine. Bit 0 of a line is bit 0 of the line's first word, so
-both injected patterns lie in the low half. Values 0 and 3 inject nothing.
+both injected patterns lie in the low half. Values 0 and 3 inject nothing,
+and a write of either leaves the register at 0.
 
 Latency
 -------
 
-Both figures are taken on an idle block, with no other traffic, and counted in
-link cycles. The limits are the specification's.
+Each figure is the number of rising edges of ``link_clk`` after the edge that
+accepts the transfer, up to and including the first edge that samples the
+output at 1, as a transfer is judged under Streams. Both are taken on an idle
+block, with no other traffic. The limits are the specification's.
 
-==========================================  ===================================================================  =====  =======
-figure                                      from, to                                                             limit  planned
-==========================================  ===================================================================  =====  =======
-``rx_to_ready_cycles``                      edge that accepts a packet's last RX word, to the first edge at      16     14
-                                            which the paired ``in_ready`` bit on the other side is 1
-``in_to_data_cycles``                       edge that accepts an IN request, to the first edge at which          16     14
-                                            ``tx_valid`` is 1 for that packet's first word
-==========================================  ===================================================================  =====  =======
+==========================  ===========================================  ===========================================  =====
+figure                      counted from                                 up to                                        limit
+==========================  ===========================================  ===========================================  =====
+``rx_to_ready_cycles``      the edge that accepts a packet's last RX     the first edge that samples the paired       16
+                            word                                         ``in_ready`` bit on the other side at 1
+``in_to_data_cycles``       the edge that accepts an IN request          the first edge that samples ``tx_valid`` at  16
+                                                                         1 with that packet's first word
+==========================  ===========================================  ===========================================  =====
 
 The first figure assumes the IN endpoint's count was 0 before. The second
 assumes ``tx_ready`` is 1 and the TX stream was idle.
@@ -409,8 +427,14 @@ opcode  command               address
 ======  ====================  ======================================================
 
 The answer holds three words for each command: the command's header with its
-status in bits 23:16, then the low and high data words (the value read, or the
-value written).
+status in bits 23:16, then the low and high data words:
+
+- A write, of a register or a map entry, echoes both data words as sent,
+  whatever its status.
+- A register read answers the value in the low word and 0 in the high word.
+- A map entry read answers bits 31:0 of the entry in the low word and bits
+  63:32 in the high word.
+- A refused read (status 1) and an unknown opcode answer 0 in both words.
 
 ======  =========================================================================
 status  meaning
@@ -460,8 +484,10 @@ address    name                 access  contents
 =========  ===================  ======  ========================================================
 
 Unused bits read 0. ``PIPE_STATUS`` of a pipe at or above ``PIPES`` is an
-unknown address. After a core reset ``MAP_SELECT`` reads 0 and every counter
-reads 0. ``FREE_PAGES`` reads 256 once the initialisation has finished.
+unknown address. The ERDY bits of ``PIPE_STATUS`` show the marks that the
+core still holds. A mark already passed to the adapter, where it waits for the
+endpoint's count, reads 0. After a core reset ``MAP_SELECT`` reads 0 and every
+counter reads 0. ``FREE_PAGES`` reads 256 once the initialisation has finished.
 
 Port timing
 -----------
@@ -504,7 +530,9 @@ initialisation, ``X_rx_ready``, ``X_in_req_ready``, ``X_out_ready`` and
 0 except for the ending word described below. A word or request that the link
 half takes in the link cycles before it sees a core reset belongs to a cut
 packet and is dropped with it. A transfer offered in the first cycle after a
-release is not taken, and changes nothing.
+release is not taken, except after a core reset shorter than three link
+cycles, which closes the ports from the fourth link edge after it fell and
+drops what they took before as cut.
 
 Core reset alone
   Every buffered packet is dropped. The free-page bitmap is rebuilt and the
@@ -532,9 +560,11 @@ TAP reset alone
   edges of ``tck`` after ``trst_n`` rises, whatever ``tms`` is, and follows
   ``tms`` from the third. A tester must hold ``tms`` at 1 for the first three
   rising edges after ``trst_n`` rises, since the edge at which the release
-  takes effect depends on where ``trst_n`` rises within the ``tck`` cycle. A running MBIST stops, and the
-  test lock stays set until a core reset. Functional traffic is not affected
-  otherwise.
+  takes effect depends on where ``trst_n`` rises within the ``tck`` cycle.
+  Only ``trst_n`` stops a running MBIST, and the test lock then stays set
+  until a core reset. Test-Logic-Reset reached through ``tms`` resets the
+  TAP's registers and leaves the run to finish. Functional traffic is not
+  affected otherwise.
 
 A TX packet that a reset of either domain cuts ends with one word that carries
 ``X_tx_last``, ``X_tx_abort`` and ``X_tx_bytes`` 0. It may be offered while
@@ -561,17 +591,22 @@ MBIST and scan mode
 -------------------
 
 MBIST is started through the TAP. The start sets a test lock in the core
-domain, which only ``core_rst_n`` clears. While the lock is set every port is
-held as in reset: all ready bits are 0 and nothing is accepted. Packets in
-progress are cut as by a core reset, and a TX packet in progress ends with
-``X_tx_last`` and ``X_tx_abort``. MBIST overwrites the memories, so
-functional traffic restarts only after a core reset.
+domain, which only ``core_rst_n`` clears. The lock closes the controller ports
+of both sides no later than the 11th rising edge of ``link_clk`` after the
+``tck`` edge that ends the starting Update-DR. From that edge every ready bit
+and ``X_erdy_valid`` are 0 and nothing is accepted. ERDY marks made under the
+lock are dropped, so NRDY reports change nothing visible, and the core reset
+after MBIST marks new ones as any core reset does. Packets in progress are cut
+as by a core reset, and a TX packet in progress ends with ``X_tx_last`` and
+``X_tx_abort``. Port ownership goes on under the lock. MBIST overwrites the
+memories, so functional traffic restarts only after a core reset.
 
 Writing 1 to ``TEST_MODE`` puts the block in scan mode. Both clock trees then
-run from ``tck`` and ``core_rst_n`` resets both domains directly, without the
-synchronizers. The clock muxes are not glitch-free, so the state of the core
-and link domains is undefined after any change of ``TEST_MODE``, and a core
-reset must follow before functional use.
+run from ``tck``, and ``core_rst_n`` resets both domains directly, bypassing
+the core and link reset synchronizers, whose own flops it clears as well. The
+clock muxes are not glitch-free, so the state of the core and link domains is
+undefined after any change of ``TEST_MODE``, and a core reset must follow
+before functional use.
 
 Test access port
 ----------------
@@ -594,15 +629,18 @@ Every other code selects ``BYPASS``. Capture-DR loads ``IDCODE``, the current
 ``MBIST_CTRL`` with bit 0 as 0, the current status, the current ``TEST_MODE``,
 or 0 for ``BYPASS``. Update-DR of ``MBIST_CTRL`` with bit 0 set starts a run
 with the groups given in the same write. A start while a run is busy is
-ignored.
+ignored. A start with no group enabled sets the test lock and ``done`` at
+once, with no fail flag.
 
 MBIST runs the enabled groups in the order A (banks 0 and 2), B (banks 1 and
 3) and C (both maps, both descriptor queues and the page links). A start
 clears the fail flags and ``done``. ``busy`` is 1 while the run goes on, and
-``done`` rises at its end and stays until the next start or a core reset. The
-fail flags are sticky and are valid once ``done`` is 1. Flag ``m`` is status
-bit ``2 + m``, with the macros numbered as in the unit interfaces note. A run
-of all three groups takes under 15,000 core cycles.
+``done`` rises at its end and stays until the next start or a core reset.
+``busy`` and ``done`` cross to ``tck`` separately, so the capture at the end
+of a run can show both at 1. The run has ended once ``busy`` reads 0 with
+``done`` at 1. The fail flags are sticky and are valid once ``done`` is 1.
+Flag ``m`` is status bit ``2 + m``, with the macros numbered as in the unit
+interfaces note. A run of all three groups takes under 15,000 core cycles.
 
 Requests that meet
 ------------------

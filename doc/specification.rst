@@ -350,13 +350,23 @@ mode         clocks running                                 what is timed
 
 Scan mode is entered through the TAP's ``TEST_MODE`` register. It selects
 ``tck`` at both test clock muxes and bypasses the core and link reset
-synchronizers, so that ``core_rst_n`` resets both domains directly. The TAP
+synchronizers, so that ``core_rst_n`` resets both domains directly. The
+synchronizers' own flops are then cleared from ``core_rst_n`` too, so a
+``link_rst_n`` left low by the tester changes nothing. The TAP
 parks in Run-Test/Idle while ``tck`` shifts the chains, and its flops stay off
 the chains. In ``shift`` and ``capture`` every functional port is driven by
 the tester and is timed at 16 ns on ``tck``.
 
-MBIST is destructive. While it is enabled every stream port is held not ready,
-and functional traffic restarts only after a core reset.
+MBIST is destructive. Its test lock closes the controller ports of both sides
+until a core reset, and functional traffic restarts only after that reset.
+Port ownership goes on under the lock. The start crosses from ``tck`` and
+sets the lock within four core cycles (the start synchronizer, with a cycle
+for a late sample, and the lock register), and ``core_open`` and the
+adapters' registered copy of it take two more. The link half then needs up
+to four link cycles (its synchronizer, again with a cycle for a late sample,
+and the ready registers). That is ten cycles at 125 MHz, and the Interface
+allows 11 from the ``tck`` edge that ends Update-DR to the edge at which the
+ports close, for a link clock a little faster than the core clock.
 
 Resets and mode changes
 -----------------------
@@ -381,15 +391,17 @@ Resets and mode changes
 - A core reset drops the buffered packets, rebuilds the free-page bitmap and
   resets the flow state before any ``out_ready`` rises.
 - After a link reset ``u_flow`` sends every count to the adapters again and
-  marks an ERDY pending on every mapped non-isochronous endpoint. After a
-  reset of either domain ``u_cfg`` does the same for the head unit's endpoint
-  15, OUT and IN. A host that saw NRDY in the reset thus gets its ERDY.
+  marks an ERDY pending on every mapped non-isochronous endpoint. Whenever
+  the crossing comes back up, after every core or link reset and at
+  power-up, ``u_cfg`` does the same for the head unit's endpoint 15, OUT and
+  IN. A host that saw NRDY in the reset thus gets its ERDY.
 - MBIST start sets a sticky test lock in the core domain, which only
   ``core_rst_n`` clears. It holds every functional ``A_MEN`` and every port
   ready at 0. ``A_BIST_EN`` first changes two cycles after the lock is set,
   and each later change keeps the macro idle a cycle before and after, as the
-  kit's SRAM datasheet asks (section Operation Tables). A TAP reset during
-  MBIST stops the sequencer but leaves the lock set.
+  kit's SRAM datasheet asks (section Operation Tables). Only ``trst_n``
+  stops a running MBIST, and the lock stays set. Test-Logic-Reset reached
+  through ``tms`` resets the TAP's registers and leaves the run to finish.
 - The test clock muxes are plain muxes, so a change of ``TEST_MODE`` can cut a
   clock pulse short. A core reset follows every return to functional mode.
 
@@ -464,9 +476,9 @@ rates the last write pointer has crossed before the FIFO is judged empty.
 We keep the pointers over a one-domain reset rather than adding a stage to
 each pointer synchronizer (so that the reader would see the other side go
 down no later than a cleared pointer). Both are safe, but the deeper
-synchronizer adds a cycle to each crossing, which would take
-``rx_to_ready_cycles`` from 15 to 17 and ``in_to_data_cycles`` from 16 to 18
-against the limit of 16. Each pointer is held in Gray code only, with the
+synchronizer adds a cycle to each crossing, which would take both
+``rx_to_ready_cycles`` and ``in_to_data_cycles`` from 16 to 18 against the
+limit of 16. Each pointer is held in Gray code only, with the
 binary value decoded from it, so a reset that lands on an edge moving a
 pointer leaves either the old or the new value.
 
@@ -474,8 +486,8 @@ The handshake adds eight to ten cycles to the restart after the release and
 nothing to normal traffic. A one-domain reset loses every RX line still in
 the crossing and every IN request that the engine has not yet taken. After a
 link reset this can include a whole packet whose last word was accepted in
-the last few cycles before the reset. The Interface names only cut packets
-as lost, so we propose that its Resets section say this too.
+the last few cycles before the reset, as the Interface's Resets section
+states.
 
 A FIFO entry written at the edge at which its writer's reset asserts takes
 its data and enable from flops that are being cleared, so its flags can mix
@@ -835,38 +847,43 @@ OCV and uncertainty in, the slow-corner WNS should be no worse than -0.4 ns.
 Latency
 -------
 
-Both paths are counted in link cycles on an idle block: RX runs from the last
+Both paths are counted on an idle block as the Interface counts them (section
+Latency): rising edges of ``link_clk`` after the accepting edge, up to and
+including the first edge that samples the output at 1. RX runs from the last
 RX word to ``in_ready`` on the other side, and IN from an IN request to the
-first TX word. The core steps count
-one link cycle each, since both clocks run at 125 MHz, and each crossing
-counts three cycles for a two-flop synchronizer and the phase between the
-clocks.
+first TX word. A core step counts one link cycle, since both clocks run at
+125 MHz. The first stage of a synchronizer takes its input at the first edge
+of its own clock after the entry is shown, up to a cycle later, and the table
+counts that whole cycle.
 
-=================================================================  ====  ====
-step                                                               RX    IN
-=================================================================  ====  ====
-port register (for IN: count taken, request forwarded)             1     1
-line packing and FIFO write                                        1
-line shown to the core half one cycle after its write              1
-clock crossing                                                     3     3
-ECC encode and bank address, or head descriptor and bank address   1     1
-bank write, or bank address to the bank's input register           1     1
-descriptor and flow-state update, or bank read and capture         1     1
-return to the column                                                     1
-ECC decode and line FIFO write                                           1
-line shown to the link half one cycle after its write                    1
-count event shown to the link half one cycle after its write       1
-clock crossing back                                                3     3
-count update, or unpacking, and output register                    1     1
-total (limit 16)                                                   14    14
-=================================================================  ====  ====
+====  ==============================================  ==============================================
+edge  RX                                              IN
+====  ==============================================  ==============================================
+1     line packed and written to the RX line FIFO     request written to the request FIFO and shown
+2     line shown to the core half                     synchronizer, first stage
+3     synchronizer, first stage                       synchronizer, second stage
+4     synchronizer, second stage                      front request register, with its map lookup
+5     engine input register                           head descriptor and bank address
+6     ECC encode and bank address                     bank input register
+7     bank input register, completion                 macro read
+8     flow-state update                               macro output register
+9     count candidate registered                      crossbar capture
+10    count event picked and registered               return register in the column
+11    count event written to the event FIFO           ECC decode, TX line FIFO write
+12    count event shown to the link half              line shown to the link half
+13    synchronizer, first stage                       synchronizer, first stage
+14    synchronizer, second stage                      synchronizer, second stage
+15    count update and ``in_ready`` register          unpacking and ``tx_valid`` register
+16    controller samples ``in_ready`` at 1            controller samples the first word
+====  ==============================================  ==============================================
 
-The SRAM endpoint map is on neither path, because each adapter keeps a flop
-copy of its endpoint-to-pipe binding. The two paths leave 2 cycles of
-margin each on paper. The testbench measures them as ``rx_to_ready_cycles``
-and ``in_to_data_cycles``, and reads 16 for both, the limit itself: the
-table does not account for the two cycles between the plan and the
-measurement, so no further cycle may be added to either path.
+Both paths thus come to 16, the limit. The two crossings of a path take five
+cycles together, or six where the edges of the two clocks nearly coincide, so
+a path takes 15 or 16 cycles with the phase. The testbench sweeps the phase,
+measures the paths as ``rx_to_ready_cycles`` and ``in_to_data_cycles``, and
+reads 16 for both, so no cycle may be added to either path. The SRAM endpoint
+map is on neither path, because each adapter keeps a flop copy of its
+endpoint-to-pipe binding.
 
 Throughput
 ----------
