@@ -131,7 +131,6 @@ module epr_link_counts (
   logic [4:0]  last_issued;
   logic [4:0]  pick;
   logic        pick_valid;
-  logic        pick_issue;
   logic [4:0]  add_index;
   logic        add_issue;
   logic        issue;
@@ -139,9 +138,9 @@ module epr_link_counts (
   logic        erdy_free;
 
   // The pick is made on registered state alone, which keeps the pins and the
-  // event FIFO's read data off it. A take at the pins in the same cycle can
-  // still end the picked count, so the pick is issued only if its next count
-  // is above zero. With nothing picked, an add that raises a pending
+  // event FIFO's read data off it. The pins stay off the issue as well, so
+  // a request or first word taken at the edge that shows an ERDY may end its
+  // count there. With nothing picked, an add that raises a pending
   // endpoint's count issues its ERDY at once, so the ERDY shows at the edge
   // that raises the ready bit, ahead of any request on it.
   always_comb begin
@@ -171,11 +170,10 @@ module epr_link_counts (
     end
   end
 
-  assign pick_issue    = pick_valid && (forced[pick] || nonzero_next[pick]);
   assign add_index     = {event_in, event_ep};
   assign add_issue     = event_valid && (event_op == OP_ADD) && pending[add_index];
-  assign issue         = pick_issue || add_issue;
-  assign issue_index   = pick_issue ? pick : add_index;
+  assign issue         = pick_valid || add_issue;
+  assign issue_index   = pick_valid ? pick : add_index;
   assign pending_clear = (erdy_free && issue) ? (32'd1 << issue_index) : '0;
   assign pending_next  = (pending & ~pending_clear) | pending_set;
 
