@@ -327,8 +327,9 @@ NRDY and ERDY
 When a controller reports NRDY on an endpoint, an ERDY is marked pending for
 it. Once the endpoint's count in the adapter is above zero, the adapter issues
 ERDY on ``X_erdy_*`` and the mark is cleared, so no ERDY goes out on an
-endpoint whose count is 0. If the count is already above zero, the ERDY
-follows at once. A second NRDY on an endpoint that already has a mark adds
+endpoint whose count is 0. The count is judged before the edge that shows
+the ERDY, so a request or first word taken at that same edge may end it.
+If the count is already above zero, the ERDY follows at once. A second NRDY on an endpoint that already has a mark adds
 nothing, so it is answered by one ERDY. As in USB 3, a controller reports no
 NRDY on an isochronous endpoint. One that is reported anyway is marked and
 answered like any other.
