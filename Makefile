@@ -276,6 +276,7 @@ ci-flow:
 	@status=0; \
 	$(MAKE) --no-print-directory route eco || exit 1; \
 	$(MAKE) --no-print-directory ci-gate || status=1; \
+	$(MAKE) --no-print-directory ci-gate-selftest || status=1; \
 	signoff run signoff/$(TOP).toml --early $(RESULTS)/6_placed.def --out build/signoff-early || status=1; \
 	python3 scripts/check_layout.py --def $(RESULTS)/6_placed.def --settings flow/settings.tcl || status=1; \
 	python3 scripts/check_layout.py --def $(RESULTS)/12_eco.def --settings flow/settings.tcl --stage routed || status=1; \
