@@ -25,6 +25,10 @@ Findings R30 and R31 are the same fault in the NRDY and event FIFOs, which
 directed tests showed after release 1.1 and which failed on the released RTL
 before their fix (run record "NRDY and event FIFOs at a reset edge"). The IN
 request FIFO keeps the fault (R32), since its path is at its latency limit.
+Findings R33 to R39 are faults of the RTL, the scan shift run and two checks
+that directed tests and a reading of the RTL showed after release 1.1; each
+test or check case failed before its fix (run record "Drop walk, cut, ERDY
+and scan reset fixes").
 
 Bench runs are named by their plusargs. Flow runs are named by the stage and
 the check that reads them. A row's status is ``passed`` once the run that
@@ -461,6 +465,80 @@ commit 7da6719, and the layout rows R3 and R9 in run 005.
        16. No directed test for this FIFO has been written.
      - none
      - open
+   * - R33
+     - major
+     - After an RX packet of up to eight pages was dropped, its page walk
+       blocked every later completion, so the write queue, the input register
+       and the RX line FIFO filled and ``X_rx_ready`` fell for 10 to 13 link
+       cycles under conforming traffic at the minimum packet spacing.
+     - Dropped packets wait for their walk in a queue of four, and kept
+       packets complete during a walk. A completion waits only when the
+       walk queue is full.
+     - ``+test=rx_drop_walk`` at 32 and 8 pipes (oversize and aborted drops
+       of up to eight pages, then 40 short packets at the minimum spacing;
+       ``X_rx_ready`` must stay at 1)
+     - passed
+   * - R34
+     - major
+     - A link reset that cut an RX packet while the engine's write queue was
+       full lost the cut, so the next packet's first line was taken as the
+       cut packet's tail and sent on as one packet without ``tx_abort``.
+     - The cut is owed from the cycle the link goes down until it is
+       written, and no line is taken before it.
+     - ``+test=cut_full_queue`` at 32 and 8 pipes (link resets at eight
+       offsets behind a dropped packet; the cut packet must be dropped and
+       every later packet delivered intact and in order). It fails at four
+       of its offsets on the RTL before R33 and R34 were mended. With R33
+       mended the write queue no longer stays full there, so the test passes
+       on a scratch copy without the owed cut and does not cover R34 alone.
+     - passed, with the gap noted
+   * - R35
+     - moderate
+     - The core decided ERDYs on its own counts, which still held packets
+       handed to requests and credits taken at the port, so an endpoint with
+       a count of 0 could get ERDY, and NRDY and ERDY repeated while its
+       stream stalled.
+     - The adapter holds each mark until the endpoint's count there is above
+       zero. Marks pending while a map switch holds the side still go out
+       as the switch's flush. The configuration unit passes its marks at once.
+     - ``+test=erdy_count_zero`` at 32 and 8 pipes (IN and OUT endpoints, NRDY
+       after the count fell to 0; no ERDY until the count rises, then
+       exactly one); ``+test=erdy``, ``+test=switch``
+     - passed
+   * - R36
+     - moderate
+     - Under the MBIST test lock the adapters went on issuing ERDYs, with
+       every ready bit at 0.
+     - The adapter's ERDY queue is cleared and held while its side is not
+       open, which the lock makes it.
+     - ``+test=erdy_lock`` at 32 and 8 pipes (NRDY reports under the lock;
+       ``X_erdy_valid`` must stay 0 until the core reset after MBIST)
+     - passed
+   * - R37
+     - moderate
+     - The link reset synchronizer's two scan flops were cleared from the raw
+       ``link_rst_n`` in scan mode, so a tester that holds it low unloaded 0
+       from them.
+     - A fifth test reset mux clears them from ``core_rst_n`` in scan mode.
+     - ``make checks`` scan shift run with ``link_rst_n`` held at 0 (failed
+       on chains 7 and 14 of the placed layout before the fix)
+     - passed
+   * - R38
+     - minor
+     - The hold share check counted only hold repair's own cells and left
+       out the ECO's delay cells before the macro inputs.
+     - Every cell placed for hold counts, by each of the names the flow
+       gives them.
+     - self-test case ``hold-share-eco``; ``make checks``
+     - passed
+   * - R39
+     - minor
+     - The route checks read a missing DRC report as no violations, and an
+       ECO that routed nothing deleted the report.
+     - A missing report fails the gate, and an ECO that routes nothing is
+       held to detailed routing's report.
+     - ``make ci-gate-selftest``, run in the CI's flow step
+     - passed
 
 One proposal was not taken: two-port 256x32 macros for the descriptor queues
 (R7). USB 3 framing keeps a controller to one packet start every four link
