@@ -35,7 +35,7 @@ bench-8-build: $(BENCH8_DIR)/obj/$(BENCH_TOP)
 
 $(BENCH8_DIR)/obj/$(BENCH_TOP): $(RTL) $(BENCH_FILES) design.json
 	@mkdir -p $(BENCH8_DIR)
-	$(BENCH_BUILD) -GPIPES=8 $(BENCH_FILES) --Mdir $(BENCH8_DIR)/obj -o $(BENCH_TOP) > $(BENCH8_DIR)/build.log 2>&1 \
+	$(BENCH_BUILD) -DBENCH_PIPES=8 $(BENCH_FILES) --Mdir $(BENCH8_DIR)/obj -o $(BENCH_TOP) > $(BENCH8_DIR)/build.log 2>&1 \
 		|| { grep %Error $(BENCH8_DIR)/build.log | head; exit 1; }
 
 bench: RUN_DIR := $(BENCH_DIR)

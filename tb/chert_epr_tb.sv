@@ -1,9 +1,15 @@
 `timescale 1ns/1ps
 
-module chert_epr_tb #(
-  parameter int PIPES = 32
-);
+module chert_epr_tb;
   import epr_model_pkg::*;
+
+  // The design is built at its default size unless the build names another,
+  // since sign-off also builds this bench around netlists without the parameter.
+`ifdef BENCH_PIPES
+  localparam int PIPES = `BENCH_PIPES;
+`else
+  localparam int PIPES = 32;
+`endif
 
   // CLOCKS AND RESETS
   logic core_clk;
@@ -74,9 +80,13 @@ module chert_epr_tb #(
   assign tx_first[PH] = ph_tx_first;
   assign tx_first[HU] = hu_tx_first;
 
+`ifdef BENCH_PIPES
   chert_epr #(
     .PIPES (PIPES)
   ) dut (
+`else
+  chert_epr dut (
+`endif
     .*,
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
