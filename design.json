@@ -75,21 +75,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +link_ppm=600",
-      "+test=latency",
+      "+test=latency +then=rx_drop_walk,cut_full_queue",
       "+test=short",
       "+test=resets",
-      "+test=erdy",
+      "+test=erdy +then=erdy_count_zero",
       "+test=config",
       "+test=ecc",
       "+test=iso",
       "+test=mbist",
-      "+test=lock",
+      "+test=lock +then=erdy_lock",
       "+test=switch",
-      "+test=budget",
-      "+test=rx_drop_walk",
-      "+test=cut_full_queue",
-      "+test=erdy_count_zero",
-      "+test=erdy_lock"
+      "+test=budget"
     ],
     "timescale": "1ns/1ps"
   },

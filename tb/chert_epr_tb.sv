@@ -163,6 +163,7 @@ module chert_epr_tb;
   // RUN STATE
   epr_model model;
   string test_name;
+  string then_tests [$];           // run after the named test, each from a power-on
   int unsigned seed;
   bit checks_on;                  // reset has acted on every domain
   bit transfers_on;               // the resets have been applied, so outputs mean something
@@ -1410,7 +1411,15 @@ module chert_epr_tb;
     repeat (cycles) @(posedge core_clk);
   endtask
 
+  // A run may go on with further tests from a power-on, since sign-off takes
+  // a bounded number of runs. Errors add up over the whole run.
+  event follow_on;
+
   task automatic finish_run();
+    if (then_tests.size() > 0) begin
+      -> follow_on;
+      return;
+    end
     finished = 1;
     $display("packets: RX %0d and %0d, TX %0d and %0d, %0d checked against the model; requests %0d and %0d; ERDY %0d and %0d",
              rx_done[PH], rx_done[HU], tx_done[PH], tx_done[HU], model.delivered,
@@ -1432,6 +1441,7 @@ module chert_epr_tb;
 
   task automatic fail_now(string text);
     report(text);
+    then_tests.delete();
     finish_run();
   endtask
 
@@ -1440,6 +1450,7 @@ module chert_epr_tb;
     wait (clocks_ready);
     if (!$value$plusargs("watchdog_us=%f", watchdog_us))
       watchdog_us = test_name == "resets" ? 3000.0 : test_name inside {"switch", "switch_resets", "budget", "erdy", "config", "iso"} ? 1000.0 : 400.0;
+    watchdog_us += 200.0 * then_tests.size();
 `ifdef EPR_SRAM_FAULTS
     if (test_name == "mbist")
       watchdog_us += 200.0;
@@ -5080,6 +5091,14 @@ module chert_epr_tb;
     string value;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "latency";
+    if ($value$plusargs("then=%s", value)) begin
+      int from = 0;
+      for (int i = 0; i <= value.len(); i++)
+        if (i == value.len() || value[i] == ",") begin
+          then_tests.push_back(value.substr(from, i - 1));
+          from = i + 1;
+        end
+    end
     trace_on = $test$plusargs("trace");
     if (!$value$plusargs("errors=%d", error_limit))
       error_limit = 40;
@@ -5105,7 +5124,33 @@ module chert_epr_tb;
 `endif
       fail_now($sformatf("unknown test %s", test_name));
     end
+    foreach (then_tests[k])
+      if (!(then_tests[k] inside {"rx_drop_walk", "cut_full_queue", "erdy_count_zero", "erdy_lock"}))
+        fail_now($sformatf("unknown follow-on test %s", then_tests[k]));
   end
+
+  initial begin
+    forever begin
+      @(follow_on);
+      while (then_tests.size() > 0) begin
+        test_name = then_tests.pop_front();
+        $display("%0.1f ns: then test %s", $realtime, test_name);
+        power_on();
+        run_named(test_name);
+      end
+      finish_run();
+    end
+  end
+
+  task automatic run_named(string name);
+    case (name)
+      "rx_drop_walk": test_rx_drop_walk();
+      "cut_full_queue": test_cut_full_queue();
+      "erdy_count_zero": test_erdy_count_zero();
+      "erdy_lock": test_erdy_lock();
+      default: report($sformatf("unknown follow-on test %s", name));
+    endcase
+  endtask
 
   // Each test has its own process, which keeps each one's code apart.
 
