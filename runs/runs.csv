@@ -67,3 +67,6 @@ run,record,netlist,pipes,synth_cells,stage,func_wns_ns,func_tns_ns,mbist_wns_ns,
 066,037-release-1.1.rst,rtl,32,97261,eco,,,,,,,0.0997,10914,0,2069430,0.694
 067,038-nrdy-event-reset-edge.rst,rtl,32,97245,global_route,,,,,,,,10791,,,
 068,038-nrdy-event-reset-edge.rst,rtl,32,97245,eco,,,,,,,0.0989,7515,0,2068383,
+069,039-drop-walk-cut-erdy-scan-reset.rst,rtl,32,99232,eco,-0.045,-0.159,-0.045,3.022,3.022,0.065,0.0983,21892,0,,
+070,039-drop-walk-cut-erdy-scan-reset.rst,rtl,32,99288,eco,-0.602,-55.754,-0.602,2.828,2.828,0.064,0.0984,25920,0,,
+071,039-drop-walk-cut-erdy-scan-reset.rst,rtl,32,98194,eco,0.087,0.000,0.087,2.878,2.878,0.164,0.1000,4496,0,2075318,0.696
