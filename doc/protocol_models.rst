@@ -362,3 +362,8 @@ model                fault                                       reported       
 ``flow_cycle``       request path of 1 entry                     request path overflow                  8,249      10,715
 ``flow_cycle``       a same-cycle ERDY clears a new NRDY mark    nothing, the model passes              2,704,743  6,289,227
 ===================  ==========================================  =====================================  =========  ===========
+
+The message model predates the adapter's hold of ERDY marks (Interface
+note, NRDY and ERDY): in it an adapter issues each ERDY as its event
+arrives, whatever the count, and no lock clears the queue. The model thus
+does not cover that hold, and it has not been run on the RTL that has it.
