@@ -78,7 +78,7 @@
       "+test=latency +then=rx_drop_walk,cut_full_queue",
       "+test=short",
       "+test=resets",
-      "+test=erdy +then=erdy_count_zero",
+      "+test=erdy +then=erdy_count_zero,erdy_status",
       "+test=config",
       "+test=ecc",
       "+test=iso",

@@ -5038,6 +5038,100 @@ module chert_epr_tb;
     final_checks();
   endtask
 
+  // ERDY BITS OF PIPE_STATUS
+  // Two packets from head OUT 0 wait on phone IN 0 and both are requested
+  // while phone TX is stalled, so the count is 0 when the phone reports NRDY.
+  // Bit 25 of PIPE_STATUS 0 must read 1 until a new packet raises the count
+  // and its ERDY goes out, and 0 after that.
+  task automatic test_erdy_status();
+    logic [31:0] value;
+    int base;
+    int marked;
+    int delivered;
+    int waited;
+    int seen;
+    int first;
+    clear_plan();
+    route(HU, 0, 0, 0, 1024, 3);
+    start_block();
+    wait_erdy(HU, OUT, 0, 400, "after the map load");
+
+    // two packets queued and requested
+    tx_stall[PH] = 100;
+    send(HU, 0, 1024);
+    send(HU, 0, 1024);
+    wait_until_sent(HU, 4000);
+    waited = 0;
+    while (!(in_ready[PH][0] && model.in_bound(PH, 0) == 2) && waited < 400) begin
+      @(negedge link_clk);
+      waited++;
+    end
+    if (!in_ready[PH][0])
+      report("ph in_ready[0] still 0 with two packets queued on pipe 0");
+    wait_erdy(PH, IN, 0, 400, "once a packet was queued after the map load");
+    base = requests_taken[PH];
+    request_jobs[PH].push_back(0);
+    request_jobs[PH].push_back(0);
+    waited = 0;
+    while (requests_taken[PH] < base + 2 && waited < 400) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    wait_link(4);
+    if (requests_taken[PH] < base + 2 || in_ready[PH][0])
+      report($sformatf("bench: %0d of two requests taken on ph IN 0, in_ready[0] %0b", requests_taken[PH] - base, in_ready[PH][0]));
+
+    // NRDY with the count at 0
+    wait_link(50);
+    marked = erdy_count[PH][IN][0];
+    nrdy_jobs[PH].push_back(16 + 0);
+    wait_link(200);
+
+    // The first packet waits at the stalled TX port, where the queued count
+    // is not defined exactly, so this read leaves the counts unchecked.
+    read_status_loose(0, value);
+    if (!value[25])
+      report($sformatf("PIPE_STATUS 0 reads %08h 200 link cycles after an NRDY on ph IN 0 with its count at 0; bit 25 must be 1 while the mark is pending",
+                       value));
+
+    // both packets delivered, the count still 0
+    delivered = model.delivered;
+    tx_stall[PH] = 0;
+    waited = 0;
+    while (model.delivered < delivered + 2 && waited < 4000) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    if (model.delivered < delivered + 2)
+      report($sformatf("bench: %0d of two packets delivered on ph IN 0 after TX was released", model.delivered - delivered));
+    wait_link(600);
+    read_register(REG_PIPE_STATUS + 0, value);
+    if (!value[25])
+      report($sformatf("PIPE_STATUS 0 reads %08h 600 link cycles after both requested packets left ph IN 0; bit 25 must stay 1 while the count is 0",
+                       value));
+
+    // a new packet raises the count, and only then the ERDY goes out
+    send(HU, 0, 10);
+    waited = 0;
+    while (model.pipe_queue[0].size() == 0 && waited < 400) begin
+      @(negedge link_clk);
+      waited++;
+    end
+    if (model.pipe_queue[0].size() == 0)
+      report("bench: the 10-byte packet on hu OUT 0 was not queued");
+    if (erdy_count[PH][IN][0] != marked)
+      report($sformatf("%0d ERDYs on ph IN 0 between its NRDY and the next packet queued, with its count at 0",
+                       erdy_count[PH][IN][0] - marked));
+    watch_erdy(PH, IN, 0, 200, seen, first);
+    if (seen != 1)
+      report($sformatf("%0d ERDYs on ph IN 0 after a packet raised its count from 0 to 1 following an NRDY, expected exactly one", seen));
+    wait_link(50);
+    read_register(REG_PIPE_STATUS + 0, value);
+    if (value[25])
+      report($sformatf("PIPE_STATUS 0 reads %08h after the ERDY on ph IN 0; bit 25 must be 0 once the mark is cleared", value));
+    final_checks();
+  endtask
+
   // ERDY UNDER THE TEST LOCK
   // A packet waits on head IN 0 when MBIST starts. NRDYs on head IN 0 and
   // OUT 15 and on phone OUT 0 come 100 cycles after Update-DR. The lock is
@@ -5117,7 +5211,7 @@ module chert_epr_tb;
     power_on();
     started = 1;
     if (!(test_name inside {"workload", "latency", "short", "resets", "erdy", "config", "ecc", "iso", "mbist", "lock", "switch", "budget",
-                            "rx_drop_walk", "cut_full_queue", "erdy_count_zero", "erdy_lock"})) begin
+                            "rx_drop_walk", "cut_full_queue", "erdy_count_zero", "erdy_status", "erdy_lock"})) begin
 `ifdef EPR_PROBES
       if (!(test_name inside {"tx_reset_edge", "rx_reset_edge", "nrdy_reset_edge", "event_reset_edge", "cfg_table",
                               "switch_resets"}))
@@ -5125,7 +5219,7 @@ module chert_epr_tb;
       fail_now($sformatf("unknown test %s", test_name));
     end
     foreach (then_tests[k])
-      if (!(then_tests[k] inside {"rx_drop_walk", "cut_full_queue", "erdy_count_zero", "erdy_lock"}))
+      if (!(then_tests[k] inside {"rx_drop_walk", "cut_full_queue", "erdy_count_zero", "erdy_status", "erdy_lock"}))
         fail_now($sformatf("unknown follow-on test %s", then_tests[k]));
   end
 
@@ -5147,6 +5241,7 @@ module chert_epr_tb;
       "rx_drop_walk": test_rx_drop_walk();
       "cut_full_queue": test_cut_full_queue();
       "erdy_count_zero": test_erdy_count_zero();
+      "erdy_status": test_erdy_status();
       "erdy_lock": test_erdy_lock();
       default: report($sformatf("unknown follow-on test %s", name));
     endcase
@@ -5270,6 +5365,14 @@ module chert_epr_tb;
     wait (started);
     if (test_name == "erdy_count_zero") begin
       test_erdy_count_zero();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "erdy_status") begin
+      test_erdy_status();
       finish_run();
     end
   end

@@ -35,6 +35,17 @@ package epr_model_pkg;
   localparam logic [31:0] ID_VALUE = 32'h45505201;
   localparam logic [31:0] MALFORMED = 32'h00030000;
 
+  // ERDY BITS OF PIPE_STATUS
+  // The core samples the register after the command's last word is taken and
+  // before it announces the answer, whose in_ready[15] reaches the pins 15
+  // link cycles after that word for one read and 33 for a packet of four. A
+  // mark takes up to 8 link cycles to cross between the pins and the core
+  // either way, the announce included. A bit that differs from the model is
+  // therefore excused only if its endpoint's mark changed from 8 link cycles
+  // before the last word to 40 after it.
+  localparam int MARK_LEAD = 8;
+  localparam int MARK_LAG = 40;
+
   typedef struct packed {
     logic [36:0] reserved;
     logic [3:0]  interval;
@@ -128,9 +139,20 @@ package epr_model_pkg;
     longint start;               // link cycle of its first word
   endclass
 
+  class mark_check_c;
+    int word;                    // answer word with the register value
+    int pipe;
+    int bit_index;               // 24 OUT, 25 IN
+    int side;                    // -1 for no endpoint under the active map
+    int ep;
+    bit expected;
+  endclass
+
   class answer_c;
     logic [31:0] words[$];
     logic [31:0] masks[$];
+    longint read_cycle;          // link cycle of the command packet's last word
+    mark_check_c marks[$];
   endclass
 
   class rx_job_c;
@@ -180,6 +202,7 @@ package epr_model_pkg;
     bit ever_iso[PIPE_SLOTS];    // isochronous under some map since the core reset
     request_c requests[2][$];
     bit pending[2][2][16];
+    longint mark_moves[2][2][16][$];   // link cycles at which each mark changed
     bit due[2][2][16];
     bit may_erdy[2][2][16];      // one ERDY here is allowed without a mark
     bit erdy_loose;
@@ -223,7 +246,7 @@ package epr_model_pkg;
     function void power_on();
       core_reset();
       for (int d = 0; d < 2; d++) begin
-        pending[HU][d][CFG_EP] = 0;
+        set_mark(HU, d, CFG_EP, 0);
         may_erdy[HU][d][CFG_EP] = 1;
       end
     endfunction
@@ -243,13 +266,13 @@ package epr_model_pkg;
         end
         for (int d = 0; d < 2; d++)
           for (int e = 0; e < 16; e++) begin
-            pending[s][d][e] = 0;
+            set_mark(s, d, e, 0);
             due[s][d][e] = 0;
             may_erdy[s][d][e] = 0;
           end
       end
-      pending[HU][OUT][CFG_EP] = 1;
-      pending[HU][IN][CFG_EP] = 1;
+      set_mark(HU, OUT, CFG_EP, 1);
+      set_mark(HU, IN, CFG_EP, 1);
       open_rx[PH] = null;
       open_rx[HU] = null;
       erdy_loose = 0;
@@ -305,10 +328,10 @@ package epr_model_pkg;
           for (int e = 0; e < 16; e++) begin
             map_entry_t entry;
             if (lookup(s, d, e, entry) && entry.kind != KIND_ISO)
-              pending[s][d][e] = 1;
+              set_mark(s, d, e, 1);
           end
-      pending[HU][OUT][CFG_EP] = 1;
-      pending[HU][IN][CFG_EP] = 1;
+      set_mark(HU, OUT, CFG_EP, 1);
+      set_mark(HU, IN, CFG_EP, 1);
       erdy_loose = 1;
     endfunction
 
@@ -597,14 +620,32 @@ package epr_model_pkg;
     endfunction
 
     // ERDY
+    function void set_mark(int side, int dir, int ep, bit value);
+      if (pending[side][dir][ep] != value) begin
+        mark_moves[side][dir][ep].push_back(now);
+        while (mark_moves[side][dir][ep][0] < now - 8192)
+          void'(mark_moves[side][dir][ep].pop_front());
+      end
+      pending[side][dir][ep] = value;
+    endfunction
+
+    function bit mark_moved(int side, int dir, int ep, longint from, longint to);
+      if (side < 0)
+        return 0;
+      foreach (mark_moves[side][dir][ep][k])
+        if (mark_moves[side][dir][ep][k] >= from && mark_moves[side][dir][ep][k] <= to)
+          return 1;
+      return 0;
+    endfunction
+
     function void nrdy(int side, int ep, int dir);
       map_entry_t entry;
       if (side == HU && ep == CFG_EP) begin
-        pending[side][dir][ep] = 1;
+        set_mark(side, dir, ep, 1);
         return;
       end
       if (lookup(side, dir, ep, entry))
-        pending[side][dir][ep] = 1;
+        set_mark(side, dir, ep, 1);
     endfunction
 
     function void erdy(int side, int ep, int dir);
@@ -613,7 +654,7 @@ package epr_model_pkg;
         return;
       end
       if (pending[side][dir][ep]) begin
-        pending[side][dir][ep] = 0;
+        set_mark(side, dir, ep, 0);
         return;
       end
       if (may_erdy[side][dir][ep]) begin
@@ -636,7 +677,7 @@ package epr_model_pkg;
             if (!(s == HU && e == CFG_EP)) begin
               if (switch_load && pending[s][d][e])
                 due[s][d][e] = 1;
-              pending[s][d][e] = 0;
+              set_mark(s, d, e, 0);
             end
       if (switch_load)
         for (int p = 0; p < PIPE_SLOTS; p++) begin
@@ -669,7 +710,7 @@ package epr_model_pkg;
           for (int e = 0; e < 16; e++) begin
             map_entry_t entry;
             if (lookup(s, d, e, entry) && entry.kind != KIND_ISO)
-              pending[s][d][e] = 1;
+              set_mark(s, d, e, 1);
           end
     endfunction
 
@@ -749,21 +790,57 @@ package epr_model_pkg;
       // a pipe counts missed intervals only while it is isochronous
       if (!ever_iso[pipe])
         mask[23:16] = 8'hFF;
+
+      // ERDY bits, strict or not
+      value[24] = has_out && pending[out_side][OUT][out_ep];
+      value[25] = has_in && pending[in_side][IN][in_ep];
+      mask[25:24] = 2'b11;
+
       if (!has_out)
         return;
       if (!strict || uncertain[pipe])
         return;
       value[4:0] = 5'(int'(out_entry.burst) + 1 - held[pipe]);
       value[12:8] = 5'(pipe_queue[pipe].size());
-      value[24] = 1'b0;
-      value[25] = 1'b0;
       mask[4:0] = '1;
       mask[12:8] = '1;
-      // The bits show marks the core still holds. A mark already passed to
-      // the adapter, where it waits for the endpoint's count, reads 0, so a
-      // pending mark may read either way and only a bit without one is an error.
-      mask[24] = !pending[out_side][OUT][out_ep];
-      mask[25] = !(has_in && pending[in_side][IN][in_ep]);
+    endfunction
+
+    // The ERDY bits of a PIPE_STATUS answer are compared when it comes back,
+    // since a mark may still move inside the read's window until then.
+    function void watch_marks(int pipe, int word);
+      for (int d = 0; d < 2; d++) begin
+        mark_check_c check = new();
+        map_entry_t entry;
+        check.word = word;
+        check.pipe = pipe;
+        check.bit_index = 24 + d;
+        if (!pipe_endpoint(pipe, d, check.side, check.ep, entry))
+          check.side = -1;
+        check.expected = building.words[word][24 + d];
+        building.marks.push_back(check);
+      end
+    endfunction
+
+    function void check_marks(answer_c wanted);
+      foreach (wanted.marks[m]) begin
+        mark_check_c check = wanted.marks[m];
+        int dir = check.bit_index - 24;
+        string name = dir == IN ? "IN" : "OUT";
+        bit seen = last_answer[check.word][check.bit_index];
+        wanted.masks[check.word][check.bit_index] = 1'b0;
+        if (seen == check.expected)
+          continue;
+        if (mark_moved(check.side, dir, check.ep, wanted.read_cycle - MARK_LEAD, wanted.read_cycle + MARK_LAG))
+          continue;
+        if (check.side < 0)
+          report($sformatf("PIPE_STATUS %0d bit %0d (ERDY pending %s) reads 1, and the pipe has no %s endpoint under the active map",
+                           check.pipe, check.bit_index, name, name));
+        else
+          report($sformatf("PIPE_STATUS %0d bit %0d (ERDY pending %s) reads %0b while %s %s %0d has %s",
+                           check.pipe, check.bit_index, name, seen, side_name(check.side), name, check.ep,
+                           check.expected ? "a mark pending" : "no mark"));
+      end
     endfunction
 
     function void read_register(logic [15:0] address, output logic [7:0] status, output logic [31:0] value, output logic [31:0] mask);
@@ -825,6 +902,7 @@ package epr_model_pkg;
     function void run_commands(ref byte unsigned data[$]);
       int length = data.size();
       building = new();
+      building.read_cycle = now;
       expected.push_back(building);
       if (length == 0 || length % 12 != 0 || length > 48) begin
         answer(8'h00, 16'h0000, 8'h03, 1, 0, '1, 0, '1);
@@ -875,6 +953,8 @@ package epr_model_pkg;
               answer(opcode, address, 0, 1, value, mask, 0, '1);
             else
               answer(opcode, address, status, status != 8'hFF, 0, '0, 0, '0);
+            if (status == 0 && address >= REG_PIPE_STATUS)
+              watch_marks(int'(address - REG_PIPE_STATUS), building.words.size() - 2);
           end
           OP_WRITE_MAP: begin
             int side = int'(address[8]);
@@ -938,6 +1018,7 @@ package epr_model_pkg;
         report($sformatf("configuration answer of %0d bytes, expected %0d", data.size(), 4 * wanted.words.size()));
         return;
       end
+      check_marks(wanted);
       foreach (wanted.words[w])
         if (((last_answer[w] ^ wanted.words[w]) & wanted.masks[w]) != 0)
           report($sformatf("configuration answer word %0d is %08h, expected %08h (mask %08h)",
