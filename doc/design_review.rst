@@ -29,6 +29,10 @@ Findings R33 to R39 are faults of the RTL, the scan shift run and two checks
 that directed tests and a reading of the RTL showed after release 1.1; each
 test or check case failed before its fix (run record "Drop walk, cut, ERDY
 and scan reset fixes").
+Finding R40 is a fault that R35's fix brought into ``PIPE_STATUS``, which a
+directed test and the bench model's exact check of the ERDY bits showed, and
+which failed on the RTL before its fix at 32 and at 8 pipes (run record
+"ERDY bits of PIPE_STATUS").
 
 Bench runs are named by their plusargs. Flow runs are named by the stage and
 the check that reads them. A row's status is ``passed`` once the run that
@@ -538,6 +542,19 @@ commit 7da6719, and the layout rows R3 and R9 in run 005.
      - A missing report fails the gate, and an ECO that routes nothing is
        held to detailed routing's report.
      - ``make ci-gate-selftest``, run in the CI's flow step
+     - passed
+   * - R40
+     - moderate
+     - ``PIPE_STATUS`` bits 24 and 25 showed only the marks that the core
+       held. A mark passed to the adapter, where it waited for the
+       endpoint's count, read 0 although no ERDY had gone out.
+     - The adapter reports every ERDY that the controller takes, in order
+       with the NRDY reports, and the core shows each passed mark until its
+       report arrives. An endpoint passes no second mark while one waits,
+       and an NRDY that finds a mark waiting adds nothing.
+     - ``+test=erdy_status`` at 32 and 8 pipes (NRDY on an IN endpoint whose
+       count is 0, two reads while the mark waits, one after its ERDY); the
+       bench model compares both bits on every ``PIPE_STATUS`` read
      - passed
 
 One proposal was not taken: two-port 256x32 macros for the descriptor queues

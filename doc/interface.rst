@@ -485,9 +485,9 @@ address    name                 access  contents
 =========  ===================  ======  ========================================================
 
 Unused bits read 0. ``PIPE_STATUS`` of a pipe at or above ``PIPES`` is an
-unknown address. The ERDY bits of ``PIPE_STATUS`` show the marks that the
-core still holds. A mark already passed to the adapter, where it waits for the
-endpoint's count, reads 0. After a core reset ``MAP_SELECT`` reads 0 and every
+unknown address. Bits 24 and 25 read 1 while a mark is pending on the
+pipe's OUT or IN endpoint, from the NRDY, load or restart that marks it until
+the controller takes its ERDY (``X_erdy_ready``). After a core reset ``MAP_SELECT`` reads 0 and every
 counter reads 0. ``FREE_PAGES`` reads 256 once the initialisation has finished.
 
 Port timing

@@ -153,6 +153,9 @@ module chert_epr #(
   logic [1:0]          nrdy_valid;
   logic [1:0][3:0]     nrdy_ep;
   logic [1:0]          nrdy_in;
+  logic [1:0]          issued_valid;
+  logic [1:0][3:0]     issued_ep;
+  logic [1:0]          issued_in;
   logic [1:0]          event_valid;
   logic [1:0]          event_ready;
   logic [1:0][1:0]     event_op;
@@ -416,6 +419,9 @@ module chert_epr #(
     .nrdy_valid        (nrdy_valid[0]),
     .nrdy_ep           (nrdy_ep[0]),
     .nrdy_in           (nrdy_in[0]),
+    .issued_valid      (issued_valid[0]),
+    .issued_ep         (issued_ep[0]),
+    .issued_in         (issued_in[0]),
     .event_valid       (event_valid[0]),
     .event_ready       (event_ready[0]),
     .event_op          (event_op[0]),
@@ -484,6 +490,9 @@ module chert_epr #(
     .nrdy_valid        (nrdy_valid[1]),
     .nrdy_ep           (nrdy_ep[1]),
     .nrdy_in           (nrdy_in[1]),
+    .issued_valid      (issued_valid[1]),
+    .issued_ep         (issued_ep[1]),
+    .issued_in         (issued_in[1]),
     .event_valid       (event_valid[1]),
     .event_ready       (event_ready[1]),
     .event_op          (event_op[1]),
@@ -614,6 +623,9 @@ module chert_epr #(
     .nrdy_valid        (nrdy_valid),
     .nrdy_ep           (nrdy_ep),
     .nrdy_in           (nrdy_in),
+    .issued_valid      (issued_valid),
+    .issued_ep         (issued_ep),
+    .issued_in         (issued_in),
     .event_valid       (event_valid),
     .event_op          (event_op),
     .event_ep          (event_ep),

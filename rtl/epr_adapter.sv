@@ -63,6 +63,9 @@ module epr_adapter (
   output logic         nrdy_valid,
   output logic [3:0]   nrdy_ep,
   output logic         nrdy_in,
+  output logic         issued_valid,      // the controller took an ERDY, in order with the NRDYs
+  output logic [3:0]   issued_ep,
+  output logic         issued_in,
   input  logic         event_valid,
   output logic         event_ready,
   input  logic [1:0]   event_op,
@@ -157,6 +160,9 @@ module epr_adapter (
   logic [3:0]  in_req_port_ep;
   logic        event_empty;
   logic [6:0]  event_entry;
+  logic        report_room;
+  logic        link_issued_valid;
+  logic [4:0]  link_issued_index;
 
   logic request_hold_next;  // side closed through a map switch
   logic request_hold;
@@ -184,7 +190,10 @@ module epr_adapter (
     .erdy_valid     (erdy_valid),
     .erdy_ready     (erdy_ready),
     .erdy_ep        (erdy_ep),
-    .erdy_in        (erdy_in)
+    .erdy_in        (erdy_in),
+    .issued_room    (report_room),
+    .issued_valid   (link_issued_valid),
+    .issued_index   (link_issued_index)
   );
 
   logic event_full;
@@ -460,9 +469,15 @@ module epr_adapter (
     end
   end
 
-  // NRDY REPORTS
+  // NRDY AND ERDY REPORTS
   // NRDY has no ready. A report that finds the FIFO full, or the crossings
   // down, is lost, and the core answers a lost one when the link comes up.
+  // Every ERDY taken is reported, because the core shows its mark until then.
+  // An entry holds the NRDY of the port stage and the ERDY taken at the edge
+  // that writes it, which was on the pins after that NRDY. While an ERDY is
+  // on the pins one entry is kept for its report, and a new ERDY is issued
+  // only while the count from the last edge leaves room for two. The count
+  // grows by one an edge at most, so the report of a take always finds room.
   // Each report is shown to the core half one link cycle after its write, so
   // one written at the edge at which the link reset asserts is taken back.
   logic       nrdy_port_valid;
@@ -470,12 +485,18 @@ module epr_adapter (
   logic       nrdy_port_in;
   logic       nrdy_full;
   logic       nrdy_empty;
+  logic [$clog2(SMALL_DEPTH):0] nrdy_used;
+  logic       nrdy_write;
+  logic       report_nrdy;
+  logic       report_issued;
 
   always_ff @(posedge link_clk_tree or negedge link_rst_n) begin
     if (!link_rst_n) begin
       nrdy_port_valid <= 1'b0;
+      report_room     <= 1'b0;
     end else begin
       nrdy_port_valid <= link_nrdy_valid;
+      report_room     <= (nrdy_used <= ($clog2(SMALL_DEPTH) + 1)'(SMALL_DEPTH - 3));
     end
   end
 
@@ -484,23 +505,29 @@ module epr_adapter (
     nrdy_port_in <= link_nrdy_in;
   end
 
-  epr_async_fifo #(.WIDTH(5), .DEPTH(SMALL_DEPTH), .CONFIRM_WRITES(1'b1)) u_nrdy_fifo (
+  assign nrdy_write = link_side_up
+                    & (link_issued_valid
+                       | (nrdy_port_valid & ((nrdy_used + {{$clog2(SMALL_DEPTH){1'b0}}, erdy_valid})
+                                             < ($clog2(SMALL_DEPTH) + 1)'(SMALL_DEPTH))));
+
+  epr_async_fifo #(.WIDTH(12), .DEPTH(SMALL_DEPTH), .CONFIRM_WRITES(1'b1)) u_nrdy_fifo (
     .write_clk   (link_clk_tree),
     .write_rst_n (cross_link_rst_n),
     .write_domain_rst_n (link_rst_n),
-    .write_en    (nrdy_port_valid & link_side_up & ~nrdy_full),
-    .write_data  ({nrdy_port_ep, nrdy_port_in}),
+    .write_en    (nrdy_write),
+    .write_data  ({nrdy_port_valid, nrdy_port_ep, nrdy_port_in, link_issued_valid, link_issued_index}),
     .write_full  (nrdy_full),
-    .write_used  (),
+    .write_used  (nrdy_used),
     .read_clk    (core_clk_tree),
     .read_rst_n  (cross_core_rst_n),
     .read_en     (link_up),
     .read_drain  (~core_ack),
     .read_empty  (nrdy_empty),
-    .read_data   ({nrdy_ep, nrdy_in})
+    .read_data   ({report_nrdy, nrdy_ep, nrdy_in, report_issued, issued_in, issued_ep})
   );
 
-  assign nrdy_valid = ~nrdy_empty & link_up;
+  assign nrdy_valid   = ~nrdy_empty & link_up & report_nrdy;
+  assign issued_valid = ~nrdy_empty & link_up & report_issued;
 
   // DRAIN STATE
   // Until its ack is up, each half empties the FIFOs it reads. Ack falls one

@@ -48,6 +48,9 @@ module epr_flow #(
   input  logic [1:0]              nrdy_valid,
   input  logic [1:0][3:0]         nrdy_ep,
   input  logic [1:0]              nrdy_in,
+  input  logic [1:0]              issued_valid,     // the controller took an ERDY
+  input  logic [1:0][3:0]         issued_ep,
+  input  logic [1:0]              issued_in,
   output logic [1:0]              event_valid,
   output logic [1:0][1:0]         event_op,
   output logic [1:0][3:0]         event_ep,
@@ -90,6 +93,9 @@ module epr_flow #(
   logic [PIPES-1:0][4:0] queued_owed;       // queued packets not yet announced
   logic [PIPES-1:0]      erdy_out;
   logic [PIPES-1:0]      erdy_in;
+  logic [PIPES-1:0]      waiting_out;       // passed to the adapter, its ERDY not yet taken
+  logic [PIPES-1:0]      waiting_in;
+  logic [1:0][31:0]      erdy_passed;       // the same by {in, ep}
   logic [PIPES-1:0]      iso_done;
   logic [PIPES-1:0][7:0] missed;
 
@@ -164,6 +170,8 @@ module epr_flow #(
   logic [1:0][26:0] nrdy_entry;
   logic [1:0]       nrdy_mark;                // a picked report, a cycle later
   logic [1:0]       nrdy_mark_in;
+  logic [1:0][3:0]  nrdy_mark_ep;
+  logic [1:0]       nrdy_mark_waiting;
   logic [1:0]       nrdy_mark_valid;
   logic [1:0][4:0]  nrdy_mark_pipe;
 
@@ -184,11 +192,13 @@ module epr_flow #(
       if (!rst_n) begin
         nrdy_mark[side] <= 1'b0;
         nrdy_mark_in[side] <= 1'b0;
+        nrdy_mark_ep[side] <= 4'd0;
         nrdy_mark_valid[side] <= 1'b0;
         nrdy_mark_pipe[side] <= 5'd0;
       end else begin
         nrdy_mark[side] <= nrdy_apply[side];
         nrdy_mark_in[side] <= nrdy_pick[side][4];
+        nrdy_mark_ep[side] <= nrdy_pick[side][3:0];
         nrdy_mark_valid[side] <= nrdy_entry[side][5];
         nrdy_mark_pipe[side] <= nrdy_entry[side][4:0];
       end
@@ -201,7 +211,8 @@ module epr_flow #(
         if (nrdy_apply[side]) begin
           nrdy_seen[side][nrdy_pick[side]] <= 1'b0;
         end
-        if (nrdy_valid[side] && !((side == 1) && (nrdy_ep[side] == 4'd15))) begin
+        if (nrdy_valid[side] && !((side == 1) && (nrdy_ep[side] == 4'd15))
+            && !erdy_passed[side][{nrdy_in[side], nrdy_ep[side]}]) begin
           nrdy_seen[side][{nrdy_in[side], nrdy_ep[side]}] <= 1'b1;
         end
       end
@@ -267,8 +278,10 @@ module epr_flow #(
         candidate[side][0][pipe] = out_valid[pipe] && (out_side[pipe] == 1'(side)) && !credit_clear[pipe];
         candidate[side][1][pipe] = in_valid[pipe] && (in_side[pipe] == 1'(side)) && !queued_clear[pipe];
         candidate[side][2][pipe] = out_valid[pipe] && (out_side[pipe] == 1'(side)) && erdy_out[pipe]
+                                 && !waiting_out[pipe]
                                  && (flush || ((credits[pipe] != 5'd0) && credit_clear[pipe]));
         candidate[side][3][pipe] = in_valid[pipe] && (in_side[pipe] == 1'(side)) && erdy_in[pipe]
+                                 && !waiting_in[pipe]
                                  && (flush || ((queued[pipe] != 5'd0) && queued_clear[pipe]));
       end
     end
@@ -424,6 +437,65 @@ module epr_flow #(
   always_comb begin
     for (int side = 0; side < 2; side++) begin
       clear_done[side] = clear_index[side][5] & clear_index[side][0];
+    end
+  end
+
+  // ERDY MARKS IN THE ADAPTERS
+  // A mark passed to an adapter waits there for the endpoint's count, and
+  // PIPE_STATUS shows it from the event register on until the adapter reports
+  // that the controller took its ERDY. An endpoint passes no second mark while
+  // one waits, so each report ends exactly one. NRDY reports come through the same FIFO in the
+  // order of the pins, so a report that finds a mark passed on its endpoint
+  // is answered by that mark's ERDY and adds nothing. A crossing that goes
+  // down and the test lock clear the adapter's marks, and these with them.
+  logic [1:0][31:0] erdy_sending;
+  logic [1:0][31:0] erdy_issued;
+  logic [1:0][31:0] erdy_waiting;
+
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      erdy_sending[side] = '0;
+      erdy_issued[side] = '0;
+      if (event_valid[side] && (event_op[side] == OP_ERDY)) begin
+        erdy_sending[side][{event_in[side], event_ep[side]}] = 1'b1;
+      end
+      if (issued_valid[side]) begin
+        erdy_issued[side][{issued_in[side], issued_ep[side]}] = 1'b1;
+      end
+    end
+  end
+
+  for (genvar side = 0; side < 2; side++) begin : g_passed
+    for (genvar index = 0; index < 32; index++) begin : g_index
+      // the head unit's endpoint 15 belongs to the configuration unit
+      if ((side == 1) && (index % 16 == 15)) begin : g_none
+        assign erdy_waiting[side][index] = 1'b0;
+        assign erdy_passed[side][index] = 1'b0;
+      end else begin : g_mark
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            erdy_waiting[side][index] <= 1'b0;
+          end else if (!link_up[side] || !core_open) begin
+            erdy_waiting[side][index] <= 1'b0;
+          end else if (erdy_sending[side][index]) begin
+            erdy_waiting[side][index] <= 1'b1;
+          end else if (erdy_issued[side][index]) begin
+            erdy_waiting[side][index] <= 1'b0;
+          end
+        end
+
+        assign erdy_passed[side][index] = erdy_waiting[side][index] || erdy_sending[side][index];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      waiting_out[pipe] = out_valid[pipe] && erdy_passed[out_side[pipe]][{1'b0, out_ep[pipe]}];
+      waiting_in[pipe] = in_valid[pipe] && erdy_passed[in_side[pipe]][{1'b1, in_ep[pipe]}];
+    end
+    for (int side = 0; side < 2; side++) begin
+      nrdy_mark_waiting[side] = erdy_passed[side][{nrdy_mark_in[side], nrdy_mark_ep[side]}];
     end
   end
 
@@ -646,7 +718,7 @@ module epr_flow #(
   // Every change that the requesters make to one pipe in one cycle is applied
   // together: credits lose a granted take and gain every return, queued
   // packets gain completions and lose dequeues, owed counts lose the event
-  // that was sent, and a new NRDY keeps its ERDY pending over a same-cycle pick.
+  // that was sent.
   logic [PIPES-1:0][2:0] credit_gain;
   logic [PIPES-1:0]      credit_take;
   logic [PIPES-1:0][1:0] queued_gain;
@@ -695,7 +767,8 @@ module epr_flow #(
         end
       end
       for (int side = 0; side < 2; side++) begin
-        if (nrdy_mark[side] && nrdy_mark_valid[side] && (nrdy_mark_pipe[side] == 5'(pipe))) begin
+        if (nrdy_mark[side] && nrdy_mark_valid[side] && !nrdy_mark_waiting[side]
+            && (nrdy_mark_pipe[side] == 5'(pipe))) begin
           if (nrdy_mark_in[side]) begin
             nrdy_in_now[pipe] = 1'b1;
           end else begin
@@ -768,17 +841,19 @@ module epr_flow #(
         credit_owed[pipe] <= credit_owed_next[pipe];
         queued_owed[pipe] <= queued_owed_next[pipe];
 
-        if (pick_erdy_out[0][pipe] || pick_erdy_out[1][pipe]) begin
-          erdy_out[pipe] <= 1'b0;
-        end
-        if (pick_erdy_in[0][pipe] || pick_erdy_in[1][pipe]) begin
-          erdy_in[pipe] <= 1'b0;
-        end
+        // A mark passed at this edge reaches the adapter after the NRDY, so
+        // its ERDY answers that NRDY too.
         if (nrdy_out_now[pipe] || (announce[out_side[pipe]] && out_valid[pipe] && !iso[pipe])) begin
           erdy_out[pipe] <= 1'b1;
         end
         if (nrdy_in_now[pipe] || (announce[in_side[pipe]] && in_valid[pipe] && !in_iso[pipe])) begin
           erdy_in[pipe] <= 1'b1;
+        end
+        if (pick_erdy_out[0][pipe] || pick_erdy_out[1][pipe]) begin
+          erdy_out[pipe] <= 1'b0;
+        end
+        if (pick_erdy_in[0][pipe] || pick_erdy_in[1][pipe]) begin
+          erdy_in[pipe] <= 1'b0;
         end
 
         // isochronous intervals
@@ -855,7 +930,8 @@ module epr_flow #(
     if (!rst_n) begin
       status <= 26'd0;
     end else begin
-      status <= {erdy_in[status_pipe], erdy_out[status_pipe], missed[status_pipe],
+      status <= {erdy_in[status_pipe] | waiting_in[status_pipe],
+                 erdy_out[status_pipe] | waiting_out[status_pipe], missed[status_pipe],
                  3'd0, queued[status_pipe], 3'd0, credits[status_pipe]};
     end
   end

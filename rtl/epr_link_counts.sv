@@ -22,7 +22,10 @@ module epr_link_counts (
   output logic        erdy_valid,
   input  logic        erdy_ready,
   output logic [3:0]  erdy_ep,
-  output logic        erdy_in
+  output logic        erdy_in,
+  input  logic        issued_room,    // room for the report of one more ERDY, from the last edge
+  output logic        issued_valid,   // the controller takes an ERDY at this edge
+  output logic [4:0]  issued_index
 );
 
   localparam logic [1:0] OP_ADD   = 2'd0;
@@ -136,7 +139,12 @@ module epr_link_counts (
   logic        issue;
   logic [4:0]  issue_index;
   logic        erdy_free;
+  logic        issue_go;
 
+  // Each ERDY taken is reported to the core, which shows the mark in
+  // PIPE_STATUS until the report arrives. An ERDY is issued only with room
+  // for its report, which is kept for it until the take.
+  //
   // The pick is made on registered state alone, which keeps the pins and the
   // event FIFO's read data off it. The pins stay off the issue as well, so
   // a request or first word taken at the edge that shows an ERDY may end its
@@ -174,8 +182,11 @@ module epr_link_counts (
   assign add_issue     = event_valid && (event_op == OP_ADD) && pending[add_index];
   assign issue         = pick_valid || add_issue;
   assign issue_index   = pick_valid ? pick : add_index;
-  assign pending_clear = (erdy_free && issue) ? (32'd1 << issue_index) : '0;
+  assign issue_go      = erdy_free && issued_room && issue;
+  assign pending_clear = issue_go ? (32'd1 << issue_index) : '0;
   assign pending_next  = (pending & ~pending_clear) | pending_set;
+  assign issued_valid  = erdy_valid && erdy_ready;
+  assign issued_index  = {erdy_in, erdy_ep};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -193,8 +204,8 @@ module epr_link_counts (
       pending <= pending_next;
       forced  <= (forced | {32{held}}) & pending_next;
       if (erdy_free) begin
-        erdy_valid <= issue;
-        if (issue) begin
+        erdy_valid <= issue_go;
+        if (issue_go) begin
           erdy_ep     <= issue_index[3:0];
           erdy_in     <= issue_index[4];
           last_issued <= issue_index;

@@ -86,7 +86,9 @@ module epr_probes;
 
   // NRDY AND EVENT FIFOS, INDEXED BY SIDE
   // The link half writes NRDY reports, {ep, in}, for the core half, and the
-  // core half writes events, {op, ep, in}, for the link half. Indices are the
+  // core half writes events, {op, ep, in}, for the link half. An NRDY entry
+  // also carries an ERDY issue report in bits 5:0, which these probes leave
+  // out, and an entry without its NRDY bit 11 counts here as no write. Indices are the
   // four-bit pointers in binary. A reader takes its head entry at the coming
   // rising edge of its clock while its taken bit is 1.
   logic [1:0]       nrdy_write_due;
@@ -110,20 +112,22 @@ module epr_probes;
   logic [1:0][31:0] erdy_pending;     // the link half's ERDY queue, bit {in, ep}
   logic [1:0]       link_half_up;
 
-  assign nrdy_write_due[0]      = chert_epr_tb.dut.u_ph_adapter.u_nrdy_fifo.write_push;
-  assign nrdy_write_due[1]      = chert_epr_tb.dut.u_hu_adapter.u_nrdy_fifo.write_push;
+  assign nrdy_write_due[0]      = chert_epr_tb.dut.u_ph_adapter.u_nrdy_fifo.write_push
+                                  && chert_epr_tb.dut.u_ph_adapter.u_nrdy_fifo.write_data[11];
+  assign nrdy_write_due[1]      = chert_epr_tb.dut.u_hu_adapter.u_nrdy_fifo.write_push
+                                  && chert_epr_tb.dut.u_hu_adapter.u_nrdy_fifo.write_data[11];
   assign nrdy_write_index[0]    = chert_epr_tb.dut.u_ph_adapter.u_nrdy_fifo.write_bin;
   assign nrdy_write_index[1]    = chert_epr_tb.dut.u_hu_adapter.u_nrdy_fifo.write_bin;
   assign nrdy_write_pointer[0]  = chert_epr_tb.dut.u_ph_adapter.u_nrdy_fifo.write_gray;
   assign nrdy_write_pointer[1]  = chert_epr_tb.dut.u_hu_adapter.u_nrdy_fifo.write_gray;
-  assign nrdy_write_entry[0]    = chert_epr_tb.dut.u_ph_adapter.u_nrdy_fifo.write_data;
-  assign nrdy_write_entry[1]    = chert_epr_tb.dut.u_hu_adapter.u_nrdy_fifo.write_data;
+  assign nrdy_write_entry[0]    = chert_epr_tb.dut.u_ph_adapter.u_nrdy_fifo.write_data[10:6];
+  assign nrdy_write_entry[1]    = chert_epr_tb.dut.u_hu_adapter.u_nrdy_fifo.write_data[10:6];
   assign nrdy_read_index[0]     = chert_epr_tb.dut.u_ph_adapter.u_nrdy_fifo.read_bin;
   assign nrdy_read_index[1]     = chert_epr_tb.dut.u_hu_adapter.u_nrdy_fifo.read_bin;
   assign nrdy_taken[0]          = chert_epr_tb.dut.u_ph_adapter.nrdy_valid;
   assign nrdy_taken[1]          = chert_epr_tb.dut.u_hu_adapter.nrdy_valid;
-  assign nrdy_head[0]           = chert_epr_tb.dut.u_ph_adapter.u_nrdy_fifo.read_data;
-  assign nrdy_head[1]           = chert_epr_tb.dut.u_hu_adapter.u_nrdy_fifo.read_data;
+  assign nrdy_head[0]           = chert_epr_tb.dut.u_ph_adapter.u_nrdy_fifo.read_data[10:6];
+  assign nrdy_head[1]           = chert_epr_tb.dut.u_hu_adapter.u_nrdy_fifo.read_data[10:6];
   assign event_write_due[0]     = chert_epr_tb.dut.u_ph_adapter.u_event_fifo.write_push;
   assign event_write_due[1]     = chert_epr_tb.dut.u_hu_adapter.u_event_fifo.write_push;
   assign event_write_index[0]   = chert_epr_tb.dut.u_ph_adapter.u_event_fifo.write_bin;
@@ -144,8 +148,8 @@ module epr_probes;
   assign link_half_up[1]        = chert_epr_tb.dut.u_hu_adapter.link_side_up;
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_small_memory
-    assign ph_nrdy_memory[slot]  = chert_epr_tb.dut.u_ph_adapter.u_nrdy_fifo.memory[slot];
-    assign hu_nrdy_memory[slot]  = chert_epr_tb.dut.u_hu_adapter.u_nrdy_fifo.memory[slot];
+    assign ph_nrdy_memory[slot]  = chert_epr_tb.dut.u_ph_adapter.u_nrdy_fifo.memory[slot][10:6];
+    assign hu_nrdy_memory[slot]  = chert_epr_tb.dut.u_hu_adapter.u_nrdy_fifo.memory[slot][10:6];
     assign ph_event_memory[slot] = chert_epr_tb.dut.u_ph_adapter.u_event_fifo.memory[slot];
     assign hu_event_memory[slot] = chert_epr_tb.dut.u_hu_adapter.u_event_fifo.memory[slot];
   end
