@@ -146,6 +146,7 @@ package epr_model_pkg;
     int side;                    // -1 for no endpoint under the active map
     int ep;
     bit expected;
+    bit excused;                 // the mark was open to one ERDY or two at the read
   endclass
 
   class answer_c;
@@ -205,6 +206,8 @@ package epr_model_pkg;
     longint mark_moves[2][2][16][$];   // link cycles at which each mark changed
     bit due[2][2][16];
     bit may_erdy[2][2][16];      // one ERDY here is allowed without a mark
+    bit either_count[2][2][16];  // a restart during a switch: one ERDY or two may answer the mark
+    bit excused[2][2][16];       // the design may still hold the mark that one ERDY took here
     bit erdy_loose;
 
     int dropped;
@@ -269,6 +272,8 @@ package epr_model_pkg;
             set_mark(s, d, e, 0);
             due[s][d][e] = 0;
             may_erdy[s][d][e] = 0;
+            either_count[s][d][e] = 0;
+            excused[s][d][e] = 0;
           end
       end
       set_mark(HU, OUT, CFG_EP, 1);
@@ -327,8 +332,11 @@ package epr_model_pkg;
         for (int d = 0; d < 2; d++)
           for (int e = 0; e < 16; e++) begin
             map_entry_t entry;
-            if (lookup(s, d, e, entry) && entry.kind != KIND_ISO)
+            if (lookup(s, d, e, entry) && entry.kind != KIND_ISO) begin
               set_mark(s, d, e, 1);
+              if (switching)
+                either_count[s][d][e] = 1;
+            end
           end
       set_mark(HU, OUT, CFG_EP, 1);
       set_mark(HU, IN, CFG_EP, 1);
@@ -644,8 +652,10 @@ package epr_model_pkg;
         set_mark(side, dir, ep, 1);
         return;
       end
-      if (lookup(side, dir, ep, entry))
+      if (lookup(side, dir, ep, entry)) begin
         set_mark(side, dir, ep, 1);
+        excused[side][dir][ep] = 0;
+      end
     endfunction
 
     function void erdy(int side, int ep, int dir);
@@ -653,12 +663,21 @@ package epr_model_pkg;
         due[side][dir][ep] = 0;
         return;
       end
+      // A restart's mark that the switch flushes under the old map and the
+      // load's mark on the same endpoint give one ERDY or two, so the first
+      // leaves the design's bit open until a second ERDY or a new NRDY.
       if (pending[side][dir][ep]) begin
         set_mark(side, dir, ep, 0);
+        if (either_count[side][dir][ep]) begin
+          either_count[side][dir][ep] = 0;
+          excused[side][dir][ep] = 1;
+          may_erdy[side][dir][ep] = 1;
+        end
         return;
       end
       if (may_erdy[side][dir][ep]) begin
         may_erdy[side][dir][ep] = 0;
+        excused[side][dir][ep] = 0;
         return;
       end
       if (!erdy_loose)
@@ -678,6 +697,8 @@ package epr_model_pkg;
               if (switch_load && pending[s][d][e])
                 due[s][d][e] = 1;
               set_mark(s, d, e, 0);
+              either_count[s][d][e] = 0;
+              excused[s][d][e] = 0;
             end
       if (switch_load)
         for (int p = 0; p < PIPE_SLOTS; p++) begin
@@ -817,6 +838,8 @@ package epr_model_pkg;
         check.bit_index = 24 + d;
         if (!pipe_endpoint(pipe, d, check.side, check.ep, entry))
           check.side = -1;
+        else
+          check.excused = excused[check.side][d][check.ep];
         check.expected = building.words[word][24 + d];
         building.marks.push_back(check);
       end
@@ -830,6 +853,8 @@ package epr_model_pkg;
         bit seen = last_answer[check.word][check.bit_index];
         wanted.masks[check.word][check.bit_index] = 1'b0;
         if (seen == check.expected)
+          continue;
+        if (check.excused || (check.side >= 0 && excused[check.side][dir][check.ep]))
           continue;
         if (mark_moved(check.side, dir, check.ep, wanted.read_cycle - MARK_LEAD, wanted.read_cycle + MARK_LAG))
           continue;
