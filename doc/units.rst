@@ -136,19 +136,7 @@ cycle in which it accepts an IN request. ``X_out_ready[n]`` and
 ``X_in_ready[n]`` are those counts above zero, gated by ``core_open``, the
 handshake and the hold. ``rx_abort`` counts only on the last word. An ERDY
 event is issued on ``X_erdy_*`` after every event ahead of it has been
-applied.
-
-NRDY reports and the ERDYs that the controller takes share one FIFO toward
-the core, in the order of the pins. An entry holds the NRDY of the port stage
-and the ERDY taken at the edge that writes it, which came after that NRDY.
-An NRDY that finds the FIFO full is lost, as NRDY has no ready. An ERDY is
-issued only while the FIFO has room for two more entries, and one entry is
-kept for its report until the take, so every take is reported. ``u_flow``
-keeps a bit for each endpoint whose mark it has passed to the adapter, shows
-it in ``PIPE_STATUS`` until the take is reported and passes no second mark on
-that endpoint meanwhile. An NRDY that arrives while the bit is set adds
-nothing, because the waiting mark's ERDY answers it. A crossing that goes
-down and the test lock clear the bits, as they clear the adapter's marks. An op 3 hold takes ``X_in_req_ready`` and every ``X_out_ready`` and
+applied. An op 3 hold takes ``X_in_req_ready`` and every ``X_out_ready`` and
 ``X_in_ready`` bit to 0 from the cycle after the edge that applies it (the
 close edge), so a packet or request taken at that edge is ahead of the hold.
 From the cycle after the close edge a first word takes no OUT count and goes
@@ -156,6 +144,20 @@ to the drop, whatever the count. ``keep_endpoint_15`` exempts OUT endpoint 15
 from both, and is tied to 1 on the head unit's adapter alone. The IN counts
 stay usable for the holding slot, and ``X_in_req_ready`` keeps every other
 request out. A crossing that goes down clears the hold.
+
+NRDY reports and the ERDYs that the controller takes share one FIFO toward
+the core, in the order of the pins. An entry holds the NRDY of the port
+stage and the ERDY taken at the edge that writes it, which came after that
+NRDY. An NRDY that finds the FIFO full is lost, as NRDY has no ready. An
+ERDY is issued only while the FIFO has room for two more entries, and one
+entry is kept for its report until the take, so every take is reported.
+``u_flow`` keeps a bit for each endpoint whose mark it has passed to the
+adapter and shows it in ``PIPE_STATUS`` until the take is reported.
+Meanwhile it passes no second mark on that endpoint. An NRDY that arrives
+while the bit is set adds nothing, because the waiting mark's ERDY answers
+it, and a map load's mark on an endpoint whose old mark still waits is
+passed once that ERDY is taken. A crossing that goes down and the test lock
+clear the bits, as they clear the adapter's marks.
 
 A request that still waits at the pins at the close edge, and whose
 endpoint's ``X_in_ready`` bit was 1 in the cycle in which it was raised, is

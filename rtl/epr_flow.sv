@@ -93,9 +93,8 @@ module epr_flow #(
   logic [PIPES-1:0][4:0] queued_owed;       // queued packets not yet announced
   logic [PIPES-1:0]      erdy_out;
   logic [PIPES-1:0]      erdy_in;
-  logic [PIPES-1:0]      waiting_out;       // passed to the adapter, its ERDY not yet taken
-  logic [PIPES-1:0]      waiting_in;
-  logic [1:0][31:0]      erdy_passed;       // the same by {in, ep}
+  logic [1:0][31:0]      erdy_passed;       // by {in, ep}, passed to the adapter, its ERDY not yet taken
+  logic [1:0]            load_waiting;      // the old map's marks still wait, so the load's wait too
   logic [PIPES-1:0]      iso_done;
   logic [PIPES-1:0][7:0] missed;
 
@@ -278,10 +277,10 @@ module epr_flow #(
         candidate[side][0][pipe] = out_valid[pipe] && (out_side[pipe] == 1'(side)) && !credit_clear[pipe];
         candidate[side][1][pipe] = in_valid[pipe] && (in_side[pipe] == 1'(side)) && !queued_clear[pipe];
         candidate[side][2][pipe] = out_valid[pipe] && (out_side[pipe] == 1'(side)) && erdy_out[pipe]
-                                 && !waiting_out[pipe]
+                                 && !load_waiting[side]
                                  && (flush || ((credits[pipe] != 5'd0) && credit_clear[pipe]));
         candidate[side][3][pipe] = in_valid[pipe] && (in_side[pipe] == 1'(side)) && erdy_in[pipe]
-                                 && !waiting_in[pipe]
+                                 && !load_waiting[side]
                                  && (flush || ((queued[pipe] != 5'd0) && queued_clear[pipe]));
       end
     end
@@ -443,11 +442,12 @@ module epr_flow #(
   // ERDY MARKS IN THE ADAPTERS
   // A mark passed to an adapter waits there for the endpoint's count, and
   // PIPE_STATUS shows it from the event register on until the adapter reports
-  // that the controller took its ERDY. An endpoint passes no second mark while
-  // one waits, so each report ends exactly one. NRDY reports come through the same FIFO in the
-  // order of the pins, so a report that finds a mark passed on its endpoint
-  // is answered by that mark's ERDY and adds nothing. A crossing that goes
-  // down and the test lock clear the adapter's marks, and these with them.
+  // that the controller took its ERDY. An endpoint passes no second mark
+  // while one waits, so each report ends exactly one. NRDY reports come
+  // through the same FIFO in the order of the pins, so a report that finds a
+  // mark passed on its endpoint is answered by that mark's ERDY and adds
+  // nothing. A crossing that goes down and the test lock clear the adapter's
+  // marks, and these with them.
   logic [1:0][31:0] erdy_sending;
   logic [1:0][31:0] erdy_issued;
   logic [1:0][31:0] erdy_waiting;
@@ -490,10 +490,6 @@ module epr_flow #(
   end
 
   always_comb begin
-    for (int pipe = 0; pipe < PIPES; pipe++) begin
-      waiting_out[pipe] = out_valid[pipe] && erdy_passed[out_side[pipe]][{1'b0, out_ep[pipe]}];
-      waiting_in[pipe] = in_valid[pipe] && erdy_passed[in_side[pipe]][{1'b1, in_ep[pipe]}];
-    end
     for (int side = 0; side < 2; side++) begin
       nrdy_mark_waiting[side] = erdy_passed[side][{nrdy_mark_in[side], nrdy_mark_ep[side]}];
     end
@@ -925,13 +921,31 @@ module epr_flow #(
     end
   end
 
+  // OLD MARKS AT A LOAD
+  // The old map's marks that still wait in an adapter after a load are
+  // flushed whatever their counts, and the load passes none of its own marks
+  // on that side until they have all been taken, so each report still ends
+  // one mark. They leave through the side's one ERDY port in any case.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_waiting <= 2'b00;
+    end else begin
+      for (int side = 0; side < 2; side++) begin
+        load_waiting[side] <= (initialising || load_waiting[side]) && (|erdy_passed[side]);
+      end
+    end
+  end
+
   // STATUS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status <= 26'd0;
     end else begin
-      status <= {erdy_in[status_pipe] | waiting_in[status_pipe],
-                 erdy_out[status_pipe] | waiting_out[status_pipe], missed[status_pipe],
+      status <= {erdy_in[status_pipe]
+                 | (in_valid[status_pipe] && erdy_passed[in_side[status_pipe]][{1'b1, in_ep[status_pipe]}]),
+                 erdy_out[status_pipe]
+                 | (out_valid[status_pipe] && erdy_passed[out_side[status_pipe]][{1'b0, out_ep[status_pipe]}]),
+                 missed[status_pipe],
                  3'd0, queued[status_pipe], 3'd0, credits[status_pipe]};
     end
   end
