@@ -365,5 +365,8 @@ model                fault                                       reported       
 
 The message model predates the adapter's hold of ERDY marks (Interface
 note, NRDY and ERDY): in it an adapter issues each ERDY as its event
-arrives, whatever the count, and no lock clears the queue. The model thus
-does not cover that hold, and it has not been run on the RTL that has it.
+arrives, whatever the count, and no lock clears the queue. Neither model
+has the adapter's report of each ERDY taken, the core's rule of one passed
+mark for each endpoint, or the NRDY that a waiting mark answers (Design
+review note, R40). The models thus do not cover these, and they have not
+been run on the RTL that has them.

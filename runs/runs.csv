@@ -70,3 +70,7 @@ run,record,netlist,pipes,synth_cells,stage,func_wns_ns,func_tns_ns,mbist_wns_ns,
 069,039-drop-walk-cut-erdy-scan-reset.rst,rtl,32,99232,eco,-0.045,-0.159,-0.045,3.022,3.022,0.065,0.0983,21892,0,,
 070,039-drop-walk-cut-erdy-scan-reset.rst,rtl,32,99288,eco,-0.602,-55.754,-0.602,2.828,2.828,0.064,0.0984,25920,0,,
 071,039-drop-walk-cut-erdy-scan-reset.rst,rtl,32,98194,eco,0.087,0.000,0.087,2.878,2.878,0.164,0.1000,4496,0,2075318,0.696
+072,040-erdy-status.rst,rtl,32,103203,eco,0.090,0.000,0.090,3.001,3.001,0.100,,8450,0,,
+073,040-erdy-status.rst,rtl,32,102427,eco,-0.012,-0.012,-0.012,3.014,3.014,0.141,0.0982,8326,0,2143735,0.719
+074,040-erdy-status.rst,rtl,32,101975,place,,,,,,,,,,,
+075,040-erdy-status.rst,rtl,32,100395,eco,0.113,0.000,0.113,2.964,2.964,0.054,0.0983,19518,0,2129425,0.714
