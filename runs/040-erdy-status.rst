@@ -156,5 +156,43 @@ S20
 S20 is ``make -o clean signoff SIGNOFF_FLAGS=--record THREADS=8 CPUS=0-7``
 in a clean checkout of commit 83346c8, on run 075's build. Only synthesis
 (its netlist unchanged by a comment), the final DEF, the GDS and the views
-were made again, the views with ``make -j3``. It had not ended when this
-record was first written.
+were made again, the views with ``make -j3``. It ended ``SIGNOFF PASS``, and
+``make checks``, the views' read-back and both layout checks passed after it,
+in 2 h 8 min::
+
+    PASS  slack        84 of 84 items passed, 1187 s
+    PASS  mutants      2 of 2 items passed, 2276 s
+    PASS  rtl          7 of 7 items passed, 2930 s
+            note: not a full proof: 2142 of 58379 compare points rest on 20000 random cycles (u_bufmgr.free_count[2], u_flow.budget_term[13], u_h2p.abort_sticky and 2139 more)
+    PASS  drc          3 of 3 items passed, 6814 s
+    figures: ... synth_cells=1.0038e+05 ... power_mw=155.17 period_ns=8 setup_slack_ns=0.14924 hold_slack_ns=0.045643 ...
+    SIGNOFF PASS chert_epr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    PASS  core_clk: skew 0.278 ns over 14443 sinks (limit 0.60), ...
+    PASS  hold-repair cells take 39904 of 2129425 um2, 1.87% of the cell area (limit 2.0%), 4104 cells
+    PASS  starting utilization 64.0% (target 62% within 2.0 points)
+    checks: 12 passed, 0 failed
+    views-readback: PASS, every arc within 10 ps or 2% in 8 mode and corner runs
+
+=====================================  ===========  ===========
+figure                                 S18          S20
+=====================================  ===========  ===========
+setup slack (ns)                       +0.130       +0.149
+hold slack (ns)                        +0.161       +0.046
+core skew (ns)                         0.280        0.278
+synthesized cells                      98,177       100,380
+hold-repair cells                      1.72%        1.87%
+starting utilization                   62.9%        64.0%
+scan wiring                            4.76%        4.50%
+drop, MBIST load, VDD and VSS          1.44, 1.34%  1.49, 1.41%
+global-route overflow (tracks)         4,496        19,518
+power (mW)                             148.74       155.17
+=====================================  ===========  ===========
+
+The mutants check kept the survivors of S19's draw (1, 13, 16, 29, 99, 101,
+104), 26 of 30 and 17 of 20 against bars of 85% and 70%. ``make ci
+THREADS=8 CPUS=8-14`` from a clean checkout of commit 16f275f, with an
+empty ``HOME``, passed all three steps in 56 minutes beside S20; its flow
+step rebuilt run 075. ``.ci/run`` itself was not run, and ``make model`` was
+not run on this RTL. Hold slack fell from +0.161 to +0.046 ns and the hold
+share rose, with the routing detours of run 075's congestion; the cause was
+not traced further.

@@ -19,8 +19,9 @@ The figures of a run come from ``build/flow/reports/STAGE_MODE.rpt`` and the
 logs of that run.
 
 ``signoff.csv`` is written by ``signoff run --record``; it holds the figures
-of sign-off run S18 (run 071, commit 51d96f7, record 039), which passed.
-Before it held those of S16 (run 068, commit ab2458d, record 038), before
+of sign-off run S20 (run 075, commit 83346c8, record 040), which passed.
+Before it held those of S18 (run 071, commit 51d96f7, record 039), before
+that those of S16 (run 068, commit ab2458d, record 038), before
 that those of S12 (run 065, commit 4e48b95, record 034), which
 release 1.1's run S13 (run 066, commit 4f4047c, record 037) compared, and
 before that those of S10 (run 053, commit 1a91d73, record 032), which
